@@ -1,0 +1,250 @@
+Konstanz-PDAF interface
+=======================
+
+This document gives what you see at the ports and registers of
+``pdaf_top`` and of the tile ``pdaf_tile``, fully enough to verify the block
+from. The function behind the ports is in the specification.
+
+Top-level ports
+---------------
+
+=========================  ===  =====  ============  ==========  ============
+Port                       Dir  Width  Clock         Side        Reset value
+=========================  ===  =====  ============  ==========  ============
+``clk_core``               in   1                    west
+``clk_ring``               in   1                    west
+``rst_core_n``             in   1      asynchronous  west
+``rst_ring_n``             in   1      asynchronous  west
+``s_axis_pix_tdata``       in   160    ``clk_core``  notch edges
+``s_axis_pix_tvalid``      in   1      ``clk_core``  notch edges
+``s_axis_pix_tlast``       in   1      ``clk_core``  notch edges
+``s_axis_pix_tuser``       in   1      ``clk_core``  notch edges
+``s_axis_pix_tready``      out  1      ``clk_core``  notch edges  0
+``m_axis_est_tdata``       out  64     ``clk_core``  west        0
+``m_axis_est_tvalid``      out  1      ``clk_core``  west        0
+``m_axis_est_tlast``       out  1      ``clk_core``  west        0
+``m_axis_est_tuser``       out  1      ``clk_core``  west        0
+``m_axis_est_tready``      in   1      ``clk_core``  west
+``ring_in_data``           in   16     ``clk_ring``  west
+``ring_in_valid``          in   1      ``clk_ring``  west
+``ring_out_data``          out  16     ``clk_ring``  west        0
+``ring_out_valid``         out  1      ``clk_ring``  west        0
+``scan_en``                in   1      static        west
+``test_mode``              in   1      static        west
+``scan_core_in``           in   16     ``clk_core``  west
+``scan_core_out``          out  16     ``clk_core``  west
+``scan_ring_in``           in   1      ``clk_ring``  west
+``scan_ring_out``          out  1      ``clk_ring``  west
+=========================  ===  =====  ============  ==========  ============
+
+In mode ``func`` you hold ``scan_en`` and ``test_mode`` at 0. Every output but
+the scan outputs is driven by a flip-flop, and no output depends
+combinationally on an input. The scan outputs are tied low in the RTL and
+driven by the last flip-flop of each chain once the chains are stitched.
+
+Pixel stream
+~~~~~~~~~~~~
+
+``s_axis_pix`` is an AXI4-Stream slave. A beat is transferred at a rising edge
+of ``clk_core`` at which ``TVALID`` and ``TREADY`` are both 1. The data layout,
+the meaning of ``TLAST`` and ``TUSER`` and the rules for malformed groups are
+in the specification.
+
+``TREADY`` is 1 whenever the block is out of reset, except before a beat that
+would complete a window while the estimate banks hold 512 unread words. It
+then stays 0 until the back pass releases the oldest group, and rises without
+any change of ``TVALID``. ``TREADY`` never depends on ``TVALID`` in the same
+cycle. While ``m_axis_est_tready`` stays 1, ``TREADY`` stays 1 at every beat,
+whatever the group lengths, so a source that sends a beat every cycle gets
+1000 beats per 1000 cycles.
+
+Estimate stream
+~~~~~~~~~~~~~~~
+
+``m_axis_est`` is an AXI4-Stream master. Once ``TVALID`` is 1, ``TDATA``,
+``TLAST`` and ``TUSER`` hold until the word is taken, except when a core reset
+intervenes. The word layout and the order of the words are in the
+specification. With ``TREADY`` held at 1 the block emits one word per cycle
+for as long as words are ready.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The ring carries 16-bit words on ``clk_ring``. A word is valid in a cycle in
+which ``ring_in_valid`` is 1. There is no back-pressure, and words may have
+gaps between them. A packet is a header word followed by exactly one data
+word:
+
+=========  ===================  ==============================================
+Word       Bits                 Field
+=========  ===================  ==============================================
+header     15                   1, start of packet
+header     14:13                status: 00 pending, 01 done, 10 refused,
+                                11 no such register
+header     12:11                operation: 00 read, 01 write, 10 commit,
+                                11 none
+header     10:7                 hop count: 0 for the top, ``i+1`` for tile
+                                ``i``
+header     6:0                  register address
+data       15                   0
+data       14:0                 write data, or read data on the way back
+=========  ===================  ==============================================
+
+You send packets with status 00. The ring passes every word through the top,
+then tiles 0 to 7, then the top again, and out on ``ring_out``. Each node
+delays the words by a fixed number of ``clk_ring`` cycles and keeps their
+order and gaps.
+
+A node acts on a read or write whose status is 00 and whose hop count is 0
+when it arrives. Otherwise it decrements a non-zero hop count of a pending
+packet and passes the packet on. The node that acts sets the status:
+
+===========================================  =================================
+Case                                         Outcome
+===========================================  =================================
+read of a register                           status 01, data replaced by the
+                                             register's value
+write of a configuration register            status 01, register written
+write while the node's commit request is     status 10, register unchanged
+up
+read or write of an address not in the map,  status 11, register unchanged,
+write of a status register, operation 11     data replaced by 0 on a read
+hop count beyond 8                           no node acts, status stays 00
+===========================================  =================================
+
+A commit (operation 10) is acted on by every node, whatever its hop count:
+each tile raises its commit request as the header passes, and the top raises
+its own when the header returns to it, and sets status 01. A commit that
+arrives while requests are still up from an earlier one is merged with it and
+applied once. A read returns the ring-domain value of a configuration
+register, which is the committed value only after a commit.
+
+The commit is applied at the first group whose first beat is accepted 16 or
+more ``clk_core`` cycles after the commit header leaves ``ring_out_data``,
+unless a group still in the block uses the parameter set that it would
+overwrite. A group is in the block from its first accepted beat until its last
+output word is taken. The commit then waits for the first group start after
+those groups have left. A group whose first beat comes less than 16 cycles
+after the header may or may not apply it.
+
+Registers
+~~~~~~~~~
+
+Top, hop count 0:
+
+=======  ================  ====  =======  ======================================
+Address  Name              Bits  Default  Meaning
+=======  ================  ====  =======  ======================================
+0x00     ``EDGE_SHIFT``    3:0   4        edge class shift
+0x01     ``SMOOTH_H``      2:0   3        largest class, forward and back passes
+0x02     ``SMOOTH_V``      2:0   3        largest class, vertical pass
+0x08     ``STATUS``        14:0  0        read only, see below
+=======  ================  ====  =======  ======================================
+
+Top ``STATUS``:
+
+=====  ========================================================================
+Bit    Meaning
+=====  ========================================================================
+0      a group had a length that is not a multiple of 8 (sticky)
+1      a group had fewer than 32 beats and was dropped (sticky)
+2      a group had no ``TLAST`` by its 2072nd beat (sticky)
+3      ``TUSER`` came after the first beat of a group (sticky)
+4      parameter set of the last group accepted
+5      a commit is waiting in the core domain for a group start
+14:6   window count of the last group that ended, 0 to 256
+=====  ========================================================================
+
+The sticky bits clear only at a core reset. The status word is a snapshot of
+the core domain, at most 1 us old.
+
+Tile ``i``, hop count ``i+1``:
+
+=======  =================  ====  =======  ========================================
+Address  Name               Bits  Default  Meaning
+=======  =================  ====  =======  ========================================
+0x00     ``NOISE``          11:0  64       noise floor of the confidence
+0x01     ``TEXTURE_MIN``    13:0  64       least texture for a non-zero confidence
+0x08     ``STATUS``         14:0  0        read only: bit 0 parameter set of the
+                                           current row, bits 9:1 windows emitted
+                                           since the current row started
+=======  =================  ====  =======  ========================================
+
+Bits of a register above its width read as 0, and are ignored on a write.
+
+Tile ports
+----------
+
+The tile's ports are all on its spine edge. Every input and output except the
+clocks is a flip-flop at the tile's edge, so every path between the levels
+runs from flip-flop to flip-flop.
+
+=====================  ===  =====  ============  ================================
+Port                   Dir  Width  Clock         Meaning
+=====================  ===  =====  ============  ================================
+``clk_core``           in   1                    core clock
+``clk_ring``           in   1                    ring clock
+``rst_core_n``         in   1      ``clk_core``  synchronous reset from the top's
+                                                 tree, active low
+``rst_ring_n``         in   1      ``clk_ring``  synchronous reset, active low
+``row_valid``          in   1      ``clk_core``  a beat is present
+``row_first``          in   1      ``clk_core``  first beat of a row, only with
+                                                 ``row_valid``
+``cfg_apply``          in   1      ``clk_core``  apply the commit, only with
+                                                 ``row_first``
+``row_left``           in   10     ``clk_core``  left sample
+``row_right``          in   10     ``clk_core``  right sample
+``est_valid``          out  1      ``clk_core``  an estimate, one cycle a window
+``est_data``           out  32     ``clk_core``  tile estimate
+``ring_in_data``       in   16     ``clk_ring``  ring words from the previous node
+``ring_in_valid``      in   1      ``clk_ring``
+``ring_out_data``      out  16     ``clk_ring``  ring words to the next node
+``ring_out_valid``     out  1      ``clk_ring``
+``scan_en``            in   1      static
+``test_mode``          in   1      static
+``scan_core_in``       in   2      ``clk_core``  scan chains of the core domain
+``scan_core_out``      out  2      ``clk_core``
+``scan_ring_in``       in   1      ``clk_ring``  scan chain of the ring domain
+``scan_ring_out``      out  1      ``clk_ring``
+=====================  ===  =====  ============  ================================
+
+The estimate of a window whose last pair the tile's input flip-flops capture at
+rising edge ``n`` of ``clk_core`` is loaded into the output flip-flops at edge
+``n + 20``. A tile bench drives the inputs after a rising edge and sees
+``est_valid`` high from just after edge ``n + 20`` to edge ``n + 21``.
+
+Conflicts
+---------
+
+Where two requests meet on one address or resource, the outcome is:
+
+=============================================  ===============================
+Requests                                       Outcome
+=============================================  ===============================
+forward-pass write and back-pass read of the   read first, the write one cycle
+same estimate bank in one cycle                later; nothing visible
+a window that would overwrite an unread bank   the beat that completes it waits
+word                                           (``TREADY`` 0)
+vertical-pass read and write of one state      never happens; consecutive
+SRAM word                                      windows of one index take row
+                                               7's result directly
+ring write to a node with its commit request   refused, status 10
+up
+ring read during a commit                      served with the ring-domain
+                                               value
+two commits before the first is applied        merged, applied once
+``TUSER`` and ``TLAST`` on one beat            a one-beat group, dropped as
+                                               short, that starts a frame
+core reset during a beat or output word        the transfer is lost, see the
+                                               specification's reset table
+core reset during a commit                     the commit is aborted in every
+                                               node
+ring reset during a commit                     the commit is aborted, unless
+                                               ``cfg_apply`` is already issued,
+                                               in which case every node
+                                               applies it
+ring reset during a packet                     the packet is lost, and each
+                                               node drops data words until the
+                                               next header
+both resets together                           as after power-up
+=============================================  ===============================

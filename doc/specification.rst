@@ -1,0 +1,676 @@
+Konstanz-PDAF specification
+===========================
+
+Konstanz-PDAF turns the dual-pixel phase data of a stacked sensor into a
+depth and confidence estimate for every 16-pair window of the image. It is an
+ASAP7 hard macro with two levels. Eight copies of the hardened correlator tile
+``pdaf_tile`` correlate the left and right samples of one row each. The top
+level ``pdaf_top`` feeds the tiles, stores their estimates, filters them in
+three confidence-weighted, edge-aware recursive passes and streams the result.
+The core clock runs at 1.125 GHz (888.89 ps). The block accepts one pixel beat
+per cycle and emits one estimate per cycle.
+
+This document is the block's specification. The port-level behaviour, the
+register map and the outcome of every conflict between requests are in the
+interface description. The reference model in ``model/`` is written from this
+document, and every result of the RTL is bit-exact against it.
+
+Parameters
+----------
+
+===============  =======  =====================================================
+Name             Value    Meaning
+===============  =======  =====================================================
+``NSHIFT``       32       candidate shifts in each tile, one difference unit
+                          each (allowed range 24 to 40, even)
+``H``            16       ``NSHIFT/2``, the left delay in beats
+``WMIN``         2        ``ceil(H/8)``, the first window that is emitted
+``MAXWIN``       256      windows in a row group at most
+``CMAX``         2072     beats in a row group at most,
+                          ``8 * (MAXWIN + 1 + WMIN)``
+``CMIN``         32       beats of the shortest group that emits a window,
+                          ``8 * (WMIN + 2)``
+===============  =======  =====================================================
+
+``NSHIFT`` is a parameter of ``pdaf_tile`` with a default value. It is set
+once, from the first full synthesis, and is never overridden at an instance.
+Every figure below that depends on it is given at 32 and follows from the
+formula at other values.
+
+Data flow
+---------
+
+The sensor delivers a row group as a stream of beats on ``s_axis_pix``. A beat
+holds one column of eight rows. Pair ``i`` comes from row ``i``:
+
+============================  ======================
+Bits of ``s_axis_pix_tdata``  Content
+============================  ======================
+``20*i+9 : 20*i``             left sample of row i
+``20*i+19 : 20*i+10``         right sample of row i
+============================  ======================
+
+Samples are unsigned 10-bit values. The beats of one group are the columns
+``x = 0, 1, ..., C-1`` of its eight rows, and ``TLAST`` marks column ``C-1``.
+``TUSER`` marks the first beat of the first group of a frame. The feeders hand
+pair ``i`` of every beat to tile ``i``, so all eight tiles see the same column
+in the same cycle and finish each window in the same cycle.
+
+Windows
+~~~~~~~
+
+Within one row, ``L(j)`` and ``R(j)`` are the left and right samples of column
+``j``. Columns before the row start take the value of column 0, so
+``L(j) = L(0)`` and ``R(j) = R(0)`` for ``j < 0``.
+
+Window ``w`` covers the left span ``8w-H`` to ``8w-H+15``. Consecutive windows
+overlap by eight pairs. Beat ``8w+15`` is the window's last pair in. A window
+is emitted only when its left span lies inside the row, that is for
+``w >= WMIN``, and only when its last beat belongs to the group. Emitted
+windows are numbered ``k = w - WMIN`` from 0, in the order in which they
+complete. A group of ``C`` beats, ``C`` a multiple of 8, therefore emits
+``C/8 - 1 - WMIN`` windows (30 for 264 beats, 256 for 2072).
+
+A window is *partial* when its right taps reach before the row start,
+``8w - (NSHIFT-1) < 0``. At ``NSHIFT = 32`` windows 0 and 1 of every row are
+partial. The last ``H`` left samples of a row are never scored, as at any
+border of a symmetric search.
+
+Tile
+----
+
+Difference units
+~~~~~~~~~~~~~~~~
+
+Unit ``d`` (``0 <= d < NSHIFT``) forms ``|L(x-H) - R(x-d)|`` for every beat
+``x`` of the row. Its candidate shift is ``s = H - d``, so a positive shift
+means that the right image is displaced towards higher columns. The window
+cost is
+
+``COST(d) = sum over x = 8w .. 8w+15 of |L(x-H) - R(x-d)|``
+
+kept as two 8-beat half sums of 13 bits, so ``COST(d)`` has 14 bits. The
+texture of the window is
+
+``TEX = sum over x = 8w .. 8w+15 of |L(x-H) - L(x-H-1)|``
+
+over the same left span, also 14 bits.
+
+Every beat passes one register stage between the tile's input flip-flops and
+the delay lines. On a row's first beat (``row_first``) that stage loads every
+entry of the left and right delay lines with the beat's samples, so no sample
+of the previous group reaches the next one.
+
+Minimum search
+~~~~~~~~~~~~~~
+
+``DMIN`` is the index ``d`` with the lowest ``COST(d)``. Of equal costs the
+lowest index wins. The search is a tree that carries, with each candidate, its
+index and its neighbours' costs ``COST(d-1)`` and ``COST(d+1)``, so no wide
+multiplexer selects them afterwards.
+
+Sub-shift offset and depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``DMIN`` is 0 or ``NSHIFT-1`` the minimum lies at the end of the search
+range. The estimate then carries the flag ``range_edge``, an offset of 0 and a
+confidence of 0.
+
+Otherwise, with ``A = COST(DMIN-1)``, ``B = COST(DMIN)`` and
+``C = COST(DMIN+1)``, the parabola through the three costs has its vertex at
+``DMIN + NUM/DEN``, where
+
+- ``NUM = A - C`` (signed, 15 bits)
+- ``SHARP = A + C - 2B`` (the curvature, 1 to 32766)
+- ``DEN = 2 * SHARP`` (16 bits)
+
+Because ties go to the lowest index, ``A > B`` and ``C >= B``, so ``SHARP`` is
+at least 1 and ``DEN`` is never zero. Also ``|NUM| <= SHARP``, so the offset
+lies between -0.5 and +0.5.
+
+The offset is ``OFF = round(64 * NUM / DEN)``, rounded to nearest with ties
+away from zero. With ``Q = floor(128 * |NUM| / DEN)`` (0 to 64, from a restoring
+divide of seven quotient bits) this is ``OFF = sign(NUM) * ((Q + 1) >> 1)``,
+between -32 and 32. The depth in shifts with six fraction bits is
+
+``DEPTH = 64 * (H - DMIN) - OFF``
+
+a signed 12-bit value (-960 to 1024 at ``NSHIFT = 32``).
+
+Confidence
+~~~~~~~~~~
+
+For an interior minimum the raw confidence compares the curvature with the
+cost at the minimum and the configured noise floor ``NOISE``:
+
+``CONF_RAW = min(255, floor(256 * SHARP / (SHARP + B + NOISE)))``
+
+The quotient is at most 256, and it reaches 256 only when ``B + NOISE`` is 0.
+When ``TEX < TEXTURE_MIN`` the confidence is 0 and the flag ``low_texture`` is
+set. Otherwise ``CONF = CONF_RAW``. A range-edge estimate has confidence 0
+whatever its texture, and its ``low_texture`` flag still follows the rule
+above.
+
+The texture class is the bit length of ``TEX``: 0 for ``TEX = 0``, otherwise
+``floor(log2(TEX)) + 1``, from 1 to 14.
+
+Tile estimate
+~~~~~~~~~~~~~
+
+================  ===========================================
+Bits              Field
+================  ===========================================
+``11:0``          ``DEPTH``, signed, six fraction bits
+``19:12``         ``CONF``
+``23:20``         texture class
+``24``            ``range_edge``
+``25``            ``low_texture``
+``26``            ``partial``
+``31:27``         zero
+================  ===========================================
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The tile latency is exactly 20 cycles at every ``NSHIFT``. It is counted from
+the rising edge of ``clk_core`` at which the tile's input flip-flops capture a
+window's last pair to the edge at which the tile's output flip-flops load the
+estimate. ``est_valid`` is high for exactly one cycle for each emitted window.
+The back end is started by a strobe pipelined from the window's last beat and
+never waits for later beats, so gaps in ``row_valid`` do not delay an
+estimate.
+
+The planned use of the 20 cycles:
+
+=========  ==============================================================
+Cycle      Step
+=========  ==============================================================
+1 to 2     broadcast registers: samples, accept, row start, half-end strobe
+3          difference, absolute value and last accumulation
+4          window sums for all shifts and the texture sum
+5 to 7     minimum search, two tree levels a cycle
+8          ``NUM``, ``SHARP`` and ``DEN``
+9 to 15    restoring divide, one quotient bit a cycle
+16         rounding and depth assembly
+9 to 17    confidence divide and texture test, in parallel
+18 to 19  spare stages for placed timing
+20         estimate in the output flip-flops
+=========  ==============================================================
+
+Fanout of the broadcast
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No datapath flip-flop of the tile drives more than 16 sinks, counted through
+buffers and inverters after placement. Every signal that reaches many loads is
+therefore a tree of registers of equal depth in the broadcast stages. The tree
+sizes follow from ``NSHIFT``:
+
+=====================  ==========================  ====================
+Signal                 Sinks at ``NSHIFT = 32``    Leaf copies (16 each)
+=====================  ==========================  ====================
+left sample ``L(x-H)``  32 units and texture        3 per bit
+right sample            delay line, unit 0          1 per bit
+accept strobe           all delay and unit enables  one per 16 sinks
+row-start load          about 470 select pins       30
+half-end strobe         unit clock gates            one per 16 gates
+=====================  ==========================  ====================
+
+Each difference unit has its own clock gates for the accumulator, the previous
+half and the window sum, so the strobes drive gate enables rather than every
+flip-flop. Synthesis keeps the copies (keep-register policy).
+
+Top level
+---------
+
+Units
+~~~~~
+
+============  ================================================================
+Unit          Function
+============  ================================================================
+input stage   registers the pixel stream next to its pins, counts beats and
+              windows, enforces the group rules, drives ``TREADY`` from the
+              space in the estimate banks
+feeders       one register stage at each tile's pins, equal in depth for all
+              tiles, carrying ``row_valid``, ``row_first``, ``cfg_apply`` and
+              the samples
+collector     captures the eight tile estimates of a window, computes the
+              horizontal edge class and the weighted samples, and hands them
+              on one row a cycle
+forward pass  one update a cycle over the eight rows in turn, written to the
+              estimate banks
+back pass     reads the banks in descending window order, rows 0 to 7 within
+              each window, one update a cycle
+vertical      rows 0 to 7 of a window in successive cycles, starting row 0
+pass          from the previous group's row 7 held in the state SRAMs
+normalizer    pipelined divide of the filtered depth sum by the filtered
+              weight
+output stage  skid buffer and AXI4-Stream master
+ring node     configuration and status, commit handshake into the core domain
+============  ================================================================
+
+Edge class
+~~~~~~~~~~
+
+Each filter step uses a 3-bit edge class ``e`` between two raw estimates with
+depths ``a`` and ``b``:
+
+``class(a, b) = max(0, SMOOTH - min(7, |a - b| >> EDGE_SHIFT))``
+
+``SMOOTH`` is ``SMOOTH_H`` for the forward and back passes and ``SMOOTH_V``
+for the vertical pass. Every class uses the parameter set of the group being
+processed. Class 0 restarts the filter at an edge, and class 7
+moves it by 1/128 of the difference.
+
+Filter state and update
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pass keeps, for every row, a pair of states:
+
+- ``SN``, the confidence-weighted depth sum, a signed 27-bit value: a 20-bit
+  integer part and a 7-bit residue that keeps the bits that the shift moves
+  out of it.
+- ``SC``, the weight sum, an unsigned 15-bit value: the confidence with seven
+  fraction bits.
+
+The input of the forward pass is the weighted sample of the raw estimate,
+``XN = CONF * DEPTH * 128`` and ``XC = CONF * 128``. (``CONF * DEPTH`` is the
+20-bit weighted sample that the collector computes.) One update with class
+``e`` and input ``(XN, XC)`` is
+
+| ``SN <- SN - (SN >>> e) + (XN >>> e)``
+| ``SC <- SC - (SC >>> e) + (XC >>> e)``
+
+where ``>>>`` is an arithmetic shift (floor division by ``2^e``). With
+``e = 0`` the state restarts at the input. This is exponential smoothing with
+a step of ``2^-e``, so each state stays within the range of its inputs:
+``|SN| < 2^26`` and ``SC <= 32767``. The update is one cycle of shift,
+carry-save addition and a full add, and is a loop, so it is not pipelined.
+
+Without the 7-bit residue, a state of 0 with a steady input of confidence 4
+and depth 31 at ``e = 7`` would never move, because ``(4 * 31) >>> 7`` is 0.
+With it the state reaches the input within a few hundred updates.
+
+Forward pass
+~~~~~~~~~~~~
+
+For each row, windows ``k = 0, 1, ..., n-1`` of a group, with ``n`` the
+group's window count:
+
+- ``e = 0`` for ``k = 0``, otherwise ``h(k) = class(DEPTH(k-1), DEPTH(k))``
+  with ``SMOOTH_H``
+- ``F(k)`` is the state after the update with input ``X(k)``
+
+``F(k)``, ``DEPTH(k)``, ``h(k)``, the tile flags and the texture class are
+written to the row's estimate bank as one word.
+
+Back pass
+~~~~~~~~~
+
+For each row, windows ``k = n-1`` down to 0: the input is ``F(k)``, and the
+class is 0 for ``k = n-1`` and ``h(k+1)`` otherwise, the class stored with the
+window read one step before. ``B(k)`` is the state after the update.
+
+Vertical pass
+~~~~~~~~~~~~~
+
+Windows in the order of the back pass, and within each window rows 0 to 7 in
+successive cycles. The input is ``B(k, r)``. For row ``r >= 1`` the previous
+state is ``V(k, r-1)`` and the class is
+``class(DEPTH(k, r-1), DEPTH(k, r))`` with ``SMOOTH_V``. For row 0 the
+previous state is ``V(k, 7)`` of the most recent earlier group of the same
+frame that emitted window ``k``, and the class is
+``class(DEPTH'(k, 7), DEPTH(k, 0))`` with that group's row-7 depth
+``DEPTH'``. Row 0 starts fresh (class 0) instead when
+
+- the group is the first group of a frame that emits a window, or the first
+  after a core reset, or
+- ``k`` is at or beyond the window count of the previous group with windows,
+  so no group of the frame wrote that state.
+
+A fresh start sets the flag ``vertical_restart`` on the window's eight
+outputs. The state of row 7 and its raw depth are written to the state SRAMs
+for the next group.
+
+Normalizer
+~~~~~~~~~~
+
+Each output is ``DEPTH_OUT = round(SN / SC)`` with the vertical state, rounded
+to nearest with ties away from zero and saturated to the signed 16-bit range
+-32768 to 32767. With ``SC = 0`` the depth is 0 and the flag ``zero_weight``
+is set. ``DEPTH_OUT`` is in shifts with six fraction bits, because ``SN / SC``
+is a confidence-weighted mean of ``DEPTH``. The output confidence is
+``SC >> 7``, 0 to 255.
+
+Output word
+~~~~~~~~~~~
+
+Estimates leave column-major, in descending window order and rows 0 to 7
+within each window, because the back pass reads that way. Every word carries
+its row, window and group index, so the order is self-describing.
+
+========  ======================================================
+Bits      Field
+========  ======================================================
+15:0      ``DEPTH_OUT``, signed, six fraction bits
+23:16     output confidence
+24        ``range_edge`` of the raw window
+25        ``low_texture`` of the raw window
+26        ``partial`` of the raw window
+27        ``zero_weight``
+28        ``vertical_restart``
+29        ``malformed``: the group broke a rule of the input stream
+30        parameter set that processed the group
+31        zero
+39:32     window index ``k``
+42:40     row
+46:43     texture class of the raw window
+47        zero
+63:48     index of the group in its frame
+========  ======================================================
+
+``m_axis_est_tlast`` marks the last word of each group (window 0, row 7).
+``m_axis_est_tuser`` marks the first word of the first group of a frame.
+
+Group rules
+~~~~~~~~~~~
+
+A well-formed group has ``C`` beats, ``C`` a multiple of 8 from ``CMIN`` to
+``CMAX``, with ``TLAST`` on its last beat and ``TUSER`` at most on its first.
+The input stage handles other streams as follows, and sets the group's
+``malformed`` flag and a sticky bit in the top's status register:
+
+=====================  ======================================================
+Case                   Outcome
+=====================  ======================================================
+``C`` not a multiple   The beats after the group's last window emit no
+of 8                   window. The group keeps the windows that completed.
+Fewer than ``CMIN``    The group emits no window and is dropped. It takes no
+beats                  group index, no bank space and no vertical state.
+No ``TLAST`` by beat   The group ends at beat ``CMAX-1``. Later beats up to
+``CMAX-1``             and including ``TLAST`` are accepted and discarded.
+``TUSER`` after the    The group ends before that beat, which starts a new
+first beat             frame and group.
+=====================  ======================================================
+
+Each group with at least one window takes the next group index of its frame,
+from 0. ``TUSER`` restarts the count even when its group is dropped, and the
+next group with a window is then the frame's first.
+
+Memories
+--------
+
+======================  =====  =========================  ==================
+Memory                  Count  Macro                      Wrapper
+======================  =====  =========================  ==================
+estimate bank           16     ``fakeram_256x64``         ``sram_sp_256x64``
+state                   2      ``fakeregfile_128x64``     ``sram_1r1w_128x64``
+======================  =====  =========================  ==================
+
+Estimate banks
+~~~~~~~~~~~~~~
+
+Each row has two banks, 0 and 1, of 256 words. Together they form one
+circular buffer of 512 words for the row, and bit 8 of the buffer address
+selects the bank. Window ``k`` of a group is stored at ``BASE + k`` modulo
+512, where ``BASE`` is 0 after a core reset and each group's ``BASE`` follows
+the previous group's last window. All eight rows use the same addresses.
+
+Bank word:
+
+========  =================================================
+Bits      Field
+========  =================================================
+26:0      forward state ``SN``
+41:27     forward state ``SC``
+53:42     raw ``DEPTH``
+56:54     horizontal class ``h(k)``
+57        ``range_edge``
+58        ``low_texture``
+59        ``partial``
+63:60     texture class
+========  =================================================
+
+The input stage counts the words held in the banks: it adds one for each
+accepted beat that completes a window, and subtracts a group's window count
+when the back pass has read that group's last word. A beat that completes a
+window is accepted only while fewer than 512 words are held. A new window
+therefore never overwrites a word that the back pass has not read, for any mix
+of group lengths and output stalls, and beats that complete no window are
+never held back. While ``m_axis_est_tready`` stays high the input never
+stalls, whatever the group lengths, because the back pass reads one window in
+eight cycles and the stream delivers at most one window in eight beats.
+
+A bank is single-port. When the forward pass writes and the back pass reads
+the same bank of a row in one cycle, the read goes first and the write waits
+one cycle in a holding register. The bank's next read is at least eight
+cycles later, because the back pass visits the row once a window.
+
+State SRAMs
+~~~~~~~~~~~
+
+Two 128-word 1R1W memories hold the vertical state of row 7 for each window:
+even windows in the first, odd windows in the second, at address ``k >> 1``.
+
+========  =================================================
+Bits      Field
+========  =================================================
+26:0      ``SN`` of row 7
+41:27     ``SC`` of row 7
+53:42     raw ``DEPTH`` of row 7
+63:54     zero
+========  =================================================
+
+The vertical pass reads row 0's start state from them and writes row 7's end
+state back. No address is read and written in the same cycle. When two
+windows of the same index follow each other (one-window groups behind a
+stalled output), row 0 of the second takes its start state from row 7's
+result register, because the SRAM write of the first has not happened yet.
+
+Configuration
+-------------
+
+Registers
+~~~~~~~~~
+
+Configuration lives in the ring-clock domain of each node and is copied into
+the core domain by a commit. The register map and ring packet format are in
+the interface description. The configured values used above are:
+
+================  ======  =====  =======  ==========================
+Name              Node    Bits   Default  Used by
+================  ======  =====  =======  ==========================
+``NOISE``         tile    12     64       confidence
+``TEXTURE_MIN``   tile    14     64       confidence
+``EDGE_SHIFT``    top     4      4        edge class
+``SMOOTH_H``      top     3      3        forward and back passes
+``SMOOTH_V``      top     3      3        vertical pass
+================  ======  =====  =======  ==========================
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+Every node holds two parameter sets in the core domain, and each row group
+carries a set bit through the whole block, so every window of a group is
+processed with one set. After a core reset both sets hold the defaults and
+groups use set 0.
+
+A commit is applied at the first beat of a row group: every node copies its
+committed registers into the set that the previous group did not use, and the
+new group and every later one use that set. The top applies a commit only when
+no group still in the block uses the set that would be overwritten, and
+otherwise waits for a later group start. The set bit of each group appears in
+bit 30 of its output words.
+
+Commit
+~~~~~~
+
+A commit is a broadcast packet. As it passes each tile, the tile raises its
+commit request, and the top raises its own last, when the packet returns to
+it. Each node carries its request into the core domain through its own
+``sync_2ff`` and completes a four-phase request and acknowledge handshake.
+When the top's core side sees its request, it issues ``cfg_apply`` with the
+first beat of the next row group that it may apply to, and the feeders deliver
+it to the tiles beside ``row_first``. The tiles copy only on ``cfg_apply``, so
+every node switches at the same group. Ring writes to a node are refused while
+its request is up.
+
+A commit that is pending when either domain is reset is aborted in every node,
+and no node applies it. A ``cfg_apply`` that the top has already issued
+completes in every node, with the committed values. For that, a ring reset
+loads the defaults into the configuration registers only once the core side
+has seen the request fall, so the tiles never copy a mix of committed and
+default bits.
+
+Status goes the other way with the same handshake: the ring side of each node
+holds a copy of its core-domain status word that is at most 1 us old.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+============  ========================  ====================================
+Clock         Period                    Domain
+============  ========================  ====================================
+``clk_core``  888.89 ps in ``func``,    datapath, SRAMs, core side of every
+              10 ns in ``shift``        node
+``clk_ring``  10 ns in both modes       configuration ring
+============  ========================  ====================================
+
+The two clocks are asynchronous. Every crossing goes through a ``sync_2ff``
+or is data qualified by a synchronized request.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_ring_n``,
+asynchronous at the pins. Each passes a ``sync_2ff`` at the top and is then
+distributed as a registered, replicated tree into the tiles, which receive it
+as a synchronous input. Every flip-flop uses a synchronous reset, because
+ASAP7's scan flip-flops have none.
+
+===============  ==================  =========================================
+Reset            Minimum length      Wait after release
+===============  ==================  =========================================
+``rst_core_n``   40 ``clk_core``     none: ``s_axis_pix_tready`` rises when
+                 cycles              the whole core has left reset, at most 8
+                                     cycles after the release
+``rst_ring_n``   8 ``clk_ring``      8 ``clk_ring`` cycles before the first
+                 cycles              ring word
+===============  ==================  =========================================
+
+The core reset must be long enough for the ring domain to see it, and the ring
+reset for the abort of a pending commit to pass through both domains. Both
+minimums hold with the clocks at their functional frequencies.
+
+What each reset does:
+
+================  ============================================================
+Reset             Outcome
+================  ============================================================
+core alone        Every group in the core is discarded and the output stream
+                  stops, even in mid-word (``m_axis_est_tvalid`` falls).
+                  ``s_axis_pix_tready`` is low from the third ``clk_core`` edge
+                  after ``rst_core_n`` falls until the core has left reset.
+                  Beats accepted in the two cycles before are discarded. Both
+                  parameter sets return to the defaults until the next commit.
+                  A pending commit is aborted. The sticky status bits clear.
+                  The next group starts a frame. Ring registers keep their
+                  values, and ring traffic continues.
+ring alone        Ring words in flight are lost and ``ring_out_valid`` stays
+                  low. A pending commit is aborted. The configuration
+                  registers return to the defaults. The core keeps running
+                  with the parameters it has applied.
+both              Everything above. After both, the block behaves as after
+                  power-up.
+================  ============================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axis_pix_tready`` and ``m_axis_est_tvalid`` are low during a core reset,
+ring words that arrive during a ring reset are dropped, and
+``ring_out_valid`` is low. A node that leaves reset in mid-packet drops data
+words until the next header.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+============  ===================  ==========================================
+Mode          ``scan_en``,         Clocks
+              ``test_mode``
+============  ===================  ==========================================
+``func``      0, 0                 ``clk_core`` 888.89 ps, ``clk_ring`` 10 ns
+``shift``     1, 1                 both 10 ns
+============  ===================  ==========================================
+
+Clock gates take ``test_mode`` on their test enable. Full scan covers every
+flip-flop. Core and ring flip-flops are in separate chains. Each tile has two
+core chains and one ring chain, with a lockup latch at both ends of each
+chain, so hold across the tile boundary in shift does not depend on the skew
+between the levels. Top chains ``2i`` and ``2i+1`` pass through tile ``i``'s
+core chains, and the ring chain through every tile's ring chain. The scan
+ports are in the RTL, with the outputs tied low until the chains are stitched
+after placement.
+
+Floorplan
+---------
+
+The outline is an L. The sensor-receiver PHY's notch takes the northeast 35%
+of the width and 40% of the height, and is blocked for cells and all routing
+layers. The south arm holds the tiles in two rows of four, with a horizontal
+spine channel between the rows. The bottom row is placed ``R0`` and the top
+row ``MX``, so every tile's pin edge faces the spine. Plain channels between
+tiles in a row are at most 12 um wide. The spine holds the feeders' last
+stage, the collector's capture registers, the ring and scan wiring and the
+clock trunk.
+
+The west arm above the tiles holds the top logic and the SRAMs: bank 0 along
+the north edge and bank 1 below it, in back-to-back pairs whose pin edges face
+a shared channel, the pass logic and normalizer between the banks, and the
+state SRAMs next to the vertical pass. The input stage sits at the inner
+corner of the L, next to the pixel pins, and reaches the spine through the
+channel between the two middle tile columns, because the channel between the
+eastern columns opens under the notch.
+
+Pixel ports are on the notch edges. Output, ring, reset, scan and mode ports
+are on the west edge, and the clocks on the west edge at the spine's height.
+The tile has all of its ports on its spine edge.
+
+Tiles route signals on M1 to M5 and have their supply pins on M6. The top
+routes signals up to M7 and has its power mesh on M8 and M9, which drops to
+the tiles' M6 pins through M7 straps.
+
+Sizes
+~~~~~
+
+The outline follows from the synthesized areas and the starting utilization,
+58% in the tile and 52% at the top, where utilization is cells, taps and
+macros over the core area, and at the top over the L without the notch. The
+measured figures and the derivation from them are in the run records.
+
+Budgets
+-------
+
+===========================  ===============================================
+Item                         Budget
+===========================  ===============================================
+setup at SS                  888.89 ps less 27 ps uncertainty, with 5% derate
+                             on cells, nets and the clock
+hold                         8 ps uncertainty, at SS and FF
+SRAM clock to output         218 ps in the typical view, with a 10% derate
+                             at sign-off: figures on SRAM paths are estimates
+pixel input                  360 ps outside, about 480 ps to the first register
+estimate output              440 ps outside, about 400 ps from the last
+                             register
+ring ports                   4.5 ns of the 10 ns ring period
+inter-level paths            flip-flop to flip-flop, at least 30 ps of hold
+                             margin in the tile's own closure
+IR drop                      3% a rail: 0.5% in the tile, 2.5% at the top
+SRAM power for IR            2.0 mW each
+SLVT                         at most 32% of the cells at each level
+===========================  ===============================================
+
+The SRAMs need 50 ps of hold on every input at every corner. Their clock pins
+are scheduled early instead of padding about 1,500 inputs with buffers,
+because the paths into the SRAMs have setup to spare.
