@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. A second review
+of the plan added cases C1 to C6. Every entry below held for the plan, and the
+fix is part of the specification. The last column names the testbench run,
+model check or flow run that covers it. Bench runs are named by their
+plusargs (``tile:test=...`` for the tile bench, ``top:test=...`` for the top
+bench).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 2056-beat group, then the output stalled for 100 cycles: the next
+       group overwrote four windows that the back pass had not read. A
+       2056-beat group followed by a 24-beat group did the same without a
+       stall.
+     - high
+     - Each row's two banks form one 512-word circular buffer, and a beat that
+       completes a window waits while 512 words are held.
+     - ``top:test=lengths``, ``top:test=stalls``
+   * - R2
+     - Window ``w`` summed beats ``8w`` to ``8w+15`` against left beats 16
+       earlier, so cost, index and texture span disagreed, and window 0 was
+       built from replicated samples.
+     - high
+     - Window ``w`` is its left span ``8w-H`` to ``8w-H+15``, texture is taken
+       over it, and only ``w >= WMIN`` is emitted.
+     - model cases ``tile_shifted``, ``tile_edges``; ``tile:test=shifted``
+   * - R3
+     - ``row_right``, the row-start load, the half-end strobe and the minimum
+       index each drove hundreds of pins from one flip-flop.
+     - high
+     - Register trees of equal depth, 16 sinks a flip-flop, neighbour costs
+       carried through the minimum tree, clock gates per unit.
+     - the fanout script on the placed tile
+   * - R4
+     - A toggle handshake: a core reset alone made the core copy stale
+       configuration, and a ring reset alone made it commit the defaults.
+     - high
+     - A four-phase level handshake, and a reset of either domain aborts a
+       pending commit in every node.
+     - ``top:test=reset_commit``, ``tile:test=resets``
+   * - R5
+     - One copy instant changed three groups, and tiles that synchronized the
+       request themselves switched one group apart.
+     - high
+     - A broadcast commit packet, ``cfg_apply`` from the top with
+       ``row_first``, and a parameter set carried by every group.
+     - ``top:test=commit``
+   * - R6
+     - With four fraction bits in the weight, a zero-confidence restart gave a
+       weight of 0 and then a depth of about 897 shifts.
+     - medium
+     - Seven fraction bits in the weight, depth 0 with ``zero_weight`` at a
+       weight of 0, and saturation.
+     - ``top:test=weights``; ``model/check_model.py``
+   * - R7
+     - The first beat's differences were formed while the delay lines still
+       held the previous group.
+     - medium
+     - A register stage before the delay lines loads every entry on a row's
+       first beat.
+     - ``tile:test=rows``
+   * - R8
+     - A short group then a long one read 254 windows of state that nothing
+       in the frame had written.
+     - medium
+     - The previous group's window count and a frame start decide a fresh
+       start; both clear at a core reset.
+     - ``top:test=vertical``
+   * - R9
+     - Four 77 um tiles and three 12 um channels did not fit the 330 um arm.
+     - high
+     - The outline follows from the tile row and the utilization.
+     - the floorplan check and the placed layout picture
+   * - R10
+     - 52% counted as the top's own cells over the free area was unreachable.
+     - medium
+     - Cells, taps and macros over the core, over the L at the top.
+     - the utilization script at both levels
+   * - R11
+     - The input stage's path to the spine ran under the notch.
+     - medium
+     - It uses the channel between the two middle tile columns.
+     - global route of the top
+   * - R12
+     - One source point a bump gave 2.2% of top-level drop against 2.0%.
+     - medium
+     - 0.5% in the tile and 2.5% at the top, several source points under each
+       pad.
+     - sign-off ``ir`` at both levels
+   * - C1
+     - A 256-window group in bank 0, then 60-window groups: the third group in
+       that bank either overwrote unread windows or stalled for 500 cycles.
+     - high
+     - The circular buffer of R1, with space counted over every unread group.
+     - ``top:test=lengths``
+   * - C2
+     - A write of a new group and a read of an old one met in one
+       single-port bank in the same cycle, at one of eight phases.
+     - high
+     - The read goes first and the write waits one cycle in a register.
+     - ``top:test=stalls`` (stall starts swept over eight phases)
+   * - C3
+     - A depth sum without fraction bits ignored ``(4 * 31) >>> 7`` and stuck
+       at 0 with a valid weight.
+     - medium
+     - A 7-bit residue below the 20-bit depth sum.
+     - ``top:test=weights``; ``model/check_model.py``
+   * - C4
+     - Sets chosen by bank bit changed under a group still being filtered,
+       and the next group went back to the old set.
+     - high
+     - A set bit per group, and a commit waits while the set to be
+       overwritten is in use.
+     - ``top:test=commit`` (one commit made to wait)
+   * - C5
+     - A ring reset cleared configuration while the tiles copied it, so nodes
+       disagreed until the next commit.
+     - high
+     - A ring reset loads the defaults only after the core side has seen the
+       request fall, and an issued ``cfg_apply`` completes everywhere.
+     - ``top:test=reset_commit``
+   * - C6
+     - Two one-window groups behind a stalled output: row 0 of the second read
+       the state SRAM before row 7 of the first was written.
+     - medium
+     - Row 0 takes row 7's result register when the window index repeats.
+     - ``top:test=one_window``
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Fix
+     - Covered by
+   * - About 7,000 hold buffers into the SRAMs as chains.
+     - The SRAM clock pins are scheduled early.
+     - hold at FF at the top
+   * - Hold between the levels reads 23 to 25 ps better from the tile's view
+       than flat.
+     - Views per corner without ``set_driving_cell``, and 30 ps of margin.
+     - the flat timing script
+   * - A lockup latch at one end of a chain covers only one direction.
+     - Latches at both ends of every tile chain.
+     - the scan shift simulation
+   * - A node leaving reset in mid-packet misread a data word as a header.
+     - A start-of-packet bit in every ring word.
+     - ``top:test=ring``, ``tile:test=resets``
+   * - A window sum behind an accept-driven clock gate went stale in an input
+       gap.
+     - The back end runs from a strobe pipelined from the window's last beat.
+     - ``tile:test=gaps``
+   * - The bank word had about 59 bits of state before flags.
+     - The specification fixes a 64-bit layout.
+     - model and bench bit-exact on every output
