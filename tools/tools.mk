@@ -1,0 +1,23 @@
+# Tools of the flow
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+SIMULATION_TOOL := poppy
+
+# Versions, part of every stage's input hash
+TOOL_VERSIONS := $(shell $(SYNTHESIS_TOOL) --version 2>/dev/null | head -1; $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
+
+# $(call synthesize,LOG): runs tools/synth.tcl, which takes its settings
+# from the SYNTH_* variables of the environment
+synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
+
+# $(call layout,SCRIPT,LOG): runs one stage script of the flow
+layout = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+
+# $(call layout_check,SCRIPT,LOG): runs a check script on a saved database
+layout_check = $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2)
+
+# $(call equivalence,NETLIST,TOP,FOLDER,LOG): proves a netlist of the flow
+# equal to the RTL; see tools/equivalence.sh
+equivalence = tools/equivalence.sh $(1) $(2) $(3) > $(4) 2>&1
