@@ -1,0 +1,168 @@
+# Konstanz-PDAF
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+BUILD := build
+THREADS := 8
+NSHIFT ?= 32
+
+include tools/tools.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON := python3
+
+export PLATFORM_DIR THREADS
+
+.PHONY: help FORCE
+FORCE:
+
+help:
+	@echo "Flow:   tile-synth tile-floorplan tile-place-global tile-place tile-views"
+	@echo "        top-synth top-floorplan top-place-global top-place"
+	@echo "Checks: checks check-tile check-top check-cases"
+	@echo "CI:     ci-flow ci-equivalence ci-early ci-floorplan"
+
+# ---------------------------------------------------------------------------
+# Content hashing
+# ---------------------------------------------------------------------------
+
+# A stage runs when the content of its inputs or its settings differ from
+# those of its last successful run, whatever the files' dates. Each output
+# keeps that hash in OUTPUT.hash; a later stage hashes that file in place of
+# the earlier stage's large output. The stage prints the summary lines of
+# its log, or the log's end when it fails.
+# $(call when_changed,FILES,SETTINGS,COMMAND,LOG)
+define when_changed
+@mkdir -p $(@D) $(dir $(4))
+@hash=$$({ sha256sum $(1) | cut -d' ' -f1; echo '$(2) $(TOOL_VERSIONS) threads=$(THREADS)'; } | sha256sum | cut -c1-64); \
+if [ -e $@ ] && [ "$$hash" = "$$(cat $@.hash 2>/dev/null)" ]; then \
+  echo "up to date: $@"; \
+else \
+  rm -f $@.hash; echo "make: $@"; \
+  if $(3); then \
+    grep -E '^[a-z ]+: ' $(4) | grep -v '^read ' || true; \
+    echo $$hash > $@.hash; \
+  else \
+    tail -25 $(4); echo "failed: $@, see $(4)"; exit 1; \
+  fi; \
+fi
+endef
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+# RTL lists come from the design descriptions; rtl/macros holds the SRAM
+# models for simulation, which synthesis replaces by the macros' views
+json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' $(1) 2>/dev/null)
+TILE_RTL ?= $(or $(call json_files,designs/pdaf_tile.json),$(filter-out rtl/pdaf_top.sv,$(wildcard rtl/*.sv)))
+TOP_RTL ?= $(or $(call json_files,design.json),$(wildcard rtl/*.sv))
+
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+FLOW_COMMON := flow/common/open.tcl flow/common/procs.tcl
+
+# ---------------------------------------------------------------------------
+# Correlator tile
+# ---------------------------------------------------------------------------
+
+TILE := $(BUILD)/pdaf_tile
+TILE_NETLIST := $(TILE)/synth/pdaf_tile.v
+TILE_SETTINGS := nshift=$(NSHIFT)
+TILE_LAYOUT_ENV := FLOW_BLOCK=pdaf_tile FLOW_SDC=constraints/pdaf_tile.sdc FLOW_CORNER=SS \
+  FLOW_MACRO_LEFS= FLOW_MACRO_LIBS=
+SLVT_LEAK_PRICE := 0.04
+
+.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-views
+
+tile-synth: $(TILE_NETLIST)
+$(TILE_NETLIST): FORCE
+	$(call when_changed,$(TILE_RTL) constraints/pdaf_tile.sdc tools/synth.tcl,$(TILE_SETTINGS) leak=$(SLVT_LEAK_PRICE),\
+	  SYNTH_TOP=pdaf_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_tile.sdc \
+	  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_PARAMETERS="NSHIFT=$(NSHIFT)" SYNTH_BLACKBOXES= \
+	  SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= SYNTH_LEAK_PRICE=$(SLVT_LEAK_PRICE) \
+	  $(call synthesize,$(TILE)/logs/synth.log),$(TILE)/logs/synth.log)
+
+tile-floorplan: $(TILE)/1_floorplan.odb
+$(TILE)/1_floorplan.odb: $(TILE_NETLIST) FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/common/scan_swap.tcl flow/pdaf_tile/setup.tcl flow/pdaf_tile/floorplan.tcl flow/pdaf_tile/power_grid.tcl constraints/pdaf_tile.sdc,,\
+	  $(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_tile/floorplan.tcl,$(TILE)/logs/1_floorplan.log),$(TILE)/logs/1_floorplan.log)
+
+tile-place-global: $(TILE)/2_1_place_global.odb
+$(TILE)/2_1_place_global.odb: $(TILE)/1_floorplan.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/pdaf_tile/setup.tcl flow/pdaf_tile/place_global.tcl constraints/pdaf_tile.sdc,,\
+	  $(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_tile/place_global.tcl,$(TILE)/logs/2_1_place_global.log),$(TILE)/logs/2_1_place_global.log)
+
+$(TILE)/2_2_place_repair.odb: $(TILE)/2_1_place_global.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/setup.tcl flow/pdaf_tile/place_repair.tcl constraints/pdaf_tile.sdc,,\
+	  $(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_tile/place_repair.tcl,$(TILE)/logs/2_2_place_repair.log),$(TILE)/logs/2_2_place_repair.log)
+
+tile-place: $(TILE)/2_3_place_detail.odb
+$(TILE)/2_3_place_detail.odb: $(TILE)/2_2_place_repair.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/setup.tcl flow/pdaf_tile/place_detail.tcl constraints/pdaf_tile.sdc,,\
+	  $(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_tile/place_detail.tcl,$(TILE)/logs/2_3_place_detail.log),$(TILE)/logs/2_3_place_detail.log)
+
+# Views for the top: the abstract and one Liberty file a corner, each
+# corner in a session of its own and from the SDC without the port driver
+TILE_LEF := $(TILE)/views/pdaf_tile.lef
+TILE_LIB_SS := $(TILE)/views/pdaf_tile_SS.lib
+
+tile-views: $(TILE_LIB_SS)
+$(TILE_LIB_SS): $(TILE)/2_3_place_detail.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc,,\
+	  $(TILE_LAYOUT_ENV) SDC_NO_DRIVER=1 SDC_MODE=func FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(TILE_LEF) \
+	  $(call layout,flow/pdaf_tile/views.tcl,$(TILE)/logs/views_SS.log),$(TILE)/logs/views_SS.log)
+$(TILE_LEF): $(TILE_LIB_SS)
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+
+TOP := $(BUILD)/pdaf_top
+TOP_NETLIST := $(TOP)/synth/pdaf_top.v
+TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE_LEF)
+TOP_MACRO_LIBS := $(SRAM_LIBS) $(TILE_LIB_SS)
+TOP_LAYOUT_ENV := FLOW_BLOCK=pdaf_top FLOW_SDC=constraints/pdaf_top.sdc FLOW_CORNER=SS \
+  FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+
+.PHONY: top-synth top-floorplan top-place-global top-place
+
+top-synth: $(TOP_NETLIST)
+$(TOP_NETLIST): $(TILE_LIB_SS) FORCE
+	$(call when_changed,$(TOP_RTL) $(TILE_LIB_SS).hash constraints/pdaf_top.sdc tools/synth.tcl,leak=$(SLVT_LEAK_PRICE),\
+	  SYNTH_TOP=pdaf_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_top.sdc \
+	  SYNTH_SOURCES="$(TOP_RTL)" SYNTH_PARAMETERS= SYNTH_BLACKBOXES=pdaf_tile \
+	  SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(TOP_MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SLVT_LEAK_PRICE) \
+	  $(call synthesize,$(TOP)/logs/synth.log),$(TOP)/logs/synth.log)
+
+top-floorplan: $(TOP)/1_floorplan.odb
+$(TOP)/1_floorplan.odb: $(TOP_NETLIST) FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
+	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log),$(TOP)/logs/1_floorplan.log)
+
+top-place-global: $(TOP)/2_1_place_global.odb
+$(TOP)/2_1_place_global.odb: $(TOP)/1_floorplan.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/place_global.tcl constraints/pdaf_top.sdc,,\
+	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_top/place_global.tcl,$(TOP)/logs/2_1_place_global.log),$(TOP)/logs/2_1_place_global.log)
+
+$(TOP)/2_2_place_repair.odb: $(TOP)/2_1_place_global.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/place_repair.tcl constraints/pdaf_top.sdc,,\
+	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_top/place_repair.tcl,$(TOP)/logs/2_2_place_repair.log),$(TOP)/logs/2_2_place_repair.log)
+
+top-place: $(TOP)/2_3_place_detail.odb
+$(TOP)/2_3_place_detail.odb: $(TOP)/2_2_place_repair.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/place_detail.tcl constraints/pdaf_top.sdc,,\
+	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_top/place_detail.tcl,$(TOP)/logs/2_3_place_detail.log),$(TOP)/logs/2_3_place_detail.log)

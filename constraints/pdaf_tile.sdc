@@ -1,0 +1,99 @@
+# Correlator tile constraints (ps, fF)
+
+# Mode: func and shift hold the test inputs by case analysis, flow leaves
+# them free so that layout repairs both the functional and the shift paths
+if {[info exists ::env(SDC_MODE)]} {
+  set sdc_mode $::env(SDC_MODE)
+} else {
+  set sdc_mode flow
+}
+
+# Views of the placed tile are written without the port driver
+set sdc_driver 1
+if {[info exists ::env(SDC_NO_DRIVER)] && $::env(SDC_NO_DRIVER)} {
+  set sdc_driver 0
+}
+
+set core_period 888.89
+if {$sdc_mode eq "shift"} {
+  set core_period 10000.0
+}
+set ring_period 10000.0
+set crossing_bound 888.89
+
+# Clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Variation: 5% on cells, nets and clocks
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test inputs
+set test_inputs [get_ports {scan_en test_mode}]
+if {$sdc_mode eq "func"} {
+  # Hold scan and clock-gate test enables off in functional mode
+  set_case_analysis 0 $test_inputs
+} elseif {$sdc_mode eq "shift"} {
+  # Hold scan shift and clock-gate bypass on in shift mode
+  set_case_analysis 1 $test_inputs
+}
+
+# Port groups
+set core_inputs [get_ports {rst_core_n row_valid row_first cfg_apply row_left* row_right* scan_core_in*}]
+set core_outputs [get_ports {est_valid est_data* scan_core_out*}]
+set ring_inputs [get_ports {rst_ring_n ring_in_data* ring_in_valid scan_ring_in}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_ring_out}]
+
+# Loads and drivers: a feeder flop of the top drives each input through a
+# short spine wire, and each output drives one top flop
+set_load 2 [all_outputs]
+if {$sdc_driver} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
+
+# Port budgets between the levels. Every tile port is a flop at the tile's
+# edge and every top-side end is a feeder or collector flop in the spine,
+# so each boundary path is flop, wire, flop. Each side's own share is under
+# 150 ps at SS (clock to output about 55 ps, port buffer and up to 60 um of
+# spine wire), so each side is given 45% of the functional period (400 ps)
+# and keeps about 250 ps of margin. The minimum input delay of 0 takes the
+# top's side as a bare wire. The minimum output delay of -30 ps keeps the
+# tile's outputs still for 30 ps after the edge, the hold margin that the
+# paths between the levels keep in each level's own closure.
+set port_budget 400
+set output_hold_margin 30
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk_core]
+set ring_reference [at_mean_arrival clk_ring]
+
+set_input_delay {*}$core_reference -max $port_budget $core_inputs
+set_input_delay {*}$core_reference -min 0 $core_inputs
+set_output_delay {*}$core_reference -max $port_budget $core_outputs
+set_output_delay {*}$core_reference -min [expr {-$output_hold_margin}] $core_outputs
+
+set_input_delay {*}$ring_reference -max $port_budget $ring_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_inputs
+set_output_delay {*}$ring_reference -max $port_budget $ring_outputs
+set_output_delay {*}$ring_reference -min [expr {-$output_hold_margin}] $ring_outputs
+
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_reference -max $port_budget $test_inputs
+  set_input_delay {*}$core_reference -min 0 $test_inputs
+}
+
+# Crossings between clk_core and clk_ring
+# The clocks are asynchronous and every crossing passes a synchronizer or a
+# request and acknowledge handshake, so each path is bounded to one core
+# period for the synchronizer's settling time and has no hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Hold between asynchronous clocks has no meaning, see the bound above
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

@@ -1,0 +1,107 @@
+# Konstanz-PDAF top-level constraints (ps, fF)
+
+# Mode: func and shift hold the test inputs by case analysis, flow leaves
+# them free so that layout repairs both the functional and the shift paths
+if {[info exists ::env(SDC_MODE)]} {
+  set sdc_mode $::env(SDC_MODE)
+} else {
+  set sdc_mode flow
+}
+
+set core_period 888.89
+if {$sdc_mode eq "shift"} {
+  set core_period 10000.0
+}
+set ring_period 10000.0
+set crossing_bound 888.89
+
+# Clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Variation: 5% on cells, nets and clocks
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SRAMs: 10%, since their views are typical only
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# Test inputs
+set test_inputs [get_ports {scan_en test_mode}]
+if {$sdc_mode eq "func"} {
+  # Hold scan and clock-gate test enables off in functional mode
+  set_case_analysis 0 $test_inputs
+} elseif {$sdc_mode eq "shift"} {
+  # Hold scan shift and clock-gate bypass on in shift mode
+  set_case_analysis 1 $test_inputs
+}
+
+# Loads and drivers
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_outputs]
+set_load 10 [get_ports {m_axis_est_*}]
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk_core]
+set ring_reference [at_mean_arrival clk_ring]
+
+# Pixel stream, notch edges
+set pixel_inputs [get_ports {s_axis_pix_tdata* s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser}]
+set pixel_outputs [get_ports s_axis_pix_tready]
+set_input_delay {*}$core_reference -max 360 $pixel_inputs
+set_input_delay {*}$core_reference -min 0 $pixel_inputs
+set_output_delay {*}$core_reference -max 360 $pixel_outputs
+set_output_delay {*}$core_reference -min 0 $pixel_outputs
+
+# Estimate stream, west edge
+set estimate_inputs [get_ports m_axis_est_tready]
+set estimate_outputs [get_ports {m_axis_est_tdata* m_axis_est_tvalid m_axis_est_tlast m_axis_est_tuser}]
+set_input_delay {*}$core_reference -max 440 $estimate_inputs
+set_input_delay {*}$core_reference -min 0 $estimate_inputs
+set_output_delay {*}$core_reference -max 440 $estimate_outputs
+set_output_delay {*}$core_reference -min 0 $estimate_outputs
+
+# Scan chains, west edge, on the estimate stream's budget
+set scan_core_inputs [get_ports scan_core_in*]
+set scan_core_outputs [get_ports scan_core_out*]
+set_input_delay {*}$core_reference -max 440 $scan_core_inputs
+set_input_delay {*}$core_reference -min 0 $scan_core_inputs
+set_output_delay {*}$core_reference -max 440 $scan_core_outputs
+set_output_delay {*}$core_reference -min 0 $scan_core_outputs
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_reference -max 440 $test_inputs
+  set_input_delay {*}$core_reference -min 0 $test_inputs
+}
+
+# Configuration ring, west edge
+set ring_inputs [get_ports {ring_in_data* ring_in_valid scan_ring_in}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_ring_out}]
+set_input_delay {*}$ring_reference -max 4500 $ring_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_inputs
+set_output_delay {*}$ring_reference -max 4500 $ring_outputs
+set_output_delay {*}$ring_reference -min 0 $ring_outputs
+
+# Resets
+# Both resets are asynchronous at the pins and enter through sync_2ff, so
+# each is bounded to one core period and has no hold check
+set reset_inputs [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
+# Hold on an asynchronous input has no meaning, see the bound above
+set_false_path -hold -from $reset_inputs
+
+# Crossings between clk_core and clk_ring
+# The clocks are asynchronous and every crossing passes a synchronizer or a
+# request and acknowledge handshake, so each path is bounded to one core
+# period for the synchronizer's settling time and has no hold check
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Hold between asynchronous clocks has no meaning, see the bound above
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

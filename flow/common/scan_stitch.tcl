@@ -1,0 +1,112 @@
+# Scan chain stitch by location
+
+# Each entry of scan_chains names a clock, a scan input port and a scan
+# output port. The clock's scan flops are ordered along a serpentine over
+# bands of rows and cut into equal runs, one a chain. Every chain starts and
+# ends on a lockup latch clocked by the chain's clock port, so that shift
+# timing across the level's boundary does not depend on the skew between
+# the levels. SDFH has only QN, so every chain inverts once a flop.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set lockup_master [$db findMaster $scan_lockup_cell]
+set band [expr {round($scan_band_height * $dbu)}]
+
+# Group the scan flops by clock
+set flops_of [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    error "scan stitch: [$inst getName] is reached by [llength $clocks] clocks"
+  }
+  dict lappend flops_of [get_name [lindex $clocks 0]] $inst
+}
+
+# Return the place of a flop along the serpentine: its band, then x
+# rising in even bands and falling in odd ones
+proc serpentine_key {inst band} {
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  if {$row % 2} {
+    set x [expr {-$x}]
+  }
+  expr {$row * 1000000000 + $x}
+}
+
+# Return the net on an instance pin, made if the pin has none
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_${pin}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch each clock's chains
+foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
+  set chains [lsearch -all -inline -index 0 $scan_chains $clock]
+  if {![dict exists $flops_of $clock]} {
+    error "scan stitch: no scan flop on $clock"
+  }
+  set keyed [lmap inst [dict get $flops_of $clock] {list [serpentine_key $inst $band] $inst}]
+  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set count [llength $ordered]
+  set per_chain [expr {int(ceil(double($count) / [llength $chains]))}]
+  set clock_net [[$block findBTerm [get_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
+
+  set index 0
+  foreach chain $chains {
+    lassign $chain clock_name in_port out_port
+    set run [lrange $ordered [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    incr index
+    set label [regsub -all {[^A-Za-z0-9]+} $in_port _]
+
+    # Add the lockup latch at the head
+    set head [odb::dbInst_create $block $lockup_master scan_lockup_${label}head]
+    [$head findITerm CLK] connect $clock_net
+    [$head findITerm D] connect [[$block findBTerm $in_port] getNet]
+    set previous [odb::dbNet_create $block scan_${label}head]
+    [$head findITerm Q] connect $previous
+
+    # Thread the flops
+    foreach inst $run {
+      [$inst findITerm SI] connect $previous
+      set previous [net_of $inst QN]
+    }
+
+    # Add the lockup latch at the tail and hand its output to the port
+    set tail [odb::dbInst_create $block $lockup_master scan_lockup_${label}tail]
+    [$tail findITerm CLK] connect $clock_net
+    [$tail findITerm D] connect $previous
+    set out_term [$block findBTerm $out_port]
+    set old_net [$out_term getNet]
+    set out_net [odb::dbNet_create $block scan_${label}tail]
+    $out_term connect $out_net
+    [$tail findITerm Q] connect $out_net
+
+    # Drop the tie cell that drove the port in the RTL
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+
+    # Put the latches where their ends are
+    foreach {latch anchor} [list $head [lindex $run 0] $tail [lindex $run end]] {
+      lassign [$anchor getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+    }
+    puts "scan stitch: $in_port to $out_port, [llength $run] flops on $clock"
+  }
+}

@@ -1,0 +1,33 @@
+# Correlator tile settings
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set utilization 0.58
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+# Taps every 25 um keep every cell within the kit's 30 um of a tap
+set tap_distance 25
+
+# Pins on the spine edge, which is north in the tile's own frame
+set pin_edge top
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Routing and supply layers
+set signal_layers M2-M5
+set clock_layers M4-M5
+set supply_pin_layer M6
+
+# Placement
+set place_density 0.70
+
+# Scan: two core chains and one ring chain
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_band_height 5.4
+set scan_chains {
+  {clk_core scan_core_in[0] scan_core_out[0]}
+  {clk_core scan_core_in[1] scan_core_out[1]}
+  {clk_ring scan_ring_in scan_ring_out}
+}
