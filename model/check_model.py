@@ -174,6 +174,21 @@ def check_top():
     seen = sorted({(f["group"], f["malformed"]) for f in (model.unpack_output(w) for w, _, _ in out)})
     check("groups after the rules", seen, [(0, 0), (0, 1), (1, 0)])
 
+    # With every class 0 each output is its own raw estimate
+    stream = group(64) + group(48, tuser=False)
+    commit = dict(model.default_set(), beat=64, smooth_h=0, smooth_v=0)
+    out = model.top_run(stream, [commit])
+    columns = [w for w, _, _ in stream[64:]]
+    raw = [model.tile_row_fields(*model.row_samples(columns, row)) for row in range(model.ROWS)]
+    expected = []
+    for k in range(len(raw[0]) - 1, -1, -1):
+        for row in range(model.ROWS):
+            f = raw[row][k]
+            expected.append((f["depth"] if f["conf"] else 0, f["conf"], int(f["conf"] == 0), k, row, 1, 1))
+    got = [(f["depth"], f["conf"], f["zero_weight"], f["window"], f["row"], f["set"], f["group"])
+           for f in (model.unpack_output(w) for w, _, _ in out[40:])]
+    check("outputs equal raw estimates at class 0", got, expected)
+
 
 def main():
     check_shifts()

@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pdaf_model as model  # noqa: E402
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
 SUMMARY = []
 
 
@@ -308,11 +308,13 @@ Bits                   Field
 A case without commits holds one line of zeros and a count of 0. Every
 commit is placed at the first beat of a group that emits windows. For a
 commit with bit 42 set, the group before that beat is at least 1000 beats
-long, and no group that uses the set being overwritten is still in the block
-once that group has started. Send such a commit once the first beat of the
-group before it has been accepted, so the commit has the whole of that group
-to pass the ring and must be applied at the group named in the line. The expected words do not depend on stalls,
-so any pattern of ``TVALID`` and ``TREADY`` can be used with every case.
+long, and every group that uses the set being overwritten has left the block
+by the commit's group, provided the output is kept ready. Send such a commit
+once the first beat of the group before it has been accepted. The commit then
+has the whole of that group to pass the ring, and it must be applied at the
+group named in the line. The expected words do not depend on stalls, so any
+pattern of ``TVALID`` and ``TREADY`` can be used where no flowing commit is
+pending.
 
 Cases
 -----
@@ -343,17 +345,305 @@ def write_readme():
         handle.write("\n".join(lines))
 
 
+# Top cases
+def scene_pair(rng, columns, shift, envelope=1.0, noise=1.5, amplitude=220.0, width=4.0):
+    """Samples of one image row with a per-column shift and texture envelope."""
+    margin = 64
+    grid = np.arange(columns + 2 * margin)
+    texture = smooth_texture(rng, len(grid), width=width, amplitude=1.0, level=0.0)
+    envelope = np.broadcast_to(np.asarray(envelope, dtype=float), (columns,))
+    envelope = np.concatenate([np.full(margin, envelope[0]), envelope, np.full(margin, envelope[-1])])
+    texture = 512 + amplitude * envelope * texture
+    x = np.arange(columns) + margin
+    shift = np.broadcast_to(np.asarray(shift, dtype=float), (columns,))
+    left = sample(texture, x)
+    right = sample(texture, x - shift)
+    if noise:
+        left = np.clip(left + np.round(rng.normal(0, noise, columns)), 0, 1023).astype(int)
+        right = np.clip(right + np.round(rng.normal(0, noise, columns)), 0, 1023).astype(int)
+    return left, right
+
+
+def pack_group(rows, tuser=True, tlast=True):
+    """Beats of one group from eight (left, right) rows."""
+    columns = len(rows[0][0])
+    words = [0] * columns
+    for index, (left, right) in enumerate(rows):
+        for x in range(columns):
+            words[x] |= (int(left[x]) | int(right[x]) << 10) << (20 * index)
+    return [(w, int(tlast and x == columns - 1), int(tuser and x == 0)) for x, w in enumerate(words)]
+
+
+def stepped_shift(rng, columns, low=-12.0, high=12.0, steps=4):
+    edges = np.sort(rng.integers(16, max(17, columns - 16), steps))
+    values = rng.uniform(low, high, steps + 1)
+    return values[np.searchsorted(edges, np.arange(columns), side="right")]
+
+
+def textured_group(rng, columns, tuser=False, tlast=True, low=-12.0, high=12.0):
+    rows = [scene_pair(rng, columns, stepped_shift(rng, columns, low, high)) for _ in range(model.ROWS)]
+    return pack_group(rows, tuser, tlast)
+
+
+def make_commit(beat, edge_shift, smooth_h, smooth_v, noise, texture_min, flowing=False):
+    return {"beat": beat, "edge_shift": edge_shift, "smooth_h": smooth_h, "smooth_v": smooth_v,
+            "noise": list(noise), "texture_min": list(texture_min), "flowing": flowing}
+
+
+def pack_commit(commit):
+    word = (commit["beat"] | commit["edge_shift"] << 32 | commit["smooth_h"] << 36
+            | commit["smooth_v"] << 39 | int(commit["flowing"]) << 42)
+    for tile in range(model.ROWS):
+        word |= commit["noise"][tile] << (48 + 26 * tile)
+        word |= commit["texture_min"][tile] << (60 + 26 * tile)
+    return word
+
+
+def check_flowing_commits(commits, groups):
+    """Hold each flowing commit to the conditions under which its group is certain."""
+    for commit in commits:
+        if not commit["flowing"]:
+            continue
+        position = next(i for i, g in enumerate(groups) if g["start"] == commit["beat"])
+        before = groups[position - 1]
+        if before["beats"] < 1000:
+            sys.exit("commit at beat %d follows a group of only %d beats" % (commit["beat"], before["beats"]))
+        overwritten = 1 - before["set"]
+        users = [g for g in groups[:position] if g["set"] == overwritten and g["windows"]]
+        if users:
+            last = users[-1]
+            idle = commit["beat"] - last["start"] - last["beats"]
+            if idle < 8 * last["windows"] + 200:
+                sys.exit("commit at beat %d may find its set still in use" % commit["beat"])
+
+
+def write_top_case(name, stream, commits, note):
+    trace = model.new_trace()
+    outputs = model.top_run(stream, commits, trace)
+    check_flowing_commits(commits, trace["groups"])
+
+    folder = case_folder(name)
+    write_hex(os.path.join(folder, "sizes.hex"), [len(stream), len(outputs), len(commits)], 8)
+    write_hex(os.path.join(folder, "beats.hex"), [d | l << 160 | u << 161 for d, l, u in stream], 42)
+    write_hex(os.path.join(folder, "commits.hex"), [pack_commit(c) for c in commits] or [0], 64)
+    write_hex(os.path.join(folder, "estimates.hex"), [d | l << 64 | u << 65 for d, l, u in outputs], 17)
+    SUMMARY.append((name, len(stream), len(outputs), len(commits), note))
+
+    kept = [g for g in trace["groups"] if g["windows"]]
+    print("%-16s %6d beats %6d words %3d commits, %d groups with windows, %d dropped"
+          % (name, len(stream), len(outputs), len(commits), len(kept), len(trace["groups"]) - len(kept)))
+    print("  classes forward %s back %s vertical %s" % (trace["forward"], trace["back"], trace["vertical"]))
+    print("  zero weight %d, vertical restart %d, malformed groups %d"
+          % (trace["zero_weight"], trace["vertical_restart"], sum(g["malformed"] for g in kept)))
+    return trace
+
+
+def scene_frame(rng, columns, image_rows, objects, background=(-2.0, 2.0), envelopes=()):
+    """Rows of one frame: a sloped background with rectangular objects at other shifts."""
+    x = np.arange(columns)
+    rows = []
+    for y in range(image_rows):
+        shift = background[0] + (background[1] - background[0]) * x / columns + 0.4 * np.sin(y / 5.0)
+        for top, bottom, first, last, value in objects:
+            if top <= y <= bottom:
+                shift = np.where((x >= first) & (x <= last), value, shift)
+        envelope = np.ones(columns)
+        for top, bottom, first, last, value in envelopes:
+            if top <= y <= bottom:
+                envelope[first:last + 1] = value
+        rows.append(scene_pair(rng, columns, shift, envelope))
+    return rows
+
+
+def top_workload():
+    rng = np.random.default_rng(201)
+    columns = model.cmax()
+    objects = [(3, 20, 300, 700, 7.3), (10, 31, 1100, 1500, -5.6), (0, 12, 1700, 1900, 12.1),
+               (22, 31, 200, 350, -11.4), (14, 17, 820, 980, 3.2)]
+    envelopes = [(0, 5, 0, 250, 0.03), (26, 31, 1800, columns - 1, 0.0), (8, 11, 1000, 1090, 0.1)]
+    image = scene_frame(rng, columns, 32, objects, envelopes=envelopes)
+    stream = []
+    for group in range(4):
+        stream += pack_group(image[8 * group:8 * group + 8], tuser=group == 0)
+    write_top_case("top_workload", stream, [],
+                   "four full-width groups of a scene with objects at several depths, default parameters")
+
+
+def top_lengths():
+    rng = np.random.default_rng(202)
+    lengths = [model.cmax() - 16, 24, model.cmax(), 504, 504, 504, 32, 40, 32, 40, 32]
+    stream = []
+    for index, length in enumerate(lengths):
+        stream += textured_group(rng, length, tuser=index == 0)
+    write_top_case("top_lengths", stream, [],
+                   "groups of 2056, 24, 2072, three of 504, then 32 and 40 beats in one frame")
+
+
+def top_malformed():
+    rng = np.random.default_rng(203)
+    stream = textured_group(rng, 264, tuser=True)
+
+    # Length off the multiple of 8, and a group too short for a window
+    stream += textured_group(rng, 300)
+    stream += textured_group(rng, 20)
+
+    # No TLAST by the last beat of a full-width group
+    long_group = textured_group(rng, model.cmax() + 29, tlast=False)
+    long_group[-1] = (long_group[-1][0], 1, 0)
+    stream += long_group
+    stream += textured_group(rng, 96)
+
+    # TUSER in mid-group, then TUSER and TLAST on one beat
+    cut = textured_group(rng, 200)
+    cut[144] = (cut[144][0], 0, 1)
+    stream += cut
+    stream += textured_group(rng, 1, tuser=True)
+    stream += textured_group(rng, 64)
+    stream += textured_group(rng, 40)
+    stream += textured_group(rng, 33)
+    write_top_case("top_malformed", stream, [],
+                   "length 300, 20 beats, no TLAST by beat 2072, TUSER in mid-group, "
+                   "TUSER with TLAST, length 33")
+
+
+def top_one_window():
+    rng = np.random.default_rng(204)
+    stream = []
+    for index in range(40):
+        stream += textured_group(rng, model.cmin(), tuser=index == 0, low=-4.0, high=4.0)
+    write_top_case("top_one_window", stream, [], "forty one-window groups of 32 beats in one frame")
+
+
+def top_vertical():
+    rng = np.random.default_rng(205)
+    objects = [(2, 13, 100, 400, 4.2), (9, 30, 600, 900, -3.1)]
+    stream = []
+    for frame, lengths in enumerate(([40, 1040, 264], [520, 1040])):
+        columns = max(lengths)
+        image = scene_frame(rng, columns, 8 * len(lengths), objects, background=(-1.0, 1.0))
+        for group, length in enumerate(lengths):
+            rows = [(left[:length], right[:length]) for left, right in image[8 * group:8 * group + 8]]
+            stream += pack_group(rows, tuser=group == 0)
+    write_top_case("top_vertical", stream, [],
+                   "a frame of 40, 1040 and 264 beats, then a frame of 520 and 1040 beats")
+
+
+# Every window of this period-24 pattern has depth 31 and confidence 4 at NOISE 4082
+STEADY_LEFT = [621, 382, 551, 524, 499, 447, 489, 483, 522, 351, 379, 369,
+               528, 446, 487, 443, 604, 475, 495, 504, 513, 544, 522, 537]
+STEADY_RIGHT = [536, 528, 528, 532, 512, 496, 493, 468, 487, 489, 436, 479,
+                493, 490, 512, 481, 474, 473, 481, 525, 435, 518, 521, 533]
+STEADY_NOISE = 4082
+
+
+def top_weights():
+    rng = np.random.default_rng(206)
+    columns = model.cmax()
+    # Rotate the pattern so that every window sees the phases it has at NSHIFT 32
+    rotation = model.half_range() - 16
+    pattern_left = np.resize(np.roll(STEADY_LEFT, -rotation), columns)
+    pattern_right = np.resize(np.roll(STEADY_RIGHT, -rotation), columns)
+    flat = np.full(columns, 512)
+    steady = model.tile_row_fields(pattern_left, pattern_right, STEADY_NOISE, 64)
+    if any((f["depth"], f["conf"]) != (31, 4) for f in steady if not f["partial"]):
+        if model.NSHIFT == 32:
+            sys.exit("top_weights: the steady pattern no longer gives depth 31 and confidence 4")
+        print("  note: the steady pattern does not give depth 31 and confidence 4 at this NSHIFT")
+
+    # Steady run after flat windows, from the start, and between flat regions
+    rows = []
+    for first, last in ((160, columns), (480, columns), (0, columns), (160, 1200)):
+        left, right = flat.copy(), flat.copy()
+        left[first:last] = pattern_left[first:last]
+        right[first:last] = pattern_right[first:last]
+        rows.append((left, right))
+
+    # Low texture, a row that never passes the texture test, and sparse texture
+    rows.append(scene_pair(rng, columns, stepped_shift(rng, columns, -3, 3), amplitude=3.0))
+    rows.append(scene_pair(rng, columns, 1.5))
+    envelope = (np.arange(columns) // 200 % 2).astype(float)
+    rows.append(scene_pair(rng, columns, stepped_shift(rng, columns, -8, 8), envelope))
+    rows.append(scene_pair(rng, columns, -2.5, amplitude=12.0))
+    stream = pack_group(rows, tuser=True)
+
+    # Flat columns across all rows, with far depths around them
+    length = 1040
+    envelope = np.ones(length)
+    envelope[400:640] = 0.0
+    rows = [scene_pair(rng, length, -9.0 + r, envelope, noise=0) for r in range(model.ROWS)]
+    second = len(stream)
+    stream += pack_group(rows, tuser=False)
+
+    # Texture around the threshold in every row
+    third = len(stream)
+    rows = [scene_pair(rng, 264, rng.uniform(-6, 6), amplitude=rng.uniform(1.0, 6.0)) for _ in range(model.ROWS)]
+    stream += pack_group(rows, tuser=False)
+
+    commits = [
+        make_commit(0, 15, 7, 7, [STEADY_NOISE] * 4 + [64, 64, 2000, 0], [64] * 4 + [200, 16383, 64, 300]),
+        make_commit(second, 4, 3, 2, [64] * 8, [64] * 8),
+        make_commit(third, 1, 7, 7, [0, 64, 500, 4095, 64, 64, 1, 64], [64, 80, 100, 120, 150, 40, 60, 0]),
+    ]
+    trace = write_top_case("top_weights", stream, commits,
+                           "steady confidence 4 and depth 31 at SMOOTH_H 7, flat and low-texture regions, "
+                           "zero weights")
+    if not trace["zero_weight"]:
+        sys.exit("top_weights: no zero-weight output")
+
+
+def top_commit():
+    rng = np.random.default_rng(207)
+    lengths = [64, 264, 64, 1040, 264, 64, 1040, 264, 64]
+    starts = list(np.cumsum([0] + lengths[:-1]))
+    stream = []
+    for index, length in enumerate(lengths):
+        stream += textured_group(rng, length, tuser=index == 0)
+    commits = [
+        make_commit(int(starts[1]), 2, 5, 1, [0, 100, 200, 400, 800, 1600, 3200, 4095],
+                    [0, 16383, 50, 100, 150, 200, 250, 300]),
+        make_commit(int(starts[4]), 6, 2, 6, [4095, 3000, 2000, 1000, 500, 250, 125, 1],
+                    [400, 300, 200, 100, 0, 1, 2, 3], flowing=True),
+        make_commit(int(starts[7]), 0, 7, 4, [7, 77, 777, 1777, 2777, 3777, 70, 700],
+                    [16383, 1000, 10, 90, 900, 9000, 64, 65], flowing=True),
+    ]
+    write_top_case("top_commit", stream, commits,
+                   "three commits of all nine nodes, two of them while the stream flows")
+
+
+def top_edges():
+    rng = np.random.default_rng(208)
+    columns = 1040
+    x = np.arange(columns)
+    stream = []
+    for group in range(2):
+        base = stepped_shift(rng, columns, -6, 6, steps=24)
+        base += np.repeat(rng.choice([0.0, 0.1, 0.2, 0.45, 0.7], columns // 40 + 1), 40)[:columns]
+        slope = np.repeat(rng.choice([0.0, 0.1, 0.2, 0.35, 0.55, 0.8, 1.5], columns // 64 + 1), 64)[:columns]
+        rows = [scene_pair(rng, columns, base + slope * (r - 3.5) + 0.3 * group, noise=0.5) for r in range(model.ROWS)]
+        stream += pack_group(rows, tuser=group == 0)
+    commits = [make_commit(0, 3, 7, 7, [64] * 8, [64] * 8)]
+    trace = write_top_case("top_edges", stream, commits,
+                           "depth steps of many sizes along and across rows at SMOOTH_H and SMOOTH_V 7")
+    for name in ("forward", "back", "vertical"):
+        if 0 in trace[name]:
+            sys.exit("top_edges: the %s pass misses an edge class" % name)
+
+
 def main():
+    global CASES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--nshift", type=int, default=model.NSHIFT)
     parser.add_argument("--only", help="generate only cases whose name starts with this")
+    parser.add_argument("--output", default=CASES, help="folder for the cases")
     options = parser.parse_args()
     if options.nshift % 2 or not 24 <= options.nshift <= 40:
         parser.error("NSHIFT must be even, 24 to 40")
     model.NSHIFT = options.nshift
+    CASES = options.output
     print("NSHIFT %d, CMIN %d, CMAX %d" % (model.NSHIFT, model.cmin(), model.cmax()))
 
-    for generate in (tile_random, tile_shifted, tile_edges, tile_config, tile_rows):
+    for generate in (tile_random, tile_shifted, tile_edges, tile_config, tile_rows, top_workload, top_lengths,
+                     top_malformed, top_one_window, top_vertical, top_weights, top_commit, top_edges):
         if options.only and not generate.__name__.startswith(options.only):
             continue
         generate()
