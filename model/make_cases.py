@@ -247,7 +247,12 @@ regenerate them, run::
 
 The generator uses fixed seeds, so the files only change when the model or
 the generator changes. The cases below were generated at ``NSHIFT = {nshift}``
-(``--nshift`` selects another value).
+(``--nshift`` selects another value, and ``--output`` another folder).
+
+The generator stops with an error when a case loses the property it was built
+for. It checks the depth of ``tile_shifted`` against the applied shifts, the
+steady run and the zero weights of ``top_weights``, every edge class in each
+pass of ``top_edges``, and the margins of every flowing commit.
 
 Every file holds one value a line in lowercase hexadecimal without a prefix,
 ready for ``$readmemh``. Each case has a ``sizes.hex`` whose three lines give

@@ -165,7 +165,6 @@ class Group:
         self.columns = []
         self.malformed = False
         self.reasons = set()
-        self.commit = None
 
 
 def split_groups(beats):
@@ -235,7 +234,7 @@ def default_set():
 
 def new_trace():
     return {"forward": [0] * 8, "back": [0] * 8, "vertical": [0] * 8, "zero_weight": 0,
-            "saturated": 0, "vertical_restart": 0, "groups": []}
+            "vertical_restart": 0, "groups": []}
 
 
 # Top: whole block
@@ -269,7 +268,8 @@ def top_run(beats, commits=(), trace=None):
         count = window_count(len(group.columns))
         if trace is not None:
             trace["groups"].append({"start": group.start, "beats": len(group.columns), "windows": count,
-                                    "malformed": group.malformed, "set": current_set,
+                                    "malformed": group.malformed, "reasons": sorted(group.reasons),
+                                    "set": current_set,
                                     "index": group_index if count else None})
         if count == 0:
             continue
@@ -348,8 +348,6 @@ def top_run(beats, commits=(), trace=None):
                 if trace is not None:
                     trace["zero_weight"] += zero_weight
                     trace["vertical_restart"] += int(fresh)
-                    if state[1] and abs((2 * abs(state[0]) + state[1]) // (2 * state[1])) > 32767:
-                        trace["saturated"] += 1
             row7[k] = (state, raw[7][k]["depth"])
 
         previous = {"count": count, "row7": row7}
