@@ -29,4 +29,54 @@ module pdaf_tile #(
   output logic        scan_ring_out
 );
 
+  logic             core_rst_n;
+  logic             row_set;
+  logic [1:0][11:0] cfg_noise;
+  logic [1:0][13:0] cfg_texture_min;
+  logic             current_set;
+  logic [8:0]       row_windows;
+
+  // Datapath
+  tile_datapath #(
+    .NSHIFT (NSHIFT)
+  ) u_datapath (
+    .clk_core        (clk_core),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .row_valid       (row_valid),
+    .row_first       (row_first),
+    .row_left        (row_left),
+    .row_right       (row_right),
+    .row_set         (row_set),
+    .cfg_noise       (cfg_noise),
+    .cfg_texture_min (cfg_texture_min),
+    .est_valid       (est_valid),
+    .est_data        (est_data),
+    .current_set     (current_set),
+    .row_windows     (row_windows)
+  );
+
+  // Ring node, parameter sets and resets
+  tile_control u_control (
+    .clk_core        (clk_core),
+    .clk_ring        (clk_ring),
+    .rst_core_n      (rst_core_n),
+    .rst_ring_n      (rst_ring_n),
+    .core_rst_n      (core_rst_n),
+    .cfg_apply       (cfg_apply),
+    .row_set         (row_set),
+    .cfg_noise       (cfg_noise),
+    .cfg_texture_min (cfg_texture_min),
+    .current_set     (current_set),
+    .row_windows     (row_windows),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid)
+  );
+
+  // Tie the scan outputs low until the chains are stitched after placement
+  assign scan_core_out = 2'b00;
+  assign scan_ring_out = 1'b0;
+
 endmodule
