@@ -289,7 +289,9 @@ carry-save addition and a full add, and is a loop, so it is not pipelined.
 
 Without the 7-bit residue, a state of 0 with a steady input of confidence 4
 and depth 31 at ``e = 7`` would never move, because ``(4 * 31) >>> 7`` is 0.
-With it the state reaches the input within a few hundred updates.
+With it ``SN`` reaches the input exactly after 689 updates and ``SC`` after
+about 270. Because ``SN / SC`` is a weighted mean of raw depths, the
+normalizer's saturation is reached only by direct tests of the divide.
 
 Forward pass
 ~~~~~~~~~~~~
@@ -370,7 +372,8 @@ Bits      Field
 ========  ======================================================
 
 ``m_axis_est_tlast`` marks the last word of each group (window 0, row 7).
-``m_axis_est_tuser`` marks the first word of the first group of a frame.
+``m_axis_est_tuser`` marks the first word of every group with group index 0,
+that is of the first group of each frame.
 
 Group rules
 ~~~~~~~~~~~
@@ -395,7 +398,21 @@ first beat             frame and group.
 
 Each group with at least one window takes the next group index of its frame,
 from 0. ``TUSER`` restarts the count even when its group is dropped, and the
-next group with a window is then the frame's first.
+next group with a window is then the frame's first. The first group after a
+core reset starts a frame whether or not it carries ``TUSER``.
+
+Further rules, which the reference model follows:
+
+- When ``TUSER`` cuts a group short, the cut group is ``malformed`` and the
+  group that the ``TUSER`` beat starts is not.
+- A ``TUSER`` beat in the discarded tail of an overlong group ends the tail
+  and starts a new frame and group.
+- A commit applied at the first beat of a group that is then dropped as short
+  still switches the parameter set.
+- The tile emits every window that completes within its row. The input stage
+  never lets a row grow beyond ``CMAX`` beats.
+- Edge classes use the raw ``DEPTH`` of range-edge and zero-confidence
+  windows like any other.
 
 Memories
 --------
