@@ -119,7 +119,7 @@ TILE_LIB_SS := $(TILE)/views/pdaf_tile_SS.lib
 tile-views: $(TILE_LIB_SS)
 $(TILE_LIB_SS): $(TILE)/2_3_place_detail.odb FORCE
 	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc,,\
-	  $(TILE_LAYOUT_ENV) SDC_NO_DRIVER=1 SDC_MODE=func FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(TILE_LEF) \
+	  $(TILE_LAYOUT_ENV) SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(TILE_LEF) \
 	  $(call layout,flow/pdaf_tile/views.tcl,$(TILE)/logs/views_SS.log),$(TILE)/logs/views_SS.log)
 $(TILE_LEF): $(TILE_LIB_SS)
 

@@ -46,9 +46,10 @@ if {$sdc_mode eq "func"} {
 
 # Port groups
 set core_inputs [get_ports {rst_core_n row_valid row_first cfg_apply row_left* row_right* scan_core_in*}]
-set core_outputs [get_ports {est_valid est_data* scan_core_out*}]
+set core_outputs [get_ports {est_valid est_data*}]
 set ring_inputs [get_ports {rst_ring_n ring_in_data* ring_in_valid scan_ring_in}]
-set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_ring_out}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
+set scan_outputs [get_ports {scan_core_out* scan_ring_out}]
 
 # Loads and drivers: a feeder flop of the top drives each input through a
 # short spine wire, and each output drives one top flop
@@ -82,6 +83,14 @@ set_input_delay {*}$ring_reference -max $port_budget $ring_inputs
 set_input_delay {*}$ring_reference -min 0 $ring_inputs
 set_output_delay {*}$ring_reference -max $port_budget $ring_outputs
 set_output_delay {*}$ring_reference -min [expr {-$output_hold_margin}] $ring_outputs
+
+# Scan outputs leave a lockup latch that opens on the falling edge, so
+# they have half a period less than the other outputs
+set scan_output_budget 200
+set_output_delay {*}$core_reference -max $scan_output_budget [get_ports scan_core_out*]
+set_output_delay {*}$core_reference -min [expr {-$output_hold_margin}] [get_ports scan_core_out*]
+set_output_delay {*}$ring_reference -max $scan_output_budget [get_ports scan_ring_out]
+set_output_delay {*}$ring_reference -min [expr {-$output_hold_margin}] [get_ports scan_ring_out]
 
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_reference -max $port_budget $test_inputs

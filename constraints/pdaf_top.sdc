@@ -68,12 +68,14 @@ set_input_delay {*}$core_reference -min 0 $estimate_inputs
 set_output_delay {*}$core_reference -max 440 $estimate_outputs
 set_output_delay {*}$core_reference -min 0 $estimate_outputs
 
-# Scan chains, west edge, on the estimate stream's budget
+# Scan chains, west edge. Inputs take the estimate stream's budget. The
+# outputs leave the tiles' lockup latches, which open on the falling edge,
+# so they keep 100 ps outside for half a period's less time inside.
 set scan_core_inputs [get_ports scan_core_in*]
 set scan_core_outputs [get_ports scan_core_out*]
 set_input_delay {*}$core_reference -max 440 $scan_core_inputs
 set_input_delay {*}$core_reference -min 0 $scan_core_inputs
-set_output_delay {*}$core_reference -max 440 $scan_core_outputs
+set_output_delay {*}$core_reference -max 100 $scan_core_outputs
 set_output_delay {*}$core_reference -min 0 $scan_core_outputs
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_reference -max 440 $test_inputs

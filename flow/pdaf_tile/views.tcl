@@ -1,0 +1,10 @@
+# Correlator tile views for the top
+
+source flow/common/open.tcl
+
+# Write the abstract and this corner's timing model. The SDC is read
+# without the port driver, which would else count into every arc.
+estimate_parasitics -placement
+write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
+write_timing_model -library_name pdaf_tile_$corner -cell_name pdaf_tile $output
+puts "views: [file tail $::env(FLOW_LEF)] and [file tail $output] from [file tail $::env(FLOW_INPUT)]"

@@ -1,0 +1,97 @@
+# Konstanz-PDAF top-level floorplan
+
+source flow/common/open.tcl
+source flow/common/procs.tcl
+source flow/pdaf_top/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+# Find the macros by master name
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set tiles [instances_of $tile_master]
+set banks [instances_of $bank_master]
+set states [instances_of $state_master]
+if {[llength $tiles] != 8 || [llength $banks] != 16 || [llength $states] != 2} {
+  error "top floorplan: found [llength $tiles] tiles, [llength $banks] bank and [llength $states] state SRAMs, not 8, 16 and 2"
+}
+
+set tile_master_ref [$db findMaster $tile_master]
+set tile_width [expr {double([$tile_master_ref getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master_ref getHeight]) / $dbu}]
+set bank_master_ref [$db findMaster $bank_master]
+set bank_width [expr {double([$bank_master_ref getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master_ref getHeight]) / $dbu}]
+set state_master_ref [$db findMaster $state_master]
+set state_width [expr {double([$state_master_ref getWidth]) / $dbu}]
+
+# Size the L. Utilization counts cells, taps and macros over the L without
+# the notch; taps are taken as 1.5% of the cells until they are placed.
+set notch_share [expr {$notch_width_share * $notch_height_share}]
+set filled [expr {[cell_area_with_scan] * 1.015 + [macro_area]}]
+set l_area [expr {$filled / $utilization}]
+set side [expr {sqrt($l_area / (1.0 - $notch_share))}]
+
+# The south arm holds the tile rows and the spine below the notch; the
+# west arm holds both bank rows, their channels and the state SRAMs
+set tile_row_width [expr {4 * $tile_width + 3 * $tile_channel}]
+set bank_row_width [expr {8 * $bank_width + 5 * $sram_pin_channel}]
+set min_width [expr {max($tile_row_width, ($bank_row_width + 2 * $sram_pin_channel + 2 * $state_width) / (1.0 - $notch_width_share))}]
+set min_height [expr {max((2 * $tile_height + $spine_height + $input_stage_height) / (1.0 - $notch_height_share), \
+                         (2 * $bank_height + $bank_band + $sram_halo) / $notch_height_share)}]
+set core_width [expr {max($side, $min_width)}]
+set core_height [expr {max($l_area / (1.0 - $notch_share) / $core_width, $min_height)}]
+set core_width [round_up $core_width $site_width]
+set core_height [round_up $core_height [expr {2 * $row_height}]]
+set notch_x [round_up [expr {(1.0 - $notch_width_share) * $core_width}] $site_width]
+set notch_y [round_up [expr {(1.0 - $notch_height_share) * $core_height}] $row_height]
+
+# Lay the die and core as the same L, the core inset by the margin
+set m $core_margin
+set die_width [expr {$core_width + 2 * $m}]
+set die_height [expr {$core_height + 2 * $m}]
+set die_notch_x [expr {$notch_x + $m}]
+set die_notch_y [expr {$notch_y + $m}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width 0 $die_width $die_notch_y $die_notch_x $die_notch_y $die_notch_x $die_height 0 $die_height] \
+  -core_area [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$die_notch_y - $m}] \
+    [expr {$die_notch_x - $m}] [expr {$die_notch_y - $m}] [expr {$die_notch_x - $m}] [expr {$die_height - $m}] $m [expr {$die_height - $m}]]
+set core_l_area [expr {$core_width * $core_height - ($core_width - $notch_x + $m) * ($core_height - $notch_y + $m)}]
+puts [format "top floorplan: die %.2f x %.2f um, notch from x %.2f y %.2f, L core %.0f um2 for %.0f um2 of cells and macros" \
+  $die_width $die_height $die_notch_x $die_notch_y $core_l_area $filled]
+
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Block every routing layer over the notch. The blockage stands 0.2 um
+# off the notch edges, so that the pixel pins on them keep their spacing.
+set notch_inset 0.2
+set notch_box [list [expr {round(($die_notch_x + $notch_inset) * $dbu)}] [expr {round(($die_notch_y + $notch_inset) * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch_box
+  }
+}
+
+source flow/pdaf_top/macros.tcl
+
+# Cut rows around the macros and place the taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $tile_halo -halo_width_y $tile_halo
+puts [format "top floorplan: utilization over the L %.1f%%" \
+  [expr {100.0 * ([cell_area_with_scan] + [macro_area]) / $core_l_area}]]
+
+source flow/pdaf_top/pins.tcl
+source flow/pdaf_top/power_grid.tcl
+
+save_stage $output

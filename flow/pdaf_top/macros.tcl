@@ -1,0 +1,77 @@
+# Konstanz-PDAF macro placement
+
+# Place one macro at a core-relative place in microns, fixed
+proc place_fixed {inst x y orientation} {
+  global core_margin
+  place_macro -macro_name [$inst getName] -location [list [expr {$x + $core_margin}] [expr {$y + $core_margin}]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %s %s at %.2f %.2f" [$inst getName] $orientation [expr {$x + $core_margin}] [expr {$y + $core_margin}]]
+}
+
+# Keep cells off the strip in front of a pin edge, a core-relative box.
+# The blockage is soft, so that the taps of the rows below it stay legal.
+proc keep_out {x1 y1 x2 y2} {
+  global core_margin
+  create_blockage -soft -region [list [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}] \
+    [expr {$x2 + $core_margin}] [expr {$y2 + $core_margin}]]
+}
+
+# Tiles, found by the index in their path (escaped brackets taken as plain). Tile i of the feeders stands in column i of the lower row for
+# 0 to 3 and in column 7 - i of the upper row for 4 to 7, so the ring
+# runs along the spine and back. The lower row is R0 and the upper row MX,
+# so every spine edge (north in the tile's frame) faces the spine.
+set spine_bottom $tile_height
+set spine_top [expr {$tile_height + $spine_height}]
+foreach inst $tiles {
+  if {![regexp $tile_index_pattern [string map {\\ {}} [$inst getName]] -> index]} {
+    error "macros: no tile index in [$inst getName]"
+  }
+  set column [expr {$index < 4 ? $index : 7 - $index}]
+  set x [expr {$column * ($tile_width + $tile_channel)}]
+  if {$index < 4} {
+    place_fixed $inst $x 0 R0
+    keep_out $x $spine_bottom [expr {$x + $tile_width}] [expr {$spine_bottom + $tile_pin_keepout}]
+  } else {
+    place_fixed $inst $x $spine_top MX
+    keep_out $x [expr {$spine_top - $tile_pin_keepout}] [expr {$x + $tile_width}] $spine_top
+  }
+}
+
+# Bank SRAMs. Row r of bank b sits in column r of bank b's row. Even
+# columns are R0 with their pins west, odd columns MY with their pins east,
+# so each pair stands back to back and every pin edge faces a channel that
+# it shares with the next pair.
+set bank0_y [expr {$core_height - $bank_height}]
+set bank1_y [expr {$bank0_y - $bank_band - $bank_height}]
+foreach inst $banks {
+  if {![regexp $bank_index_pattern [string map {\\ {}} [$inst getName]] -> row bank]} {
+    error "macros: no row and bank in [$inst getName]"
+  }
+  set pair [expr {$row / 2}]
+  set x [expr {$sram_pin_channel + $pair * (2 * $bank_width + $sram_pin_channel) + ($row % 2) * $bank_width}]
+  set y [expr {$bank == 0 ? $bank0_y : $bank1_y}]
+  if {$row % 2} {
+    place_fixed $inst $x $y MY
+    keep_out [expr {$x + $bank_width}] $y [expr {$x + $bank_width + $sram_pin_keepout}] [expr {$y + $bank_height}]
+  } else {
+    place_fixed $inst $x $y R0
+    keep_out [expr {$x - $sram_pin_keepout}] $y $x [expr {$y + $bank_height}]
+  }
+}
+
+# State SRAMs, back to back east of bank 1, beside the vertical pass, which
+# the placer draws to them. The western one faces the channel of bank 1's
+# last SRAM, the eastern one the inner corner.
+set bank_row_end [expr {$sram_pin_channel + 4 * (2 * $bank_width + $sram_pin_channel) - $sram_pin_channel}]
+set state_x [expr {$bank_row_end + $sram_pin_channel}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $states] orientation {R0 MY} {
+  set x [expr {$orientation eq "R0" ? $state_x : $state_x + $state_width}]
+  place_fixed $inst $x $bank1_y $orientation
+  if {$orientation eq "R0"} {
+    keep_out [expr {$x - $sram_pin_keepout}] $bank1_y $x [expr {$bank1_y + [[$inst getMaster] getHeight] / double($dbu)}]
+  } else {
+    keep_out [expr {$x + $state_width}] $bank1_y [expr {$x + $state_width + $sram_pin_keepout}] \
+      [expr {$bank1_y + [[$inst getMaster] getHeight] / double($dbu)}]
+  }
+}

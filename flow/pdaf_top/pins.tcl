@@ -1,0 +1,49 @@
+# Konstanz-PDAF pin placement
+
+# Return the coordinate of the nearest routing track of a layer
+proc on_track {value layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  if {$axis eq "x"} {
+    set origin [lindex [$grid getGridPatternX 0] 0]
+    set step [lindex [$grid getGridPatternX 0] 2]
+  } else {
+    set origin [lindex [$grid getGridPatternY 0] 0]
+    set step [lindex [$grid getGridPatternY 0] 2]
+  }
+  expr {($origin + round(($value * $dbu - $origin) / double($step)) * $step) / double($dbu)}
+}
+
+# Pixel stream on the notch edges, from the inner corner outwards: the
+# handshake first, then the data bits in order, the first half north along
+# the notch's west edge and the rest east along its south edge
+set pixel_ports [concat {s_axis_pix_tready s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser} \
+  [lsort -dictionary [lmap port [get_ports s_axis_pix_tdata*] {get_name $port}]]]
+set half [expr {([llength $pixel_ports] + 1) / 2}]
+set index 0
+foreach port $pixel_ports {
+  set step [expr {$core_margin + ($index % $half + 1) * $pixel_pin_pitch}]
+  if {$index < $half} {
+    set y [on_track [expr {$die_notch_y + $step}] $pin_layer_horizontal y]
+    place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [expr {$die_notch_x - 0.1}] $y] \
+      -pin_size {0.2 0.064}
+  } else {
+    set x [on_track [expr {$die_notch_x + $step}] $pin_layer_vertical x]
+    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x [expr {$die_notch_y - 0.1}]] \
+      -pin_size {0.064 0.2}
+  }
+  incr index
+}
+
+# Clocks on the west edge at the spine's height
+set spine_middle [expr {$core_margin + $tile_height + $spine_height / 2}]
+place_pin -pin_name clk_core -layer $pin_layer_horizontal \
+  -location [list 0.1 [on_track $spine_middle $pin_layer_horizontal y]] -pin_size {0.2 0.064}
+place_pin -pin_name clk_ring -layer $pin_layer_horizontal \
+  -location [list 0.1 [on_track [expr {$spine_middle + $clock_pin_spacing}] $pin_layer_horizontal y]] -pin_size {0.2 0.064}
+
+# Estimate stream, ring, scan, test and reset pins on the west edge
+set west_ports [get_ports {m_axis_est_* ring_* scan_* test_mode rst_core_n rst_ring_n}]
+set_io_pin_constraint -region left:* -pin_names $west_ports
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 \
+  -min_distance 4 -min_distance_in_tracks

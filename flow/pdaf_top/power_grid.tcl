@@ -1,0 +1,38 @@
+# Konstanz-PDAF power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, M5 and M6 straps over the top's own rows, M7 straps that also
+# cross the tiles' M6 pins, and the M8 and M9 mesh that the chip feeds.
+# The top's share of the drop is 2.5%, taken from the bumps on a 50 um
+# pitch, so M8 and M9 carry wide straps at 21.6 um (80 rows).
+set strap_pitch [expr {40 * $row_height}]
+set mesh_pitch [expr {80 * $row_height}]
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cut pitches keep the V6 and V8 arrays within the kit's spacing rules
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: their M6 supply pins meet the M7 straps above them
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo $tile_halo
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their M4 supply pins meet the M5 straps above them
+define_pdn_grid -name srams -macro -cells [list $bank_master $state_master] -voltage_domains CORE -halo $sram_halo
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen

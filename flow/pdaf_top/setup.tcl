@@ -1,0 +1,50 @@
+# Konstanz-PDAF top-level settings
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set utilization 0.52
+set core_margin 2.16
+set tap_cell TAPCELL_ASAP7_75t_L
+# Taps every 25 um keep every cell within the kit's 30 um of a tap
+set tap_distance 25
+
+# The PHY's notch at the northeast corner, as shares of the bounding box
+set notch_width_share 0.35
+set notch_height_share 0.40
+
+# Tiles: two rows of four in the south arm, spine edges facing the spine
+set tile_master pdaf_tile
+set tile_index_pattern {g_tile\[(\d+)\]}
+set tile_channel 10.8
+set spine_height 21.6
+set tile_halo 1.08
+set tile_pin_keepout 2.16
+# Room between the upper tile row and the notch's south edge for the input
+# stage, which sits at the inner corner of the L
+set input_stage_height 10.8
+
+# Bank SRAMs: bank 0 along the north edge, bank 1 below it, rows 0 to 7
+# from west to east in back-to-back pairs
+set bank_master fakeram_256x64
+set bank_index_pattern {g_row\[(\d+)\]\.g_bank\[(\d+)\]}
+set state_master fakeregfile_128x64
+set sram_pin_channel 15.12
+set sram_halo 1.08
+set sram_pin_keepout 2.16
+# Band between the bank rows for the passes and the normalizer
+set bank_band 21.6
+
+# Pins
+set pixel_pin_pitch 0.864
+set pin_layer_horizontal M6
+set pin_layer_vertical M7
+set clock_pin_spacing 2.16
+
+# Routing and supply layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.65
