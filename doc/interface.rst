@@ -148,8 +148,8 @@ Top ``STATUS``:
 Bit    Meaning
 =====  ========================================================================
 0      a group had a length that is not a multiple of 8 (sticky)
-1      a group had fewer than 32 beats and was dropped (sticky)
-2      a group had no ``TLAST`` by its 2072nd beat (sticky)
+1      a group had fewer than 40 beats and was dropped (sticky)
+2      a group had no ``TLAST`` by its 2080th beat (sticky)
 3      ``TUSER`` came after the first beat of a group (sticky)
 4      parameter set of the last group accepted
 5      a commit is waiting in the core domain for a group start

@@ -21,21 +21,23 @@ Parameters
 ===============  =======  =====================================================
 Name             Value    Meaning
 ===============  =======  =====================================================
-``NSHIFT``       32       candidate shifts in each tile, one difference unit
+``NSHIFT``       40       candidate shifts in each tile, one difference unit
                           each (allowed range 24 to 40, even)
-``H``            16       ``NSHIFT/2``, the left delay in beats
-``WMIN``         2        ``ceil(H/8)``, the first window that is emitted
+``H``            20       ``NSHIFT/2``, the left delay in beats
+``WMIN``         3        ``ceil(H/8)``, the first window that is emitted
 ``MAXWIN``       256      windows in a row group at most
-``CMAX``         2072     beats in a row group at most,
+``CMAX``         2080     beats in a row group at most,
                           ``8 * (MAXWIN + 1 + WMIN)``
-``CMIN``         32       beats of the shortest group that emits a window,
+``CMIN``         40       beats of the shortest group that emits a window,
                           ``8 * (WMIN + 2)``
 ===============  =======  =====================================================
 
-``NSHIFT`` is a parameter of ``pdaf_tile`` with a default value. It is set
-once, from the first full synthesis, and is never overridden at an instance.
-Every figure below that depends on it is given at 32 and follows from the
-formula at other values.
+``NSHIFT`` is set once, in the package ``pdaf_pkg``, from the first full
+synthesis: a tile came to 12,100 cells at 32 shifts and 14,800 at 40, against
+28,000 planned, so the largest allowed value was taken. It is the default of
+the ``pdaf_tile`` parameter of the same name, which is never overridden at an
+instance. Every figure below that depends on it is given at 40 and follows
+from the formula at other values.
 
 Data flow
 ---------
@@ -69,10 +71,10 @@ is emitted only when its left span lies inside the row, that is for
 ``w >= WMIN``, and only when its last beat belongs to the group. Emitted
 windows are numbered ``k = w - WMIN`` from 0, in the order in which they
 complete. A group of ``C`` beats, ``C`` a multiple of 8, therefore emits
-``C/8 - 1 - WMIN`` windows (30 for 264 beats, 256 for 2072).
+``C/8 - 1 - WMIN`` windows (29 for 264 beats, 256 for 2080).
 
 A window is *partial* when its right taps reach before the row start,
-``8w - (NSHIFT-1) < 0``. At ``NSHIFT = 32`` windows 0 and 1 of every row are
+``8w - (NSHIFT-1) < 0``. At ``NSHIFT = 40`` windows 0 and 1 of every row are
 partial. The last ``H`` left samples of a row are never scored, as at any
 border of a symmetric search.
 
@@ -135,7 +137,7 @@ between -32 and 32. The depth in shifts with six fraction bits is
 
 ``DEPTH = 64 * (H - DMIN) - OFF``
 
-a signed 12-bit value (-960 to 1024 at ``NSHIFT = 32``).
+a signed 12-bit value (-1216 to 1280 at ``NSHIFT = 40``).
 
 Confidence
 ~~~~~~~~~~
@@ -205,15 +207,15 @@ buffers and inverters after placement. Every signal that reaches many loads is
 therefore a tree of registers of equal depth in the broadcast stages. The tree
 sizes follow from ``NSHIFT``:
 
-=====================  ==========================  ====================
-Signal                 Sinks at ``NSHIFT = 32``    Leaf copies (16 each)
-=====================  ==========================  ====================
-left sample ``L(x-H)``  32 units and texture        3 per bit
+======================  ==========================  ====================
+Signal                  Sinks at ``NSHIFT = 40``    Leaf copies (16 each)
+======================  ==========================  ====================
+left sample ``L(x-H)``  40 units and texture        3 per bit
 right sample            delay line, unit 0          1 per bit
 accept strobe           all delay and unit enables  one per 16 sinks
-row-start load          about 470 select pins       30
+row-start load          about 600 select pins       38
 half-end strobe         unit clock gates            one per 16 gates
-=====================  ==========================  ====================
+======================  ==========================  ====================
 
 Each difference unit has its own clock gates for the accumulator, the previous
 half and the window sum, so the strobes drive gate enables rather than every
@@ -461,8 +463,8 @@ eight cycles and the stream delivers at most one window in eight beats.
 The back pass takes groups from a queue of 80 entries. The input stage
 reserves an entry when a group with at least one window ends, and a group's
 first beat is accepted only while fewer than 80 entries are reserved. With the
-output ready at most 66 groups wait, which happens after a 256-window group
-followed by 32-beat groups, so this rule too holds the input back only when
+output ready at most 53 groups wait, which happens after a 256-window group
+followed by 40-beat groups, so this rule too holds the input back only when
 the output stalls.
 
 A bank is single-port. When the forward pass writes and the back pass reads
