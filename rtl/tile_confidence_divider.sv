@@ -3,6 +3,7 @@
 module tile_confidence_divider (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        prepare,
   input  logic        start,
   input  logic [1:0]  load,
   input  logic [14:0] sharpness,
@@ -11,13 +12,22 @@ module tile_confidence_divider (
   output logic [7:0]  quotient
 );
 
+  logic        prepare_clk;
   logic        start_clk;
+  logic [14:0] floor_sum;
   logic [15:0] divisor;
   logic [15:0] remainder;
   logic [16:0] doubled;
   logic [15:0] reduced;
   logic        quotient_bit;
   logic [15:0] remainder_next;
+
+  clock_gate u_prepare_gate (
+    .clk       (clk),
+    .enable    (prepare),
+    .test_mode (test_mode),
+    .gated_clk (prepare_clk)
+  );
 
   clock_gate u_start_gate (
     .clk       (clk),
@@ -26,8 +36,13 @@ module tile_confidence_divider (
     .gated_clk (start_clk)
   );
 
+  // Add B and NOISE a cycle ahead of SHARP
+  always_ff @(posedge prepare_clk) begin
+    floor_sum <= 15'(cost_center) + 15'(noise);
+  end
+
   always_ff @(posedge start_clk) begin
-    divisor <= 16'(sharpness) + 16'(cost_center) + 16'(noise);
+    divisor <= 16'(sharpness) + 16'(floor_sum);
   end
 
   // Divide SHARP by SHARP + B + NOISE for eight fraction bits

@@ -24,9 +24,10 @@ module tile_datapath #(
   localparam int IW = $clog2(NSHIFT);
   localparam int UNITS_PER_LEFT = 4;
   localparam int LEFT_COPIES = NSHIFT / UNITS_PER_LEFT + 1;
-  localparam int RIGHT_SOURCES = (NSHIFT + 15) / 16;
-  localparam int LEFT_SOURCES = (H + LEFT_COPIES + 16) / 16;
-  localparam int LOADS = (10 * (NSHIFT + H + LEFT_COPIES - 1) + 15) / 16;
+  localparam int SHARE = 5;
+  localparam int RIGHT_SOURCES = (NSHIFT + SHARE - 1) / SHARE;
+  localparam int LEFT_SOURCES = (H + LEFT_COPIES + SHARE) / SHARE;
+  localparam int LOADS = (10 * (NSHIFT + H + LEFT_COPIES - 1) + SHARE - 1) / SHARE;
   localparam int FIRST_INPUTS = (LOADS + 15) / 16;
   localparam int UNIT_GROUPS = (NSHIFT + 16) / 16;
 
@@ -97,11 +98,15 @@ module tile_datapath #(
   logic [RIGHT_SOURCES-1:0][9:0] right_sample;
   logic [LEFT_SOURCES-1:0][9:0]  left_sample;
   logic                          line_accept;
-  logic [UNIT_GROUPS-1:0]        restart_source;
+  logic                          restart_source;
   logic                          half_source;
   logic [UNIT_GROUPS-1:0]        unit_accept;
-  logic [NSHIFT:0]               unit_restart;
+  logic                          accumulate_relay;
+  logic [UNIT_GROUPS-1:0]        restart_relay;
   logic                          half_relay;
+  logic [UNIT_GROUPS-1:0]        unit_accumulate;
+  logic [NSHIFT:0]               unit_restart;
+  logic                          half_delay;
   logic [UNIT_GROUPS-1:0]        unit_half_end;
 
   always_ff @(posedge clk_core) begin
@@ -110,12 +115,10 @@ module tile_datapath #(
     end
     right_sample <= {RIGHT_SOURCES{in_right}};
     left_sample <= {LEFT_SOURCES{in_left}};
-    restart_source <= {UNIT_GROUPS{beat_phase == 3'd0}};
-  end
-
-  always_ff @(posedge clk_core) begin
+    restart_source <= beat_phase == 3'd0;
+    restart_relay <= {UNIT_GROUPS{restart_source}};
     for (int u = 0; u <= NSHIFT; u++) begin
-      unit_restart[u] <= restart_source[u / 16];
+      unit_restart[u] <= restart_relay[u / 16];
     end
   end
 
@@ -124,14 +127,20 @@ module tile_datapath #(
       line_accept <= 1'b0;
       half_source <= 1'b0;
       unit_accept <= '0;
+      accumulate_relay <= 1'b0;
       half_relay <= 1'b0;
+      unit_accumulate <= '0;
+      half_delay <= 1'b0;
       unit_half_end <= '0;
     end else begin
       line_accept <= in_valid;
       half_source <= in_valid && half_last;
       unit_accept <= {UNIT_GROUPS{line_accept}};
+      accumulate_relay <= line_accept;
       half_relay <= half_source;
-      unit_half_end <= {UNIT_GROUPS{half_relay}};
+      unit_accumulate <= {UNIT_GROUPS{accumulate_relay}};
+      half_delay <= half_relay;
+      unit_half_end <= {UNIT_GROUPS{half_delay}};
     end
   end
 
@@ -145,7 +154,8 @@ module tile_datapath #(
     .LEFT_COPIES   (LEFT_COPIES),
     .RIGHT_SOURCES (RIGHT_SOURCES),
     .LEFT_SOURCES  (LEFT_SOURCES),
-    .LOADS         (LOADS)
+    .LOADS         (LOADS),
+    .SHARE         (SHARE)
   ) u_lines (
     .clk           (clk_core),
     .test_mode     (test_mode),
@@ -166,6 +176,7 @@ module tile_datapath #(
       .clk        (clk_core),
       .test_mode  (test_mode),
       .accept     (unit_accept[d / 16]),
+      .accumulate (unit_accumulate[d / 16]),
       .restart    (unit_restart[d]),
       .half_end   (unit_half_end[d / 16]),
       .sample_a   (left_tap[d / UNITS_PER_LEFT]),
@@ -188,7 +199,7 @@ module tile_datapath #(
   end
 
   always_ff @(posedge clk_core) begin
-    offset_load <= {2{valid[6]}};
+    offset_load <= {2{valid[7]}};
     confidence_load <= {2{valid[9]}};
   end
 
@@ -200,9 +211,10 @@ module tile_datapath #(
     .clk           (clk_core),
     .test_mode     (test_mode),
     .accept        (unit_accept[NSHIFT / 16]),
+    .accumulate    (unit_accumulate[NSHIFT / 16]),
     .restart       (unit_restart[NSHIFT]),
     .half_end      (unit_half_end[NSHIFT / 16]),
-    .advance       (valid[4]),
+    .advance       (valid[5]),
     .sample        (left_tap[LEFT_COPIES-1]),
     .sample_before (left_previous),
     .parameter_set (window_set),
@@ -222,7 +234,7 @@ module tile_datapath #(
   ) u_min (
     .clk         (clk_core),
     .test_mode   (test_mode),
-    .advance     (valid[6:4]),
+    .advance     (valid[7:5]),
     .cost        (cost),
     .cost_left   (cost_left),
     .cost_center (cost_center),
@@ -240,9 +252,9 @@ module tile_datapath #(
   ) u_offset (
     .clk         (clk_core),
     .test_mode   (test_mode),
-    .start       (valid[7]),
+    .start       (valid[8]),
     .load        (offset_load),
-    .finish      (valid[15]),
+    .finish      (valid[16]),
     .cost_left   (cost_left),
     .cost_center (cost_center),
     .cost_right  (cost_right),
@@ -255,7 +267,7 @@ module tile_datapath #(
   // Carry the flags past the divides
   logic       flags_clk;
   logic       result_clk;
-  logic       back_set;
+  logic [1:0] back_set;
   logic       back_partial;
   logic       back_low_texture;
   logic [3:0] back_class;
@@ -265,20 +277,20 @@ module tile_datapath #(
 
   clock_gate u_flags_gate (
     .clk       (clk_core),
-    .enable    (valid[7]),
+    .enable    (valid[8]),
     .test_mode (test_mode),
     .gated_clk (flags_clk)
   );
 
   clock_gate u_result_gate (
     .clk       (clk_core),
-    .enable    (valid[15]),
+    .enable    (valid[16]),
     .test_mode (test_mode),
     .gated_clk (result_clk)
   );
 
   always_ff @(posedge flags_clk) begin
-    back_set <= window_set;
+    back_set <= {2{window_set}};
     back_partial <= window_partial_held;
     back_low_texture <= low_texture;
     back_class <= texture_class;
@@ -291,16 +303,24 @@ module tile_datapath #(
   end
 
   // Confidence
-  logic [7:0] confidence;
+  logic [11:0] noise;
+  logic [7:0]  confidence;
+
+  always_comb begin
+    for (int b = 0; b < 12; b++) begin
+      noise[b] = cfg_noise[back_set[b / 6]][b];
+    end
+  end
 
   tile_confidence_divider u_confidence (
     .clk         (clk_core),
     .test_mode   (test_mode),
+    .prepare     (valid[9]),
     .start       (valid[10]),
     .load        (confidence_load),
     .sharpness   (sharpness),
     .cost_center (cost_center),
-    .noise       (cfg_noise[back_set]),
+    .noise       (noise),
     .quotient    (confidence)
   );
 

@@ -5,7 +5,8 @@ module tile_delay_lines #(
   parameter int LEFT_COPIES = 3,
   parameter int RIGHT_SOURCES = 2,
   parameter int LEFT_SOURCES = 2,
-  parameter int LOADS = 32
+  parameter int LOADS = 32,
+  parameter int SHARE = 5
 ) (
   input  logic                          clk,
   input  logic                          test_mode,
@@ -19,9 +20,9 @@ module tile_delay_lines #(
 );
 
   localparam int H = NSHIFT / 2;
-  localparam int RIGHT_PINS = 10 * (NSHIFT - 1);
-  localparam int LEFT_PINS = 10 * (H - 1);
-  localparam int COPY_PINS = 10 * LEFT_COPIES;
+  localparam int RIGHT_MUXES = 10 * (NSHIFT - 1);
+  localparam int LEFT_MUXES = 10 * (H - 1);
+  localparam int COPY_MUXES = 10 * LEFT_COPIES;
 
   logic             right_clk;
   logic             left_clk;
@@ -46,7 +47,7 @@ module tile_delay_lines #(
     right_tap[0] <= right_sample[0];
     for (int k = 1; k < NSHIFT; k++) begin
       for (int b = 0; b < 10; b++) begin
-        right_tap[k][b] <= load[(10 * (k - 1) + b) / 16] ? right_sample[k / 16][b] : right_tap[k-1][b];
+        right_tap[k][b] <= load[(10 * (k - 1) + b) / SHARE] ? right_sample[k / SHARE][b] : right_tap[k-1][b];
       end
     end
   end
@@ -56,16 +57,16 @@ module tile_delay_lines #(
     left_line[0] <= left_sample[0];
     for (int k = 1; k < H; k++) begin
       for (int b = 0; b < 10; b++) begin
-        left_line[k][b] <= load[(RIGHT_PINS + 10 * (k - 1) + b) / 16] ? left_sample[k / 16][b] : left_line[k-1][b];
+        left_line[k][b] <= load[(RIGHT_MUXES + 10 * (k - 1) + b) / SHARE] ? left_sample[k / SHARE][b] : left_line[k-1][b];
       end
     end
     for (int c = 0; c < LEFT_COPIES; c++) begin
       for (int b = 0; b < 10; b++) begin
-        left_tap[c][b] <= load[(RIGHT_PINS + LEFT_PINS + 10 * c + b) / 16] ? left_sample[(H + c) / 16][b] : left_line[H-1][b];
+        left_tap[c][b] <= load[(RIGHT_MUXES + LEFT_MUXES + 10 * c + b) / SHARE] ? left_sample[(H + c) / SHARE][b] : left_line[H-1][b];
       end
     end
     for (int b = 0; b < 10; b++) begin
-      left_previous[b] <= load[(RIGHT_PINS + LEFT_PINS + COPY_PINS + b) / 16] ? left_sample[(H + LEFT_COPIES) / 16][b] : left_tap[LEFT_COPIES-1][b];
+      left_previous[b] <= load[(RIGHT_MUXES + LEFT_MUXES + COPY_MUXES + b) / SHARE] ? left_sample[(H + LEFT_COPIES) / SHARE][b] : left_tap[LEFT_COPIES-1][b];
     end
   end
 

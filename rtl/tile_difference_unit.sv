@@ -4,6 +4,7 @@ module tile_difference_unit (
   input  logic        clk,
   input  logic        test_mode,
   input  logic        accept,
+  input  logic        accumulate,
   input  logic        restart,
   input  logic        half_end,
   input  logic [9:0]  sample_a,
@@ -11,6 +12,7 @@ module tile_difference_unit (
   output logic [13:0] window_sum
 );
 
+  logic        difference_clk;
   logic        accumulator_clk;
   logic        half_clk;
   logic [10:0] difference;
@@ -19,9 +21,16 @@ module tile_difference_unit (
   logic [12:0] accumulator;
   logic [12:0] previous_half;
 
-  clock_gate u_accumulator_gate (
+  clock_gate u_difference_gate (
     .clk       (clk),
     .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (difference_clk)
+  );
+
+  clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .enable    (accumulate),
     .test_mode (test_mode),
     .gated_clk (accumulator_clk)
   );
@@ -35,7 +44,10 @@ module tile_difference_unit (
 
   // Form the absolute difference
   assign difference = {1'b0, sample_a} - {1'b0, sample_b};
-  assign magnitude = difference[10] ? (sample_b - sample_a) : difference[9:0];
+
+  always_ff @(posedge difference_clk) begin
+    magnitude <= difference[10] ? (sample_b - sample_a) : difference[9:0];
+  end
 
   // Restart the sum on the first beat of a half
   assign base = restart ? 13'd0 : accumulator;

@@ -13,71 +13,12 @@ module tile_min_tree #(
   output logic [$clog2(NSHIFT)-1:0] index
 );
 
-  localparam int LEVELS = $clog2(NSHIFT);
-  localparam int P = 1 << LEVELS;
+  localparam int IW = $clog2(NSHIFT);
   localparam int FIRST = (NSHIFT + 3) / 4;
   localparam int SECOND = (NSHIFT + 15) / 16;
+  localparam logic [13:0] NEVER = 14'h3fff;
 
   logic [2:0] stage_clk;
-
-  logic [13:0] cost0 [P];
-  logic [13:0] left0 [P];
-  logic [13:0] right0 [P];
-
-  logic        pick1 [P/2];
-  logic [13:0] cost1 [P/2];
-  logic [13:0] left1 [P/2];
-  logic [13:0] right1 [P/2];
-  logic        index1 [P/2];
-
-  logic        pick2 [P/4];
-  logic [13:0] cost2 [P/4];
-  logic [13:0] left2 [P/4];
-  logic [13:0] right2 [P/4];
-  logic [1:0]  index2 [P/4];
-
-  logic [13:0] first_cost [FIRST];
-  logic [13:0] first_left [FIRST];
-  logic [13:0] first_right [FIRST];
-  logic [1:0]  first_index [FIRST];
-
-  logic [13:0] cost2r [P/4];
-  logic [13:0] left2r [P/4];
-  logic [13:0] right2r [P/4];
-  logic [1:0]  index2r [P/4];
-
-  logic        pick3 [P/8];
-  logic [13:0] cost3 [P/8];
-  logic [13:0] left3 [P/8];
-  logic [13:0] right3 [P/8];
-  logic [2:0]  index3 [P/8];
-
-  logic        pick4 [P/16];
-  logic [13:0] cost4 [P/16];
-  logic [13:0] left4 [P/16];
-  logic [13:0] right4 [P/16];
-  logic [3:0]  index4 [P/16];
-
-  logic [13:0] second_cost [SECOND];
-  logic [13:0] second_left [SECOND];
-  logic [13:0] second_right [SECOND];
-  logic [3:0]  second_index [SECOND];
-
-  logic [13:0] cost4r [P/16];
-  logic [13:0] left4r [P/16];
-  logic [13:0] right4r [P/16];
-  logic [3:0]  index4r [P/16];
-
-  logic        pick5 [P/32];
-  logic [13:0] cost5 [P/32];
-  logic [13:0] left5 [P/32];
-  logic [13:0] right5 [P/32];
-  logic [4:0]  index5 [P/32];
-
-  logic [13:0]       final_cost;
-  logic [13:0]       final_left;
-  logic [13:0]       final_right;
-  logic [LEVELS-1:0] final_index;
 
   for (genvar s = 0; s < 3; s++) begin : gate
     clock_gate u_gate (
@@ -88,123 +29,108 @@ module tile_min_tree #(
     );
   end
 
-  // Pad the candidates with entries that never win
+  // Pair each candidate with its neighbours; pads never win
+  logic [4*FIRST-1:0][13:0] leaf_cost;
+  logic [4*FIRST-1:0][27:0] leaf_payload;
+
   always_comb begin
-    for (int d = 0; d < P; d++) begin
-      cost0[d] = (d < NSHIFT) ? cost[d] : 14'h3fff;
-      left0[d] = (d > 0 && d < NSHIFT) ? cost[d-1] : 14'd0;
-      right0[d] = (d < NSHIFT - 1) ? cost[d+1] : 14'd0;
+    for (int d = 0; d < 4 * FIRST; d++) begin
+      leaf_cost[d] = (d < NSHIFT) ? cost[d] : NEVER;
+      leaf_payload[d][27:14] = (d > 0 && d < NSHIFT) ? cost[d-1] : 14'd0;
+      leaf_payload[d][13:0] = (d < NSHIFT - 1) ? cost[d+1] : 14'd0;
     end
   end
 
-  // Compare pairs, ties to the lower index
-  always_comb begin
-    for (int i = 0; i < P / 2; i++) begin
-      pick1[i] = cost0[2*i+1] < cost0[2*i];
-      cost1[i] = pick1[i] ? cost0[2*i+1] : cost0[2*i];
-      left1[i] = pick1[i] ? left0[2*i+1] : left0[2*i];
-      right1[i] = pick1[i] ? right0[2*i+1] : right0[2*i];
-      index1[i] = pick1[i];
-    end
+  // First two levels
+  logic [FIRST-1:0][13:0] first_cost;
+  logic [FIRST-1:0][27:0] first_payload;
+  logic [FIRST-1:0][1:0]  first_choice;
+  logic [FIRST-1:0][13:0] first_cost_q;
+  logic [FIRST-1:0][29:0] first_payload_q;
+
+  for (genvar i = 0; i < FIRST; i++) begin : first
+    tile_min_select #(
+      .WIDTH (28)
+    ) u_select (
+      .cost        (leaf_cost[4*i+3:4*i]),
+      .payload     (leaf_payload[4*i+3:4*i]),
+      .cost_out    (first_cost[i]),
+      .payload_out (first_payload[i]),
+      .choice      (first_choice[i])
+    );
   end
 
-  always_comb begin
-    for (int i = 0; i < P / 4; i++) begin
-      pick2[i] = cost1[2*i+1] < cost1[2*i];
-      cost2[i] = pick2[i] ? cost1[2*i+1] : cost1[2*i];
-      left2[i] = pick2[i] ? left1[2*i+1] : left1[2*i];
-      right2[i] = pick2[i] ? right1[2*i+1] : right1[2*i];
-      index2[i] = pick2[i] ? {1'b1, index1[2*i+1]} : {1'b0, index1[2*i]};
-    end
-  end
-
-  // Register the entries that hold a real candidate
   always_ff @(posedge stage_clk[0]) begin
     for (int i = 0; i < FIRST; i++) begin
-      first_cost[i] <= cost2[i];
-      first_left[i] <= left2[i];
-      first_right[i] <= right2[i];
-      first_index[i] <= index2[i];
+      first_cost_q[i] <= first_cost[i];
+      first_payload_q[i] <= {first_payload[i], first_choice[i]};
     end
   end
 
+  // Second two levels
+  logic [4*SECOND-1:0][13:0] middle_cost;
+  logic [4*SECOND-1:0][29:0] middle_payload;
+  logic [SECOND-1:0][13:0]   second_cost;
+  logic [SECOND-1:0][29:0]   second_payload;
+  logic [SECOND-1:0][1:0]    second_choice;
+  logic [SECOND-1:0][13:0]   second_cost_q;
+  logic [SECOND-1:0][31:0]   second_payload_q;
+
   always_comb begin
-    for (int i = 0; i < P / 4; i++) begin
-      cost2r[i] = (i < FIRST) ? first_cost[i] : 14'h3fff;
-      left2r[i] = (i < FIRST) ? first_left[i] : 14'd0;
-      right2r[i] = (i < FIRST) ? first_right[i] : 14'd0;
-      index2r[i] = (i < FIRST) ? first_index[i] : 2'd0;
+    for (int i = 0; i < 4 * SECOND; i++) begin
+      middle_cost[i] = (i < FIRST) ? first_cost_q[i] : NEVER;
+      middle_payload[i] = (i < FIRST) ? first_payload_q[i] : 30'd0;
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < P / 8; i++) begin
-      pick3[i] = cost2r[2*i+1] < cost2r[2*i];
-      cost3[i] = pick3[i] ? cost2r[2*i+1] : cost2r[2*i];
-      left3[i] = pick3[i] ? left2r[2*i+1] : left2r[2*i];
-      right3[i] = pick3[i] ? right2r[2*i+1] : right2r[2*i];
-      index3[i] = pick3[i] ? {1'b1, index2r[2*i+1]} : {1'b0, index2r[2*i]};
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < P / 16; i++) begin
-      pick4[i] = cost3[2*i+1] < cost3[2*i];
-      cost4[i] = pick4[i] ? cost3[2*i+1] : cost3[2*i];
-      left4[i] = pick4[i] ? left3[2*i+1] : left3[2*i];
-      right4[i] = pick4[i] ? right3[2*i+1] : right3[2*i];
-      index4[i] = pick4[i] ? {1'b1, index3[2*i+1]} : {1'b0, index3[2*i]};
-    end
+  for (genvar i = 0; i < SECOND; i++) begin : second
+    tile_min_select #(
+      .WIDTH (30)
+    ) u_select (
+      .cost        (middle_cost[4*i+3:4*i]),
+      .payload     (middle_payload[4*i+3:4*i]),
+      .cost_out    (second_cost[i]),
+      .payload_out (second_payload[i]),
+      .choice      (second_choice[i])
+    );
   end
 
   always_ff @(posedge stage_clk[1]) begin
     for (int i = 0; i < SECOND; i++) begin
-      second_cost[i] <= cost4[i];
-      second_left[i] <= left4[i];
-      second_right[i] <= right4[i];
-      second_index[i] <= index4[i];
+      second_cost_q[i] <= second_cost[i];
+      second_payload_q[i] <= {second_payload[i][29:2], second_choice[i], second_payload[i][1:0]};
     end
   end
+
+  // Last levels
+  logic [3:0][13:0] last_cost;
+  logic [3:0][31:0] last_payload;
+  logic [13:0]      final_cost;
+  logic [31:0]      final_payload;
+  logic [1:0]       final_choice;
 
   always_comb begin
-    for (int i = 0; i < P / 16; i++) begin
-      cost4r[i] = (i < SECOND) ? second_cost[i] : 14'h3fff;
-      left4r[i] = (i < SECOND) ? second_left[i] : 14'd0;
-      right4r[i] = (i < SECOND) ? second_right[i] : 14'd0;
-      index4r[i] = (i < SECOND) ? second_index[i] : 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      last_cost[i] = (i < SECOND) ? second_cost_q[i] : NEVER;
+      last_payload[i] = (i < SECOND) ? second_payload_q[i] : 32'd0;
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < P / 32; i++) begin
-      pick5[i] = cost4r[2*i+1] < cost4r[2*i];
-      cost5[i] = pick5[i] ? cost4r[2*i+1] : cost4r[2*i];
-      left5[i] = pick5[i] ? left4r[2*i+1] : left4r[2*i];
-      right5[i] = pick5[i] ? right4r[2*i+1] : right4r[2*i];
-      index5[i] = pick5[i] ? {1'b1, index4r[2*i+1]} : {1'b0, index4r[2*i]};
-    end
-  end
-
-  // Take a sixth level for more than 32 candidates
-  if (LEVELS == 6) begin : sixth
-    logic pick6;
-    assign pick6 = cost5[1] < cost5[0];
-    assign final_cost = pick6 ? cost5[1] : cost5[0];
-    assign final_left = pick6 ? left5[1] : left5[0];
-    assign final_right = pick6 ? right5[1] : right5[0];
-    assign final_index = pick6 ? {1'b1, index5[1]} : {1'b0, index5[0]};
-  end else begin : fifth
-    assign final_cost = cost5[0];
-    assign final_left = left5[0];
-    assign final_right = right5[0];
-    assign final_index = index5[0];
-  end
+  tile_min_select #(
+    .WIDTH (32)
+  ) u_last (
+    .cost        (last_cost),
+    .payload     (last_payload),
+    .cost_out    (final_cost),
+    .payload_out (final_payload),
+    .choice      (final_choice)
+  );
 
   always_ff @(posedge stage_clk[2]) begin
     cost_center <= final_cost;
-    cost_left <= final_left;
-    cost_right <= final_right;
-    index <= final_index;
+    cost_left <= final_payload[31:18];
+    cost_right <= final_payload[17:4];
+    index <= IW'({final_choice, final_payload[3:0]});
   end
 
 endmodule

@@ -37,6 +37,7 @@ module tile_offset_divider #(
   logic [6:0]    rounded;
   logic [5:0]    half_rounded;
   logic [5:0]    offset;
+  logic [6:0]    signed_offset;
   logic [11:0]   center;
 
   clock_gate u_start_gate (
@@ -82,11 +83,12 @@ module tile_offset_divider #(
   assign rounded = quotient + 7'd1;
   assign half_rounded = 6'(rounded >> 1);
   assign offset = edge_held ? 6'd0 : half_rounded;
+  assign signed_offset = negative ? {1'b0, offset} : -{1'b0, offset};
   assign center = 12'(H - int'(index_held)) << 6;
 
   always_ff @(posedge finish_clk) begin
     range_edge <= edge_held;
-    depth <= negative ? (center + 12'(offset)) : (center - 12'(offset));
+    depth <= center + {{5{signed_offset[6]}}, signed_offset};
   end
 
 endmodule

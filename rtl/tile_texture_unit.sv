@@ -4,6 +4,7 @@ module tile_texture_unit (
   input  logic            clk,
   input  logic            test_mode,
   input  logic            accept,
+  input  logic            accumulate,
   input  logic            restart,
   input  logic            half_end,
   input  logic            advance,
@@ -23,6 +24,7 @@ module tile_texture_unit (
     .clk        (clk),
     .test_mode  (test_mode),
     .accept     (accept),
+    .accumulate (accumulate),
     .restart    (restart),
     .half_end   (half_end),
     .sample_a   (sample),
@@ -48,7 +50,7 @@ module tile_texture_unit (
   end
 
   always_ff @(posedge result_clk) begin
-    low_texture <= texture < texture_min[parameter_set];
+    low_texture <= parameter_set ? (texture < texture_min[1]) : (texture < texture_min[0]);
     texture_class <= bit_length;
   end
 
