@@ -108,7 +108,9 @@ module commit_ring_side #(
     end
   end
 
-  // Load the defaults only after the core side has let go of the request
+  // Load the defaults after a ring reset, once the core side has let go of the request
+  // Waiting for the end of the reset lets the core side's answer to a request that rose just
+  // before the reset come back, so a cfg_apply already issued copies the committed values.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       defaults_due <= 1'b1;
@@ -117,7 +119,7 @@ module commit_ring_side #(
     end
   end
 
-  assign load_defaults = defaults_due && !ack_seen && !busy_seen;
+  assign load_defaults = rst_n && defaults_due && !ack_seen && !busy_seen;
   assign locked = request || deferred || defaults_due;
 
 endmodule
