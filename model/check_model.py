@@ -28,6 +28,23 @@ def fields_of(costs, tex=1000, noise=64, texture_min=64):
     return model.estimate_fields(costs, tex, False, noise, texture_min)
 
 
+def check_sizes():
+    print("sizes derived from NSHIFT")
+    h = model.half_range()
+    check("NSHIFT, H, WMIN, CMIN, CMAX", (model.NSHIFT, h, model.first_window(), model.cmin(), model.cmax()),
+          (40, 20, 3, 40, 2080))
+    check("depth range", (64 * (h - model.NSHIFT + 1), 64 * h), (-1216, 1280))
+
+    # Window counts around the shortest group, and at full width
+    shortest = model.cmin()
+    lengths = (shortest - 1, shortest, shortest + 1, shortest + 7, shortest + 8, 264, model.cmax(), model.cmax() + 7)
+    expected = [0, 1, 1, 1, 2, 33 - 1 - model.first_window(), model.MAXWIN, model.MAXWIN]
+    check("window counts", [model.window_count(c) for c in lengths], expected)
+    check("windows of 264 and 2080 beats", [model.window_count(c) for c in (264, 2080)], [29, 256])
+    partial = model.window_sums(np.arange(64), np.arange(64))[2]
+    check("partial windows", [int(p) for p in partial], [1, 1, 0, 0])
+
+
 def check_shifts():
     print("shifts on ramps and textures")
     h = model.half_range()
@@ -102,14 +119,12 @@ def check_tile_rounding():
     # Estimate layout
     word = model.pack_estimate(fields_of(costs_around(20, 140, 100, 160)))
     check("estimate word", model.unpack_estimate(word)["depth"], fields_of(costs_around(20, 140, 100, 160))["depth"])
-    check("window counts", [model.window_count(c) for c in (31, 32, 33, 39, 40, 264, 2072)],
-          [0, 1, 1, 1, 2, 30, 256])
 
 
 def check_filter():
     print("filter update, edge class and normalizer")
     check("class limits", [model.edge_class(0, 7, 7, 0), model.edge_class(0, 8, 7, 0),
-                           model.edge_class(-960, 1024, 7, 15), model.edge_class(5, 5, 0, 4),
+                           model.edge_class(-1216, 1280, 7, 15), model.edge_class(5, 5, 0, 4),
                            model.edge_class(0, 48, 3, 4)], [0, 0, 7, 0, 0])
     check("restart at class 0", model.update((12345, 678), (-1024, 256), 0), (-1024, 256))
 
@@ -159,7 +174,8 @@ def check_top():
                  for _ in range(columns)]
         return [(w, int(tlast and i == columns - 1), int(tuser and i == 0)) for i, w in enumerate(words)]
 
-    out = model.top_run(group(40))
+    shortest = model.cmin()
+    out = model.top_run(group(shortest + 8))
     fields = [model.unpack_output(w) for w, _, _ in out]
     check("two-window group order", [(f["window"], f["row"]) for f in fields],
           [(k, r) for k in (1, 0) for r in range(8)])
@@ -167,7 +183,7 @@ def check_top():
     check("fresh vertical start", {f["vertical_restart"] for f in fields}, {1})
 
     # Short group dropped, late TUSER splits a group
-    stream = group(40) + group(24, tuser=False) + group(48, tuser=False) + group(1)
+    stream = group(shortest) + group(24, tuser=False) + group(shortest + 8, tuser=False) + group(1)
     stream += group(64, tuser=False)
     stream[-20] = (stream[-20][0], 0, 1)
     out = model.top_run(stream)
@@ -185,12 +201,14 @@ def check_top():
         for row in range(model.ROWS):
             f = raw[row][k]
             expected.append((f["depth"] if f["conf"] else 0, f["conf"], int(f["conf"] == 0), k, row, 1, 1))
+    first = model.ROWS * model.window_count(64)
     got = [(f["depth"], f["conf"], f["zero_weight"], f["window"], f["row"], f["set"], f["group"])
-           for f in (model.unpack_output(w) for w, _, _ in out[40:])]
+           for f in (model.unpack_output(w) for w, _, _ in out[first:])]
     check("outputs equal raw estimates at class 0", got, expected)
 
 
 def main():
+    check_sizes()
     check_shifts()
     check_tile_rounding()
     check_filter()

@@ -87,7 +87,9 @@ def write_tile_case(name, rows, note):
 
 def tile_random():
     rng = np.random.default_rng(101)
-    lengths = [32, model.cmax(), 40, 264] + list(8 * rng.integers(4, model.cmax() // 8 + 1, 10))
+    shortest = model.cmin()
+    lengths = [shortest, model.cmax(), shortest + 8, 264]
+    lengths += list(8 * rng.integers(shortest // 8, model.cmax() // 8 + 1, 10))
     rows = []
     for length in lengths:
         rows.append((rng.integers(0, 1024, length), rng.integers(0, 1024, length), None))
@@ -221,18 +223,20 @@ def tile_rows():
     rows = []
 
     # Lengths that are not multiples of 8, and rows too short for a window
-    for length in (33, 1, 39, 31, 7, 47, 100, 16, 263, 32, 1001, 2, 55):
+    shortest = model.cmin()
+    for length in (shortest + 1, 1, shortest + 7, shortest - 1, 7, shortest + 15, 100, 16, 263, shortest,
+                   1001, 2, shortest + 23):
         shift = rng.uniform(-10, 10)
         left, right = shifted_pair(rng, length, shift)
         rows.append((left, right, None))
 
     # Back-to-back rows whose content differs sharply at the row start
     for _ in range(6):
-        rows.append((np.full(40, 1023), np.full(40, 0), None))
+        rows.append((np.full(shortest + 8, 1023), np.full(shortest + 8, 0), None))
         left, right = shifted_pair(rng, 72, rng.uniform(-14, 14), amplitude=300)
         rows.append((left, right, None))
-        rows.append((rng.integers(0, 1024, 36), rng.integers(0, 1024, 36), None))
-        rows.append((np.zeros(34, int), np.full(34, 1023), None))
+        rows.append((rng.integers(0, 1024, shortest + 4), rng.integers(0, 1024, shortest + 4), None))
+        rows.append((np.zeros(shortest + 2, int), np.full(shortest + 2, 1023), None))
     write_tile_case("tile_rows", rows, "row lengths off the multiple of 8, short rows, back-to-back rows")
 
 
@@ -252,7 +256,10 @@ the generator changes. The cases below were generated at ``NSHIFT = {nshift}``
 The generator stops with an error when a case loses the property it was built
 for. It checks the depth of ``tile_shifted`` against the applied shifts, the
 steady run and the zero weights of ``top_weights``, every edge class in each
-pass of ``top_edges``, and the margins of every flowing commit.
+pass of ``top_edges``, and the margins of every flowing commit. It also checks
+the window count of every group in ``top_lengths`` and ``top_one_window``, and
+the rule that each group of ``top_malformed`` breaks, so that these cases keep
+their purpose at another ``NSHIFT``.
 
 Every file holds one value a line in lowercase hexadecimal without a prefix,
 ready for ``$readmemh``. Each case has a ``sizes.hex`` whose three lines give
@@ -443,6 +450,13 @@ def write_top_case(name, stream, commits, note):
     return trace
 
 
+def check_windows(name, trace, expected):
+    """Hold a case to the window count of each group it was built for, dropped groups as 0."""
+    counts = [g["windows"] for g in trace["groups"]]
+    if counts != expected:
+        sys.exit("%s: groups give %s windows, built for %s" % (name, counts, expected))
+
+
 def scene_frame(rng, columns, image_rows, objects, background=(-2.0, 2.0), envelopes=()):
     """Rows of one frame: a sloped background with rectangular objects at other shifts."""
     x = np.arange(columns)
@@ -476,12 +490,27 @@ def top_workload():
 
 def top_lengths():
     rng = np.random.default_rng(202)
-    lengths = [model.cmax() - 16, 24, model.cmax(), 504, 504, 504, 32, 40, 32, 40, 32]
+    # A group two windows short of a full bank, then one dropped as short
+    shortest = model.cmin()
+    lengths = [model.cmax() - 16, 24]
+    windows = [model.MAXWIN - 2, 0]
+
+    # A full group, then 60-window groups that wrap the circular buffer
+    middle = 8 * (60 + 1 + model.first_window())
+    lengths += [model.cmax(), middle, middle, middle]
+    windows += [model.MAXWIN, 60, 60, 60]
+
+    # One- and two-window groups
+    lengths += [shortest, shortest + 8, shortest, shortest + 8, shortest]
+    windows += [1, 2, 1, 2, 1]
+
     stream = []
     for index, length in enumerate(lengths):
         stream += textured_group(rng, length, tuser=index == 0)
-    write_top_case("top_lengths", stream, [],
-                   "groups of 2056, 24, 2072, three of 504, then 32 and 40 beats in one frame")
+    trace = write_top_case("top_lengths", stream, [],
+                           "groups of %d, 24, %d, three of %d, then %d and %d beats in one frame"
+                           % (model.cmax() - 16, model.cmax(), middle, shortest, shortest + 8))
+    check_windows("top_lengths", trace, windows)
 
 
 def top_malformed():
@@ -504,11 +533,21 @@ def top_malformed():
     stream += cut
     stream += textured_group(rng, 1, tuser=True)
     stream += textured_group(rng, 64)
-    stream += textured_group(rng, 40)
-    stream += textured_group(rng, 33)
-    write_top_case("top_malformed", stream, [],
-                   "length 300, 20 beats, no TLAST by beat 2072, TUSER in mid-group, "
-                   "TUSER with TLAST, length 33")
+    stream += textured_group(rng, model.cmin() + 8)
+    stream += textured_group(rng, model.cmin() + 1)
+    trace = write_top_case("top_malformed", stream, [],
+                           "length 300, 20 beats, no TLAST by beat %d, TUSER in mid-group, "
+                           "TUSER with TLAST, length %d" % (model.cmax(), model.cmin() + 1))
+
+    # The rule each group was built to break
+    reasons = [(g["windows"] > 0, g["reasons"]) for g in trace["groups"]]
+    expected = [(True, []), (True, ["length"]), (False, ["length", "short"]), (True, ["no_tlast"]),
+                (True, []), (True, ["tuser"]), (True, []), (False, ["length", "short"]), (True, []), (True, []),
+                (True, ["length"])]
+    if reasons != expected:
+        sys.exit("top_malformed: groups give %s, built for %s" % (reasons, expected))
+    if trace["groups"][3]["windows"] != model.MAXWIN:
+        sys.exit("top_malformed: the group without TLAST does not fill a bank")
 
 
 def top_one_window():
@@ -516,52 +555,70 @@ def top_one_window():
     stream = []
     for index in range(40):
         stream += textured_group(rng, model.cmin(), tuser=index == 0, low=-4.0, high=4.0)
-    write_top_case("top_one_window", stream, [], "forty one-window groups of 32 beats in one frame")
+    trace = write_top_case("top_one_window", stream, [],
+                           "forty one-window groups of %d beats in one frame" % model.cmin())
+    check_windows("top_one_window", trace, [1] * 40)
 
 
 def top_vertical():
     rng = np.random.default_rng(205)
     objects = [(2, 13, 100, 400, 4.2), (9, 30, 600, 900, -3.1)]
     stream = []
-    for frame, lengths in enumerate(([40, 1040, 264], [520, 1040])):
+    for frame, lengths in enumerate(([model.cmin(), 1040, 264], [520, 1040])):
         columns = max(lengths)
         image = scene_frame(rng, columns, 8 * len(lengths), objects, background=(-1.0, 1.0))
         for group, length in enumerate(lengths):
             rows = [(left[:length], right[:length]) for left, right in image[8 * group:8 * group + 8]]
             stream += pack_group(rows, tuser=group == 0)
     write_top_case("top_vertical", stream, [],
-                   "a frame of 40, 1040 and 264 beats, then a frame of 520 and 1040 beats")
+                   "a frame of %d, 1040 and 264 beats, then a frame of 520 and 1040 beats" % model.cmin())
 
 
 # Every window of this period-24 pattern has depth 31 and confidence 4 at NOISE 4082
-STEADY_LEFT = [621, 382, 551, 524, 499, 447, 489, 483, 522, 351, 379, 369,
-               528, 446, 487, 443, 604, 475, 495, 504, 513, 544, 522, 537]
-STEADY_RIGHT = [536, 528, 528, 532, 512, 496, 493, 468, 487, 489, 436, 479,
-                493, 490, 512, 481, 474, 473, 481, 525, 435, 518, 521, 533]
+STEADY_LEFT = [499, 447, 489, 483, 522, 351, 379, 369, 528, 446, 487, 443,
+               604, 475, 495, 504, 513, 544, 522, 537, 621, 382, 551, 524]
+STEADY_RIGHT = [512, 496, 493, 468, 487, 489, 436, 479, 493, 490, 512, 481,
+                474, 473, 481, 525, 435, 518, 521, 533, 536, 528, 528, 532]
 STEADY_NOISE = 4082
+STEADY_ROWS = ((160, None), (480, None), (0, None), (160, 1200))
+
+
+def check_steady(rows):
+    """Every window that sees only the pattern must give depth 31 and confidence 4."""
+    steady = 0
+    for (left, right), (first, last) in zip(rows, STEADY_ROWS):
+        last = len(left) if last is None else last
+        for k, fields in enumerate(model.tile_row_fields(left, right, STEADY_NOISE, 64)):
+            w = k + model.first_window()
+            if fields["partial"] or 8 * w - (model.NSHIFT - 1) < first or 8 * w + 15 >= last:
+                continue
+            steady += 1
+            if (fields["depth"], fields["conf"]) != (31, 4):
+                sys.exit("top_weights: window %d gives depth %d and confidence %d, not 31 and 4"
+                         % (k, fields["depth"], fields["conf"]))
+    print("  %d steady windows of depth 31 and confidence 4" % steady)
+    if steady < 600:
+        sys.exit("top_weights: too few steady windows")
 
 
 def top_weights():
     rng = np.random.default_rng(206)
     columns = model.cmax()
-    # Rotate the pattern so that every window sees the phases it has at NSHIFT 32
-    rotation = model.half_range() - 16
+
+    # Rotate the pattern so that every window sees the phases it has at NSHIFT 40
+    rotation = model.half_range() - 20
     pattern_left = np.resize(np.roll(STEADY_LEFT, -rotation), columns)
     pattern_right = np.resize(np.roll(STEADY_RIGHT, -rotation), columns)
     flat = np.full(columns, 512)
-    steady = model.tile_row_fields(pattern_left, pattern_right, STEADY_NOISE, 64)
-    if any((f["depth"], f["conf"]) != (31, 4) for f in steady if not f["partial"]):
-        if model.NSHIFT == 32:
-            sys.exit("top_weights: the steady pattern no longer gives depth 31 and confidence 4")
-        print("  note: the steady pattern does not give depth 31 and confidence 4 at this NSHIFT")
 
     # Steady run after flat windows, from the start, and between flat regions
     rows = []
-    for first, last in ((160, columns), (480, columns), (0, columns), (160, 1200)):
+    for first, last in STEADY_ROWS:
         left, right = flat.copy(), flat.copy()
         left[first:last] = pattern_left[first:last]
         right[first:last] = pattern_right[first:last]
         rows.append((left, right))
+    check_steady(rows)
 
     # Low texture, a row that never passes the texture test, and sparse texture
     rows.append(scene_pair(rng, columns, stepped_shift(rng, columns, -3, 3), amplitude=3.0))

@@ -2,7 +2,7 @@
 
 import numpy as np
 
-NSHIFT = 32
+NSHIFT = 40
 MAXWIN = 256
 ROWS = 8
 
