@@ -8,7 +8,8 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 8
-NSHIFT ?= 32
+# The tile's shift count; empty keeps the RTL's default
+NSHIFT ?=
 
 include tools/tools.mk
 
@@ -84,7 +85,7 @@ tile-synth: $(TILE_NETLIST)
 $(TILE_NETLIST): FORCE
 	$(call when_changed,$(TILE_RTL) constraints/pdaf_tile.sdc tools/synth.tcl,$(TILE_SETTINGS) leak=$(SLVT_LEAK_PRICE),\
 	  SYNTH_TOP=pdaf_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_tile.sdc \
-	  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_PARAMETERS="NSHIFT=$(NSHIFT)" SYNTH_BLACKBOXES= \
+	  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" SYNTH_BLACKBOXES= \
 	  SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= SYNTH_LEAK_PRICE=$(SLVT_LEAK_PRICE) \
 	  $(call synthesize,$(TILE)/logs/synth.log),$(TILE)/logs/synth.log)
 
@@ -166,3 +167,61 @@ $(TOP)/2_3_place_detail.odb: $(TOP)/2_2_place_repair.odb FORCE
 	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/place_detail.tcl constraints/pdaf_top.sdc,,\
 	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/place_detail.tcl,$(TOP)/logs/2_3_place_detail.log),$(TOP)/logs/2_3_place_detail.log)
+
+# ---------------------------------------------------------------------------
+# Checks of the placed design
+# ---------------------------------------------------------------------------
+
+# The DEF checks run in OpenROAD; the stage check needs timing, so it runs
+# in the layout tool on the saved database
+DEF_CHECK := openroad -no_splash -no_init -exit
+quiet = grep -v '^\[INFO'
+TILE_FANOUT_EXCLUDE := *reset* *rst_n*
+
+.PHONY: checks check-tile check-top
+
+checks: check-tile check-top
+
+check-tile: $(TILE)/2_3_place_detail.odb
+	CHECK_DEF=$(TILE)/2_3_place_detail.def FANOUT_EXCLUDE="$(TILE_FANOUT_EXCLUDE)" $(DEF_CHECK) scripts/check_fanout.tcl | $(quiet)
+	CHECK_DEF=$(TILE)/2_3_place_detail.def $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
+	CHECK_DEF=$(TILE)/1_floorplan.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	CHECK_DEF=$(TILE)/2_3_place_detail.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+
+check-top: $(TOP)/2_3_place_detail.odb
+	CHECK_DEF=$(TOP)/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
+	CHECK_DEF=$(TOP)/1_floorplan.def CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=53 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	CHECK_DEF=$(TOP)/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# The tile, the main partition, through global placement: constraints that
+# match nothing, unconstrained endpoints, illegal macros and unconnected
+# supply pins fail the stage check
+KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan
+
+ci: ci-flow ci-equivalence ci-floorplan ci-early
+
+ci-flow: $(TILE)/2_1_place_global.odb
+	$(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$(TILE)/checks/stage.odb \
+	  $(call layout_check,scripts/check_stage.tcl,$(TILE)/logs/check_stage.log) | grep -E '^(check|FAIL|note)'
+
+ci-equivalence: $(TILE)/2_1_place_global.odb
+	EQ_SOURCES="$(TILE_RTL)" EQ_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" EQ_STAGES=$(TILE)/synth/stages \
+	  EQ_LIBS="$(KIT_LIBS)" EQ_SCAN_OUTPUTS="scan_core_out scan_ring_out" \
+	  $(call equivalence,$(TILE)/2_1_place_global.v,pdaf_tile,$(TILE)/equivalence,$(TILE)/logs/equivalence.log) \
+	  || { tail -20 $(TILE)/logs/equivalence.log; exit 1; }
+	grep -E '^equivalence:|Verdict' $(TILE)/logs/equivalence.log
+
+ci-floorplan: $(TILE)/2_1_place_global.odb
+	CHECK_DEF=$(TILE)/2_1_place_global.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+
+ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST)
+	signoff run signoff/pdaf_tile.toml --early $(TILE)/2_1_place_global.def
+	signoff run signoff/pdaf_top.toml --early $(TOP_NETLIST)

@@ -94,6 +94,8 @@ set_output_delay {*}$ring_reference -min 0 $ring_outputs
 # Both resets are asynchronous at the pins and enter through sync_2ff, so
 # each is bounded to one core period and has no hold check
 set reset_inputs [get_ports {rst_core_n rst_ring_n}]
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # Hold on an asynchronous input has no meaning, see the bound above
 set_false_path -hold -from $reset_inputs

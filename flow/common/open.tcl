@@ -50,10 +50,11 @@ set_dont_use [get_lib_cells {
 set output $::env(FLOW_OUTPUT)
 file mkdir [file dirname $output]
 
-# Save the stage as database and DEF
+# Save the stage as database, DEF and netlist
 proc save_stage {path} {
   write_db $path
   write_def [file rootname $path].def
+  write_verilog [file rootname $path].v
 }
 
 # Write the stage's timing summary beside its database

@@ -64,13 +64,13 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
     lassign $chain clock_name in_port out_port
     set run [lrange $ordered [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
     incr index
-    set label [regsub -all {[^A-Za-z0-9]+} $in_port _]
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} $in_port _] _]
 
     # Add the lockup latch at the head
-    set head [odb::dbInst_create $block $lockup_master scan_lockup_${label}head]
+    set head [odb::dbInst_create $block $lockup_master scan_lockup_${label}_head]
     [$head findITerm CLK] connect $clock_net
     [$head findITerm D] connect [[$block findBTerm $in_port] getNet]
-    set previous [odb::dbNet_create $block scan_${label}head]
+    set previous [odb::dbNet_create $block scan_${label}_head]
     [$head findITerm Q] connect $previous
 
     # Thread the flops
@@ -80,12 +80,12 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
     }
 
     # Add the lockup latch at the tail and hand its output to the port
-    set tail [odb::dbInst_create $block $lockup_master scan_lockup_${label}tail]
+    set tail [odb::dbInst_create $block $lockup_master scan_lockup_${label}_tail]
     [$tail findITerm CLK] connect $clock_net
     [$tail findITerm D] connect $previous
     set out_term [$block findBTerm $out_port]
     set old_net [$out_term getNet]
-    set out_net [odb::dbNet_create $block scan_${label}tail]
+    set out_net [odb::dbNet_create $block scan_${label}_tail]
     $out_term connect $out_net
     [$tail findITerm Q] connect $out_net
 
@@ -110,3 +110,6 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
     puts "scan stitch: $in_port to $out_port, [llength $run] flops on $clock"
   }
 }
+
+# Join the latches to the supplies
+global_connect

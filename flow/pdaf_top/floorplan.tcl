@@ -34,11 +34,11 @@ set bank_height [expr {double([$bank_master_ref getHeight]) / $dbu}]
 set state_master_ref [$db findMaster $state_master]
 set state_width [expr {double([$state_master_ref getWidth]) / $dbu}]
 
-# Size the L. Utilization counts cells, taps and macros over the L without
-# the notch; taps are taken as 1.5% of the cells until they are placed.
+# Size the L. Utilization counts cells, taps and macros over the core
+# without the notch; taps take about 0.4% of the core.
 set notch_share [expr {$notch_width_share * $notch_height_share}]
-set filled [expr {[cell_area_with_scan] * 1.015 + [macro_area]}]
-set l_area [expr {$filled / $utilization}]
+set filled [expr {[cell_area_with_scan] + [macro_area]}]
+set l_area [expr {$filled / ($utilization - 0.004)}]
 set side [expr {sqrt($l_area / (1.0 - $notch_share))}]
 
 # The south arm holds the tile rows and the spine below the notch; the
@@ -50,22 +50,21 @@ set min_height [expr {max((2 * $tile_height + $spine_height + $input_stage_heigh
                          (2 * $bank_height + $bank_band + $sram_halo) / $notch_height_share)}]
 set core_width [expr {max($side, $min_width)}]
 set core_height [expr {max($l_area / (1.0 - $notch_share) / $core_width, $min_height)}]
-set core_width [round_up $core_width $site_width]
-set core_height [round_up $core_height [expr {2 * $row_height}]]
-set notch_x [round_up [expr {(1.0 - $notch_width_share) * $core_width}] $site_width]
-set notch_y [round_up [expr {(1.0 - $notch_height_share) * $core_height}] $row_height]
 
-# Lay the die and core as the same L, the core inset by the margin
+# Put the die on the site and row grid, the notch's corner on it too; the
+# shares hold for the die's outline, and the core is inset by the margin
 set m $core_margin
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
-set die_notch_x [expr {$notch_x + $m}]
-set die_notch_y [expr {$notch_y + $m}]
+set die_width [round_up [expr {$core_width + 2 * $m}] $site_width]
+set die_height [round_up [expr {$core_height + 2 * $m}] [expr {2 * $row_height}]]
+set die_notch_x [round_up [expr {(1.0 - $notch_width_share) * $die_width}] $site_width]
+set die_notch_y [round_up [expr {(1.0 - $notch_height_share) * $die_height}] $row_height]
+set core_width [expr {$die_width - 2 * $m}]
+set core_height [expr {$die_height - 2 * $m}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width 0 $die_width $die_notch_y $die_notch_x $die_notch_y $die_notch_x $die_height 0 $die_height] \
   -core_area [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$die_notch_y - $m}] \
     [expr {$die_notch_x - $m}] [expr {$die_notch_y - $m}] [expr {$die_notch_x - $m}] [expr {$die_height - $m}] $m [expr {$die_height - $m}]]
-set core_l_area [expr {$core_width * $core_height - ($core_width - $notch_x + $m) * ($core_height - $notch_y + $m)}]
+set core_l_area [expr {$core_width * $core_height - ($die_width - $die_notch_x) * ($die_height - $die_notch_y)}]
 puts [format "top floorplan: die %.2f x %.2f um, notch from x %.2f y %.2f, L core %.0f um2 for %.0f um2 of cells and macros" \
   $die_width $die_height $die_notch_x $die_notch_y $core_l_area $filled]
 

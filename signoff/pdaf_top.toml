@@ -1,0 +1,51 @@
+include = "signoff/pdaf_top.limits.toml"
+design = "design.json"
+
+[vars]
+tile = "build/pdaf_tile"
+
+[files]
+synth = "build/pdaf_top/synth/pdaf_top.v"
+def = "build/pdaf_top/2_3_place_detail.def"
+
+# Functional mode: scan and clock-gate test enables held off
+[[mode]]
+name = "func"
+sdc = ["constraints/pdaf_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+# Scan shift at 100 MHz on both clocks
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdaf_top.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Correlator tile, hardened from its own configuration
+[[macro]]
+name = "pdaf_tile"
+lef = "$tile/views/pdaf_tile.lef"
+lib = { slow = "$tile/views/pdaf_tile_SS.lib" }
+
+# Estimate bank SRAM, with its own model; the kit's view is typical only
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# State SRAM, with its own model, since the kit's has other ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Both resets are asynchronous at the pins and enter through sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized to its own clock"
+
+# In shift mode the synchronizers' flops take the scan chain, not the pins
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "scan shift replaces the synchronizers' data inputs by the chain; no reset bypass exists"
