@@ -225,3 +225,29 @@ ci-floorplan: $(TILE)/2_1_place_global.odb
 ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST)
 	signoff run signoff/pdaf_tile.toml --early $(TILE)/2_1_place_global.def
 	signoff run signoff/pdaf_top.toml --early $(TOP_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Each own check shown to fail on a bad input
+# ---------------------------------------------------------------------------
+
+# $(call expect_fail,NAME,COMMAND,TEXT): COMMAND must fail and print TEXT
+define expect_fail
+@mkdir -p $(BUILD)/cases
+@if $(2) > $(BUILD)/cases/$(1).log 2>&1; then \
+  echo "check cases: $(1) passed its bad input"; exit 1; \
+elif grep -q '$(3)' $(BUILD)/cases/$(1).log; then \
+  echo "check cases: $(1) failed as it must: $$(grep -m1 '$(3)' $(BUILD)/cases/$(1).log)"; \
+else \
+  echo "check cases: $(1) failed for another reason, see $(BUILD)/cases/$(1).log"; exit 1; \
+fi
+endef
+
+CASES := tests/cases/checks
+
+.PHONY: check-cases
+check-cases: $(TILE)/2_1_place_global.odb
+	$(call expect_fail,fanout,CHECK_DEF=$(CASES)/flop_drives_17.def $(DEF_CHECK) scripts/check_fanout.tcl,drive more than 16 sinks)
+	$(call expect_fail,slvt,CHECK_DEF=$(CASES)/flop_drives_17.def $(DEF_CHECK) scripts/check_slvt.tcl,FAIL. SLVT)
+	$(call expect_fail,utilization,CHECK_DEF=$(CASES)/flop_drives_17.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl,FAIL. [0-9.]*%. not within)
+	$(call expect_fail,floorplan,CHECK_DEF=$(CASES)/pin_off_spine_edge.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  every signal pin on the north)
+	$(call expect_fail,stage,$(TILE_LAYOUT_ENV) FLOW_SDC=$(CASES)/unmatched_constraint.sdc FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,constraint matches nothing)

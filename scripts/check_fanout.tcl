@@ -39,7 +39,7 @@ proc sink_count {net} {
 }
 
 set results {}
-set skipped 0
+set skipped {}
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
     continue
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$reset_tree} {
-    incr skipped
+    lappend skipped $name
     continue
   }
   set sinks 0
@@ -69,7 +69,7 @@ if {![llength $results]} {
 }
 
 set results [lsort -integer -decreasing -index 0 $results]
-puts "check fanout: [llength $results] datapath flip-flops, $skipped reset-tree flip-flops left out"
+puts "check fanout: [llength $results] datapath flip-flops, [llength $skipped] reset-tree flip-flops left out: [lrange $skipped 0 7]"
 puts "check fanout: worst flip-flops (sinks through buffers and inverters)"
 foreach result [lrange $results 0 9] {
   puts [format "  %4d  %s" {*}$result]
