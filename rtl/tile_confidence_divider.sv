@@ -45,12 +45,14 @@ module tile_confidence_divider (
     divisor <= 16'(sharpness) + 16'(floor_sum);
   end
 
-  // Divide SHARP by SHARP + B + NOISE for eight fraction bits
+  // Divide SHARP by SHARP + B + NOISE for eight fraction bits. When B and
+  // NOISE are both 0 every step sets its bit, which gives the saturated 255.
   assign doubled = {remainder, 1'b0};
   assign quotient_bit = doubled >= 17'(divisor);
   assign reduced = 16'(doubled - 17'(divisor));
   assign remainder_next = quotient_bit ? reduced : doubled[15:0];
 
+  // Step every cycle, the quotient is complete eight steps after the load
   always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++) begin
       remainder[b] <= load[b / 8] ? ((b < 15) ? sharpness[b % 15] : 1'b0) : remainder_next[b];

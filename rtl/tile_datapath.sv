@@ -22,7 +22,10 @@ module tile_datapath #(
   localparam int H = NSHIFT / 2;
   localparam int WMIN = (H + 7) / 8;
   localparam int IW = $clog2(NSHIFT);
-  localparam int UNITS_PER_LEFT = 4;
+
+  // Size the broadcast copies. A load or sample copy serves five
+  // multiplexers, because synthesis can spend up to three of its pins on one.
+  localparam int UNITS_PER_LEFT = 6;
   localparam int LEFT_COPIES = NSHIFT / UNITS_PER_LEFT + 1;
   localparam int SHARE = 5;
   localparam int RIGHT_SOURCES = (NSHIFT + SHARE - 1) / SHARE;
@@ -31,7 +34,7 @@ module tile_datapath #(
   localparam int FIRST_INPUTS = (LOADS + 15) / 16;
   localparam int UNIT_GROUPS = (NSHIFT + 16) / 16;
 
-  // Tile input flip-flops
+  // Tile input flip-flops, row_first once for every 16 load copies
   logic                  in_valid;
   logic [FIRST_INPUTS:0] in_first;
   logic [9:0]            in_left;
@@ -68,6 +71,8 @@ module tile_datapath #(
   assign window_done = in_valid && half_last && (beat_halves > 3'(WMIN));
   assign window_partial = 8 * int'(beat_halves) < NSHIFT + 7;
 
+  // Count beats and halves. The half count stops at 7, past every window
+  // that is partial or not emitted.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       phase <= 3'd0;
@@ -82,7 +87,8 @@ module tile_datapath #(
     end
   end
 
-  // Hold the window's flags until the back end takes them
+  // Hold the window's flags. Windows end at least eight cycles apart, so a
+  // register loaded once a window may be read up to eight cycles later.
   logic window_set;
   logic window_partial_held;
 
@@ -93,7 +99,7 @@ module tile_datapath #(
     end
   end
 
-  // Broadcast the beat to the delay lines and units
+  // Broadcast registers
   logic [LOADS-1:0]              load;
   logic [RIGHT_SOURCES-1:0][9:0] right_sample;
   logic [LEFT_SOURCES-1:0][9:0]  left_sample;
@@ -185,7 +191,7 @@ module tile_datapath #(
     );
   end
 
-  // Window strobe through the back end
+  // Window strobe, one bit a cycle from the last beat
   logic [19:1] valid;
   logic [1:0]  offset_load;
   logic [1:0]  confidence_load;
@@ -264,7 +270,7 @@ module tile_datapath #(
     .depth       (depth)
   );
 
-  // Carry the flags past the divides
+  // Flags past the divides
   logic       flags_clk;
   logic       result_clk;
   logic [1:0] back_set;
@@ -306,6 +312,7 @@ module tile_datapath #(
   logic [11:0] noise;
   logic [7:0]  confidence;
 
+  // Select NOISE with two copies of the set
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       noise[b] = cfg_noise[back_set[b / 6]][b];
@@ -324,7 +331,7 @@ module tile_datapath #(
     .quotient    (confidence)
   );
 
-  // Tile output flip-flops
+  // Tile output flip-flops, cleared through their gate during reset
   logic output_clk;
 
   clock_gate u_output_gate (

@@ -24,26 +24,18 @@ module tile_delay_lines #(
   localparam int LEFT_MUXES = 10 * (H - 1);
   localparam int COPY_MUXES = 10 * LEFT_COPIES;
 
-  logic             right_clk;
-  logic             left_clk;
+  logic              line_clk;
   logic [H-1:0][9:0] left_line;
 
-  clock_gate u_right_gate (
+  clock_gate u_line_gate (
     .clk       (clk),
     .enable    (accept),
     .test_mode (test_mode),
-    .gated_clk (right_clk)
-  );
-
-  clock_gate u_left_gate (
-    .clk       (clk),
-    .enable    (accept),
-    .test_mode (test_mode),
-    .gated_clk (left_clk)
+    .gated_clk (line_clk)
   );
 
   // Shift the right line, or fill it at a row start
-  always_ff @(posedge right_clk) begin
+  always_ff @(posedge line_clk) begin
     right_tap[0] <= right_sample[0];
     for (int k = 1; k < NSHIFT; k++) begin
       for (int b = 0; b < 10; b++) begin
@@ -53,7 +45,7 @@ module tile_delay_lines #(
   end
 
   // Shift the left line, its output copies and the texture tap
-  always_ff @(posedge left_clk) begin
+  always_ff @(posedge line_clk) begin
     left_line[0] <= left_sample[0];
     for (int k = 1; k < H; k++) begin
       for (int b = 0; b < 10; b++) begin

@@ -29,7 +29,8 @@ module tile_min_tree #(
     );
   end
 
-  // Pair each candidate with its neighbours; pads never win
+  // Pair each candidate with its neighbours. Pads cost the most and sit
+  // above every real index, so they lose even a tie.
   logic [4*FIRST-1:0][13:0] leaf_cost;
   logic [4*FIRST-1:0][27:0] leaf_payload;
 

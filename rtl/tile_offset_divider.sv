@@ -67,11 +67,13 @@ module tile_offset_divider #(
     index_held <= index;
   end
 
-  // Restoring divide of |NUM| by DEN, one quotient bit a cycle
+  // Divide |NUM| by DEN, one quotient bit a cycle. Comparing the remainder
+  // with SHARP before it is doubled is the same test as with DEN after.
   assign quotient_bit = remainder >= 16'(sharpness);
   assign reduced = 15'(remainder - 16'(sharpness));
   assign remainder_next = quotient_bit ? {reduced, 1'b0} : {remainder[14:0], 1'b0};
 
+  // Step every cycle, Q is complete seven steps after the load
   always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++) begin
       remainder[b] <= load[b / 8] ? ((b < 14) ? slope_magnitude[b % 14] : 1'b0) : remainder_next[b];
