@@ -50,6 +50,7 @@ module top_back_end (
   logic               word_set;
   logic               word_fresh;
   logic               word_use_start;
+  logic               word_restart;
   logic signed [26:0] back_n;
   logic [14:0]        back_c;
 
@@ -117,6 +118,7 @@ module top_back_end (
     .word_set          (word_set),
     .word_fresh        (word_fresh),
     .word_use_start    (word_use_start),
+    .word_restart      (word_restart),
     .back_n            (back_n),
     .back_c            (back_c)
   );
@@ -137,6 +139,7 @@ module top_back_end (
     .word_set       (word_set),
     .word_fresh     (word_fresh),
     .word_use_start (word_use_start),
+    .word_restart   (word_restart),
     .back_n         (back_n),
     .back_c         (back_c),
     .start_read     (start_read),

@@ -35,6 +35,7 @@ module top_back_pass (
   output logic               word_set,
   output logic               word_fresh,
   output logic               word_use_start,
+  output logic               word_restart,
 
   // Back-pass state of the last word taken
   output logic signed [26:0] back_n,
@@ -50,6 +51,7 @@ module top_back_pass (
   logic [8:0]  count;
   logic [8:0]  previous_count;
   logic        first_window;
+  logic        final_word;
   logic        frame_first;
   logic        set;
 
@@ -60,15 +62,18 @@ module top_back_pass (
   logic        same_window;
 
   // Return buffer of two words
-  localparam int TagWidth = 15;
+  localparam int TagWidth = 16;
 
   logic                tag_valid;
   logic [TagWidth-1:0] tag;
   logic [1:0]          held;
-  logic                write_slot;
-  logic                read_slot;
-  logic [TagWidth+63:0] slot [2];
+  logic [TagWidth+63:0] arriving;
   logic [TagWidth+63:0] head;
+  logic [TagWidth+63:0] spare;
+  logic                head_load;
+  logic                spare_load;
+  logic                head_clock;
+  logic                spare_clock;
   logic                word_first_window;
   logic [63:0]         word_data;
 
@@ -76,6 +81,7 @@ module top_back_pass (
   logic [44:0]        store [8];
   logic               store_clock;
   logic [2:0]         step;
+  logic [2:0]         stored_step;
   logic signed [26:0] state_n;
   logic [14:0]        state_c;
   logic signed [26:0] next_n;
@@ -92,7 +98,7 @@ module top_back_pass (
   end
 
   assign issue = active && read_ok;
-  assign finish = issue && (window == 8'd0) && (row == 3'd7);
+  assign finish = issue && final_word;
   assign queue_take = queue_valid && (!active || finish);
 
   assign bank_read = issue;
@@ -118,6 +124,7 @@ module top_back_pass (
       previous_count <= '0;
     end else if (queue_take) begin
       active <= 1'b1;
+      final_word <= 1'b0;
       row <= 3'd0;
       window <= queue_last_window;
       address <= base + 9'(queue_last_window);
@@ -128,6 +135,7 @@ module top_back_pass (
       frame_first <= queue_frame_first;
       set <= queue_set;
     end else if (issue) begin
+      final_word <= (window == 8'd0) && (row == 3'd6);
       row <= row + 3'd1;
       if (row == 3'd7) begin
         window <= window - 8'd1;
@@ -165,57 +173,56 @@ module top_back_pass (
   end
 
   always_ff @(posedge clk_core) begin
-    tag <= {row, window, set, fresh, !fresh && !same_window, first_window};
+    tag <= {row, window, set, fresh, start_read, (row == 3'd0) && fresh, first_window};
   end
 
-  // Capture each returning word into a free slot
-  for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic                 slot_clock;
-    logic [TagWidth+63:0] value;
-
-    clock_gate u_gate (
-      .clk       (clk_core),
-      .enable    (tag_valid && (write_slot == 1'(i))),
-      .test_mode (test_mode),
-      .gated_clk (slot_clock)
-    );
-
-    always_ff @(posedge slot_clock) begin
-      value <= {tag, bank_read_data};
-    end
-
-    assign slot[i] = value;
-  end
-
+  // Capture each returning word: into the head register when it is free or
+  // moving on, otherwise into the spare. A word never arrives with both full.
   assign word_valid = (held != 2'd0);
   assign word_take = run && word_valid;
+  assign arriving = {tag, bank_read_data};
+  assign head_load = (tag_valid && ((held == 2'd0) || word_take)) || (word_take && (held == 2'd2));
+  assign spare_load = tag_valid && (held == 2'd1) && !word_take;
+
+  clock_gate u_head_gate (
+    .clk       (clk_core),
+    .enable    (head_load),
+    .test_mode (test_mode),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= (held == 2'd2) ? spare : arriving;
+  end
+
+  clock_gate u_spare_gate (
+    .clk       (clk_core),
+    .enable    (spare_load),
+    .test_mode (test_mode),
+    .gated_clk (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare <= arriving;
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       held <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
     end else begin
       held <= held + 2'(tag_valid) - 2'(word_take);
-      if (tag_valid) begin
-        write_slot <= !write_slot;
-      end
-      if (word_take) begin
-        read_slot <= !read_slot;
-      end
     end
   end
 
-  assign head = slot[read_slot];
   assign word_data = head[63:0];
   assign word_depth = word_data[53:42];
   assign word_flags = word_data[63:57];
-  assign {word_row, word_window, word_set, word_fresh, word_use_start, word_first_window} = head[TagWidth+63:64];
+  assign {word_row, word_window, word_set, word_fresh, word_use_start, word_restart, word_first_window} = head[TagWidth+63:64];
 
   // Update the row's state; the group's last window restarts it. The state
   // is cleared on a restart, so a store entry not written since power-up
   // never reaches the result.
-  assign step = word_first_window ? 3'd0 : store[0][2:0];
+  assign step = store[0][2:0];
   assign state_n = word_first_window ? 27'sd0 : store[0][44:18];
   assign state_c = word_first_window ? 15'd0 : store[0][17:3];
 
@@ -229,10 +236,14 @@ module top_back_pass (
     .next_c  (next_c)
   );
 
-  // Rotate the store by one row for every word taken
+  // Rotate the store by one row for every word taken. Each entry carries the
+  // step of its next use, which is 0 after window 0 because a new group
+  // follows; reset clears the steps for the first group.
+  assign stored_step = (word_window == 8'd0) ? 3'd0 : word_data[56:54];
+
   clock_gate u_store_gate (
     .clk       (clk_core),
-    .enable    (word_take),
+    .enable    (word_take || !rst_n),
     .test_mode (test_mode),
     .gated_clk (store_clock)
   );
@@ -241,7 +252,12 @@ module top_back_pass (
     for (int i = 0; i < 7; i++) begin
       store[i] <= store[i+1];
     end
-    store[7] <= {next_n, next_c, word_data[56:54]};
+    store[7] <= {next_n, next_c, stored_step};
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        store[i][2:0] <= 3'd0;
+      end
+    end
   end
 
   assign back_n = store[7][44:18];

@@ -23,6 +23,7 @@ module top_group_queue (
   logic [10:0] incoming;
   logic [10:0] stored [Depth];
   logic [10:0] head;
+  logic [10:0] oldest;
   logic [6:0]  write_pointer;
   logic [6:0]  read_pointer;
   logic [6:0]  held;
@@ -84,9 +85,18 @@ module top_group_queue (
     end
   end
 
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < Depth; i++) begin
+      if (read_pointer == 7'(i)) begin
+        oldest = stored[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (refill) begin
-      head <= stored[read_pointer];
+      head <= oldest;
     end else if (bypass) begin
       head <= incoming;
     end

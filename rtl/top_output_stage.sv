@@ -58,6 +58,8 @@ module top_output_stage (
   logic        skid_last;
   logic        skid_first;
   logic        skid_clock;
+  logic        load;
+  logic        out_clock;
 
   // Number the groups of a frame
   assign index_next = group_frame_first ? 16'd0 : group_index + 16'd1;
@@ -157,34 +159,45 @@ module top_output_stage (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-    end else if (!m_axis_est_tvalid || m_axis_est_tready) begin
+    end else if (load) begin
       skid_valid <= 1'b0;
     end else if (consume) begin
       skid_valid <= 1'b1;
     end
   end
 
-  // Drive the stream from registers
-  always_ff @(posedge clk_core) begin
+  // Drive the stream from registers. The data sit behind a clock gate, so
+  // the late ready input reaches one enable rather than every data bit.
+  assign load = !m_axis_est_tvalid || m_axis_est_tready;
+
+  clock_gate u_out_gate (
+    .clk       (clk_core),
+    .enable    (!rst_n || (load && (skid_valid || consume))),
+    .test_mode (test_mode),
+    .gated_clk (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
     if (!rst_n) begin
-      m_axis_est_tvalid <= 1'b0;
       out_data <= '0;
       m_axis_est_tlast <= 1'b0;
       m_axis_est_tuser <= 1'b0;
-    end else if (!m_axis_est_tvalid || m_axis_est_tready) begin
-      if (skid_valid) begin
-        m_axis_est_tvalid <= 1'b1;
-        out_data <= skid_data;
-        m_axis_est_tlast <= skid_last;
-        m_axis_est_tuser <= skid_first;
-      end else begin
-        m_axis_est_tvalid <= consume;
-        if (consume) begin
-          out_data <= word;
-          m_axis_est_tlast <= word_last;
-          m_axis_est_tuser <= word_first;
-        end
-      end
+    end else if (skid_valid) begin
+      out_data <= skid_data;
+      m_axis_est_tlast <= skid_last;
+      m_axis_est_tuser <= skid_first;
+    end else begin
+      out_data <= word;
+      m_axis_est_tlast <= word_last;
+      m_axis_est_tuser <= word_first;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      m_axis_est_tvalid <= 1'b0;
+    end else if (load) begin
+      m_axis_est_tvalid <= skid_valid || consume;
     end
   end
 

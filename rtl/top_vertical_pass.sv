@@ -18,6 +18,7 @@ module top_vertical_pass (
   input  logic               word_set,
   input  logic               word_fresh,
   input  logic               word_use_start,
+  input  logic               word_restart,
   input  logic signed [26:0] back_n,
   input  logic [14:0]        back_c,
 
@@ -40,7 +41,6 @@ module top_vertical_pass (
   logic        write;
 
   logic signed [11:0] neighbour_depth;
-  logic        row_start;
   logic [2:0]  edge_class;
 
   logic        take_clock;
@@ -103,8 +103,7 @@ module top_vertical_pass (
   end
 
   // Classify the edge to the row above, or to the previous group's row 7
-  assign row_start = (word_row == 3'd0);
-  assign neighbour_depth = (row_start && word_use_start) ? start_state[53:42] : stage_depth;
+  assign neighbour_depth = word_use_start ? start_state[53:42] : stage_depth;
 
   top_edge_class u_class (
     .depth_a    (neighbour_depth),
@@ -123,9 +122,9 @@ module top_vertical_pass (
   );
 
   always_ff @(posedge take_clock) begin
-    stage_step <= (row_start && word_fresh) ? 3'd0 : edge_class;
-    stage_use_start <= row_start && word_use_start;
-    stage_restart <= row_start && word_fresh;
+    stage_step <= word_restart ? 3'd0 : edge_class;
+    stage_use_start <= word_use_start;
+    stage_restart <= word_restart;
     stage_depth <= word_depth;
     stage_window <= word_window;
     stage_row <= word_row;
