@@ -33,6 +33,7 @@ module tile_datapath #(
   localparam int LOADS = (10 * (NSHIFT + H + LEFT_COPIES - 1) + SHARE - 1) / SHARE;
   localparam int FIRST_INPUTS = (LOADS + 15) / 16;
   localparam int UNIT_GROUPS = (NSHIFT + 16) / 16;
+  localparam int RESTART_GROUPS = (NSHIFT + 8) / 8;
 
   // Tile input flip-flops, row_first once for every 16 load copies
   logic                  in_valid;
@@ -108,10 +109,10 @@ module tile_datapath #(
   logic                          half_source;
   logic [UNIT_GROUPS-1:0]        unit_accept;
   logic                          accumulate_relay;
-  logic [UNIT_GROUPS-1:0]        restart_relay;
+  logic [RESTART_GROUPS-1:0]     restart_relay;
   logic                          half_relay;
   logic [UNIT_GROUPS-1:0]        unit_accumulate;
-  logic [NSHIFT:0]               unit_restart;
+  logic [NSHIFT:0][1:0]          unit_restart;
   logic                          half_delay;
   logic [UNIT_GROUPS-1:0]        unit_half_end;
 
@@ -122,9 +123,9 @@ module tile_datapath #(
     right_sample <= {RIGHT_SOURCES{in_right}};
     left_sample <= {LEFT_SOURCES{in_left}};
     restart_source <= beat_phase == 3'd0;
-    restart_relay <= {UNIT_GROUPS{restart_source}};
+    restart_relay <= {RESTART_GROUPS{restart_source}};
     for (int u = 0; u <= NSHIFT; u++) begin
-      unit_restart[u] <= restart_relay[u / 16];
+      unit_restart[u] <= {2{restart_relay[u / 8]}};
     end
   end
 

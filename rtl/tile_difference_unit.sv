@@ -5,7 +5,7 @@ module tile_difference_unit (
   input  logic        test_mode,
   input  logic        accept,
   input  logic        accumulate,
-  input  logic        restart,
+  input  logic [1:0]  restart,
   input  logic        half_end,
   input  logic [9:0]  sample_a,
   input  logic [9:0]  sample_b,
@@ -49,8 +49,9 @@ module tile_difference_unit (
     magnitude <= difference[10] ? (sample_b - sample_a) : difference[9:0];
   end
 
-  // Restart the sum on the first beat of a half
-  assign base = restart ? 13'd0 : accumulator;
+  // Restart the sum on the first beat of a half, each copy clearing one part
+  assign base[6:0] = restart[0] ? 7'd0 : accumulator[6:0];
+  assign base[12:7] = restart[1] ? 6'd0 : accumulator[12:7];
 
   always_ff @(posedge accumulator_clk) begin
     accumulator <= base + 13'(magnitude);

@@ -5,7 +5,7 @@ module tile_texture_unit (
   input  logic            test_mode,
   input  logic            accept,
   input  logic            accumulate,
-  input  logic            restart,
+  input  logic [1:0]      restart,
   input  logic            half_end,
   input  logic            advance,
   input  logic [9:0]      sample,
