@@ -28,7 +28,7 @@ module top_back_end (
 );
 
   // Every stage after the return buffer advances together while run is
-  // high; the output's skid register lowers it
+  // high, and a word in the output's skid register lowers it
   logic               run;
 
   logic               queue_valid;

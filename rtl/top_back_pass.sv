@@ -77,7 +77,7 @@ module top_back_pass (
   logic                word_first_window;
   logic [63:0]         word_data;
 
-  // Rotating store, one entry a row: state and class of the row's last window
+  // Rotating store with one entry a row, holding its state and next step
   logic [44:0]        store [8];
   logic               store_clock;
   logic [2:0]         step;
@@ -176,8 +176,8 @@ module top_back_pass (
     tag <= {row, window, set, fresh, start_read, (row == 3'd0) && fresh, first_window};
   end
 
-  // Capture each returning word: into the head register when it is free or
-  // moving on, otherwise into the spare. A word never arrives with both full.
+  // Capture each returning word in the head register when that is free or
+  // moving on, and otherwise in the spare. A word never arrives with both full.
   assign word_valid = (held != 2'd0);
   assign word_take = run && word_valid;
   assign arriving = {tag, bank_read_data};
@@ -219,9 +219,9 @@ module top_back_pass (
   assign word_flags = word_data[63:57];
   assign {word_row, word_window, word_set, word_fresh, word_use_start, word_restart, word_first_window} = head[TagWidth+63:64];
 
-  // Update the row's state; the group's last window restarts it. The state
-  // is cleared on a restart, so a store entry not written since power-up
-  // never reaches the result.
+  // Update the row's state. The state is cleared at a group's first window,
+  // where the step is 0, so an entry not written since power-up never
+  // reaches the result.
   assign step = store[0][2:0];
   assign state_n = word_first_window ? 27'sd0 : store[0][44:18];
   assign state_c = word_first_window ? 15'd0 : store[0][17:3];
@@ -238,7 +238,7 @@ module top_back_pass (
 
   // Rotate the store by one row for every word taken. Each entry carries the
   // step of its next use, which is 0 after window 0 because a new group
-  // follows; reset clears the steps for the first group.
+  // follows. Reset clears the steps for the first group.
   assign stored_step = (word_window == 8'd0) ? 3'd0 : word_data[56:54];
 
   clock_gate u_store_gate (

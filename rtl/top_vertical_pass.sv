@@ -63,7 +63,7 @@ module top_vertical_pass (
   logic [7:0]         result_window;
   logic [2:0]         result_row;
 
-  // State SRAMs: even windows in memory 0, odd windows in memory 1
+  // Keep even windows in state memory 0 and odd windows in memory 1
   assign write = run && vertical_valid && (result_row == 3'd7);
 
   for (genvar i = 0; i < 2; i++) begin : g_state
@@ -113,7 +113,7 @@ module top_vertical_pass (
     .class_out  (edge_class)
   );
 
-  // Register the word; the depth also serves the next row's class
+  // Register the word, whose depth also serves the next row's class
   clock_gate u_take_gate (
     .clk       (clk_core),
     .enable    (word_take),
