@@ -47,7 +47,8 @@ module tile_min_tree #(
   logic [FIRST-1:0][27:0] first_payload;
   logic [FIRST-1:0][1:0]  first_choice;
   logic [FIRST-1:0][13:0] first_cost_q;
-  logic [FIRST-1:0][29:0] first_payload_q;
+  logic [FIRST-1:0][27:0] first_payload_q;
+  logic [1:0]             first_choice_q [FIRST];
 
   for (genvar i = 0; i < FIRST; i++) begin : first
     tile_min_select #(
@@ -64,7 +65,21 @@ module tile_min_tree #(
   always_ff @(posedge stage_clk[0]) begin
     for (int i = 0; i < FIRST; i++) begin
       first_cost_q[i] <= first_cost[i];
-      first_payload_q[i] <= {first_payload[i], first_choice[i]};
+      first_payload_q[i] <= first_payload[i];
+    end
+  end
+
+  // Register a choice bit only where a real candidate can set it. Elsewhere
+  // the pads hold it at 0 and it needs no flip-flop.
+  for (genvar i = 0; i < FIRST; i++) begin : first_index
+    for (genvar b = 0; b < 2; b++) begin : choice_bit
+      if (NSHIFT - 4 * i > b + 1) begin : held
+        always_ff @(posedge stage_clk[0]) begin
+          first_choice_q[i][b] <= first_choice[i][b];
+        end
+      end else begin : fixed
+        assign first_choice_q[i][b] = first_choice[i][b];
+      end
     end
   end
 
@@ -75,12 +90,13 @@ module tile_min_tree #(
   logic [SECOND-1:0][29:0]   second_payload;
   logic [SECOND-1:0][1:0]    second_choice;
   logic [SECOND-1:0][13:0]   second_cost_q;
-  logic [SECOND-1:0][31:0]   second_payload_q;
+  logic [SECOND-1:0][29:0]   second_payload_q;
+  logic [1:0]                second_choice_q [SECOND];
 
   always_comb begin
     for (int i = 0; i < 4 * SECOND; i++) begin
       middle_cost[i] = (i < FIRST) ? first_cost_q[i] : NEVER;
-      middle_payload[i] = (i < FIRST) ? first_payload_q[i] : 30'd0;
+      middle_payload[i] = (i < FIRST) ? {first_payload_q[i], first_choice_q[i]} : 30'd0;
     end
   end
 
@@ -99,7 +115,19 @@ module tile_min_tree #(
   always_ff @(posedge stage_clk[1]) begin
     for (int i = 0; i < SECOND; i++) begin
       second_cost_q[i] <= second_cost[i];
-      second_payload_q[i] <= {second_payload[i][29:2], second_choice[i], second_payload[i][1:0]};
+      second_payload_q[i] <= second_payload[i];
+    end
+  end
+
+  for (genvar i = 0; i < SECOND; i++) begin : second_index
+    for (genvar b = 0; b < 2; b++) begin : choice_bit
+      if (FIRST - 4 * i > b + 1) begin : held
+        always_ff @(posedge stage_clk[1]) begin
+          second_choice_q[i][b] <= second_choice[i][b];
+        end
+      end else begin : fixed
+        assign second_choice_q[i][b] = second_choice[i][b];
+      end
     end
   end
 
@@ -113,7 +141,7 @@ module tile_min_tree #(
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       last_cost[i] = (i < SECOND) ? second_cost_q[i] : NEVER;
-      last_payload[i] = (i < SECOND) ? second_payload_q[i] : 32'd0;
+      last_payload[i] = (i < SECOND) ? {second_payload_q[i][29:2], second_choice_q[i], second_payload_q[i][1:0]} : 32'd0;
     end
   end
 
