@@ -115,13 +115,16 @@ $(TILE)/2_3_place_detail.odb: $(TILE)/2_2_place_repair.odb FORCE
 # Views for the top: the abstract and one Liberty file a corner, each
 # corner in a session of its own and from the SDC without the port driver
 TILE_LEF := $(TILE)/views/pdaf_tile.lef
+TILE_CORNERS := SS TT FF
+TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE)/views/pdaf_tile_$(corner).lib)
 TILE_LIB_SS := $(TILE)/views/pdaf_tile_SS.lib
 
-tile-views: $(TILE_LIB_SS)
-$(TILE_LIB_SS): $(TILE)/2_3_place_detail.odb FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc,,\
-	  $(TILE_LAYOUT_ENV) SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(TILE_LEF) \
-	  $(call layout,flow/pdaf_tile/views.tcl,$(TILE)/logs/views_SS.log),$(TILE)/logs/views_SS.log)
+tile-views: $(TILE_LIBS)
+$(TILE_LIBS): $(TILE)/views/pdaf_tile_%.lib: $(TILE)/2_3_place_detail.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc,$*,\
+	  FLOW_BLOCK=pdaf_tile FLOW_SDC=constraints/pdaf_tile.sdc FLOW_CORNER=$* FLOW_MACRO_LEFS= FLOW_MACRO_LIBS= \
+	  SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(if $(filter SS,$*),$(TILE_LEF)) \
+	  $(call layout,flow/pdaf_tile/views.tcl,$(TILE)/logs/views_$*.log),$(TILE)/logs/views_$*.log)
 $(TILE_LEF): $(TILE_LIB_SS)
 
 # ---------------------------------------------------------------------------
@@ -222,7 +225,7 @@ ci-equivalence: $(TILE)/2_1_place_global.odb
 ci-floorplan: $(TILE)/2_1_place_global.odb
 	CHECK_DEF=$(TILE)/2_1_place_global.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 
-ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST)
+ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST) $(TILE_LIBS)
 	signoff run signoff/pdaf_tile.toml --early $(TILE)/2_1_place_global.def
 	signoff run signoff/pdaf_top.toml --early $(TOP_NETLIST)
 

@@ -55,7 +55,7 @@ set scan_outputs [get_ports {scan_core_out* scan_ring_out}]
 # short spine wire, and each output drives one top flop
 set_load 2 [all_outputs]
 if {$sdc_driver} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 # Port budgets between the levels. Every tile port is a flop at the tile's
@@ -95,6 +95,10 @@ set_output_delay {*}$ring_reference -min [expr {-$output_hold_margin}] [get_port
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_reference -max $port_budget $test_inputs
   set_input_delay {*}$core_reference -min 0 $test_inputs
+  # The test inputs change only in shift mode, whose clock is 10 ns, so in
+  # the flow's free mode their paths get 11 core periods (9.78 ns)
+  set_multicycle_path -setup 11 -from $test_inputs
+  set_multicycle_path -hold 10 -from $test_inputs
 }
 
 # Crossings between clk_core and clk_ring

@@ -80,6 +80,10 @@ set_output_delay {*}$core_reference -min 0 $scan_core_outputs
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_reference -max 440 $test_inputs
   set_input_delay {*}$core_reference -min 0 $test_inputs
+  # The test inputs change only in shift mode, whose clock is 10 ns, so in
+  # the flow's free mode their paths get 11 core periods (9.78 ns)
+  set_multicycle_path -setup 11 -from $test_inputs
+  set_multicycle_path -hold 10 -from $test_inputs
 }
 
 # Configuration ring, west edge

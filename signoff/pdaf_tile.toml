@@ -5,6 +5,22 @@ design = "designs/pdaf_tile.json"
 synth = "build/pdaf_tile/synth/pdaf_tile.v"
 def = "build/pdaf_tile/2_3_place_detail.def"
 
+# Scan outputs leave a lockup latch that opens on the falling edge
+[[timing.port]]
+name = "scan_*_out*"
+modes = ["func", "shift"]
+output_ns = [-0.03, 0.2]
+
+# Every port is a flop at the spine edge, facing a top flop across the
+# spine; each side keeps 400 ps and 30 ps of hold margin
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+output_ns = [-0.03, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
 # Functional mode: scan and clock-gate test enables held off
 [[mode]]
 name = "func"

@@ -8,6 +8,37 @@ tile = "build/pdaf_tile"
 synth = "build/pdaf_top/synth/pdaf_top.v"
 def = "build/pdaf_top/2_3_place_detail.def"
 
+# Scan chains on the west edge. Outputs leave the tiles' lockup latches,
+# which open on the falling edge, so they keep 100 ps outside
+[[timing.port]]
+name = "scan_core_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "scan_core_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_ring_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# The streams keep their functional budgets in shift mode
+[[timing.port]]
+name = "s_axis_pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "m_axis_est_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
 # Functional mode: scan and clock-gate test enables held off
 [[mode]]
 name = "func"
@@ -24,7 +55,7 @@ vars = { SDC_MODE = "shift" }
 [[macro]]
 name = "pdaf_tile"
 lef = "$tile/views/pdaf_tile.lef"
-lib = { slow = "$tile/views/pdaf_tile_SS.lib" }
+lib = { slow = "$tile/views/pdaf_tile_SS.lib", typical = "$tile/views/pdaf_tile_TT.lib", fast = "$tile/views/pdaf_tile_FF.lib" }
 
 # Estimate bank SRAM, with its own model; the kit's view is typical only
 [[macro]]

@@ -66,8 +66,8 @@ proc report_stage {path} {
   set setup_wns [sta::worst_slack -max]
   set setup_tns [sta::total_negative_slack -max]
   set hold_wns [sta::worst_slack -min]
-  set summary [format "timing: setup wns %.1f ps tns %.1f ps, hold worst slack %.1f ps" \
-    [expr {min(0.0, $setup_wns)}] $setup_tns $hold_wns]
+  set summary [format "timing: setup worst slack %.1f ps, tns %.1f ps, hold worst slack %.1f ps" \
+    $setup_wns $setup_tns $hold_wns]
   puts $summary
   set channel [open $report a]
   puts $channel $summary

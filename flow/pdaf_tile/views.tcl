@@ -5,6 +5,9 @@ source flow/common/open.tcl
 # Write the abstract and this corner's timing model. The SDC is read
 # without the port driver, which would else count into every arc.
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
+if {$::env(FLOW_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
+  puts "views: [file tail $::env(FLOW_LEF)] from [file tail $::env(FLOW_INPUT)]"
+}
 write_timing_model -library_name pdaf_tile_$corner -cell_name pdaf_tile $output
-puts "views: [file tail $::env(FLOW_LEF)] and [file tail $output] from [file tail $::env(FLOW_INPUT)]"
+puts "views: [file tail $output] from [file tail $::env(FLOW_INPUT)]"
