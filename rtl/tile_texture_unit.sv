@@ -1,19 +1,19 @@
 // Texture unit
 
 module tile_texture_unit (
-  input  logic            clk,
-  input  logic            test_mode,
-  input  logic            accept,
-  input  logic            accumulate,
-  input  logic [1:0]      restart,
-  input  logic            half_end,
-  input  logic            advance,
-  input  logic [9:0]      sample,
-  input  logic [9:0]      sample_before,
-  input  logic            parameter_set,
+  input  logic             clk,
+  input  logic             test_mode,
+  input  logic             accept,
+  input  logic             accumulate,
+  input  logic [1:0]       restart,
+  input  logic             half_end,
+  input  logic             advance,
+  input  logic [9:0]       sample,
+  input  logic [9:0]       sample_before,
+  input  logic             parameter_set,
   input  logic [1:0][13:0] texture_min,
-  output logic            low_texture,
-  output logic [3:0]      texture_class
+  output logic             low_texture,
+  output logic [3:0]       texture_class
 );
 
   logic        result_clk;
