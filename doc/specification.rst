@@ -182,44 +182,59 @@ The back end is started by a strobe pipelined from the window's last beat and
 never waits for later beats, so gaps in ``row_valid`` do not delay an
 estimate.
 
-The planned use of the 20 cycles:
+The 20 cycles are used as follows, counted from the edge ``n`` that captures
+the window's last pair:
 
-=========  ==============================================================
-Cycle      Step
-=========  ==============================================================
-1 to 2     broadcast registers: samples, accept, row start, half-end strobe
-3          difference, absolute value and last accumulation
-4          window sums for all shifts and the texture sum
-5 to 7     minimum search, two tree levels a cycle
-8          ``NUM``, ``SHARP`` and ``DEN``
-9 to 15    restoring divide, one quotient bit a cycle
-16         rounding and depth assembly
-9 to 17    confidence divide and texture test, in parallel
-18 to 19  spare stages for placed timing
-20         estimate in the output flip-flops
-=========  ==============================================================
+===============  ============================================================
+Edge             Step
+===============  ============================================================
+n+1              broadcast copies, the register stage before the delay lines
+n+2              delay lines
+n+3              absolute differences
+n+4              half-sum accumulators
+n+5              previous halves and window sums, texture sum
+n+6 to n+8       minimum search, four-way selects, two tree levels a cycle
+n+9              ``NUM`` and ``SHARP``
+n+10 to n+16     offset divide, one quotient bit a cycle
+n+17             rounding and depth
+n+10 to n+11     ``B + NOISE`` and the confidence divisor
+n+12 to n+19     confidence divide, one quotient bit a cycle
+n+20             estimate in the output flip-flops
+===============  ============================================================
+
+Each divide is iterative, with one remainder register that takes one quotient
+bit a cycle. Windows complete at least eight cycles apart, and neither divide
+takes more than eight, so one divider serves every window.
 
 Fanout of the broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No datapath flip-flop of the tile drives more than 16 sinks, counted through
 buffers and inverters after placement. Every signal that reaches many loads is
-therefore a tree of registers of equal depth in the broadcast stages. The tree
-sizes follow from ``NSHIFT``:
+therefore a tree of registers of equal depth in the broadcast stages. The
+copy counts follow from ``NSHIFT``:
 
-======================  ==========================  ====================
-Signal                  Sinks at ``NSHIFT = 40``    Leaf copies (16 each)
-======================  ==========================  ====================
-left sample ``L(x-H)``  40 units and texture        3 per bit
-right sample            delay line, unit 0          1 per bit
-accept strobe           all delay and unit enables  one per 16 sinks
-row-start load          about 600 select pins       38
-half-end strobe         unit clock gates            one per 16 gates
-======================  ==========================  ====================
+=================================  ================  =======================
+Signal                             Copies at 24, 32  Most sinks on one copy
+                                   and 40
+=================================  ================  =======================
+``row_first`` input flip-flops     6, 8, 10          16
+row-start load (5 delay-line       80, 106, 132      15
+multiplexers a copy)
+right sample                       5, 7, 8           10
+left sample                        4, 5, 6           10
+``L(x-H)`` (6 units a copy)        5, 6, 7           12
+accept to unit clock gates         2, 3, 3           16
+accumulate                         2, 3, 3           16
+half-end strobe                    2, 3, 3           16
+restart                            4, 5, 6           16
+=================================  ================  =======================
 
-Each difference unit has its own clock gates for the accumulator, the previous
-half and the window sum, so the strobes drive gate enables rather than every
-flip-flop. Synthesis keeps the copies (keep-register policy).
+Each difference unit has three clock gates: one for the difference register,
+one for the accumulator, and one shared by the previous half and the window
+sum, which load on the same strobe. The strobes therefore drive gate enables
+rather than every flip-flop. Synthesis keeps the copies (keep-register
+policy).
 
 Top level
 ---------
