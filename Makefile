@@ -150,7 +150,7 @@ $(TOP_NETLIST): $(TILE_LIB_SS) FORCE
 
 top-floorplan: $(TOP)/1_floorplan.odb
 $(TOP)/1_floorplan.odb: $(TOP_NETLIST) FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/regions.tcl flow/pdaf_top/pins.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
 	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log),$(TOP)/logs/1_floorplan.log)
 

@@ -83,6 +83,7 @@ foreach layer [[$db getTech] getLayers] {
 }
 
 source flow/pdaf_top/macros.tcl
+source flow/pdaf_top/regions.tcl
 
 # Cut rows around the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

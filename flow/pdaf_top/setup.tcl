@@ -25,6 +25,12 @@ set tile_pin_keepout 2.16
 # stage, which sits at the inner corner of the L
 set input_stage_height 10.8
 
+# Regions: the feeders' and collector's registers in the spine, the input
+# stage in a box of this reach at the inner corner
+set spine_patterns {g_tile*.u_feeder.* u_collector.capture*}
+set input_stage_patterns {u_input_stage.*}
+set input_stage_reach 36.0
+
 # Bank SRAMs: bank 0 along the north edge, bank 1 below it, rows 0 to 7
 # from west to east in back-to-back pairs
 set bank_master fakeram_256x64
