@@ -1,8 +1,6 @@
 // Commit handshake, ring side
 
-module commit_ring_side #(
-  parameter int SETTLE_CYCLES = 0
-) (
+module commit_ring_side (
   input  logic clk,
   input  logic rst_n,
   input  logic commit,
@@ -17,16 +15,13 @@ module commit_ring_side #(
   output logic load_defaults
 );
 
-  localparam int SETTLE_WIDTH = SETTLE_CYCLES > 1 ? $clog2(SETTLE_CYCLES + 1) : 1;
-
-  logic                    ack_seen;
-  logic                    busy_seen;
-  logic                    deferred;
-  logic                    defaults_due;
-  logic [SETTLE_WIDTH-1:0] settle;
-  logic                    idle;
-  logic                    raise;
-  logic                    abort;
+  logic ack_seen;
+  logic busy_seen;
+  logic deferred;
+  logic defaults_due;
+  logic idle;
+  logic raise;
+  logic abort;
 
   // Bring the core side's levels into the ring domain
   sync_2ff #(
@@ -61,24 +56,7 @@ module commit_ring_side #(
 
   assign abort = !core_running;
 
-  // Count down after the handshake has returned to zero
-  generate
-    if (SETTLE_CYCLES > 0) begin : g_settle
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          settle <= SETTLE_WIDTH'(SETTLE_CYCLES);
-        end else if (request || ack_seen || busy_seen) begin
-          settle <= SETTLE_WIDTH'(SETTLE_CYCLES);
-        end else if (settle != '0) begin
-          settle <= settle - 1'b1;
-        end
-      end
-    end else begin : g_no_settle
-      assign settle = '0;
-    end
-  endgenerate
-
-  assign idle = !request && !ack_seen && !busy_seen && settle == '0;
+  assign idle = !request && !ack_seen && !busy_seen;
   assign raise = (commit || deferred) && idle && !write_open;
   assign applied = request && ack_seen;
 

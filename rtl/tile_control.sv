@@ -129,9 +129,7 @@ module tile_control (
   end
 
   // Commit handshake
-  commit_ring_side #(
-    .SETTLE_CYCLES (0)
-  ) u_commit_ring (
+  commit_ring_side u_commit_ring (
     .clk           (clk_ring),
     .rst_n         (ring_rst_n),
     .commit        (commit_header && core_running),

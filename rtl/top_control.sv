@@ -34,9 +34,6 @@ module top_control (
   localparam logic [2:0] DEFAULT_SMOOTH_H = 3'd3;
   localparam logic [2:0] DEFAULT_SMOOTH_V = 3'd3;
 
-  // The settling time covers the spread between the nodes' handshakes after one apply.
-  localparam int SETTLE_CYCLES = 4;
-
   logic        core_reset_synced_n;
   logic        core_local_n;
   logic        ring_reset_synced_n;
@@ -242,10 +239,11 @@ module top_control (
   end
 
   // Commit handshake
-  // The top waits for an accepted write to finish before it raises its request.
-  commit_ring_side #(
-    .SETTLE_CYCLES (SETTLE_CYCLES)
-  ) u_commit_ring (
+  // The top waits for an accepted write to finish before it raises its request. It needs no
+  // wait for the tiles: a commit counts as new only once the top has seen the acknowledge of
+  // the previous one, and it then takes 16 ring cycles to reach tile 7, longer than any
+  // tile's handshake takes to return to zero.
+  commit_ring_side u_commit_ring (
     .clk           (clk_ring),
     .rst_n         (ring_rst_n),
     .commit        (commit_seen),
