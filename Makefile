@@ -22,7 +22,7 @@ export PLATFORM_DIR THREADS
 FORCE:
 
 help:
-	@echo "Flow:   tile-synth tile-floorplan tile-place-global tile-place tile-views"
+	@echo "Flow:   tile-synth tile-floorplan tile-place-global tile-place tile-clock tile-views"
 	@echo "        top-synth top-floorplan top-place-global top-place"
 	@echo "Checks: checks check-tile check-top check-cases"
 	@echo "CI:     ci-flow ci-equivalence ci-early ci-floorplan"
@@ -79,7 +79,7 @@ TILE_LAYOUT_ENV := FLOW_BLOCK=pdaf_tile FLOW_SDC=constraints/pdaf_tile.sdc FLOW_
   FLOW_MACRO_LEFS= FLOW_MACRO_LIBS=
 SLVT_LEAK_PRICE := 0.04
 
-.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-views
+.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-clock tile-views
 
 tile-synth: $(TILE_NETLIST)
 $(TILE_NETLIST): FORCE
@@ -111,6 +111,12 @@ $(TILE)/2_3_place_detail.odb: $(TILE)/2_2_place_repair.odb FORCE
 	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/setup.tcl flow/pdaf_tile/place_detail.tcl constraints/pdaf_tile.sdc,,\
 	  $(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_tile/place_detail.tcl,$(TILE)/logs/2_3_place_detail.log),$(TILE)/logs/2_3_place_detail.log)
+
+tile-clock: $(TILE)/3_clock.odb
+$(TILE)/3_clock.odb: $(TILE)/2_3_place_detail.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/setup.tcl flow/pdaf_tile/clock.tcl constraints/pdaf_tile.sdc,,\
+	  $(TILE_LAYOUT_ENV) FLOW_CORNER="SS FF" FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_tile/clock.tcl,$(TILE)/logs/3_clock.log),$(TILE)/logs/3_clock.log)
 
 # Views for the top: the abstract and one Liberty file a corner, each
 # corner in a session of its own and from the SDC without the port driver
@@ -186,15 +192,15 @@ TILE_FANOUT_EXCLUDE := *reset* *rst_n*
 checks: check-tile check-top
 
 check-tile: $(TILE)/2_3_place_detail.odb
-	CHECK_DEF=$(TILE)/2_3_place_detail.def FANOUT_EXCLUDE="$(TILE_FANOUT_EXCLUDE)" $(DEF_CHECK) scripts/check_fanout.tcl | $(quiet)
-	CHECK_DEF=$(TILE)/2_3_place_detail.def $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
-	CHECK_DEF=$(TILE)/1_floorplan.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
-	CHECK_DEF=$(TILE)/2_3_place_detail.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+	@CHECK_DEF=$(TILE)/2_3_place_detail.def FANOUT_EXCLUDE="$(TILE_FANOUT_EXCLUDE)" $(DEF_CHECK) scripts/check_fanout.tcl | $(quiet)
+	@CHECK_DEF=$(TILE)/2_3_place_detail.def $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
+	@CHECK_DEF=$(TILE)/1_floorplan.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(TILE)/2_3_place_detail.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 
 check-top: $(TOP)/2_3_place_detail.odb
-	CHECK_DEF=$(TOP)/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
-	CHECK_DEF=$(TOP)/1_floorplan.def CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=53 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
-	CHECK_DEF=$(TOP)/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+	@CHECK_DEF=$(TOP)/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
+	@CHECK_DEF=$(TOP)/1_floorplan.def CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=53 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(TOP)/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -212,18 +218,18 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 ci: ci-flow ci-equivalence ci-floorplan ci-early
 
 ci-flow: $(TILE)/2_1_place_global.odb
-	$(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$(TILE)/checks/stage.odb \
+	@$(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$(TILE)/checks/stage.odb \
 	  $(call layout_check,scripts/check_stage.tcl,$(TILE)/logs/check_stage.log) | grep -E '^(check|FAIL|note)'
 
 ci-equivalence: $(TILE)/2_1_place_global.odb
-	EQ_SOURCES="$(TILE_RTL)" EQ_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" EQ_STAGES=$(TILE)/synth/stages \
+	@EQ_SOURCES="$(TILE_RTL)" EQ_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" EQ_STAGES=$(TILE)/synth/stages \
 	  EQ_LIBS="$(KIT_LIBS)" EQ_SCAN_OUTPUTS="scan_core_out scan_ring_out" \
 	  $(call equivalence,$(TILE)/2_1_place_global.v,pdaf_tile,$(TILE)/equivalence,$(TILE)/logs/equivalence.log) \
 	  || { tail -20 $(TILE)/logs/equivalence.log; exit 1; }
-	grep -E '^equivalence:|Verdict' $(TILE)/logs/equivalence.log
+	@grep -E '^equivalence:|Verdict' $(TILE)/logs/equivalence.log
 
 ci-floorplan: $(TILE)/2_1_place_global.odb
-	CHECK_DEF=$(TILE)/2_1_place_global.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+	@CHECK_DEF=$(TILE)/2_1_place_global.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 
 ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST) $(TILE_LIBS)
 	signoff run signoff/pdaf_tile.toml --early $(TILE)/2_1_place_global.def

@@ -63,34 +63,34 @@ if {$sdc_driver} {
 # so each boundary path is flop, wire, flop. Each side's own share is under
 # 150 ps at SS (clock to output about 55 ps, port buffer and up to 60 um of
 # spine wire), so each side is given 45% of the functional period (400 ps)
-# and keeps about 250 ps of margin. The minimum input delay of 0 takes the
-# top's side as a bare wire. The minimum output delay of -30 ps keeps the
-# tile's outputs still for 30 ps after the edge, the hold margin that the
-# paths between the levels keep in each level's own closure.
+# and keeps about 250 ps of margin. The minimum delays of -30 ps take the
+# other side as a bare wire and keep 30 ps of hold margin on every path
+# between the levels in the tile's own closure, against the 23 to 25 ps by
+# which the tile's views read hold better than flat timing.
 set port_budget 400
-set output_hold_margin 30
+set hold_margin 30
 
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk_core]
 set ring_reference [at_mean_arrival clk_ring]
 
 set_input_delay {*}$core_reference -max $port_budget $core_inputs
-set_input_delay {*}$core_reference -min 0 $core_inputs
+set_input_delay {*}$core_reference -min [expr {-$hold_margin}] $core_inputs
 set_output_delay {*}$core_reference -max $port_budget $core_outputs
-set_output_delay {*}$core_reference -min [expr {-$output_hold_margin}] $core_outputs
+set_output_delay {*}$core_reference -min [expr {-$hold_margin}] $core_outputs
 
 set_input_delay {*}$ring_reference -max $port_budget $ring_inputs
-set_input_delay {*}$ring_reference -min 0 $ring_inputs
+set_input_delay {*}$ring_reference -min [expr {-$hold_margin}] $ring_inputs
 set_output_delay {*}$ring_reference -max $port_budget $ring_outputs
-set_output_delay {*}$ring_reference -min [expr {-$output_hold_margin}] $ring_outputs
+set_output_delay {*}$ring_reference -min [expr {-$hold_margin}] $ring_outputs
 
 # Scan outputs leave a lockup latch that opens on the falling edge, so
 # they have half a period less than the other outputs
 set scan_output_budget 200
 set_output_delay {*}$core_reference -max $scan_output_budget [get_ports scan_core_out*]
-set_output_delay {*}$core_reference -min [expr {-$output_hold_margin}] [get_ports scan_core_out*]
+set_output_delay {*}$core_reference -min [expr {-$hold_margin}] [get_ports scan_core_out*]
 set_output_delay {*}$ring_reference -max $scan_output_budget [get_ports scan_ring_out]
-set_output_delay {*}$ring_reference -min [expr {-$output_hold_margin}] [get_ports scan_ring_out]
+set_output_delay {*}$ring_reference -min [expr {-$hold_margin}] [get_ports scan_ring_out]
 
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_reference -max $port_budget $test_inputs

@@ -16,7 +16,7 @@ output_ns = [-0.03, 0.2]
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.4]
+input_ns = [-0.03, 0.4]
 output_ns = [-0.03, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0

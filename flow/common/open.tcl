@@ -2,7 +2,8 @@
 
 set platform $::env(PLATFORM_DIR)
 set libdir $platform/lib/NLDM
-set corner $::env(FLOW_CORNER)
+set corners $::env(FLOW_CORNER)
+set corner [lindex $corners 0]
 
 set_thread_count $::env(THREADS)
 
@@ -15,18 +16,25 @@ foreach lef $::env(FLOW_MACRO_LEFS) {
   read_lef $lef
 }
 
-# Read LVT and SLVT in full, RVT only for the clock gate and the port driver
-foreach vt {LVT SLVT} {
-  read_liberty $libdir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $libdir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $libdir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $libdir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $libdir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Read LVT and SLVT in full, RVT only for the clock gate and the port
+# driver, at one corner or at each of several
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $libdir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
-read_liberty $libdir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-foreach lib $::env(FLOW_MACRO_LIBS) {
-  read_liberty $lib
+foreach scene $corners {
+  set where [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$where $libdir/asap7sc7p5t_INVBUF_${vt}_${scene}_nldm_220122.lib.gz
+    read_liberty {*}$where $libdir/asap7sc7p5t_SIMPLE_${vt}_${scene}_nldm_211120.lib.gz
+    read_liberty {*}$where $libdir/asap7sc7p5t_AO_${vt}_${scene}_nldm_211120.lib.gz
+    read_liberty {*}$where $libdir/asap7sc7p5t_OA_${vt}_${scene}_nldm_211120.lib.gz
+    read_liberty {*}$where $libdir/asap7sc7p5t_SEQ_${vt}_${scene}_nldm_220123.lib
+  }
+  read_liberty {*}$where $libdir/asap7sc7p5t_SEQ_RVT_${scene}_nldm_220123.lib
+  read_liberty {*}$where $libdir/asap7sc7p5t_INVBUF_RVT_${scene}_nldm_220122.lib.gz
+  foreach lib $::env(FLOW_MACRO_LIBS) {
+    read_liberty {*}$where [string map [list _SS.lib _$scene.lib] $lib]
+  }
 }
 
 # Load the netlist at the first stage, the last database after it

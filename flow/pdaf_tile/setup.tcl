@@ -31,3 +31,11 @@ set scan_chains {
   {clk_core scan_core_in[1] scan_core_out[1]}
   {clk_ring scan_ring_in scan_ring_out}
 }
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone
+set hold_repair_margin 6
