@@ -156,13 +156,13 @@ $(TOP_NETLIST): $(TILE_LIB_SS) FORCE
 
 top-floorplan: $(TOP)/1_floorplan.odb
 $(TOP)/1_floorplan.odb: $(TOP_NETLIST) FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/regions.tcl flow/pdaf_top/pins.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/regions.tcl flow/pdaf_top/pins.tcl flow/common/scan_swap.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
 	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log),$(TOP)/logs/1_floorplan.log)
 
 top-place-global: $(TOP)/2_1_place_global.odb
 $(TOP)/2_1_place_global.odb: $(TOP)/1_floorplan.odb FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/place_global.tcl constraints/pdaf_top.sdc,,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/pdaf_top/setup.tcl flow/pdaf_top/place_global.tcl constraints/pdaf_top.sdc,,\
 	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/place_global.tcl,$(TOP)/logs/2_1_place_global.log),$(TOP)/logs/2_1_place_global.log)
 
@@ -198,6 +198,8 @@ check-tile: $(TILE)/2_3_place_detail.odb
 	@CHECK_DEF=$(TILE)/2_3_place_detail.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 
 check-top: $(TOP)/2_3_place_detail.odb
+	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$(TOP)/2_1_place_global.odb FLOW_OUTPUT=$(TOP)/checks/stage.odb \
+	  $(call layout_check,scripts/check_stage.tcl,$(TOP)/logs/check_stage.log) | grep -E '^(check|FAIL|note)'
 	@CHECK_DEF=$(TOP)/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
 	@CHECK_DEF=$(TOP)/1_floorplan.def CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=53 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
 	@CHECK_DEF=$(TOP)/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)

@@ -40,6 +40,61 @@ proc pin_shapes {bterm} {
   return $shapes
 }
 
+# Return the next chain element behind a net, through buffers and
+# inverters that repair added: {SI flop}, {D latch}, {port name} or {}
+proc chain_next {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI"} {
+        return [list SI $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        return [list D $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+  }
+  return {}
+}
+
+# Follow a chain from a net to the port where it ends: {flops latches port}
+proc trace_chain {net on_chain_name} {
+  upvar $on_chain_name on_chain
+  set length 0
+  set latches 0
+  while {$length < 100000} {
+    lassign [chain_next $net] kind element
+    if {$kind eq "SI"} {
+      dict incr on_chain [$element getName]
+      incr length
+      set net [[$element findITerm QN] getNet]
+    } elseif {$kind eq "D"} {
+      incr latches
+      set net [[$element findITerm Q] getNet]
+    } else {
+      return [list $length $latches $element]
+    }
+  }
+  return [list $length $latches ""]
+}
+
 set die [microns [$block getDieArea]]
 lassign $die die_x1 die_y1 die_x2 die_y2
 set margin [core_margin]
@@ -110,59 +165,8 @@ if {$level eq "pdaf_tile"} {
   puts "scan chains"
   set on_chain [dict create]
 
-  # Return the next chain element behind a net, through buffers and
-  # inverters that repair added: {SI flop}, {D latch}, {port name} or {}
-  proc chain_next {net} {
-    set queue [list $net]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {$pin eq "SI"} {
-          return [list SI $inst]
-        } elseif {[string match DLL* $master] && $pin eq "D"} {
-          return [list D $inst]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend queue [$output getNet]
-            }
-          }
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          return [list port [$bterm getName]]
-        }
-      }
-    }
-    return {}
-  }
-
   foreach {in_port out_port} {scan_core_in[0] scan_core_out[0] scan_core_in[1] scan_core_out[1] scan_ring_in scan_ring_out} {
-    set net [[$block findBTerm $in_port] getNet]
-    set length 0
-    set latches 0
-    set ended ""
-    while {$length < 100000} {
-      lassign [chain_next $net] kind element
-      if {$kind eq "SI"} {
-        dict incr on_chain [$element getName]
-        incr length
-        set net [[$element findITerm QN] getNet]
-      } elseif {$kind eq "D"} {
-        incr latches
-        set net [[$element findITerm Q] getNet]
-      } else {
-        set ended $element
-        break
-      }
-    }
+    lassign [trace_chain [[$block findBTerm $in_port] getNet] on_chain] length latches ended
     verdict [expr {$ended eq $out_port && $latches == 2 && $length > 0}] \
       "$in_port to $out_port: $length flops, $latches lockup latches, ends at [expr {$ended eq {} ? {nothing} : $ended}]"
   }
@@ -316,6 +320,40 @@ if {$level eq "pdaf_tile"} {
     }
   }
   verdict [expr {![llength $misplaced]}] "pixel pins on the notch edges, clocks west at the spine, the rest west [lrange $misplaced 0 4]"
+
+  # Scan chains: each tile's scan outputs through the top's own scan flops
+  # and a lockup latch to the top's scan outputs
+  puts "scan chains"
+  set on_chain [dict create]
+  set chain_faults {}
+  set lengths {}
+  foreach record $tiles {
+    set inst [$block findInst [lindex $record 0]]
+    if {![regexp $tile_index_pattern [string map {\\ {}} [$inst getName]] -> index]} {
+      continue
+    }
+    set heads [list scan_core_out\[0\] scan_core_out\[[expr {2 * $index}]\] scan_core_out\[1\] scan_core_out\[[expr {2 * $index + 1}]\]]
+    if {$index == 7} {
+      lappend heads scan_ring_out scan_ring_out
+    }
+    foreach {pin out_port} $heads {
+      set net [[$inst findITerm $pin] getNet]
+      lassign [expr {$net eq "NULL" ? {0 0 {}} : [trace_chain $net on_chain]}] length latches ended
+      lappend lengths $length
+      if {$ended ne $out_port || $latches != 1 || $length == 0} {
+        lappend chain_faults "[lindex $record 0]/$pin: $length flops, $latches latches, ends at $ended"
+      }
+    }
+  }
+  verdict [expr {[llength $lengths] == 17 && ![llength $chain_faults]}] \
+    "[llength $lengths] chains from the tiles to the top's scan outputs, [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}] top flops [lrange $chain_faults 0 2]"
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  verdict [expr {[dict size $on_chain] == $scan_flops}] "[dict size $on_chain] of $scan_flops top scan flops on a chain"
 
   # Supply mesh on M8 and M9
   puts "power grid"

@@ -51,6 +51,13 @@ name = "shift"
 sdc = ["constraints/pdaf_top.sdc"]
 vars = { SDC_MODE = "shift" }
 
+# Scan flops and the chains' ends through the top come in after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_core_out*", "scan_ring_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and continue the tiles' chains, stitched by location after global placement"
+
 # Correlator tile, hardened from its own configuration
 [[macro]]
 name = "pdaf_tile"

@@ -1,11 +1,13 @@
 # Scan chain stitch by location
 
-# Each entry of scan_chains names a clock, a scan input port and a scan
-# output port. The clock's scan flops are ordered along a serpentine over
-# bands of rows and cut into equal runs, one a chain. Every chain starts and
-# ends on a lockup latch clocked by the chain's clock port, so that shift
-# timing across the level's boundary does not depend on the skew between
-# the levels. SDFH has only QN, so every chain inverts once a flop.
+# Each entry of scan_chains names a clock, the chain's head and a scan
+# output port. The head is a scan input port, or a block's scan output
+# (INSTANCE/PIN) whose chain continues here. The clock's scan flops are
+# ordered along a serpentine over bands of rows and cut into equal runs, one
+# a chain. Every chain ends on a lockup latch clocked by the chain's clock
+# port, and one that starts at a port starts on one too, so that shift
+# timing across a level's boundary does not depend on the skew between the
+# levels. SDFH has only QN, so every chain inverts once a flop.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -64,14 +66,22 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
     lassign $chain clock_name in_port out_port
     set run [lrange $ordered [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
     incr index
-    set label [string trim [regsub -all {[^A-Za-z0-9]+} $in_port _] _]
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} $out_port _] _]
 
-    # Add the lockup latch at the head
-    set head [odb::dbInst_create $block $lockup_master scan_lockup_${label}_head]
-    [$head findITerm CLK] connect $clock_net
-    [$head findITerm D] connect [[$block findBTerm $in_port] getNet]
-    set previous [odb::dbNet_create $block scan_${label}_head]
-    [$head findITerm Q] connect $previous
+    # Start behind a block's scan output, which ends on its own latch, or
+    # add the lockup latch at the head
+    set slash [string last / $in_port]
+    if {$slash > 0} {
+      set head_inst [$block findInst [string range $in_port 0 [expr {$slash - 1}]]]
+      set previous [net_of $head_inst [string range $in_port [expr {$slash + 1}] end]]
+      set head ""
+    } else {
+      set head [odb::dbInst_create $block $lockup_master scan_lockup_${label}_head]
+      [$head findITerm CLK] connect $clock_net
+      [$head findITerm D] connect [[$block findBTerm $in_port] getNet]
+      set previous [odb::dbNet_create $block scan_${label}_head]
+      [$head findITerm Q] connect $previous
+    }
 
     # Thread the flops
     foreach inst $run {
@@ -103,6 +113,9 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
 
     # Put the latches where their ends are
     foreach {latch anchor} [list $head [lindex $run 0] $tail [lindex $run end]] {
+      if {$latch eq ""} {
+        continue
+      }
       lassign [$anchor getLocation] x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED

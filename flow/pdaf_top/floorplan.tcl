@@ -92,6 +92,7 @@ puts [format "top floorplan: utilization over the L %.1f%%" \
   [expr {100.0 * ([cell_area_with_scan] + [macro_area]) / $core_l_area}]]
 
 source flow/pdaf_top/pins.tcl
+source flow/common/scan_swap.tcl
 source flow/pdaf_top/power_grid.tcl
 
 save_stage $output

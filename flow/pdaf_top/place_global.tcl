@@ -5,4 +5,21 @@ source flow/pdaf_top/setup.tcl
 
 global_placement -timing_driven -density $place_density
 
+# Continue each tile's chains through the top's own scan flops
+set scan_chains {}
+set last_tile ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master
+      && [regexp $tile_index_pattern [string map {\\ {}} [$inst getName]] -> index]} {
+    foreach chain {0 1} {
+      lappend scan_chains [list clk_core "[$inst getName]/scan_core_out\[$chain\]" "scan_core_out\[[expr {2 * $index + $chain}]\]"]
+    }
+    if {$index == 7} {
+      set last_tile [$inst getName]
+    }
+  }
+}
+lappend scan_chains [list clk_ring $last_tile/scan_ring_out scan_ring_out]
+source flow/common/scan_stitch.tcl
+
 save_stage $output
