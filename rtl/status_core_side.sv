@@ -1,12 +1,14 @@
 // Status snapshot, core side
 
-module status_core_side (
+module status_core_side #(
+  parameter int WIDTH = 15
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        request,
-  input  logic [14:0] status,
+  input  logic [WIDTH-1:0] status,
   output logic        ack,
-  output logic [14:0] snapshot
+  output logic [WIDTH-1:0] snapshot
 );
 
   logic request_seen;

@@ -1,12 +1,14 @@
 // Status snapshot, ring side
 
-module status_ring_side (
+module status_ring_side #(
+  parameter int WIDTH = 15
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ack,
-  input  logic [14:0] snapshot,
+  input  logic [WIDTH-1:0] snapshot,
   output logic        request,
-  output logic [14:0] status
+  output logic [WIDTH-1:0] status
 );
 
   logic ack_seen;
@@ -35,7 +37,7 @@ module status_ring_side (
   // Copy the snapshot once its acknowledge is seen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= 15'd0;
+      status <= '0;
     end else if (request && ack_seen) begin
       status <= snapshot;
     end

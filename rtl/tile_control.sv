@@ -53,8 +53,8 @@ module tile_control (
 
   logic        status_request;
   logic        status_ack;
-  logic [14:0] status_snapshot;
-  logic [14:0] status;
+  logic [9:0]  status_snapshot;
+  logic [9:0]  status;
 
   logic        apply;
   logic        active_set;
@@ -102,7 +102,7 @@ module tile_control (
     case (access_address)
       ADDRESS_NOISE:       read_data = {3'd0, noise};
       ADDRESS_TEXTURE_MIN: read_data = {1'b0, texture_min};
-      default:             read_data = status;
+      default:             read_data = {5'd0, status};
     endcase
   end
 
@@ -155,16 +155,20 @@ module tile_control (
   );
 
   // Status snapshot
-  status_core_side u_status_core (
+  status_core_side #(
+    .WIDTH (10)
+  ) u_status_core (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
     .request  (status_request),
-    .status   ({5'd0, row_windows, current_set}),
+    .status   ({row_windows, current_set}),
     .ack      (status_ack),
     .snapshot (status_snapshot)
   );
 
-  status_ring_side u_status_ring (
+  status_ring_side #(
+    .WIDTH (10)
+  ) u_status_ring (
     .clk      (clk_ring),
     .rst_n    (ring_rst_n),
     .ack      (status_ack),
