@@ -35,6 +35,7 @@ module pdaf_tile #(
   logic [1:0][13:0] cfg_texture_min;
   logic             current_set;
   logic [8:0]       row_windows;
+  logic [3:0]       unused_scan_inputs;
 
   // Datapath
   tile_datapath #(
@@ -78,5 +79,6 @@ module pdaf_tile #(
   // Tie the scan outputs low until the chains are stitched after placement
   assign scan_core_out = 2'b00;
   assign scan_ring_out = 1'b0;
+  assign unused_scan_inputs = {scan_en, scan_core_in, scan_ring_in};
 
 endmodule
