@@ -38,6 +38,7 @@ proc sink_count {net} {
   return $count
 }
 
+puts "check fanout: [file tail $::env(CHECK_DEF)], limit $limit sinks"
 set results {}
 set skipped {}
 foreach inst [$block getInsts] {

@@ -3,6 +3,7 @@
 source scripts/load_def.tcl
 
 set limit 32.0
+puts "check slvt: [file tail $::env(CHECK_DEF)]"
 set count [dict create L 0 SL 0 R 0 other 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -1,13 +1,9 @@
 # Scan chain stitch by location
 
-# Each entry of scan_chains names a clock, the chain's head and a scan
-# output port. The head is a scan input port, or a block's scan output
-# (INSTANCE/PIN) whose chain continues here. The clock's scan flops are
-# ordered along a serpentine over bands of rows and cut into equal runs, one
-# a chain. Every chain ends on a lockup latch clocked by the chain's clock
-# port, and one that starts at a port starts on one too, so that shift
-# timing across a level's boundary does not depend on the skew between the
-# levels. SDFH has only QN, so every chain inverts once a flop.
+# Each entry of scan_chains is {clock head output_port}, the head a scan
+# input port or a block's scan output (INSTANCE/PIN). Lockup latches at a
+# level's ports keep shift timing free of the skew between the levels.
+# SDFH has only QN, so a chain inverts at every flop.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]

@@ -1,10 +1,8 @@
 # Scan flop swap
 
-# Swap each plain rising-edge flop for its scan twin of the same size and
-# flavour. Both have only QN, so the data path keeps its polarity. The twin
-# has two more pins, so the instance is made anew under the same name. The
-# scan enable joins every SE pin now, and the stitch after global placement
-# joins the SI pins by location.
+# Swap each plain flop for the scan twin of its size and flavour, which
+# has QN alone too. swapMaster refuses the two added pins, so the instance
+# is made anew under its own name. SI is joined later by the stitch.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]

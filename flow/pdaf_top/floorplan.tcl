@@ -53,17 +53,16 @@ set core_height [expr {max($l_area / (1.0 - $notch_share) / $core_width, $min_he
 
 # Put the die on the site and row grid, the notch's corner on it too; the
 # shares hold for the die's outline, and the core is inset by the margin
-set m $core_margin
-set die_width [round_up [expr {$core_width + 2 * $m}] $site_width]
-set die_height [round_up [expr {$core_height + 2 * $m}] [expr {2 * $row_height}]]
+set die_width [round_up [expr {$core_width + 2 * $core_margin}] $site_width]
+set die_height [round_up [expr {$core_height + 2 * $core_margin}] [expr {2 * $row_height}]]
 set die_notch_x [round_up [expr {(1.0 - $notch_width_share) * $die_width}] $site_width]
 set die_notch_y [round_up [expr {(1.0 - $notch_height_share) * $die_height}] $row_height]
-set core_width [expr {$die_width - 2 * $m}]
-set core_height [expr {$die_height - 2 * $m}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width 0 $die_width $die_notch_y $die_notch_x $die_notch_y $die_notch_x $die_height 0 $die_height] \
-  -core_area [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$die_notch_y - $m}] \
-    [expr {$die_notch_x - $m}] [expr {$die_notch_y - $m}] [expr {$die_notch_x - $m}] [expr {$die_height - $m}] $m [expr {$die_height - $m}]]
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] $core_margin [expr {$die_width - $core_margin}] [expr {$die_notch_y - $core_margin}] \
+    [expr {$die_notch_x - $core_margin}] [expr {$die_notch_y - $core_margin}] [expr {$die_notch_x - $core_margin}] [expr {$die_height - $core_margin}] $core_margin [expr {$die_height - $core_margin}]]
 set core_l_area [expr {$core_width * $core_height - ($die_width - $die_notch_x) * ($die_height - $die_notch_y)}]
 puts [format "top floorplan: die %.2f x %.2f um, notch from x %.2f y %.2f, L core %.0f um2 for %.0f um2 of cells and macros" \
   $die_width $die_height $die_notch_x $die_notch_y $core_l_area $filled]

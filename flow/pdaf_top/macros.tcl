@@ -17,10 +17,9 @@ proc keep_out {x1 y1 x2 y2} {
     [expr {$x2 + $core_margin}] [expr {$y2 + $core_margin}]]
 }
 
-# Tiles, found by the index in their path (escaped brackets taken as plain). Tile i of the feeders stands in column i of the lower row for
-# 0 to 3 and in column 7 - i of the upper row for 4 to 7, so the ring
-# runs along the spine and back. The lower row is R0 and the upper row MX,
-# so every spine edge (north in the tile's frame) faces the spine.
+# Tiles by the index in their path. Tiles 0 to 3 stand west to east in the
+# lower row (R0), tiles 4 to 7 east to west in the upper row (MX), so the
+# ring runs along the spine and back and every spine edge faces the spine.
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine_height}]
 foreach inst $tiles {
