@@ -3,11 +3,11 @@
 module status_core_side #(
   parameter int WIDTH = 15
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        request,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             request,
   input  logic [WIDTH-1:0] status,
-  output logic        ack,
+  output logic             ack,
   output logic [WIDTH-1:0] snapshot
 );
 

@@ -3,11 +3,11 @@
 module status_ring_side #(
   parameter int WIDTH = 15
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        ack,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             ack,
   input  logic [WIDTH-1:0] snapshot,
-  output logic        request,
+  output logic             request,
   output logic [WIDTH-1:0] status
 );
 

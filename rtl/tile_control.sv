@@ -189,8 +189,8 @@ module tile_control (
   assign row_set = active_set ^ apply;
 
   // Switch to the other set on every apply
-  // The copy is safe without the request because the top applies only after every tile's
-  // request is up, and the registers stay locked until the acknowledge returns.
+  // The tile copies even before its own core side sees the request, because the top offers
+  // a commit only after every tile has raised its request and locked its registers.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       active_set <= 1'b0;
