@@ -256,9 +256,14 @@ endef
 CASES := tests/cases/checks
 
 .PHONY: check-cases
-check-cases: $(TILE)/2_1_place_global.odb
+check-cases: $(TILE)/2_1_place_global.odb $(TOP)/2_1_place_global.odb
 	$(call expect_fail,fanout,CHECK_DEF=$(CASES)/flop_drives_17.def $(DEF_CHECK) scripts/check_fanout.tcl,drive more than 16 sinks)
 	$(call expect_fail,slvt,CHECK_DEF=$(CASES)/flop_drives_17.def $(DEF_CHECK) scripts/check_slvt.tcl,FAIL. SLVT)
 	$(call expect_fail,utilization,CHECK_DEF=$(CASES)/flop_drives_17.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl,FAIL. [0-9.]*%. not within)
 	$(call expect_fail,floorplan,CHECK_DEF=$(CASES)/pin_off_spine_edge.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  every signal pin on the north)
 	$(call expect_fail,stage,$(TILE_LAYOUT_ENV) FLOW_SDC=$(CASES)/unmatched_constraint.sdc FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,constraint matches nothing)
+	$(call expect_fail,stage_unconstrained,$(TILE_LAYOUT_ENV) FLOW_SDC=$(CASES)/unconstrained_output.sdc FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,est_valid)
+	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$(TOP)/2_1_place_global.odb FLOW_OUTPUT=$(BUILD)/cases/broken.odb \
+	  $(LAYOUT_TOOL) -exit $(CASES)/break_layout.tcl > $(BUILD)/cases/break_layout.log 2>&1
+	$(call expect_fail,stage_macro,$(TOP_LAYOUT_ENV) FLOW_INPUT=$(BUILD)/cases/broken.odb FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,FAIL: macros .* overlap)
+	$(call expect_fail,stage_supply,$(TOP_LAYOUT_ENV) FLOW_INPUT=$(BUILD)/cases/broken.odb FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,FAIL: supply pin .* is unconnected)

@@ -12,12 +12,14 @@ proc fault {text} {
   incr faults
 }
 
-# Read the SDC again and catch names that match nothing
+# Read the SDC again and catch names that match nothing and other warnings
 puts "check stage: constraints of [file tail $::env(FLOW_SDC)]"
 with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
 foreach line [split $sdc_messages \n] {
   if {[regexp {not found|does nothing} $line]} {
     fault "constraint matches nothing: $line"
+  } elseif {[regexp {WARNING|ERROR} $line]} {
+    fault "constraint refused: $line"
   }
 }
 
