@@ -23,7 +23,7 @@ FORCE:
 
 help:
 	@echo "Flow:   tile-synth tile-floorplan tile-place-global tile-place tile-clock tile-views"
-	@echo "        top-synth top-floorplan top-place-global top-place"
+	@echo "        top-synth top-floorplan top-place-global top-place top-clock"
 	@echo "Checks: checks check-tile check-top check-cases"
 	@echo "CI:     ci-flow ci-equivalence ci-early ci-floorplan"
 
@@ -118,15 +118,16 @@ $(TILE)/3_clock.odb: $(TILE)/2_3_place_detail.odb FORCE
 	  $(TILE_LAYOUT_ENV) FLOW_CORNER="SS FF" FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_tile/clock.tcl,$(TILE)/logs/3_clock.log),$(TILE)/logs/3_clock.log)
 
-# Views for the top: the abstract and one Liberty file a corner, each
-# corner in a session of its own and from the SDC without the port driver
+# Views for the top, from the tile with its clock tree: the abstract and
+# one Liberty file a corner, each corner in a session of its own and from
+# the SDC without the port driver
 TILE_LEF := $(TILE)/views/pdaf_tile.lef
 TILE_CORNERS := SS TT FF
 TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE)/views/pdaf_tile_$(corner).lib)
 TILE_LIB_SS := $(TILE)/views/pdaf_tile_SS.lib
 
 tile-views: $(TILE_LIBS)
-$(TILE_LIBS): $(TILE)/views/pdaf_tile_%.lib: $(TILE)/2_3_place_detail.odb FORCE
+$(TILE_LIBS): $(TILE)/views/pdaf_tile_%.lib: $(TILE)/3_clock.odb FORCE
 	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc,$*,\
 	  FLOW_BLOCK=pdaf_tile FLOW_SDC=constraints/pdaf_tile.sdc FLOW_CORNER=$* FLOW_MACRO_LEFS= FLOW_MACRO_LIBS= \
 	  SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(if $(filter SS,$*),$(TILE_LEF)) \
@@ -144,7 +145,7 @@ TOP_MACRO_LIBS := $(SRAM_LIBS) $(TILE_LIB_SS)
 TOP_LAYOUT_ENV := FLOW_BLOCK=pdaf_top FLOW_SDC=constraints/pdaf_top.sdc FLOW_CORNER=SS \
   FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)"
 
-.PHONY: top-synth top-floorplan top-place-global top-place
+.PHONY: top-synth top-floorplan top-place-global top-place top-clock
 
 top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): $(TILE_LIB_SS) FORCE
@@ -176,6 +177,12 @@ $(TOP)/2_3_place_detail.odb: $(TOP)/2_2_place_repair.odb FORCE
 	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/place_detail.tcl constraints/pdaf_top.sdc,,\
 	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/place_detail.tcl,$(TOP)/logs/2_3_place_detail.log),$(TOP)/logs/2_3_place_detail.log)
+
+top-clock: $(TOP)/3_clock.odb
+$(TOP)/3_clock.odb: $(TOP)/2_3_place_detail.odb $(TILE)/views/pdaf_tile_FF.lib FORCE
+	$(call when_changed,$<.hash $(TILE)/views/pdaf_tile_FF.lib.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/clock.tcl constraints/pdaf_top.sdc,,\
+	  $(TOP_LAYOUT_ENV) FLOW_CORNER="SS FF" FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_top/clock.tcl,$(TOP)/logs/3_clock.log),$(TOP)/logs/3_clock.log)
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design

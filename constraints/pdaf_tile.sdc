@@ -96,9 +96,9 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_reference -max $port_budget $test_inputs
   set_input_delay {*}$core_reference -min 0 $test_inputs
   # The test inputs change only in shift mode, whose clock is 10 ns, so in
-  # the flow's free mode their paths get 11 core periods (9.78 ns)
-  set_multicycle_path -setup 11 -from $test_inputs
-  set_multicycle_path -hold 10 -from $test_inputs
+  # the flow's free mode they are bounded to 11 core periods (9.78 ns),
+  # into the ring domain too, where the crossing bound would else hold them
+  set_max_delay [expr {11 * $core_period}] -from $test_inputs
 }
 
 # Crossings between clk_core and clk_ring

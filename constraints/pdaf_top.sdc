@@ -68,12 +68,13 @@ set_input_delay {*}$core_reference -min 0 $estimate_inputs
 set_output_delay {*}$core_reference -max 440 $estimate_outputs
 set_output_delay {*}$core_reference -min 0 $estimate_outputs
 
-# Scan chains, west edge. Inputs take the estimate stream's budget. The
-# outputs leave the tiles' lockup latches, which open on the falling edge,
-# so they keep 100 ps outside for half a period's less time inside.
+# Scan chains, west edge, 100 ps outside. The inputs run without a top
+# register into the tiles' head latches, whose clock arrives ahead of the
+# top's registers by the tiles' own tree. The outputs leave lockup latches
+# that open on the falling edge, half a period after the others.
 set scan_core_inputs [get_ports scan_core_in*]
 set scan_core_outputs [get_ports scan_core_out*]
-set_input_delay {*}$core_reference -max 440 $scan_core_inputs
+set_input_delay {*}$core_reference -max 100 $scan_core_inputs
 set_input_delay {*}$core_reference -min 0 $scan_core_inputs
 set_output_delay {*}$core_reference -max 100 $scan_core_outputs
 set_output_delay {*}$core_reference -min 0 $scan_core_outputs
@@ -81,9 +82,9 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_reference -max 440 $test_inputs
   set_input_delay {*}$core_reference -min 0 $test_inputs
   # The test inputs change only in shift mode, whose clock is 10 ns, so in
-  # the flow's free mode their paths get 11 core periods (9.78 ns)
-  set_multicycle_path -setup 11 -from $test_inputs
-  set_multicycle_path -hold 10 -from $test_inputs
+  # the flow's free mode they are bounded to 11 core periods (9.78 ns),
+  # into the ring domain too, where the crossing bound would else hold them
+  set_max_delay [expr {11 * $core_period}] -from $test_inputs
 }
 
 # Configuration ring, west edge

@@ -8,12 +8,13 @@ tile = "build/pdaf_tile"
 synth = "build/pdaf_top/synth/pdaf_top.v"
 def = "build/pdaf_top/2_3_place_detail.def"
 
-# Scan chains on the west edge. Outputs leave the tiles' lockup latches,
-# which open on the falling edge, so they keep 100 ps outside
+# Scan chains on the west edge, 100 ps outside: the inputs run without a
+# top register into the tiles' head latches, and the outputs leave lockup
+# latches that open on the falling edge
 [[timing.port]]
 name = "scan_core_in*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_core_out*"

@@ -1,5 +1,7 @@
 # Correlator tile views for the top
 
+# Read the constraints as behind the tree, which the database holds
+set ::clock_tree_built 1
 source flow/common/open.tcl
 
 # Write the abstract and this corner's timing model. The SDC is read

@@ -59,3 +59,11 @@ set place_density 0.65
 # own core flops, and the ring chain continues the last tile's ring chain
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_band_height 10.8
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_clock_pins {clk rclk wclk}
+set hold_repair_margin 6
