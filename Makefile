@@ -60,8 +60,12 @@ endef
 # RTL lists come from the design descriptions; rtl/macros holds the SRAM
 # models for simulation, which synthesis replaces by the macros' views
 json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' $(1) 2>/dev/null)
-TILE_RTL ?= $(or $(call json_files,designs/pdaf_tile.json),$(filter-out rtl/pdaf_top.sv,$(wildcard rtl/*.sv)))
-TOP_RTL ?= $(or $(call json_files,design.json),$(wildcard rtl/*.sv))
+ifeq ($(origin TILE_RTL),undefined)
+TILE_RTL := $(or $(call json_files,designs/pdaf_tile.json),$(filter-out rtl/pdaf_top.sv,$(wildcard rtl/*.sv)))
+endif
+ifeq ($(origin TOP_RTL),undefined)
+TOP_RTL := $(or $(call json_files,design.json),$(wildcard rtl/*.sv))
+endif
 
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
