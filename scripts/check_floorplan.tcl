@@ -299,6 +299,34 @@ if {$level eq "pdaf_tile"} {
     verdict [expr {$y1 >= $notch_y && $y2 <= $bank1_top && $x2 <= $notch_x}] "$name $orientation in the west arm beside bank 1"
   }
 
+  # Keep-outs: a placement blockage in front of every macro's pin edge
+  set keepouts [lmap blockage [$block getBlockages] {microns [$blockage getBBox]}]
+  set bare {}
+  foreach record [concat $tiles $banks $states] {
+    lassign $record name orientation x1 y1 x2 y2
+    set master [[[$block findInst $name] getMaster] getName]
+    switch -- $orientation {
+      R0 { set edge [expr {$master eq $tile_master ? "north" : "west"}] }
+      MX { set edge south }
+      MY { set edge east }
+      default { set edge none }
+    }
+    set found 0
+    foreach box $keepouts {
+      lassign $box bx1 by1 bx2 by2
+      switch -- $edge {
+        north { set found [expr {$found || (abs($by1 - $y2) < 0.01 && $bx1 <= $x1 + 0.01 && $bx2 >= $x2 - 0.01)}] }
+        south { set found [expr {$found || (abs($by2 - $y1) < 0.01 && $bx1 <= $x1 + 0.01 && $bx2 >= $x2 - 0.01)}] }
+        west { set found [expr {$found || (abs($bx2 - $x1) < 0.01 && $by1 <= $y1 + 0.01 && $by2 >= $y2 - 0.01)}] }
+        east { set found [expr {$found || (abs($bx1 - $x2) < 0.01 && $by1 <= $y1 + 0.01 && $by2 >= $y2 - 0.01)}] }
+      }
+    }
+    if {!$found} {
+      lappend bare "$name ($edge)"
+    }
+  }
+  verdict [expr {![llength $bare]}] "keep-out in front of every macro's pin edge [lrange $bare 0 3]"
+
   # Pins: pixel stream on the notch edges, the rest on the west edge,
   # clocks at the spine's height
   puts "pin sides"
