@@ -74,7 +74,7 @@ proc report_stage {path} {
   set setup_wns [sta::worst_slack -max]
   set setup_tns [sta::total_negative_slack -max]
   set hold_wns [sta::worst_slack -min]
-  set summary [format "timing: setup worst slack %.1f ps, tns %.1f ps, hold worst slack %.1f ps" \
+  set summary [format "timing: setup worst slack %.2f ps, tns %.2f ps, hold worst slack %.2f ps" \
     $setup_wns $setup_tns $hold_wns]
   puts $summary
   set channel [open $report a]
