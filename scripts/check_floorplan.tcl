@@ -252,6 +252,11 @@ if {$level eq "pdaf_tile"} {
     set upper_bottom [tcl::mathfunc::min {*}[lmap tile $upper {lindex $tile 3}]]
     verdict [expr {$upper_bottom - $lower_top > 1.0}] [format "spine channel %.2f um between the rows" [expr {$upper_bottom - $lower_top}]]
     verdict [expr {$upper_bottom < $notch_y}] "both tile rows in the south arm"
+    set middle_channel [list [lindex $upper 1 4] [lindex $upper 2 2]]
+    set eastern_channel [list [lindex $upper 2 4] [lindex $upper 3 2]]
+    verdict [expr {[lindex $middle_channel 1] <= $notch_x && [lindex $eastern_channel 1] >= $notch_x}] \
+      [format "middle channel %.1f to %.1f um opens west of the notch at %.1f um, eastern channel %.1f to %.1f um under it" \
+        {*}$middle_channel $notch_x {*}$eastern_channel]
     foreach row [list $lower $upper] {
       foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
         set channel [expr {[lindex $right 2] - [lindex $left 4]}]

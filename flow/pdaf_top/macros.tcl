@@ -20,6 +20,10 @@ proc keep_out {x1 y1 x2 y2} {
 # Tiles by the index in their path. Tiles 0 to 3 stand west to east in the
 # lower row (R0), tiles 4 to 7 east to west in the upper row (MX), so the
 # ring runs along the spine and back and every spine edge faces the spine.
+# The rows stand flush with the east edge, which puts the channel between
+# the middle columns below the inner corner and the one between the eastern
+# columns under the notch; the west strip takes the clock entry.
+set tile_row_x [expr {$core_width - $tile_row_width}]
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine_height}]
 foreach inst $tiles {
@@ -27,7 +31,7 @@ foreach inst $tiles {
     error "macros: no tile index in [$inst getName]"
   }
   set column [expr {$index < 4 ? $index : 7 - $index}]
-  set x [expr {$column * ($tile_width + $tile_channel)}]
+  set x [expr {$tile_row_x + $column * ($tile_width + $tile_channel)}]
   if {$index < 4} {
     place_fixed $inst $x 0 R0
     keep_out $x $spine_bottom [expr {$x + $tile_width}] [expr {$spine_bottom + $tile_pin_keepout}]

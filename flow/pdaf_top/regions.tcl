@@ -29,7 +29,7 @@ proc add_region {name box patterns} {
 # Feeders' registers and the collector's capture registers in the spine,
 # where they meet the tiles' pins
 set spine_low [expr {$core_margin + $tile_height}]
-add_region spine [list $core_margin $spine_low [expr {$core_margin + $tile_row_width}] [expr {$spine_low + $spine_height}]] \
+add_region spine [list [expr {$core_margin + $tile_row_x}] $spine_low [expr {$core_margin + $core_width}] [expr {$spine_low + $spine_height}]] \
   $spine_patterns
 
 # Input stage at the inner corner of the L, beside the pixel pins
