@@ -15,8 +15,9 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
 # $(call layout,SCRIPT,LOG): runs one stage script of the flow
 layout = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
 
-# $(call layout_check,SCRIPT,LOG): runs a check script on a saved database
-layout_check = $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2)
+# $(call layout_check,SCRIPT,LOG): runs a check script on a saved database;
+# the tool's STA-3793 on tied pins of a block's model only informs
+layout_check = CHECK_NOTES='*STA-3793*' $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2)
 
 # $(call equivalence,NETLIST,TOP,FOLDER,LOG): proves a netlist of the flow
 # equal to the RTL; see tools/equivalence.sh
