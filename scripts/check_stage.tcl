@@ -24,11 +24,19 @@ foreach line [split $sdc_messages \n] {
 }
 
 # Find endpoints without a check, inputs and outputs without a delay,
-# unclocked registers and loops
+# unclocked registers and loops; CHECK_NOTES names messages that only
+# inform, such as the layout tool's on tied pins of a block's model
 puts "check stage: check_setup"
 with_output_to_variable setup_messages { check_setup -verbose }
+set notes [expr {[info exists ::env(CHECK_NOTES)] ? $::env(CHECK_NOTES) : ""}]
 foreach line [split [string trim $setup_messages] \n] {
-  if {[string match {*STA-3793*} $line]} {
+  set note 0
+  foreach pattern $notes {
+    if {[string match $pattern $line]} {
+      set note 1
+    }
+  }
+  if {$note} {
     puts "note: $line"
   } elseif {[string trim $line] ne ""} {
     fault "check_setup: $line"
