@@ -71,8 +71,12 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pdaf_model.py",
-  "macros": [],
   "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "macros": [],
   "flow": {
     "config": "flow/pdaf_tile/setup.tcl",
     "sdc": [
@@ -82,9 +86,5 @@
   "goal": {
     "figure": "bench_latency_cycles",
     "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
   }
 }

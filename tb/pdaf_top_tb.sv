@@ -1,0 +1,1415 @@
+// Konstanz-PDAF top-level testbench
+
+module pdaf_top_tb;
+
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_WORDS = 32768;
+  localparam int MAX_COMMITS = 64;
+  localparam int MAX_GROUPS = 1024;
+  localparam int MAXWIN = 256;
+  localparam int TILES = 8;
+  localparam int CORE_RESET_CYCLES = 40;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int RING_WAKE_CYCLES = 8;
+  localparam int COMMIT_SETTLE_CYCLES = 16;
+  localparam int TREADY_OFF_EDGE = 3;
+  localparam int TREADY_RISE_EDGES = 8;
+  localparam int TVALID_GRACE_EDGES = 6;
+  localparam int RING_GRACE_EDGES = 4;
+  localparam int STATUS_AGE_NS = 1000;
+  localparam int RING_TIMEOUT = 400;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_PHASE_NS = 4.391;
+
+  localparam logic [1:0] OP_READ = 2'b00;
+  localparam logic [1:0] OP_WRITE = 2'b01;
+  localparam logic [1:0] OP_COMMIT = 2'b10;
+  localparam logic [1:0] OP_NONE = 2'b11;
+  localparam logic [1:0] STATUS_PENDING = 2'b00;
+  localparam logic [1:0] STATUS_DONE = 2'b01;
+  localparam logic [1:0] STATUS_REFUSED = 2'b10;
+  localparam logic [1:0] STATUS_NO_REGISTER = 2'b11;
+  localparam logic [6:0] ADDRESS_STATUS = 7'h08;
+
+  // Register widths and defaults: top EDGE_SHIFT, SMOOTH_H, SMOOTH_V, then
+  // tile NOISE and TEXTURE_MIN
+  localparam int TOP_REGISTERS = 3;
+  localparam logic [14:0] TOP_MASK [TOP_REGISTERS] = '{15'h000f, 15'h0007, 15'h0007};
+  localparam logic [14:0] TOP_DEFAULT [TOP_REGISTERS] = '{15'd4, 15'd3, 15'd3};
+  localparam logic [14:0] TILE_MASK [2] = '{15'h0fff, 15'h3fff};
+  localparam logic [14:0] TILE_DEFAULT [2] = '{15'd64, 15'd64};
+
+  // Ports
+  logic         clk_core = 1'b0;
+  logic         clk_ring = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_ring_n = 1'b0;
+  logic [159:0] s_axis_pix_tdata = '0;
+  logic         s_axis_pix_tvalid = 1'b0;
+  logic         s_axis_pix_tlast = 1'b0;
+  logic         s_axis_pix_tuser = 1'b0;
+  logic         s_axis_pix_tready;
+  logic [63:0]  m_axis_est_tdata;
+  logic         m_axis_est_tvalid;
+  logic         m_axis_est_tlast;
+  logic         m_axis_est_tuser;
+  logic         m_axis_est_tready = 1'b0;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [15:0]  ring_out_data;
+  logic         ring_out_valid;
+  logic [15:0]  scan_core_out;
+  logic         scan_ring_out;
+
+  pdaf_top dut (
+    .clk_core          (clk_core),
+    .clk_ring          (clk_ring),
+    .rst_core_n        (rst_core_n),
+    .rst_ring_n        (rst_ring_n),
+    .s_axis_pix_tdata  (s_axis_pix_tdata),
+    .s_axis_pix_tvalid (s_axis_pix_tvalid),
+    .s_axis_pix_tlast  (s_axis_pix_tlast),
+    .s_axis_pix_tuser  (s_axis_pix_tuser),
+    .s_axis_pix_tready (s_axis_pix_tready),
+    .m_axis_est_tdata  (m_axis_est_tdata),
+    .m_axis_est_tvalid (m_axis_est_tvalid),
+    .m_axis_est_tlast  (m_axis_est_tlast),
+    .m_axis_est_tuser  (m_axis_est_tuser),
+    .m_axis_est_tready (m_axis_est_tready),
+    .ring_in_data      (ring_in_data),
+    .ring_in_valid     (ring_in_valid),
+    .ring_out_data     (ring_out_data),
+    .ring_out_valid    (ring_out_valid),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_core_in      (16'h0000),
+    .scan_core_out     (scan_core_out),
+    .scan_ring_in      (1'b0),
+    .scan_ring_out     (scan_ring_out)
+  );
+
+  // Clocks
+  real period_ns = 0.88889;
+  int  core_edge = 0;
+  int  ring_edge = 0;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = period_ns / 2.0;
+    forever begin
+      #(period_ns - high_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD_NS / 2.0) clk_ring = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  always @(posedge clk_core) core_edge <= core_edge + 1;
+  always @(posedge clk_ring) ring_edge <= ring_edge + 1;
+
+  // Error reporting
+  int    errors = 0;
+  string first_error = "";
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 20) $display("ERROR at %0t ns, core edge %0d: %s", $realtime, core_edge, message);
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors, first: %s", errors, first_error);
+      $display("BENCH FAIL");
+      $error("top bench failed");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  int watchdog_edges = 200000;
+
+  always @(posedge clk_core) begin
+    if (core_edge > watchdog_edges) begin
+      fail($sformatf("watchdog: no finish after %0d core cycles", watchdog_edges));
+      finish_bench();
+    end
+  end
+
+  // Outputs come from flip-flops, so none may change while clk_core is low,
+  // when only the bench's inputs move
+  always @(s_axis_pix_tready or m_axis_est_tvalid or m_axis_est_tdata or m_axis_est_tlast or m_axis_est_tuser) begin
+    if (clk_core === 1'b0 && $realtime > 1.0) fail("a core output changed while clk_core was low");
+  end
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (clk_ring === 1'b0 && $realtime > RING_PHASE_NS) fail("a ring output changed while clk_ring was low");
+  end
+
+  // Case data
+  string        case_name;
+  logic [31:0]  sizes [0:2];
+  logic [161:0] beats [0:MAX_BEATS-1];
+  logic [255:0] commits [0:MAX_COMMITS-1];
+  logic [65:0]  words [0:MAX_WORDS-1];
+  int           beat_count;
+  int           word_count;
+  int           commit_count;
+  int           first_window;
+  int           group_count;
+  int           group_start [0:MAX_GROUPS-1];
+  int           group_length [0:MAX_GROUPS-1];
+  int           group_windows [0:MAX_GROUPS-1];
+  int           group_first_word [0:MAX_GROUPS-1];
+  logic [3:0]   group_reasons [0:MAX_GROUPS-1];
+  int           group_of_beat [0:MAX_BEATS-1];
+  bit           starts_group [0:MAX_BEATS-1];
+  int           commit_of_beat [0:MAX_BEATS-1];
+  int           group_of_word [0:MAX_WORDS-1];
+  logic [3:0]   case_sticky;
+  int           first_window_guess;
+
+  // Split the stream into groups by the input stage's rules for a given
+  // first window, and return the number of output words
+  function automatic int split_groups(input int first);
+    int cmin;
+    int cmax;
+    int length;
+    int total;
+    bit discarding;
+    cmin = 8 * (first + 2);
+    cmax = 8 * (MAXWIN + 1 + first);
+    group_count = 0;
+    length = 0;
+    total = 0;
+    discarding = 1'b0;
+    for (int i = 0; i < beat_count; i++) begin
+      bit last;
+      bit user;
+      last = beats[i][160];
+      user = beats[i][161];
+      starts_group[i] = 1'b0;
+      group_of_beat[i] = -1;
+      if (discarding) begin
+        if (!user) begin
+          if (last) discarding = 1'b0;
+          continue;
+        end
+        discarding = 1'b0;
+      end
+      if (user && length > 0) begin
+        group_reasons[group_count][3] = 1'b1;
+        total += close_group(length, cmin);
+        length = 0;
+      end
+      if (length == 0) begin
+        if (group_count >= MAX_GROUPS) return -1;
+        group_start[group_count] = i;
+        group_reasons[group_count] = 4'b0000;
+        starts_group[i] = 1'b1;
+      end
+      group_of_beat[i] = group_count;
+      length++;
+      if (last) begin
+        total += close_group(length, cmin);
+        length = 0;
+      end else if (length == cmax) begin
+        group_reasons[group_count][2] = 1'b1;
+        total += close_group(length, cmin);
+        length = 0;
+        discarding = 1'b1;
+      end
+    end
+    if (length > 0) return -1;
+    return total;
+  endfunction
+
+  function automatic int close_group(input int length, input int cmin);
+    int windows;
+    windows = 0;
+    for (int x = 8 * first_window_guess + 15; x < length; x += 8) windows++;
+    group_length[group_count] = length;
+    group_windows[group_count] = windows;
+    if (length % 8 != 0) group_reasons[group_count][0] = 1'b1;
+    if (length < cmin) group_reasons[group_count][1] = 1'b1;
+    group_count++;
+    return 8 * windows;
+  endfunction
+
+  // Each group's first word carries its window count and malformed flag
+  function automatic bit groups_match_words();
+    int word;
+    word = 0;
+    for (int g = 0; g < group_count; g++) begin
+      if (group_windows[g] > 0) begin
+        if (words[word][39:32] != 8'(group_windows[g] - 1) || words[word][29] != (group_reasons[g] != 0)) return 1'b0;
+      end
+      word += 8 * group_windows[g];
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    int word;
+    case_name = name;
+    folder = {"tests/cases/", name};
+    sizes[0] = 'x;
+    $readmemh({folder, "/sizes.hex"}, sizes);
+    if ($isunknown(sizes[0]) || $isunknown(sizes[1]) || $isunknown(sizes[2])) begin
+      fail($sformatf("cannot read %s/sizes.hex", folder));
+      finish_bench();
+    end
+    beat_count = sizes[0];
+    word_count = sizes[1];
+    commit_count = sizes[2];
+    if (beat_count < 1 || beat_count > MAX_BEATS || word_count > MAX_WORDS || commit_count > MAX_COMMITS) begin
+      fail($sformatf("%s: sizes %0d %0d %0d beyond the bench's arrays", name, beat_count, word_count, commit_count));
+      finish_bench();
+    end
+    $readmemh({folder, "/beats.hex"}, beats);
+    $readmemh({folder, "/commits.hex"}, commits);
+    if (word_count > 0) $readmemh({folder, "/estimates.hex"}, words);
+    for (int i = 0; i < beat_count; i++) begin
+      if ($isunknown(beats[i])) begin
+        fail($sformatf("%s: beat %0d unreadable", name, i));
+        finish_bench();
+      end
+    end
+
+    // The first emitted window follows from the tile's shift count, which
+    // the bench finds as the one that gives the case's number of words
+    first_window = -1;
+    for (int first = 2; first <= 5 && first_window < 0; first++) begin
+      first_window_guess = first;
+      if (split_groups(first) == word_count && groups_match_words()) first_window = first;
+    end
+    if (first_window < 0) begin
+      fail($sformatf("%s: no group split gives the %0d words of the case", name, word_count));
+      finish_bench();
+    end
+    first_window_guess = first_window;
+    void'(split_groups(first_window));
+
+    word = 0;
+    case_sticky = 4'b0000;
+    for (int g = 0; g < group_count; g++) begin
+      group_first_word[g] = word;
+      for (int i = 0; i < 8 * group_windows[g]; i++) group_of_word[word + i] = g;
+      word += 8 * group_windows[g];
+      case_sticky |= group_reasons[g];
+    end
+    for (int i = 0; i < beat_count; i++) commit_of_beat[i] = -1;
+    for (int c = 0; c < commit_count; c++) begin
+      int beat;
+      beat = commits[c][31:0];
+      if (beat >= beat_count || !starts_group[beat]) fail($sformatf("%s: commit %0d at beat %0d, which starts no group", name, c, beat));
+      else commit_of_beat[beat] = c;
+    end
+    watchdog_edges = core_edge + 30 * beat_count + 300000;
+    $display("case %s: %0d beats in %0d groups, %0d words, %0d commits, first window %0d", name, beat_count, group_count, word_count, commit_count, first_window);
+  endtask
+
+  // Output sink
+  localparam int SINK_READY = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_SWEEP = 2;
+  localparam int SINK_HOLD = 3;
+
+  int   sink_mode = SINK_READY;
+  int   next_word = 0;
+  int   words_limit = 0;
+  int   stall_left = 0;
+  int   sweep_target = 0;
+  int   sweep_step = 521;
+  int   sweep_count = 0;
+  int   flip_from_group = MAX_GROUPS;
+  int   flip_until_group = MAX_GROUPS;
+  bit   held = 1'b0;
+  logic [65:0] held_word;
+  bit   core_in_reset = 1'b1;
+  int   core_reset_edge = 0;
+  int   core_release_edge = 0;
+  bit   tready_risen = 1'b1;
+  int   words_checked = 0;
+
+  // Expected word, with the set bit inverted for groups that an extra commit
+  // of unchanged values moved to the other set
+  function automatic logic [65:0] expected_word(input int index);
+    logic [65:0] word;
+    int group;
+    word = words[index];
+    group = group_of_word[index];
+    if (group >= flip_from_group && group < flip_until_group) word[30] = ~word[30];
+    return word;
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [65:0] word;
+    bit ready;
+    word = {m_axis_est_tuser, m_axis_est_tlast, m_axis_est_tdata};
+
+    // Reset rules on both streams
+    if (core_in_reset) begin
+      if (core_edge - core_reset_edge >= TREADY_OFF_EDGE && s_axis_pix_tready !== 1'b0) fail("s_axis_pix_tready not low during core reset");
+      if (core_edge - core_reset_edge >= TVALID_GRACE_EDGES && m_axis_est_tvalid !== 1'b0) fail("m_axis_est_tvalid not low during core reset");
+    end else if (!tready_risen) begin
+      if (s_axis_pix_tready === 1'b1) tready_risen = 1'b1;
+      else if (core_edge - core_release_edge >= TREADY_RISE_EDGES) begin
+        fail($sformatf("s_axis_pix_tready still low %0d cycles after the core reset ended", core_edge - core_release_edge));
+        tready_risen = 1'b1;
+      end
+    end
+    if (!core_in_reset && ($isunknown(s_axis_pix_tready) || $isunknown(m_axis_est_tvalid))) fail("TREADY or TVALID unknown out of reset");
+
+    // A held word stays until it is taken
+    if (held && !core_in_reset && (m_axis_est_tvalid !== 1'b1 || word !== held_word)) fail($sformatf("output word %0d changed or withdrawn before it was taken", next_word));
+
+    // Choose TREADY for this cycle
+    case (sink_mode)
+      SINK_READY: ready = 1'b1;
+      SINK_HOLD:  ready = 1'b0;
+      SINK_RANDOM: begin
+        if (stall_left > 0) begin
+          ready = 1'b0;
+          stall_left--;
+        end else if ($urandom_range(9999, 0) < 8) begin
+          ready = 1'b0;
+          stall_left = $urandom_range(1200, 100);
+        end else begin
+          ready = $urandom_range(99, 0) < 80;
+        end
+      end
+      default: begin
+        if (stall_left > 0) begin
+          ready = 1'b0;
+          stall_left--;
+        end else if (next_word >= sweep_target) begin
+          ready = 1'b0;
+          sweep_count++;
+          stall_left = (sweep_count % 3 == 0) ? 1500 : (sweep_count % 3 == 1) ? 120 : 600;
+          sweep_target = next_word + sweep_step;
+        end else begin
+          ready = 1'b1;
+        end
+      end
+    endcase
+    m_axis_est_tready = ready;
+
+    // Check each word as it is taken
+    if (m_axis_est_tvalid === 1'b1 && !(core_in_reset && core_edge - core_reset_edge >= TVALID_GRACE_EDGES)) begin
+      if (ready) begin
+        if (next_word >= words_limit) begin
+          fail($sformatf("output word %016h beyond the %0d expected", m_axis_est_tdata, words_limit));
+        end else if (word !== expected_word(next_word)) begin
+          fail($sformatf("%s word %0d (group %0d): %1b %1b %016h, expected %1b %1b %016h", case_name, next_word, group_of_word[next_word],
+                         m_axis_est_tuser, m_axis_est_tlast, m_axis_est_tdata,
+                         expected_word(next_word)[65], expected_word(next_word)[64], expected_word(next_word)[63:0]));
+        end
+        next_word++;
+        words_checked++;
+        held = 1'b0;
+      end else begin
+        held = 1'b1;
+        held_word = word;
+      end
+    end else begin
+      held = 1'b0;
+    end
+  end
+
+  // Input source
+  int  accepted = 0;
+  int  input_held = 0;
+  int  first_accept_edge = -1;
+  int  last_accept_edge = -1;
+  int  gap_percent = 0;
+  bit  input_abort = 1'b0;
+  int  next_beat = 0;
+
+  task automatic idle_input();
+    @(negedge clk_core);
+    s_axis_pix_tvalid = 1'b0;
+    s_axis_pix_tdata = {5{32'($urandom)}};
+    s_axis_pix_tlast = 1'($urandom);
+    s_axis_pix_tuser = 1'($urandom);
+  endtask
+
+  // Offer one beat and hold it until TREADY takes it
+  task automatic send_beat(input int index);
+    @(negedge clk_core);
+    s_axis_pix_tvalid = 1'b1;
+    s_axis_pix_tdata = beats[index][159:0];
+    s_axis_pix_tlast = beats[index][160];
+    s_axis_pix_tuser = beats[index][161];
+    while (s_axis_pix_tready !== 1'b1 && !input_abort) begin
+      @(negedge clk_core);
+      if (!core_in_reset && tready_risen) input_held++;
+    end
+    if (input_abort) return;
+    accepted++;
+    if (first_accept_edge < 0) first_accept_edge = core_edge + 1;
+    last_accept_edge = core_edge + 1;
+  endtask
+
+  // Words of every group whose last beat has been sent
+  function automatic int words_sent(input int beat);
+    int total;
+    total = 0;
+    for (int g = 0; g < group_count; g++) begin
+      if (group_start[g] + group_length[g] <= beat) total = group_first_word[g] + 8 * group_windows[g];
+    end
+    return total;
+  endfunction
+
+  task automatic drain_output(input int limit);
+    int waited;
+    waited = 0;
+    while (next_word < limit && waited < 200000) begin
+      idle_input();
+      waited++;
+    end
+    if (next_word < limit) fail($sformatf("output stopped at word %0d of %0d", next_word, limit));
+    repeat (4) idle_input();
+  endtask
+
+  // Ring
+  typedef struct packed {
+    logic [15:0] header;
+    logic [15:0] header_mask;
+    logic [15:0] data;
+    logic [15:0] data_mask;
+    logic        refusal_allowed;
+    logic [7:0]  gap;
+  } ring_expect_t;
+
+  ring_expect_t ring_expected [$];
+  logic [15:0]  ring_sent_header [$];
+  logic [15:0]  ring_sent_data [$];
+  logic [15:0]  ring_refused_header [$];
+  logic [15:0]  ring_refused_data [$];
+  logic [15:0]  ring_last_header;
+  logic [15:0]  ring_last_data;
+  int           ring_last_edge;
+  int           ring_last_core_edge;
+  logic [15:0]  ring_word_header;
+  int           ring_header_edge;
+  bit           ring_have_header = 1'b0;
+  bit           ring_in_reset = 1'b1;
+  int           ring_reset_edge = 0;
+  bit           ring_busy = 1'b0;
+  bit           ring_ignore = 1'b0;
+
+  // Match each packet leaving the ring against the one sent in its place
+  always @(negedge clk_ring) begin
+    if (ring_in_reset) begin
+      if (ring_edge - ring_reset_edge > RING_GRACE_EDGES && ring_out_valid !== 1'b0) fail("ring_out_valid not low during ring reset");
+    end else if (ring_ignore) begin
+      ring_have_header = 1'b0;
+    end else if (ring_out_valid === 1'b1) begin
+      if (ring_out_data[15]) begin
+        if (ring_have_header) fail($sformatf("ring header %04h followed by header %04h", ring_word_header, ring_out_data));
+        ring_word_header = ring_out_data;
+        ring_have_header = 1'b1;
+        ring_last_edge = ring_edge;
+        ring_last_core_edge = core_edge;
+        ring_header_edge = ring_edge;
+      end else if (!ring_have_header) begin
+        fail($sformatf("ring data word %04h with no header", ring_out_data));
+      end else begin
+        ring_have_header = 1'b0;
+        if (ring_expected.size() == 0) begin
+          fail($sformatf("ring packet %04h %04h with none outstanding", ring_word_header, ring_out_data));
+        end else begin
+          ring_expect_t wanted;
+          logic [15:0] sent_header;
+          logic [15:0] sent_data;
+          wanted = ring_expected.pop_front();
+          sent_header = ring_sent_header.pop_front();
+          sent_data = ring_sent_data.pop_front();
+          ring_last_header = ring_word_header;
+          ring_last_data = ring_out_data;
+          if (ring_edge - ring_header_edge != wanted.gap + 1) fail($sformatf("ring packet %04h: a gap of %0d cycles came out as %0d", sent_header, wanted.gap, ring_edge - ring_header_edge - 1));
+          if (wanted.refusal_allowed && ring_word_header[14:13] == STATUS_REFUSED && (ring_word_header & 16'h9fff) == (wanted.header & 16'h9fff)) begin
+            ring_refused_header.push_back(sent_header);
+            ring_refused_data.push_back(sent_data);
+          end else if (((ring_word_header ^ wanted.header) & wanted.header_mask) != 0 || ((ring_out_data ^ wanted.data) & wanted.data_mask) != 0) begin
+            fail($sformatf("ring packet %04h %04h came back as %04h %04h, expected %04h %04h", sent_header, sent_data,
+                           ring_word_header, ring_out_data, wanted.header, wanted.data));
+          end
+        end
+      end
+    end else if (ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid unknown");
+    end
+  end
+
+  function automatic logic [15:0] ring_header(input logic [1:0] status, input logic [1:0] op, input logic [3:0] hop, input logic [6:0] address);
+    return {1'b1, status, op, hop, address};
+  endfunction
+
+  // Drive one packet, back to back with the next one unless a gap is asked for
+  task automatic ring_send(input logic [15:0] header, input logic [14:0] data, input int gap, input ring_expect_t wanted);
+    while (ring_busy) @(negedge clk_ring);
+    ring_busy = 1'b1;
+    @(negedge clk_ring);
+    wanted.gap = 8'(gap);
+    ring_expected.push_back(wanted);
+    ring_sent_header.push_back(header);
+    ring_sent_data.push_back({1'b0, data});
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    for (int i = 0; i < gap; i++) begin
+      @(negedge clk_ring);
+      ring_in_valid = 1'b0;
+      ring_in_data = 16'($urandom);
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, data};
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'($urandom) & 16'h7fff;
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_wait();
+    int waited;
+    waited = 0;
+    while (ring_expected.size() != 0 && waited < RING_TIMEOUT) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (ring_expected.size() != 0) begin
+      fail($sformatf("%0d ring packets never came back, first sent %04h", ring_expected.size(), ring_sent_header[0]));
+      ring_forget();
+    end
+  endtask
+
+  task automatic ring_forget();
+    ring_expected.delete();
+    ring_sent_header.delete();
+    ring_sent_data.delete();
+    ring_have_header = 1'b0;
+  endtask
+
+  // Bench copy of the ring registers of the nine nodes, node 0 the top
+  logic [14:0] ring_value [TILES + 1][TOP_REGISTERS];
+
+  function automatic int register_count(input int node);
+    return (node == 0) ? TOP_REGISTERS : 2;
+  endfunction
+
+  function automatic logic [14:0] register_mask(input int node, input int address);
+    return (node == 0) ? TOP_MASK[address] : TILE_MASK[address];
+  endfunction
+
+  task automatic ring_defaults();
+    for (int node = 0; node <= TILES; node++) begin
+      for (int address = 0; address < register_count(node); address++) begin
+        ring_value[node][address] = (node == 0) ? TOP_DEFAULT[address] : TILE_DEFAULT[address];
+      end
+    end
+  endtask
+
+  function automatic ring_expect_t expect_served(input logic [1:0] status, input logic [1:0] op, input int node, input logic [6:0] address, input logic [15:0] data);
+    ring_expect_t wanted;
+    wanted.header = ring_header(status, op, 4'd0, address);
+    wanted.header_mask = 16'hffff;
+    wanted.data = data;
+    wanted.data_mask = 16'hffff;
+    wanted.refusal_allowed = 1'b0;
+    wanted.gap = 8'd0;
+    return wanted;
+  endfunction
+
+  task automatic ring_read(input int node, input int address);
+    ring_send(ring_header(STATUS_PENDING, OP_READ, 4'(node), 7'(address)), 15'($urandom), $urandom_range(2, 0),
+              expect_served(STATUS_DONE, OP_READ, node, 7'(address), {1'b0, ring_value[node][address]}));
+  endtask
+
+  task automatic ring_write(input int node, input int address, input logic [14:0] value, input logic [1:0] status);
+    ring_send(ring_header(STATUS_PENDING, OP_WRITE, 4'(node), 7'(address)), value, $urandom_range(1, 0),
+              expect_served(status, OP_WRITE, node, 7'(address), {1'b0, value}));
+    if (status == STATUS_DONE) ring_value[node][address] = value & register_mask(node, address);
+  endtask
+
+  // Read a status word once its snapshot has caught up with the core
+  task automatic ring_status(input int node, output logic [14:0] value);
+    ring_expect_t wanted;
+    wanted = expect_served(STATUS_DONE, OP_READ, node, ADDRESS_STATUS, 16'h0000);
+    wanted.data_mask = 16'h8000;
+    ring_wait();
+    ring_send(ring_header(STATUS_PENDING, OP_READ, 4'(node), ADDRESS_STATUS), 15'h0000, 0, wanted);
+    ring_wait();
+    value = ring_last_data[14:0];
+  endtask
+
+  // Commits
+  int  commit_leave_edge = 0;
+  int  applied_commits = 0;
+  bit  commit_pending = 1'b0;
+
+  int  ring_round_trip = -1;
+
+  task automatic ring_commit();
+    ring_expect_t wanted;
+    int sent_edge;
+    wanted.header = ring_header(STATUS_DONE, OP_COMMIT, 4'd0, 7'h00);
+    wanted.header_mask = 16'hf800;
+    wanted.data = 16'h0000;
+    wanted.data_mask = 16'h8000;
+    wanted.refusal_allowed = 1'b0;
+    wanted.gap = 8'd0;
+    ring_send(ring_header(STATUS_PENDING, OP_COMMIT, 4'd0, 7'h00), 15'h0000, 0, wanted);
+    sent_edge = ring_edge;
+    ring_wait();
+    commit_leave_edge = ring_last_core_edge;
+    if (ring_round_trip < 0) begin
+      ring_round_trip = ring_last_edge - sent_edge;
+      $display("ring: a commit header is back after %0d ring cycles", ring_round_trip);
+    end
+    commit_pending = 1'b1;
+  endtask
+
+  // Write the nine nodes back to back. A node whose request from the last
+  // commit has not fallen yet refuses, so its writes are sent again.
+  task automatic write_values(input logic [14:0] values [TILES + 1][TOP_REGISTERS]);
+    int rounds;
+    for (int node = 0; node <= TILES; node++) begin
+      for (int address = 0; address < register_count(node); address++) begin
+        ring_expect_t wanted;
+        wanted = expect_served(STATUS_DONE, OP_WRITE, node, 7'(address), {1'b0, values[node][address]});
+        wanted.refusal_allowed = 1'b1;
+        ring_send(ring_header(STATUS_PENDING, OP_WRITE, 4'(node), 7'(address)), values[node][address], 0, wanted);
+        ring_value[node][address] = values[node][address] & register_mask(node, address);
+      end
+    end
+    ring_wait();
+    rounds = 0;
+    while (ring_refused_header.size() != 0 && rounds < 20) begin
+      logic [15:0] header;
+      logic [15:0] data;
+      rounds++;
+      repeat (8) @(negedge clk_ring);
+      while (ring_refused_header.size() != 0) begin
+        ring_expect_t wanted;
+        header = ring_refused_header.pop_front();
+        data = ring_refused_data.pop_front();
+        wanted = expect_served(STATUS_DONE, OP_WRITE, 0, header[6:0], data);
+        wanted.refusal_allowed = 1'b1;
+        ring_send(header, data[14:0], 0, wanted);
+      end
+      ring_wait();
+    end
+    if (ring_refused_header.size() != 0) begin
+      fail("ring writes still refused after 20 rounds");
+      ring_refused_header.delete();
+      ring_refused_data.delete();
+    end
+  endtask
+
+  function automatic void commit_values(input int index, output logic [14:0] values [TILES + 1][TOP_REGISTERS]);
+    logic [255:0] line;
+    line = commits[index];
+    values[0][0] = 15'(line[35:32]);
+    values[0][1] = 15'(line[38:36]);
+    values[0][2] = 15'(line[41:39]);
+    for (int tile = 0; tile < TILES; tile++) begin
+      values[tile + 1][0] = 15'(line[48 + 26 * tile +: 12]);
+      values[tile + 1][1] = 15'(line[60 + 26 * tile +: 14]);
+      values[tile + 1][2] = 15'd0;
+    end
+  endfunction
+
+  task automatic send_commit(input int index);
+    logic [14:0] values [TILES + 1][TOP_REGISTERS];
+    commit_values(index, values);
+    write_values(values);
+    ring_commit();
+  endtask
+
+  // Hold the group start until the core side has surely seen the commit
+  task automatic settle_commit();
+    while (core_edge < commit_leave_edge + COMMIT_SETTLE_CYCLES + 2) idle_input();
+  endtask
+
+  // Stream play
+  int  flowing_started = -1;
+  bit  flowing_done = 1'b0;
+  int  wait_commit = -1;
+  bit  pause_for_commits = 1'b1;
+  int  hold_beat = -1;
+  int  last_commit_group = 0;
+  bit  hold_release = 1'b0;
+
+  function automatic int next_flowing_commit(input int group);
+    for (int c = 0; c < commit_count; c++) begin
+      if (commits[c][42] && c != wait_commit && group + 1 < group_count && commits[c][31:0] == group_start[group + 1]) return c;
+    end
+    return -1;
+  endfunction
+
+  // Play beats from one index to another, applying the case's commits on the way
+  task automatic play(input int first, input int last);
+    words_limit = word_count;
+    for (int i = first; i < last && !input_abort; i++) begin
+      next_beat = i;
+      if (i == hold_beat) begin
+        while (!hold_release && !input_abort) idle_input();
+        hold_release = 1'b0;
+        hold_beat = -1;
+        if (commit_pending) settle_commit();
+      end
+      if (commit_of_beat[i] >= 0 && pause_for_commits) begin
+        int c;
+        c = commit_of_beat[i];
+        if (commits[c][42] && c != wait_commit) begin
+          int waited;
+          waited = 0;
+          while (!flowing_done && waited < 100000) begin
+            idle_input();
+            waited++;
+          end
+          if (!flowing_done) fail($sformatf("flowing commit %0d never finished", c));
+          flowing_done = 1'b0;
+        end else if (c != wait_commit) begin
+          $display("commit %0d: input paused at beat %0d, output drained", c, i);
+          drain_output(words_sent(i));
+          send_commit(c);
+        end else begin
+          $display("commit %0d: waited, output drained before beat %0d", c, i);
+          drain_output(words_sent(i));
+        end
+        settle_commit();
+        while (next_word < group_first_word[last_commit_group] && !input_abort) idle_input();
+        applied_commits++;
+        commit_pending = 1'b0;
+        last_commit_group = group_of_beat[i];
+      end
+      if (gap_percent > 0 && $urandom_range(99, 0) < gap_percent) repeat ($urandom_range(3, 1)) idle_input();
+      send_beat(i);
+
+      // Send a flowing commit during the group before its own
+      if (starts_group[i] && pause_for_commits) begin
+        int c;
+        c = next_flowing_commit(group_of_beat[i]);
+        if (c >= 0) begin
+          $display("commit %0d: sent while group %0d flows", c, group_of_beat[i]);
+          fork
+            begin
+              send_commit(c);
+              flowing_done = 1'b1;
+            end
+          join_none
+        end
+      end
+      if (i % 4096 == 4095) $display("beat %0d of %0d, %0d words checked", i + 1, beat_count, next_word);
+    end
+    if (!input_abort) idle_input();
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    begin_case();
+    play(0, beat_count);
+    drain_output(word_count);
+  endtask
+
+  // Every case starts as after power-up, from word 0
+  task automatic begin_case();
+    next_word = 0;
+    words_limit = word_count;
+    applied_commits = 0;
+    last_commit_group = 0;
+    flip_from_group = MAX_GROUPS;
+    flip_until_group = MAX_GROUPS;
+    flowing_done = 1'b0;
+  endtask
+
+  // Resets
+  task automatic core_reset_assert();
+    @(negedge clk_core);
+    #(0.1);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_edge = core_edge;
+    input_abort = 1'b1;
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_edge = core_edge;
+    tready_risen = 1'b0;
+    input_abort = 1'b0;
+    commit_pending = 1'b0;
+    held = 1'b0;
+  endtask
+
+  // Hold rst_core_n low for a number of cycles, with the source still
+  // offering beats, and release it with beat 0 of the case on the input
+  task automatic core_reset(input int cycles);
+    core_reset_to("", cycles, 1'b1);
+  endtask
+
+  task automatic core_reset_to(input string next_case, input int cycles, input bit offer);
+    core_reset_assert();
+    if (next_case != "") load_case(next_case);
+    for (int i = 1; i < cycles; i++) begin
+      @(negedge clk_core);
+      s_axis_pix_tvalid = 1'($urandom);
+      s_axis_pix_tdata = {5{32'($urandom)}};
+      s_axis_pix_tlast = 1'($urandom);
+      s_axis_pix_tuser = 1'($urandom);
+    end
+    @(negedge clk_core);
+    #(0.1);
+    s_axis_pix_tvalid = offer;
+    s_axis_pix_tdata = beats[0][159:0];
+    s_axis_pix_tlast = beats[0][160];
+    s_axis_pix_tuser = beats[0][161];
+    core_reset_release();
+    begin_case();
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    while (ring_busy) @(negedge clk_ring);
+    ring_busy = 1'b1;
+    ring_reset_hold(cycles);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_reset_hold(input int cycles);
+    @(negedge clk_ring);
+    #(0.3);
+    rst_ring_n = 1'b0;
+    ring_in_reset = 1'b1;
+    ring_reset_edge = ring_edge;
+    repeat (cycles) @(negedge clk_ring);
+    #(0.3);
+    rst_ring_n = 1'b1;
+    ring_in_reset = 1'b0;
+    ring_forget();
+    ring_defaults();
+    repeat (RING_WAKE_CYCLES) @(negedge clk_ring);
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    ring_defaults();
+    repeat (CORE_RESET_CYCLES + 4) @(negedge clk_core);
+    repeat (RING_RESET_CYCLES + 1) @(negedge clk_ring);
+    core_reset_edge = core_edge - 100;
+    ring_reset_edge = ring_edge - 100;
+    fork
+      begin
+        @(negedge clk_core);
+        core_reset_release();
+      end
+      begin
+        @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+        ring_in_reset = 1'b0;
+        repeat (RING_WAKE_CYCLES) @(negedge clk_ring);
+      end
+    join
+  endtask
+
+  // Status words
+  task automatic check_top_status(input logic [3:0] sticky, input bit set, input int windows, input bit waiting);
+    logic [14:0] value;
+    logic [14:0] wanted;
+    #(STATUS_AGE_NS + 100);
+    ring_status(0, value);
+    wanted = {9'(windows), waiting, set, sticky};
+    if (value !== wanted) fail($sformatf("top STATUS %04h, expected %04h", value, wanted));
+  endtask
+
+  task automatic check_case_status();
+    int last;
+    last = group_count - 1;
+    check_top_status(case_sticky, 1'((applied_commits + (flip_from_group < MAX_GROUPS ? 1 : 0)) % 2), group_windows[last], 1'b0);
+  endtask
+
+  // Main
+  string test_name;
+  int    seed;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("top bench: test %s, seed %0d, clk_core %0.5f ns", test_name, seed, period_ns);
+    power_up();
+
+    case (test_name)
+      "workload":   test_workload();
+      "stalls":     test_stalls();
+      "malformed":  test_malformed();
+      "vertical":   test_vertical();
+      "weights":    test_weights();
+      "commit":     test_commit();
+      "ring":       test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "resets":     test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%0d words checked, input held by TREADY for %0d cycles", words_checked, input_held);
+    finish_bench();
+  end
+
+  // One beat offered every cycle and the output always ready
+  task automatic test_workload();
+    int cycles;
+    load_case("top_workload");
+    begin_case();
+    sink_mode = SINK_READY;
+    first_accept_edge = -1;
+    accepted = 0;
+    play(0, beat_count);
+    cycles = last_accept_edge - first_accept_edge + 1;
+    $display("%0d beats accepted in %0d cycles", accepted, cycles);
+    $display("FIGURE input_beats_per_kcycle %0d", 1000 * accepted / cycles);
+    if (1000 * accepted < 1000 * cycles) fail($sformatf("input took %0d beats in %0d cycles", accepted, cycles));
+    drain_output(word_count);
+    check_case_status();
+  endtask
+
+  // Long output stalls whose start moves through every phase of the groups,
+  // with lengths that leave the banks partly or wholly full
+  task automatic test_stalls();
+    gap_percent = 3;
+    sink_mode = SINK_SWEEP;
+    sweep_target = 40;
+    run_case("top_lengths");
+    check_case_status();
+  endtask
+
+  task automatic reset_between_cases();
+    fork
+      core_reset_to("", CORE_RESET_CYCLES, 1'b0);
+      ring_reset(RING_RESET_CYCLES);
+    join
+    @(negedge clk_core);
+    s_axis_pix_tvalid = 1'b0;
+  endtask
+
+  task automatic test_malformed();
+    gap_percent = 5;
+    sink_mode = SINK_RANDOM;
+    run_case("top_malformed");
+    check_case_status();
+
+    // Hold the output while many one-window groups are stored, so windows
+    // of one index follow each other in the vertical pass
+    $display("one-window groups behind a stalled output");
+    reset_between_cases();
+    load_case("top_one_window");
+    begin_case();
+    sink_mode = SINK_HOLD;
+    fork
+      play(0, beat_count);
+      begin
+        while (accepted < beat_count / 2 && !input_abort) @(negedge clk_core);
+        repeat (200) @(negedge clk_core);
+        sink_mode = SINK_RANDOM;
+      end
+    join
+    drain_output(word_count);
+    check_case_status();
+  endtask
+
+  // The vertical state across groups and frames, then a core reset in the
+  // second frame's long group. The stream that follows starts with a
+  // one-window group and a long group without TUSER, so windows 1 and up of
+  // the long group must start fresh instead of reading state from before.
+  task automatic test_vertical();
+    sink_mode = SINK_RANDOM;
+    gap_percent = 5;
+    load_case("top_vertical");
+    begin_case();
+    if (group_count != 5) begin
+      fail("top_vertical: the run needs five groups");
+      return;
+    end
+    fork
+      play(0, beat_count);
+      begin
+        while (accepted < group_start[4] + 700) @(negedge clk_core);
+        $display("core reset in mid-frame at beat %0d", next_beat);
+        core_reset_to("top_restart", CORE_RESET_CYCLES, 1'b0);
+      end
+    join
+    play(0, beat_count);
+    drain_output(word_count);
+    check_case_status();
+  endtask
+
+  task automatic test_weights();
+    sink_mode = SINK_READY;
+    run_case("top_weights");
+    check_case_status();
+    reset_between_cases();
+    run_case("top_edges");
+    check_case_status();
+  endtask
+
+  // Commit 0 with the input paused, commit 1 while the stream flows, and
+  // commit 2 sent early so that it must wait: it is pending when group 6
+  // starts while group 3, of the set it would overwrite, is held in the output
+  task automatic test_commit();
+    logic [14:0] value;
+    load_case("top_commit");
+    begin_case();
+    sink_mode = SINK_READY;
+    if (group_count != 9 || commit_count != 3) begin
+      fail("top_commit: the commit runs need nine groups and three commits");
+      return;
+    end
+    wait_commit = 2;
+    hold_beat = group_start[6];
+    fork
+      play(0, beat_count);
+      begin
+        while (next_word < group_first_word[3] + 3) @(negedge clk_core);
+        sink_mode = SINK_HOLD;
+        $display("output held in group 3");
+        while (accepted < group_start[6]) @(negedge clk_core);
+        $display("commit 2: sent before group 6 with group 3 held");
+        send_commit(2);
+        hold_release = 1'b1;
+        while (accepted < group_start[7]) @(negedge clk_core);
+        #(STATUS_AGE_NS + 100);
+        ring_status(0, value);
+        if (value[5] !== 1'b1 || value[4] !== 1'b0) fail($sformatf("top STATUS %04h while commit 2 waits: bit 5 must be 1 and bit 4 0", value));
+        sink_mode = SINK_READY;
+        $display("output released");
+      end
+    join
+    drain_output(word_count);
+    check_case_status();
+  endtask
+
+  // Register map, hop counts, refusals and merged commits of the nine nodes
+  task automatic test_ring();
+    logic [14:0] value;
+    logic [14:0] defaults [TILES + 1][TOP_REGISTERS];
+    logic [6:0]  outside [4];
+    load_case("top_one_window");
+    begin_case();
+    sink_mode = SINK_RANDOM;
+
+    $display("ring: defaults of the nine nodes");
+    for (int node = 0; node <= TILES; node++) begin
+      for (int address = 0; address < register_count(node); address++) ring_read(node, address);
+      ring_send(ring_header(STATUS_PENDING, OP_READ, 4'(node), ADDRESS_STATUS), 15'h7fff, 0,
+                expect_served(STATUS_DONE, OP_READ, node, ADDRESS_STATUS, 16'h0000));
+    end
+
+    $display("ring: writes above the register widths, read back");
+    for (int node = 0; node <= TILES; node++) begin
+      for (int address = 0; address < register_count(node); address++) ring_write(node, address, 15'($urandom), STATUS_DONE);
+    end
+    for (int node = TILES; node >= 0; node--) begin
+      for (int address = 0; address < register_count(node); address++) ring_read(node, address);
+    end
+
+    $display("ring: status writes, addresses outside the map, operation none");
+    for (int node = 0; node <= TILES; node++) begin
+      outside = '{(node == 0) ? 7'h03 : 7'h02, 7'h07, 7'h09, 7'h7f};
+      ring_send(ring_header(STATUS_PENDING, OP_WRITE, 4'(node), ADDRESS_STATUS), 15'h2aaa, 1,
+                expect_served(STATUS_NO_REGISTER, OP_WRITE, node, ADDRESS_STATUS, 16'h2aaa));
+      foreach (outside[i]) begin
+        ring_send(ring_header(STATUS_PENDING, OP_READ, 4'(node), outside[i]), 15'h1234, 0,
+                  expect_served(STATUS_NO_REGISTER, OP_READ, node, outside[i], 16'h0000));
+        ring_send(ring_header(STATUS_PENDING, OP_WRITE, 4'(node), outside[i]), 15'h4321, 2,
+                  expect_served(STATUS_NO_REGISTER, OP_WRITE, node, outside[i], 16'h4321));
+      end
+      begin
+        ring_expect_t wanted;
+        wanted = expect_served(STATUS_NO_REGISTER, OP_NONE, node, 7'h00, 16'h0000);
+        wanted.data_mask = 16'h8000;
+        ring_send(ring_header(STATUS_PENDING, OP_NONE, 4'(node), 7'h00), 15'h0555, 0, wanted);
+      end
+    end
+
+    $display("ring: hop counts beyond 8 and packets already served");
+    for (int hop = 9; hop < 16; hop++) begin
+      ring_expect_t wanted;
+      wanted = expect_served(STATUS_PENDING, OP_WRITE, 0, 7'h00, 16'(hop));
+      wanted.header_mask = 16'hf87f;
+      ring_send(ring_header(STATUS_PENDING, OP_WRITE, 4'(hop), 7'h00), 15'(hop), 0, wanted);
+      wanted = expect_served(STATUS_PENDING, OP_READ, 0, 7'h01, 16'(hop * 7));
+      wanted.header_mask = 16'hf87f;
+      ring_send(ring_header(STATUS_PENDING, OP_READ, 4'(hop), 7'h01), 15'(hop * 7), 1, wanted);
+    end
+    for (int code = 1; code < 4; code++) begin
+      for (int node = 0; node <= TILES; node += 4) begin
+        ring_expect_t wanted;
+        wanted = expect_served(2'(code), OP_WRITE, node, 7'h00, 16'h0077);
+        wanted.header = ring_header(2'(code), OP_WRITE, 4'(node), 7'h00);
+        ring_send(wanted.header, 15'h0077, 0, wanted);
+      end
+    end
+    for (int node = 0; node <= TILES; node++) begin
+      for (int address = 0; address < register_count(node); address++) ring_read(node, address);
+    end
+    ring_wait();
+
+    $display("ring: writes refused while a commit waits, a second commit merged");
+    for (int node = 0; node <= TILES; node++) begin
+      for (int address = 0; address < TOP_REGISTERS; address++) begin
+        defaults[node][address] = (address < register_count(node)) ? ((node == 0) ? TOP_DEFAULT[address] : TILE_DEFAULT[address]) : 15'd0;
+      end
+    end
+    write_values(defaults);
+    ring_commit();
+    for (int node = 0; node <= TILES; node++) begin
+      for (int address = 0; address < register_count(node); address++) begin
+        ring_write(node, address, ~ring_value[node][address], STATUS_REFUSED);
+        ring_read(node, address);
+      end
+    end
+    ring_commit();
+    check_top_status(4'b0000, 1'b0, 0, 1'b1);
+
+    // Both commits apply once, at the first group
+    $display("ring: the commits apply once at the first group, then a reset in mid-packet");
+    flip_from_group = 0;
+    fork
+      play(0, beat_count);
+      begin
+        while (accepted < 1) @(negedge clk_core);
+        write_values(defaults);
+        ring_reset_mid_packet();
+        for (int node = 0; node <= TILES; node++) begin
+          for (int address = 0; address < register_count(node); address++) ring_read(node, address);
+        end
+        ring_wait();
+      end
+    join
+    drain_output(word_count);
+    check_case_status();
+    for (int node = 1; node <= TILES; node++) begin
+      ring_send(ring_header(STATUS_PENDING, OP_READ, 4'(node), ADDRESS_STATUS), 15'h0000, 0,
+                expect_served(STATUS_DONE, OP_READ, node, ADDRESS_STATUS, {5'd0, 9'd1, 1'b1}));
+    end
+    ring_wait();
+  endtask
+
+  // Drive a header, reset the ring, then send the orphan data word, which
+  // every node must drop
+  task automatic ring_reset_mid_packet();
+    while (ring_busy) @(negedge clk_ring);
+    ring_busy = 1'b1;
+    ring_wait();
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_header(STATUS_PENDING, OP_WRITE, 4'd2, 7'h00);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_reset_hold(RING_RESET_CYCLES);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = 16'h0321;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_busy = 1'b0;
+    repeat (60) @(negedge clk_ring);
+    if (ring_have_header) fail("a ring header came out after a reset in mid-packet");
+    ring_have_header = 1'b0;
+  endtask
+
+  // Offer a commit and reset at a chosen ring cycle of its handshake. The
+  // header is not waited for, as the reset may cut it.
+  task automatic commit_then_reset(input int offset, input bit core, input bit ring);
+    ring_expect_t wanted;
+    while (ring_busy) @(negedge clk_ring);
+    ring_busy = 1'b1;
+    ring_wait();
+    ring_ignore = 1'b1;
+    fork
+      begin
+        @(negedge clk_ring);
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_header(STATUS_PENDING, OP_COMMIT, 4'd0, 7'h00);
+        @(negedge clk_ring);
+        ring_in_data = 16'h0000;
+        @(negedge clk_ring);
+        ring_in_valid = 1'b0;
+      end
+      begin
+        repeat (offset) @(negedge clk_ring);
+        fork
+          if (core) core_reset_to("", CORE_RESET_CYCLES, 1'b0);
+          if (ring) ring_reset_hold(RING_RESET_CYCLES);
+        join
+      end
+    join
+    repeat (30) @(negedge clk_ring);
+    ring_forget();
+    ring_ignore = 1'b0;
+    ring_busy = 1'b0;
+  endtask
+
+  // Every node takes writes again once an aborted commit has cleared
+  task automatic probe_requests();
+    for (int node = 0; node <= TILES; node++) ring_write(node, 0, ring_value[node][0], STATUS_DONE);
+    ring_read(0, 1);
+    ring_read(1 + $urandom_range(TILES - 1, 0), 1);
+    ring_wait();
+  endtask
+
+  // Core reset alone in mid-group with a word held on the output and a
+  // commit waiting, then swept over a commit handshake
+  task automatic test_core_reset();
+    load_case("top_commit");
+    begin_case();
+    sink_mode = SINK_RANDOM;
+    fork
+      play(0, beat_count);
+      begin
+        while (!(accepted > group_start[3] + 800 && flowing_done)) @(negedge clk_core);
+        sink_mode = SINK_HOLD;
+        while (m_axis_est_tvalid !== 1'b1) @(negedge clk_core);
+        repeat (3) @(negedge clk_core);
+        $display("core reset with commit 1 waiting, a word held on the output and beat %0d next", next_beat);
+        fork
+          core_reset(CORE_RESET_CYCLES);
+          begin
+            repeat (2) @(negedge clk_ring);
+            ring_read(0, 0);
+            ring_read(5, 1);
+            ring_wait();
+          end
+        join
+        flowing_done = 1'b0;
+        sink_mode = SINK_RANDOM;
+      end
+    join
+
+    // The aborted commit leaves no request up, and the case plays again
+    $display("case again from beat 0");
+    sink_mode = SINK_READY;
+    hold_beat = group_start[1];
+    fork
+      play(0, beat_count);
+      begin
+        repeat (30) @(negedge clk_ring);
+        probe_requests();
+        hold_release = 1'b1;
+      end
+    join
+    drain_output(word_count);
+    check_case_status();
+
+    // Sweep the reset start over the handshake with the core idle
+    $display("core reset swept over a commit handshake");
+    sink_mode = SINK_READY;
+    for (int offset = 0; offset <= 21; offset += 3) begin
+      commit_then_reset(offset, 1'b1, 1'b0);
+      probe_requests();
+    end
+
+    // No aborted commit may apply at the next group
+    $display("first group again after the sweep");
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      probe_requests();
+    join
+    play(0, group_start[1]);
+    drain_output(words_sent(group_start[1]));
+  endtask
+
+  // Ring resets alone: swept over a commit handshake with the core idle, in
+  // mid-packet while the stream flows, and right after two cfg_apply
+  task automatic test_ring_reset();
+    load_case("top_commit");
+    begin_case();
+    sink_mode = SINK_READY;
+
+    $display("ring reset swept over a commit handshake");
+    for (int offset = 0; offset <= 20; offset += 2) begin
+      ring_write(0, 1, 15'(offset % 8), STATUS_DONE);
+      ring_write(offset % TILES + 1, 0, 15'(offset * 100), STATUS_DONE);
+      commit_then_reset(offset, 1'b0, 1'b1);
+      probe_requests();
+    end
+
+    $display("ring resets while the stream flows");
+    fork
+      play(0, beat_count);
+      begin
+        while (accepted < group_start[2] + 10) @(negedge clk_core);
+        ring_reset_mid_packet();
+        ring_read(3, 0);
+        ring_wait();
+        while (accepted < group_start[4] + 2) @(negedge clk_core);
+        repeat (3) @(negedge clk_ring);
+        $display("ring reset after the cfg_apply of commit 1");
+        ring_reset(RING_RESET_CYCLES);
+        ring_read(0, 0);
+        ring_read(8, 1);
+        ring_wait();
+        while (accepted < group_start[7] + 1) @(negedge clk_core);
+        $display("ring reset after the cfg_apply of commit 2");
+        ring_reset(RING_RESET_CYCLES);
+        ring_read(0, 2);
+        ring_read(1, 0);
+        ring_wait();
+      end
+    join
+    drain_output(word_count);
+    check_case_status();
+  endtask
+
+  // Both resets at their minimum lengths together, in mid-traffic and swept
+  // over a commit handshake, each time followed by the case from beat 0
+  task automatic test_resets();
+    load_case("top_one_window");
+    begin_case();
+    sink_mode = SINK_RANDOM;
+    fork
+      play(0, beat_count);
+      begin
+        while (accepted < beat_count / 2) @(negedge clk_core);
+        $display("both resets in mid-traffic");
+        fork
+          core_reset(CORE_RESET_CYCLES);
+          ring_reset_hold(RING_RESET_CYCLES);
+        join
+        for (int node = 0; node <= TILES; node++) ring_read(node, 1);
+        ring_wait();
+      end
+    join
+    play(0, beat_count);
+    drain_output(word_count);
+    check_case_status();
+
+    $display("both resets swept over a commit handshake");
+    for (int offset = 0; offset <= 21; offset += 3) begin
+      ring_write(offset % TILES + 1, 1, 15'(offset * 3), STATUS_DONE);
+      commit_then_reset(offset, 1'b1, 1'b1);
+      ring_read(offset % TILES + 1, 1);
+      probe_requests();
+    end
+    $display("case again after the sweep");
+    play(0, beat_count / 4);
+    drain_output(words_sent(beat_count / 4));
+  endtask
+
+endmodule
