@@ -35,7 +35,7 @@ foreach lef $::env(SYNTH_MACRO_LEFS) {
 }
 flow_source $platform/setRC.tcl
 
-# Bar RVT, the platform's thin cells, DFFHQx4 (no scan twin),
+# Bar RVT, fractional-drive cells, DFFHQx4 (no scan twin),
 # the asynchronous flop, latches and inferred clock gates
 set_dont_use {
   *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7*
