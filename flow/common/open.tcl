@@ -48,8 +48,8 @@ if {[string match *.odb $::env(FLOW_INPUT)]} {
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
-# Bar RVT, thin cells, the flop without a scan twin, the asynchronous
-# flop and inferred clock gates; repair may still size the kept ICG
+# Bar RVT, fractional-drive cells, DFFHQx4 (no scan twin), the
+# asynchronous flop, latches and clock gates; instantiated ones stay
 set_dont_use [get_lib_cells {
   *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* ICG*
