@@ -10,8 +10,18 @@ module top_filter_update (
   output logic [14:0]        next_c
 );
 
+  logic               restart;
+  logic signed [26:0] kept_n;
+  logic [14:0]        kept_c;
+
+  // Drop the old state on a restart, so that a state never written since reset
+  // cannot reach the result through the sum in a four-state simulation
+  assign restart = (e == 3'd0);
+  assign kept_n = restart ? 27'sd0 : state_n;
+  assign kept_c = restart ? 15'd0 : state_c;
+
   // Step both sums; the states stay in range, so the sums cannot wrap
-  assign next_n = state_n - (state_n >>> e) + (input_n >>> e);
-  assign next_c = state_c - (state_c >> e) + (input_c >> e);
+  assign next_n = kept_n - (kept_n >>> e) + (input_n >>> e);
+  assign next_c = kept_c - (kept_c >> e) + (input_c >> e);
 
 endmodule
