@@ -78,7 +78,7 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
       "+test=malformed +seed=3",
-      "+test=vertical +seed=4",
+      "+test=vertical +seed=6",
       "+test=weights +seed=5",
       "+test=commit +seed=6",
       "+test=ring +seed=7",

@@ -1254,6 +1254,7 @@ module pdaf_top_tb;
       end
       begin
         repeat (offset) @(negedge clk_ring);
+        repeat ((offset * 4) % 11) @(negedge clk_core);
         fork
           if (core) core_reset_to("", CORE_RESET_CYCLES, 1'b0);
           if (ring) ring_reset_hold(RING_RESET_CYCLES);
@@ -1320,7 +1321,7 @@ module pdaf_top_tb;
     // Sweep the reset start over the handshake with the core idle
     $display("core reset swept over a commit handshake");
     sink_mode = SINK_READY;
-    for (int offset = 0; offset <= 21; offset += 3) begin
+    for (int offset = 0; offset <= 21; offset++) begin
       commit_then_reset(offset, 1'b1, 1'b0);
       probe_requests();
     end
@@ -1343,7 +1344,7 @@ module pdaf_top_tb;
     sink_mode = SINK_READY;
 
     $display("ring reset swept over a commit handshake");
-    for (int offset = 0; offset <= 20; offset += 2) begin
+    for (int offset = 0; offset <= 21; offset++) begin
       ring_write(0, 1, 15'(offset % 8), STATUS_DONE);
       ring_write(offset % TILES + 1, 0, 15'(offset * 100), STATUS_DONE);
       commit_then_reset(offset, 1'b0, 1'b1);
@@ -1401,7 +1402,7 @@ module pdaf_top_tb;
     check_case_status();
 
     $display("both resets swept over a commit handshake");
-    for (int offset = 0; offset <= 21; offset += 3) begin
+    for (int offset = 0; offset <= 21; offset++) begin
       ring_write(offset % TILES + 1, 1, 15'(offset * 3), STATUS_DONE);
       commit_then_reset(offset, 1'b1, 1'b1);
       ring_read(offset % TILES + 1, 1);
