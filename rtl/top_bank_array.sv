@@ -16,6 +16,8 @@ module top_bank_array (
 );
 
   // Hold a write that meets a read of the same bank
+  // The held write goes in the next cycle without a check, because the back
+  // pass reads and the forward pass writes each row only once in eight cycles.
   logic        collision;
   logic        held;
   logic [2:0]  held_row;

@@ -99,6 +99,8 @@ module top_forward_pass (
   end
 
   // Queue closed groups until their last window is written
+  // The push leaves two cycles after the last word reaches the banks, so a
+  // write held back by a read is in the SRAM before the back pass can read it.
   logic [11:0] ended [2];
   logic [1:0]  ended_write;
   logic [1:0]  ended_read;

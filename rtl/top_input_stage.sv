@@ -90,6 +90,8 @@ module top_input_stage (
   end
 
   // Count held words and queue reservations
+  // A group reserves its entry at its first window rather than at its end, since
+  // a TUSER beat can close it at any time and TREADY cannot wait to see TUSER.
   assign held_step = accept & window_next & ~pixel_user;
   assign reserve_step = accept & first_window_next & ~pixel_user;
   assign held_base = held_words - (group_released ? 10'(released_count) : 10'd0);
@@ -193,6 +195,8 @@ module top_input_stage (
   assign old_odd = (beat_cut | beat_last) & (old_length != 3'd0);
 
   // Decide the set of a new group
+  // After an apply, ignore commit_waiting until it has been seen low, because
+  // the control plane lowers it only two cycles after the pulse.
   logic       current_set;
   logic       apply_armed;
   logic [6:0] groups_in_set [2];
