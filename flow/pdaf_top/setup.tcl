@@ -67,3 +67,4 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set sram_clock_pins {clk rclk wclk}
 set hold_repair_margin 6
+set sram_clock_buffer BUFx4_ASAP7_75t_L
