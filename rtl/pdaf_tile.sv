@@ -1,7 +1,7 @@
 // Correlator tile
 
 module pdaf_tile #(
-  parameter int NSHIFT = 32
+  parameter int NSHIFT = pdaf_pkg::NSHIFT
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,
