@@ -93,12 +93,18 @@ data       14:0                 write data, or read data on the way back
 
 You send packets with status 00. The ring passes every word through the top,
 then tiles 0 to 7, then the top again, and out on ``ring_out``. Each node
-delays the words by a fixed number of ``clk_ring`` cycles and keeps their
-order and gaps.
+delays the words by two ``clk_ring`` cycles (its input and output
+flip-flops) and keeps their order and gaps, so a word leaves ``ring_out`` 20
+cycles after it enters. The tiles' ring ports are joined directly, with no
+flip-flop between them, because the ordering of a commit header against a
+core reset relies on exactly two cycles a node.
 
 A node acts on a read or write whose status is 00 and whose hop count is 0
-when it arrives. Otherwise it decrements a non-zero hop count of a pending
-packet and passes the packet on. The node that acts sets the status:
+when it arrives. Otherwise the top's entry and every tile decrement a
+non-zero hop count of a pending read, write or operation 11, and pass the
+packet on. The top's exit changes nothing, and commits keep their hop count,
+so a hop count of 9 returns as 0 and 15 as 6, with status 00. The node that
+acts sets the status:
 
 ===========================================  =================================
 Case                                         Outcome
@@ -107,18 +113,32 @@ read of a register                           status 01, data replaced by the
                                              register's value
 write of a configuration register            status 01, register written
 write while the node's commit request is     status 10, register unchanged
-up
+up, while a commit waits for its handshake
+to return to zero, or before the defaults
+have loaded after a ring reset
 read or write of an address not in the map,  status 11, register unchanged,
 write of a status register, operation 11     data replaced by 0 on a read
 hop count beyond 8                           no node acts, status stays 00
 ===========================================  =================================
 
-A commit (operation 10) is acted on by every node, whatever its hop count:
-each tile raises its commit request as the header passes, and the top raises
-its own when the header returns to it, and sets status 01. A commit that
-arrives while requests are still up from an earlier one is merged with it and
-applied once. A read returns the ring-domain value of a configuration
-register, which is the committed value only after a commit.
+A commit (operation 10) with status 00 is acted on by every node, whatever
+its hop count: each tile raises its commit request as the header passes, and
+the top raises its own when the header returns to it, and sets status 01. A
+commit that enters while an earlier one is still open (from its entry until
+the top has seen its acknowledge) is merged with it: the top's entry sets
+status 01 at once, and the earlier commit is applied once. A node whose core
+domain is in reset sets status 10 on a commit, and every later node ignores
+it. A commit that reaches a tile whose handshake has not yet returned to zero
+is held there until it has. A read returns the ring-domain value of a
+configuration register, which is the committed value only after a commit.
+
+The top's ``commit_waiting`` rises at most 5 ``clk_core`` cycles after the
+commit header leaves ``ring_out``. The status snapshot is renewed about every
+7 ``clk_ring`` cycles, and ``STATUS`` reads 0 for about 5 ``clk_ring`` cycles
+after a ring reset. After a ring reset the configuration registers keep their
+values until the first cycle in which the core side has let go of the
+request, about 3 ``clk_ring`` cycles after ``rst_ring_n`` rises, and then load
+the defaults.
 
 The commit is applied at the first group whose first beat is accepted 16 or
 more ``clk_core`` cycles after the commit header leaves ``ring_out_data``,

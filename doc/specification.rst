@@ -595,9 +595,12 @@ ASAP7's scan flip-flops have none.
 ===============  ==================  =========================================
 Reset            Minimum length      Wait after release
 ===============  ==================  =========================================
-``rst_core_n``   40 ``clk_core``     none: ``s_axis_pix_tready`` rises when
-                 cycles              the whole core has left reset, at most 8
-                                     cycles after the release
+``rst_core_n``   40 ``clk_core``     none: the whole core leaves reset at the
+                 cycles              fifth ``clk_core`` edge after the release
+                                     (the sixth when the synchronizer's first
+                                     sample is late), and
+                                     ``s_axis_pix_tready`` rises right after,
+                                     at most 8 cycles after the release
 ``rst_ring_n``   8 ``clk_ring``      8 ``clk_ring`` cycles before the first
                  cycles              ring word
 ===============  ==================  =========================================
@@ -614,8 +617,10 @@ Reset             Outcome
 core alone        Every group in the core is discarded and the output stream
                   stops, even in mid-word (``m_axis_est_tvalid`` falls).
                   ``s_axis_pix_tready`` is low from the third ``clk_core`` edge
-                  after ``rst_core_n`` falls until the core has left reset.
-                  Beats accepted in the two cycles before are discarded. Both
+                  after ``rst_core_n`` falls (the fourth when the
+                  synchronizer's first sample is late) until the core has
+                  left reset, and ``m_axis_est_tvalid`` is low from the sixth.
+                  Beats accepted before then are discarded. Both
                   parameter sets return to the defaults until the next commit.
                   A pending commit is aborted. The sticky status bits clear.
                   The next group starts a frame. Ring registers keep their
