@@ -435,6 +435,7 @@ module pdaf_top_tb;
   int  last_accept_edge = -1;
   int  gap_percent = 0;
   bit  input_abort = 1'b0;
+  bit  offered_taken = 1'b0;
   int  next_beat = 0;
 
   task automatic idle_input();
@@ -763,6 +764,10 @@ module pdaf_top_tb;
   // Play beats from one index to another, applying the case's commits on the way
   task automatic play(input int first, input int last);
     words_limit = word_count;
+
+    // Skip the beat that the first cycle after a reset already delivered
+    if (first == 0 && offered_taken) first = 1;
+    offered_taken = 1'b0;
     for (int i = first; i < last && !input_abort; i++) begin
       next_beat = i;
       if (i == hold_beat) begin
@@ -865,7 +870,6 @@ module pdaf_top_tb;
 
   task automatic core_reset_to(input string next_case, input int cycles, input bit offer);
     core_reset_assert();
-    if (next_case != "") load_case(next_case);
     for (int i = 1; i < cycles; i++) begin
       @(negedge clk_core);
       s_axis_pix_tvalid = 1'($urandom);
@@ -873,6 +877,10 @@ module pdaf_top_tb;
       s_axis_pix_tlast = 1'($urandom);
       s_axis_pix_tuser = 1'($urandom);
     end
+
+    // Load the next case only now: words taken in the first edges of the
+    // reset still belong to the case before
+    if (next_case != "") load_case(next_case);
     @(negedge clk_core);
     #(0.1);
     s_axis_pix_tvalid = offer;
@@ -881,6 +889,20 @@ module pdaf_top_tb;
     s_axis_pix_tuser = beats[0][161];
     core_reset_release();
     begin_case();
+
+    // Hold the offered beat until it is taken, as AXI requires, and let the
+    // next play start behind it
+    if (offer) begin
+      while (s_axis_pix_tready !== 1'b1 && !input_abort) @(negedge clk_core);
+      if (!input_abort) begin
+        accepted++;
+        if (first_accept_edge < 0) first_accept_edge = core_edge + 1;
+        last_accept_edge = core_edge + 1;
+        offered_taken = 1'b1;
+      end
+      @(negedge clk_core);
+      s_axis_pix_tvalid = 1'b0;
+    end
   endtask
 
   task automatic ring_reset(input int cycles);
