@@ -39,3 +39,32 @@ hold = { scan_en = 0 }
 ports = ["scan_core_in*", "scan_core_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Commit and status handshakes: four-phase levels, each into a sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_commit_core.ack", "u_control.u_commit_core.busy", "u_control.u_commit_ring.request", "u_control.u_status_core.ack", "u_control.u_status_ring.request"]
+reason = "request, acknowledge and busy levels of the commit and status handshakes"
+
+# The core reset, seen by the ring domain through its own sync_2ff
+[[crossing]]
+scheme = "reset"
+from = ["u_control.core_rst_n"]
+modes = ["func"]
+reason = "a core reset aborts a pending commit on the ring side"
+
+# Configuration copied into the core domain on cfg_apply, which the top
+# issues only once every node's synchronized request stands; ring writes
+# to a node are refused while its request is up, so the words hold still
+[[crossing]]
+scheme = "other"
+from = ["u_control.texture_min", "u_control.noise"]
+to = ["u_control.cfg_texture_min", "u_control.cfg_noise"]
+reason = "ring-domain configuration, held while the commit request stands and copied on the top's cfg_apply"
+
+# Status copied into the ring domain on the synchronized status request
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status_core.snapshot"]
+to = ["u_control.u_status_ring.status"]
+reason = "held core-domain snapshot, read only while the synchronized request stands"
