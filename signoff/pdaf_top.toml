@@ -82,9 +82,24 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized to its own clock"
 
-# In shift mode the synchronizers' flops take the scan chain, not the pins
+# Commit and status handshakes, and the core reset seen by the ring side,
+# each a level into a sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_commit_core.ack", "u_control.u_commit_core.busy", "u_control.u_commit_ring.request", "u_control.u_status_core.ack", "u_control.u_status_ring.request", "u_control.u_core_tree.local_n"]
+reason = "request, acknowledge and busy levels of the commit and status handshakes, and the core reset that aborts a pending commit"
+
+# Configuration copied into the core domain when the commit completes;
+# ring writes are refused while the request stands, so the words hold still
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "scan shift replaces the synchronizers' data inputs by the chain; no reset bypass exists"
+from = ["u_control.smooth_v", "u_control.smooth_h", "u_control.edge_shift"]
+to = ["u_control.cfg_smooth_v", "u_control.cfg_smooth_h", "u_control.cfg_edge_shift"]
+reason = "ring-domain configuration, held while the commit request stands and copied once the commit completes"
+
+# Status copied into the ring domain on the synchronized status request
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status_core.snapshot"]
+to = ["u_control.u_status_ring.status"]
+reason = "held core-domain snapshot, read only while the synchronized request stands"

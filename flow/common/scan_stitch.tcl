@@ -62,6 +62,12 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
     lassign $chain clock_name in_port out_port
     set run [lrange $ordered [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
     incr index
+
+    # End no chain on a synchronizer's first stage, whose output may feed
+    # nothing but its second stage: move such a flop to the chain's head
+    for {set turn 0} {$turn < [llength $run] && [string match $sync_first_stage [string map {\\ {}} [[lindex $run end] getName]]]} {incr turn} {
+      set run [linsert [lrange $run 0 end-1] 0 [lindex $run end]]
+    }
     set label [string trim [regsub -all {[^A-Za-z0-9]+} $out_port _] _]
 
     # Start behind a block's scan output, which ends on its own latch, or

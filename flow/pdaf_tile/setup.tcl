@@ -25,6 +25,7 @@ set place_density 0.70
 
 # Scan: two core chains and one ring chain
 set scan_lockup_cell DLLx1_ASAP7_75t_L
+set sync_first_stage *sync*.meta*
 set scan_band_height 5.4
 set scan_chains {
   {clk_core scan_core_in[0] scan_core_out[0]}

@@ -58,6 +58,7 @@ set place_density 0.65
 # Scan: core chain 2i + j continues tile i's core chain j through the top's
 # own core flops, and the ring chain continues the last tile's ring chain
 set scan_lockup_cell DLLx1_ASAP7_75t_L
+set sync_first_stage *sync*.meta*
 set scan_band_height 10.8
 
 # Clock tree
