@@ -13,6 +13,9 @@ NSHIFT ?=
 
 include tools/tools.mk
 
+# Later stages of the flow and own checks keep their rules in files of their own
+include $(sort $(wildcard flow/*/*.mk scripts/*.mk))
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON := python3
 
@@ -228,7 +231,24 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 
 .PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan
 
-ci: ci-flow ci-equivalence ci-floorplan ci-early
+# The repository's test command: sign-off's function checks on both levels,
+# the model's self-test, the tile through global placement with its stage
+# check, equivalence, the early sign-off of both levels and the floorplan check
+CI_JOBS := 12
+CI_OUT := $(BUILD)/ci
+
+ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early ci-cases
+	@echo "ci: every step passed"
+
+.PHONY: ci ci-signoff ci-model ci-cases
+ci-signoff:
+	signoff run signoff/pdaf_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile
+	signoff run signoff/pdaf_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top
+
+ci-model:
+	$(PYTHON) model/check_model.py
+
+ci-cases: check-cases
 
 ci-flow: $(TILE)/2_1_place_global.odb
 	@$(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$(TILE)/checks/stage.odb \
