@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The records beside
+this file give the paths, the diagnosis and the fix of each. Slacks are at
+SS with scan flip-flops, clock gates, 5% OCV and 27 ps of setup uncertainty.
+Area is the cell area without fill, taps and macros.
+
+==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
+Run                 Level  Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Commit
+==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
+m1-synth-32         tile   synthesis           -43       -4574     n/a        n/a       n/a    1902        386ac53
+m1-synth-40         tile   synthesis           -3        n/a       n/a        n/a       n/a    2315        386ac53
+m1-place            tile   detailed placement  0.00      0         n/a        n/a       n/a    2595        5ab9f7e
+m1-place            top    detailed placement  +42.3     0         n/a        n/a       n/a    2203        5ab9f7e
+m1-clock            tile   clock tree          0.00      0         +6.05      n/a       n/a    n/a         5ab9f7e
+m1-clock            top    clock tree          -9.6      -17.7     +6.1       n/a       n/a    n/a         5ab9f7e
+==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
+
+Records
+-------
+
+- ``m1_shift_count.rst``: the first full synthesis and the choice of
+  ``NSHIFT``
+- ``m1_placement.rst``: both levels through placement at 1.125 GHz
