@@ -11,15 +11,16 @@ NSHIFT   Logic cells  Registers  Area (um2)   Worst slack, ideal
 =======  ===========  =========  ===========  ====================
 24       9,454        n/a        n/a          met
 32       11,980       3,424      1,902        -43 ps
-40       14,570       4,129      2,294        met after the tree fix
+40       14,570       4,129      2,294        -3.0 ps
 =======  ===========  =========  ===========  ====================
 
-The counts at 24 and 40 come from the flow's synthesis at commit 5ab9f7e; the
-32-shift row with its slack is the first synthesis of the tile at 386ac53,
-whose worst path ran from a window-sum register through the first level of
-the minimum tree (two four-way selects in one cycle, -42.8 ps). The tree's
-first stage was then rebalanced, after which 40 shifts met the clock at
-synthesis.
+The cell counts at 24 and 40 come from the flow's synthesis at commit
+5ab9f7e. The 32-shift row is the first synthesis of the whole tile, taken
+while the datapath was still being finished; its worst path ran from a
+window-sum register through the first level of the minimum tree (-42.8 ps
+with ideal clocks). The finished datapath gave -12.8 ps at 32 and -3.0 ps at
+40 with ideal clocks, and met the clock at both by the synthesis tool's
+layout estimate, which is the slack shown at 40.
 
 Even at 40 shifts the tile is about half the planned size, because the
 difference units came out at about 270 cells each, against about 600 in the
