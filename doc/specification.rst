@@ -693,7 +693,35 @@ Sizes
 The outline follows from the synthesized areas and the starting utilization,
 58% in the tile and 52% at the top, where utilization is cells, taps and
 macros over the core area, and at the top over the L without the notch. The
-measured figures and the derivation from them are in the run records.
+floorplan scripts compute the outlines from the netlists, and the figures
+below are those of the first full layout (run record of placement).
+
+The tile's 14,600 logic cells take 2,595 um2 with scan flip-flops, and its
+taps 22 um2. At 58% that asks for a core of 4,512 um2, laid out as
+66.85 x 67.50 um, with a die of 69.01 x 69.66 um.
+
+The top holds eight tiles (38,460 um2 of die), sixteen bank SRAMs of
+16.72 x 42.0 um and two state SRAMs of 8.36 x 33.6 um (11,800 um2), and about
+2,500 um2 of its own cells with scan, 52,750 um2 in all. At 52% over the L
+that is an L of about 101,975 um2. The width is not free, because the two
+bank rows of eight SRAMs with their shared pin channels, and the state SRAMs,
+must fit in the west arm's 65% of it, which needs at least 394 um. With that
+width the height follows from the L's area, and the die is 398.68 x 306.18 um
+with the notch from x 259.15 um and y 183.87 um (35.0% and 40.0%). The tile
+row takes four tiles and three plain channels, about 290 um, so it fits the
+south arm. The tile rows stand flush with the east edge, so that the channel
+between the two middle tile columns opens just below the inner corner of the
+L and the eastern channel opens under the notch.
+
+Tile ports budget
+~~~~~~~~~~~~~~~~~
+
+Every tile port is a flip-flop at the tile's edge facing a flip-flop of the
+top across the spine. Each side keeps 400 ps of the 888.89 ps period, which
+leaves about 60 ps for the wire across the spine after setup and clock
+uncertainty. The tile's own closure keeps 30 ps of hold margin on every port,
+as a minimum port delay of -30 ps, because hold across the levels reads 23 to
+25 ps better from the tile's view than flat.
 
 Budgets
 -------
