@@ -125,7 +125,7 @@ $(TILE)/3_clock.odb: $(TILE)/2_3_place_detail.odb FORCE
 	  $(TILE_LAYOUT_ENV) FLOW_CORNER="SS FF" FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_tile/clock.tcl,$(TILE)/logs/3_clock.log),$(TILE)/logs/3_clock.log)
 
-# Views for the top, from the tile with its clock tree: the abstract and
+# Views for the top, from the routed and filled tile: the abstract and
 # one Liberty file a corner, each corner in a session of its own and from
 # the SDC without the port driver
 TILE_LEF := $(TILE)/views/pdaf_tile.lef
@@ -134,7 +134,7 @@ TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE)/views/pdaf_tile_$(corner).
 TILE_LIB_SS := $(TILE)/views/pdaf_tile_SS.lib
 
 tile-views: $(TILE_LIBS)
-$(TILE_LIBS): $(TILE)/views/pdaf_tile_%.lib: $(TILE)/3_clock.odb FORCE
+$(TILE_LIBS): $(TILE)/views/pdaf_tile_%.lib: $(TILE_FINAL) FORCE
 	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc,$*,\
 	  FLOW_BLOCK=pdaf_tile FLOW_SDC=constraints/pdaf_tile.sdc FLOW_CORNER=$* FLOW_MACRO_LEFS= FLOW_MACRO_LIBS= \
 	  SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(if $(filter SS,$*),$(TILE_LEF)) \

@@ -3,7 +3,14 @@ design = "designs/pdaf_tile.json"
 
 [files]
 synth = "build/pdaf_tile/synth/pdaf_tile.v"
-def = "build/pdaf_tile/2_3_place_detail.def"
+def = "build/pdaf_tile/5_final.def"
+gds = "build/pdaf_tile/5_final.gds"
+
+# Power from the bench's random windows at the functional clock; the supply
+# is fed over the tile's M6 pins, as the top's straps feed it
+[power]
+mode = "func"
+workload = "test=random,seed=1"
 
 # Scan outputs leave a lockup latch that opens on the falling edge
 [[timing.port]]

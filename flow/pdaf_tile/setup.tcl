@@ -40,3 +40,9 @@ set clock_wire_layer M5
 set clock_max_skew 30
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone
 set hold_repair_margin 6
+
+# Routing
+# A quarter of each layer's tracks held back, as the platform does
+set route_adjustment 0.25
+# Fillers of each flavour, since a gap takes its neighbours' implant
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

@@ -4,9 +4,16 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
 
+# Extract the routed wires and write this corner's parasitics
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics
+set spef [file rootname $output].spef
+write_spef $spef
+read_spef $spef
+puts "views: [file tail $spef] from [file tail $::env(FLOW_INPUT)]"
+
 # Write the abstract and this corner's timing model. The SDC is read
 # without the port driver, which would else count into every arc.
-estimate_parasitics -placement
 if {$::env(FLOW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
   puts "views: [file tail $::env(FLOW_LEF)] from [file tail $::env(FLOW_INPUT)]"

@@ -1,0 +1,21 @@
+# Correlator tile fill and final database
+
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/pdaf_tile/setup.tcl
+source flow/pdaf_tile/report.tcl
+
+# Fill every row; the taps stay
+filler_placement $filler_cells
+global_connect
+check_placement
+set fillers [llength [get_cells FILLER_*]]
+puts "final: $fillers filler cells"
+
+# Save before extraction, which drops the router's patches
+save_stage $output
+
+# Time on extracted parasitics
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_routed_stage $output
