@@ -30,7 +30,7 @@ Findings
      - high
      - Each row's two banks form one 512-word circular buffer, and a beat that
        completes a window waits while 512 words are held.
-     - ``top:test=lengths``, ``top:test=stalls``
+     - ``top:test=stalls`` (unequal and extreme lengths under long stalls)
    * - R2
      - Window ``w`` summed beats ``8w`` to ``8w+15`` against left beats 16
        earlier, so cost, index and texture span disagreed, and window 0 was
@@ -52,7 +52,8 @@ Findings
      - high
      - A four-phase level handshake, and a reset of either domain aborts a
        pending commit in every node.
-     - ``top:test=reset_commit``, ``tile:test=resets``
+     - ``top:test=core_reset``, ``top:test=ring_reset``, ``top:test=resets``,
+       ``tile:test=core_reset``, ``tile:test=ring_reset``, ``tile:test=resets``
    * - R5
      - One copy instant changed three groups, and tiles that synchronized the
        request themselves switched one group apart.
@@ -107,13 +108,14 @@ Findings
        that bank either overwrote unread windows or stalled for 500 cycles.
      - high
      - The circular buffer of R1, with space counted over every unread group.
-     - ``top:test=lengths``
+     - ``top:test=stalls``
    * - C2
      - A write of a new group and a read of an old one met in one
        single-port bank in the same cycle, at one of eight phases.
      - high
      - The read goes first and the write waits one cycle in a register.
-     - ``top:test=stalls`` (stall starts swept over eight phases)
+     - ``top:test=stalls`` (stall starts 521 words apart, so they step through
+       the eight phases)
    * - C3
      - A depth sum without fraction bits ignored ``(4 * 31) >>> 7`` and stuck
        at 0 with a valid weight.
@@ -133,13 +135,13 @@ Findings
      - high
      - A ring reset loads the defaults only after the core side has seen the
        request fall, and an issued ``cfg_apply`` completes everywhere.
-     - ``top:test=reset_commit``
+     - ``top:test=ring_reset`` (a reset in every ring cycle of a handshake)
    * - C6
      - Two one-window groups behind a stalled output: row 0 of the second read
        the state SRAM before row 7 of the first was written.
      - medium
      - Row 0 takes row 7's result register when the window index repeats.
-     - ``top:test=one_window``
+     - ``top:test=malformed`` (one-window groups behind a held output)
 
 Lesser findings
 ---------------
@@ -163,11 +165,12 @@ Lesser findings
      - the scan shift simulation
    * - A node leaving reset in mid-packet misread a data word as a header.
      - A start-of-packet bit in every ring word.
-     - ``top:test=ring``, ``tile:test=resets``
+     - ``top:test=ring``, ``tile:test=ring``
    * - A window sum behind an accept-driven clock gate went stale in an input
        gap.
      - The back end runs from a strobe pipelined from the window's last beat.
-     - ``tile:test=gaps``
+     - ``tile:test=random``, ``tile:test=shifted`` (gaps right after a window's
+       last beat)
    * - The bank word had about 59 bits of state before flags.
      - The specification fixes a 64-bit layout.
      - model and bench bit-exact on every output
