@@ -22,3 +22,11 @@ layout_check = CHECK_NOTES='*STA-3793*' $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2
 # $(call equivalence,NETLIST,TOP,FOLDER,LOG): proves a netlist of the flow
 # equal to the RTL; see tools/equivalence.sh
 equivalence = tools/equivalence.sh $(1) $(2) $(3) > $(4) 2>&1
+
+# $(call simulate,FILELIST,TOP,LOG): four-state simulation from unknown
+# state, with the cells' specify blocks off; exits 1 on $error
+simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 --threads 4 -nospecify > $(3) 2>&1
+
+# $(call layout_script,SCRIPT,LOG): runs a script of the layout tool that
+# needs no database, such as flat timing
+layout_script = $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2)
