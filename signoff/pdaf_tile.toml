@@ -40,6 +40,18 @@ name = "shift"
 sdc = ["constraints/pdaf_tile.sdc"]
 vars = { SDC_MODE = "shift" }
 
+# Lockup latches at each scan chain's ends, added by the stitch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches at the head and tail of each chain keep shift timing free of the skew between the levels"
+
+# The estimate word's top bits are zero by the interface
+[[allow]]
+what = "constant_output"
+names = ["est_data[27]", "est_data[28]", "est_data[29]", "est_data[30]", "est_data[31]"]
+reason = "bits 31:27 of the estimate word are zero, as the specification's output format gives them"
+
 # Scan flops, chains and lockup latches come in after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

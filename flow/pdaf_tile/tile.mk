@@ -13,7 +13,7 @@ TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 TILE_CELL_GDS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-.PHONY: tile-route-global tile-route tile-final tile-gds tile-handoff tile-checks-routed
+.PHONY: tile-route-global tile-route tile-final tile-gds tile-handoff tile-checks-routed tile-picture
 
 tile-route-global: $(TILE_BUILD)/4_1_route_global.odb
 $(TILE_BUILD)/4_1_route_global.odb: private THREADS := $(TILE_ROUTE_THREADS)
@@ -49,3 +49,17 @@ tile-handoff: $(foreach corner,SS TT FF,$(TILE_BUILD)/views/pdaf_tile_$(corner).
 	@cp $(TILE)/5_final.v $(TILE)/views/pdaf_tile.v
 	@cp constraints/pdaf_tile.sdc $(TILE)/views/pdaf_tile.sdc
 	@ls $(TILE)/views
+
+# Own checks on the routed tile, before fill, since the utilization check
+# counts fillers with the taps
+TILE_ROUTED_DEF := $(TILE_BUILD)/4_2_route_detail.def
+tile-checks-routed: $(TILE_BUILD)/4_2_route_detail.odb
+	-@CHECK_DEF=$(TILE_ROUTED_DEF) FANOUT_EXCLUDE="$(TILE_FANOUT_EXCLUDE)" $(DEF_CHECK) scripts/check_fanout.tcl | $(quiet)
+	-@CHECK_DEF=$(TILE_ROUTED_DEF) $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
+	-@CHECK_DEF=$(TILE_ROUTED_DEF) UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	-@CHECK_DEF=$(TILE_ROUTED_DEF) CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+
+# Picture of the routed tile for the run records
+tile-picture: $(TILE_GDS)
+	@klayout -zz -r flow/pdaf_tile/picture.py -rd gds=$(TILE_GDS)\
+	  -rd png=runs/tile_layout.png
