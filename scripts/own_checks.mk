@@ -1,0 +1,201 @@
+# Own sign-off checks
+
+# What sign-off does not judge: flat timing across the levels, a scan
+# shift through every chain, a four-state reset and the layout checks on
+# the routed layouts. See runs/own_checks.rst. The Makefile includes this
+# file before it sets TILE, TOP and the rest, so rule lines name BUILD.
+
+OWN := $(BUILD)/own_checks
+OWN_THREADS := 4
+OWN_SIGNOFF_TILE := $(BUILD)/signoff/pdaf_tile
+OWN_SIGNOFF_TOP := $(BUILD)/signoff/pdaf_top
+OWN_CORNERS := SS FF
+OWN_MODES := func shift
+KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: own-checks own-timing own-spef own-scan own-scan-tile own-scan-top \
+  own-reset own-reset-tile own-reset-top own-reset-netlist own-reset-tile-netlist own-reset-top-netlist \
+  own-layout own-layout-tile own-layout-top own-cases
+
+own-checks: own-timing own-scan own-reset own-layout
+	@echo "own checks: every check passed"
+
+# ---------------------------------------------------------------------------
+# Layouts
+# ---------------------------------------------------------------------------
+
+# Each level's netlist and parasitics, the first found of: sign-off's
+# export and extraction, the level's hand-off views (netlist and SPEF a
+# corner), the last stage of the flow with parasitics estimated from its
+# placement
+own_last_stage = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.v)))
+own_signoff_ready = $(and $(wildcard $(BUILD)/signoff/$(1)/layout/final.v),$(wildcard $(foreach c,$(OWN_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(c).spef)))
+own_views_ready = $(and $(wildcard $(BUILD)/$(1)/views/$(1).v),$(wildcard $(foreach c,$(OWN_CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).spef)))
+own_source = $(if $(call own_signoff_ready,$(1)),signoff,$(if $(call own_views_ready,$(1)),views,stage))
+own_stage_spef = $(OWN)/spef/$(notdir $(basename $(call own_last_stage,$(1)))).$(1).spef
+own_netlist = $(if $(filter signoff,$(call own_source,$(1))),$(BUILD)/signoff/$(1)/layout/final.v,$(if $(filter views,$(call own_source,$(1))),$(BUILD)/$(1)/views/$(1).v,$(call own_last_stage,$(1))))
+own_spef = $(if $(filter signoff,$(call own_source,$(1))),$(BUILD)/signoff/$(1)/parasitics/$(2).spef,$(if $(filter views,$(call own_source,$(1))),$(BUILD)/$(1)/views/$(1)_$(2).spef,$(call own_stage_spef,$(1))))
+
+OWN_TILE_NETLIST := $(call own_netlist,pdaf_tile)
+OWN_TOP_NETLIST := $(call own_netlist,pdaf_top)
+
+# Estimated parasitics of a level's last stage, from its database, made
+# again when the database is newer. No rule here names a stage of the
+# flow as a prerequisite, so no own check reruns the layout.
+# $(call own_estimate,LEVEL,ENVIRONMENT)
+define own_estimate
+@stage=$(patsubst %.v,%.odb,$(call own_last_stage,$(1))); spef=$(call own_stage_spef,$(1)); \
+if [ "$(call own_source,$(1))" != stage ]; then \
+  echo "estimate spef: $(1) has extracted parasitics, from its $(call own_source,$(1))"; \
+elif [ -e $$spef ] && [ $$spef -nt $$stage ]; then \
+  echo "estimate spef: up to date, $$spef"; \
+else \
+  mkdir -p $(OWN)/spef && $(2) FLOW_INPUT=$$stage FLOW_OUTPUT=$(OWN)/spef/$(1) SPEF_OUTPUT=$$spef THREADS=$(OWN_THREADS) \
+    $(call layout_script,scripts/estimate_spef.tcl,$(OWN)/spef/$(1).log) | grep '^estimate spef'; \
+fi
+endef
+
+own-spef:
+	$(call own_estimate,pdaf_tile,$(TILE_LAYOUT_ENV))
+	$(call own_estimate,pdaf_top,$(TOP_LAYOUT_ENV))
+
+# ---------------------------------------------------------------------------
+# Flat timing, one mode and corner a session
+# ---------------------------------------------------------------------------
+
+OWN_TIMING := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-timing-$(mode)-$(corner)))
+.PHONY: $(OWN_TIMING)
+
+# Every session runs, and the target fails after the last if any failed
+own-timing:
+	@failed=0; for target in $(OWN_TIMING); do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	grep -h '^flat timing: \(PASS\|FAIL\)' $(foreach t,$(OWN_TIMING),$(OWN)/timing/$(t:own-timing-%=%).log); \
+	exit $$failed
+
+$(OWN_TIMING): own-timing-%: own-spef
+	@mkdir -p $(OWN)/timing
+	@FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_REPORTS=$(OWN)/timing/$* \
+	  FLAT_THREADS=$(OWN_THREADS) FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(call own_spef,pdaf_top,$(word 2,$(subst -, ,$*))) \
+	  FLAT_TILE_SPEF=$(call own_spef,pdaf_tile,$(word 2,$(subst -, ,$*))) \
+	  $(call layout_script,scripts/flat_timing.tcl,$(OWN)/timing/$*.log) | grep '^flat timing'
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------------------
+
+OWN_TILE_STITCH := $(BUILD)/pdaf_tile/logs/2_1_place_global.log
+OWN_TOP_STITCH := $(BUILD)/pdaf_top/logs/2_1_place_global.log
+
+# $(call own_shift,FOLDER): the shift harness in FOLDER, its log's summary
+define own_shift
+@$(call simulate,$(1)/files.f,scan_shift_tb,$(1)/shift.log) || true
+@grep '^scan shift: \(.* ok,\|.*FAIL\|PASS\)\|^ERROR' $(1)/shift.log || { tail -20 $(1)/shift.log; echo "scan shift: FAIL, no result in $(1)/shift.log"; exit 1; }
+@grep -q '^scan shift: PASS' $(1)/shift.log
+endef
+
+own-scan: own-scan-tile own-scan-top
+
+own-scan-tile:
+	@echo "own checks: scan of $(OWN_TILE_NETLIST)"
+	@$(PYTHON) scripts/scan_shift.py --level tile --netlist $(OWN_TILE_NETLIST) \
+	  --stitch-log $(OWN_TILE_STITCH) --setup flow/pdaf_tile/setup.tcl --out $(OWN)/scan/pdaf_tile
+	$(call own_shift,$(OWN)/scan/pdaf_tile)
+
+own-scan-top:
+	@echo "own checks: scan of $(OWN_TOP_NETLIST) with $(OWN_TILE_NETLIST)"
+	@$(PYTHON) scripts/scan_shift.py --level top --netlist $(OWN_TOP_NETLIST) \
+	  --stitch-log $(OWN_TOP_STITCH) --setup flow/pdaf_top/setup.tcl \
+	  --tile-netlist $(OWN_TILE_NETLIST) --tile-stitch-log $(OWN_TILE_STITCH) --tile-setup flow/pdaf_tile/setup.tcl \
+	  --out $(OWN)/scan/pdaf_top
+	$(call own_shift,$(OWN)/scan/pdaf_top)
+
+# ---------------------------------------------------------------------------
+# Four-state reset
+# ---------------------------------------------------------------------------
+
+# The RTL's clock gate is the kit's cell, whose model needs the kit's
+# primitives
+OWN_KIT_MODELS = $(addprefix $(KIT_CELL_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+OWN_SRAM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv
+
+# $(call own_reset,NAME,FILES): the reset harness on FILES, its summary
+define own_reset
+@mkdir -p $(OWN)/reset
+@printf '%s\n' $(2) scripts/reset_xcheck.sv > $(OWN)/reset/$(1).f
+@$(call simulate,$(OWN)/reset/$(1).f,reset_xcheck,$(OWN)/reset/$(1).log) || true
+@grep '^reset xcheck: \(rst\|.*output\|note\|FAIL\|PASS\)\|^ERROR' $(OWN)/reset/$(1).log || { tail -20 $(OWN)/reset/$(1).log; echo "reset xcheck: FAIL, no result in $(OWN)/reset/$(1).log"; exit 1; }
+@grep -q '^reset xcheck: PASS' $(OWN)/reset/$(1).log
+endef
+
+own-reset: own-reset-tile own-reset-top
+
+own-reset-tile:
+	$(call own_reset,pdaf_tile_rtl,$(OWN_KIT_MODELS) $(TILE_RTL) +define+RESET_TILE)
+
+own-reset-top:
+	$(call own_reset,pdaf_top_rtl,$(OWN_KIT_MODELS) $(TOP_RTL) $(OWN_SRAM_MODELS))
+
+# The synthesized netlists, with each flavour's cells around the kit's
+# models as the scan harness writes them
+own-reset-netlist: own-reset-tile-netlist own-reset-top-netlist
+
+own-reset-tile-netlist: own-scan-tile
+	$(call own_reset,pdaf_tile_synth,$(OWN_KIT_MODELS) $(OWN)/scan/pdaf_tile/cells.v $(BUILD)/pdaf_tile/synth/pdaf_tile.v +define+RESET_TILE)
+
+own-reset-top-netlist: own-scan-top
+	$(call own_reset,pdaf_top_synth,$(OWN_KIT_MODELS) $(OWN)/scan/pdaf_top/cells.v $(OWN_SRAM_MODELS) \
+	  $(BUILD)/pdaf_tile/synth/pdaf_tile.v $(BUILD)/pdaf_top/synth/pdaf_top.v)
+
+# ---------------------------------------------------------------------------
+# Layout checks on the routed layouts
+# ---------------------------------------------------------------------------
+
+# Each level's detailed route, before fill, which the utilization check
+# would count with the taps, and its floorplan. Utilization is the floorplan's starting figure, so its band
+# is judged on the floorplan as in the Makefile; on the routed layout only
+# its lower end is held.
+own_routed = $(lastword $(sort $(wildcard $(BUILD)/$(1)/*_route_detail.def)))
+OWN_TILE_ROUTED := $(call own_routed,pdaf_tile)
+OWN_TOP_ROUTED := $(call own_routed,pdaf_top)
+
+own-layout: own-layout-tile own-layout-top
+
+own-layout-tile:
+	@test -n "$(OWN_TILE_ROUTED)" || { echo "own checks: FAIL, no routed layout of pdaf_tile under $(BUILD)/pdaf_tile"; exit 1; }
+	@echo "own checks: layout checks of $(OWN_TILE_ROUTED)"
+	@CHECK_DEF=$(OWN_TILE_ROUTED) FANOUT_EXCLUDE="$(TILE_FANOUT_EXCLUDE)" $(DEF_CHECK) scripts/check_fanout.tcl | $(quiet)
+	@CHECK_DEF=$(OWN_TILE_ROUTED) $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
+	@CHECK_DEF=$(BUILD)/pdaf_tile/1_floorplan.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(OWN_TILE_ROUTED) UTILIZATION_MIN=57 UTILIZATION_MAX=100 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(OWN_TILE_ROUTED) CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+
+own-layout-top:
+	@test -n "$(OWN_TOP_ROUTED)" || { echo "own checks: FAIL, no routed layout of pdaf_top under $(BUILD)/pdaf_top"; exit 1; }
+	@echo "own checks: layout checks of $(OWN_TOP_ROUTED)"
+	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
+	@CHECK_DEF=$(BUILD)/pdaf_top/1_floorplan.def CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=53 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=100 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+
+# ---------------------------------------------------------------------------
+# Each own check shown to fail on a bad input
+# ---------------------------------------------------------------------------
+
+own-cases: own-spef
+	$(call expect_fail,own_estimate_spef,$(TILE_LAYOUT_ENV) FLOW_INPUT=$(CASES)/no_such_stage.odb FLOW_OUTPUT=$(BUILD)/cases/spef/x \
+	  SPEF_OUTPUT=$(BUILD)/cases/spef/x.spef $(call layout_script,scripts/estimate_spef.tcl,$(BUILD)/cases/spef.log),no_such_stage.odb)
+	$(call expect_fail,own_flat_timing,FLAT_MODE=shift FLAT_CORNER=SS FLAT_REPORTS=$(BUILD)/cases/flat FLAT_THREADS=$(OWN_THREADS) \
+	  FLAT_SDC=$(CASES)/flat_hold_uncertainty.sdc FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(call own_spef,pdaf_top,SS) FLAT_TILE_SPEF=$(call own_spef,pdaf_tile,SS) \
+	  $(call layout_script,scripts/flat_timing.tcl,$(BUILD)/cases/flat.log),flat timing: FAIL. shift SS)
+	$(call expect_fail,own_scan_chains,$(PYTHON) scripts/scan_shift.py --level tile --netlist $(CASES)/scan_sync_end.v \
+	  --stitch-log $(CASES)/scan_small_stitch.log --setup flow/pdaf_tile/setup.tcl --out $(BUILD)/cases/scan_sync_end,synchronizer.s first stage)
+	@$(PYTHON) scripts/scan_shift.py --level tile --netlist $(CASES)/scan_enable_low.v \
+	  --stitch-log $(CASES)/scan_small_stitch.log --setup flow/pdaf_tile/setup.tcl --out $(BUILD)/cases/scan_enable_low > $(BUILD)/cases/scan_enable_low.log
+	$(call expect_fail,own_scan_shift,$(call simulate,$(BUILD)/cases/scan_enable_low/files.f,scan_shift_tb,$(BUILD)/cases/scan_enable_low/shift.log) \
+	  || { cat $(BUILD)/cases/scan_enable_low/shift.log; false; },scan shift: FAIL)
+	@printf '%s\n' $(OWN_KIT_MODELS) $(CASES)/reset_unreset_valid.sv +define+RESET_TILE scripts/reset_xcheck.sv > $(BUILD)/cases/reset_unreset_valid.f
+	$(call expect_fail,own_reset_xcheck,$(call simulate,$(BUILD)/cases/reset_unreset_valid.f,reset_xcheck,$(BUILD)/cases/reset_unreset_valid.sim.log) \
+	  || { cat $(BUILD)/cases/reset_unreset_valid.sim.log; false; },reset xcheck: FAIL)
