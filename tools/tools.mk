@@ -30,3 +30,7 @@ simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 --threads 4 -nospe
 # $(call layout_script,SCRIPT,LOG): runs a script of the layout tool that
 # needs no database, such as flat timing
 layout_script = $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2)
+
+# $(call unannotated,LOG): the count of drivers without parasitics, from
+# the layout tool's report_parasitic_annotation in LOG
+unannotated = sed -n 's/^Found \([0-9]*\) unannotated drivers\.$$/\1/p' $(1)
