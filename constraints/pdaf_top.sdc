@@ -85,6 +85,14 @@ if {$sdc_mode eq "flow"} {
   # the flow's free mode they are bounded to 11 core periods (9.78 ns),
   # into the ring domain too, where the crossing bound would else hold them
   set_max_delay [expr {11 * $core_period}] -from $test_inputs
+  # Scan inputs of the flops shift only at 10 ns, so the flow gives them
+  # 11 core periods for setup and keeps their hold at the same edge; the
+  # scan flops come in after the floorplan's first read of this file
+  set scan_data_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_data_pins]} {
+    set_multicycle_path -setup 11 -to $scan_data_pins
+    set_multicycle_path -hold 10 -to $scan_data_pins
+  }
 }
 
 # Configuration ring, west edge

@@ -4,9 +4,44 @@ source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 
 set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-# Take the SRAMs' clock pins off the clock, so that the tree builder does
-# not balance them with the tiles on one macro tree
+# Return the centre of an instance's box, in database units
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Move clock gates to their registers
+# The placer leaves some gates tens of microns from their registers, whose
+# branch then arrives over 100 ps late and fails hold on its scan inputs.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre_of [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+detailed_placement
+puts "clock: $moved clock gates moved to their registers"
+
+# Take the SRAMs off the clock
+# The tree builder would balance them with the tiles on one macro tree;
+# they get a tree of their own below.
 set detached {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $bank_master $state_master]} {
@@ -22,105 +57,54 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $detached] SRAM clock pins taken off the tree"
 
+# Build the trees of clk_core and clk_ring
+# Registers and the tiles' clock pins, whose views carry their insertion
+# delay, are balanced together.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# Return {net level} for every net of a clock tree, the root at level 0,
-# counting the buffers, inverters and clock gates passed
-proc tree_levels {root} {
-  set levels [dict create $root 0]
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        set next [$output getNet]
-        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $levels $next]} {
-          dict set levels $next [expr {[dict get $levels $net] + 1}]
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return $levels
+# Build the SRAMs' own tree from the clock port
+# It starts at the root, so the SRAMs clock ahead of the registers, whose
+# tree reaches the whole L, and their inputs meet hold without padding.
+set root_term [$block findBTerm clk_core]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_root]
+set sram_net [odb::dbNet_create $block sram_clock]
+[$sram_root findITerm A] connect [$root_term getNet]
+[$sram_root findITerm Y] connect $sram_net
+foreach iterm $detached {
+  $iterm connect $sram_net
 }
-
-# Return the deepest level at which a net of the tree drives registers
-proc leaf_level {levels} {
-  set deepest 0
-  dict for {net level} $levels {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-        set deepest [expr {max($deepest, $level)}]
-        break
-      }
-    }
-  }
-  return $deepest
-}
-
-# Hang each SRAM, through a buffer of its own, on the nearest net two
-# levels above the core tree's leaves, so its clock comes about one stage
-# early and the paths into it gain hold slack; the paths into the SRAMs
-# have setup to spare. The buffer keeps the SRAM's 25 fF clock pin off the
-# branch, whose other registers would else clock late.
-set core_levels [tree_levels [[$block findBTerm clk_core] getNet]]
-set hook_level [expr {[leaf_level $core_levels] - 2}]
-set hooks {}
-dict for {net level} $core_levels {
-  if {$level == $hook_level} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend hooks [list $net {*}[[$iterm getInst] getLocation]]
-      }
-    }
-  }
-}
-if {![llength $hooks]} {
-  error "clock: the core tree has no net at level $hook_level"
-}
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set count 0
-foreach inst [lsort -unique [lmap iterm $detached {$iterm getInst}]] {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 1e18
-  foreach hook $hooks {
-    lassign $hook net hx hy
-    set distance [expr {abs($hx - $x) + abs($hy - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $net
-    }
-  }
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$count]
-  set sram_net [odb::dbNet_create $block sram_clock_$count]
-  [$buffer findITerm A] connect $nearest
-  [$buffer findITerm Y] connect $sram_net
-  foreach iterm $detached {
-    if {[$iterm getInst] eq $inst} {
-      $iterm connect $sram_net
-    }
-  }
-  $buffer setLocation [expr {[$box xMin] < $x ? [$box xMin] : $x}] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr count
-}
+set port_box [$root_term getBBox]
+$sram_root setLocation [expr {[$port_box xMax] + $dbu}] [$port_box yMin]
+$sram_root setPlacementStatus PLACED
+detailed_placement
+clock_tree_synthesis -clk_nets sram_clock -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 global_connect
-puts "clock: $count SRAMs on own buffers from level $hook_level of [leaf_level $core_levels] in clk_core"
 
-# Read the constraints again behind the tree, so that the port budgets
-# count from the registers' mean clock arrival
+# Time the trees
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Report how far the SRAMs lead the registers
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match SDFH* [get_property $cell ref_name]] && [get_name [get_property $pin clocks]] eq "clk_core"} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set sram_arrivals [lmap iterm $detached {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]
+set lead [expr {$register_mean - [tcl::mathfunc::max {*}$sram_arrivals]}]
+puts [format "clock: registers of clk_core at %.1f ps on average, SRAM clocks at %.1f to %.1f ps, %.1f ps ahead" \
+  $register_mean [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] $lead]
+if {$lead < $sram_clock_lead} {
+  puts "clock: the SRAMs lead by less than $sram_clock_lead ps"
+}
+
+# Repair setup, then hold with the margin between the levels
+add_level_hold_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement

@@ -22,4 +22,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 lappend scan_chains [list clk_ring $last_tile/scan_ring_out scan_ring_out]
 source flow/common/scan_stitch.tcl
 
+# Move each chain's tail latch to its output port
+# The latch passes data half a period after the flops, so the way to the
+# west edge is better taken ahead of it, where the shift has a whole period.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_*_tail [$inst getName]]} {
+    continue
+  }
+  set port [lindex [[[$inst findITerm Q] getNet] getBTerms] 0]
+  set pin_box [$port getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax], [$pin_box yMin]))}]
+  $inst setLocation $x $y
+}
+puts "place global: tail latches moved to their output ports"
+
 save_stage $output

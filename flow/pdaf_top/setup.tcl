@@ -62,10 +62,38 @@ set sync_first_stage *sync*.meta*
 set scan_band_height 10.8
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# SLVT buffers take the tree's latency from about 450 to 360 ps, and with it
+# the spread that the 5% derates open between its branches
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 30
-set sram_clock_pins {clk rclk wclk}
 set hold_repair_margin 6
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# SRAM clocks should come at least this much ahead of the mean register
+# arrival at SS, so that their 50 ps input hold is met without padding
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_lead 60
+
+# Hold margin on the paths between the levels, on top of the SDC's 8 ps,
+# since the tile's views come from its clock stage
+set clock_hold_uncertainty 8
+set level_hold_margin 30
+
+# Add the hold margin between the levels: at the tiles' clock pins, which
+# capture the top's data, and at the top's registers that capture a
+# tile's output
+proc add_level_hold_margin {} {
+  global tile_master clock_hold_uncertainty level_hold_margin
+  set tiles [get_cells -hierarchical * -filter "ref_name == $tile_master"]
+  set captures [get_pins -of_objects $tiles -filter "is_clock"]
+  set ends [get_fanout -from [get_pins -of_objects $tiles -filter "direction == output"] -endpoints_only]
+  foreach end $ends {
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell ne "" && [get_property $cell ref_name] ne $tile_master} {
+      lappend captures {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $level_hold_margin}] $captures
+  puts "clock: [llength $captures] clock pins between the levels get $level_hold_margin ps more hold"
+}
