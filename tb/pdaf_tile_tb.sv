@@ -762,6 +762,60 @@ module pdaf_tile_tb;
     ring_read(ADDRESS_TEXTURE_MIN, STATUS_DONE, {1'b0, TEXTURE_MIN_DEFAULT});
   endtask
 
+  // Drive a short row that applies the committed values; it emits no window
+  task automatic apply_row(input int leave_edge);
+    while (core_edge < leave_edge + COMMIT_SETTLE_CYCLES) idle_cycle();
+    for (int i = 0; i < 16; i++) begin
+      @(negedge clk_core);
+      row_valid = 1'b1;
+      row_first = (i == 0);
+      cfg_apply = (i == 0);
+      row_left = 10'($urandom);
+      row_right = 10'($urandom);
+    end
+    current_set = ~current_set;
+    idle_cycle();
+    repeat (8) idle_cycle();
+  endtask
+
+  // A commit that arrives while the request of the one before is up is
+  // held until that handshake has returned to zero, then raises the request
+  // again, so writes stay refused until a second apply
+  task automatic ring_held_commit();
+    int first_edge;
+    int second_edge;
+    $display("ring: a second commit while the first one's request is up");
+    ring_write(ADDRESS_NOISE, 15'd900, STATUS_DONE);
+    ring_commit(first_edge);
+    ring_write(ADDRESS_NOISE, 15'd901, STATUS_REFUSED);
+    ring_commit(second_edge);
+    ring_write(ADDRESS_NOISE, 15'd902, STATUS_REFUSED);
+
+    $display("ring: the first commit applied, the held one still locks the registers");
+    apply_row(second_edge);
+    repeat (40) @(negedge clk_ring);
+    ring_write(ADDRESS_NOISE, 15'd903, STATUS_REFUSED);
+    ring_write(ADDRESS_TEXTURE_MIN, 15'd904, STATUS_REFUSED);
+    ring_read(ADDRESS_NOISE, STATUS_DONE, 15'd900);
+    #(STATUS_AGE_NS + 200);
+    ring_read(ADDRESS_STATUS, STATUS_DONE, {14'd0, current_set});
+
+    $display("ring: the held commit applied");
+    apply_row(core_edge);
+    ring_write_retry(ADDRESS_NOISE, {3'b000, NOISE_DEFAULT});
+    #(STATUS_AGE_NS + 200);
+    ring_read(ADDRESS_STATUS, STATUS_DONE, {14'd0, current_set});
+    ring_read(ADDRESS_NOISE, STATUS_DONE, {3'b000, NOISE_DEFAULT});
+
+    // Both sets back to the defaults for the case that follows
+    ring_commit(first_edge);
+    apply_row(first_edge);
+    ring_write_retry(ADDRESS_TEXTURE_MIN, {1'b0, TEXTURE_MIN_DEFAULT});
+    ring_commit(first_edge);
+    apply_row(first_edge);
+    ring_write_retry(ADDRESS_NOISE, {3'b000, NOISE_DEFAULT});
+  endtask
+
   // Main
   string test_name;
   int    seed;
@@ -791,6 +845,7 @@ module pdaf_tile_tb;
       "ring": begin
         ring_map_checks();
         ring_reset_mid_packet();
+        ring_held_commit();
         run_case("tile_rows");
       end
 
