@@ -16,6 +16,8 @@ puts "final: $fillers filler cells"
 save_stage $output
 
 # Time on extracted parasitics
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $output].spef
+write_spef $spef
+read_spef $spef
 report_routed_stage $output

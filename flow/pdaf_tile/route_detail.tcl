@@ -9,13 +9,17 @@ source flow/pdaf_tile/report.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set drc_report [file rootname $output]_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-set wiring_faults [check_wiring]
-puts "route: wiring faults $wiring_faults"
+set channel [open $drc_report]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+puts "route: $markers router violations left"
 
 # Save before extraction, which drops the router's patches
 save_stage $output
 
 # Time on extracted parasitics
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $output].spef
+write_spef $spef
+read_spef $spef
 report_routed_stage $output

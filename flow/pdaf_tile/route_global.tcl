@@ -12,6 +12,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set congestion [file rootname $output]_congestion.rpt
 global_route -congestion_report_file $congestion
+# global_route stops with an error on overflow, as it is not allowed here
+puts "route: global route without overflow"
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing

@@ -41,5 +41,8 @@ merged.create_cell(top_name).copy_tree(top)
 empty = [cell.name for cell in merged.each_cell() if cell.is_empty()]
 if empty:
     sys.exit(f"stream: {len(empty)} cells have no layout: {empty[:10]}")
-merged.write(out_file)
+# No time stamps, so that the same DEF streams to the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"stream: wrote {out_file}, {merged.cells()} cells")

@@ -5,8 +5,7 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 
 # Extract the routed wires and write this corner's parasitics
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [file rootname $output].spef
 write_spef $spef
 read_spef $spef
