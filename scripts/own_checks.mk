@@ -15,6 +15,7 @@ KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: own-checks own-timing own-spef own-scan own-scan-tile own-scan-top \
   own-reset own-reset-tile own-reset-top own-reset-netlist own-reset-tile-netlist own-reset-top-netlist \
+  own-reset-layout own-reset-tile-layout own-reset-top-layout \
   own-layout own-layout-tile own-layout-top own-cases
 
 own-checks: own-timing own-scan own-reset own-layout
@@ -66,7 +67,9 @@ own-spef:
 OWN_TIMING := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-timing-$(mode)-$(corner)))
 .PHONY: $(OWN_TIMING)
 
-# Every session runs, and the target fails after the last if any failed
+# Every session runs, and the target fails after the last if any failed.
+# Estimated parasitics leave the clock nets out, so drivers without
+# parasitics fail a session only when both levels' are extracted.
 own-timing:
 	@failed=0; for target in $(OWN_TIMING); do $(MAKE) --no-print-directory $$target || failed=1; done; \
 	grep -h '^flat timing: \(PASS\|FAIL\)' $(foreach t,$(OWN_TIMING),$(OWN)/timing/$(t:own-timing-%=%).log); \
@@ -79,6 +82,14 @@ $(OWN_TIMING): own-timing-%: own-spef
 	  FLAT_TOP_SPEF=$(call own_spef,pdaf_top,$(word 2,$(subst -, ,$*))) \
 	  FLAT_TILE_SPEF=$(call own_spef,pdaf_tile,$(word 2,$(subst -, ,$*))) \
 	  $(call layout_script,scripts/flat_timing.tcl,$(OWN)/timing/$*.log) | grep '^flat timing'
+	@unannotated=$$($(call unannotated,$(OWN)/timing/$*.log)); \
+	if [ -z "$$unannotated" ]; then \
+	  echo "flat timing: FAIL, $(OWN)/timing/$*.log has no count of drivers without parasitics"; exit 1; \
+	elif [ "$$unannotated" -gt 0 ] && [ -z "$(filter stage,$(call own_source,pdaf_tile) $(call own_source,pdaf_top))" ]; then \
+	  echo "flat timing: FAIL, $$unannotated drivers without parasitics"; exit 1; \
+	else \
+	  echo "flat timing: note, $$unannotated drivers without parasitics$(if $(filter stage,$(call own_source,pdaf_tile) $(call own_source,pdaf_top)), (estimates leave out clock nets))"; \
+	fi
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
@@ -117,7 +128,7 @@ own-scan-top:
 # The RTL's clock gate is the kit's cell, whose model needs the kit's
 # primitives
 OWN_KIT_MODELS = $(addprefix $(KIT_CELL_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 OWN_SRAM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv
 
 # $(call own_reset,NAME,FILES): the reset harness on FILES, its summary
@@ -129,7 +140,7 @@ define own_reset
 @grep -q '^reset xcheck: PASS' $(OWN)/reset/$(1).log
 endef
 
-own-reset: own-reset-tile own-reset-top
+own-reset: own-reset-tile own-reset-top own-reset-netlist own-reset-layout
 
 own-reset-tile:
 	$(call own_reset,pdaf_tile_rtl,$(OWN_KIT_MODELS) $(TILE_RTL) +define+RESET_TILE)
@@ -137,16 +148,36 @@ own-reset-tile:
 own-reset-top:
 	$(call own_reset,pdaf_top_rtl,$(OWN_KIT_MODELS) $(TOP_RTL) $(OWN_SRAM_MODELS))
 
-# The synthesized netlists, with each flavour's cells around the kit's
-# models as the scan harness writes them
+# The synthesized netlists, each flavour's cells around the kit's models
+OWN_TILE_SYNTH := $(BUILD)/pdaf_tile/synth/pdaf_tile.v
+OWN_TOP_SYNTH := $(BUILD)/pdaf_top/synth/pdaf_top.v
+
 own-reset-netlist: own-reset-tile-netlist own-reset-top-netlist
 
-own-reset-tile-netlist: own-scan-tile
-	$(call own_reset,pdaf_tile_synth,$(OWN_KIT_MODELS) $(OWN)/scan/pdaf_tile/cells.v $(BUILD)/pdaf_tile/synth/pdaf_tile.v +define+RESET_TILE)
+own-reset-tile-netlist:
+	@mkdir -p $(OWN)/reset
+	@$(PYTHON) scripts/kit_cells.py $(OWN)/reset/pdaf_tile_synth_cells.v $(OWN_TILE_SYNTH)
+	$(call own_reset,pdaf_tile_synth,$(OWN_KIT_MODELS) $(OWN)/reset/pdaf_tile_synth_cells.v $(OWN_TILE_SYNTH) +define+RESET_TILE)
 
-own-reset-top-netlist: own-scan-top
-	$(call own_reset,pdaf_top_synth,$(OWN_KIT_MODELS) $(OWN)/scan/pdaf_top/cells.v $(OWN_SRAM_MODELS) \
-	  $(BUILD)/pdaf_tile/synth/pdaf_tile.v $(BUILD)/pdaf_top/synth/pdaf_top.v)
+own-reset-top-netlist:
+	@mkdir -p $(OWN)/reset
+	@$(PYTHON) scripts/kit_cells.py $(OWN)/reset/pdaf_top_synth_cells.v $(OWN_TILE_SYNTH) $(OWN_TOP_SYNTH)
+	$(call own_reset,pdaf_top_synth,$(OWN_KIT_MODELS) $(OWN)/reset/pdaf_top_synth_cells.v $(OWN_SRAM_MODELS) \
+	  $(OWN_TILE_SYNTH) $(OWN_TOP_SYNTH))
+
+# The layout netlists that the scan shift reads, in mode func
+own-reset-layout: own-reset-tile-layout own-reset-top-layout
+
+own-reset-tile-layout:
+	@mkdir -p $(OWN)/reset
+	@$(PYTHON) scripts/kit_cells.py $(OWN)/reset/pdaf_tile_layout_cells.v $(OWN_TILE_NETLIST)
+	$(call own_reset,pdaf_tile_layout,$(OWN_KIT_MODELS) $(OWN)/reset/pdaf_tile_layout_cells.v $(OWN_TILE_NETLIST) +define+RESET_TILE)
+
+own-reset-top-layout:
+	@mkdir -p $(OWN)/reset
+	@$(PYTHON) scripts/kit_cells.py $(OWN)/reset/pdaf_top_layout_cells.v $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST)
+	$(call own_reset,pdaf_top_layout,$(OWN_KIT_MODELS) $(OWN)/reset/pdaf_top_layout_cells.v $(OWN_SRAM_MODELS) \
+	  $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST))
 
 # ---------------------------------------------------------------------------
 # Layout checks on the routed layouts
@@ -168,7 +199,7 @@ own-layout-tile:
 	@CHECK_DEF=$(OWN_TILE_ROUTED) FANOUT_EXCLUDE="$(TILE_FANOUT_EXCLUDE)" $(DEF_CHECK) scripts/check_fanout.tcl | $(quiet)
 	@CHECK_DEF=$(OWN_TILE_ROUTED) $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
 	@CHECK_DEF=$(BUILD)/pdaf_tile/1_floorplan.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
-	@CHECK_DEF=$(OWN_TILE_ROUTED) UTILIZATION_MIN=57 UTILIZATION_MAX=100 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(OWN_TILE_ROUTED) UTILIZATION_MIN=57 UTILIZATION_MAX=70 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
 	@CHECK_DEF=$(OWN_TILE_ROUTED) CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 
 own-layout-top:
@@ -176,7 +207,7 @@ own-layout-top:
 	@echo "own checks: layout checks of $(OWN_TOP_ROUTED)"
 	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
 	@CHECK_DEF=$(BUILD)/pdaf_top/1_floorplan.def CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=53 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
-	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=100 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=64 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
 	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 
 # ---------------------------------------------------------------------------

@@ -19,14 +19,8 @@ import os
 import re
 import sys
 
-KIT_MODELS = [
-    "asap7sc7p5t_AO_RVT_TT_201020.v",
-    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-    "asap7sc7p5t_OA_RVT_TT_201020.v",
-    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
-]
-KIT_EMPTY = "empty.v"
+import kit_cells
+
 SRAM_MODELS = ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeregfile_128x64.sv"]
 # Bits of pattern that leave each chain after it has filled
 PATTERN_BITS = 256
@@ -45,24 +39,6 @@ def finish(message):
         print(f"scan chains: FAIL, {len(failures)} faults")
         sys.exit(1)
     print(f"scan chains: PASS, {message}")
-
-
-# Kit cell models: ports and directions
-def read_kit(stdcell):
-    cells = {}
-    for name in KIT_MODELS + [KIT_EMPTY]:
-        path = os.path.join(stdcell, name)
-        if not os.path.exists(path):
-            print(f"scan chains: FAIL, kit model {path} is missing")
-            sys.exit(1)
-        text = open(path).read()
-        for match in re.finditer(r"^module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;(.*?)^endmodule", text, re.M | re.S):
-            ports = [p.strip() for p in (match.group(2) or "").split(",") if p.strip()]
-            outputs = set()
-            for decl in re.finditer(r"^\s*output\s+([^;]+);", match.group(3), re.M):
-                outputs.update(p.strip() for p in decl.group(1).split(","))
-            cells[match.group(1)] = (ports, outputs)
-    return cells
 
 
 # Netlist tokens: escaped names keep their characters up to white space
@@ -232,10 +208,6 @@ def make_drivers(module, kit, blocks):
     return drivers
 
 
-def kit_name(cell):
-    return re.sub(r"_ASAP7_75t_(L|SL|R)$", "_ASAP7_75t_R", cell)
-
-
 def trace(module, kit, drivers, out_port, block_chains, blocks, sync_first):
     chain = Chain(out_port)
     segment_flops, segment_last = 0, None
@@ -368,20 +340,16 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Kit models
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        print("scan chains: FAIL, FLOW_HOME is not set")
-        sys.exit(1)
-    stdcell = os.path.join(flow_home, "platforms/asap7/verilog/stdcell")
-    kit = read_kit(stdcell)
-    flavoured = {}
+    # Kit models, and each flavoured cell as its RVT model
+    stdcell = kit_cells.stdcell_folder()
+    kit = kit_cells.read_kit(stdcell)
+    used = set()
 
     def know(module):
         for cell, _ in module.instances.values():
-            if cell not in kit and kit_name(cell) in kit:
-                flavoured[cell] = kit_name(cell)
-                kit[cell] = kit[kit_name(cell)]
+            used.add(cell)
+            if cell not in kit and kit_cells.kit_name(cell) in kit:
+                kit[cell] = kit[kit_cells.kit_name(cell)]
 
     # Tile chains
     chains_of = {}
@@ -450,11 +418,11 @@ def main():
                   f"{chain.flops} flops, {chain.latches} latches, {'inverting' if parity else 'non-inverting'}, "
                   f"through {through}")
         # Every tile chain lies on exactly one top chain
-        used = [f"{e[1]}/{e[2].out_port}" for c in chains.values() for e in c.elements if e[0] == "block"]
+        on_chains = [f"{e[1]}/{e[2].out_port}" for c in chains.values() for e in c.elements if e[0] == "block"]
         for inst in tiles:
             for out_port in tile_chains:
-                if used.count(f"{inst}/{out_port}") != 1:
-                    fail(f"{inst}/{out_port} lies on {used.count(f'{inst}/{out_port}')} top chains")
+                if on_chains.count(f"{inst}/{out_port}") != 1:
+                    fail(f"{inst}/{out_port} lies on {on_chains.count(f'{inst}/{out_port}')} top chains")
         module, dut = top, "pdaf_top"
     else:
         chains = tile_chains
@@ -468,11 +436,11 @@ def main():
     # Harness and file list
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
-    write_cells(os.path.join(args.out, "cells.v"), kit, flavoured)
+    kit_cells.write_cells(os.path.join(args.out, "cells.v"), kit_cells.read_kit(stdcell),
+                          {c for c in used if c.endswith(("_L", "_SL", "_R"))})
     write_harness(os.path.join(args.out, "scan_shift_tb.sv"), module, dut, chains)
     with open(os.path.join(args.out, "files.f"), "w") as files:
-        for name in KIT_MODELS + [KIT_EMPTY]:
-            files.write(os.path.join(stdcell, name) + "\n")
+        files.writelines(path + "\n" for path in kit_cells.model_files(stdcell))
         files.write(os.path.join(args.out, "cells.v") + "\n")
         if args.level == "top":
             files.writelines(os.path.abspath(p) + "\n" for p in SRAM_MODELS)
@@ -480,20 +448,6 @@ def main():
         files.write(os.path.abspath(args.netlist) + "\n")
         files.write(os.path.join(args.out, "scan_shift_tb.sv") + "\n")
     finish(f"{len(chains)} chains of {dut} as stitched; harness {args.out}/scan_shift_tb.sv")
-
-
-def write_cells(path, kit, flavoured):
-    """Each flavour's cell as a shell around the kit's RVT model"""
-    with open(path, "w") as out:
-        out.write("// Cells of the netlist's flavours, each around the kit's RVT model\n")
-        for cell in sorted(flavoured):
-            ports, outputs = kit[cell]
-            out.write(f"module {cell} ({', '.join(ports)});\n")
-            for port in ports:
-                out.write(f"  {'output' if port in outputs else 'input'} {port};\n")
-            if ports:
-                out.write(f"  {flavoured[cell]} kit ({', '.join(f'.{p}({p})' for p in ports)});\n")
-            out.write("endmodule\n")
 
 
 def write_harness(path, module, dut, chains):
