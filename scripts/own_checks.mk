@@ -13,13 +13,23 @@ OWN_CORNERS := SS FF
 OWN_MODES := func shift
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: own-checks own-timing own-spef own-scan own-scan-tile own-scan-top \
+.PHONY: own-checks own-inputs own-timing own-spef own-scan own-scan-tile own-scan-top \
   own-reset own-reset-tile own-reset-top own-reset-netlist own-reset-tile-netlist own-reset-top-netlist \
   own-reset-layout own-reset-tile-layout own-reset-top-layout \
   own-layout own-layout-tile own-layout-top own-cases
 
-own-checks: own-timing own-scan own-reset own-layout
+own-checks: own-inputs own-timing own-scan own-reset own-layout
 	@echo "own checks: every check passed"
+
+# The inputs of this run, for the run record: source, content hash, time
+own-inputs:
+	@for file in $(OWN_TILE_NETLIST) $(foreach c,$(OWN_CORNERS),$(call own_spef,pdaf_tile,$(c))) \
+	  $(OWN_TOP_NETLIST) $(foreach c,$(OWN_CORNERS),$(call own_spef,pdaf_top,$(c))) \
+	  $(OWN_TILE_STITCH) $(OWN_TOP_STITCH) $(OWN_TILE_ROUTED) $(OWN_TOP_ROUTED); do \
+	  if [ -e $$file ]; then echo "own checks: input $$file $$(sha256sum $$file | cut -c1-12) $$(date -r $$file '+%F %H:%M')"; \
+	  else echo "own checks: input $$file not yet made"; fi; \
+	done
+	@echo "own checks: tile from its $(call own_source,pdaf_tile), top from its $(call own_source,pdaf_top), commit $$(git rev-parse --short HEAD)"
 
 # ---------------------------------------------------------------------------
 # Layouts
@@ -27,8 +37,9 @@ own-checks: own-timing own-scan own-reset own-layout
 
 # Each level's netlist and parasitics, the first found of: sign-off's
 # export and extraction, the level's hand-off views (netlist and SPEF a
-# corner), the last stage of the flow with parasitics estimated from its
-# placement
+# corner), the last stage of the flow with parasitics of its own, which
+# stage_parasitics.tcl extracts once the stage is routed and estimates
+# before
 own_last_stage = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.v)))
 own_signoff_ready = $(and $(wildcard $(BUILD)/signoff/$(1)/layout/final.v),$(wildcard $(foreach c,$(OWN_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(c).spef)))
 own_views_ready = $(and $(wildcard $(BUILD)/$(1)/views/$(1).v),$(wildcard $(foreach c,$(OWN_CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).spef)))
@@ -40,25 +51,26 @@ own_spef = $(if $(filter signoff,$(call own_source,$(1))),$(BUILD)/signoff/$(1)/
 OWN_TILE_NETLIST := $(call own_netlist,pdaf_tile)
 OWN_TOP_NETLIST := $(call own_netlist,pdaf_top)
 
-# Estimated parasitics of a level's last stage, from its database, made
-# again when the database is newer. No rule here names a stage of the
-# flow as a prerequisite, so no own check reruns the layout.
-# $(call own_estimate,LEVEL,ENVIRONMENT)
-define own_estimate
+# Parasitics of a level's last stage, from its database, made again when
+# the database is newer. No rule here names a stage of the flow as a
+# prerequisite, so no own check reruns the layout.
+# $(call own_stage_parasitics,LEVEL,ENVIRONMENT)
+own_estimated = $(and $(filter stage,$(call own_source,$(1))),$(filter-out %route_detail.v %final.v,$(call own_last_stage,$(1))))
+define own_stage_parasitics
 @stage=$(patsubst %.v,%.odb,$(call own_last_stage,$(1))); spef=$(call own_stage_spef,$(1)); \
 if [ "$(call own_source,$(1))" != stage ]; then \
-  echo "estimate spef: $(1) has extracted parasitics, from its $(call own_source,$(1))"; \
+  echo "stage parasitics: $(1) has extracted parasitics, from its $(call own_source,$(1))"; \
 elif [ -e $$spef ] && [ $$spef -nt $$stage ]; then \
-  echo "estimate spef: up to date, $$spef"; \
+  echo "stage parasitics: up to date, $$spef"; \
 else \
   mkdir -p $(OWN)/spef && $(2) FLOW_INPUT=$$stage FLOW_OUTPUT=$(OWN)/spef/$(1) SPEF_OUTPUT=$$spef THREADS=$(OWN_THREADS) \
-    $(call layout_script,scripts/estimate_spef.tcl,$(OWN)/spef/$(1).log) | grep '^estimate spef'; \
+    $(call layout_script,scripts/stage_parasitics.tcl,$(OWN)/spef/$(1).log) | grep "^stage parasitics"; \
 fi
 endef
 
 own-spef:
-	$(call own_estimate,pdaf_tile,$(TILE_LAYOUT_ENV))
-	$(call own_estimate,pdaf_top,$(TOP_LAYOUT_ENV))
+	$(call own_stage_parasitics,pdaf_tile,$(TILE_LAYOUT_ENV))
+	$(call own_stage_parasitics,pdaf_top,$(TOP_LAYOUT_ENV))
 
 # ---------------------------------------------------------------------------
 # Flat timing, one mode and corner a session
@@ -69,7 +81,7 @@ OWN_TIMING := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-ti
 
 # Every session runs, and the target fails after the last if any failed.
 # Estimated parasitics leave the clock nets out, so drivers without
-# parasitics fail a session only when both levels' are extracted.
+# parasitics fail a session only when neither level's is estimated.
 own-timing:
 	@failed=0; for target in $(OWN_TIMING); do $(MAKE) --no-print-directory $$target || failed=1; done; \
 	grep -h '^flat timing: \(PASS\|FAIL\)' $(foreach t,$(OWN_TIMING),$(OWN)/timing/$(t:own-timing-%=%).log); \
@@ -85,10 +97,10 @@ $(OWN_TIMING): own-timing-%: own-spef
 	@unannotated=$$($(call unannotated,$(OWN)/timing/$*.log)); \
 	if [ -z "$$unannotated" ]; then \
 	  echo "flat timing: FAIL, $(OWN)/timing/$*.log has no count of drivers without parasitics"; exit 1; \
-	elif [ "$$unannotated" -gt 0 ] && [ -z "$(filter stage,$(call own_source,pdaf_tile) $(call own_source,pdaf_top))" ]; then \
+	elif [ "$$unannotated" -gt 0 ] && [ -z "$(call own_estimated,pdaf_tile)$(call own_estimated,pdaf_top)" ]; then \
 	  echo "flat timing: FAIL, $$unannotated drivers without parasitics"; exit 1; \
 	else \
-	  echo "flat timing: note, $$unannotated drivers without parasitics$(if $(filter stage,$(call own_source,pdaf_tile) $(call own_source,pdaf_top)), (estimates leave out clock nets))"; \
+	  echo "flat timing: note, $$unannotated drivers without parasitics$(if $(call own_estimated,pdaf_tile)$(call own_estimated,pdaf_top), (estimates leave out clock nets))"; \
 	fi
 
 # ---------------------------------------------------------------------------
@@ -215,8 +227,8 @@ own-layout-top:
 # ---------------------------------------------------------------------------
 
 own-cases: own-spef
-	$(call expect_fail,own_estimate_spef,$(TILE_LAYOUT_ENV) FLOW_INPUT=$(CASES)/no_such_stage.odb FLOW_OUTPUT=$(BUILD)/cases/spef/x \
-	  SPEF_OUTPUT=$(BUILD)/cases/spef/x.spef $(call layout_script,scripts/estimate_spef.tcl,$(BUILD)/cases/spef.log),no_such_stage.odb)
+	$(call expect_fail,own_stage_parasitics,$(TILE_LAYOUT_ENV) FLOW_INPUT=$(CASES)/no_such_stage.odb FLOW_OUTPUT=$(BUILD)/cases/spef/x \
+	  SPEF_OUTPUT=$(BUILD)/cases/spef/x.spef $(call layout_script,scripts/stage_parasitics.tcl,$(BUILD)/cases/spef.log),no_such_stage.odb)
 	$(call expect_fail,own_flat_timing,FLAT_MODE=shift FLAT_CORNER=SS FLAT_REPORTS=$(BUILD)/cases/flat FLAT_THREADS=$(OWN_THREADS) \
 	  FLAT_SDC=$(CASES)/flat_hold_uncertainty.sdc FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(call own_spef,pdaf_top,SS) FLAT_TILE_SPEF=$(call own_spef,pdaf_tile,SS) \

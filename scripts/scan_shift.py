@@ -309,12 +309,11 @@ def check_chain(chain, level, expected, sync_first):
     own = chain.segments[0]
     if own[0] != level or own[2] != flops:
         fail(f"{chain.out_port}: {own[2]} flops of {own[0]} at its end, the stitch gave {flops} on {level}")
-    if level == "pdaf_top":
-        block = chain.elements[-1] if chain.elements[-1][0] == "block" else None
-        start = [e for e in chain.elements if e[0] == "block"]
-        names = {f"{e[1]}/{e[2].out_port}" for e in start}
-        if head.replace("\\", "") not in names and not head.startswith("scan_"):
-            fail(f"{chain.out_port}: the stitch started it behind {head}, the netlist behind {sorted(names)}")
+    blocks = [f"{e[1]}/{e[2].out_port}" for e in chain.elements if e[0] == "block"]
+    if "/" in head:
+        # Behind a block's chain: the block next to this level's flops
+        if not blocks or blocks[0] != head:
+            fail(f"{chain.out_port}: the stitch started it behind {head}, the netlist behind {blocks[:1]}")
     elif chain.in_port != head:
         fail(f"{chain.out_port}: starts at {chain.in_port}, the stitch gave {head}")
     # Inversion parity: each SDFH inverts, latches and buffers do not
