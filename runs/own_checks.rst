@@ -1,0 +1,253 @@
+Own sign-off checks
+===================
+
+Sign-off judges each level alone. These checks cover what it leaves out:
+flat timing of the top with its eight tiles, a scan shift through every
+chain, a four-state reset, and the layout checks of ``scripts/`` on the
+routed layouts. Each is a make target of ``scripts/own_checks.mk``, ends
+with a PASS or FAIL line and fails when an input is missing, and each has
+a bad input in ``tests/cases/checks/`` on which ``make own-cases`` shows it
+fail.
+
+=======================  ==============================================  ==========================================
+Target                   Checks                                          Script
+=======================  ==============================================  ==========================================
+``own-timing``           flat setup and hold, modes func and shift,      ``scripts/flat_timing.tcl``
+                         corners SS and FF, one session each
+``own-scan``             chains traced and shifted, tile and top         ``scripts/scan_shift.py``, ``kit_cells.py``
+``own-reset``            control outputs known after a minimum reset,    ``scripts/reset_xcheck.sv``
+                         RTL, synthesized and layout netlists
+``own-layout``           fanout, SLVT, utilization and floorplan on      ``scripts/check_*.tcl`` (existing)
+                         the detailed-routed DEF
+``own-checks``           all of the above, after ``own-inputs``
+``own-cases``            each script on its bad input, which must fail
+=======================  ==============================================  ==========================================
+
+Run them from the repository's root, for example ``make own-checks -k``.
+None of them names a stage of the flow as a prerequisite, so none reruns the
+layout. ``make own-inputs`` lists the files a run reads with the first 12
+characters of their SHA-256 and their time, which is how the results below
+name their build. Outputs go to ``build/own_checks/``.
+
+Inputs
+------
+
+For each level the rules take the first that exists of:
+
+1. sign-off's export and extraction, ``build/signoff/LEVEL/layout/final.v``
+   with ``parasitics/SS.spef`` and ``FF.spef``;
+2. the level's hand-off views, ``build/LEVEL/views/LEVEL.v`` with
+   ``LEVEL_SS.spef`` and ``LEVEL_FF.spef`` (the tile's come from its final
+   database);
+3. the last stage netlist of the flow, ``build/LEVEL/N_*.v``, with
+   parasitics that ``scripts/stage_parasitics.tcl`` writes from the stage's
+   database: extracted with the platform's rules once the stage is detailed
+   routed, estimated from the global routes or the placement before.
+
+The stitch logs are ``build/LEVEL/logs/2_1_place_global.log``.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` runs in the layout tool, one mode and one corner a
+session. It reads the kit's LVT, SLVT and RVT Liberty of the corner and the
+SRAMs' typical views, the tile's netlist and the top's, links ``pdaf_top``,
+reads the top's SPEF and the tile's SPEF once for each of the eight
+instances with ``read_spef -path``, and the top's SDC with ``SDC_MODE`` set
+and ``clock_tree_built`` 1, which propagates the clocks and sets the 5%
+derates (10% on the SRAMs). It reports:
+
+- setup and hold worst slack, with the worst path of each;
+- for each tile, the worst setup and hold of the paths through its input
+  pins (top to tile) and through its output pins (tile to top), and the
+  number of those endpoints whose hold is under 30 ps, the margin the
+  tile's own closure keeps between the levels;
+- the worst inter-level setup and hold paths, with reports in
+  ``build/own_checks/timing/MODE-CORNER/`` (``setup.rpt``, ``hold.rpt``,
+  ``inter_setup.rpt``, ``inter_hold.rpt``).
+
+It fails on any setup or hold slack below -0.01 ps, on a tile count other
+than eight, and when no path crosses a tile's pins. The make rule also
+fails a session whose log lacks the count of drivers without parasitics,
+or has any, unless a level's parasitics are estimates, which leave the
+clock nets out.
+
+A lockup latch that borrows shows zero setup slack at its D pin; the
+figures by tile leave those endpoints out, since the path is judged at the
+flop behind the latch. The overall worst setup slack keeps them, hence
+``-0.00``.
+
+Scan shift
+----------
+
+``scan_shift.py`` parses the level's netlist (at the top, the tile's too)
+and traces each chain from its scan output back to its scan input, through
+buffers, inverters, lockup latches, scan flops and, at the top, each tile's
+own chain. Each chain must:
+
+- have the flops that its line in the stitch log gives it, and at the top
+  start behind the tile chain that the log names;
+- have a lockup latch at both ends;
+- have an even count of inverters beside the flops, so that its parity is
+  that of its flop count, since every SDFH inverts;
+- not end on a synchronizer's first stage (``sync_first_stage`` in the
+  level's ``flow/LEVEL/setup.tcl``), at the top in neither part;
+- at the top, every tile chain on exactly one top chain.
+
+It then writes a harness (``scan_shift_tb.sv``) and a file list that names
+the kit's models in ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` in place,
+with a shell for each LVT and SLVT cell around its RVT model
+(``kit_cells.py``). The simulator runs it four-state from unknown state,
+specify blocks off, in mode shift (``scan_en`` and ``test_mode`` 1, both
+clocks 10 ns, other inputs 0). It drives a pseudo-random pattern into every
+chain at each falling edge and samples each output just before the next
+rising edge, for the longest chain's length plus 256 cycles. Each output
+must stay unknown until the chain's length has passed, which shows that no
+flop is skipped, and then give back every bit driven, inverted by the
+parity, which shows that none is added.
+
+Four-state reset
+----------------
+
+``reset_xcheck.sv`` starts the level from unknown state with both resets
+low, releases ``rst_core_n`` after 40 ``clk_core`` rising edges (888.89 ps)
+and ``rst_ring_n`` after 8 ``clk_ring`` edges (10 ns), each at a falling
+edge, and runs 400 core cycles after the later release with the inputs idle
+(``m_axis_est_tready`` 1, mode func). Sampled in the middle of every core
+cycle from its domain's release on, a control output (top:
+``s_axis_pix_tready``, ``m_axis_est_tvalid``, ``m_axis_est_tlast``,
+``m_axis_est_tuser``, ``ring_out_valid``; tile: ``est_valid``,
+``ring_out_valid``) that is unknown fails; any other output that is unknown
+is reported. ``RESET_TILE`` selects the tile. The targets run it on the RTL
+(``own-reset-tile``, ``own-reset-top``, with the kit's clock-gate model), on
+the synthesized netlists (``own-reset-netlist``) and on the layout netlists
+of the scan shift (``own-reset-layout``).
+
+Layout checks on the routed layouts
+-----------------------------------
+
+``own-layout-tile`` and ``own-layout-top`` run the existing DEF checks as
+``check-tile`` and ``check-top`` call them, on each level's
+``*_route_detail.def``, the routed layout before fill, which the utilization
+script would count with the taps. Utilization's band in the Makefile
+(57-59% tile, 51-53% top) is the starting figure of the floorplan, so it is
+judged on ``1_floorplan.def`` as there; the routed DEF is held to the
+floorplan check's own band, the plan's figure less 1 to more 12. A level
+with no routed DEF fails.
+
+Bad inputs
+----------
+
+``make own-cases`` runs each script on an input it must refuse, with the
+Makefile's ``expect_fail``:
+
+=========================  ======================================  ==========================================
+Case                       Input                                   Failure shown
+=========================  ======================================  ==========================================
+own_stage_parasitics       a database that does not exist          the tool's error on the missing file
+own_flat_timing            ``flat_hold_uncertainty.sdc``: the      ``flat timing: FAIL, shift SS``, hold
+                           top's SDC with 400 ps of hold           -381.80 ps
+                           uncertainty, mode shift at SS, which
+                           passes with the committed SDC
+own_scan_chains            ``scan_sync_end.v``: a two-flop chain   the chain's part in pdaf_tile ends on
+                           ending on ``u_ack_sync.meta``           ``u_ack_sync.meta$_DFF_P_``
+own_scan_shift             ``scan_enable_low.v``: the same chain   ``scan shift: FAIL``, the output known
+                           with a data flop whose SE is tied low   after 1 cycle of 2
+own_reset_xcheck           ``reset_unreset_valid.sv``: a tile      ``reset xcheck: FAIL``, ``est_valid``
+                           whose ``est_valid`` has no reset        unknown
+=========================  ======================================  ==========================================
+
+Results
+-------
+
+Run of commit 4c1c150 on the build that ``make own-inputs`` listed as:
+
+=========================================================  ============  ================
+Input                                                      SHA-256       Time (UTC)
+=========================================================  ============  ================
+``build/pdaf_tile/views/pdaf_tile.v`` (tile, final)        3b39ce10f3ec  2026-12-23 06:20
+``build/pdaf_tile/views/pdaf_tile_SS.spef``                5a7a489262b4  2026-12-23 06:19
+``build/pdaf_tile/views/pdaf_tile_FF.spef``                208912f1cbbd  2026-12-23 06:19
+``build/pdaf_top/4_1_route_global.v`` (top, global route)  f3e543f971c8  2026-12-23 06:22
+top SPEF, estimated from the global routes                 3f12fe690687  2026-12-23 06:22
+``build/pdaf_tile/logs/2_1_place_global.log``              6e7d12a7b272  2026-12-23 06:05
+``build/pdaf_top/logs/2_1_place_global.log``               49f6211181cb  2026-12-23 06:20
+``build/pdaf_tile/4_2_route_detail.def``                   857cac384121  2026-12-23 06:19
+=========================================================  ============  ================
+
+The top was not routed yet, so its figures are those of its global route
+with estimated parasitics; sign-off had extracted neither level.
+
+Flat timing, in ps:
+
+=====  ======  ======  ======  ================  ================  ======
+Mode   Corner  Setup   Hold    Inter-level       Inter-level       Result
+                               setup             hold
+=====  ======  ======  ======  ================  ================  ======
+func   SS      -371.6  +9.6    -371.6            +96.4             FAIL
+func   FF      -74.6   -2.9    -74.6             +42.3             FAIL
+shift  SS      -0.00   +10.2   +4,180            +96.9             PASS
+shift  FF      -0.00   -2.9    +4,528            +42.3             FAIL
+=====  ======  ======  ======  ================  ================  ======
+
+- Worst setup in func at both corners crosses the levels: a tile's core
+  chain leaves its tail lockup latch, which opens on the falling edge, and
+  runs to the top's first flop of that chain, ``u_collector.previous[3][7]``
+  and the queue's ``g_entry`` registers, through about twenty repeaters. The
+  path has half a period and the tile's clock arrives about 77 ps after the
+  top's. Case analysis of ``scan_en`` at 0 leaves the SI setup check in
+  place, so mode func times this scan path at 888.89 ps.
+- Worst hold at FF (-2.9 ps) lies inside the top, between two queue
+  registers' QN and SI; at SS the top's hold is +9.6 ps.
+- No inter-level endpoint holds by less than 30 ps in any session; the
+  least is +42.3 ps at FF, ``g_tile[7].u_tile/u_control.u_node.out_data[12]``
+  to the top's ``u_control.u_exit.word[12]``, and top-to-tile paths hold by
+  74 ps or more at FF.
+
+Scan shift, both PASS:
+
+=====  ======================================  =======  ==============  ===========
+Level  Chain                                   Flops    Parity          Bits intact
+=====  ======================================  =======  ==============  ===========
+tile   ``scan_core_in[0..1]`` to ``out[0..1]``  2018     non-inverting   256 each
+tile   ``scan_ring_in`` to ``scan_ring_out``    93       inverting       2,181
+top    core chains 0 to 14                      2261     inverting       256 each
+top    core chain 15                            2254     non-inverting   263
+top    ring chain, through all eight tiles      878      non-inverting   1,639
+=====  ======================================  =======  ==============  ===========
+
+Each tile core chain has its two lockup latches, and each top core chain
+three (the tile's two and its own tail). The tile's chains end on
+``u_datapath.u_min.index[4]``, ``u_datapath.u_lines.left_line[79]`` and
+``u_control.texture_min[7]``, none a synchronizer's first stage.
+
+Four-state reset: PASS on the RTL, the synthesized and the layout netlists
+of both levels; every control output is known from its domain's release on.
+In the layout netlists the scan outputs carry the chains' last flops, since
+mode func leaves the tail latches open on every low phase: ``scan_core_out``
+stays unknown to the end at both levels, its chains ending on datapath
+registers that no reset sets (``u_datapath.u_min.index[4]`` and
+``u_datapath.u_lines.left_line[79]`` in the tile, top registers at the top),
+and the tile's ``scan_ring_out`` is known 22 core cycles after the ring
+reset's release, from ``u_control.texture_min[7]``.
+
+Layout checks, tile (``4_2_route_detail.def``): PASS; fanout at most 16,
+SLVT 0.1% of cells, utilization 58.0% at the floorplan and 61.8% routed,
+floorplan PASS. Top: FAIL, no routed DEF yet.
+
+Left out
+--------
+
+- Flat timing uses the top's SDC alone, so ``at_mean_arrival`` counts the
+  tiles' registers into the mean arrival that the port budgets count from,
+  which sign-off's top run, with the tiles as Liberty, does not. It judges
+  setup and hold only: no recovery, removal, pulse width, slew,
+  capacitance or fanout, and no SI or crosstalk.
+- The top's SRAMs are timed by their typical view at both corners.
+- The scan shift is zero-delay; shift timing is the flat timing's mode
+  shift. It checks shift alone, no capture, and does not check where
+  ``scan_en`` reaches in mode func.
+- The reset check does not assert the outputs' values or the timing of
+  ``s_axis_pix_tready``'s rise, nor any reset shorter or applied in
+  mid-traffic; the testbenches and sign-off's bench cover those.
+- The layout checks do not run fanout at the top, as ``check-top`` does not.
