@@ -168,7 +168,7 @@ def expand(module, words):
     return bits
 
 
-def pin_bits(module, pin, cell_ports):
+def pin_bits(module, pin):
     """Bits of a block's pin, most significant first"""
     if pin in module.width:
         return bits_of(module, pin)
@@ -199,7 +199,7 @@ def make_drivers(module, kit, blocks):
         for pin, bits in pins.items():
             if pin in outputs:
                 if cell in blocks:
-                    names = pin_bits(blocks[cell], pin, None)
+                    names = pin_bits(blocks[cell], pin)
                     for pin_bit, bit in zip(names, bits):
                         drivers[bit] = (name, pin_bit)
                 else:
@@ -208,7 +208,7 @@ def make_drivers(module, kit, blocks):
     return drivers
 
 
-def trace(module, kit, drivers, out_port, block_chains, blocks, sync_first):
+def trace(module, drivers, out_port, block_chains, blocks):
     chain = Chain(out_port)
     segment_flops, segment_last = 0, None
     net = out_port
@@ -227,25 +227,22 @@ def trace(module, kit, drivers, out_port, block_chains, blocks, sync_first):
         cell, pins = module.instances[inst]
         kind = re.sub(r"_ASAP7_75t_(L|SL|R)$", "", cell)
 
-        def single(pin_name):
-            return pins[pin_name][0]
-
         if kind.startswith("BUF"):
-            net = single("A")
+            net = pins["A"][0]
         elif kind.startswith("INV"):
             chain.inversions += 1
-            net = single("A")
+            net = pins["A"][0]
         elif kind.startswith("DLL"):
             chain.latches += 1
             chain.elements.append(("latch", inst))
-            net = single("D")
+            net = pins["D"][0]
         elif kind.startswith("SDFH"):
             chain.flops += 1
             segment_flops += 1
             if segment_last is None:
                 segment_last = inst
             chain.elements.append(("flop", inst))
-            net = single("SI")
+            net = pins["SI"][0]
         elif cell in block_chains:
             if segment_flops:
                 chain.segments.append((module.name, segment_last, segment_flops))
@@ -259,7 +256,7 @@ def trace(module, kit, drivers, out_port, block_chains, blocks, sync_first):
             chain.latches += inner.latches
             chain.elements.append(("block", inst, inner))
             chain.segments.append((f"{inst}", inner.segments[0][1] if inner.segments else None, inner.flops))
-            in_bits = pin_bits(blocks[cell], inner.in_port.split("[")[0], None)
+            in_bits = pin_bits(blocks[cell], inner.in_port.split("[")[0])
             connected = pins[inner.in_port.split("[")[0]]
             net = connected[in_bits.index(inner.in_port)]
         else:
@@ -371,7 +368,7 @@ def main():
     tile_chains = {}
     print(f"scan chains: {len(tile.instances)} instances in pdaf_tile; stitch log {tile_log}")
     for out_port in sorted(tile_expected):
-        chain = trace(tile, kit, drivers, out_port, {}, {}, tile_sync)
+        chain = trace(tile, drivers, out_port, {}, {})
         if chain is None:
             continue
         parity = check_chain(chain, "pdaf_tile", tile_expected[out_port], tile_sync)
@@ -405,7 +402,7 @@ def main():
             fail(f"pdaf_top holds {len(tiles)} tiles, not 8")
         chains = {}
         for out_port in sorted(expected, key=lambda p: (len(p), p)):
-            chain = trace(top, kit, drivers, out_port, {"pdaf_tile": tile_chains}, blocks, sync)
+            chain = trace(top, drivers, out_port, {"pdaf_tile": tile_chains}, blocks)
             if chain is None:
                 continue
             parity = check_chain(chain, "pdaf_top", expected[out_port], sync)
