@@ -11,6 +11,7 @@ file mkdir $reports
 set_thread_count $::env(FLAT_THREADS)
 puts "flat timing: mode $mode, corner $corner"
 
+# Return PATH, or fail when it is missing or empty
 proc need {path} {
   if {![file exists $path] || [file size $path] == 0} {
     puts "flat timing: FAIL, $path is missing or empty"

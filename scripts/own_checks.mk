@@ -7,11 +7,6 @@
 
 OWN := $(BUILD)/own_checks
 OWN_THREADS := 4
-OWN_SIGNOFF_TILE := $(BUILD)/signoff/pdaf_tile
-OWN_SIGNOFF_TOP := $(BUILD)/signoff/pdaf_top
-OWN_CORNERS := SS FF
-OWN_MODES := func shift
-KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: own-checks own-inputs own-timing own-spef own-scan own-scan-tile own-scan-top \
   own-reset own-reset-tile own-reset-top own-reset-netlist own-reset-tile-netlist own-reset-top-netlist \
@@ -40,6 +35,7 @@ own-inputs:
 # corner), the last stage of the flow with parasitics of its own, which
 # stage_parasitics.tcl extracts once the stage is routed and estimates
 # before
+OWN_CORNERS := SS FF
 own_last_stage = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.v)))
 own_signoff_ready = $(and $(wildcard $(BUILD)/signoff/$(1)/layout/final.v),$(wildcard $(foreach c,$(OWN_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(c).spef)))
 own_views_ready = $(and $(wildcard $(BUILD)/$(1)/views/$(1).v),$(wildcard $(foreach c,$(OWN_CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).spef)))
@@ -76,6 +72,7 @@ own-spef:
 # Flat timing, one mode and corner a session
 # ---------------------------------------------------------------------------
 
+OWN_MODES := func shift
 OWN_TIMING := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-timing-$(mode)-$(corner)))
 .PHONY: $(OWN_TIMING)
 
@@ -139,7 +136,7 @@ own-scan-top:
 
 # The RTL's clock gate is the kit's cell, whose model needs the kit's
 # primitives
-OWN_KIT_MODELS = $(addprefix $(KIT_CELL_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+OWN_KIT_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 OWN_SRAM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv
 
