@@ -280,6 +280,9 @@ def read_stitch_log(path):
         if match:
             head, out, flops, clock = match.groups()
             entries[out] = (head.replace("\\", ""), int(flops), clock)
+        elif line.startswith("scan stitch:"):
+            print(f"scan chains: FAIL, unread line in {path}: {line.strip()}")
+            sys.exit(1)
     if not entries:
         print(f"scan chains: FAIL, no stitch line in {path}")
         sys.exit(1)
