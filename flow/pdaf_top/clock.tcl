@@ -81,6 +81,97 @@ detailed_placement
 clock_tree_synthesis -clk_nets sram_clock -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 global_connect
 
+# Find each chain's flops, from its tail latch back to its head
+# Buffers that repair put on the way count as wire.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set chains {}
+foreach tail [$block getInsts] {
+  if {![string match scan_lockup_*_tail [$tail getName]]} {
+    continue
+  }
+  set flops {}
+  set net [[$tail findITerm D] getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match SDFH* $master]} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      break
+    }
+  }
+  lappend chains [list $net $flops $tail]
+}
+
+# Order each chain by the net that clocks its flops
+# Stitched by place before the tree, a chain crossed between leaves of the
+# tree at most flops, and every crossing onto a later leaf failed hold in
+# shift. The leaves keep the order in which the chain first met them.
+set crossings_before 0
+set crossings_after 0
+foreach chain $chains {
+  lassign $chain head flops tail
+  set leaves {}
+  set last ""
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$last ne "" && $leaf ne $last} {
+      incr crossings_before
+    }
+    set last $leaf
+    dict lappend leaves $leaf $inst
+  }
+  set ordered [concat {*}[dict values $leaves]]
+  for {set turn 0} {$turn < [llength $ordered] && [string match $sync_first_stage [string map {\\ {}} [[lindex $ordered end] getName]]]} {incr turn} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+  }
+  set previous $head
+  set last ""
+  foreach inst $ordered {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$last ne "" && $leaf ne $last} {
+      incr crossings_after
+    }
+    set last $leaf
+  }
+  set input [$tail findITerm D]
+  $input disconnect
+  $input connect $previous
+}
+
+# Remove the buffers that drive nothing now
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+      }
+    }
+  }
+}
+puts "clock: scan chains cross between clock leaves $crossings_before times before, $crossings_after after; $removed buffers removed"
+
 # Time the trees
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -103,8 +194,10 @@ if {$lead < $sram_clock_lead} {
   puts "clock: the SRAMs lead by less than $sram_clock_lead ps"
 }
 
-# Repair setup, then hold with the margin between the levels
+# Repair the restitched chains' wires, setup, then hold with the margin
+# between the levels
 add_level_hold_margin
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement

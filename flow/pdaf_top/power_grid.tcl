@@ -6,19 +6,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 and M6 straps over the top's own rows, M7 straps that also
-# cross the tiles' M6 pins, and the M8 and M9 mesh that the chip feeds.
-# The top's share of the drop is 2.5%, taken from the bumps on a 50 um
-# pitch, so M8 and M9 carry wide straps at 21.6 um (80 rows).
+# cross the tiles' M6 pins, and the M8 and M9 mesh that the bumps feed.
+# The top's share of the drop is 2.5%, from bumps 50 um apart, and M9 is
+# thin, so M8 and M9 carry straps of the widest legal 2 um every 10.8 um
+# (40 rows), which puts one or two straps of each net under every pad.
 set strap_pitch [expr {40 * $row_height}]
-set mesh_pitch [expr {80 * $row_height}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] -pitch $strap_pitch -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

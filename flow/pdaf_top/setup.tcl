@@ -51,6 +51,7 @@ set clock_pin_spacing 2.16
 # Routing and supply layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+set mesh_width 2.0
 
 # Placement
 set place_density 0.65
@@ -82,12 +83,13 @@ set level_hold_margin 30
 
 # Add the hold margin between the levels: at the tiles' clock pins, which
 # capture the top's data, and at the top's registers that capture a
-# tile's output
+# tile's output; scan outputs leave the tiles' own lockup latches
 proc add_level_hold_margin {} {
   global tile_master clock_hold_uncertainty level_hold_margin
   set tiles [get_cells -hierarchical * -filter "ref_name == $tile_master"]
   set captures [get_pins -of_objects $tiles -filter "is_clock"]
-  set ends [get_fanout -from [get_pins -of_objects $tiles -filter "direction == output"] -endpoints_only]
+  set outputs [get_pins -of_objects $tiles -filter "direction == output && name !~ scan_*"]
+  set ends [get_fanout -from $outputs -endpoints_only]
   foreach end $ends {
     set cell [get_cells -quiet -of_objects $end]
     if {$cell ne "" && [get_property $cell ref_name] ne $tile_master} {
@@ -97,3 +99,8 @@ proc add_level_hold_margin {} {
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $level_hold_margin}] $captures
   puts "clock: [llength $captures] clock pins between the levels get $level_hold_margin ps more hold"
 }
+
+# Routing
+# A quarter of each layer's tracks held back, as the platform does
+set route_adjustment 0.25
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -1,0 +1,21 @@
+# Konstanz-PDAF detailed route
+
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/pdaf_top/setup.tcl
+source flow/pdaf_top/report.tcl
+add_level_hold_margin
+
+# Route on the global routes' guides
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set drc_report [file rootname $output]_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+puts "route: wiring faults [check_wiring]"
+
+# Save before extraction, which drops the router's patches
+save_stage $output
+
+# Time on extracted parasitics
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_routed_stage $output
