@@ -15,6 +15,10 @@ m1-place            tile   detailed placement  0.00      0         n/a        n/
 m1-place            top    detailed placement  +42.3     0         n/a        n/a       n/a    2203        5ab9f7e
 m1-clock            tile   clock tree          0.00      0         +6.05      n/a       n/a    n/a         5ab9f7e
 m1-clock            top    clock tree          -9.6      -17.7     +6.1       n/a       n/a    n/a         5ab9f7e
+tile-route          tile   GDS, views          0.00      0         +5.15      0         0      2768        8d11385
+tile-signoff-1      tile   sign-off: FAIL      0.00      0         +4.1       0         0      2768        27c7e5d
+tile-signoff-2      tile   sign-off: PASS      0.00      0         +4.1       0         0      2768        8c8f658
+tile-signoff-3      tile   sign-off: PASS      0.00      0         +4.1       0         0      2768        5e5fd0e
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -23,3 +27,6 @@ Records
 - ``m1_shift_count.rst``: the first full synthesis and the choice of
   ``NSHIFT``
 - ``m1_placement.rst``: both levels through placement at 1.125 GHz
+- ``tile_route.rst``: the tile from its clock tree to GDS, its own checks
+  and the routed views for the top
+- ``tile_signoff.rst``: the routed tile's full sign-off runs
