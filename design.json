@@ -84,7 +84,9 @@
       "+test=ring +seed=7",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=queue +seed=11",
+      "+test=queue_limit +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -103,3 +103,9 @@ scheme = "qualified"
 from = ["u_control.u_status_core.snapshot"]
 to = ["u_control.u_status_ring.status"]
 reason = "held core-domain snapshot, read only while the synchronized request stands"
+
+# Normalizer saturation, which no stream reaches
+[[coverage.exclude]]
+module = "top_normalizer"
+text = ["end else if (!in_range) begin", "out_depth = final_negative ? 16'h8000 : 16'h7fff;"]
+reason = "SN / SC of the vertical state is a confidence-weighted mean of raw depths, at most 1280 in magnitude, so the quotient never leaves the 16-bit range: the specification leaves the saturation to direct tests of the divide"

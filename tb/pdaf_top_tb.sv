@@ -7,6 +7,7 @@ module pdaf_top_tb;
   localparam int MAX_COMMITS = 64;
   localparam int MAX_GROUPS = 1024;
   localparam int MAXWIN = 256;
+  localparam int QUEUE_ENTRIES = 80;
   localparam int TILES = 8;
   localparam int CORE_RESET_CYCLES = 40;
   localparam int RING_RESET_CYCLES = 8;
@@ -959,6 +960,18 @@ module pdaf_top_tb;
     if (value !== wanted) fail($sformatf("top STATUS %04h, expected %04h", value, wanted));
   endtask
 
+  // Tile status: windows of the current row and its parameter set
+  task automatic check_tile_status(input int windows, input bit set);
+    logic [14:0] value;
+    logic [14:0] wanted;
+    #(STATUS_AGE_NS + 100);
+    wanted = {5'd0, 9'(windows), set};
+    for (int node = 1; node <= TILES; node++) begin
+      ring_status(node, value);
+      if (value !== wanted) fail($sformatf("tile %0d STATUS %04h, expected %04h", node - 1, value, wanted));
+    end
+  endtask
+
   task automatic check_case_status();
     int last;
     last = group_count - 1;
@@ -987,6 +1000,8 @@ module pdaf_top_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "resets":     test_resets();
+      "queue":      test_queue();
+      "queue_limit": test_queue_limit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1017,7 +1032,23 @@ module pdaf_top_tb;
     gap_percent = 3;
     sink_mode = SINK_SWEEP;
     sweep_target = 40;
-    run_case("top_lengths");
+    load_case("top_lengths");
+    begin_case();
+
+    // Pause after the first group, whose window count sets the high bits
+    // of every status word
+    hold_beat = group_start[1];
+    fork
+      play(0, beat_count);
+      begin
+        while (accepted < group_start[1]) @(negedge clk_core);
+        $display("input paused after group 0 of %0d windows, status of the nine nodes", group_windows[0]);
+        check_top_status(4'b0000, 1'b0, group_windows[0], 1'b0);
+        check_tile_status(group_windows[0], 1'b0);
+        hold_release = 1'b1;
+      end
+    join
+    drain_output(word_count);
     check_case_status();
   endtask
 
@@ -1433,6 +1464,91 @@ module pdaf_top_tb;
     $display("case again after the sweep");
     play(0, beat_count / 4);
     drain_output(words_sent(beat_count / 4));
+  endtask
+
+  // Offer beats with the output held until a number of groups since a base
+  // count is in. TREADY may fall only when QUEUE_ENTRIES groups wait, so
+  // any cycle it holds the input back before then is a miss.
+  task automatic fill_queue(input int base, input int groups);
+    int held_start;
+    held_start = input_held;
+    while (accepted - base < group_start[groups] && input_held - held_start < 2000) @(negedge clk_core);
+    if (input_held != held_start) begin
+      fail($sformatf("TREADY held the input for %0d cycles at beat %0d, with at most %0d of %0d queue entries reserved",
+                     input_held - held_start, accepted - base, groups, QUEUE_ENTRIES));
+    end
+  endtask
+
+  // One-window groups behind a held output fill the group queue, then a
+  // core reset with sixty groups reserved. After it, the whole queue must
+  // be free again: 79 groups go in with the output still held, which wraps
+  // the queue once the output runs.
+  task automatic test_queue();
+    int base;
+    load_case("top_queue");
+    begin_case();
+    if (group_count < QUEUE_ENTRIES + 10) begin
+      fail($sformatf("top_queue: %0d groups, the run needs %0d", group_count, QUEUE_ENTRIES + 10));
+      return;
+    end
+    sink_mode = SINK_HOLD;
+    fork
+      play(0, beat_count);
+      begin
+        fill_queue(0, 60);
+        $display("core reset with 60 groups behind the held output");
+        core_reset_to("", CORE_RESET_CYCLES, 1'b0);
+      end
+    join
+
+    $display("case again from beat 0, output held for %0d groups", QUEUE_ENTRIES - 1);
+    base = accepted;
+    fork
+      play(0, beat_count);
+      begin
+        fill_queue(base, QUEUE_ENTRIES - 1);
+        $display("output released at beat %0d", accepted - base);
+        sink_mode = SINK_RANDOM;
+      end
+    join
+    drain_output(word_count);
+    check_case_status();
+  endtask
+
+  // Groups behind a held output until TREADY first falls. The queue's limit
+  // holds back only a group's first beat, so the fall must come there, and
+  // not inside the five-window group that takes the last free entry.
+  task automatic test_queue_limit();
+    int stop_beat;
+    load_case("top_queue");
+    begin_case();
+    sink_mode = SINK_HOLD;
+    stop_beat = -1;
+    fork
+      play(0, beat_count);
+      begin
+        while (stop_beat < 0 && accepted < beat_count) begin
+          @(negedge clk_core);
+          if (s_axis_pix_tvalid === 1'b1 && s_axis_pix_tready !== 1'b1 && tready_risen) stop_beat = next_beat;
+        end
+        if (stop_beat < 0) begin
+          fail("TREADY never fell with every group of the case behind the held output");
+        end else begin
+          $display("TREADY fell before beat %0d, beat %0d of group %0d", stop_beat,
+                   stop_beat - group_start[group_of_beat[stop_beat]], group_of_beat[stop_beat]);
+          if (!starts_group[stop_beat]) begin
+            fail($sformatf("TREADY fell before beat %0d of group %0d (%0d windows), which is no group's first beat, with %0d groups complete",
+                           stop_beat - group_start[group_of_beat[stop_beat]], group_of_beat[stop_beat],
+                           group_windows[group_of_beat[stop_beat]], group_of_beat[stop_beat]));
+          end
+        end
+        repeat (200) @(negedge clk_core);
+        $display("output released");
+        sink_mode = SINK_RANDOM;
+      end
+    join
+    drain_output(word_count);
+    check_case_status();
   endtask
 
 endmodule
