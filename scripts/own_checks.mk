@@ -77,8 +77,9 @@ OWN_TIMING := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-ti
 .PHONY: $(OWN_TIMING)
 
 # Every session runs, and the target fails after the last if any failed.
-# Estimated parasitics leave the clock nets out, so drivers without
-# parasitics fail a session only when neither level's is estimated.
+# Extraction leaves a net with no load without parasitics, and estimates
+# the clock nets too, so a session fails when more drivers lack parasitics
+# than drive no load, and neither level's parasitics are estimated.
 own-timing:
 	@failed=0; for target in $(OWN_TIMING); do $(MAKE) --no-print-directory $$target || failed=1; done; \
 	grep -h '^flat timing: \(PASS\|FAIL\)' $(foreach t,$(OWN_TIMING),$(OWN)/timing/$(t:own-timing-%=%).log); \
@@ -92,12 +93,13 @@ $(OWN_TIMING): own-timing-%: own-spef
 	  FLAT_TILE_SPEF=$(call own_spef,pdaf_tile,$(word 2,$(subst -, ,$*))) \
 	  $(call layout_script,scripts/flat_timing.tcl,$(OWN)/timing/$*.log) | grep '^flat timing'
 	@unannotated=$$($(call unannotated,$(OWN)/timing/$*.log)); \
-	if [ -z "$$unannotated" ]; then \
-	  echo "flat timing: FAIL, $(OWN)/timing/$*.log has no count of drivers without parasitics"; exit 1; \
-	elif [ "$$unannotated" -gt 0 ] && [ -z "$(call own_estimated,pdaf_tile)$(call own_estimated,pdaf_top)" ]; then \
-	  echo "flat timing: FAIL, $$unannotated drivers without parasitics"; exit 1; \
+	unloaded=$$(sed -n 's/^flat timing: \([0-9]*\) drivers of nets with no load$$/\1/p' $(OWN)/timing/$*.log); \
+	if [ -z "$$unannotated" ] || [ -z "$$unloaded" ]; then \
+	  echo "flat timing: FAIL, $(OWN)/timing/$*.log lacks the counts of drivers without parasitics or load"; exit 1; \
+	elif [ "$$unannotated" -gt "$$unloaded" ] && [ -z "$(call own_estimated,pdaf_tile)$(call own_estimated,pdaf_top)" ]; then \
+	  echo "flat timing: FAIL, $$unannotated drivers without parasitics, more than the $$unloaded with no load"; exit 1; \
 	else \
-	  echo "flat timing: note, $$unannotated drivers without parasitics$(if $(call own_estimated,pdaf_tile)$(call own_estimated,pdaf_top), (estimates leave out clock nets))"; \
+	  echo "flat timing: note, $$unannotated drivers without parasitics, $$unloaded with no load$(if $(call own_estimated,pdaf_tile)$(call own_estimated,pdaf_top), (estimates leave out clock nets))"; \
 	fi
 
 # ---------------------------------------------------------------------------
