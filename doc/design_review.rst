@@ -143,6 +143,29 @@ Findings
      - Row 0 takes row 7's result register when the window index repeats.
      - ``top:test=malformed`` (one-window groups behind a held output)
 
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The queue rule reserved an entry at a group's end and held back only a
+       group's first beat. A ``TUSER`` beat can end a group at any beat, and
+       ``TREADY`` is a flip-flop that cannot see ``TUSER`` in advance, so an
+       81st group could enter the 80-entry queue.
+     - medium
+     - A group reserves its entry at its first window, and while 80 are
+       reserved no beat is accepted. The 80th group can then stop in
+       mid-group, which happens only with the output stalled.
+     - ``top:test=queue_limit``, ``top:test=queue``
+
 Lesser findings
 ---------------
 

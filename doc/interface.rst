@@ -52,9 +52,11 @@ in the specification.
 
 ``TREADY`` is 1 whenever the block is out of reset, except before a beat that
 would complete a window while the estimate banks hold 512 unread words, and
-before a group's first beat while 80 groups wait for the back pass. It then
-stays 0 until the back pass releases the oldest group, and rises without any
-change of ``TVALID``. ``TREADY`` never depends on ``TVALID`` in the same
+before every beat while 80 groups wait for the back pass. A group waits from
+the beat that completes its first window, so the 80th can be held in
+mid-group, right after that beat. ``TREADY`` then stays 0 until the back pass
+releases the oldest group or starts the next, and rises without any change
+of ``TVALID``. ``TREADY`` never depends on ``TVALID`` in the same
 cycle. While ``m_axis_est_tready`` stays 1, ``TREADY`` stays 1 at every beat,
 whatever the group lengths, so a source that sends a beat every cycle gets
 1000 beats per 1000 cycles.

@@ -475,12 +475,15 @@ never held back. While ``m_axis_est_tready`` stays high the input never
 stalls, whatever the group lengths, because the back pass reads one window in
 eight cycles and the stream delivers at most one window in eight beats.
 
-The back pass takes groups from a queue of 80 entries. The input stage
-reserves an entry when a group with at least one window ends, and a group's
-first beat is accepted only while fewer than 80 entries are reserved. With the
-output ready at most 53 groups wait, which happens after a 256-window group
-followed by 40-beat groups, so this rule too holds the input back only when
-the output stalls.
+The back pass takes groups from a queue of 80 entries. A group reserves an
+entry when the beat that completes its first window is accepted, and frees it
+when the back pass starts the group. While 80 entries are reserved, no beat is
+accepted. The entry is reserved at the first window rather than at the
+group's end because a ``TUSER`` beat can end a group at any beat, and
+``TREADY``, a flip-flop, cannot wait to see ``TUSER``. With the output ready
+at most 53 groups wait, which happens after a 256-window group followed by
+40-beat groups, so this rule too holds the input back only when the output
+stalls.
 
 A bank is single-port. When the forward pass writes and the back pass reads
 the same bank of a row in one cycle, the read goes first and the write waits

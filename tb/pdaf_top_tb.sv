@@ -1536,10 +1536,15 @@ module pdaf_top_tb;
         end else begin
           $display("TREADY fell before beat %0d, beat %0d of group %0d", stop_beat,
                    stop_beat - group_start[group_of_beat[stop_beat]], group_of_beat[stop_beat]);
-          if (!starts_group[stop_beat]) begin
-            fail($sformatf("TREADY fell before beat %0d of group %0d (%0d windows), which is no group's first beat, with %0d groups complete",
-                           stop_beat - group_start[group_of_beat[stop_beat]], group_of_beat[stop_beat],
-                           group_windows[group_of_beat[stop_beat]], group_of_beat[stop_beat]));
+          // The 80th waiting group stops right behind its first window; one
+          // or two groups may have left the queue for the stalled back pass
+          if (stop_beat - group_start[group_of_beat[stop_beat]] != 8 * first_window + 16) begin
+            fail($sformatf("TREADY fell before beat %0d of group %0d, not right after its first window",
+                           stop_beat - group_start[group_of_beat[stop_beat]], group_of_beat[stop_beat]));
+          end
+          if (group_of_beat[stop_beat] < 80 || group_of_beat[stop_beat] > 82) begin
+            fail($sformatf("TREADY fell in group %0d, with 80 groups waiting it must fall in group 80 to 82",
+                           group_of_beat[stop_beat]));
           end
         end
         repeat (200) @(negedge clk_core);
