@@ -109,6 +109,11 @@ foreach delay {max min} check {setup hold} {
     exit 1
   }
   puts [format "flat timing: worst %s path %.2f ps, %s to %s" $check {*}[describe $worst]]
+  set failing [find_timing_paths -path_delay $delay -slack_max -0.01 -group_path_count 100000 -endpoint_path_count 1]
+  puts "flat timing: [llength $failing] endpoints fail $check"
+  foreach end [lrange $failing 0 9] {
+    puts [format "flat timing:   %.2f ps, %s to %s" {*}[describe $end]]
+  }
 }
 
 # Paths between the levels, by direction and by tile
