@@ -23,7 +23,8 @@ Target                   Checks                                          Script
 ``own-cases``            each script on its bad input, which must fail
 =======================  ==============================================  ==========================================
 
-Run them from the repository's root, for example ``make own-checks -k``.
+Run them from the repository's root, for example ``make own-checks -k``;
+``-k`` lets every check run when one fails.
 None of them names a stage of the flow as a prerequisite, so none reruns the
 layout. ``make own-inputs`` lists the files a run reads with the first 12
 characters of their SHA-256 and their time, which is how the results below
@@ -146,7 +147,7 @@ Case                       Input                                   Failure shown
 =========================  ======================================  ==========================================
 own_stage_parasitics       a database that does not exist          the tool's error on the missing file
 own_flat_timing            ``flat_hold_uncertainty.sdc``: the      ``flat timing: FAIL, shift SS``, hold
-                           top's SDC with 400 ps of hold           -381.80 ps
+                           top's SDC with 400 ps of hold           -377.17 ps on the build below
                            uncertainty, mode shift at SS, which
                            passes with the committed SDC
 own_scan_chains            ``scan_sync_end.v``: a two-flop chain   the chain's part in pdaf_tile ends on
@@ -160,80 +161,107 @@ own_reset_xcheck           ``reset_unreset_valid.sv``: a tile      ``reset xchec
 Results
 -------
 
-Run of commit 4c1c150 on the build that ``make own-inputs`` listed as:
+Run of commit b7367bc (``make own-checks -k``) on the build that
+``make own-inputs`` listed as below: the routed tile through its hand-off
+views, the detailed-routed top with parasitics that
+``stage_parasitics.tcl`` extracted from its database. Sign-off had
+extracted neither level yet.
 
-=========================================================  ============  ================
-Input                                                      SHA-256       Time (UTC)
-=========================================================  ============  ================
-``build/pdaf_tile/views/pdaf_tile.v`` (tile, final)        3b39ce10f3ec  2026-12-23 06:20
-``build/pdaf_tile/views/pdaf_tile_SS.spef``                5a7a489262b4  2026-12-23 06:19
-``build/pdaf_tile/views/pdaf_tile_FF.spef``                208912f1cbbd  2026-12-23 06:19
-``build/pdaf_top/4_1_route_global.v`` (top, global route)  f3e543f971c8  2026-12-23 06:22
-top SPEF, estimated from the global routes                 3f12fe690687  2026-12-23 06:22
-``build/pdaf_tile/logs/2_1_place_global.log``              6e7d12a7b272  2026-12-23 06:05
-``build/pdaf_top/logs/2_1_place_global.log``               49f6211181cb  2026-12-23 06:20
-``build/pdaf_tile/4_2_route_detail.def``                   857cac384121  2026-12-23 06:19
-=========================================================  ============  ================
-
-The top was not routed yet, so its figures are those of its global route
-with estimated parasitics; sign-off had extracted neither level.
+========================================================  ============  ================
+Input                                                     SHA-256       Time (UTC)
+========================================================  ============  ================
+``build/pdaf_tile/views/pdaf_tile.v`` (from 5_final)      3b39ce10f3ec  2026-12-23 06:34
+``build/pdaf_tile/views/pdaf_tile_SS.spef``               5a7a489262b4  2026-12-23 06:19
+``build/pdaf_tile/views/pdaf_tile_FF.spef``               208912f1cbbd  2026-12-23 06:19
+``build/pdaf_top/4_2_route_detail.v``                     eea3dcb42399  2026-12-23 06:36
+top SPEF, extracted from ``4_2_route_detail.odb``         55cbfd6c8ea7  2026-12-23 06:37
+``build/pdaf_tile/logs/2_1_place_global.log``             6e7d12a7b272  2026-12-23 06:05
+``build/pdaf_top/logs/2_1_place_global.log``              5c9031b5dd2c  2026-12-23 06:35
+``build/pdaf_tile/4_2_route_detail.def``                  857cac384121  2026-12-23 06:19
+``build/pdaf_top/4_2_route_detail.def``                   0035efaf4d94  2026-12-23 06:36
+========================================================  ============  ================
 
 Flat timing, in ps:
 
-=====  ======  ======  ======  ================  ================  ======
-Mode   Corner  Setup   Hold    Inter-level       Inter-level       Result
-                               setup             hold
-=====  ======  ======  ======  ================  ================  ======
-func   SS      -371.6  +9.6    -371.6            +96.4             FAIL
-func   FF      -74.6   -2.9    -74.6             +42.3             FAIL
-shift  SS      -0.00   +10.2   +4,180            +96.9             PASS
-shift  FF      -0.00   -2.9    +4,528            +42.3             FAIL
-=====  ======  ======  ======  ================  ================  ======
+=====  ======  =======  ======  ===========  ===========  ======
+Mode   Corner  Setup    Hold    Inter-level  Inter-level  Result
+                                setup        hold
+=====  ======  =======  ======  ===========  ===========  ======
+func   SS      -225.62  +14.83  -225.6       +112.6       FAIL
+func   FF      -0.00    +3.44   +60.2        +52.1        PASS
+shift  SS      -0.00    +14.83  +4,330       +112.6       PASS
+shift  FF      -0.00    +3.44   +4,616       +52.1        PASS
+=====  ======  =======  ======  ===========  ===========  ======
 
-- Worst setup in func at both corners crosses the levels: a tile's core
-  chain leaves its tail lockup latch, which opens on the falling edge, and
-  runs to the top's first flop of that chain, ``u_collector.previous[3][7]``
-  and the queue's ``g_entry`` registers, through about twenty repeaters. The
-  path has half a period and the tile's clock arrives about 77 ps after the
-  top's. Case analysis of ``scan_en`` at 0 leaves the SI setup check in
-  place, so mode func times this scan path at 888.89 ps.
-- Worst hold at FF (-2.9 ps) lies inside the top, between two queue
-  registers' QN and SI; at SS the top's hold is +9.6 ps.
-- No inter-level endpoint holds by less than 30 ps in any session; the
-  least is +42.3 ps at FF, ``g_tile[7].u_tile/u_control.u_node.out_data[12]``
-  to the top's ``u_control.u_exit.word[12]``, and top-to-tile paths hold by
-  74 ps or more at FF.
+- All nine failing endpoints of func at SS cross the levels on the scan
+  path: a tile core chain's tail lockup latch, which opens on the falling
+  edge, to the SI pin of the first top flop of the chain that continues it
+  (``u_back_end.u_back.base[0]`` from tile 4, ``u_collector.previous[3][3]``,
+  ``u_back_end.u_output.skid_data[51]``, queue and normalizer registers),
+  from -225.6 ps (tiles 4 and 5) to -40.9 ps. The path has half a period,
+  runs through about thirty repeaters to the back end, and the tile's
+  clock reaches its latch about 59 ps after the top's reaches the flop
+  (390.7 against 332.0 ps). ASAP7's SDFH has a setup check on SI with no
+  condition beside the two conditioned on SE, so case analysis of
+  ``scan_en`` at 0 leaves it, and mode func times this shift path at
+  888.89 ps. In mode shift the same paths have more than 4 ns.
+- No inter-level endpoint holds by less than the tile's 30 ps target in
+  any session. The least is +52.1 ps at FF,
+  ``g_tile[7].u_tile/u_control.u_node.out_data[12]`` to the top's
+  ``u_control.u_exit.word[12]``; top to tile holds by 63.6 ps or more at
+  FF and 131.8 ps or more at SS.
+- The worst hold, +3.44 ps at FF, lies inside the top, from
+  ``u_back_end.u_normalizer.entry_divisor[1]`` to a normalizer stage's SI.
+- The timer found 111 drivers without parasitics, fewer than the 570 that
+  drive a net with no load; those it lists are unused full-adder carries,
+  unused SRAM read bits and a tie cell.
 
 Scan shift, both PASS:
 
-=====  ======================================  =======  ==============  ===========
-Level  Chain                                   Flops    Parity          Bits intact
-=====  ======================================  =======  ==============  ===========
-tile   ``scan_core_in[0..1]`` to ``out[0..1]``  2018     non-inverting   256 each
-tile   ``scan_ring_in`` to ``scan_ring_out``    93       inverting       2,181
-top    core chains 0 to 14                      2261     inverting       256 each
-top    core chain 15                            2254     non-inverting   263
-top    ring chain, through all eight tiles      878      non-inverting   1,639
-=====  ======================================  =======  ==============  ===========
+=====  =======================================  =====  =============  ===========
+Level  Chain                                    Flops  Parity         Bits intact
+=====  =======================================  =====  =============  ===========
+tile   ``scan_core_in[0..1]`` to ``out[0..1]``  2018   non-inverting  256 each
+tile   ``scan_ring_in`` to ``scan_ring_out``    93     inverting      2,181
+top    core chains 0 to 14                      2261   inverting      256 each
+top    core chain 15                            2254   non-inverting  263
+top    ring chain, through all eight tiles      878    non-inverting  1,639
+=====  =======================================  =====  =============  ===========
 
-Each tile core chain has its two lockup latches, and each top core chain
-three (the tile's two and its own tail). The tile's chains end on
-``u_datapath.u_min.index[4]``, ``u_datapath.u_lines.left_line[79]`` and
-``u_control.texture_min[7]``, none a synchronizer's first stage.
+Each tile chain has its two lockup latches, each top core chain three (the
+tile's two and its own tail) and the ring chain seventeen. The tile's chains
+end on ``u_datapath.u_min.index[4]``, ``u_datapath.u_lines.left_line[79]``
+and ``u_control.texture_min[7]``, and no part of a top chain ends on a
+synchronizer's first stage. The top's chains, reordered by clock leaf after
+its tree, still hold the flops that the stitch gave them.
 
 Four-state reset: PASS on the RTL, the synthesized and the layout netlists
 of both levels; every control output is known from its domain's release on.
 In the layout netlists the scan outputs carry the chains' last flops, since
-mode func leaves the tail latches open on every low phase: ``scan_core_out``
-stays unknown to the end at both levels, its chains ending on datapath
-registers that no reset sets (``u_datapath.u_min.index[4]`` and
+the tail latches are open on every low phase in mode func too:
+``scan_core_out`` stays unknown to the end at both levels, its chains ending
+on datapath registers that no reset sets (``u_datapath.u_min.index[4]`` and
 ``u_datapath.u_lines.left_line[79]`` in the tile, top registers at the top),
 and the tile's ``scan_ring_out`` is known 22 core cycles after the ring
 reset's release, from ``u_control.texture_min[7]``.
 
-Layout checks, tile (``4_2_route_detail.def``): PASS; fanout at most 16,
-SLVT 0.1% of cells, utilization 58.0% at the floorplan and 61.8% routed,
-floorplan PASS. Top: FAIL, no routed DEF yet.
+Layout checks on ``4_2_route_detail.def``:
+
+========================  ===============================  ===============================
+Check                     Tile                             Top
+========================  ===============================  ===============================
+fanout                    PASS, at most 16 sinks           not run, as in ``check-top``
+SLVT                      PASS, 0.1% of cells              PASS, 9.8% of cells
+utilization, floorplan    PASS, 58.0% (57 to 59)           PASS, 52.0% (51 to 53)
+utilization, routed       PASS, 61.8% (57 to 70)           PASS, 53.2% (51 to 64)
+floorplan                 PASS                             FAIL, 3 items
+========================  ===============================  ===============================
+
+The top's floorplan check fails on bank 0 along the north edge, the keep-out
+before the pin edges of tiles 1 to 4, and the pixel pins on the notch
+edges. It fails alike on ``2_3_place_detail.def``, so routing did not bring
+it; the check reads ``flow/pdaf_top/setup.tcl`` as it stands in the working
+tree.
 
 Left out
 --------
@@ -244,6 +272,8 @@ Left out
   setup and hold only: no recovery, removal, pulse width, slew,
   capacitance or fanout, and no SI or crosstalk.
 - The top's SRAMs are timed by their typical view at both corners.
+- Drivers without parasitics are judged by their count against the count
+  of drivers with no load, not one by one.
 - The scan shift is zero-delay; shift timing is the flat timing's mode
   shift. It checks shift alone, no capture, and does not check where
   ``scan_en`` reaches in mode func.
