@@ -36,7 +36,9 @@ Inputs
 For each level the rules take the first that exists of:
 
 1. sign-off's export and extraction, ``build/signoff/LEVEL/layout/final.v``
-   with ``parasitics/SS.spef`` and ``FF.spef``;
+   with ``parasitics/SS.spef`` and ``FF.spef``; a run written elsewhere by
+   ``--out`` is named as ``OWN_SIGNOFF_pdaf_tile=FOLDER`` (or
+   ``OWN_SIGNOFF_pdaf_top``) on make's command line;
 2. the level's hand-off views, ``build/LEVEL/views/LEVEL.v`` with
    ``LEVEL_SS.spef`` and ``LEVEL_FF.spef`` (the tile's come from its final
    database);
@@ -215,6 +217,14 @@ shift  FF      -0.00    +3.44   +4,616       +52.1        PASS
 - The timer found 111 drivers without parasitics, fewer than the 570 that
   drive a net with no load; those it lists are unused full-adder carries,
   unused SRAM read bits and a tie cell.
+
+The same sessions with the tile from sign-off's own extraction
+(``make own-timing OWN_SIGNOFF_pdaf_tile=build/signoff_tile_full``, a run on
+the same ``5_final.def``, d93f1b95bc4c; its ``final.v`` 635cdcde3d05 and
+``SS.spef`` bc2bde8d788d) agree within 2 ps: func at SS fails at -224.71 ps on the same nine endpoints,
+func at FF, shift at SS and FF pass, and the least inter-level hold is
++110.1 ps at SS and +50.9 ps at FF. The scan shift and the layout
+netlists' reset pass on that netlist too.
 
 Scan shift, both PASS:
 

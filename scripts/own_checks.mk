@@ -36,13 +36,17 @@ own-inputs:
 # stage_parasitics.tcl extracts once the stage is routed and estimates
 # before
 OWN_CORNERS := SS FF
+# Sign-off's output folder of each level; a run written elsewhere with
+# --out is named on make's command line, as OWN_SIGNOFF_pdaf_tile=FOLDER
+OWN_SIGNOFF_pdaf_tile ?= $(BUILD)/signoff/pdaf_tile
+OWN_SIGNOFF_pdaf_top ?= $(BUILD)/signoff/pdaf_top
 own_last_stage = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.v)))
-own_signoff_ready = $(and $(wildcard $(BUILD)/signoff/$(1)/layout/final.v),$(wildcard $(foreach c,$(OWN_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(c).spef)))
+own_signoff_ready = $(and $(wildcard $(OWN_SIGNOFF_$(1))/layout/final.v),$(wildcard $(foreach c,$(OWN_CORNERS),$(OWN_SIGNOFF_$(1))/parasitics/$(c).spef)))
 own_views_ready = $(and $(wildcard $(BUILD)/$(1)/views/$(1).v),$(wildcard $(foreach c,$(OWN_CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).spef)))
 own_source = $(if $(call own_signoff_ready,$(1)),signoff,$(if $(call own_views_ready,$(1)),views,stage))
 own_stage_spef = $(OWN)/spef/$(notdir $(basename $(call own_last_stage,$(1)))).$(1).spef
-own_netlist = $(if $(filter signoff,$(call own_source,$(1))),$(BUILD)/signoff/$(1)/layout/final.v,$(if $(filter views,$(call own_source,$(1))),$(BUILD)/$(1)/views/$(1).v,$(call own_last_stage,$(1))))
-own_spef = $(if $(filter signoff,$(call own_source,$(1))),$(BUILD)/signoff/$(1)/parasitics/$(2).spef,$(if $(filter views,$(call own_source,$(1))),$(BUILD)/$(1)/views/$(1)_$(2).spef,$(call own_stage_spef,$(1))))
+own_netlist = $(if $(filter signoff,$(call own_source,$(1))),$(OWN_SIGNOFF_$(1))/layout/final.v,$(if $(filter views,$(call own_source,$(1))),$(BUILD)/$(1)/views/$(1).v,$(call own_last_stage,$(1))))
+own_spef = $(if $(filter signoff,$(call own_source,$(1))),$(OWN_SIGNOFF_$(1))/parasitics/$(2).spef,$(if $(filter views,$(call own_source,$(1))),$(BUILD)/$(1)/views/$(1)_$(2).spef,$(call own_stage_spef,$(1))))
 
 OWN_TILE_NETLIST := $(call own_netlist,pdaf_tile)
 OWN_TOP_NETLIST := $(call own_netlist,pdaf_top)
