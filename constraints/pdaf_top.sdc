@@ -8,6 +8,12 @@ if {[info exists ::env(SDC_MODE)]} {
   set sdc_mode flow
 }
 
+# Views of the routed top are written without the port driver
+set sdc_driver 1
+if {[info exists ::env(SDC_NO_DRIVER)] && $::env(SDC_NO_DRIVER)} {
+  set sdc_driver 0
+}
+
 set core_period 888.89
 if {$sdc_mode eq "shift"} {
   set core_period 10000.0
@@ -44,7 +50,9 @@ if {$sdc_mode eq "func"} {
 }
 
 # Loads and drivers
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {$sdc_driver} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 2 [all_outputs]
 set_load 10 [get_ports {m_axis_est_*}]
 

@@ -1,12 +1,16 @@
 # Konstanz-PDAF macro placement
 
 # Place one macro at a core-relative place in microns, fixed
+# The placer moves it by a few nanometres, so that its pins, mirrored or
+# not, stand on the routing tracks, where the router can reach them.
 proc place_fixed {inst x y orientation} {
   global core_margin
   place_macro -macro_name [$inst getName] -location [list [expr {$x + $core_margin}] [expr {$y + $core_margin}]] \
-    -orientation $orientation -exact
+    -orientation $orientation
   $inst setPlacementStatus FIRM
-  puts [format "macros: %s %s at %.2f %.2f" [$inst getName] $orientation [expr {$x + $core_margin}] [expr {$y + $core_margin}]]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "macros: %s %s at %.3f %.3f" [$inst getName] $orientation [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}]]
 }
 
 # Keep cells off the strip in front of a pin edge, a core-relative box.

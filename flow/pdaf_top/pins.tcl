@@ -20,17 +20,25 @@ proc on_track {value layer axis} {
 set pixel_ports [concat {s_axis_pix_tready s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser} \
   [lsort -dictionary [lmap port [get_ports s_axis_pix_tdata*] {get_name $port}]]]
 set half [expr {([llength $pixel_ports] + 1) / 2}]
+
+# Pins are drawn as place_pins draws them, one track wide and as long as
+# the layer's least area needs. The router counts the notch as a wide
+# obstruction, so the pins on its edges stand back by more than the 72 nm
+# spacing to wide metal, or every one of them is a marker.
+set pin_length 0.070
+set pin_width 0.032
+set notch_pin_inset 0.080
 set index 0
 foreach port $pixel_ports {
   set step [expr {$core_margin + ($index % $half + 1) * $pixel_pin_pitch}]
   if {$index < $half} {
     set y [on_track [expr {$die_notch_y + $step}] $pin_layer_horizontal y]
-    place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [expr {$die_notch_x - 0.1}] $y] \
-      -pin_size {0.2 0.064}
+    place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [expr {$die_notch_x - $notch_pin_inset - $pin_length / 2}] $y] \
+      -pin_size [list $pin_length $pin_width]
   } else {
     set x [on_track [expr {$die_notch_x + $step}] $pin_layer_vertical x]
-    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x [expr {$die_notch_y - 0.1}]] \
-      -pin_size {0.064 0.2}
+    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x [expr {$die_notch_y - $notch_pin_inset - $pin_length / 2}]] \
+      -pin_size [list $pin_width $pin_length]
   }
   incr index
 }
@@ -38,9 +46,10 @@ foreach port $pixel_ports {
 # Clocks on the west edge at the spine's height
 set spine_middle [expr {$core_margin + $tile_height + $spine_height / 2}]
 place_pin -pin_name clk_core -layer $pin_layer_horizontal \
-  -location [list 0.1 [on_track $spine_middle $pin_layer_horizontal y]] -pin_size {0.2 0.064}
+  -location [list [expr {$pin_length / 2}] [on_track $spine_middle $pin_layer_horizontal y]] -pin_size [list $pin_length $pin_width]
 place_pin -pin_name clk_ring -layer $pin_layer_horizontal \
-  -location [list 0.1 [on_track [expr {$spine_middle + $clock_pin_spacing}] $pin_layer_horizontal y]] -pin_size {0.2 0.064}
+  -location [list [expr {$pin_length / 2}] [on_track [expr {$spine_middle + $clock_pin_spacing}] $pin_layer_horizontal y]] \
+  -pin_size [list $pin_length $pin_width]
 
 # Estimate stream, ring, scan, test and reset pins on the west edge
 set west_ports [get_ports {m_axis_est_* ring_* scan_* test_mode rst_core_n rst_ring_n}]

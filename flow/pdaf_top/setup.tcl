@@ -103,4 +103,6 @@ proc add_level_hold_margin {} {
 # Routing
 # A quarter of each layer's tracks held back, as the platform does
 set route_adjustment 0.25
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set filler_cells [concat {*}[lmap flavour {L SL R} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour}]]
+# Hold margin of the ECO on extracted parasitics
+set eco_hold_margin 4

@@ -28,3 +28,51 @@ $(TOP_DIR)/4_2_route_detail.odb: $(TOP_DIR)/4_1_route_global.odb FORCE
 	$(call when_changed,$<.hash $(TOP_ROUTE_SCRIPTS) flow/pdaf_top/route_detail.tcl,,\
 	  $(TOP_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/route_detail.tcl,$(TOP)/logs/4_2_route_detail.log),$(TOP)/logs/4_2_route_detail.log)
+
+.PHONY: top-eco top-final top-gds top-views
+
+top-eco: $(TOP_DIR)/4_3_eco.odb
+$(TOP_DIR)/4_3_eco.odb: private THREADS := $(TOP_THREADS)
+$(TOP_DIR)/4_3_eco.odb: $(TOP_DIR)/4_2_route_detail.odb FORCE
+	$(call when_changed,$<.hash $(TOP_ROUTE_SCRIPTS) flow/pdaf_top/eco.tcl,,\
+	  $(TOP_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_top/eco.tcl,$(TOP)/logs/4_3_eco.log),$(TOP)/logs/4_3_eco.log)
+
+top-final: $(TOP_DIR)/5_final.odb
+$(TOP_DIR)/5_final.odb: private THREADS := $(TOP_THREADS)
+$(TOP_DIR)/5_final.odb: $(TOP_DIR)/4_3_eco.odb FORCE
+	$(call when_changed,$<.hash $(TOP_ROUTE_SCRIPTS) flow/pdaf_top/final.tcl,,\
+	  $(TOP_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,flow/pdaf_top/final.tcl,$(TOP)/logs/5_final.log),$(TOP)/logs/5_final.log)
+
+# The GDS streams the final DEF with the kit's cells and the tile's GDS;
+# the SRAMs have no layout and stay empty
+TOP_TILE_GDS := $(BUILD)/pdaf_tile/5_final.gds
+TOP_GDS := $(TOP_DIR)/5_final.gds
+TOP_TECH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TOP_CELL_GDS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+top-gds: $(TOP_GDS)
+$(TOP_GDS): $(TOP_DIR)/5_final.odb $(TOP_TILE_GDS) FORCE
+	$(call when_changed,$<.hash $(TOP_TILE_GDS).hash flow/pdaf_top/stream.py,,\
+	  $(PYTHON_EXE) flow/pdaf_top/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP)/5_final.def pdaf_top $@ 'fake.*' \
+	    $(TOP_TECH_LEFS) $(TOP_MACRO_LEFS) -- $(TOP_CELL_GDS) $(TOP_TILE_GDS) > $(TOP)/logs/5_gds.log 2>&1,$(TOP)/logs/5_gds.log)
+
+# Hand-off views in final/: the abstract, Liberty and SPEF a corner, each
+# corner in a session of its own and from the SDC without the port driver,
+# the netlist, the GDS and the SDC
+TOP_VIEW_CORNERS := SS TT FF
+TOP_FINAL := $(TOP_DIR)/final
+TOP_VIEW_LIBS := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_FINAL)/pdaf_top_$(corner).lib)
+
+top-views: $(TOP_VIEW_LIBS) $(TOP_GDS)
+	@cp $(TOP_GDS) $(TOP_FINAL)/pdaf_top.gds
+	@cp constraints/pdaf_top.sdc $(TOP_FINAL)/pdaf_top.sdc
+	@ls $(TOP_FINAL)
+$(TOP_VIEW_LIBS): private THREADS := $(TOP_THREADS)
+$(TOP_VIEW_LIBS): $(TOP_FINAL)/pdaf_top_%.lib: $(TOP_DIR)/5_final.odb FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/views.tcl constraints/pdaf_top.sdc,$*,\
+	  $(TOP_LAYOUT_ENV) FLOW_CORNER=$* SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  FLOW_LEF=$(if $(filter SS,$*),$(TOP_FINAL)/pdaf_top.lef) \
+	  $(call layout,flow/pdaf_top/views.tcl,$(TOP)/logs/views_$*.log),$(TOP)/logs/views_$*.log)

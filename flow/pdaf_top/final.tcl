@@ -1,0 +1,24 @@
+# Konstanz-PDAF fill and final database
+
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/pdaf_top/setup.tcl
+source flow/pdaf_top/report.tcl
+add_level_hold_margin
+
+# Fill every row; the taps stay
+filler_placement $filler_cells
+global_connect
+check_placement
+puts "final: [llength [get_cells FILLER_*]] filler cells"
+puts "final: wiring faults [check_wiring]"
+
+# Save before extraction, which drops the router's patches
+save_stage $output
+
+# Time on extracted parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_cell_counts
+report_routed_stage $output

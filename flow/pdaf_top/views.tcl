@@ -1,0 +1,23 @@
+# Konstanz-PDAF hand-off views
+
+# Read the constraints as behind the tree, without the port driver, which
+# would else count into every arc of the timing model
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/pdaf_top/setup.tcl
+
+# Extract this corner's parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef [file rootname $output].spef
+puts "views: [file tail [file rootname $output]].spef from [file tail $::env(FLOW_INPUT)]"
+
+# Write the abstract and the netlist once, the timing model at each corner
+if {$::env(FLOW_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
+  write_verilog [file rootname $::env(FLOW_LEF)].v
+  puts "views: [file tail $::env(FLOW_LEF)] and the netlist from [file tail $::env(FLOW_INPUT)]"
+}
+write_timing_model -library_name pdaf_top_$corner -cell_name pdaf_top $output
+puts "views: [file tail $output] from [file tail $::env(FLOW_INPUT)]"
