@@ -198,11 +198,12 @@ own-reset-top-layout:
 # Layout checks on the routed layouts
 # ---------------------------------------------------------------------------
 
-# Each level's detailed route, before fill, which the utilization check
-# would count with the taps, and its floorplan. Utilization is the floorplan's starting figure, so its band
+# Each level's last routed stage before fill (detailed route, or an ECO
+# after it), since the utilization check would count fill with the taps,
+# and its floorplan. Utilization is the floorplan's starting figure, so its band
 # is judged on the floorplan as in the Makefile; on the routed layout only
 # its lower end is held.
-own_routed = $(lastword $(sort $(wildcard $(BUILD)/$(1)/*_route_detail.def)))
+own_routed = $(lastword $(sort $(filter-out %_route_global.def,$(wildcard $(BUILD)/$(1)/4_*.def))))
 OWN_TILE_ROUTED := $(call own_routed,pdaf_tile)
 OWN_TOP_ROUTED := $(call own_routed,pdaf_top)
 

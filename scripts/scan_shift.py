@@ -327,6 +327,19 @@ def check_chain(chain, level, expected, sync_first):
     return parity
 
 
+def check_coverage(module, chains):
+    """Every scan flop of the module on exactly one chain"""
+    on_chains = [e[1] for c in chains.values() for e in c.elements if e[0] == "flop"]
+    scan_flops = {n for n, (cell, _) in module.instances.items() if cell.startswith("SDFH")}
+    twice = len(on_chains) - len(set(on_chains))
+    missing = scan_flops - set(on_chains)
+    if twice or missing:
+        fail(f"{module.name}: {len(missing)} scan flops on no chain, {twice} on two, "
+             f"as {sorted(missing)[:3]}")
+    else:
+        print(f"scan chains: {module.name}, all {len(scan_flops)} scan flops on one chain each")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["tile", "top"], required=True)
@@ -381,6 +394,7 @@ def main():
         print(f"scan chains: pdaf_tile {chain.in_port} to {out_port} on {chain.clock}: "
               f"{chain.flops} flops, {chain.latches} latches, {'inverting' if parity else 'non-inverting'}, "
               f"ends on {chain.segments[0][1]}")
+    check_coverage(tile, tile_chains)
     for port in tile.direction:
         if port.startswith("scan_") and tile.direction[port] == "output":
             for bit in bits_of(tile, port):
@@ -416,6 +430,7 @@ def main():
             print(f"scan chains: pdaf_top {chain.in_port} to {out_port} on {chain.clock}: "
                   f"{chain.flops} flops, {chain.latches} latches, {'inverting' if parity else 'non-inverting'}, "
                   f"through {through}")
+        check_coverage(top, chains)
         # Every tile chain lies on exactly one top chain
         on_chains = [f"{e[1]}/{e[2].out_port}" for c in chains.values() for e in c.elements if e[0] == "block"]
         for inst in tiles:
