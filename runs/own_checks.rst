@@ -163,25 +163,31 @@ own_reset_xcheck           ``reset_unreset_valid.sv``: a tile      ``reset xchec
 Results
 -------
 
-Run of commit b7367bc (``make own-checks -k``) on the build that
-``make own-inputs`` listed as below: the routed tile through its hand-off
-views, the detailed-routed top with parasitics that
-``stage_parasitics.tcl`` extracted from its database. Sign-off had
-extracted neither level yet.
+Run of ``make own-checks -k OWN_SIGNOFF_pdaf_tile=build/signoff_tile_full
+OWN_SIGNOFF_pdaf_top=build/signoff_top_tl`` at commit 41f3ef5 with these
+scripts, the scan coverage check added after (commit d3e7cf6, rerun alone),
+on both levels' final layouts as sign-off exported and extracted them. The
+tile's sign-off run read ``build/pdaf_tile/5_final.def`` d93f1b95bc4c, the
+same from which the tile's views, and so the top, were made; the top's read
+``build/pdaf_top/5_final.def``. ``make own-inputs`` listed:
 
-========================================================  ============  ================
-Input                                                     SHA-256       Time (UTC)
-========================================================  ============  ================
-``build/pdaf_tile/views/pdaf_tile.v`` (from 5_final)      3b39ce10f3ec  2026-12-23 06:34
-``build/pdaf_tile/views/pdaf_tile_SS.spef``               5a7a489262b4  2026-12-23 06:19
-``build/pdaf_tile/views/pdaf_tile_FF.spef``               208912f1cbbd  2026-12-23 06:19
-``build/pdaf_top/4_2_route_detail.v``                     eea3dcb42399  2026-12-23 06:36
-top SPEF, extracted from ``4_2_route_detail.odb``         55cbfd6c8ea7  2026-12-23 06:37
-``build/pdaf_tile/logs/2_1_place_global.log``             6e7d12a7b272  2026-12-23 06:05
-``build/pdaf_top/logs/2_1_place_global.log``              5c9031b5dd2c  2026-12-23 06:35
-``build/pdaf_tile/4_2_route_detail.def``                  857cac384121  2026-12-23 06:19
-``build/pdaf_top/4_2_route_detail.def``                   0035efaf4d94  2026-12-23 06:36
-========================================================  ============  ================
+==========================================================  ============  ================
+Input                                                       SHA-256       Time (UTC)
+==========================================================  ============  ================
+``build/signoff_tile_full/layout/final.v``                  635cdcde3d05  2026-12-23 06:07
+``build/signoff_tile_full/parasitics/SS.spef`` (and FF)     bc2bde8d788d  2026-12-23 06:07
+``build/signoff_top_tl/layout/final.v``                     f94eb9e6b566  2026-12-23 06:46
+``build/signoff_top_tl/parasitics/SS.spef`` (and FF)        3eca5797ab68  2026-12-23 06:47
+``build/pdaf_tile/logs/2_1_place_global.log``               6e7d12a7b272  2026-12-23 06:05
+``build/pdaf_top/logs/2_1_place_global.log``                2d511258d713  2026-12-23 06:44
+``build/pdaf_tile/4_2_route_detail.def``                    857cac384121  2026-12-23 06:19
+``build/pdaf_top/4_3_eco.def``                              4e67c3090f41  2026-12-23 06:45
+==========================================================  ============  ================
+
+Sign-off's extraction gives the same SPEF for SS and FF (ASAP7 has one set
+of rules). Earlier runs on the tile's views and the top's detailed route
+with parasitics of ``stage_parasitics.tcl`` gave figures within 2 ps for the
+tile and the same failing paths.
 
 Flat timing, in ps:
 
@@ -189,42 +195,38 @@ Flat timing, in ps:
 Mode   Corner  Setup    Hold    Inter-level  Inter-level  Result
                                 setup        hold
 =====  ======  =======  ======  ===========  ===========  ======
-func   SS      -225.62  +14.83  -225.6       +112.6       FAIL
-func   FF      -0.00    +3.44   +60.2        +52.1        PASS
-shift  SS      -0.00    +14.83  +4,330       +112.6       PASS
-shift  FF      -0.00    +3.44   +4,616       +52.1        PASS
+func   SS      -335.73  +15.48  -335.7       +124.5       FAIL
+func   FF      -8.70    +5.85   -8.7         +44.2        FAIL
+shift  SS      -0.00    +15.48  +4,220       +124.5       PASS
+shift  FF      -0.00    +5.85   +4,547       +44.2        PASS
 =====  ======  =======  ======  ===========  ===========  ======
 
-- All nine failing endpoints of func at SS cross the levels on the scan
-  path: a tile core chain's tail lockup latch, which opens on the falling
-  edge, to the SI pin of the first top flop of the chain that continues it
-  (``u_back_end.u_back.base[0]`` from tile 4, ``u_collector.previous[3][3]``,
-  ``u_back_end.u_output.skid_data[51]``, queue and normalizer registers),
-  from -225.6 ps (tiles 4 and 5) to -40.9 ps. The path has half a period,
-  runs through about thirty repeaters to the back end, and the tile's
-  clock reaches its latch about 59 ps after the top's reaches the flop
-  (390.7 against 332.0 ps). ASAP7's SDFH has a setup check on SI with no
-  condition beside the two conditioned on SE, so case analysis of
+- Every failing endpoint crosses the levels on the scan path, ten at SS and
+  one at FF: a tile core chain's tail lockup latch, which opens on the
+  falling edge, to the SI pin of the first top flop of the chain that
+  continues it. The worst are tile 4's chain 0 to
+  ``u_collector.previous[7][9]`` (-335.7 ps at SS, -8.7 ps at FF), tile 4's
+  chain 1 to ``u_back_end.u_back.previous_count[7]`` (-309.6 ps) and tile 5's
+  chain 1 to ``u_back_end.u_output.window[1]`` (-284.5 ps); the least,
+  tile 0's chain 1 to ``g_tile[6].u_feeder.row_right[3]``, is -9.1 ps. The
+  path has half a period, runs through about twenty repeaters, and the
+  tile's clock reaches its latch 57 ps after the top's reaches the flop
+  (409.4 against 352.5 ps at SS). ASAP7's SDFH has a setup check on SI with
+  no condition beside the two conditioned on SE, so case analysis of
   ``scan_en`` at 0 leaves it, and mode func times this shift path at
   888.89 ps. In mode shift the same paths have more than 4 ns.
 - No inter-level endpoint holds by less than the tile's 30 ps target in
-  any session. The least is +52.1 ps at FF,
-  ``g_tile[7].u_tile/u_control.u_node.out_data[12]`` to the top's
-  ``u_control.u_exit.word[12]``; top to tile holds by 63.6 ps or more at
-  FF and 131.8 ps or more at SS.
-- The worst hold, +3.44 ps at FF, lies inside the top, from
-  ``u_back_end.u_normalizer.entry_divisor[1]`` to a normalizer stage's SI.
-- The timer found 111 drivers without parasitics, fewer than the 570 that
+  any session. At FF the least is +44.2 ps from tile 2's
+  ``u_datapath.est_data[17]`` to the top's ``u_collector.capture[2][17]``,
+  and top-to-tile paths hold by 67.1 ps or more; at SS, +124.5 ps and
+  139.1 ps.
+- The worst hold, +5.85 ps at FF, lies inside tile 1, from
+  ``u_datapath.u_lines.left_tap[18]`` to a unit's SI, against the 4 to 6 ps
+  by which flat timing reads a block's inner hold worse than the block
+  alone.
+- The timer found 119 drivers without parasitics, fewer than the 572 that
   drive a net with no load; those it lists are unused full-adder carries,
   unused SRAM read bits and a tie cell.
-
-The same sessions with the tile from sign-off's own extraction
-(``make own-timing OWN_SIGNOFF_pdaf_tile=build/signoff_tile_full``, a run on
-the same ``5_final.def``, d93f1b95bc4c; its ``final.v`` 635cdcde3d05 and
-``SS.spef`` bc2bde8d788d) agree within 2 ps: func at SS fails at -224.71 ps on the same nine endpoints,
-func at FF, shift at SS and FF pass, and the least inter-level hold is
-+110.1 ps at SS and +50.9 ps at FF. The scan shift and the layout
-netlists' reset pass on that netlist too.
 
 Scan shift, both PASS:
 
@@ -238,12 +240,14 @@ top    core chain 15                            2254   non-inverting  263
 top    ring chain, through all eight tiles      878    non-inverting  1,639
 =====  =======================================  =====  =============  ===========
 
-Each tile chain has its two lockup latches, each top core chain three (the
-tile's two and its own tail) and the ring chain seventeen. The tile's chains
-end on ``u_datapath.u_min.index[4]``, ``u_datapath.u_lines.left_line[79]``
-and ``u_control.texture_min[7]``, and no part of a top chain ends on a
-synchronizer's first stage. The top's chains, reordered by clock leaf after
-its tree, still hold the flops that the stitch gave them.
+All 4,129 scan flops of the tile and all 4,015 of the top lie on exactly
+one chain. Each tile chain has its two lockup latches, each top core chain
+three (the tile's two and its own tail) and the ring chain seventeen. The
+tile's chains end on ``u_datapath.u_min.index[4]``,
+``u_datapath.u_lines.left_line[79]`` and ``u_control.texture_min[7]``, and
+no part of a top chain ends on a synchronizer's first stage. The top's
+chains, reordered by clock leaf after its tree, still hold the flops that
+the stitch gave them.
 
 Four-state reset: PASS on the RTL, the synthesized and the layout netlists
 of both levels; every control output is known from its domain's release on.
@@ -255,23 +259,31 @@ on datapath registers that no reset sets (``u_datapath.u_min.index[4]`` and
 and the tile's ``scan_ring_out`` is known 22 core cycles after the ring
 reset's release, from ``u_control.texture_min[7]``.
 
-Layout checks on ``4_2_route_detail.def``:
+Layout checks, on the last routed stage before fill:
 
 ========================  ===============================  ===============================
-Check                     Tile                             Top
+Check                     Tile, ``4_2_route_detail.def``   Top, ``4_3_eco.def``
 ========================  ===============================  ===============================
 fanout                    PASS, at most 16 sinks           not run, as in ``check-top``
-SLVT                      PASS, 0.1% of cells              PASS, 9.8% of cells
+SLVT                      PASS, 0.1% of cells              PASS, 9.9% of cells
 utilization, floorplan    PASS, 58.0% (57 to 59)           PASS, 52.0% (51 to 53)
-utilization, routed       PASS, 61.8% (57 to 70)           PASS, 53.2% (51 to 64)
-floorplan                 PASS                             FAIL, 3 items
+utilization, routed       PASS, 61.8% (57 to 70)           PASS, 53.3% (51 to 64)
+floorplan                 PASS                             FAIL, 5 items
 ========================  ===============================  ===============================
 
-The top's floorplan check fails on bank 0 along the north edge, the keep-out
-before the pin edges of tiles 1 to 4, and the pixel pins on the notch
-edges. It fails alike on ``2_3_place_detail.def``, so routing did not bring
-it; the check reads ``flow/pdaf_top/setup.tcl`` as it stands in the working
-tree.
+Three of the top's floorplan items, bank 0 along the north edge, the
+keep-out before the pin edges of tiles 1 to 4, and the pixel pins on the
+notch edges, fail alike on ``2_3_place_detail.def``; the check reads
+``flow/pdaf_top/setup.tcl`` as it stands in the working tree. The other
+two, 17 chains of 134 to 243 top flops with ``g_tile[5].u_tile/
+scan_core_out[1]`` ending at ``m_axis_est_tuser`` after 196 flops, and 3,968
+of 4,015 top scan flops on a chain, are the check's own: it follows a chain
+forward and takes the first output port it meets, and since the top's
+chains were reordered by clock leaf, the flop that drives
+``m_axis_est_tuser`` through an inverter and the output buffer reaches that
+port before its next SI, which repair put behind more buffers. The
+backward trace above finds all 4,015 flops on their chains, and the shift
+passes through them.
 
 Left out
 --------
