@@ -149,7 +149,7 @@ Case                       Input                                   Failure shown
 =========================  ======================================  ==========================================
 own_stage_parasitics       a database that does not exist          the tool's error on the missing file
 own_flat_timing            ``flat_hold_uncertainty.sdc``: the      ``flat timing: FAIL, shift SS``, hold
-                           top's SDC with 400 ps of hold           -377.17 ps on the build below
+                           top's SDC with 400 ps of hold           -376 to -382 ps on the builds here
                            uncertainty, mode shift at SS, which
                            passes with the committed SDC
 own_scan_chains            ``scan_sync_end.v``: a two-flop chain   the chain's part in pdaf_tile ends on
