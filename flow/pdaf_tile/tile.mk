@@ -51,13 +51,15 @@ tile-handoff: $(foreach corner,SS TT FF,$(TILE_BUILD)/views/pdaf_tile_$(corner).
 	@ls $(TILE)/views
 
 # Own checks on the routed tile, before fill, since the utilization check
-# counts fillers with the taps
+# counts fillers with the taps. The 58% target is the starting utilization,
+# held at the floorplan; after the tree and repair the check only bounds it
+# at 70%, the floorplan check's own limit.
 TILE_ROUTED_DEF := $(TILE_BUILD)/4_2_route_detail.def
 tile-checks-routed: $(TILE_BUILD)/4_2_route_detail.odb
-	-@CHECK_DEF=$(TILE_ROUTED_DEF) FANOUT_EXCLUDE="$(TILE_FANOUT_EXCLUDE)" $(DEF_CHECK) scripts/check_fanout.tcl | $(quiet)
-	-@CHECK_DEF=$(TILE_ROUTED_DEF) $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
-	-@CHECK_DEF=$(TILE_ROUTED_DEF) UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
-	-@CHECK_DEF=$(TILE_ROUTED_DEF) CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+	@CHECK_DEF=$(TILE_ROUTED_DEF) FANOUT_EXCLUDE="$(TILE_FANOUT_EXCLUDE)" $(DEF_CHECK) scripts/check_fanout.tcl | $(quiet)
+	@CHECK_DEF=$(TILE_ROUTED_DEF) $(DEF_CHECK) scripts/check_slvt.tcl | $(quiet)
+	@CHECK_DEF=$(TILE_ROUTED_DEF) UTILIZATION_MIN=57 UTILIZATION_MAX=70 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
+	@CHECK_DEF=$(TILE_ROUTED_DEF) CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 
 # Picture of the routed tile for the run records
 tile-picture: $(TILE_GDS)
