@@ -31,8 +31,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo $tile_halo
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: their M4 supply pins meet the M5 straps above them
+# SRAMs: straps of their own on M5 and M6 every 2.16 um, which meet all
+# of their M4 supply rails and the M7 straps above. With the core's M5
+# straps alone, 10.8 um apart, one strap fed a state SRAM, whose 2 mW then
+# dropped 34 mV.
 define_pdn_grid -name srams -macro -cells [list $bank_master $state_master] -voltage_domains CORE -halo $sram_halo
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset $sram_strap_pitch
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_strap_pitch -offset $sram_strap_pitch
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -52,6 +52,7 @@ set clock_pin_spacing 2.16
 set signal_layers M2-M7
 set clock_layers M4-M7
 set mesh_width 2.0
+set sram_strap_pitch 2.16
 
 # Placement
 set place_density 0.65

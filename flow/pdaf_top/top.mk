@@ -76,3 +76,9 @@ $(TOP_VIEW_LIBS): $(TOP_FINAL)/pdaf_top_%.lib: $(TOP_DIR)/5_final.odb FORCE
 	  $(TOP_LAYOUT_ENV) FLOW_CORNER=$* SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  FLOW_LEF=$(if $(filter SS,$*),$(TOP_FINAL)/pdaf_top.lef) \
 	  $(call layout,flow/pdaf_top/views.tcl,$(TOP)/logs/views_$*.log),$(TOP)/logs/views_$*.log)
+
+# Picture of the routed top for the run records, drawn without fill
+.PHONY: top-picture
+top-picture: $(TOP_DIR)/4_3_eco.odb
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_INPUT=$(TOP)/4_3_eco.def FLOW_OUTPUT=runs/top_layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pdaf_top/picture.tcl 2>&1 | grep '^picture:'
