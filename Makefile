@@ -232,8 +232,9 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 .PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan
 
 # The repository's test command: sign-off's function checks on both levels,
-# the model's self-test, the tile through global placement with its stage
-# check, equivalence, the early sign-off of both levels and the floorplan check
+# coverage included since RTL freeze, the model's self-test, the tile through
+# global placement with its stage check, equivalence, the early sign-off of
+# both levels and the floorplan check
 CI_JOBS := 12
 CI_OUT := $(BUILD)/ci
 
@@ -242,8 +243,8 @@ ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early ci-cases
 
 .PHONY: ci ci-signoff ci-model ci-cases
 ci-signoff:
-	signoff run signoff/pdaf_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile
-	signoff run signoff/pdaf_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top
+	signoff run signoff/pdaf_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile
+	signoff run signoff/pdaf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top
 
 ci-model:
 	$(PYTHON) model/check_model.py
