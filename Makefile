@@ -293,6 +293,7 @@ check-cases: $(TILE)/2_1_place_global.odb $(TOP)/2_1_place_global.odb
 	$(call expect_fail,slvt,CHECK_DEF=$(CASES)/flop_drives_17.def $(DEF_CHECK) scripts/check_slvt.tcl,FAIL. SLVT)
 	$(call expect_fail,utilization,CHECK_DEF=$(CASES)/flop_drives_17.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl,FAIL. [0-9.]*%. not within)
 	$(call expect_fail,floorplan,CHECK_DEF=$(CASES)/pin_off_spine_edge.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  every signal pin on the north)
+	$(call expect_fail,floorplan_chain,CHECK_DEF=$(CASES)/scan_chain_cut.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  scan_core_in.1. to scan_core_out.1.)
 	$(call expect_fail,stage,$(TILE_LAYOUT_ENV) FLOW_SDC=$(CASES)/unmatched_constraint.sdc FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,constraint matches nothing)
 	$(call expect_fail,stage_unconstrained,$(TILE_LAYOUT_ENV) FLOW_SDC=$(CASES)/unconstrained_output.sdc FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,est_valid)
 	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$(TOP)/2_1_place_global.odb FLOW_OUTPUT=$(BUILD)/cases/broken.odb \

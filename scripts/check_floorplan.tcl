@@ -41,9 +41,13 @@ proc pin_shapes {bterm} {
 }
 
 # Return the next chain element behind a net, through buffers and
-# inverters that repair added: {SI flop}, {D latch}, {port name} or {}
-proc chain_next {net} {
+# inverters that repair added: {SI flop}, {D latch}, {port name} or {}.
+# A flop of the chain may also drive functional ports, so a port counts
+# only once the whole tree holds no scan pin, and the chain's own scan
+# output comes before any other port.
+proc chain_next {net out_port} {
   set queue [list $net]
+  set ports {}
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
@@ -67,20 +71,26 @@ proc chain_next {net} {
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
-        return [list port [$bterm getName]]
+        lappend ports [$bterm getName]
       }
     }
+  }
+  if {$out_port in $ports} {
+    return [list port $out_port]
+  } elseif {[llength $ports]} {
+    return [list port [lindex $ports 0]]
   }
   return {}
 }
 
-# Follow a chain from a net to the port where it ends: {flops latches port}
-proc trace_chain {net on_chain_name} {
+# Follow a chain from a net to the port where it ends, its scan output
+# OUT_PORT when intact: {flops latches port}
+proc trace_chain {net out_port on_chain_name} {
   upvar $on_chain_name on_chain
   set length 0
   set latches 0
   while {$length < 100000} {
-    lassign [chain_next $net] kind element
+    lassign [chain_next $net $out_port] kind element
     if {$kind eq "SI"} {
       dict incr on_chain [$element getName]
       incr length
@@ -166,7 +176,7 @@ if {$level eq "pdaf_tile"} {
   set on_chain [dict create]
 
   foreach {in_port out_port} {scan_core_in[0] scan_core_out[0] scan_core_in[1] scan_core_out[1] scan_ring_in scan_ring_out} {
-    lassign [trace_chain [[$block findBTerm $in_port] getNet] on_chain] length latches ended
+    lassign [trace_chain [[$block findBTerm $in_port] getNet] $out_port on_chain] length latches ended
     verdict [expr {$ended eq $out_port && $latches == 2 && $length > 0}] \
       "$in_port to $out_port: $length flops, $latches lockup latches, ends at [expr {$ended eq {} ? {nothing} : $ended}]"
   }
@@ -371,7 +381,7 @@ if {$level eq "pdaf_tile"} {
     }
     foreach {pin out_port} $heads {
       set net [[$inst findITerm $pin] getNet]
-      lassign [expr {$net eq "NULL" ? {0 0 {}} : [trace_chain $net on_chain]}] length latches ended
+      lassign [expr {$net eq "NULL" ? {0 0 {}} : [trace_chain $net $out_port on_chain]}] length latches ended
       lappend lengths $length
       if {$ended ne $out_port || $latches != 1 || $length == 0} {
         lappend chain_faults "[lindex $record 0]/$pin: $length flops, $latches latches, ends at $ended"
