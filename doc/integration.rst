@@ -10,24 +10,26 @@ register map and the ring protocol are in the interface description.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout:
+``make tile-handoff`` and ``make top-views`` build the hand-off views of the
+two levels from a clean checkout, each level's layout flow included:
 
-==================  ============================================  =============
-View                File                                          Level
-==================  ============================================  =============
-layout              ``build/<level>/final/<level>.gds``           both
-abstract            ``build/<level>/final/<level>.lef``           both
-timing              ``build/<level>/final/<level>_<corner>.lib``  both, SS, TT
-                                                                  and FF
-netlist             ``build/<level>/final/<level>.v``             both
-parasitics          ``build/<level>/final/<level>_<corner>.spef`` both
-constraints         ``constraints/<level>.sdc``                   both
-==================  ============================================  =============
+=================  ==============================================  ===============================================
+View               Tile                                            Top
+=================  ==============================================  ===============================================
+layout             ``build/pdaf_tile/5_final.gds``                 ``build/pdaf_top/final/pdaf_top.gds``
+abstract           ``build/pdaf_tile/views/pdaf_tile.lef``         ``build/pdaf_top/final/pdaf_top.lef``
+timing, SS TT FF   ``build/pdaf_tile/views/pdaf_tile_<corner>.lib``  ``build/pdaf_top/final/pdaf_top_<corner>.lib``
+parasitics         ``build/pdaf_tile/views/pdaf_tile_<corner>.spef`` ``build/pdaf_top/final/pdaf_top_<corner>.spef``
+netlist            ``build/pdaf_tile/views/pdaf_tile.v``           ``build/pdaf_top/final/pdaf_top.v``
+constraints        ``build/pdaf_tile/views/pdaf_tile.sdc``         ``build/pdaf_top/final/pdaf_top.sdc``
+=================  ==============================================  ===============================================
 
-Each timing view is written in a session of its own with one corner loaded and
-from constraints without ``set_driving_cell``, because a session with several
-corners gives the fast view the slow clock-to-output and hides hold misses at
-the next level up.
+The constraints are also in ``constraints/``. Each timing view is written in
+a session of its own with one corner loaded and from constraints without
+``set_driving_cell``, because a session with several corners gives the fast
+view the slow clock-to-output and hides hold misses at the next level up. The
+top's views take the tiles from their own routed views, so they count only
+the top's paths to and from the tiles' pins.
 
 Clocks and resets
 -----------------
