@@ -249,6 +249,23 @@ ci-signoff:
 ci-model:
 	$(PYTHON) model/check_model.py
 
+# Sign-off of every level from the sources: the tile's flow to GDS and its
+# full run, then the top's flow on the tile's views and GDS and its full
+# run, then the own checks. Every step runs, and the target fails if any
+# of them did.
+SIGNOFF_JOBS := 4
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) tile-handoff || status=1; \
+	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) top-views || status=1; \
+	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
+	exit $$status
+
 ci-cases: check-cases
 
 ci-flow: $(TILE)/2_1_place_global.odb
