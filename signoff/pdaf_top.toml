@@ -62,309 +62,351 @@ reason = "scan flops are swapped in after the floorplan and continue the tiles' 
 
 # Supplies fed at the chip's bumps, as the integration notes assume: VDD and
 # VSS bumps each on a 50 um pitch, staggered, with three feed points on each
-# M9 strap under each 16 um pad (flow/pdaf_top/bumps.py from the final DEF)
+# M9 strap under each 16 um pad (written by flow/pdaf_top/bumps.py from the
+# final DEF)
 [power]
 sources.VDD = [
-  ["M9", 31.860, 19.000],
-  ["M9", 31.860, 25.000],
-  ["M9", 31.860, 31.000],
-  ["M9", 21.060, 19.000],
-  ["M9", 21.060, 25.000],
-  ["M9", 21.060, 31.000],
-  ["M9", 75.060, 19.000],
-  ["M9", 75.060, 25.000],
-  ["M9", 75.060, 31.000],
-  ["M9", 129.060, 19.000],
-  ["M9", 129.060, 25.000],
-  ["M9", 129.060, 31.000],
-  ["M9", 118.260, 19.000],
-  ["M9", 118.260, 25.000],
-  ["M9", 118.260, 31.000],
-  ["M9", 172.260, 19.000],
-  ["M9", 172.260, 25.000],
-  ["M9", 172.260, 31.000],
-  ["M9", 226.260, 19.000],
-  ["M9", 226.260, 25.000],
-  ["M9", 226.260, 31.000],
-  ["M9", 280.260, 19.000],
-  ["M9", 280.260, 25.000],
-  ["M9", 280.260, 31.000],
-  ["M9", 269.460, 19.000],
-  ["M9", 269.460, 25.000],
-  ["M9", 269.460, 31.000],
-  ["M9", 323.460, 19.000],
-  ["M9", 323.460, 25.000],
-  ["M9", 323.460, 31.000],
-  ["M9", 377.460, 19.000],
-  ["M9", 377.460, 25.000],
-  ["M9", 377.460, 31.000],
-  ["M9", 31.860, 69.000],
-  ["M9", 31.860, 75.000],
-  ["M9", 31.860, 81.000],
-  ["M9", 21.060, 69.000],
-  ["M9", 21.060, 75.000],
-  ["M9", 21.060, 81.000],
-  ["M9", 75.060, 69.000],
-  ["M9", 75.060, 75.000],
-  ["M9", 75.060, 81.000],
-  ["M9", 129.060, 69.000],
-  ["M9", 129.060, 75.000],
-  ["M9", 129.060, 81.000],
-  ["M9", 118.260, 69.000],
-  ["M9", 118.260, 75.000],
-  ["M9", 118.260, 81.000],
-  ["M9", 172.260, 69.000],
-  ["M9", 172.260, 75.000],
-  ["M9", 172.260, 81.000],
-  ["M9", 226.260, 69.000],
-  ["M9", 226.260, 75.000],
-  ["M9", 226.260, 81.000],
-  ["M9", 280.260, 69.000],
-  ["M9", 280.260, 75.000],
-  ["M9", 280.260, 81.000],
-  ["M9", 269.460, 69.000],
-  ["M9", 269.460, 75.000],
-  ["M9", 269.460, 81.000],
-  ["M9", 323.460, 69.000],
-  ["M9", 323.460, 75.000],
-  ["M9", 323.460, 81.000],
-  ["M9", 377.460, 69.000],
-  ["M9", 377.460, 75.000],
-  ["M9", 377.460, 81.000],
-  ["M9", 31.860, 119.000],
-  ["M9", 31.860, 125.000],
-  ["M9", 31.860, 131.000],
-  ["M9", 21.060, 119.000],
-  ["M9", 21.060, 125.000],
-  ["M9", 21.060, 131.000],
-  ["M9", 75.060, 119.000],
-  ["M9", 75.060, 125.000],
-  ["M9", 75.060, 131.000],
-  ["M9", 129.060, 119.000],
-  ["M9", 129.060, 125.000],
-  ["M9", 129.060, 131.000],
-  ["M9", 118.260, 119.000],
-  ["M9", 118.260, 125.000],
-  ["M9", 118.260, 131.000],
-  ["M9", 172.260, 119.000],
-  ["M9", 172.260, 125.000],
-  ["M9", 172.260, 131.000],
-  ["M9", 226.260, 119.000],
-  ["M9", 226.260, 125.000],
-  ["M9", 226.260, 131.000],
-  ["M9", 280.260, 119.000],
-  ["M9", 280.260, 125.000],
-  ["M9", 280.260, 131.000],
-  ["M9", 269.460, 119.000],
-  ["M9", 269.460, 125.000],
-  ["M9", 269.460, 131.000],
-  ["M9", 323.460, 119.000],
-  ["M9", 323.460, 125.000],
-  ["M9", 323.460, 131.000],
-  ["M9", 377.460, 119.000],
-  ["M9", 377.460, 125.000],
-  ["M9", 377.460, 131.000],
-  ["M9", 31.860, 169.000],
-  ["M9", 31.860, 175.000],
-  ["M9", 31.860, 181.000],
-  ["M9", 21.060, 169.000],
-  ["M9", 21.060, 175.000],
-  ["M9", 21.060, 181.000],
-  ["M9", 75.060, 169.000],
-  ["M9", 75.060, 175.000],
-  ["M9", 75.060, 181.000],
-  ["M9", 129.060, 169.000],
-  ["M9", 129.060, 175.000],
-  ["M9", 129.060, 181.000],
-  ["M9", 118.260, 169.000],
-  ["M9", 118.260, 175.000],
-  ["M9", 118.260, 181.000],
-  ["M9", 172.260, 169.000],
-  ["M9", 172.260, 175.000],
-  ["M9", 172.260, 181.000],
-  ["M9", 226.260, 169.000],
-  ["M9", 226.260, 175.000],
-  ["M9", 226.260, 181.000],
-  ["M9", 280.260, 169.000],
-  ["M9", 269.460, 169.000],
-  ["M9", 323.460, 169.000],
-  ["M9", 377.460, 169.000],
-  ["M9", 31.860, 219.000],
-  ["M9", 31.860, 225.000],
-  ["M9", 31.860, 231.000],
-  ["M9", 21.060, 219.000],
-  ["M9", 21.060, 225.000],
-  ["M9", 21.060, 231.000],
-  ["M9", 75.060, 219.000],
-  ["M9", 75.060, 225.000],
-  ["M9", 75.060, 231.000],
-  ["M9", 129.060, 219.000],
-  ["M9", 129.060, 225.000],
-  ["M9", 129.060, 231.000],
-  ["M9", 118.260, 219.000],
-  ["M9", 118.260, 225.000],
-  ["M9", 118.260, 231.000],
-  ["M9", 172.260, 219.000],
-  ["M9", 172.260, 225.000],
-  ["M9", 172.260, 231.000],
-  ["M9", 226.260, 219.000],
-  ["M9", 226.260, 225.000],
-  ["M9", 226.260, 231.000],
-  ["M9", 31.860, 269.000],
-  ["M9", 31.860, 275.000],
-  ["M9", 31.860, 281.000],
-  ["M9", 21.060, 269.000],
-  ["M9", 21.060, 275.000],
-  ["M9", 21.060, 281.000],
-  ["M9", 75.060, 269.000],
-  ["M9", 75.060, 275.000],
-  ["M9", 75.060, 281.000],
-  ["M9", 129.060, 269.000],
-  ["M9", 129.060, 275.000],
-  ["M9", 129.060, 281.000],
-  ["M9", 118.260, 269.000],
-  ["M9", 118.260, 275.000],
-  ["M9", 118.260, 281.000],
-  ["M9", 172.260, 269.000],
-  ["M9", 172.260, 275.000],
-  ["M9", 172.260, 281.000],
-  ["M9", 226.260, 269.000],
-  ["M9", 226.260, 275.000],
-  ["M9", 226.260, 281.000],
+  ["M9", 21.060, 11.000],
+  ["M9", 21.060, 17.000],
+  ["M9", 21.060, 23.000],
+  ["M9", 10.260, 11.000],
+  ["M9", 10.260, 17.000],
+  ["M9", 10.260, 23.000],
+  ["M9", 64.260, 11.000],
+  ["M9", 64.260, 17.000],
+  ["M9", 64.260, 23.000],
+  ["M9", 118.260, 11.000],
+  ["M9", 118.260, 17.000],
+  ["M9", 118.260, 23.000],
+  ["M9", 107.460, 11.000],
+  ["M9", 107.460, 17.000],
+  ["M9", 107.460, 23.000],
+  ["M9", 172.260, 11.000],
+  ["M9", 172.260, 17.000],
+  ["M9", 172.260, 23.000],
+  ["M9", 161.460, 11.000],
+  ["M9", 161.460, 17.000],
+  ["M9", 161.460, 23.000],
+  ["M9", 215.460, 11.000],
+  ["M9", 215.460, 17.000],
+  ["M9", 215.460, 23.000],
+  ["M9", 269.460, 11.000],
+  ["M9", 269.460, 17.000],
+  ["M9", 269.460, 23.000],
+  ["M9", 258.660, 11.000],
+  ["M9", 258.660, 17.000],
+  ["M9", 258.660, 23.000],
+  ["M9", 312.660, 11.000],
+  ["M9", 312.660, 17.000],
+  ["M9", 312.660, 23.000],
+  ["M9", 366.660, 11.000],
+  ["M9", 366.660, 17.000],
+  ["M9", 366.660, 23.000],
+  ["M9", 21.060, 61.000],
+  ["M9", 21.060, 67.000],
+  ["M9", 21.060, 73.000],
+  ["M9", 10.260, 61.000],
+  ["M9", 10.260, 67.000],
+  ["M9", 10.260, 73.000],
+  ["M9", 64.260, 61.000],
+  ["M9", 64.260, 67.000],
+  ["M9", 64.260, 73.000],
+  ["M9", 118.260, 61.000],
+  ["M9", 118.260, 67.000],
+  ["M9", 118.260, 73.000],
+  ["M9", 107.460, 61.000],
+  ["M9", 107.460, 67.000],
+  ["M9", 107.460, 73.000],
+  ["M9", 172.260, 61.000],
+  ["M9", 172.260, 67.000],
+  ["M9", 172.260, 73.000],
+  ["M9", 161.460, 61.000],
+  ["M9", 161.460, 67.000],
+  ["M9", 161.460, 73.000],
+  ["M9", 215.460, 61.000],
+  ["M9", 215.460, 67.000],
+  ["M9", 215.460, 73.000],
+  ["M9", 269.460, 61.000],
+  ["M9", 269.460, 67.000],
+  ["M9", 269.460, 73.000],
+  ["M9", 258.660, 61.000],
+  ["M9", 258.660, 67.000],
+  ["M9", 258.660, 73.000],
+  ["M9", 312.660, 61.000],
+  ["M9", 312.660, 67.000],
+  ["M9", 312.660, 73.000],
+  ["M9", 366.660, 61.000],
+  ["M9", 366.660, 67.000],
+  ["M9", 366.660, 73.000],
+  ["M9", 21.060, 111.000],
+  ["M9", 21.060, 117.000],
+  ["M9", 21.060, 123.000],
+  ["M9", 10.260, 111.000],
+  ["M9", 10.260, 117.000],
+  ["M9", 10.260, 123.000],
+  ["M9", 64.260, 111.000],
+  ["M9", 64.260, 117.000],
+  ["M9", 64.260, 123.000],
+  ["M9", 118.260, 111.000],
+  ["M9", 118.260, 117.000],
+  ["M9", 118.260, 123.000],
+  ["M9", 107.460, 111.000],
+  ["M9", 107.460, 117.000],
+  ["M9", 107.460, 123.000],
+  ["M9", 172.260, 111.000],
+  ["M9", 172.260, 117.000],
+  ["M9", 172.260, 123.000],
+  ["M9", 161.460, 111.000],
+  ["M9", 161.460, 117.000],
+  ["M9", 161.460, 123.000],
+  ["M9", 215.460, 111.000],
+  ["M9", 215.460, 117.000],
+  ["M9", 215.460, 123.000],
+  ["M9", 269.460, 111.000],
+  ["M9", 269.460, 117.000],
+  ["M9", 269.460, 123.000],
+  ["M9", 258.660, 111.000],
+  ["M9", 258.660, 117.000],
+  ["M9", 258.660, 123.000],
+  ["M9", 312.660, 111.000],
+  ["M9", 312.660, 117.000],
+  ["M9", 312.660, 123.000],
+  ["M9", 366.660, 111.000],
+  ["M9", 366.660, 117.000],
+  ["M9", 366.660, 123.000],
+  ["M9", 21.060, 161.000],
+  ["M9", 21.060, 167.000],
+  ["M9", 21.060, 173.000],
+  ["M9", 10.260, 161.000],
+  ["M9", 10.260, 167.000],
+  ["M9", 10.260, 173.000],
+  ["M9", 64.260, 161.000],
+  ["M9", 64.260, 167.000],
+  ["M9", 64.260, 173.000],
+  ["M9", 118.260, 161.000],
+  ["M9", 118.260, 167.000],
+  ["M9", 118.260, 173.000],
+  ["M9", 107.460, 161.000],
+  ["M9", 107.460, 167.000],
+  ["M9", 107.460, 173.000],
+  ["M9", 172.260, 161.000],
+  ["M9", 172.260, 167.000],
+  ["M9", 172.260, 173.000],
+  ["M9", 161.460, 161.000],
+  ["M9", 161.460, 167.000],
+  ["M9", 161.460, 173.000],
+  ["M9", 215.460, 161.000],
+  ["M9", 215.460, 167.000],
+  ["M9", 215.460, 173.000],
+  ["M9", 269.460, 161.000],
+  ["M9", 269.460, 167.000],
+  ["M9", 269.460, 173.000],
+  ["M9", 258.660, 161.000],
+  ["M9", 258.660, 167.000],
+  ["M9", 258.660, 173.000],
+  ["M9", 312.660, 161.000],
+  ["M9", 312.660, 167.000],
+  ["M9", 312.660, 173.000],
+  ["M9", 366.660, 161.000],
+  ["M9", 366.660, 167.000],
+  ["M9", 366.660, 173.000],
+  ["M9", 21.060, 211.000],
+  ["M9", 21.060, 217.000],
+  ["M9", 21.060, 223.000],
+  ["M9", 10.260, 211.000],
+  ["M9", 10.260, 217.000],
+  ["M9", 10.260, 223.000],
+  ["M9", 64.260, 211.000],
+  ["M9", 64.260, 217.000],
+  ["M9", 64.260, 223.000],
+  ["M9", 118.260, 211.000],
+  ["M9", 118.260, 217.000],
+  ["M9", 118.260, 223.000],
+  ["M9", 107.460, 211.000],
+  ["M9", 107.460, 217.000],
+  ["M9", 107.460, 223.000],
+  ["M9", 172.260, 211.000],
+  ["M9", 172.260, 217.000],
+  ["M9", 172.260, 223.000],
+  ["M9", 161.460, 211.000],
+  ["M9", 161.460, 217.000],
+  ["M9", 161.460, 223.000],
+  ["M9", 215.460, 211.000],
+  ["M9", 215.460, 217.000],
+  ["M9", 215.460, 223.000],
+  ["M9", 21.060, 261.000],
+  ["M9", 21.060, 267.000],
+  ["M9", 21.060, 273.000],
+  ["M9", 10.260, 261.000],
+  ["M9", 10.260, 267.000],
+  ["M9", 10.260, 273.000],
+  ["M9", 64.260, 261.000],
+  ["M9", 64.260, 267.000],
+  ["M9", 64.260, 273.000],
+  ["M9", 118.260, 261.000],
+  ["M9", 118.260, 267.000],
+  ["M9", 118.260, 273.000],
+  ["M9", 107.460, 261.000],
+  ["M9", 107.460, 267.000],
+  ["M9", 107.460, 273.000],
+  ["M9", 172.260, 261.000],
+  ["M9", 172.260, 267.000],
+  ["M9", 172.260, 273.000],
+  ["M9", 161.460, 261.000],
+  ["M9", 161.460, 267.000],
+  ["M9", 161.460, 273.000],
+  ["M9", 215.460, 261.000],
+  ["M9", 215.460, 267.000],
+  ["M9", 215.460, 273.000],
 ]
 sources.VSS = [
-  ["M9", 48.060, 44.000],
-  ["M9", 48.060, 50.000],
-  ["M9", 48.060, 56.000],
-  ["M9", 102.060, 44.000],
-  ["M9", 102.060, 50.000],
-  ["M9", 102.060, 56.000],
-  ["M9", 156.060, 44.000],
-  ["M9", 156.060, 50.000],
-  ["M9", 156.060, 56.000],
-  ["M9", 145.260, 44.000],
-  ["M9", 145.260, 50.000],
-  ["M9", 145.260, 56.000],
-  ["M9", 199.260, 44.000],
-  ["M9", 199.260, 50.000],
-  ["M9", 199.260, 56.000],
-  ["M9", 253.260, 44.000],
-  ["M9", 253.260, 50.000],
-  ["M9", 253.260, 56.000],
-  ["M9", 242.460, 44.000],
-  ["M9", 242.460, 50.000],
-  ["M9", 242.460, 56.000],
-  ["M9", 307.260, 44.000],
-  ["M9", 307.260, 50.000],
-  ["M9", 307.260, 56.000],
-  ["M9", 296.460, 44.000],
-  ["M9", 296.460, 50.000],
-  ["M9", 296.460, 56.000],
-  ["M9", 350.460, 44.000],
-  ["M9", 350.460, 50.000],
-  ["M9", 350.460, 56.000],
-  ["M9", 48.060, 94.000],
-  ["M9", 48.060, 100.000],
-  ["M9", 48.060, 106.000],
-  ["M9", 102.060, 94.000],
-  ["M9", 102.060, 100.000],
-  ["M9", 102.060, 106.000],
-  ["M9", 156.060, 94.000],
-  ["M9", 156.060, 100.000],
-  ["M9", 156.060, 106.000],
-  ["M9", 145.260, 94.000],
-  ["M9", 145.260, 100.000],
-  ["M9", 145.260, 106.000],
-  ["M9", 199.260, 94.000],
-  ["M9", 199.260, 100.000],
-  ["M9", 199.260, 106.000],
-  ["M9", 253.260, 94.000],
-  ["M9", 253.260, 100.000],
-  ["M9", 253.260, 106.000],
-  ["M9", 242.460, 94.000],
-  ["M9", 242.460, 100.000],
-  ["M9", 242.460, 106.000],
-  ["M9", 307.260, 94.000],
-  ["M9", 307.260, 100.000],
-  ["M9", 307.260, 106.000],
-  ["M9", 296.460, 94.000],
-  ["M9", 296.460, 100.000],
-  ["M9", 296.460, 106.000],
-  ["M9", 350.460, 94.000],
-  ["M9", 350.460, 100.000],
-  ["M9", 350.460, 106.000],
-  ["M9", 48.060, 144.000],
-  ["M9", 48.060, 150.000],
-  ["M9", 48.060, 156.000],
-  ["M9", 102.060, 144.000],
-  ["M9", 102.060, 150.000],
-  ["M9", 102.060, 156.000],
-  ["M9", 156.060, 144.000],
-  ["M9", 156.060, 150.000],
-  ["M9", 156.060, 156.000],
-  ["M9", 145.260, 144.000],
-  ["M9", 145.260, 150.000],
-  ["M9", 145.260, 156.000],
-  ["M9", 199.260, 144.000],
-  ["M9", 199.260, 150.000],
-  ["M9", 199.260, 156.000],
-  ["M9", 253.260, 144.000],
-  ["M9", 253.260, 150.000],
-  ["M9", 253.260, 156.000],
-  ["M9", 242.460, 144.000],
-  ["M9", 242.460, 150.000],
-  ["M9", 242.460, 156.000],
-  ["M9", 307.260, 144.000],
-  ["M9", 307.260, 150.000],
-  ["M9", 307.260, 156.000],
-  ["M9", 296.460, 144.000],
-  ["M9", 296.460, 150.000],
-  ["M9", 296.460, 156.000],
-  ["M9", 350.460, 144.000],
-  ["M9", 350.460, 150.000],
-  ["M9", 350.460, 156.000],
-  ["M9", 48.060, 194.000],
-  ["M9", 48.060, 200.000],
-  ["M9", 48.060, 206.000],
-  ["M9", 102.060, 194.000],
-  ["M9", 102.060, 200.000],
-  ["M9", 102.060, 206.000],
-  ["M9", 156.060, 194.000],
-  ["M9", 156.060, 200.000],
-  ["M9", 156.060, 206.000],
-  ["M9", 145.260, 194.000],
-  ["M9", 145.260, 200.000],
-  ["M9", 145.260, 206.000],
-  ["M9", 199.260, 194.000],
-  ["M9", 199.260, 200.000],
-  ["M9", 199.260, 206.000],
-  ["M9", 253.260, 194.000],
-  ["M9", 253.260, 200.000],
-  ["M9", 253.260, 206.000],
-  ["M9", 242.460, 194.000],
-  ["M9", 242.460, 200.000],
-  ["M9", 242.460, 206.000],
-  ["M9", 48.060, 244.000],
-  ["M9", 48.060, 250.000],
-  ["M9", 48.060, 256.000],
-  ["M9", 102.060, 244.000],
-  ["M9", 102.060, 250.000],
-  ["M9", 102.060, 256.000],
-  ["M9", 156.060, 244.000],
-  ["M9", 156.060, 250.000],
-  ["M9", 156.060, 256.000],
-  ["M9", 145.260, 244.000],
-  ["M9", 145.260, 250.000],
-  ["M9", 145.260, 256.000],
-  ["M9", 199.260, 244.000],
-  ["M9", 199.260, 250.000],
-  ["M9", 199.260, 256.000],
-  ["M9", 253.260, 244.000],
-  ["M9", 253.260, 250.000],
-  ["M9", 253.260, 256.000],
-  ["M9", 242.460, 244.000],
-  ["M9", 242.460, 250.000],
-  ["M9", 242.460, 256.000],
+  ["M9", 37.260, 36.000],
+  ["M9", 37.260, 42.000],
+  ["M9", 37.260, 48.000],
+  ["M9", 91.260, 36.000],
+  ["M9", 91.260, 42.000],
+  ["M9", 91.260, 48.000],
+  ["M9", 145.260, 36.000],
+  ["M9", 145.260, 42.000],
+  ["M9", 145.260, 48.000],
+  ["M9", 134.460, 36.000],
+  ["M9", 134.460, 42.000],
+  ["M9", 134.460, 48.000],
+  ["M9", 188.460, 36.000],
+  ["M9", 188.460, 42.000],
+  ["M9", 188.460, 48.000],
+  ["M9", 242.460, 36.000],
+  ["M9", 242.460, 42.000],
+  ["M9", 242.460, 48.000],
+  ["M9", 296.460, 36.000],
+  ["M9", 296.460, 42.000],
+  ["M9", 296.460, 48.000],
+  ["M9", 285.660, 36.000],
+  ["M9", 285.660, 42.000],
+  ["M9", 285.660, 48.000],
+  ["M9", 339.660, 36.000],
+  ["M9", 339.660, 42.000],
+  ["M9", 339.660, 48.000],
+  ["M9", 393.660, 36.000],
+  ["M9", 393.660, 42.000],
+  ["M9", 393.660, 48.000],
+  ["M9", 382.860, 36.000],
+  ["M9", 382.860, 42.000],
+  ["M9", 382.860, 48.000],
+  ["M9", 37.260, 86.000],
+  ["M9", 37.260, 92.000],
+  ["M9", 37.260, 98.000],
+  ["M9", 91.260, 86.000],
+  ["M9", 91.260, 92.000],
+  ["M9", 91.260, 98.000],
+  ["M9", 145.260, 86.000],
+  ["M9", 145.260, 92.000],
+  ["M9", 145.260, 98.000],
+  ["M9", 134.460, 86.000],
+  ["M9", 134.460, 92.000],
+  ["M9", 134.460, 98.000],
+  ["M9", 188.460, 86.000],
+  ["M9", 188.460, 92.000],
+  ["M9", 188.460, 98.000],
+  ["M9", 242.460, 86.000],
+  ["M9", 242.460, 92.000],
+  ["M9", 242.460, 98.000],
+  ["M9", 296.460, 86.000],
+  ["M9", 296.460, 92.000],
+  ["M9", 296.460, 98.000],
+  ["M9", 285.660, 86.000],
+  ["M9", 285.660, 92.000],
+  ["M9", 285.660, 98.000],
+  ["M9", 339.660, 86.000],
+  ["M9", 339.660, 92.000],
+  ["M9", 339.660, 98.000],
+  ["M9", 393.660, 86.000],
+  ["M9", 393.660, 92.000],
+  ["M9", 393.660, 98.000],
+  ["M9", 382.860, 86.000],
+  ["M9", 382.860, 92.000],
+  ["M9", 382.860, 98.000],
+  ["M9", 37.260, 136.000],
+  ["M9", 37.260, 142.000],
+  ["M9", 37.260, 148.000],
+  ["M9", 91.260, 136.000],
+  ["M9", 91.260, 142.000],
+  ["M9", 91.260, 148.000],
+  ["M9", 145.260, 136.000],
+  ["M9", 145.260, 142.000],
+  ["M9", 145.260, 148.000],
+  ["M9", 134.460, 136.000],
+  ["M9", 134.460, 142.000],
+  ["M9", 134.460, 148.000],
+  ["M9", 188.460, 136.000],
+  ["M9", 188.460, 142.000],
+  ["M9", 188.460, 148.000],
+  ["M9", 242.460, 136.000],
+  ["M9", 242.460, 142.000],
+  ["M9", 242.460, 148.000],
+  ["M9", 296.460, 136.000],
+  ["M9", 296.460, 142.000],
+  ["M9", 296.460, 148.000],
+  ["M9", 285.660, 136.000],
+  ["M9", 285.660, 142.000],
+  ["M9", 285.660, 148.000],
+  ["M9", 339.660, 136.000],
+  ["M9", 339.660, 142.000],
+  ["M9", 339.660, 148.000],
+  ["M9", 393.660, 136.000],
+  ["M9", 393.660, 142.000],
+  ["M9", 393.660, 148.000],
+  ["M9", 382.860, 136.000],
+  ["M9", 382.860, 142.000],
+  ["M9", 382.860, 148.000],
+  ["M9", 37.260, 186.000],
+  ["M9", 37.260, 192.000],
+  ["M9", 37.260, 198.000],
+  ["M9", 91.260, 186.000],
+  ["M9", 91.260, 192.000],
+  ["M9", 91.260, 198.000],
+  ["M9", 145.260, 186.000],
+  ["M9", 145.260, 192.000],
+  ["M9", 145.260, 198.000],
+  ["M9", 134.460, 186.000],
+  ["M9", 134.460, 192.000],
+  ["M9", 134.460, 198.000],
+  ["M9", 188.460, 186.000],
+  ["M9", 188.460, 192.000],
+  ["M9", 188.460, 198.000],
+  ["M9", 242.460, 186.000],
+  ["M9", 242.460, 192.000],
+  ["M9", 242.460, 198.000],
+  ["M9", 37.260, 236.000],
+  ["M9", 37.260, 242.000],
+  ["M9", 37.260, 248.000],
+  ["M9", 91.260, 236.000],
+  ["M9", 91.260, 242.000],
+  ["M9", 91.260, 248.000],
+  ["M9", 145.260, 236.000],
+  ["M9", 145.260, 242.000],
+  ["M9", 145.260, 248.000],
+  ["M9", 134.460, 236.000],
+  ["M9", 134.460, 242.000],
+  ["M9", 134.460, 248.000],
+  ["M9", 188.460, 236.000],
+  ["M9", 188.460, 242.000],
+  ["M9", 188.460, 248.000],
+  ["M9", 242.460, 236.000],
+  ["M9", 242.460, 242.000],
+  ["M9", 242.460, 248.000],
+  ["M9", 37.260, 286.000],
+  ["M9", 37.260, 292.000],
+  ["M9", 91.260, 286.000],
+  ["M9", 91.260, 292.000],
+  ["M9", 145.260, 286.000],
+  ["M9", 145.260, 292.000],
+  ["M9", 134.460, 286.000],
+  ["M9", 134.460, 292.000],
+  ["M9", 188.460, 286.000],
+  ["M9", 188.460, 292.000],
+  ["M9", 242.460, 286.000],
+  ["M9", 242.460, 292.000],
 ]
 
 # Correlator tile, hardened from its own configuration and signed off in
@@ -393,6 +435,12 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# The estimate word's bits 31 and 47 are zero by its format
+[[allow]]
+what = "constant_output"
+names = ["m_axis_est_tdata[31]", "m_axis_est_tdata[47]"]
+reason = "bits 31 and 47 of the estimate word are zero, as the specification's output word gives them"
 
 # Lockup latches at the chains' tails, added by the stitch
 [[allow]]

@@ -5,7 +5,9 @@ Run as: python bumps.py FINAL.def
 Prints the [power] sources for signoff/pdaf_top.toml. VDD and VSS bumps
 each stand on a 50 um pitch, the VSS grid half a pitch off in both axes,
 with 16 um pads. Every M9 strap of a pad's net that runs under the pad is
-fed at three points along the pad.
+fed at three points along the pad. The array stands where no point of the
+die lies more than 58 um from a pad of either net; with VDD at 25 um from
+the corner, the north edge lay 75 um from the nearest VSS pad.
 """
 
 import re
@@ -14,7 +16,7 @@ import sys
 BUMP_PITCH = 50.0
 PAD = 16.0
 FEEDS_ALONG = (-6.0, 0.0, 6.0)
-OFFSETS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+OFFSETS = {"VDD": (15.0, 17.0), "VSS": (40.0, 42.0)}
 
 text = open(sys.argv[1]).read()
 dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
+source tools/top_layout_steps.tcl
 add_level_hold_margin
 
 # Time on extracted parasitics
@@ -14,8 +15,8 @@ puts [format "eco: before, setup worst slack %.2f ps, hold worst slack %.2f ps" 
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair, route the touched nets and extract again, round by round
-repair_routed_timing -hold_margin $eco_hold_margin
-puts "eco: wiring faults [check_wiring]"
+repair_on_extraction $eco_hold_margin
+puts "eco: wiring faults [wiring_faults]"
 
 # Save before the last extraction, which drops the router's patches
 save_stage $output

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
+source tools/top_layout_steps.tcl
 add_level_hold_margin
 
 # Fill every row; the taps stay
@@ -11,7 +12,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 puts "final: [llength [get_cells FILLER_*]] filler cells"
-puts "final: wiring faults [check_wiring]"
+puts "final: wiring faults [wiring_faults]"
 
 # Save before extraction, which drops the router's patches
 save_stage $output

@@ -13,12 +13,20 @@ proc place_fixed {inst x y orientation} {
   puts [format "macros: %s %s at %.3f %.3f" [$inst getName] $orientation [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}]]
 }
 
-# Keep cells off the strip in front of a pin edge, a core-relative box.
-# The blockage is soft, so that the taps of the rows below it stay legal.
-proc keep_out {x1 y1 x2 y2} {
-  global core_margin
-  create_blockage -soft -region [list [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}] \
-    [expr {$x2 + $core_margin}] [expr {$y2 + $core_margin}]]
+# Keep cells off the strip of a given depth in front of a macro's pin
+# edge, as the macro was placed. The blockage is soft, so that the taps of
+# the rows below it stay legal.
+proc keep_out {inst edge depth} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] x1 y1 x2 y2
+  switch -- $edge {
+    north { set region [list $x1 $y2 $x2 [expr {$y2 + $depth}]] }
+    south { set region [list $x1 [expr {$y1 - $depth}] $x2 $y1] }
+    west { set region [list [expr {$x1 - $depth}] $y1 $x1 $y2] }
+    east { set region [list $x2 $y1 [expr {$x2 + $depth}] $y2] }
+  }
+  create_blockage -soft -region $region
 }
 
 # Tiles by the index in their path. Tiles 0 to 3 stand west to east in the
@@ -28,7 +36,6 @@ proc keep_out {x1 y1 x2 y2} {
 # the middle columns below the inner corner and the one between the eastern
 # columns under the notch; the west strip takes the clock entry.
 set tile_row_x [expr {$core_width - $tile_row_width}]
-set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine_height}]
 foreach inst $tiles {
   if {![regexp $tile_index_pattern [string map {\\ {}} [$inst getName]] -> index]} {
@@ -38,10 +45,10 @@ foreach inst $tiles {
   set x [expr {$tile_row_x + $column * ($tile_width + $tile_channel)}]
   if {$index < 4} {
     place_fixed $inst $x 0 R0
-    keep_out $x $spine_bottom [expr {$x + $tile_width}] [expr {$spine_bottom + $tile_pin_keepout}]
+    keep_out $inst north $tile_pin_keepout
   } else {
     place_fixed $inst $x $spine_top MX
-    keep_out $x [expr {$spine_top - $tile_pin_keepout}] [expr {$x + $tile_width}] $spine_top
+    keep_out $inst south $tile_pin_keepout
   }
 }
 
@@ -60,10 +67,10 @@ foreach inst $banks {
   set y [expr {$bank == 0 ? $bank0_y : $bank1_y}]
   if {$row % 2} {
     place_fixed $inst $x $y MY
-    keep_out [expr {$x + $bank_width}] $y [expr {$x + $bank_width + $sram_pin_keepout}] [expr {$y + $bank_height}]
+    keep_out $inst east $sram_pin_keepout
   } else {
     place_fixed $inst $x $y R0
-    keep_out [expr {$x - $sram_pin_keepout}] $y $x [expr {$y + $bank_height}]
+    keep_out $inst west $sram_pin_keepout
   }
 }
 
@@ -75,10 +82,5 @@ set state_x [expr {$bank_row_end + $sram_pin_channel}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $states] orientation {R0 MY} {
   set x [expr {$orientation eq "R0" ? $state_x : $state_x + $state_width}]
   place_fixed $inst $x $bank1_y $orientation
-  if {$orientation eq "R0"} {
-    keep_out [expr {$x - $sram_pin_keepout}] $bank1_y $x [expr {$bank1_y + [[$inst getMaster] getHeight] / double($dbu)}]
-  } else {
-    keep_out [expr {$x + $state_width}] $bank1_y [expr {$x + $state_width + $sram_pin_keepout}] \
-      [expr {$bank1_y + [[$inst getMaster] getHeight] / double($dbu)}]
-  }
+  keep_out $inst [expr {$orientation eq "R0" ? "west" : "east"}] $sram_pin_keepout
 }

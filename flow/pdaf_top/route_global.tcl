@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
+source tools/top_layout_steps.tcl
 add_level_hold_margin
 
 # Route on the signal layers
@@ -18,7 +19,7 @@ global_route -congestion_report_file $congestion
 # Routed round the tiles, the branches to the inner corner come out about
 # 40 ps later than placement foretold, late for the pixel inputs' hold.
 estimate_parasitics -global_routing
-repair_clock_tree -max_skew $clock_max_skew
+even_clock_trees $clock_max_skew
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics

@@ -11,7 +11,7 @@ $(TOP_STAGES): private THREADS := $(TOP_THREADS)
 # Makefile's own top section, so targets name the folder by BUILD and
 # recipes may use the Makefile's variables.
 TOP_ROUTED_ENV = $(TOP_LAYOUT_ENV) FLOW_CORNER="SS FF"
-TOP_ROUTE_SCRIPTS := $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/report.tcl constraints/pdaf_top.sdc
+TOP_ROUTE_SCRIPTS := $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/report.tcl tools/top_layout_steps.tcl constraints/pdaf_top.sdc
 
 .PHONY: top-route-global top-route
 
