@@ -339,6 +339,7 @@ module pdaf_top_tb;
   bit   held = 1'b0;
   logic [65:0] held_word;
   bit   core_in_reset = 1'b1;
+  bit   power_up_done = 1'b0;
   int   core_reset_edge = 0;
   int   core_release_edge = 0;
   bit   tready_risen = 1'b1;
@@ -408,7 +409,9 @@ module pdaf_top_tb;
     m_axis_est_tready = ready;
 
     // Check each word as it is taken
-    if (m_axis_est_tvalid === 1'b1 && !(core_in_reset && core_edge - core_reset_edge >= TVALID_GRACE_EDGES)) begin
+    // Judge no word before the power-up reset has acted, since the output
+    // flip-flops start from any state until the synchronized reset arrives
+    if (power_up_done && m_axis_est_tvalid === 1'b1 && !(core_in_reset && core_edge - core_reset_edge >= TVALID_GRACE_EDGES)) begin
       if (ready) begin
         if (next_word >= words_limit) begin
           fail($sformatf("output word %016h beyond the %0d expected", m_axis_est_tdata, words_limit));
@@ -933,6 +936,7 @@ module pdaf_top_tb;
     rst_ring_n = 1'b0;
     ring_defaults();
     repeat (CORE_RESET_CYCLES + 4) @(negedge clk_core);
+    power_up_done = 1'b1;
     repeat (RING_RESET_CYCLES + 1) @(negedge clk_ring);
     core_reset_edge = core_edge - 100;
     ring_reset_edge = ring_edge - 100;
