@@ -19,6 +19,12 @@ tile-route          tile   GDS, views          0.00      0         +5.15      0 
 tile-signoff-1      tile   sign-off: FAIL      0.00      0         +4.1       0         0      2768        27c7e5d
 tile-signoff-2      tile   sign-off: PASS      0.00      0         +4.1       0         0      2768        8c8f658
 tile-signoff-3      tile   sign-off: PASS      0.00      0         +4.1       0         0      2768        5e5fd0e
+top-clock-2         top    clock tree          +103.7    0         +6.86      n/a       n/a    n/a         257a0d2
+top-route-1         top    route: stopped      n/a       n/a       n/a        0         n/a    n/a         dd33249
+top-route-2         top    GDS, views          +54.4     0         +5.50      0         0      3700        257a0d2
+top-signoff-1       top    sign-off: FAIL      -332      -1668     +7.2       0         n/a    3733        41f3ef5
+top-signoff-2       top    sign-off: FAIL      met       0         met        0         n/a    n/a         954fe42
+top-signoff-3       top    sign-off: FAIL      +64.7     0         +5.4       0         0      3700        257a0d2
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -30,3 +36,7 @@ Records
 - ``tile_route.rst``: the tile from its clock tree to GDS, its own checks
   and the routed views for the top
 - ``tile_signoff.rst``: the routed tile's full sign-off runs
+- ``top_clock.rst``: the top's clock tree, and where the first cut's 4,036
+  hold buffers came from
+- ``top_route.rst``: the top from its clock tree to GDS
+- ``top_signoff.rst``: the routed top's sign-off runs
