@@ -25,7 +25,7 @@ top-route-2         top    GDS, views          +54.4     0         +5.50      0 
 top-signoff-1       top    sign-off: FAIL      -332      -1668     +7.2       0         n/a    3733        41f3ef5
 top-signoff-2       top    sign-off: FAIL      met       0         met        0         n/a    n/a         954fe42
 top-signoff-3       top    sign-off: FAIL      +64.7     0         +5.4       0         0      3700        257a0d2
-top-signoff-4       top    sign-off: PASS      +64.7     0         +5.4       0         0      3700        f39e24a
+top-signoff-4       top    sign-off: PASS      +64.7     0         +5.4       0         0      3700        90bf093
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
