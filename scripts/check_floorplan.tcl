@@ -286,7 +286,10 @@ if {$level eq "pdaf_tile"} {
     }
   }
   verdict [expr {[llength $bank0] == 8 && [llength $bank1] == 8}] "eight SRAMs in each bank by path"
-  verdict [expr {[llength $bank0] && abs([tcl::mathfunc::max {*}[lmap sram $bank0 {lindex $sram 6}]] - $top_edge) < 0.01}] "bank 0 along the north edge"
+  # Macros snap to the routing tracks, so bank 0 may stand up to one track
+  # pitch (48 nm) off the core's edge
+  set track_pitch 0.048
+  verdict [expr {[llength $bank0] && abs([tcl::mathfunc::max {*}[lmap sram $bank0 {lindex $sram 6}]] - $top_edge) <= $track_pitch}] "bank 0 along the north edge"
   verdict [expr {[llength $bank1] && [tcl::mathfunc::max {*}[lmap sram $bank1 {lindex $sram 6}]] < [tcl::mathfunc::min {*}[lmap sram $bank0 {lindex $sram 4}]]}] "bank 1 below bank 0"
   set macro_boxes [lmap record [concat $tiles $banks $states] {lrange $record 2 5}]
   foreach sram [concat $bank0 $bank1] {
@@ -349,10 +352,13 @@ if {$level eq "pdaf_tile"} {
   set tile_height [expr {[lindex [lindex $tiles 0] 5] - [lindex [lindex $tiles 0] 3]}]
   set spine_low [expr {$margin + $tile_height}]
   set spine_high [expr {$spine_low + $spine_height}]
+  # Pixel pins stand 80 nm back from the notch, so that the router keeps
+  # its spacing to the notch's blockage; allow 0.1 um
+  set notch_setback 0.1
   foreach pin $signal_pins {
     lassign $pin name layer x1 y1 x2 y2
     if {[string match s_axis_pix_* $name]} {
-      set ok [expr {(abs($x2 - $notch_x) < 0.001 && $y1 >= $notch_y) || (abs($y2 - $notch_y) < 0.001 && $x1 >= $notch_x)}]
+      set ok [expr {(abs($x2 - $notch_x) <= $notch_setback && $y1 >= $notch_y) || (abs($y2 - $notch_y) <= $notch_setback && $x1 >= $notch_x)}]
     } elseif {$name in {clk_core clk_ring}} {
       set ok [expr {abs($x1 - $die_x1) < 0.001 && $y1 >= $spine_low && $y2 <= $spine_high}]
     } else {
