@@ -285,6 +285,33 @@ port before its next SI, which repair put behind more buffers. The
 backward trace above finds all 4,015 flops on their chains, and the shift
 passes through them.
 
+Final run on both signed-off layouts
+------------------------------------
+
+``make -k own-checks`` with ``OWN_SIGNOFF_pdaf_tile=build/signoff/tile_full``
+and ``OWN_SIGNOFF_pdaf_top=build/signoff_top_full`` at commit 111a040 read the
+netlists and extractions of the tile's and the top's passing sign-off runs,
+and ended with ``own checks: every check passed``::
+
+  flat timing: PASS, func SS, setup -0.00 ps, hold 15.48 ps, inter-level hold 108.8 ps
+  flat timing: PASS, func FF, setup -0.00 ps, hold 5.29 ps, inter-level hold 48.4 ps
+  flat timing: PASS, shift SS, setup -0.00 ps, hold 15.48 ps, inter-level hold 108.8 ps
+  flat timing: PASS, shift FF, setup -0.00 ps, hold 5.29 ps, inter-level hold 48.4 ps
+  scan shift: PASS, 3 chains of pdaf_tile
+  scan shift: PASS, 17 chains of pdaf_top
+  reset xcheck: PASS, 5 control outputs of pdaf_top known after reset
+  check fanout: PASS, no flip-flop drives more than 16 sinks
+  check floorplan: PASS
+
+The functional-mode failures of the earlier runs, on the tiles' scan
+outputs into the top's scan inputs, are gone: the top's constraints now
+make paths to scan inputs false for setup in mode ``func``, where
+``scan_en`` is held at 0, and the equivalence checks prove with ``scan_en``
+at 0 that no flop takes its scan input. The setup figure of ``-0.00 ps`` is
+the lockup latches' borrowing, which the timer reports as zero slack. The
+top's floorplan items pass since the check allows bank 0 one track pitch
+off the core edge and the pixel pins 0.1 um back from the notch.
+
 Left out
 --------
 
