@@ -10,41 +10,51 @@ and two state SRAMs, and streams a 64-bit estimate per window: depth in shifts
 with six fraction bits, confidence and flags. Configuration arrives on a ring
 clocked at 100 MHz.
 
-![Placed top level: eight tiles in two rows around the spine, the banks in the west arm, the PHY notch in the northeast](runs/top_placed.png)
+![Routed top level: eight tiles in two rows around the spine, the banks in the west arm, the PHY notch in the northeast](runs/top_layout.png)
 
-The design is **not signed off**. Both levels are synthesized, placed and
-clock-tree synthesized at full size; routing, GDS and the full sign-off runs
-are in progress, and every open item is listed below and in `signoff/pending`.
+Both levels pass the sign-off command in full: `SIGNOFF PASS pdaf_tile`
+(28 checks) and `SIGNOFF PASS pdaf_top` (29 checks, the tile's run
+included), and the project's own checks (flat timing across both levels,
+scan shift through every chain, four-state reset, fanout, SLVT share,
+utilization, floorplan) pass on the same layouts. The RTL is frozen at
+386ac53.
 
 ## Targets and results
 
-Figures are from commit 5ab9f7e (layout) and fd2cd0e (benches), from the runs
-named in the last column; the runs are recorded in `runs/`.
+The tile's figures come from its sign-off run on the layout of commit
+5e5fd0e, the top's from its run on the layout of commit 257a0d2 judged at
+90bf093, and the own checks from their run at 111a040; `runs/` records each
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode and corner | met | tile 0.00 ps, top +42.3 ps at SS after placement; top -9.6 ps after its first clock tree | `runs/m1_placement.rst` |
-| Hold, every mode, SS and FF | met | +6.05 ps tile, +6.1 ps top after the clock tree, estimated parasitics | `runs/m1_placement.rst` |
+| Setup, every mode and corner | met | tile +63.6 ps flop to flop, 0 ps at the scan lockup latches, which borrow; top +64.7 ps (func SS), +391 ps (shift SS); flat across both levels met | `runs/tile_signoff.rst`, `runs/top_signoff.rst`, `runs/own_checks.rst` |
+| Hold, every mode, SS and FF | met | tile +4.1 ps, top +5.4 ps (FF); between the levels flat +48.4 ps (FF) | same |
 | Tile latency, window's last pair to estimate | exactly 20 cycles | 20 on every window | tile bench, `test=latency` |
 | Throughput | 1000 beats per 1000 cycles | 1000 | top bench, `test=workload` |
-| Tile datapath fanout after placement | at most 16 sinks | 16 | `make check-tile` |
-| SLVT share | at most 32% | tile 0.1%, top 4.9% | `make check-tile`, `make check-top` |
-| Static IR drop | 3% a rail (0.5% tile, 2.5% top) | not measured yet | |
-| Starting utilization | 58% tile, 52% top over the L | 58.0%, 52.0% at the floorplan | `make checks` |
-| Tile cells | 28,000 planned | 14,570 logic cells | `runs/m1_shift_count.rst` |
-| Top's own cells | 18,000 planned | 14,250 logic cells | `runs/m1_shift_count.rst` |
-| Sign-off | SIGNOFF PASS at both levels | not run in full yet | |
+| Tile datapath fanout after placement | at most 16 sinks | 16 | `make check-tile`, routed tile |
+| SLVT share | at most 32% | tile 0.1%, top 10.0% | own layout checks |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.26%, top 2.22% (VSS), 1.82% (VDD) | sign-off `ir` |
+| Starting utilization | 58% tile, 52% top over the L | 58.0%, 52.0% | `make checks` |
+| Sign-off | SIGNOFF PASS at both levels | PASS, PASS | `runs/signoff.csv` |
+| Tile cells | 28,000 planned | 14,570 logic cells at 40 shifts, the largest allowed | `runs/m1_shift_count.rst` |
+| Top's own cells | 18,000 planned | 14,319 logic cells; 130,879 over both levels | sign-off `size`, `levels` |
+
+The design is smaller than the plan's 242,000 cells because a difference
+unit came out at less than half the planned size; the shift count was set to
+its upper limit of 40, and no logic was added to reach a size.
 
 ## Open
 
-- Routing, fill, GDS, hand-off views and the full sign-off run of both
-  levels.
-- The top's clock tree: about 4,000 hold buffers and -9.6 ps of setup in the
-  first cut.
-- IR drop, DRC, LVS, flat timing across both levels, the scan shift
-  simulation and the four-state reset check.
-- Coverage is not yet measured; mutants pass at both levels with listed
-  survivors.
+- Timing and power on SRAM paths rest on the SRAMs' typical-only views, so
+  those figures are estimates, as the sign-off derates them.
+- The bump positions are an assumption of the integration notes (50 um
+  pitch, staggered); the top's drop of 2.22% depends on them.
+- One mutant survives at the top, the group index's bit 11, which needs 2,048
+  groups in a frame; three survive in the tile, each shown unreachable by a
+  legal input (`runs/rtl_freeze.rst` and the testbench commits give why).
+- The `record` check reads `runs/signoff.csv`; a layout change that moves
+  the main figures needs a run with `--record`.
 
 ## Using the repository
 
@@ -58,13 +68,17 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks on both levels, the
-model's self-test, the tile through global placement with its stage check,
+It runs sign-off's lock, design, bench, coverage and mutant checks on both
+levels, the model's self-test, the tile through global placement with its stage check,
 the equivalence of that netlist with the RTL, the early sign-off of both
 levels, the floorplan check and the own checks on their bad inputs.
 
-Other targets: `make tile-place`, `make top-place`, `make tile-clock`,
-`make top-clock` and `make checks`. `make help` lists them all.
+`make signoff` rebuilds both levels from the sources to GDS, runs the
+sign-off command on each in full and then the own checks
+(`make own-checks`). `make tile-handoff` and `make top-views` write the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), as
+the integration notes list. The flow's stages are also targets of their own
+(`make tile-place`, `make top-route`, and so on).
 
 | Folder | Content |
 |---|---|
@@ -74,7 +88,7 @@ Other targets: `make tile-place`, `make top-place`, `make tile-clock`,
 | `model/` | reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | the layout flow, one folder per level |
-| `scripts/` | own checks: fanout, SLVT share, utilization, floorplan |
+| `scripts/` | own checks: flat timing, scan shift, four-state reset, fanout, SLVT share, utilization, floorplan |
 | `signoff/` | sign-off configuration and the locked limits |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools |
 | `runs/` | run table and records |
