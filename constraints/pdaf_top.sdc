@@ -44,12 +44,17 @@ set test_inputs [get_ports {scan_en test_mode}]
 if {$sdc_mode eq "func"} {
   # Hold scan and clock-gate test enables off in functional mode
   set_case_analysis 0 $test_inputs
-  # With scan_en at 0 every flop takes D, so what reaches a scan input is
-  # never captured in this mode. The equivalence checks hold scan_en at 0
-  # and prove the netlist equal to the RTL, which has no scan path, so no
-  # flop takes its scan input here. Shift mode times these paths at its
-  # own period, and their hold stays checked here.
-  set_false_path -setup -to [get_pins -quiet -hierarchical */SI]
+  # Scan flops come in after the floorplan, so the synthesized netlist
+  # has no scan input yet
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_inputs]} {
+    # With scan_en at 0 every flop takes D, so what reaches a scan input is
+    # never captured in this mode. The equivalence checks hold scan_en at 0
+    # and prove the netlist equal to the RTL, which has no scan path, so no
+    # flop takes its scan input here. Shift mode times these paths at its
+    # own period, and their hold stays checked here.
+    set_false_path -setup -to $scan_inputs
+  }
 } elseif {$sdc_mode eq "shift"} {
   # Hold scan shift and clock-gate bypass on in shift mode
   set_case_analysis 1 $test_inputs
