@@ -123,3 +123,17 @@ FF parasitics: the least hold slack into a tile was +71.1 ps
 
 Not checked here: flat timing with the tiles' netlists, which the own
 checks cover; DRC beyond the flow's deck, which is all the kit has.
+
+Recheck after the constraints' guard
+------------------------------------
+
+The functional mode's false path to scan inputs matched nothing on the
+synthesized netlist, which has no scan flops yet, so CI's early sign-off
+of the top failed (``no valid objects specified for -to``). The path is
+now set only once scan inputs exist. On the same routed layout, at commit
+070c586, ``--only sdc,exceptions,constrained,slack`` passed again::
+
+  PASS  slack        36 of 36 items passed, 309 s
+  PASS  constrained  19 of 19 items passed, 494 s
+  PASS  exceptions   3 of 3 items passed, 494 s
+  PASS  sdc          23 of 23 items passed, 494 s
