@@ -41,3 +41,8 @@ uncertainty_ns = [0.008, 0.027]
 figure = "bench_latency_cycles"
 min = 20
 max = 20
+
+# outline frozen with the RTL: 58% starting utilization of the full-size tile
+[[goal]]
+figure = "die_area_um2"
+max = 4808

@@ -74,3 +74,9 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_input_beats_per_kcycle"
 min = 1000
+
+# outline frozen with the RTL: bounding box of the L at 52% starting
+# utilization, with the PHY's notch (35% of the width, 40% of the height)
+[[goal]]
+figure = "die_area_um2"
+max = 122070
