@@ -258,8 +258,15 @@ ring read during a commit                      served with the ring-domain
 two commits before the first is applied        merged, applied once
 ``TUSER`` and ``TLAST`` on one beat            a one-beat group, dropped as
                                                short, that starts a frame
-core reset during a beat or output word        the transfer is lost, see the
-                                               specification's reset table
+core reset during a beat or output word        a transfer at the first three
+                                               ``clk_core`` edges after
+                                               ``rst_core_n`` falls (four
+                                               when the synchronizer's first
+                                               sample is late) can still
+                                               complete and belongs to the
+                                               interrupted frame, see the
+                                               specification's section on
+                                               resets
 core reset during a commit                     the commit is aborted in every
                                                node
 ring reset during a commit                     the commit is aborted, unless

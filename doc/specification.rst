@@ -636,10 +636,17 @@ both              Everything above. After both, the block behaves as after
                   power-up.
 ================  ============================================================
 
-No port accepts a transfer while the logic behind it is in reset:
-``s_axis_pix_tready`` and ``m_axis_est_tvalid`` are low during a core reset,
-ring words that arrive during a ring reset are dropped, and
-``ring_out_valid`` is low. A node that leaves reset in mid-packet drops data
+No port accepts a transfer while the logic behind it is in reset. The core
+reset reaches the streams through the reset synchronizer, so
+``s_axis_pix_tready`` and ``m_axis_est_tvalid`` can still be 1 at the first
+three rising edges of ``clk_core`` after ``rst_core_n`` falls, and at the
+fourth when the synchronizer's first sample misses the fall. From the next
+edge on, both are 0 until the core leaves reset. A pixel beat transferred at
+one of those edges is discarded with the rest of the interrupted frame. An
+estimate word transferred at one of them is a complete and correct word of
+the interrupted frame, which ends without its ``TLAST``, so the receiver
+must discard it with that frame's earlier words. Ring words that arrive
+during a ring reset are dropped, and ``ring_out_valid`` is low. A node that leaves reset in mid-packet drops data
 words until the next header.
 
 Modes and scan
