@@ -1,4 +1,10 @@
-# Layout steps of laypnr's own for the top's route stages
+# Layout steps of laypnr's own, for the route stages of both levels
+
+# Extract the routed wires for the timer, with the platform's rules
+proc extract_for_timing {rules} {
+  set_extraction_rules_file $rules
+  extract_parasitics -for_timing
+}
 
 # Even out the standing clock trees on the parasitics in place
 proc even_clock_trees {max_skew} {
