@@ -700,15 +700,18 @@ the tiles' M6 pins through M7 straps.
 Sizes
 ~~~~~
 
-The outline follows from the synthesized areas and the starting utilization,
-58% in the tile and 52% at the top, where utilization is cells, taps and
-macros over the core area, and at the top over the L without the notch. The
-floorplan scripts compute the outlines from the netlists, and the figures
-below are those of the first full layout (run record of placement).
+The outline was derived from the synthesized areas and the starting
+utilization, 58% in the tile and 52% at the top, where utilization is cells,
+taps and macros over the core area, and at the top over the L without the
+notch. It was frozen with the RTL, and the floorplan scripts take it as the
+fixed numbers below (in the levels' flow settings). Each floorplan fails when
+the cells with scan flip-flops, the taps and the macros no longer fit the
+frozen core at its starting utilization, stated to a tenth of a percent.
 
 The tile's 14,600 logic cells take 2,595 um2 with scan flip-flops, and its
-taps 22 um2. At 58% that asks for a core of 4,512 um2, laid out as
-66.85 x 67.50 um, with a die of 69.01 x 69.66 um.
+taps 22 um2. At 58% that asks for a core of 4,512 um2, laid out as 1,238
+sites by 250 rows (66.85 x 67.50 um) inside a 1.08 um margin, which fills it
+to 57.99%. The die is 69.012 x 69.66 um (4,807 um2).
 
 The top holds eight tiles (38,460 um2 of die), sixteen bank SRAMs of
 16.72 x 42.0 um and two state SRAMs of 8.36 x 33.6 um (11,800 um2), and about
@@ -716,10 +719,15 @@ The top holds eight tiles (38,460 um2 of die), sixteen bank SRAMs of
 that is an L of about 101,975 um2. The width is not free, because the two
 bank rows of eight SRAMs with their shared pin channels, and the state SRAMs,
 must fit in the west arm's 65% of it, which needs at least 394 um. With that
-width the height follows from the L's area, and the die is 398.68 x 306.18 um
-with the notch from x 259.15 um and y 183.87 um (35.0% and 40.0%). The tile
-row takes four tiles and three plain channels, about 290 um, so it fits the
-south arm. The tile rows stand flush with the east edge, so that the channel
+width the height follows from the L's area. The frozen die is
+398.682 x 306.18 um (a bounding box of 122,068 um2) with the notch from
+x 259.146 um and y 183.87 um (35.0% and 40.0%), both on the site and row
+grid, and a 2.16 um core margin. The taps take another 0.32% of the L, which
+its cells, taps and macros fill to 52.05%. The floorplan also fails when the
+macro rows no longer fit the arms.
+
+The tile row takes four tiles and three plain channels, about 290 um, so it
+fits the south arm. The tile rows stand flush with the east edge, so that the channel
 between the two middle tile columns opens just below the inner corner of the
 L and the eastern channel opens under the notch.
 

@@ -4,23 +4,25 @@ source flow/common/open.tcl
 source flow/common/procs.tcl
 source flow/pdaf_tile/setup.tcl
 
-# Size a near-square core for the cells after the scan swap and the taps.
-# The first pass only measures the taps that such a core takes.
+# Lay out the outline frozen at RTL freeze and place the taps
 set cell_area [cell_area_with_scan]
-set tap_estimate 0.0
-foreach pass {measure final} {
-  set core_area [expr {($cell_area + $tap_estimate) / $utilization}]
-  set rows [expr {2 * int(ceil(sqrt($core_area) / $row_height / 2))}]
-  set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-  initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
-  tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
-  set tap_estimate [tap_area]
-  if {$pass eq "measure"} {
-    remove_taps
-  }
+set core_right [expr {$core_margin + $core_sites * $site_width}]
+set core_top [expr {$core_margin + $core_rows * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Fail when the cells with scan and the taps no longer fit the outline at
+# the starting utilization, stated to a tenth of a percent
+set taps [tap_area]
+set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
+set filled [expr {100.0 * ($cell_area + $taps) / $core_area}]
+puts [format "floorplan: cells %.1f um2 with scan, taps %.1f um2, core %.2f x %.2f um, %d rows, %.2f%% filled" \
+  $cell_area $taps [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}] $core_rows $filled]
+if {$filled > 100.0 * $utilization + 0.05} {
+  error [format "floorplan: FAIL, cells and taps fill %.2f%% of the frozen core, over %.1f%%" $filled [expr {100.0 * $utilization}]]
 }
-puts [format "floorplan: cells %.1f um2 with scan, taps %.1f um2, core %.2f x %.2f um, %d rows" \
-  $cell_area $tap_estimate [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows]
 
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,6 +6,9 @@ set row_height 0.27
 set site_width 0.054
 set utilization 0.58
 set core_margin 1.08
+# Outline frozen at RTL freeze: a core of 1,238 sites by 250 rows
+set core_sites 1238
+set core_rows 250
 set tap_cell TAPCELL_ASAP7_75t_L
 # Taps every 25 um keep every cell within the kit's 30 um of a tap
 set tap_distance 25

@@ -34,38 +34,28 @@ set bank_height [expr {double([$bank_master_ref getHeight]) / $dbu}]
 set state_master_ref [$db findMaster $state_master]
 set state_width [expr {double([$state_master_ref getWidth]) / $dbu}]
 
-# Size the L. Utilization counts cells, taps and macros over the core
-# without the notch; taps take about 0.4% of the core.
-set notch_share [expr {$notch_width_share * $notch_height_share}]
-set filled [expr {[cell_area_with_scan] + [macro_area]}]
-set l_area [expr {$filled / ($utilization - 0.004)}]
-set side [expr {sqrt($l_area / (1.0 - $notch_share))}]
-
-# The south arm holds the tile rows and the spine below the notch; the
-# west arm holds both bank rows, their channels and the state SRAMs
+# The tile rows and the spine must fit the south arm, both bank rows with
+# their channels and the state SRAMs the west arm
 set tile_row_width [expr {4 * $tile_width + 3 * $tile_channel}]
 set bank_row_width [expr {8 * $bank_width + 5 * $sram_pin_channel}]
 set min_width [expr {max($tile_row_width, ($bank_row_width + 2 * $sram_pin_channel + 2 * $state_width) / (1.0 - $notch_width_share))}]
 set min_height [expr {max((2 * $tile_height + $spine_height + $input_stage_height) / (1.0 - $notch_height_share), \
                          (2 * $bank_height + $bank_band + $sram_halo) / $notch_height_share)}]
-set core_width [expr {max($side, $min_width)}]
-set core_height [expr {max($l_area / (1.0 - $notch_share) / $core_width, $min_height)}]
 
-# Put the die on the site and row grid, the notch's corner on it too; the
-# shares hold for the die's outline, and the core is inset by the margin
-set die_width [round_up [expr {$core_width + 2 * $core_margin}] $site_width]
-set die_height [round_up [expr {$core_height + 2 * $core_margin}] [expr {2 * $row_height}]]
-set die_notch_x [round_up [expr {(1.0 - $notch_width_share) * $die_width}] $site_width]
-set die_notch_y [round_up [expr {(1.0 - $notch_height_share) * $die_height}] $row_height]
+# Lay out the L frozen at RTL freeze, inset by the margin
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
+if {$core_width < $min_width || $core_height < $min_height} {
+  error [format "top floorplan: FAIL, the frozen core of %.2f x %.2f um is under the %.2f x %.2f um that the macro rows need" \
+    $core_width $core_height $min_width $min_height]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width 0 $die_width $die_notch_y $die_notch_x $die_notch_y $die_notch_x $die_height 0 $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] $core_margin [expr {$die_width - $core_margin}] [expr {$die_notch_y - $core_margin}] \
     [expr {$die_notch_x - $core_margin}] [expr {$die_notch_y - $core_margin}] [expr {$die_notch_x - $core_margin}] [expr {$die_height - $core_margin}] $core_margin [expr {$die_height - $core_margin}]]
 set core_l_area [expr {$core_width * $core_height - ($die_width - $die_notch_x) * ($die_height - $die_notch_y)}]
-puts [format "top floorplan: die %.2f x %.2f um, notch from x %.2f y %.2f, L core %.0f um2 for %.0f um2 of cells and macros" \
-  $die_width $die_height $die_notch_x $die_notch_y $core_l_area $filled]
+puts [format "top floorplan: die %.2f x %.2f um, notch from x %.2f y %.2f, L core %.0f um2" \
+  $die_width $die_height $die_notch_x $die_notch_y $core_l_area]
 
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -87,8 +77,13 @@ source flow/pdaf_top/regions.tcl
 # Cut rows around the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
-puts [format "top floorplan: utilization over the L %.1f%%" \
-  [expr {100.0 * ([cell_area_with_scan] + [macro_area]) / $core_l_area}]]
+# Fail when cells, taps and macros no longer fit the L at the starting
+# utilization, stated to a tenth of a percent
+set filled [expr {100.0 * ([cell_area_with_scan] + [macro_area]) / $core_l_area}]
+puts [format "top floorplan: utilization over the L %.3f%%" $filled]
+if {$filled > 100.0 * $utilization + 0.05} {
+  error [format "top floorplan: FAIL, cells, taps and macros fill %.2f%% of the frozen L, over %.1f%%" $filled [expr {100.0 * $utilization}]]
+}
 
 source flow/pdaf_top/pins.tcl
 source flow/common/scan_swap.tcl

@@ -13,6 +13,11 @@ set tap_distance 25
 # The PHY's notch at the northeast corner, as shares of the bounding box
 set notch_width_share 0.35
 set notch_height_share 0.40
+# Outline frozen at RTL freeze, the notch's corner on the site and row grid
+set die_width 398.682
+set die_height 306.18
+set die_notch_x 259.146
+set die_notch_y 183.87
 
 # Tiles: two rows of four in the south arm, spine edges facing the spine
 set tile_master pdaf_tile
@@ -105,5 +110,3 @@ proc add_level_hold_margin {} {
 # A quarter of each layer's tracks held back, as the platform does
 set route_adjustment 0.25
 set filler_cells [concat {*}[lmap flavour {L SL R} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour}]]
-# Hold margin of the ECO on extracted parasitics
-set eco_hold_margin 4
