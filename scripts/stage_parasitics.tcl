@@ -15,8 +15,7 @@ puts "stage parasitics: $stage, [llength [get_nets *]] nets"
 switch -glob $stage {
   *route_detail* - *final* {
     puts "stage parasitics: extracted from the routed wires"
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
   }
   *route_global* {

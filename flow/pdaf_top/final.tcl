@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
-source tools/top_layout_steps.tcl
+source tools/layout_steps.tcl
 add_level_hold_margin
 
 # Fill every row; the taps stay
@@ -19,7 +19,6 @@ save_stage $output
 
 # Time on extracted parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 report_cell_counts
 report_routed_stage $output

@@ -1,7 +1,7 @@
 # Konstanz-PDAF layout picture
 
-# Read the routed top in OpenROAD, which draws it; laypnr's database is
-# passed as DEF
+# Read the routed top as DEF, since OpenROAD draws it and can't read the
+# layout database
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {

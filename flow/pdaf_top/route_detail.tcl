@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
-source tools/top_layout_steps.tcl
+source tools/layout_steps.tcl
 add_level_hold_margin
 
 # Route on the global routes' guides
@@ -17,6 +17,5 @@ puts "route: wiring faults [wiring_faults]"
 save_stage $output
 
 # Time on extracted parasitics
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 report_routed_stage $output

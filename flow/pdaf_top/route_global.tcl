@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
-source tools/top_layout_steps.tcl
+source tools/layout_steps.tcl
 add_level_hold_margin
 
 # Route on the signal layers

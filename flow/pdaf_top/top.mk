@@ -11,7 +11,7 @@ $(TOP_STAGES): private THREADS := $(TOP_THREADS)
 # Makefile's own top section, so targets name the folder by BUILD and
 # recipes may use the Makefile's variables.
 TOP_ROUTED_ENV = $(TOP_LAYOUT_ENV) FLOW_CORNER="SS FF"
-TOP_ROUTE_SCRIPTS := $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/report.tcl tools/top_layout_steps.tcl constraints/pdaf_top.sdc
+TOP_ROUTE_SCRIPTS := $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/report.tcl tools/layout_steps.tcl constraints/pdaf_top.sdc
 
 .PHONY: top-route-global top-route
 
@@ -72,7 +72,7 @@ top-views: $(TOP_VIEW_LIBS) $(TOP_GDS)
 	@ls $(TOP_FINAL)
 $(TOP_VIEW_LIBS): private THREADS := $(TOP_THREADS)
 $(TOP_VIEW_LIBS): $(TOP_FINAL)/pdaf_top_%.lib: $(TOP_DIR)/5_final.odb FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/views.tcl constraints/pdaf_top.sdc,$*,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl tools/layout_steps.tcl flow/pdaf_top/views.tcl constraints/pdaf_top.sdc,$*,\
 	  $(TOP_LAYOUT_ENV) FLOW_CORNER=$* SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  FLOW_LEF=$(if $(filter SS,$*),$(TOP_FINAL)/pdaf_top.lef) \
 	  $(call layout,flow/pdaf_top/views.tcl,$(TOP)/logs/views_$*.log),$(TOP)/logs/views_$*.log)

@@ -5,11 +5,11 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
+source tools/layout_steps.tcl
 
 # Extract this corner's parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 write_spef [file rootname $output].spef
 puts "views: [file tail [file rootname $output]].spef from [file tail $::env(FLOW_INPUT)]"
 
