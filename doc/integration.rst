@@ -7,44 +7,220 @@ to the sensor receiver PHY, which fills the notch of its L-shaped outline, and
 connect its estimate stream to the tracking block. The port list, the
 register map and the ring protocol are in the interface description.
 
+The figures in these notes come from the top's sign-off run top-signoff-4 on
+the layout of commit 257a0d2, unless a sentence names another run. They will
+be replaced by those of the release run.
+
 Views
 -----
 
-``make tile-handoff`` and ``make top-views`` build the hand-off views of the
-two levels from a clean checkout, each level's layout flow included:
+``make handoff`` writes the views of both levels from their routed layouts,
+and ``make handoff-consistency`` then checks the views of each level against
+each other. The top's views are in
+``build/handoff/pdaf_top/`` and the tile's in ``build/handoff/pdaf_tile/``:
 
-=================  ==============================================  ===============================================
-View               Tile                                            Top
-=================  ==============================================  ===============================================
-layout             ``build/pdaf_tile/5_final.gds``                 ``build/pdaf_top/final/pdaf_top.gds``
-abstract           ``build/pdaf_tile/views/pdaf_tile.lef``         ``build/pdaf_top/final/pdaf_top.lef``
-timing, SS TT FF   ``build/pdaf_tile/views/pdaf_tile_<corner>.lib``  ``build/pdaf_top/final/pdaf_top_<corner>.lib``
-parasitics         ``build/pdaf_tile/views/pdaf_tile_<corner>.spef`` ``build/pdaf_top/final/pdaf_top_<corner>.spef``
-netlist            ``build/pdaf_tile/views/pdaf_tile.v``           ``build/pdaf_top/final/pdaf_top.v``
-constraints        ``build/pdaf_tile/views/pdaf_tile.sdc``         ``build/pdaf_top/final/pdaf_top.sdc``
-=================  ==============================================  ===============================================
+==============================  ==========================  ===========================
+View                            Top                         Tile
+==============================  ==========================  ===========================
+layout                          ``pdaf_top.gds``            ``pdaf_tile.gds``
+abstract                        ``pdaf_top.lef``            ``pdaf_tile.lef``
+timing at SS, TT and FF         ``pdaf_top_SS.lib``,        ``pdaf_tile_SS.lib``,
+                                ``pdaf_top_TT.lib``,        ``pdaf_tile_TT.lib``,
+                                ``pdaf_top_FF.lib``         ``pdaf_tile_FF.lib``
+netlist with fill and taps      ``pdaf_top.v``              ``pdaf_tile.v``
+netlist without them            ``pdaf_top_sim.v``          ``pdaf_tile_sim.v``
+parasitics at SS, TT and FF     ``pdaf_top_SS.spef``,       ``pdaf_tile_SS.spef``,
+                                ``pdaf_top_TT.spef``,       ``pdaf_tile_TT.spef``,
+                                ``pdaf_top_FF.spef``        ``pdaf_tile_FF.spef``
+constraints, mode ``func``      ``pdaf_top_func.sdc``       ``pdaf_tile_func.sdc``
+constraints, mode ``shift``     ``pdaf_top_shift.sdc``      ``pdaf_tile_shift.sdc``
+==============================  ==========================  ===========================
 
-The constraints are also in ``constraints/``. Each timing view is written in
-a session of its own with one corner loaded and from constraints without
-``set_driving_cell``, because a session with several corners gives the fast
-view the slow clock-to-output and hides hold misses at the next level up. The
-top's views take the tiles from their own routed views, so they count only
-the top's paths to and from the tiles' pins.
+Compare the netlist with fill and tap cells against the layout, and use the
+one without them for simulation and timing. The top's netlist instantiates
+``pdaf_tile`` eight times, so every tool that reads it also needs the tile's
+netlist or Liberty. Simulation needs the SRAM models in ``rtl/macros/`` as
+well. The top's GDS already contains the tile's layout and the kit's cells.
+The constraints of each mode are written from those in ``constraints/``, with
+``scan_en`` and ``test_mode`` held at 0 in ``func`` and at 1 in ``shift``.
 
-Clocks and resets
+Each Liberty view is written in a session of its own with one corner loaded
+and from constraints without ``set_driving_cell``, because a session with
+several corners gives the fast view the slow clock-to-output and hides hold
+misses at the next level up. The top's views take the tiles from their own
+routed views, so they count only the top's paths to and from the tiles' pins.
+
+The SRAMs have no layout in the kit. The GDS therefore holds the 16 bank
+memories (``fakeram_256x64``) and the two state memories
+(``fakeregfile_128x64``) as empty cells of those names, placed where the DEF
+puts them. You must fill these cells with the layout of your memories before
+your chip's DRC and LVS can pass, and the memories must keep the footprint
+and pins of the kit's views.
+
+The abstract that the layout tool wrote for the layout of 257a0d2 (the top's
+``make top-views``) is the whole 398.682 x 306.180 um rectangle, with
+obstructions over all of it on every layer, the notch included. Check that
+the abstract you place with leaves the notch open, or your placer will keep
+the PHY out of it.
+
+Outline and notch
 -----------------
 
-``clk_core`` runs at 1.125 GHz in mode ``func`` and at 100 MHz in mode
-``shift``. ``clk_ring`` runs at 100 MHz in both modes and is asynchronous to
-``clk_core``. Both enter on the west edge at the height of the spine between
-the tile rows.
+The die is an L in a box of 398.682 x 306.180 um. The notch for the PHY takes
+the northeast corner from x 259.146 um and y 183.870 um, 139.536 x 122.310 um
+or 35.0% of the width and 40.0% of the height, so the L covers 105,002 um2.
+The outline was frozen at RTL freeze and is fixed in the top's floorplan
+settings.
 
-``rst_core_n`` and ``rst_ring_n`` are asynchronous active-low inputs, each
-synchronized inside the block. Hold ``rst_core_n`` low for at least 40
-``clk_core`` cycles and ``rst_ring_n`` for at least 8 ``clk_ring`` cycles, with
-both clocks running. Wait 8 ``clk_ring`` cycles after ``rst_ring_n`` rises
-before the first ring word. ``s_axis_pix_tready`` rises by itself once the core
-has left reset.
+The macro keeps everything inside the L, so you can place the PHY in the
+notch up to its two edges. Near the notch, the macro's layout has the
+following:
+
+- A routing obstruction on M1 to M9 and Pad covers the notch from 0.2 um
+  beyond its edges, so no wire of the macro enters it.
+- No placement row comes closer than 2.16 um (the core margin) to any edge,
+  the notch's included.
+- Every supply strap stops at least 1.0 um short of the notch's edges.
+- The centre lines of signal wires, other than those into the pixel pins,
+  come as close as 0.19 um to the notch's edges (layout of 257a0d2).
+- The pixel pins stand on the notch's edges, 0.080 um back from them.
+
+The pins stand back because the router takes the notch's obstruction for
+wide metal, and the spacing to wide metal on M6 and M7 is 72 nm. Your wires
+reach them across that 80 nm strip. Keep every other shape of the PHY out of
+the L, and run DRC across the abutment, because the macro's own DRC saw the
+notch empty.
+
+Pin map
+-------
+
+Every signal pin is one track wide (0.032 um) and 0.070 um long. The pixel
+stream lies on the notch's two edges and starts at the inner corner: its
+handshake and ``s_axis_pix_tdata[0:77]`` run north along the notch's west
+edge on M6, and ``s_axis_pix_tdata[78:159]`` run east along its south edge
+on M7, 0.864 um apart and moved to the nearest track, which leaves them
+0.832 or 0.896 um apart. All other pins are on the west edge on M6. The
+clocks stand at the height of the spine between the tile rows, 2.112 um
+apart. The estimate stream, ring, scan, mode and reset pins
+are in the order that the pin placer chose, at least 0.256 um apart, so the
+buses are not in bit order.
+
+The tables below are generated by ``scripts/pin_map.py`` from the final DEF
+of the layout of 257a0d2. ``make pin-map`` writes them again after a layout
+change, and ``make pin-map-check`` fails while they differ from the DEF.
+For the exact shapes, read the abstract.
+
+.. include:: pin_map.rst
+
+Clocks
+------
+
+Both clocks enter on the west edge at the height of the spine and are
+asynchronous to each other. ``clk_core`` runs at 1.125 GHz (888.89 ps) in
+mode ``func`` and at 100 MHz in mode ``shift``. ``clk_ring`` runs at 100 MHz
+in both modes.
+
+Every port budget below counts from the mean clock arrival at the block's
+port registers. Balance your clock tree so that the registers that talk to
+the block see the clock edge at the same time. Any difference comes off
+one side's budget, setup in one direction and hold in the other. The
+table gives the mean insertion delay from each clock pin to the port
+registers, and the largest offset of one port register from that mean, in
+run top-signoff-4 on the layout of 257a0d2:
+
+============  =========  ==========  =========  =========  =================
+Clock         Port       SS (ns)     TT (ns)    FF (ns)    Offset at SS, TT,
+              registers                                    FF (ps)
+============  =========  ==========  =========  =========  =================
+``clk_core``  286        0.320       0.245      0.205      9.0, 9.2, 9.5
+``clk_ring``  35         0.222       0.174      0.149      2.8, 3.2, 3.8
+============  =========  ==========  =========  =========  =================
+
+The same run measured 44 ps of clock skew inside the block and a clock slew
+of at most 32 ps at TT. The sign-off adds 27 ps of setup and 8 ps of hold
+uncertainty to both clocks, with 5% derates on cells, nets and clocks.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous active-low inputs. Each is
+synchronized to its own clock inside the block and then distributed as a
+registered tree. Assert both at power-up, with both clocks running at their
+functional frequencies, for at least these lengths:
+
+===============  ===================  ========================================
+Reset            Minimum length       After the release
+===============  ===================  ========================================
+``rst_core_n``   40 ``clk_core``      the core leaves reset at the fifth
+                 cycles               ``clk_core`` edge after the release
+                                      (the sixth when the synchronizer's
+                                      first sample is late), and
+                                      ``s_axis_pix_tready`` rises at most 8
+                                      cycles after the release
+``rst_ring_n``   8 ``clk_ring``       wait 8 ``clk_ring`` cycles before the
+                 cycles               first ring word
+===============  ===================  ========================================
+
+A reset takes effect through the synchronizer, so the streams can still
+transfer at the first three ``clk_core`` edges after ``rst_core_n`` falls,
+and at the fourth when the synchronizer's first sample misses the fall. From
+the next edge on, ``s_axis_pix_tready`` and ``m_axis_est_tvalid`` stay 0
+until the core leaves reset. A pixel beat taken at one of those edges is
+discarded with its frame. An estimate word sent at one of them is correct,
+but its frame ends without ``TLAST``, so your receiver must discard it
+together with the frame's earlier words.
+
+Each reset can also be used alone:
+
+============  ================================================================
+Reset         Outcome
+============  ================================================================
+core alone    Every group in the core is discarded and the output stream
+              stops, even in mid-frame. Both parameter sets return to the
+              defaults until the next commit, a pending commit is aborted and
+              the sticky status bits clear. The next group starts a frame.
+              The ring keeps its registers and its traffic.
+ring alone    Ring words in flight are lost, a pending commit is aborted and
+              the configuration registers return to the defaults. The core
+              keeps running with the parameters it has applied.
+============  ================================================================
+
+The specification's section on resets gives the full sequence.
+
+Port timing
+-----------
+
+The budgets are those that the sign-off configuration of the top and its
+locked limits set. Each gives the part of the period that your side may use
+outside the block, counted from the port registers' mean clock arrival. The
+block meets setup with the maximum and hold with the minimum. A minimum of
+0 means that your side must hold an input until that clock edge, and may
+need no hold time from an output beyond it.
+
+===================================  ============  =================  ================
+Ports                                Clock         ``func``, max and  ``shift``, max
+                                                   min                and min
+===================================  ============  =================  ================
+``s_axis_pix_*`` inputs              ``clk_core``  360 ps, 0          360 ps, 0
+``s_axis_pix_tready``                ``clk_core``  360 ps, 0          360 ps, 0
+``m_axis_est_*`` outputs             ``clk_core``  440 ps, 0          440 ps, 0
+``m_axis_est_tready``                ``clk_core``  440 ps, 0          440 ps, 0
+``ring_in_*``, ``ring_out_*``        ``clk_ring``  4.5 ns, 0          4.5 ns, 0
+``scan_core_in``, ``scan_core_out``  ``clk_core``  100 ps, 0          100 ps, 0
+``scan_ring_in``, ``scan_ring_out``  ``clk_ring``  4.5 ns, 0          4.5 ns, 0
+``scan_en``, ``test_mode``           static        held at 0          held at 1
+``rst_core_n``, ``rst_ring_n``       asynchronous  888.89 ps to the   888.89 ps to the
+                                                   synchronizer, no   synchronizer, no
+                                                   hold check         hold check
+===================================  ============  =================  ================
+
+In shift mode ``clk_core`` has a 10 ns period, and the streams keep their
+functional budgets. Every input is timed as driven by a
+``BUFx2_ASAP7_75t_R``, and every output with a 2 fF load, except the
+estimate stream's outputs, which drive 10 fF. Run top-signoff-4 met these
+budgets. Its worst setup slack over the whole block was +64.7 ps in
+``func`` and +391 ps in ``shift`` at SS, and its worst hold slack +5.4 ps at
+FF.
 
 Configuration
 -------------
@@ -55,11 +231,75 @@ later row group, as the interface description states. Read the top's
 ``STATUS`` register to see whether a commit is still waiting and which
 parameter set the last group used.
 
+Supply
+------
+
+The top's mesh runs on M8 (horizontal) and M9 (vertical). Each net has a
+2 um strap every 10.8 um (40 rows) on both layers, and the straps of VDD
+and VSS alternate 5.4 um apart, so one or two straps of each net pass under
+every bump pad. M7 straps 0.544 um wide at the same pitch carry the supply
+down to the tiles' M6 supply pins, and M5 and M6 straps feed the top's own
+rows. Every SRAM has M5 and M6 straps of its own every 2.16 um down to its M4
+rails. Connect the chip's supply to the M9 straps from above.
+
+The IR analysis assumes bumps of your chip over the block. VDD and VSS bumps
+each stand on a 50 um pitch with 16 um pads, the VSS array half a pitch off
+in both axes. The VDD array starts at x 15 um and y 17 um from the die's
+origin, and the VSS array at x 40 um and y 42 um, so no point of the die lies
+more than 58 um from a pad of either net. Of those pads, 42 VDD and 39 VSS lie
+wholly on the L. Every M9 strap of a pad's net under the pad is fed at three
+points 6 um apart, which gives 192 VDD and 147 VSS feed points. The bump
+script of the top's flow computes them from the final DEF, and the sign-off
+configuration lists them as its power sources.
+
+With those feeds and each SRAM at an assumed 2.0 mW, the static drop in run
+top-signoff-4 was:
+
+======  ===========  =========  ======================================
+Net     Drop         Limit      Where
+======  ===========  =========  ======================================
+VDD     1.82%,       2.5%       clock buffer at the north edge
+        12.7 mV                 (63.3, 303.2 um)
+VSS     2.22%,       2.5%       state SRAM 0 (215.7, 215.0 um)
+        15.6 mV
+======  ===========  =========  ======================================
+
+The limit is the top's share of a 3% budget for each rail. The other 0.5%
+belongs to the tiles, because the two drops add. Your chip's own drop up to
+the bumps is not included.
+
+If your bumps differ in pitch, pad size or place, the figure no longer
+holds. The drop grows with the distance from the farthest point of the die
+to a pad. In run top-signoff-2 on commit 954fe42, with the VDD array starting
+at 25 um, the north edge lay 75 um from the nearest VSS pad, and VSS dropped
+3.55% (24.9 mV). Set your pads' pitch, size and offsets in the bump script,
+write its output into the power sources of the sign-off configuration, and
+run sign-off's IR check again.
+
 Power
 -----
 
-The top's power mesh is on M8 and M9 and is fed from the chip's bumps. The
-analysis assumes VDD and VSS bumps each on a 50 um pitch, staggered, with
-several feed points on the M9 straps under each pad. Each SRAM is taken at
-2.0 mW for the IR analysis. The static drop budget of 3% per rail is split
-into 0.5% inside each tile and 2.5% at the top, because the two drops add.
+The top's power on the sustained workload, in which a pixel beat enters
+every cycle, is 170.6 mW at TT (bench test ``workload``, seed 1, mode
+``func``). This is the figure of the power check in run top-signoff-4, split by its
+report of each instance. Each tile counts with the 7.45 mW of the tile's own
+sign-off run tile-signoff-3, on the layout of 5e5fd0e.
+
+==================================================  ==========
+Part                                                Power (mW)
+==================================================  ==========
+8 tiles                                             59.6
+16 bank and 2 state SRAMs, the kit's typical view   63.0
+18 SRAMs, 2.0 mW each added by the sign-off         36.0
+the top's own cells and clock tree                  12.0
+total                                               170.6
+==================================================  ==========
+
+The SRAM rows, 99.0 mW together, are estimates. The kit's memories are
+placeholders with a typical view only, and no real memory was
+characterized. The same views set the SRAMs' timing, which the constraints
+derate by 10% at every corner, their 50 ps input hold, and the current that
+the IR analysis draws from them. When you put your own memories in, time
+the SRAM paths again with their views at every corner and repeat the power
+and IR checks with their power. The activity comes from a simulation
+without cell delays, so glitch power is not included.
