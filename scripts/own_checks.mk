@@ -8,12 +8,12 @@
 OWN := $(BUILD)/own_checks
 OWN_THREADS := 4
 
-.PHONY: own-checks own-inputs own-timing own-spef own-scan own-scan-tile own-scan-top \
+.PHONY: own-checks own-inputs own-timing own-clocks own-spef own-scan own-scan-tile own-scan-top \
   own-reset own-reset-tile own-reset-top own-reset-netlist own-reset-tile-netlist own-reset-top-netlist \
   own-reset-layout own-reset-tile-layout own-reset-top-layout \
   own-layout own-layout-tile own-layout-top own-cases
 
-own-checks: own-inputs own-timing own-scan own-reset own-layout
+own-checks: own-inputs own-timing own-clocks own-scan own-reset own-layout
 	@echo "own checks: every check passed"
 
 # The inputs of this run, for the run record: source, content hash, time
@@ -105,6 +105,28 @@ $(OWN_TIMING): own-timing-%: own-spef
 	else \
 	  echo "flat timing: note, $$unannotated drivers without parasitics, $$unloaded with no load$(if $(call own_estimated,pdaf_tile)$(call own_estimated,pdaf_top), (estimates leave out clock nets))"; \
 	fi
+
+# ---------------------------------------------------------------------------
+# Clock insertion delay and skew, one mode and corner a session
+# ---------------------------------------------------------------------------
+
+OWN_CLOCKS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-clocks-$(mode)-$(corner)))
+.PHONY: $(OWN_CLOCKS)
+
+# $(call own_clock_env,MODE,CORNER): the clock report's inputs
+own_clock_env = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_THREADS=$(OWN_THREADS) \
+  CLOCK_TOP_NETLIST=$(OWN_TOP_NETLIST) CLOCK_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+  CLOCK_TOP_SPEF=$(call own_spef,pdaf_top,$(2)) CLOCK_TILE_SPEF=$(call own_spef,pdaf_tile,$(2))
+
+own-clocks:
+	@failed=0; for target in $(OWN_CLOCKS); do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	grep -h '^clock report: \(PASS\|FAIL\)' $(foreach t,$(OWN_CLOCKS),$(OWN)/clocks/$(t:own-clocks-%=%).log); \
+	exit $$failed
+
+$(OWN_CLOCKS): own-clocks-%: own-spef
+	@mkdir -p $(OWN)/clocks
+	@$(call own_clock_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  $(call layout_script,scripts/clock_report.tcl,$(OWN)/clocks/$*.log) | grep '^clock report'
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
@@ -237,6 +259,8 @@ own-cases: own-spef
 	  FLAT_SDC=$(CASES)/flat_hold_uncertainty.sdc FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(call own_spef,pdaf_top,SS) FLAT_TILE_SPEF=$(call own_spef,pdaf_tile,SS) \
 	  $(call layout_script,scripts/flat_timing.tcl,$(BUILD)/cases/flat.log),flat timing: FAIL. shift SS)
+	$(call expect_fail,own_clock_report,$(call own_clock_env,func,FF) CLOCK_LIMITS=$(CASES)/clock_sram_lead.limits \
+	  $(call layout_script,scripts/clock_report.tcl,$(BUILD)/cases/clocks.log),clock report: FAIL. func FF. top SRAM clock lead)
 	$(call expect_fail,own_scan_chains,$(PYTHON) scripts/scan_shift.py --level tile --netlist $(CASES)/scan_sync_end.v \
 	  --stitch-log $(CASES)/scan_small_stitch.log --setup flow/pdaf_tile/setup.tcl --out $(BUILD)/cases/scan_sync_end,synchronizer.s first stage)
 	@$(PYTHON) scripts/scan_shift.py --level tile --netlist $(CASES)/scan_enable_low.v \
