@@ -766,3 +766,75 @@ SLVT                         at most 32% of the cells at each level
 The SRAMs need 50 ps of hold on every input at every corner. Their clock pins
 are scheduled early instead of padding about 1,500 inputs with buffers,
 because the paths into the SRAMs have setup to spare.
+
+Clock tree
+~~~~~~~~~~
+
+Each level has a propagated tree for each clock. The tile's trees start at its
+clock pins. The top's trees drive the top's registers and the tiles' clock
+pins, and the SRAM clock pins get a tree of their own from the ``clk_core``
+port. The own clock report (``make own-clocks``) reads the late rise arrival at
+every clock pin, with the SDC's derates, in both modes at SS and FF. It
+measures skew on a timed path as the capture register's arrival less the
+launch register's, over the 2,000 worst setup paths and the 2,000 worst hold
+paths of each clock between a level's own registers. Across the levels it
+compares each tile as the tile's own closure sees it, that is the mean arrival
+at the tile's registers, with every top register that launches into the
+tile's ports or captures from them (the spine registers). Scan ports and the
+ring's hops from tile to tile are left out.
+
+=========================================  ===========  ======================
+Figure                                     Limit        Judged in
+=========================================  ===========  ======================
+launch after capture, inside a level       27 ps        ``func``, ``clk_core``
+capture after launch, inside a level       30 ps        every mode and clock
+capture after launch, across the levels    30 ps        every mode and clock
+launch after capture, across the levels    30 ps        ``func``, ``clk_core``
+SRAM lead, mean register less latest SRAM  at least     every mode
+                                           28 ps
+SRAM lead, mean register less earliest     at most      every mode
+SRAM                                       188 ps
+=========================================  ===========  ======================
+
+Every limit holds at both corners. Insertion delay itself has no limit, but
+the report prints the least, mean and largest arrival at the registers, the
+clock gates and the SRAM clock pins of each level.
+
+Placement closes setup with ideal clocks, and the 27 ps setup uncertainty is
+all it keeps for the tree. A tree that clocks the launch of a worst setup path
+more than 27 ps after its capture has taken more than that. In ``shift`` and
+on ``clk_ring`` the period is 10 ns, so this limit is not applied there. Hold
+inside a level is held to 30 ps, the skew the tree builder is asked for at
+both levels and the margin the tile keeps on its ports. Beyond that, hold
+repair pads the short paths with buffers.
+
+The tile's closure times every port against its own mean register arrival.
+The minimum port delays of -30 ps take the other side as a bare wire, so the
+tile's hold on its ports carries over to the flat design as long as a spine
+register that launches into the tile is at most 30 ps ahead of the tile's
+registers, and one that captures from the tile at most 30 ps behind them. On
+the setup side each level keeps 400 ps, which leaves 888.89 - 800 - 27 =
+61.9 ps, about 60 ps, for the wire across the spine. Skew between the levels
+is paid from the same 60 ps, and half of it is given to the skew so that the
+wire keeps the other half.
+
+The SRAMs take their clock early on purpose. The clock stage takes their clock
+pins off the register tree, builds them a tree from the clock port and reports
+their lead over the mean register arrival at SS, which it aims to keep at
+60 ps or more. After the clock edge an SRAM input must hold for 50 ps plus the
+8 ps hold uncertainty. A register's output changes no sooner than its clock to
+output, about 30 ps for the scan flip-flops at FF, so a lead of 28 ps holds
+even a path without logic. The SRAM's own clock to output is 218 ps in its
+typical view, 196 ps with the 10% early derate, and a register that captures
+a read must still see 8 ps of hold, so the lead must not exceed
+196 - 8 = 188 ps.
+
+Two figures of the reports are easily misread. The tree builder's log gives
+the SRAM tree a latency of 181.0 to 190.1 ps, about 186 ps, below its root
+buffer. That is the SRAM tree's own insertion delay, not its lead. With
+placement estimates the clock stage measured the lead as 129 ps (registers at
+368.7 ps, SRAMs at 230.0 to 239.5 ps). Sign-off's clock skew of the top, 44 ps
+at SS, is the spread of the top's own register arrivals as sign-off times
+them (299.3 to 343.7 ps), and its clock latency of 320 ps is their mean. Neither
+counts the SRAM clock pins or the tiles' registers, and neither is the skew of
+a timed path.
