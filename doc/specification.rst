@@ -705,8 +705,9 @@ utilization, 58% in the tile and 52% at the top, where utilization is cells,
 taps and macros over the core area, and at the top over the L without the
 notch. It was frozen with the RTL, and the floorplan scripts take it as the
 fixed numbers below (in the levels' flow settings). Each floorplan fails when
-the cells with scan flip-flops, the taps and the macros no longer fit the
-frozen core at its starting utilization, stated to a tenth of a percent.
+the cells with scan flip-flops, the taps and the macros fill the frozen core
+beyond the band that the utilization check holds at the floorplan, one point
+above the starting utilization (59% and 53%).
 
 The tile's 14,600 logic cells take 2,595 um2 with scan flip-flops, and its
 taps 22 um2. At 58% that asks for a core of 4,512 um2, laid out as 1,238

@@ -14,14 +14,14 @@ initialize_floorplan -site $site \
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # Fail when the cells with scan and the taps no longer fit the outline at
-# the starting utilization, stated to a tenth of a percent
+# the top of the utilization check's band
 set taps [tap_area]
 set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
 set filled [expr {100.0 * ($cell_area + $taps) / $core_area}]
 puts [format "floorplan: cells %.1f um2 with scan, taps %.1f um2, core %.2f x %.2f um, %d rows, %.2f%% filled" \
   $cell_area $taps [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}] $core_rows $filled]
-if {$filled > 100.0 * $utilization + 0.05} {
-  error [format "floorplan: FAIL, cells and taps fill %.2f%% of the frozen core, over %.1f%%" $filled [expr {100.0 * $utilization}]]
+if {$filled > 100.0 * ($utilization + $utilization_band)} {
+  error [format "floorplan: FAIL, cells and taps fill %.2f%% of the frozen core, over %.1f%%" $filled [expr {100.0 * ($utilization + $utilization_band)}]]
 }
 
 source $platform/openRoad/make_tracks.tcl

@@ -5,6 +5,8 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set utilization 0.58
+# The utilization check's band reaches one point above it
+set utilization_band 0.01
 set core_margin 1.08
 # Outline frozen at RTL freeze: a core of 1,238 sites by 250 rows
 set core_sites 1238

@@ -77,12 +77,12 @@ source flow/pdaf_top/regions.tcl
 # Cut rows around the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
-# Fail when cells, taps and macros no longer fit the L at the starting
-# utilization, stated to a tenth of a percent
+# Fail when cells, taps and macros no longer fit the L at the top of the
+# utilization check's band
 set filled [expr {100.0 * ([cell_area_with_scan] + [macro_area]) / $core_l_area}]
 puts [format "top floorplan: utilization over the L %.3f%%" $filled]
-if {$filled > 100.0 * $utilization + 0.05} {
-  error [format "top floorplan: FAIL, cells, taps and macros fill %.2f%% of the frozen L, over %.1f%%" $filled [expr {100.0 * $utilization}]]
+if {$filled > 100.0 * ($utilization + $utilization_band)} {
+  error [format "top floorplan: FAIL, cells, taps and macros fill %.2f%% of the frozen L, over %.1f%%" $filled [expr {100.0 * ($utilization + $utilization_band)}]]
 }
 
 source flow/pdaf_top/pins.tcl

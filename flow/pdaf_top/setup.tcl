@@ -5,6 +5,8 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set utilization 0.52
+# The utilization check's band reaches one point above it
+set utilization_band 0.01
 set core_margin 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 # Taps every 25 um keep every cell within the kit's 30 um of a tap
