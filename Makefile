@@ -249,21 +249,37 @@ ci-signoff:
 ci-model:
 	$(PYTHON) model/check_model.py
 
-# Sign-off of every level from the sources: the tile's flow to GDS and its
-# full run, then the top's flow on the tile's views and GDS and its full
-# run, then the own checks. Every step runs, and the target fails if any
-# of them did.
-SIGNOFF_JOBS := 4
+# Sign-off of every level from the sources: the tile's flow to GDS, then
+# its full run beside the top's flow on the tile's views and GDS, then the
+# top's full run and the own checks. Both runs write their figures to
+# runs/signoff.csv. Every step runs, and the target fails if any of them
+# did. SIGNOFF_FLAGS adds the release bars for a release.
+SIGNOFF_TILE_JOBS := 4
+SIGNOFF_TOP_JOBS := 8
+SIGNOFF_FLAGS :=
 
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
-	@status=0; \
+	@status=0; started=$$(date +%s); echo "signoff: commit $$(git rev-parse --short HEAD), started $$(date -u '+%F %H:%M') UTC"; \
 	$(MAKE) tile-handoff || status=1; \
-	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	mkdir -p $(BUILD)/logs; \
+	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile.log 2>&1 & tile_run=$$!; \
 	$(MAKE) top-views || status=1; \
-	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$tile_run || status=1; \
+	tail -40 $(BUILD)/logs/signoff_pdaf_tile.log; \
+	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
 	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
+	exit $$status
+
+# A release: the sign-off above with the release bars, then the hand-off
+# views of both levels and their consistency run
+release:
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff handoff-consistency || status=1; \
+	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
 ci-cases: check-cases
