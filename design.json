@@ -78,15 +78,14 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
       "+test=malformed +seed=3",
-      "+test=vertical +seed=6",
-      "+test=weights +seed=5",
+      "+test=vertical+weights +seed=6",
       "+test=commit +seed=6",
       "+test=ring +seed=7",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=resets +seed=10",
-      "+test=queue +seed=11",
-      "+test=queue_limit +seed=12"
+      "+test=queue+queue_limit +seed=11",
+      "+test=reset_traffic +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,10 +2,10 @@
 
 module pdaf_top_tb;
 
-  localparam int MAX_BEATS = 32768;
+  localparam int MAX_BEATS = 90000;
   localparam int MAX_WORDS = 32768;
   localparam int MAX_COMMITS = 64;
-  localparam int MAX_GROUPS = 1024;
+  localparam int MAX_GROUPS = 2304;
   localparam int MAXWIN = 256;
   localparam int QUEUE_ENTRIES = 80;
   localparam int TILES = 8;
@@ -13,14 +13,19 @@ module pdaf_top_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam int RING_WAKE_CYCLES = 8;
   localparam int COMMIT_SETTLE_CYCLES = 16;
-  localparam int TREADY_OFF_EDGE = 3;
   localparam int TREADY_RISE_EDGES = 8;
-  localparam int TVALID_GRACE_EDGES = 6;
+  localparam int LATE_EDGES = 6;
   localparam int RING_GRACE_EDGES = 4;
   localparam int STATUS_AGE_NS = 1000;
   localparam int RING_TIMEOUT = 400;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 4.391;
+
+  // Both streams may still transfer at this many clk_core edges after
+  // rst_core_n falls. The bench drives the fall 0.1 ns after a falling edge,
+  // so the synchronizer's first sample never misses it and the fourth edge
+  // that a late sample allows is not granted here.
+  localparam int STREAM_STOP_EDGES = 3;
 
   localparam logic [1:0] OP_READ = 2'b00;
   localparam logic [1:0] OP_WRITE = 2'b01;
@@ -179,6 +184,7 @@ module pdaf_top_tb;
   int           group_of_word [0:MAX_WORDS-1];
   logic [3:0]   case_sticky;
   int           first_window_guess;
+  int           whole_words = MAX_WORDS;
 
   // Split the stream into groups by the input stage's rules for a given
   // first window, and return the number of output words
@@ -262,8 +268,8 @@ module pdaf_top_tb;
 
   task automatic load_case(input string name);
     string folder;
-    int word;
     case_name = name;
+    whole_words = MAX_WORDS;
     folder = {"tests/cases/", name};
     sizes[0] = 'x;
     $readmemh({folder, "/sizes.hex"}, sizes);
@@ -301,7 +307,13 @@ module pdaf_top_tb;
     end
     first_window_guess = first_window;
     void'(split_groups(first_window));
+    index_groups();
+    $display("case %s: %0d beats in %0d groups, %0d words, %0d commits, first window %0d", name, beat_count, group_count, word_count, commit_count, first_window);
+  endtask
 
+  // Number the words of each group and place the commits
+  task automatic index_groups();
+    int word;
     word = 0;
     case_sticky = 4'b0000;
     for (int g = 0; g < group_count; g++) begin
@@ -314,11 +326,10 @@ module pdaf_top_tb;
     for (int c = 0; c < commit_count; c++) begin
       int beat;
       beat = commits[c][31:0];
-      if (beat >= beat_count || !starts_group[beat]) fail($sformatf("%s: commit %0d at beat %0d, which starts no group", name, c, beat));
+      if (beat >= beat_count || !starts_group[beat]) fail($sformatf("%s: commit %0d at beat %0d, which starts no group", case_name, c, beat));
       else commit_of_beat[beat] = c;
     end
     watchdog_edges = core_edge + 30 * beat_count + 300000;
-    $display("case %s: %0d beats in %0d groups, %0d words, %0d commits, first window %0d", name, beat_count, group_count, word_count, commit_count, first_window);
   endtask
 
   // Output sink
@@ -345,6 +356,15 @@ module pdaf_top_tb;
   bit   tready_risen = 1'b1;
   int   words_checked = 0;
 
+  // Words from whole_words on are known only by their position: TUSER,
+  // TLAST, group index, row, window, parameter set and malformed flag
+  localparam logic [65:0] POSITION_FIELDS = 66'h3_ffff_07ff_6000_0000;
+
+  function automatic bit word_matches(input logic [65:0] word, input int index);
+    if (index >= whole_words) return ((word ^ expected_word(index)) & POSITION_FIELDS) == '0 && !$isunknown(word);
+    return word === expected_word(index);
+  endfunction
+
   // Expected word, with the set bit inverted for groups that an extra commit
   // of unchanged values moved to the other set
   function automatic logic [65:0] expected_word(input int index);
@@ -361,11 +381,12 @@ module pdaf_top_tb;
     bit ready;
     word = {m_axis_est_tuser, m_axis_est_tlast, m_axis_est_tdata};
 
-    // Reset rules on both streams
-    if (core_in_reset) begin
-      if (core_edge - core_reset_edge >= TREADY_OFF_EDGE && s_axis_pix_tready !== 1'b0) fail("s_axis_pix_tready not low during core reset");
-      if (core_edge - core_reset_edge >= TVALID_GRACE_EDGES && m_axis_est_tvalid !== 1'b0) fail("m_axis_est_tvalid not low during core reset");
-    end else if (!tready_risen) begin
+    // Reset rules on both streams: the values seen here meet the next rising
+    // edge, which is edge core_edge - core_reset_edge + 1 after the fall
+    if (core_in_reset && core_edge - core_reset_edge >= STREAM_STOP_EDGES) begin
+      if (s_axis_pix_tready !== 1'b0) fail($sformatf("s_axis_pix_tready %b at edge %0d after rst_core_n fell", s_axis_pix_tready, core_edge - core_reset_edge + 1));
+      if (m_axis_est_tvalid !== 1'b0) fail($sformatf("m_axis_est_tvalid %b at edge %0d after rst_core_n fell", m_axis_est_tvalid, core_edge - core_reset_edge + 1));
+    end else if (!core_in_reset && !tready_risen) begin
       if (s_axis_pix_tready === 1'b1) tready_risen = 1'b1;
       else if (core_edge - core_release_edge >= TREADY_RISE_EDGES) begin
         fail($sformatf("s_axis_pix_tready still low %0d cycles after the core reset ended", core_edge - core_release_edge));
@@ -408,14 +429,15 @@ module pdaf_top_tb;
     endcase
     m_axis_est_tready = ready;
 
-    // Check each word as it is taken
-    // Judge no word before the power-up reset has acted, since the output
-    // flip-flops start from any state until the synchronized reset arrives
-    if (power_up_done && m_axis_est_tvalid === 1'b1 && !(core_in_reset && core_edge - core_reset_edge >= TVALID_GRACE_EDGES)) begin
+    // Check each word as it is taken, also at the edges right after
+    // rst_core_n falls, where it is a word of the interrupted frame. Judge no
+    // word before the power-up reset has acted, since the output flip-flops
+    // start from any state until the synchronized reset arrives.
+    if (power_up_done && m_axis_est_tvalid === 1'b1 && !(core_in_reset && core_edge - core_reset_edge >= STREAM_STOP_EDGES)) begin
       if (ready) begin
         if (next_word >= words_limit) begin
           fail($sformatf("output word %016h beyond the %0d expected", m_axis_est_tdata, words_limit));
-        end else if (word !== expected_word(next_word)) begin
+        end else if (!word_matches(word, next_word)) begin
           fail($sformatf("%s word %0d (group %0d): %1b %1b %016h, expected %1b %1b %016h", case_name, next_word, group_of_word[next_word],
                          m_axis_est_tuser, m_axis_est_tlast, m_axis_est_tdata,
                          expected_word(next_word)[65], expected_word(next_word)[64], expected_word(next_word)[63:0]));
@@ -431,6 +453,37 @@ module pdaf_top_tb;
       held = 1'b0;
     end
   end
+
+  // Count the transfers of both streams at each edge after rst_core_n falls,
+  // sampled once the bench's inputs have settled after the falling edge
+  int  core_resets = 0;
+  int  late_words [1:LATE_EDGES];
+  int  late_beats [1:LATE_EDGES];
+
+  initial begin
+    for (int e = 1; e <= LATE_EDGES; e++) begin
+      late_words[e] = 0;
+      late_beats[e] = 0;
+    end
+  end
+
+  task automatic count_late_transfers();
+    for (int e = 1; e <= LATE_EDGES; e++) begin
+      if (e > 1) begin
+        @(negedge clk_core);
+        #(period_ns / 4.0);
+      end
+      if (m_axis_est_tvalid === 1'b1 && m_axis_est_tready === 1'b1) late_words[e]++;
+      if (s_axis_pix_tvalid === 1'b1 && s_axis_pix_tready === 1'b1) late_beats[e]++;
+    end
+  endtask
+
+  function automatic string late_counts(input int counts [1:LATE_EDGES]);
+    string text;
+    text = "";
+    for (int e = 1; e <= LATE_EDGES; e++) text = {text, $sformatf(" %0d", counts[e])};
+    return text;
+  endfunction
 
   // Input source
   int  accepted = 0;
@@ -847,13 +900,24 @@ module pdaf_top_tb;
   endtask
 
   // Resets
+  int  reset_offer_cycles = 0;
+
   task automatic core_reset_assert();
     @(negedge clk_core);
+    core_reset_fall();
+  endtask
+
+  // Drop rst_core_n inside the low phase of clk_core
+  task automatic core_reset_fall();
     #(0.1);
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_edge = core_edge;
     input_abort = 1'b1;
+    core_resets++;
+    fork
+      count_late_transfers();
+    join_none
   endtask
 
   task automatic core_reset_release();
@@ -874,9 +938,15 @@ module pdaf_top_tb;
 
   task automatic core_reset_to(input string next_case, input int cycles, input bit offer);
     core_reset_assert();
+    core_reset_hold(next_case, cycles, offer);
+  endtask
+
+  // Offer random beats while rst_core_n is low, each cycle for the first
+  // reset_offer_cycles, and release it
+  task automatic core_reset_hold(input string next_case, input int cycles, input bit offer);
     for (int i = 1; i < cycles; i++) begin
       @(negedge clk_core);
-      s_axis_pix_tvalid = 1'($urandom);
+      s_axis_pix_tvalid = (i < reset_offer_cycles) ? 1'b1 : 1'($urandom);
       s_axis_pix_tdata = {5{32'($urandom)}};
       s_axis_pix_tlast = 1'($urandom);
       s_axis_pix_tuser = 1'($urandom);
@@ -986,30 +1056,80 @@ module pdaf_top_tb;
   string test_name;
   int    seed;
 
+  // Split a list of tests joined by '+'
+  function automatic void split_tests(input string list, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        if (i > start) names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":      test_workload();
+      "stalls":        test_stalls();
+      "malformed":     test_malformed();
+      "vertical":      test_vertical();
+      "weights":       test_weights();
+      "commit":        test_commit();
+      "ring":          test_ring();
+      "core_reset":    test_core_reset();
+      "ring_reset":    test_ring_reset();
+      "resets":        test_resets();
+      "queue":         test_queue();
+      "queue_limit":   test_queue_limit();
+      "reset_traffic": test_reset_traffic();
+      "long_frame":    test_long_frame();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Return the bench to its state after power-up between two tests of a run
+  task automatic restart_bench();
+    $display("both resets before the next test");
+    reset_between_cases();
+    sink_mode = SINK_READY;
+    gap_percent = 0;
+    stall_left = 0;
+    sweep_target = 0;
+    sweep_count = 0;
+    hold_beat = -1;
+    hold_release = 1'b0;
+    wait_commit = -1;
+    pause_for_commits = 1'b1;
+    flowing_done = 1'b0;
+    commit_pending = 1'b0;
+    reset_offer_cycles = 0;
+    accepted = 0;
+    first_accept_edge = -1;
+    last_accept_edge = -1;
+  endtask
+
   initial begin
+    string names [$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("top bench: test %s, seed %0d, clk_core %0.5f ns", test_name, seed, period_ns);
+    split_tests(test_name, names);
+    if (names.size() == 0) fail($sformatf("no test in '%s'", test_name));
     power_up();
 
-    case (test_name)
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "malformed":  test_malformed();
-      "vertical":   test_vertical();
-      "weights":    test_weights();
-      "commit":     test_commit();
-      "ring":       test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "resets":     test_resets();
-      "queue":      test_queue();
-      "queue_limit": test_queue_limit();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) restart_bench();
+      $display("test %s", names[i]);
+      run_test(names[i]);
+    end
 
     $display("%0d words checked, input held by TREADY for %0d cycles", words_checked, input_held);
+    if (core_resets > 0) begin
+      $display("%0d core resets; transfers at edges 1 to %0d after rst_core_n fell: words%s, beats%s",
+               core_resets, LATE_EDGES, late_counts(late_words), late_counts(late_beats));
+    end
     finish_bench();
   end
 
@@ -1515,6 +1635,97 @@ module pdaf_top_tb;
         sink_mode = SINK_RANDOM;
       end
     join
+    drain_output(word_count);
+    check_case_status();
+  endtask
+
+  // One frame of the one-window case over and over, 2,120 groups, so the
+  // group index passes 2,048. Only the first pass has the model's whole
+  // words. The later passes find other vertical state, so their words are
+  // judged by position alone, which includes the group index.
+  task automatic test_long_frame();
+    int copies;
+    int case_beats;
+    int case_words;
+    int cycles;
+    load_case("top_one_window");
+    copies = 53;
+    case_beats = beat_count;
+    case_words = word_count;
+    if (case_beats * copies > MAX_BEATS) begin
+      fail("top_one_window: the long frame does not fit the bench's arrays");
+      return;
+    end
+    for (int c = 1; c < copies; c++) begin
+      for (int i = 0; i < case_beats; i++) begin
+        beats[c * case_beats + i] = beats[i];
+        beats[c * case_beats + i][161] = 1'b0;
+      end
+    end
+    beat_count = case_beats * copies;
+    word_count = split_groups(first_window);
+    if (word_count < 0 || word_count > MAX_WORDS || group_count <= 2048) begin
+      fail($sformatf("long frame: %0d groups and %0d words do not fit the run", group_count, word_count));
+      return;
+    end
+    index_groups();
+    for (int w = case_words; w < word_count; w++) begin
+      int group;
+      int offset;
+      int window;
+      group = group_of_word[w];
+      offset = w - group_first_word[group];
+      window = group_windows[group] - 1 - offset / 8;
+      words[w] = '0;
+      words[w][64] = (window == 0 && offset % 8 == 7);
+      words[w][63:48] = 16'(group);
+      words[w][42:40] = 3'(offset % 8);
+      words[w][39:32] = 8'(window);
+      words[w][29] = (group_reasons[group] != 0);
+    end
+    whole_words = case_words;
+    $display("long frame: %0d beats in %0d groups, %0d words, the first %0d whole", beat_count, group_count, word_count, case_words);
+
+    begin_case();
+    sink_mode = SINK_READY;
+    first_accept_edge = -1;
+    accepted = 0;
+    play(0, beat_count);
+    cycles = last_accept_edge - first_accept_edge + 1;
+    $display("%0d beats accepted in %0d cycles", accepted, cycles);
+    drain_output(word_count);
+    check_case_status();
+  endtask
+
+  // Core resets whose fall meets an output word with the receiver ready and
+  // a beat offered, swept over the words of a group and the groups of the
+  // frame. Every word taken in the edges after the fall must be the frame's
+  // next word, and the frame must come out whole from its first word after
+  // each release.
+  task automatic test_reset_traffic();
+    int resets;
+    load_case("top_one_window");
+    begin_case();
+    sink_mode = SINK_READY;
+    reset_offer_cycles = LATE_EDGES + 1;
+    resets = 40;
+    for (int r = 0; r < resets; r++) begin
+      int target;
+      target = 8 + 3 * r;
+      fork
+        play(0, beat_count);
+        begin
+          do @(negedge clk_core);
+          while (!(next_word >= target && m_axis_est_tvalid === 1'b1 && m_axis_est_tready === 1'b1 && s_axis_pix_tvalid === 1'b1) && !input_abort);
+          if (r % 10 == 0) $display("core reset %0d of %0d with word %0d leaving and beat %0d offered", r + 1, resets, next_word, next_beat);
+          core_reset_fall();
+          core_reset_hold("", CORE_RESET_CYCLES, 1'b1);
+        end
+      join
+    end
+    reset_offer_cycles = 0;
+    $display("case again from beat 0 after %0d resets", resets);
+    play(0, beat_count);
     drain_output(word_count);
     check_case_status();
   endtask
