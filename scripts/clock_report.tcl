@@ -14,13 +14,33 @@ proc need {path} {
   return $path
 }
 
-# Limits in ps, as the specification derives them. CLOCK_LIMITS may name
-# a file of "name value" lines that replaces some of them.
+# Read the tile's port budgets in ps from the block of its sign-off
+# settings that names every port
+set file [open [need signoff/pdaf_tile.toml]]
+set block ""
+set budgets [dict create]
+foreach line [split [read $file] \n] {
+  if {[string index $line 0] eq "\["} {
+    set block $line
+  } elseif {$block eq {[[timing.port]]} && [string trim $line] eq {name = "*"}} {
+    set block every_port
+  } elseif {$block eq "every_port" && [regexp {^(input|output)_ns = \[(\S+), (\S+)\]} $line -> side least largest]} {
+    dict set budgets ${side}_min [expr {1000 * $least}]
+    dict set budgets ${side}_max [expr {1000 * $largest}]
+  }
+}
+close $file
+if {[dict size $budgets] != 4} {
+  puts "clock report: FAIL, signoff/pdaf_tile.toml gives no input_ns and output_ns for every port"
+  exit 1
+}
+
+# Collect the limits in ps. CLOCK_LIMITS may name a file of "name value"
+# lines that replaces some of them.
 set limits [dict create \
   setup_skew 27 \
   hold_skew 30 \
-  level_setup_skew 30 \
-  level_hold_skew 30 \
+  {*}$budgets \
   sram_lead_min 28 \
   sram_lead_max 188]
 if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
@@ -37,8 +57,8 @@ if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
     dict set limits {*}$line
   }
   close $file
-  puts "clock report: limits from $::env(CLOCK_LIMITS): $limits"
 }
+puts "clock report: limits $limits"
 set paths_per_group 2000
 
 # Libraries of the corner
@@ -208,6 +228,47 @@ read_sdc [need constraints/pdaf_tile.sdc]
 set ::env(SDC_NO_DRIVER) 0
 set tile_figures [report_level tile [get_cells -hierarchical *]]
 
+# Find the register of each tile clock that the tile's sign-off times its
+# ports against. Its run names it in the constraints it writes; without
+# them, take the register whose arrival midway between early and late lies
+# nearest the mean, as sign-off picks it.
+set references [dict create]
+if {[info exists ::env(CLOCK_TILE_SDC)] && $::env(CLOCK_TILE_SDC) ne ""} {
+  set file [open [need $::env(CLOCK_TILE_SDC)]]
+  set named [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> side clock pin]} {
+      dict set named $clock $pin 1
+    }
+  }
+  close $file
+  foreach clock {clk_core clk_ring} {
+    if {![dict exists $named $clock] || [dict size [dict get $named $clock]] != 1} {
+      puts "clock report: FAIL, $::env(CLOCK_TILE_SDC) does not name one reference pin for $clock"
+      exit 1
+    }
+    dict set references $clock [lindex [dict keys [dict get $named $clock]] 0]
+  }
+  set reference_source "the tile's sign-off constraints"
+} else {
+  foreach clock {clk_core clk_ring} {
+    set pins [dict get [clock_sinks [get_cells -hierarchical *] $clock] register]
+    set midway [lmap pin $pins {expr {([get_property $pin arrival_min_rise] + [arrival $pin]) / 2}}]
+    set mean [lindex [spread $midway] 1]
+    set offsets [lmap time $midway {expr {abs($time - $mean)}}]
+    set nearest [lsearch -exact $offsets [tcl::mathfunc::min {*}$offsets]]
+    dict set references $clock [get_full_name [lindex $pins $nearest]]
+  }
+  set reference_source "the register nearest the mean"
+}
+dict for {clock pin} $references {
+  if {[get_pins -quiet $pin] eq "" || ![get_property [get_pins $pin] is_register_clock]} {
+    puts "clock report: FAIL, reference $pin of $clock is no register clock pin of the tile"
+    exit 1
+  }
+  puts "clock report: tile $clock reference $pin, from $reference_source"
+}
+
 # Top with its tiles flat
 puts "clock report: top netlist $::env(CLOCK_TOP_NETLIST)"
 read_verilog [need $::env(CLOCK_TOP_NETLIST)]
@@ -236,10 +297,37 @@ set lead [expr {$register_mean - $sram_latest}]
 judge "top SRAM clock lead, mean register less latest SRAM" $lead [dict get $limits sram_lead_min] min
 judge "top SRAM clock lead, mean register less earliest SRAM" [expr {$register_mean - $sram_earliest}] [dict get $limits sram_lead_max]
 
-# Across the levels: each tile's registers, which its closure times at
-# their mean arrival, against the spine registers that exchange data with
-# them over the tile's ports. Scan ports are left out, since lockup
-# latches guard them, and so are the ring's hops from tile to tile.
+# Convert the timer's seconds to ps
+proc ps {seconds} {
+  expr {$seconds * 1e12}
+}
+
+# Name the start and end of a path end
+proc describe {end} {
+  return "[get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]"
+}
+
+# Return the arrivals at the two ends of the net on which a path crosses
+# the edge of TILE, the top's end first, or an empty list
+proc crossing {end tile} {
+  set points [get_property $end points]
+  set inside [lmap point $points {expr {[string first "$tile/" [get_full_name [get_property $point pin]]] == 0}}]
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set before [lindex $inside [expr {$index - 1}]]
+    if {$before != [lindex $inside $index]} {
+      set arrivals [lmap point [lrange $points [expr {$index - 1}] $index] {get_property $point arrival}]
+      if {$before} {
+        return [lreverse $arrivals]
+      }
+      return $arrivals
+    }
+  }
+  return {}
+}
+
+# Hold every register-to-register path between a tile and the spine to
+# the tile's port budgets. Scan ports are left out, since lockup latches
+# guard them, and so are the ring's hops from tile to tile.
 set tile_registers [dict create]
 foreach cell [get_cells -hierarchical *] {
   set path [get_full_name $cell]
@@ -255,65 +343,124 @@ foreach tile $tiles {
     exit 1
   }
   set ports [get_pins -of_objects $tile -filter "name !~ scan_* && name !~ clk_*"]
+  set ends [dict create]
+  foreach delay {min max} {
+    dict set ends $delay [find_timing_paths -path_delay $delay -through $ports -group_path_count $paths_per_group -endpoint_path_count 4]
+  }
+
   foreach clock {clk_core clk_ring} {
-    set pin_arrival [arrival [get_pins $name/$clock]]
     set inner [dict get [clock_sinks [dict get $tile_registers $name] $clock] register]
     if {[llength $inner] == 0} {
       puts "clock report: FAIL, no register of $name on $clock"
       exit 1
     }
-    lassign [spread [lmap pin $inner {arrival $pin}]] least tile_mean largest
+    set tile_mean [lindex [spread [lmap pin $inner {arrival $pin}]] 1]
+    set reference [get_pins $name/[dict get $references $clock]]
+    set early [get_property $reference arrival_min_rise]
+    set late [arrival $reference]
+    puts [format "clock report: %s %s pin %.1f ps, registers %.1f ps late on the mean, reference %.1f ps early, %.1f ps late" \
+      $name $clock [arrival [get_pins $name/$clock]] $tile_mean $early $late]
 
-    # Spine registers: launch into the tile's inputs, capture its outputs
-    set hold_costs {}
-    set spine {}
-    set ends [find_timing_paths -path_delay min -through $ports -group_path_count $paths_per_group -endpoint_path_count 2]
-    foreach end $ends {
-      if {[get_name [get_property $end startpoint_clock]] ne $clock || [get_name [get_property $end endpoint_clock]] ne $clock} {
-        continue
-      }
-      set launch [clock_pin_of [get_property $end startpoint]]
-      set capture [get_property $end endpoint_clock_pin]
-      if {$launch eq "" || $capture eq "" || ![get_property $capture is_register_clock]} {
-        continue
-      }
-      set launch_inside [expr {[string first "$name/" [get_full_name $launch]] == 0}]
-      set capture_inside [expr {[string first "$name/" [get_full_name $capture]] == 0}]
-      set launch_top [expr {[string first / [get_full_name [get_cells -of_objects $launch]]] < 0}]
-      set capture_top [expr {[string first / [get_full_name [get_cells -of_objects $capture]]] < 0}]
-      if {$capture_inside && $launch_top} {
-        set spine_pin $launch
-        set spine_arrival [arrival $launch]
-        lappend hold_costs [expr {$tile_mean - $spine_arrival}]
-      } elseif {$launch_inside && $capture_top} {
-        set spine_pin $capture
-        set spine_arrival [arrival $capture]
-        lappend hold_costs [expr {$spine_arrival - $tile_mean}]
-      } else {
-        continue
-      }
-      lappend spine $spine_arrival
-      set cost [lindex $hold_costs end]
-      if {![info exists hold_worst] || $cost > [lindex $hold_worst 1]} {
-        set hold_worst [list [get_full_name $spine_pin] $cost]
-      }
-      if {![info exists setup_worst] || -$cost > [lindex $setup_worst 1]} {
-        set setup_worst [list [get_full_name $spine_pin] [expr {-$cost}]]
+    # Measure each path against the budget and keep the worst of each kind.
+    # The timer gives arrivals at the ends of the net that crosses the
+    # tile's edge, not at the pin, so each figure takes the end that makes
+    # it worse.
+    set worst [dict create]
+    set counts [dict create]
+    set skews [dict create min {} max {}]
+    set left_out 0
+    foreach delay {min max} {
+      foreach end [dict get $ends $delay] {
+        if {[get_name [get_property $end startpoint_clock]] ne $clock || [get_name [get_property $end endpoint_clock]] ne $clock} {
+          continue
+        }
+        set launch [clock_pin_of [get_property $end startpoint]]
+        set capture [get_property $end endpoint_clock_pin]
+        if {$launch eq "" || $capture eq "" || ![get_property $capture is_register_clock]} {
+          incr left_out
+          continue
+        }
+        set launch_inside [expr {[string first "$name/" [get_full_name $launch]] == 0}]
+        set capture_inside [expr {[string first "$name/" [get_full_name $capture]] == 0}]
+        set launch_top [expr {[string first / [get_full_name [get_cells -of_objects $launch]]] < 0}]
+        set capture_top [expr {[string first / [get_full_name [get_cells -of_objects $capture]]] < 0}]
+        set crossing [crossing $end $name]
+        if {[llength $crossing] != 2 || !(($launch_top && $capture_inside) || ($launch_inside && $capture_top))} {
+          incr left_out
+          continue
+        }
+        lassign $crossing top_end tile_end
+        dict lappend skews $delay [expr {[arrival $capture] - [arrival $launch]}]
+
+        # Take the data's arrival at the input less the reference's on the
+        # same side, early for hold and late for setup
+        if {$capture_inside} {
+          set kind input_$delay
+          if {$delay eq "min"} {
+            set value [expr {$top_end - $early}]
+          } else {
+            set value [expr {$tile_end - $late}]
+          }
+          set detail [format "pin %.1f ps, crossing net %.1f ps" [expr {$delay eq "min" ? $top_end : $tile_end}] [expr {$tile_end - $top_end}]]
+
+        # Take the output delay that the capture register needs at the
+        # pin, against the reference late for hold and early for setup.
+        # Both clocks are on the same side, so the pessimism removal of
+        # their common tree is left out.
+        } else {
+          set kind output_$delay
+          set required [ps [expr {[$end data_required_time] - [$end check_crpr]}]]
+          set capture_arrival [ps [$end target_clk_arrival]]
+          set library [ps [$end margin]]
+          set edge [ps [$end target_clk_time]]
+          set pin [expr {$delay eq "min" ? $top_end : $tile_end}]
+          set wire [expr {[ps [$end data_arrival_time]] - $pin}]
+          if {$delay eq "min"} {
+            set value [expr {$late + $edge - ($required - $wire)}]
+            set uncertainty [expr {$required - $capture_arrival - $library}]
+          } else {
+            set value [expr {$early + $edge - ($required - $wire)}]
+            set uncertainty [expr {$capture_arrival - $library - $required}]
+          }
+          set detail [format "capture clock %.1f ps, library %s %.1f ps, uncertainty %.1f ps, pin to D %.1f ps, crossing net %.1f ps" \
+            [expr {$capture_arrival - $edge}] [expr {$delay eq "min" ? "hold" : "setup"}] $library $uncertainty $wire [expr {$top_end - $tile_end}]]
+        }
+        if {![dict exists $worst $kind] || ([string match *_min $kind] ? $value < [lindex [dict get $worst $kind] 0] : $value > [lindex [dict get $worst $kind] 0])} {
+          dict set worst $kind [list $value [describe $end] $detail]
+        }
+        dict incr counts $kind
       }
     }
-    if {[llength $spine] == 0} {
+    if {[dict size $worst] == 0} {
       puts "clock report: FAIL, no path on $clock between $name and the top's registers"
       exit 1
     }
-    lassign [spread $spine] spine_least spine_mean spine_largest
-    puts [format "clock report: %s %s pin %.1f ps, own tree %.1f ps, registers %.1f ps; spine registers %.1f %.1f %.1f ps (least, mean, largest) over %d paths" \
-      $name $clock $pin_arrival [expr {$tile_mean - $pin_arrival}] $tile_mean $spine_least $spine_mean $spine_largest [llength $spine]]
-    puts "clock report: $name $clock worst spine register for hold [lindex $hold_worst 0], for setup [lindex $setup_worst 0]"
-    unset hold_worst setup_worst
-    lassign [spread $hold_costs] least mean largest
-    judge "$name $clock capture after launch" $largest [dict get $limits level_hold_skew]
-    if {$mode eq "func" && $clock eq "clk_core"} {
-      judge "$name $clock launch after capture" [expr {-$least}] [dict get $limits level_setup_skew]
+
+    # Print the skew of the same paths
+    foreach delay {min max} check {hold setup} {
+      if {[llength [dict get $skews $delay]]} {
+        lassign [spread [dict get $skews $delay]] least mean largest
+        puts [format "clock report: %-52s %7.1f %7.1f %7.1f ps (least, mean, largest), %d paths" \
+          "$name $clock $check path skew" $least $mean $largest [llength [dict get $skews $delay]]]
+      }
+    }
+    if {$left_out} {
+      puts "clock report: $name $clock $left_out paths left out, from tile to tile or with a port or macro at one end"
+    }
+
+    # Judge the worst figure of each kind. Only the first and last tiles
+    # pass ring data, so a tile may lack some kinds on clk_ring.
+    foreach kind {input_min input_max output_min output_max} {
+      if {![dict exists $worst $kind] && $clock eq "clk_core"} {
+        puts "clock report: FAIL, no [string map {_ " "} $kind] path on $clock between $name and the top's registers"
+        exit 1
+      } elseif {![dict exists $worst $kind]} {
+        puts "clock report: $name $clock has no [string map {_ " "} $kind] path"
+        continue
+      }
+      lassign [dict get $worst $kind] value path detail
+      puts "clock report: $name $clock [string map {_ " "} $kind] worst of [dict get $counts $kind] paths: $path, $detail"
+      judge "$name $clock [string map {_ " "} $kind] delay" $value [dict get $limits $kind] [lindex [split $kind _] 1]
     }
   }
 }

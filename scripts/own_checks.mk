@@ -113,10 +113,13 @@ $(OWN_TIMING): own-timing-%: own-spef
 OWN_CLOCKS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-clocks-$(mode)-$(corner)))
 .PHONY: $(OWN_CLOCKS)
 
-# $(call own_clock_env,MODE,CORNER): the clock report's inputs
+# $(call own_clock_env,MODE,CORNER): the clock report's inputs. A tile
+# from sign-off brings the constraints that its run timed, which name the
+# reference register of its port budgets.
 own_clock_env = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_THREADS=$(OWN_THREADS) \
   CLOCK_TOP_NETLIST=$(OWN_TOP_NETLIST) CLOCK_TILE_NETLIST=$(OWN_TILE_NETLIST) \
-  CLOCK_TOP_SPEF=$(call own_spef,pdaf_top,$(2)) CLOCK_TILE_SPEF=$(call own_spef,pdaf_tile,$(2))
+  CLOCK_TOP_SPEF=$(call own_spef,pdaf_top,$(2)) CLOCK_TILE_SPEF=$(call own_spef,pdaf_tile,$(2)) \
+  CLOCK_TILE_SDC=$(if $(filter signoff,$(call own_source,pdaf_tile)),$(OWN_SIGNOFF_pdaf_tile)/timing/$(1)/$(2)/effective.sdc)
 
 own-clocks:
 	@failed=0; for target in $(OWN_CLOCKS); do $(MAKE) --no-print-directory $$target || failed=1; done; \
@@ -261,6 +264,8 @@ own-cases: own-spef
 	  $(call layout_script,scripts/flat_timing.tcl,$(BUILD)/cases/flat.log),flat timing: FAIL. shift SS)
 	$(call expect_fail,own_clock_report,$(call own_clock_env,func,FF) CLOCK_LIMITS=$(CASES)/clock_sram_lead.limits \
 	  $(call layout_script,scripts/clock_report.tcl,$(BUILD)/cases/clocks.log),clock report: FAIL. func FF. top SRAM clock lead)
+	$(call expect_fail,own_clock_port_budget,$(call own_clock_env,func,FF) CLOCK_LIMITS=$(CASES)/clock_port_input.limits \
+	  $(call layout_script,scripts/clock_report.tcl,$(BUILD)/cases/clock_port_budget.log),clock report: FAIL. func FF. g_tile.0..u_tile clk_core input min delay)
 	$(call expect_fail,own_scan_chains,$(PYTHON) scripts/scan_shift.py --level tile --netlist $(CASES)/scan_sync_end.v \
 	  --stitch-log $(CASES)/scan_small_stitch.log --setup flow/pdaf_tile/setup.tcl --out $(BUILD)/cases/scan_sync_end,synchronizer.s first stage)
 	@$(PYTHON) scripts/scan_shift.py --level tile --netlist $(CASES)/scan_enable_low.v \
