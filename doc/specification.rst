@@ -774,32 +774,38 @@ Clock tree
 Each level has a propagated tree for each clock. The tile's trees start at its
 clock pins. The top's trees drive the top's registers and the tiles' clock
 pins, and the SRAM clock pins get a tree of their own from the ``clk_core``
-port. The own clock report (``make own-clocks``) reads the late rise arrival at
-every clock pin, with the SDC's derates, in both modes at SS and FF. It
-measures skew on a timed path as the capture register's arrival less the
-launch register's, over the 2,000 worst setup paths and the 2,000 worst hold
-paths of each clock between a level's own registers. Across the levels it
-compares each tile as the tile's own closure sees it, that is the mean arrival
-at the tile's registers, with every top register that launches into the
-tile's ports or captures from them (the spine registers). Scan ports and the
-ring's hops from tile to tile are left out.
+port. The own clock report (``make own-clocks``) times both levels with the
+SDC's derates, in both modes at SS and FF. Inside a level it measures skew on
+a timed path as the capture register's late rise arrival less the launch
+register's, over the 2,000 worst setup paths and the 2,000 worst hold paths of
+each clock between the level's own registers. Across the levels it holds every
+timed path between a tile register and a top register to the tile's port
+budgets, as the tile's sign-off times them.
 
-=========================================  ===========  ======================
-Figure                                     Limit        Judged in
-=========================================  ===========  ======================
-launch after capture, inside a level       27 ps        ``func``, ``clk_core``
-capture after launch, inside a level       30 ps        every mode and clock
-capture after launch, across the levels    30 ps        every mode and clock
-launch after capture, across the levels    30 ps        ``func``, ``clk_core``
-SRAM lead, mean register less latest SRAM  at least     every mode
-                                           28 ps
-SRAM lead, mean register less earliest     at most      every mode
-SRAM                                       188 ps
-=========================================  ===========  ======================
+=============================================  =============  ======================
+Figure                                         Limit          Judged in
+=============================================  =============  ======================
+launch after capture, inside a level           27 ps          ``func``, ``clk_core``
+capture after launch, inside a level           30 ps          every mode and clock
+input delay at a tile pin, hold paths          ``input_ns``   every mode and clock
+                                               minimum
+input delay at a tile pin, setup paths         ``input_ns``   every mode and clock
+                                               maximum
+output delay a top register needs at a tile    ``output_ns``  every mode and clock
+pin, hold paths                                minimum
+output delay a top register needs at a tile    ``output_ns``  every mode and clock
+pin, setup paths                               maximum
+SRAM lead, mean register less latest SRAM      at least       every mode
+                                               28 ps
+SRAM lead, mean register less earliest SRAM    at most        every mode
+                                               188 ps
+=============================================  =============  ======================
 
-Every limit holds at both corners. Insertion delay itself has no limit, but
-the report prints the least, mean and largest arrival at the registers, the
-clock gates and the SRAM clock pins of each level.
+The report reads the port budgets from the tile's sign-off settings, where the
+tile ports budget sets them for every port. Every limit holds at both corners.
+Insertion delay itself has no limit, but the report prints the least, mean and
+largest arrival at the registers, the clock gates and the SRAM clock pins of
+each level.
 
 Placement closes setup with ideal clocks, and the 27 ps setup uncertainty is
 all it keeps for the tree. A tree that clocks the launch of a worst setup path
@@ -809,15 +815,39 @@ inside a level is held to 30 ps, the skew the tree builder is asked for at
 both levels and the margin the tile keeps on its ports. Beyond that, hold
 repair pads the short paths with buffers.
 
-The tile's closure times every port against its own mean register arrival.
-The minimum port delays of -30 ps take the other side as a bare wire, so the
-tile's hold on its ports carries over to the flat design as long as a spine
-register that launches into the tile is at most 30 ps ahead of the tile's
-registers, and one that captures from the tile at most 30 ps behind them. On
-the setup side each level keeps 400 ps, which leaves 888.89 - 800 - 27 =
-61.9 ps, about 60 ps, for the wire across the spine. Skew between the levels
-is paid from the same 60 ps, and half of it is given to the skew so that the
-wire keeps the other half.
+Across the levels, each path is split at the tile pin, and the top's side is
+judged as the tile's sign-off assumed it. That run times every port against
+one reference register per clock, the one whose arrival midway between early
+and late lies nearest the mean of the tile's registers. The timer takes the
+reference's arrival on the side of the derates that the check needs, so an
+input delay counts from its early arrival on hold paths and its late arrival
+on setup paths, and an output delay from its late arrival on hold paths and
+its early arrival on setup paths. The report uses the same register in every
+tile of the flat design. It reads its name from the constraints that the
+tile's sign-off run wrote for the mode and corner, or picks it in the same way
+when the tile does not come from sign-off. You find the register it used near
+the top of each report.
+
+Into a tile, a top register launches and a tile register captures. The input
+delay is the data's arrival at the tile pin less the reference's arrival. Out
+of a tile, a tile register launches and a top register captures. The top
+register needs the data at the pin by its clock arrival less its library setup
+time and the setup uncertainty, less the delay from the pin to its D, and
+holds it until its clock arrival plus its library hold time and the hold
+uncertainty, less that delay. The output delay it needs is the reference's
+arrival plus the capture edge less that time. Both clocks of each figure are
+on the same side of the derates, so the top's tree up to the tile's clock pin
+cancels out, and the path's clock pessimism removal is left out.
+
+The timer gives arrivals at the two ends of the net that crosses the tile's
+edge, not at the pin itself. Hold figures read that net at the top's end and
+setup figures at the tile's end, so each counts the crossing net against the
+budget. The report prints the net's delay on the worst path of each figure, so
+you can see how much of a figure near its limit the net makes up. Scan ports
+are left out, since lockup latches guard them, and so are the ring's hops from
+tile to tile, which have no top register at either end. The skew between the
+spine registers and the tile's registers on these paths is printed for
+information only.
 
 The SRAMs take their clock early on purpose. The clock stage takes their clock
 pins off the register tree, builds them a tree from the clock port and reports
