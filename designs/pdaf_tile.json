@@ -66,7 +66,8 @@
       "+test=ring +seed=7",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=commit_after_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

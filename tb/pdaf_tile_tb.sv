@@ -850,6 +850,7 @@ module pdaf_tile_tb;
       end
 
       "core_reset": test_core_reset();
+      "commit_after_reset": test_commit_after_reset();
       "ring_reset": test_ring_reset();
       "resets":     test_both_resets();
 
@@ -936,6 +937,70 @@ module pdaf_tile_tb;
     end
     ring_noise = 12'd307;
     check_registers(12'd307, ring_texture, 0);
+  endtask
+
+  // Commits sent in the first ring cycles after a core reset, swept over the
+  // phase of the release against clk_ring. A commit that the node takes is
+  // applied with the row that starts as soon as its header leaves the node,
+  // when its request stands, and the request must then fall so that writes
+  // pass again.
+  task automatic test_commit_after_reset();
+    int taken;
+    int trials;
+    taken = 0;
+    trials = 0;
+    for (int phase = 0; phase < 12; phase++) begin
+      for (int offset = 0; offset < 5; offset++) begin
+        logic [15:0] header;
+        logic [15:0] header_out;
+        bit seen;
+        @(negedge clk_ring);
+        repeat (phase) @(negedge clk_core);
+        core_reset(CORE_RESET_CYCLES);
+        trials++;
+
+        // Send the header and start the applying row at the first falling
+        // edge of clk_core after it leaves the node
+        header = ring_header(STATUS_PENDING, OP_COMMIT, 4'd0, 7'h00);
+        ring_acquire();
+        repeat (offset) @(negedge clk_ring);
+        ring_send_raw(header, 15'h0000);
+        seen = 1'b0;
+        for (int wait_cycles = 0; wait_cycles < 40 && !seen; wait_cycles++) begin
+          @(negedge clk_core);
+          if (ring_out_valid === 1'b1 && ring_out_data[15] === 1'b1) begin
+            seen = 1'b1;
+            header_out = ring_out_data;
+          end
+        end
+        if (!seen) begin
+          fail($sformatf("commit after reset, phase %0d offset %0d: header never left the node", phase, offset));
+        end else if (header_out == ring_header(STATUS_PENDING, OP_COMMIT, 4'd0, 7'h00)) begin
+          taken++;
+          for (int i = 0; i < 16; i++) begin
+            row_valid = 1'b1;
+            row_first = (i == 0);
+            cfg_apply = (i == 0);
+            row_left = 10'($urandom);
+            row_right = 10'($urandom);
+            @(negedge clk_core);
+          end
+          row_valid = 1'b0;
+          row_first = 1'b0;
+          cfg_apply = 1'b0;
+          current_set = ~current_set;
+        end else if (header_out != ring_header(STATUS_REFUSED, OP_COMMIT, 4'd0, 7'h00)) begin
+          fail($sformatf("commit after reset, phase %0d offset %0d: header out %04h", phase, offset, header_out));
+        end
+        repeat (4) @(negedge clk_ring);
+        ring_received.delete();
+        ring_received_edge.delete();
+        ring_release();
+        ring_write_retry(ADDRESS_NOISE, {3'b000, NOISE_DEFAULT});
+      end
+    end
+    $display("%0d of %0d commits after a core reset taken and applied", taken, trials);
+    if (taken == 0 || taken == trials) fail("the commits after a core reset were all taken or all refused, so the sweep missed the reset's end");
   endtask
 
   // Ring resets in mid-packet, across commits and after a cfg_apply, while
