@@ -85,7 +85,8 @@
       "+test=ring_reset +seed=9",
       "+test=resets +seed=10",
       "+test=queue+queue_limit +seed=11",
-      "+test=reset_traffic +seed=13"
+      "+test=reset_traffic +seed=13",
+      "+test=long_frame +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -197,3 +197,48 @@ Lesser findings
    * - The bank word had about 59 bits of state before flags.
      - The specification fixes a 64-bit layout.
      - model and bench bit-exact on every output
+
+Mutant survivors
+----------------
+
+Sign-off's mutants check left the survivors below. An equivalent mutant
+changes no output under any input sequence from a defined reset, legal or
+not, so no test can catch it. Any other survivor is answered by a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Mutant
+     - Kind
+     - Reason and cover
+   * - Top, ``top_output_stage.sv`` line 65: bit 11 of the next group index
+       stuck at 0
+     - untested
+     - Only a frame of more than 2,048 groups sets the bit. Caught by
+       ``top:test=long_frame``, a frame of 2,120 one-window groups whose
+       group index is checked in every word.
+   * - Tile, ``commit_core_side.sv`` line 30: ``armed`` reset to 1
+     - untested
+     - The core side then reports busy for two cycles after a core reset with
+       no request up. When the ring domain samples that, a commit that reaches
+       the node in the first ring cycle in which it sees the core out of reset
+       raises its request one ring cycle late. A ``cfg_apply`` issued as the
+       header leaves the node is then never acknowledged, and the node refuses
+       writes until the next reset.
+       Caught by ``tile:test=commit_after_reset``, which sweeps the release
+       over the phases of ``clk_ring``.
+   * - Tile, ``tile_delay_lines.sv`` line 57: bit 2 of the left sample
+       inverted where it loads left taps 0 to 4
+     - equivalent
+     - The load acts only at a row's first beat, and the next beat refills
+       the taps from the left line, which holds the same sample. The altered
+       value therefore enters only the sum of the row's first half, while the
+       first window emitted is built from halves ``WMIN`` and ``WMIN+1``.
+   * - Tile, ``tile_datapath.sv`` line 133: reset of ``unit_half_end`` lost
+     - equivalent
+     - In reset the register still loads ``half_delay``, which the reset
+       clears, so it differs at most in the first reset cycle. The extra
+       half-end strobe only clocks the difference units' half sums, which have
+       no reset and are rewritten at the row's later half ends before any
+       window reads them.

@@ -438,9 +438,10 @@ module pdaf_top_tb;
         if (next_word >= words_limit) begin
           fail($sformatf("output word %016h beyond the %0d expected", m_axis_est_tdata, words_limit));
         end else if (!word_matches(word, next_word)) begin
-          fail($sformatf("%s word %0d (group %0d): %1b %1b %016h, expected %1b %1b %016h", case_name, next_word, group_of_word[next_word],
+          fail($sformatf("%s word %0d (group %0d): %1b %1b %016h, expected %1b %1b %016h%s", case_name, next_word, group_of_word[next_word],
                          m_axis_est_tuser, m_axis_est_tlast, m_axis_est_tdata,
-                         expected_word(next_word)[65], expected_word(next_word)[64], expected_word(next_word)[63:0]));
+                         expected_word(next_word)[65], expected_word(next_word)[64], expected_word(next_word)[63:0],
+                         (next_word >= whole_words) ? " in TUSER, TLAST, bits 63:48, 42:32 and 30:29" : ""));
         end
         next_word++;
         words_checked++;
