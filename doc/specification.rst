@@ -619,11 +619,11 @@ Reset             Outcome
 ================  ============================================================
 core alone        Every group in the core is discarded and the output stream
                   stops, even in mid-word (``m_axis_est_tvalid`` falls).
-                  ``s_axis_pix_tready`` is low from the third ``clk_core`` edge
-                  after ``rst_core_n`` falls (the fourth when the
-                  synchronizer's first sample is late) until the core has
-                  left reset, and ``m_axis_est_tvalid`` is low from the sixth.
-                  Beats accepted before then are discarded. Both
+                  ``s_axis_pix_tready`` and ``m_axis_est_tvalid`` are 0
+                  from the fourth ``clk_core`` edge after ``rst_core_n``
+                  falls (the fifth when the synchronizer's first sample is
+                  late) until the core has left reset. Beats accepted before
+                  then are discarded. Both
                   parameter sets return to the defaults until the next commit.
                   A pending commit is aborted. The sticky status bits clear.
                   The next group starts a frame. Ring registers keep their
@@ -742,6 +742,19 @@ uncertainty. The tile's own closure keeps 30 ps of hold margin on every port,
 as a minimum port delay of -30 ps, because hold across the levels reads 23 to
 25 ps better from the tile's view than flat.
 
+The top's side of each port needs two things in the top's flow. Each tile's
+feeder registers, the collector's capture registers of that tile and the
+reset trees' leaves for it are fenced in the spine across from the tile's
+pins, one box a tile column. The estimate valid bit also selects the
+capture registers' load, so it reaches 27 muxes a tile, and with the
+tile's real views the top sees 100 to 300 ps of slack on those paths and
+leaves them slow. The tile's outputs are due 461.9 ps after its register
+clock (888.89 ps less 400 ps and the 27 ps uncertainty), but its view shows
+them after about 180 ps at SS, so the top's registers that capture a tile
+output get the difference, 280 ps, as extra setup uncertainty in the flow.
+Repair then holds the top's side of those paths to its 400 ps. The own
+clock report checks both sides of every port against the budget.
+
 Budgets
 -------
 
@@ -832,9 +845,10 @@ Into a tile, a top register launches and a tile register captures. The input
 delay is the data's arrival at the tile pin less the reference's arrival. Out
 of a tile, a tile register launches and a top register captures. The top
 register needs the data at the pin by its clock arrival less its library setup
-time and the setup uncertainty, less the delay from the pin to its D, and
-holds it until its clock arrival plus its library hold time and the hold
-uncertainty, less that delay. The output delay it needs is the reference's
+time, less the delay from the pin to its D, and holds it until its clock
+arrival plus its library hold time, less that delay. The clock uncertainties
+are left out here, because the tile's own run takes them for the whole path
+through the port. The output delay it needs is the reference's
 arrival plus the capture edge less that time. Both clocks of each figure are
 on the same side of the derates, so the top's tree up to the tile's clock pin
 cancels out, and the path's clock pessimism removal is left out.

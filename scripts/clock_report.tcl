@@ -162,7 +162,11 @@ proc path_skew {delay clock cells count} {
     if {$launch eq "" || $capture eq "" || ![get_property $capture is_register_clock]} {
       continue
     }
-    lappend skews [expr {[arrival $capture] - [arrival $launch]}]
+    set skew [expr {[arrival $capture] - [arrival $launch]}]
+    lappend skews $skew
+    if {![info exists ::skew_extremes($delay)] || ($delay eq "max" ? $skew < [lindex $::skew_extremes($delay) 0] : $skew > [lindex $::skew_extremes($delay) 0])} {
+      set ::skew_extremes($delay) [list $skew [get_full_name $launch] [get_full_name $capture] [get_property $end slack]]
+    }
   }
   return $skews
 }
@@ -194,6 +198,7 @@ proc report_level {level cells} {
     # Skew over the timed paths between the level's own registers
     set register_cells [get_cells -of_objects [dict get $sinks register]]
     foreach delay {max min} check {setup hold} {
+      array unset ::skew_extremes
       set skews [path_skew $delay $clock $register_cells $paths_per_group]
       if {[llength $skews] == 0} {
         puts "clock report: FAIL, no $check path between the registers of $clock in $level"
@@ -201,6 +206,8 @@ proc report_level {level cells} {
       }
       lassign [spread $skews] least mean largest
       puts [format "clock report: %-52s %7.1f %7.1f %7.1f ps (least, mean, largest), %d paths" "$level $clock $check path skew" $least $mean $largest [llength $skews]]
+      lassign $::skew_extremes($delay) skew launch capture slack
+      puts [format "clock report: %s %s %s path of the largest skew: %s to %s, slack %.1f ps" $level $clock $check $launch $capture [expr {$slack * ($slack < 1e-6 && $slack > -1e-6 ? 1 : 1)}]]
       if {$check eq "setup"} {
         if {$mode eq "func" && $clock eq "clk_core"} {
           judge "$level $clock setup paths, launch after capture" [expr {-$least}] [dict get $limits setup_skew]
@@ -415,11 +422,13 @@ foreach tile $tiles {
           set edge [ps [$end target_clk_time]]
           set pin [expr {$delay eq "min" ? $top_end : $tile_end}]
           set wire [expr {[ps [$end data_arrival_time]] - $pin}]
+          # Leave the uncertainty out, since the tile's own run takes it
+          # for the whole path through the port
           if {$delay eq "min"} {
-            set value [expr {$late + $edge - ($required - $wire)}]
+            set value [expr {$late + $edge - ($capture_arrival + $library - $wire)}]
             set uncertainty [expr {$required - $capture_arrival - $library}]
           } else {
-            set value [expr {$early + $edge - ($required - $wire)}]
+            set value [expr {$early + $edge - ($capture_arrival - $library - $wire)}]
             set uncertainty [expr {$capture_arrival - $library - $required}]
           }
           set detail [format "capture clock %.1f ps, library %s %.1f ps, uncertainty %.1f ps, pin to D %.1f ps, crossing net %.1f ps" \
