@@ -207,7 +207,7 @@ proc report_level {level cells} {
       lassign [spread $skews] least mean largest
       puts [format "clock report: %-52s %7.1f %7.1f %7.1f ps (least, mean, largest), %d paths" "$level $clock $check path skew" $least $mean $largest [llength $skews]]
       lassign $::skew_extremes($delay) skew launch capture slack
-      puts [format "clock report: %s %s %s path of the largest skew: %s to %s, slack %.1f ps" $level $clock $check $launch $capture [expr {$slack * ($slack < 1e-6 && $slack > -1e-6 ? 1 : 1)}]]
+      puts [format "clock report: %s %s %s path of the largest skew: %s to %s, slack %.1f ps" $level $clock $check $launch $capture $slack]
       if {$check eq "setup"} {
         if {$mode eq "func" && $clock eq "clk_core"} {
           judge "$level $clock setup paths, launch after capture" [expr {-$least}] [dict get $limits setup_skew]
