@@ -742,18 +742,15 @@ uncertainty. The tile's own closure keeps 30 ps of hold margin on every port,
 as a minimum port delay of -30 ps, because hold across the levels reads 23 to
 25 ps better from the tile's view than flat.
 
-The top's side of each port needs two things in the top's flow. Each tile's
-feeder registers, the collector's capture registers of that tile and the
-reset trees' leaves for it are fenced in the spine across from the tile's
-pins, one box a tile column. The estimate valid bit also selects the
-capture registers' load, so it reaches 27 muxes a tile, and with the
-tile's real views the top sees 100 to 300 ps of slack on those paths and
-leaves them slow. The tile's outputs are due 461.9 ps after its register
-clock (888.89 ps less 400 ps and the 27 ps uncertainty), but its view shows
-them after about 180 ps at SS, so the top's registers that capture a tile
-output get the difference, 280 ps, as extra setup uncertainty in the flow.
-Repair then holds the top's side of those paths to its 400 ps. The own
-clock report checks both sides of every port against the budget.
+The own clock report checks both sides of every port against this budget.
+On the released layout the top's side of the paths from the tile's estimate
+outputs to the collector's capture registers takes more than its 400 ps at
+SS, because the estimate valid bit also selects the capture registers' load
+(27 muxes a tile) and the top's repair, which sees the tile's real views
+with 100 to 300 ps of slack on those paths, leaves them slow. Flat timing
+across the levels meets setup on them. The miss, and the attempts that did
+not close it, stand in the sign-off's pending list and the run record of
+Milestone 3.
 
 Budgets
 -------

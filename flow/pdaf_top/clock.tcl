@@ -197,7 +197,6 @@ if {$lead < $sram_clock_lead} {
 # Repair the restitched chains' wires, setup, then hold with the margin
 # between the levels
 add_level_hold_margin
-add_level_setup_budget
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_repair_margin

@@ -6,7 +6,6 @@ source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
 source tools/layout_steps.tcl
 add_level_hold_margin
-add_level_setup_budget
 
 # Time on extracted parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,7 +6,6 @@ source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
 source tools/layout_steps.tcl
 add_level_hold_margin
-add_level_setup_budget
 
 # Fill every row; the taps stay
 filler_placement $filler_cells

@@ -72,6 +72,7 @@ foreach layer [[$db getTech] getLayers] {
 }
 
 source flow/pdaf_top/macros.tcl
+source flow/pdaf_top/regions.tcl
 
 # Cut rows around the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -86,10 +87,6 @@ if {$filled > 100.0 * ($utilization + $utilization_band)} {
 
 source flow/pdaf_top/pins.tcl
 source flow/common/scan_swap.tcl
-
-# Fence after the scan swap, which replaces every flop by a new instance
-# that would not belong to the fence's group
-source flow/pdaf_top/regions.tcl
 source flow/pdaf_top/power_grid.tcl
 
 save_stage $output

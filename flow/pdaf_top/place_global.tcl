@@ -2,7 +2,6 @@
 
 source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
-add_level_setup_budget
 
 global_placement -timing_driven -density $place_density
 

@@ -32,13 +32,9 @@ set tile_pin_keepout 2.16
 # stage, which sits at the inner corner of the L
 set input_stage_height 10.8
 
-# Regions: the feeders', the collector's and the reset trees' registers of
-# each tile in the spine across from its pins, the input stage in a box of
-# this reach at the inner corner
-set spine_patterns {
-  {g_tile\[%d\].u_feeder.*} {u_collector.capture\[%d\]*}
-  {u_control.u_core_tree.tile_n\[%d\]*} {u_control.u_ring_tree.tile_n\[%d\]*}
-}
+# Regions: the feeders' and collector's registers in the spine, the input
+# stage in a box of this reach at the inner corner
+set spine_patterns {g_tile*.u_feeder.* u_collector.capture*}
 set input_stage_patterns {u_input_stage.*}
 set input_stage_reach 36.0
 
@@ -110,30 +106,6 @@ proc add_level_hold_margin {} {
   }
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $level_hold_margin}] $captures
   puts "clock: [llength $captures] clock pins between the levels get $level_hold_margin ps more hold"
-}
-
-# Setup budget between the levels. The tile's outputs are due 400 ps before
-# the period ends, less the 27 ps uncertainty, so 461.9 ps after its
-# register clock, but its view shows them 180 ps after it at SS (367 ps
-# clock to output less 187 ps of its own tree). Without the difference as
-# extra setup uncertainty at the top's registers that capture a tile output,
-# repair lets the top's side of those paths run far past its 400 ps.
-set clock_setup_uncertainty 27
-set level_setup_margin 280
-
-proc add_level_setup_budget {} {
-  global tile_master clock_setup_uncertainty level_setup_margin
-  set tiles [get_cells -hierarchical * -filter "ref_name == $tile_master"]
-  set outputs [get_pins -of_objects $tiles -filter "direction == output && name !~ scan_* && name !~ ring_*"]
-  set captures {}
-  foreach end [get_fanout -from $outputs -endpoints_only] {
-    set cell [get_cells -quiet -of_objects $end]
-    if {$cell ne "" && [get_property $cell ref_name] ne $tile_master} {
-      lappend captures {*}[get_pins -of_objects $cell -filter "is_clock"]
-    }
-  }
-  set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $level_setup_margin}] $captures
-  puts "place: [llength $captures] clock pins that capture a tile output get $level_setup_margin ps more setup"
 }
 
 # Routing
