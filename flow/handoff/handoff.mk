@@ -1,0 +1,70 @@
+# Hand-off views of both levels
+
+# This file is read ahead of the Makefile's own sections, so prerequisites
+# name their folders by BUILD; recipes may use the Makefile's variables.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := pdaf_tile pdaf_top
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_KIT_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/pdaf_top/report.json
+HANDOFF_SIGNOFF_TILE ?= $(BUILD)/signoff/pdaf_tile/report.json
+
+# Final outputs of the flow that the views come from
+HANDOFF_FROM_pdaf_tile := $(BUILD)/pdaf_tile/views
+HANDOFF_FROM_pdaf_top := $(BUILD)/pdaf_top/final
+HANDOFF_INPUTS_pdaf_tile := $(BUILD)/pdaf_tile/5_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/pdaf_tile/views/pdaf_tile_$(corner).lib)
+HANDOFF_INPUTS_pdaf_top := $(BUILD)/pdaf_top/5_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/pdaf_top/final/pdaf_top_$(corner).lib)
+HANDOFF_MACRO_LIBS_pdaf_tile :=
+HANDOFF_MACRO_LIBS_pdaf_top = $(BUILD)/pdaf_tile/views/pdaf_tile_SS.lib $(SRAM_LIBS)
+
+.PHONY: handoff handoff-consistency handoff-cases $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF)"
+
+# Collect one level's views. The top's abstract is cut to the L outline,
+# because the layout tool writes its obstructions over the whole box and
+# so over the PHY's notch.
+handoff-pdaf_tile: $(HANDOFF_INPUTS_pdaf_tile)
+handoff-pdaf_top: $(HANDOFF_INPUTS_pdaf_top)
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
+	@mkdir -p $(HANDOFF)/$* $(HANDOFF)/logs
+	@echo "handoff: $*"
+	@cp $(BUILD)/$*/5_final.gds $(HANDOFF)/$*/$*.gds
+	@cp $(BUILD)/$*/5_final.v $(HANDOFF)/$*/$*.v
+	@$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_FROM_$*)/$*_$(corner).lib $(HANDOFF_FROM_$*)/$*_$(corner).spef $(HANDOFF)/$*/ &&) true
+	@$(PYTHON) scripts/handoff_lef.py $(BUILD)/$*/5_final.def $(HANDOFF_FROM_$*)/$*.lef $(HANDOFF)/$*/$*.lef
+	@$(PYTHON) scripts/check_abstract.py $(BUILD)/$*/5_final.def $(HANDOFF)/$*/$*.lef $*
+	@HANDOFF_DB=$(BUILD)/$*/5_final.odb HANDOFF_NETLIST=$(HANDOFF)/$*/$*_sim.v \
+	  $(call layout,scripts/handoff_netlist.tcl,$(HANDOFF)/logs/$*_netlist.log) \
+	  || { tail -20 $(HANDOFF)/logs/$*_netlist.log; exit 1; }
+	@grep '^netlist:' $(HANDOFF)/logs/$*_netlist.log
+	@for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_LEVEL=$* HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$*/$*_$$mode.sdc \
+	  HANDOFF_LIBS="$(HANDOFF_KIT_LIBS) $(HANDOFF_MACRO_LIBS_$*)" HANDOFF_NETLIST=$(HANDOFF)/$*/$*_sim.v \
+	  HANDOFF_SPEF=$(HANDOFF)/$*/$*_SS.spef sta -no_splash -exit scripts/handoff_sdc.tcl \
+	    > $(HANDOFF)/logs/$*_sdc_$$mode.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/$*_sdc_$$mode.log; exit 1; }; \
+	  grep '^handoff_sdc:' $(HANDOFF)/logs/$*_sdc_$$mode.log | tail -1 || exit 1; \
+	done
+
+# Time both levels from the delivered views alone and compare them with
+# sign-off's figures and, for the tile, its Liberty with its netlist
+handoff-consistency: handoff
+	@HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF)/consistency HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" \
+	  HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_TILE) \
+	  sta -no_splash -exit scripts/handoff_timing.tcl 2>&1 | tee $(HANDOFF)/consistency.log | grep -v '^Warning'
+
+# The hand-off checks shown to fail on bad inputs
+HANDOFF_CASES := tests/cases/handoff
+
+handoff-cases:
+	$(call expect_fail,abstract_notch,$(PYTHON) scripts/check_abstract.py $(HANDOFF_CASES)/l_outline.def $(HANDOFF_CASES)/l_outline.lef l_block,obstructions cover the notch)
+	@mkdir -p $(BUILD)/cases/handoff_empty
+	@$(PYTHON) scripts/handoff_lef.py $(HANDOFF_CASES)/l_outline.def $(HANDOFF_CASES)/l_outline.lef $(BUILD)/cases/l_outline_clipped.lef > /dev/null
+	@sed -e 's/RECT 29.984 17.88 30.016 17.95/RECT 39.93 9.984 40 10.016/' -e 's/LAYER M7 ;/LAYER M6 ;/' \
+	  $(BUILD)/cases/l_outline_clipped.lef > $(BUILD)/cases/l_outline_pin_moved.lef
+	$(call expect_fail,abstract_pin,$(PYTHON) scripts/check_abstract.py $(HANDOFF_CASES)/l_outline.def $(BUILD)/cases/l_outline_pin_moved.lef l_block,pin data_out is on M7 at edge y=18)
+	$(call expect_fail,handoff_timing,HANDOFF_DIR=$(BUILD)/cases/handoff_empty HANDOFF_WORK=$(BUILD)/cases/handoff_empty HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_TILE) sta -no_splash -exit scripts/handoff_timing.tcl,FAIL  missing input)
