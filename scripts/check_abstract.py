@@ -41,7 +41,7 @@ def main():
             side, _ = edge(box, layout.outline)
             matches = [shape for shape in shapes if shape[0] == layer and edge(shape[1], layout.outline)[0] == side]
             if not matches:
-                found = ", ".join(f"{shape[0]} at {edge(shape[1], layout.outline)[0]}" for shape in shapes) or "no shape"
+                found = ", ".join(f"{shape[0]} at edge {'{}={:g}'.format(*edge(shape[1], layout.outline)[0])}" for shape in shapes) or "no shape"
                 failures.append(f"pin {name} is on {layer} at edge {side[0]}={side[1]:g} in the layout, "
                                 f"the abstract has {found}")
     extra = sorted(set(abstract.pins) - set(layout.pins))

@@ -67,4 +67,4 @@ handoff-cases:
 	@sed -e 's/RECT 29.984 17.88 30.016 17.95/RECT 39.93 9.984 40 10.016/' -e 's/LAYER M7 ;/LAYER M6 ;/' \
 	  $(BUILD)/cases/l_outline_clipped.lef > $(BUILD)/cases/l_outline_pin_moved.lef
 	$(call expect_fail,abstract_pin,$(PYTHON) scripts/check_abstract.py $(HANDOFF_CASES)/l_outline.def $(BUILD)/cases/l_outline_pin_moved.lef l_block,pin data_out is on M7 at edge y=18)
-	$(call expect_fail,handoff_timing,HANDOFF_DIR=$(BUILD)/cases/handoff_empty HANDOFF_WORK=$(BUILD)/cases/handoff_empty HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_TILE) sta -no_splash -exit scripts/handoff_timing.tcl,FAIL  missing input)
+	$(call expect_fail,handoff_timing,HANDOFF_DIR=$(BUILD)/cases/handoff_empty HANDOFF_WORK=$(BUILD)/cases/handoff_empty HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_TILE) sta -no_splash -exit scripts/handoff_timing.tcl,FAIL  missing input $(BUILD)/cases/handoff_empty)
