@@ -253,7 +253,7 @@ ci-model:
 # its full run beside the top's flow on the tile's views and GDS, then the
 # top's full run and the own checks. Both runs write their figures to
 # runs/signoff.csv. Every step runs, and the target fails if any of them
-# did. SIGNOFF_FLAGS adds the release bars for a release.
+# did.
 SIGNOFF_TILE_JOBS := 4
 SIGNOFF_TOP_JOBS := 8
 SIGNOFF_FLAGS :=
@@ -273,13 +273,25 @@ signoff:
 	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
-# A release: the sign-off above with the release bars, then the hand-off
-# views of both levels and their consistency run
+# A release: the sign-off above, then both levels again under the release
+# bars, each in a folder of its own so that the top's levels check still
+# reads the tile's full run, then the hand-off views, their consistency run
+# and the pin map against the final DEF
 release:
 	@status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) handoff handoff-consistency || status=1; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) release-signoff || status=1; \
+	$(MAKE) handoff handoff-consistency handoff-cases pin-map-check || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
+	exit $$status
+
+.PHONY: release-signoff
+release-signoff:
+	@status=0; mkdir -p $(BUILD)/logs; \
+	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/pdaf_tile > $(BUILD)/logs/release_pdaf_tile.log 2>&1 & tile_run=$$!; \
+	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top || status=1; \
+	wait $$tile_run || status=1; \
+	tail -5 $(BUILD)/logs/release_pdaf_tile.log; \
 	exit $$status
 
 ci-cases: check-cases
