@@ -1,0 +1,120 @@
+Hand-off consistency
+====================
+
+``make handoff`` and ``make handoff-consistency`` ran on the cached layouts,
+the tile of commit 5e5fd0e and the top of commit 257a0d2, against the
+sign-off runs of those layouts (``signoff_tile_full`` and
+``signoff_top_full``). The SDC of both levels came from the constraints at
+commit e60d345, which already differ from those the top was routed with.
+The layout stages were held back with ``make -o``. The run will be redone
+on the final layout.
+
+Views
+-----
+
+Both abstracts match their DEF in size and in every pin's layer and edge.
+The layout tool wrote the top's obstructions over the whole 398.682 x
+306.180 um box, so the hand-off step splits each of the 20 obstructions at
+the L and leaves the notch (x from 259.146 um, y from 183.870 um) free::
+
+  handoff_lef: build/handoff/pdaf_top/pdaf_top.lef, 20 obstructions split at the outline, 1 notch rectangles kept free
+  abstract: pdaf_top, 306 pins in the layout, 308 in the abstract
+  abstract: pdaf_top PASS
+
+The outline is not described with an ``OVERLAP`` layer, because the kit's
+technology LEF has that layer commented out and a reader would reject it.
+OpenROAD reads the clipped abstract with its 40 obstruction shapes.
+
+The simulation netlists leave out 62,047 fill and tap instances in the tile
+and 1,535,949 at the top. The top's simulation netlist has the same size
+(3,103,889 bytes) and cell counts as the one that sign-off exports from the
+same layout.
+
+Timing
+------
+
+Each session reads only the delivered netlist without physical cells, its
+SPEF, the kit's Liberty, the tile's Liberty at the top, the SRAMs' Liberty
+and the hand-off SDC, one corner and one mode a session.
+
+========================  =========  =========  ==========  =======
+Check                     Hand-off   Sign-off   Difference  Result
+========================  =========  =========  ==========  =======
+top func SS setup         55.0 ps    64.7 ps    -9.7 ps     FAIL
+top func SS hold          19.5 ps    19.9 ps    -0.3 ps     ok
+top func FF setup         249.4 ps   248.0 ps   +1.5 ps     ok
+top func FF hold          5.6 ps     5.4 ps     +0.2 ps     ok
+top shift SS setup        388.0 ps   391.2 ps   -3.1 ps     ok
+top shift SS hold         24.7 ps    19.9 ps    +4.8 ps     ok
+top shift FF setup        427.5 ps   428.7 ps   -1.2 ps     ok
+top shift FF hold         8.5 ps     5.4 ps     +3.2 ps     ok
+tile func SS setup        0.0 ps     0.0 ps     0.0 ps      ok
+tile func SS hold         15.6 ps    15.5 ps    +0.2 ps     ok
+tile func FF setup        0.0 ps     0.0 ps     0.0 ps      ok
+tile func FF hold         4.4 ps     4.1 ps     +0.3 ps     ok
+tile shift SS setup       691.7 ps   692.6 ps   -1.0 ps     ok
+tile shift SS hold        28.6 ps    15.5 ps    +13.1 ps    FAIL
+tile shift FF setup       785.1 ps   785.6 ps   -0.5 ps     ok
+tile shift FF hold        5.2 ps     4.1 ps     +1.1 ps     ok
+========================  =========  =========  ==========  =======
+
+The tolerance is 1% of the functional period (8.9 ps). Both sides read
+the same netlist and constraints, so only the extraction and the reference
+pins may differ. Sign-off extracts afresh, and each of its sessions picks
+the register nearest the mean clock arrival at its own corner, where the
+hand-off SDC names one register for both corners. On the cached top that
+register lies 1.4 ps (SS) and 1.5 ps (FF) from sign-off's choice for
+``clk_core``, and on the tile up to 3.7 ps in shift mode.
+
+The top's setup miss comes from the delivered SPEF. The same session with
+sign-off's own extraction in place of the flow's gives 64.74 ps on the same
+path (``u_collector.row_class[1]`` to ``u_forward_pass.state_n[7][26]``),
+which is sign-off's figure exactly. The flow's extraction of the final
+layout (23 MB) is 9.7 ps more pessimistic on that path than sign-off's
+(79 MB). The difference is on the safe side for the integrator, but the
+delivered SPEF does not reproduce sign-off.
+
+The tile's hold miss in shift mode is on sign-off's side. Sign-off's worst
+path ends at the D pin of ``u_datapath.u_lines.right_tap[43]``, as in
+functional mode. With ``scan_en`` held at 1 the kit's Liberty makes the D
+pin's check conditional, and the hand-off session finds no path to it.
+Sign-off reads its own copies of the kit's sequential Liberty files, with
+``when`` conditions removed, so it also times D in shift mode. The
+hand-off session's worst hold is then at a scan input (28.6 ps). The top's
+shift-mode hold differences of 4.8 and 3.2 ps have the same direction.
+
+The tile's Liberty was also timed against its own netlist. Both sessions
+read the tile's functional constraints with the budgets taken against the
+clock at the port and without the port driver, since the views were
+written so. The wrapper holds the tile as one Liberty cell with the same
+5% derates that sign-off applies to it. At 92 ports the slacks agree
+within 0.4 ps, against a tolerance of 2 ps:
+
+====================  =========  ==============================
+Check                 Ports      Largest difference
+====================  =========  ==============================
+SS setup              92         -0.4 ps (``est_data[17]``)
+SS hold               92         -0.1 ps (``scan_core_out[0]``)
+FF setup              92         -0.2 ps (``est_data[11]``)
+FF hold               92         -0.1 ps (``scan_core_out[0]``)
+====================  =========  ==============================
+
+A first run without the derates on the Liberty cell read the outputs 9 to
+17 ps better, which is 5% of the clock-to-output delay, so the views carry
+no derate of their own. The scan inputs ``scan_core_in*`` and
+``scan_ring_in`` are not compared. They end at the chains' head lockup
+latches, whose borrowing the Liberty leaves out (29 ps through the netlist
+against 415 ps through the Liberty at SS), and they carry no data in
+functional mode.
+
+Open
+----
+
+- ``make handoff-consistency`` ends ``handoff timing: FAIL`` on the two
+  misses above. The first needs the top's view extraction to match
+  sign-off's, the second a decision on how sign-off's shift-mode hold
+  should be compared.
+- 103 drivers at the top (tie cells' outputs) and 7 in the tile have no
+  parasitics in the flow's extraction. At the top, sign-off's extraction
+  lacks the same 103. The script prints the counts as a note.
+- The scan inputs' timing through the tile's Liberty is unchecked.
