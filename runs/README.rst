@@ -26,6 +26,9 @@ top-signoff-1       top    sign-off: FAIL      -332      -1668     +7.2       0 
 top-signoff-2       top    sign-off: FAIL      met       0         met        0         n/a    n/a         954fe42
 top-signoff-3       top    sign-off: FAIL      +64.7     0         +5.4       0         0      3700        257a0d2
 top-signoff-4       top    sign-off: PASS      +64.7     0         +5.4       0         0      3700        90bf093
+m3-fences           top    sign-off: FAIL      +25.1     0         +4.7       0         0      3727        cb281bf
+m3-clean            tile   sign-off: PASS      0.00      0         +8.1       0         0      2785        8f5c84b
+m3-clean            top    sign-off: PASS      +73.7     0         +8.1       0         0      3751        8f5c84b
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -41,3 +44,9 @@ Records
   hold buffers came from
 - ``top_route.rst``: the top from its clock tree to GDS
 - ``top_signoff.rst``: the routed top's sign-off runs
+- ``m3_closure.rst``: the frozen outline, the tile's ECO, hold margins, the
+  clock report and the tile port budgets, the fence attempts (m3-fences
+  failed on IR drop), and the clean ``make signoff`` (m3-clean)
+- ``handoff_consistency.rst``: the hand-off views timed alone against
+  sign-off
+- ``release_1.0.rst``: the release run

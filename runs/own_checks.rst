@@ -19,6 +19,9 @@ Target                   Checks                                          Script
                          RTL, synthesized and layout netlists
 ``own-layout``           fanout, SLVT, utilization and floorplan on      ``scripts/check_*.tcl`` (existing)
                          the detailed-routed DEF
+``own-clocks``           insertion delay, skew on the timed paths,       ``scripts/clock_report.tcl``
+                         SRAM clock lead and the tile port budgets,
+                         modes func and shift, corners SS and FF
 ``own-checks``           all of the above, after ``own-inputs``
 ``own-cases``            each script on its bad input, which must fail
 =======================  ==============================================  ==========================================
@@ -311,6 +314,30 @@ at 0 that no flop takes its scan input. The setup figure of ``-0.00 ps`` is
 the lockup latches' borrowing, which the timer reports as zero slack. The
 top's floorplan items pass since the check allows bank 0 one track pitch
 off the core edge and the pixel pins 0.1 um back from the notch.
+
+Clean rebuild at commit 8f5c84b
+-------------------------------
+
+The own checks ran as the last step of ``make signoff`` from an empty
+``build/`` (record of Milestone 3), on the exports and extractions of both
+levels' passing sign-off runs. Every check passed but ``own-clocks`` at SS,
+which stands in ``signoff/pending``::
+
+  flat timing: PASS, func SS, setup -0.00 ps, hold 19.11 ps, inter-level hold 119.4 ps
+  flat timing: PASS, func FF, setup -0.00 ps, hold 8.09 ps, inter-level hold 56.8 ps
+  scan shift: PASS, 3 chains of pdaf_tile
+  scan shift: PASS, 17 chains of pdaf_top
+  reset xcheck: PASS, 5 control outputs of pdaf_top known after reset
+  check fanout: PASS, no flip-flop drives more than 16 sinks
+  check slvt: PASS, SLVT 9.0% of cells, limit 32%
+  check utilization: PASS, 52.1%, within 51.0% to 53.0%
+  clock report: PASS, func FF
+  clock report: FAIL, func SS, g_tile[0].u_tile clk_core output max delay 458.2 ps over 400.0 ps; ...
+    g_tile[6].u_tile clk_core output max delay 536.1 ps over 400.0 ps; g_tile[7].u_tile clk_core input max delay 475.6 ps over 400.0 ps
+
+Mode shift gives the same lines. The clock report's insertion, skew and
+SRAM lead figures, and the attempts on the port budgets, are in the record
+of Milestone 3.
 
 Left out
 --------

@@ -1,29 +1,29 @@
 name,figure,value
 pdaf_tile,bench_latency_cycles,20
-pdaf_tile,cell_area_um2,2767.91
+pdaf_tile,cell_area_um2,2784.81
 pdaf_tile,core_area_um2,4512.51
 pdaf_tile,die_area_um2,4807.38
 pdaf_tile,excepted_endpoints,272
 pdaf_tile,exceptions,6
-pdaf_tile,hold_slack_ns,0.004126
+pdaf_tile,hold_slack_ns,0.008147
 pdaf_tile,max_delays_ns,0.88889
 pdaf_tile,period_ns,0.88889
-pdaf_tile,power_mw,7.44852
+pdaf_tile,power_mw,7.47865
 pdaf_tile,setup_slack_ns,0
 pdaf_tile,synth_cells,14579
 pdaf_tile,timed_endpoints,16894
-pdaf_tile,wire_length_um,63096.3
+pdaf_tile,wire_length_um,63233.8
 pdaf_top,bench_input_beats_per_kcycle,1000
-pdaf_top,cell_area_um2,3699.62
+pdaf_top,cell_area_um2,3750.91
 pdaf_top,core_area_um2,119042
 pdaf_top,die_area_um2,122068
 pdaf_top,excepted_endpoints,4187
 pdaf_top,exceptions,9
-pdaf_top,hold_slack_ns,0.005374
+pdaf_top,hold_slack_ns,0.008085
 pdaf_top,max_delays_ns,0.88889
 pdaf_top,period_ns,0.88889
-pdaf_top,power_mw,170.562
-pdaf_top,setup_slack_ns,0.064738
-pdaf_top,synth_cells,14340
+pdaf_top,power_mw,170.793
+pdaf_top,setup_slack_ns,0.073685
+pdaf_top,synth_cells,14320
 pdaf_top,timed_endpoints,15841
-pdaf_top,wire_length_um,364913
+pdaf_top,wire_length_um,363681
