@@ -165,6 +165,36 @@ Later changes
        reserved no beat is accepted. The 80th group can then stop in
        mid-group, which happens only with the output stalled.
      - ``top:test=queue_limit``, ``top:test=queue``
+   * - L2
+     - The specification said that both streams are low during a core reset,
+       but the reset reaches them through its synchronizer, and a word was
+       seen while ``rst_core_n`` was already low.
+     - low
+     - The specification states the bound, three ``clk_core`` edges after
+       the fall (four when the synchronizer samples late), and what a
+       transfer inside it means to the receiver.
+     - ``top:test=reset_traffic`` and the bound check in every top run
+   * - L3
+     - The spine and input-stage fences were made before the scan swap,
+       which replaces every flip-flop by a new instance, so they held none.
+     - low
+     - Not fixed. Fences made after the swap met the tile port budgets but
+       raised the top's IR drop over its limit (record of Milestone 3).
+     - ``make own-clocks``, listed in the sign-off's pending list
+   * - L4
+     - The top's side of the tile ports takes more than its 400 ps at SS on
+       the paths from the tiles' estimate outputs to the collector.
+     - low
+     - Open; flat timing meets setup on these paths. Three attempts are
+       recorded with Milestone 3.
+     - ``make own-clocks``
+   * - L5
+     - The tile had no ECO stage, and the top's ECO repaired hold to 4 ps
+       where the tree and global route repair to 6 ps.
+     - low
+     - The tile's ECO runs between detailed route and fill, and both ECOs
+       repair to 6 ps. Hold at FF is now +8.1 ps at both levels.
+     - sign-off ``slack``, run m3-clean
 
 Lesser findings
 ---------------
