@@ -1,16 +1,48 @@
 Hand-off consistency
 ====================
 
-``make handoff`` and ``make handoff-consistency`` ran on the cached layouts,
-the tile of commit 5e5fd0e and the top of commit 257a0d2, against the
-sign-off runs of those layouts (``signoff_tile_full`` and
-``signoff_top_full``). The SDC of both levels came from the constraints at
-commit e60d345, which already differ from those the top was routed with.
-The layout stages were held back with ``make -o``. The run will be redone
-on the final layout.
+Release layout
+--------------
+
+``make handoff``, ``make handoff-consistency`` and ``make handoff-cases`` ran
+in the release checkout (commit e8e6aa9, on the databases that ``make
+signoff`` built at 8f5c84b), against that run's sign-off reports. Both
+abstracts passed, the simulation netlists left out 61,484 physical-only
+instances in the tile and 1,534,112 at the top, and the generated SDC had 26
+constraints in the tile's modes and 38 and 37 in the top's. Of 20
+comparisons, 19 agreed with sign-off within the 8.9 ps tolerance (1% of
+the functional period)::
+
+  ok   pdaf_top func SS setup                            71.1 ps  sign-off      73.7 ps  difference   -2.6 ps
+  ok   pdaf_top func FF hold                              8.2 ps  sign-off       8.1 ps  difference    0.1 ps
+  ok   pdaf_top shift SS setup                          379.2 ps  sign-off     382.2 ps  difference   -3.0 ps
+  ok   pdaf_tile func FF hold                             8.5 ps  sign-off       8.1 ps  difference    0.3 ps
+  FAIL pdaf_tile shift SS hold                           28.6 ps  sign-off      19.1 ps  difference    9.5 ps
+  ok   pdaf_tile Liberty SS setup at  92 ports: largest difference  -0.4 ps (est_data[17])
+  ok   pdaf_tile Liberty FF hold  at  92 ports: largest difference  -0.1 ps (scan_core_out[0])
+  handoff timing: FAIL
+
+The one miss has the cause found on the earlier layouts below: sign-off
+reads the kit's flip-flop Liberty with the ``when`` conditions taken out, so
+it still times the D pins in mode shift, while a timer that reads the
+delivered views with the kit's own Liberty drops those checks under
+``scan_en`` = 1 and reports the scan path's hold. The top's setup difference
+of the earlier layouts, from the flow's extraction, is 2.6 ps here. The
+tolerance covers the two extractions and the reference pins, which the
+generator picks nearest the mean arrival at both corners, up to 3.7 ps from
+sign-off's per-corner choice. 113 tie-cell drivers at the top and 7 in the
+tile carry no parasitics in the delivered SPEF, as in sign-off's own.
+
+Earlier layouts
+---------------
+
+``make handoff`` and ``make handoff-consistency`` first ran on the cached
+layouts, the tile of commit 5e5fd0e and the top of commit 257a0d2, against
+the sign-off runs of those layouts. The layout stages were held back with
+``make -o``.
 
 Views
------
+~~~~~
 
 Both abstracts match their DEF in size and in every pin's layer and edge.
 The layout tool wrote the top's obstructions over the whole 398.682 x
@@ -31,7 +63,7 @@ and 1,535,949 at the top. The top's simulation netlist has the same size
 same layout.
 
 Timing
-------
+~~~~~~
 
 Each session reads only the delivered netlist without physical cells, its
 SPEF, the kit's Liberty, the tile's Liberty at the top, the SRAMs' Liberty
