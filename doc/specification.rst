@@ -871,7 +871,8 @@ typical view, 196 ps with the 10% early derate, and a register that captures
 a read must still see 8 ps of hold, so the lead must not exceed
 196 - 8 = 188 ps.
 
-Two figures of the reports are easily misread. The tree builder's log gives
+Two figures of the reports on the layout of 257a0d2 are easily misread. The
+tree builder's log gives
 the SRAM tree a latency of 181.0 to 190.1 ps, about 186 ps, below its root
 buffer. That is the SRAM tree's own insertion delay, not its lead. With
 placement estimates the clock stage measured the lead as 129 ps (registers at
@@ -879,4 +880,5 @@ placement estimates the clock stage measured the lead as 129 ps (registers at
 at SS, is the spread of the top's own register arrivals as sign-off times
 them (299.3 to 343.7 ps), and its clock latency of 320 ps is their mean. Neither
 counts the SRAM clock pins or the tiles' registers, and neither is the skew of
-a timed path.
+a timed path. On the released layout of 8f5c84b the same figures are 37 ps
+and 324 ps, and the SRAMs lead the registers by 40.4 ps at SS.
