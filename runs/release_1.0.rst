@@ -27,7 +27,7 @@ each with its own ``--out``                             ``SIGNOFF PASS pdaf_top`
                                                         checks, ``levels`` and ``record``
                                                         included)
 ``make handoff``                               2 min    both abstracts PASS, every view written
-``make handoff-consistency``                    1 min    ``handoff timing: FAIL``, 19 of 20
+``make handoff-consistency``                   1 min    ``handoff timing: FAIL``, 19 of 20
                                                         comparisons within 8.9 ps
 ``make handoff-cases``                         1 s      every case failed as it must
 ``make pin-map-check``                         1 s      PASS after ``make pin-map`` wrote
