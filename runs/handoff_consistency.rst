@@ -33,6 +33,111 @@ generator picks nearest the mean arrival at both corners, up to 3.7 ps from
 sign-off's per-corner choice. 113 tie-cell drivers at the top and 7 in the
 tile carry no parasitics in the delivered SPEF, as in sign-off's own.
 
+Matched endpoints
+-----------------
+
+The worst slacks of the two sides need not belong to the same endpoint,
+so ``make handoff-consistency`` now judges each mode, corner and check
+type at matched endpoints. Sign-off's timing folder of each level, mode
+and corner holds ``sta.tsv``, which lists the worst slack of every
+endpoint with its check type, and its lowest entry must reproduce the
+figure in ``report.json``. Each hand-off session lists its own endpoints
+in the same way. Three comparisons are judged, the first two within the
+8.9 ps tolerance:
+
+- sign-off's worst endpoint, timed from the views with the same check type
+- the views' worst endpoint, looked up in sign-off's list where it is another
+- the endpoints that only one side times, of which there must be none
+
+The worst slacks are still printed, marked ``info``, and no longer judged.
+
+The check ran on the release layout (the databases that ``make signoff``
+built at commit 8f5c84b) with ``make -o handoff handoff-consistency`` and
+``HANDOFF``, ``HANDOFF_SIGNOFF_TOP`` and ``HANDOFF_SIGNOFF_TILE`` pointed
+at that build's views and sign-off reports, and ``HANDOFF_CONSISTENCY`` at
+a work folder. It took 48 s and ended ``handoff timing: FAIL``:
+
+===================  ========  ============================================================  ============  ========  ========  ==========  ======
+Check                Worst of  Endpoint                                                      Check type    Hand-off  Sign-off  Difference  Result
+===================  ========  ============================================================  ============  ========  ========  ==========  ======
+top func SS setup    sign-off  ``u_back_end.u_output.u_out_gate.u_icg/ENA``                  setup         75.6 ps   73.7 ps   +2.0 ps     ok
+top func SS setup    hand-off  ``u_forward_pass.state_n[7][26]$_DFFE_PP_/D``                 setup         71.1 ps   76.2 ps   -5.1 ps     ok
+top func SS hold     sign-off  ``u_forward_pass.group_count[4]$_DFFE_PP_/SI``                hold          22.9 ps   22.8 ps   +0.1 ps     ok
+top func FF setup    sign-off  ``scan_lockup_scan_core_out_0_tail/D``                        latch setup   238.2 ps  233.0 ps  +5.3 ps     ok
+top func FF setup    hand-off  ``u_back_end.u_output.u_out_gate.u_icg/ENA``                  setup         235.3 ps  235.7 ps  -0.4 ps     ok
+top func FF hold     sign-off  ``u_input_stage.groups_in_set[0][6]$_DFF_P_/SI``              hold          8.2 ps    8.1 ps    +0.1 ps     ok
+top shift SS setup   sign-off  ``scan_ring_out``                                             output setup  379.2 ps  382.2 ps  -3.0 ps     ok
+top shift SS hold    sign-off  ``u_forward_pass.group_count[4]$_DFFE_PP_/SI``                hold          22.9 ps   22.8 ps   +0.1 ps     ok
+top shift FF setup   sign-off  ``scan_ring_out``                                             output setup  426.1 ps  428.1 ps  -2.0 ps     ok
+top shift FF hold    sign-off  ``u_input_stage.groups_in_set[0][6]$_DFF_P_/SI``              hold          8.2 ps    8.1 ps    +0.1 ps     ok
+tile func SS setup   sign-off  ``scan_lockup_scan_core_out_0_head/D``                        latch setup   0.0 ps    0.0 ps    0.0 ps      ok
+tile func SS hold    sign-off  ``u_datapath.u_lines.left_tap[6]$_DFF_P_/SI``                 hold          19.4 ps   19.1 ps   +0.3 ps     ok
+tile func FF setup   sign-off  ``scan_lockup_scan_core_out_0_head/D``                        latch setup   0.0 ps    0.0 ps    0.0 ps      ok
+tile func FF hold    sign-off  ``u_datapath.unit[30].u_unit.previous_half[12]$_DFF_P_/SI``   hold          8.5 ps    8.1 ps    +0.3 ps     ok
+tile shift SS setup  sign-off  ``u_control.u_commit_ring.u_core_reset_sync.meta$_DFF_P_/D``  setup         691.6 ps  692.6 ps  -1.0 ps     ok
+tile shift SS hold   sign-off  ``u_datapath.u_lines.left_tap[6]$_DFF_P_/SI``                 hold          none      19.1 ps   none        FAIL
+tile shift SS hold   hand-off  ``u_datapath.row_windows[3]$_DFFE_PP_/SI``                    hold          28.6 ps   27.9 ps   +0.6 ps     ok
+tile shift FF setup  sign-off  ``u_control.u_commit_ring.u_core_reset_sync.meta$_DFF_P_/D``  setup         785.1 ps  785.6 ps  -0.5 ps     ok
+tile shift FF hold   sign-off  ``u_datapath.unit[30].u_unit.previous_half[12]$_DFF_P_/SI``   hold          none      8.1 ps    none        FAIL
+tile shift FF hold   hand-off  ``u_datapath.row_windows[3]$_DFFE_PP_/SI``                    hold          8.6 ps    8.4 ps    +0.3 ps     ok
+===================  ========  ============================================================  ============  ========  ========  ==========  ======
+
+The tile's shift-mode hold, which differed by 9.5 ps as worst slacks, is
+not a difference in slack. Sign-off's worst endpoint (``left_tap[6]``,
+behind the clock gate of ``u_lines``) has no check at all in the hand-off
+session, and the hand-off's worst endpoint agrees with sign-off within
+0.6 ps. In shift mode thousands of endpoints at both levels and both
+corners are timed by sign-off only:
+
+=====================  =====================  ==============  ===============
+Shift mode             Endpoints, both sides  Sign-off only   Clock gates cut
+=====================  =====================  ==============  ===============
+tile setup, SS and FF  1,164                  7,283           135
+tile hold, SS and FF   1,160                  7,283           135
+top setup, SS and FF   5,052                  4,876           101
+top hold, SS and FF    5,046                  4,876           101
+=====================  =====================  ==============  ===============
+
+In functional mode every endpoint is timed on both sides (8,447 and 8,443
+in the tile, 5,913 and 9,922 at the top).
+
+The cause is in the clock gates, not in the flip-flops' conditions given
+above. Sign-off's copies of the kit's sequential Liberty differ from the
+kit's own only at the ten ICG cells, where the condition ``(ENA) + (!ENA *
+SE)`` is removed from the CLK to GCLK fall arc. The flip-flops' D and SI
+conditions are the same in both, and the D pins keep an unconditioned hold
+check, so the hand-off session still times them in shift mode
+(``row_windows[3]$_DFFE_PP_/D`` at 91.8 ps). With ``test_mode`` at 1 each
+gate's SE input is constant, and the timer that reads the kit's own files
+disables the gate's unconditioned CLK to GCLK arc (``report_disabled_edges``
+gives ``CLK GCLK constant SE=1``). Only the falling clock edge then passes
+the gate, so no register behind it has a capture edge. The script prints
+the number of such gates for each session. With sign-off's copies of the
+sequential Liberty read in place of the kit's, in a separate run outside
+the check, all 20 comparisons and all 16 endpoint counts agreed and
+``left_tap[6]`` read 19.4 ps against sign-off's 19.1 ps.
+
+The largest difference at a matched endpoint is 5.3 ps, at the top's
+lockup latch in functional mode at FF, and comes from the two extractions
+and reference pins described above.
+
+``make handoff-cases`` has a new case that copies the tile's sign-off
+report and endpoint lists and sets the output ``est_valid`` to the worst
+hold slack of functional mode at FF, 0 ps. The worst slacks then differ by
+8.5 ps, within the tolerance, and the check fails on the endpoint::
+
+  info pdaf_tile func FF hold   worst slack: hand-off 8.5 ps, sign-off 0.0 ps, difference 8.5 ps
+  FAIL pdaf_tile func FF hold   sign-off worst est_valid (output hold): hand-off 37.5 ps, sign-off 0.0 ps, difference 37.5 ps
+  check cases: handoff_timing_endpoint failed as it must: FAIL  pdaf_tile func FF hold at est_valid (output hold) differs by 37.5 ps
+
+A sign-off report whose figure its endpoint list does not reproduce, and
+an unreadable line in that list, were also seen to fail. The shift-mode
+misses stay open. Whoever times the delivered views with the kit's Liberty
+leaves the registers behind the clock gates untimed in shift mode, so
+closing them needs either the clock-gate Liberty that sign-off reads
+delivered with the views, or a note to the integrator to read it. The TT
+corner is not compared.
+
 Earlier layouts
 ---------------
 

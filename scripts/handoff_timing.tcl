@@ -9,9 +9,10 @@ set sram_libs $::env(HANDOFF_SRAM_LIBS)
 # Both sides read the same netlist and constraints. What may differ is
 # the extraction, since sign-off extracts afresh, and the reference pin,
 # which here serves both corners and lies up to 4 ps from either corner's
-# own, so worst slacks must agree within 1% of the functional period. The
-# tile's Liberty is timed against its own netlist under one boundary,
-# where only the model's interpolation differs, so 2 ps is allowed.
+# own, so the slacks of one endpoint must agree within 1% of the
+# functional period. The tile's Liberty is timed against its own netlist
+# under one boundary, where only the model's interpolation differs, so
+# 2 ps is allowed.
 set period 888.89
 set signoff_tolerance [expr {0.01 * $period}]
 set model_tolerance 2.0
@@ -38,7 +39,8 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e29}
 }
 
-# One timing session: print the worst slacks, and each port's with -ports
+# One timing session: print the worst slacks, then every endpoint's or
+# every port's
 if {[info exists ::env(HANDOFF_SESSION)]} {
   lassign $::env(HANDOFF_SESSION) kind level mode corner
   if {$kind eq "liberty"} {
@@ -55,7 +57,22 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
   }
   puts "result setup [sta::worst_slack -max]"
   puts "result hold [sta::worst_slack -min]"
-  if {$kind ne "signoff"} {
+  if {$kind eq "signoff"} {
+    foreach side {max min} {
+      foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000] {
+        puts [join [list end $side [$end check_role] [expr {1e12 * [$end slack]}] [get_full_name [$end pin]]] \t]
+      }
+    }
+
+    # Count the clock gates whose plain CLK to GCLK arc the constants disable
+    set gates 0
+    foreach edge [sta::disabled_edges_sorted] {
+      if {[$edge is_disabled_constant] && [$edge cond] eq "" && [get_property [$edge to_pin] lib_pin_name] eq "GCLK"} {
+        incr gates
+      }
+    }
+    puts "gates $gates"
+  } else {
     foreach port [get_ports *] {
       set name [get_full_name $port]
       if {$name in {clk_core clk_ring} || [get_property $port direction] ni {input output}} continue
@@ -66,11 +83,17 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
 }
 
 # Check every input first
+set levels [expr {[info exists ::env(HANDOFF_LEVELS)] ? $::env(HANDOFF_LEVELS) : {pdaf_top pdaf_tile}}]
+set reports [dict create pdaf_top $::env(HANDOFF_SIGNOFF_TOP) pdaf_tile $::env(HANDOFF_SIGNOFF_TILE)]
 set failures {}
-set inputs [list $::env(HANDOFF_SIGNOFF_TOP) $::env(HANDOFF_SIGNOFF_TILE)]
-foreach level {pdaf_top pdaf_tile} {
-  lappend inputs $views/$level/${level}_sim.v $views/$level/${level}_func.sdc $views/$level/${level}_shift.sdc
-  foreach corner {SS FF} { lappend inputs $views/$level/${level}_$corner.spef $views/pdaf_tile/pdaf_tile_$corner.lib }
+set inputs {}
+foreach level $levels {
+  set report [dict get $reports $level]
+  lappend inputs $report $views/$level/${level}_sim.v $views/$level/${level}_func.sdc $views/$level/${level}_shift.sdc
+  foreach corner {SS FF} {
+    lappend inputs $views/$level/${level}_$corner.spef $views/pdaf_tile/pdaf_tile_$corner.lib
+    foreach mode {func shift} { lappend inputs [file dirname $report]/timing/$mode/$corner/sta.tsv }
+  }
 }
 foreach file [concat $inputs $kit_libs [libraries FF] $sram_libs] {
   if {![file readable $file]} { lappend failures "missing input $file" }
@@ -119,11 +142,13 @@ set ::env(HANDOFF_BOUNDARY_SDC) $boundary_sdc
 set sessions {}
 foreach mode {func shift} {
   foreach corner {SS FF} {
-    lappend sessions [list signoff pdaf_top $mode $corner] [list signoff pdaf_tile $mode $corner]
+    foreach level $levels { lappend sessions [list signoff $level $mode $corner] }
   }
 }
-foreach corner {SS FF} {
-  lappend sessions [list boundary pdaf_tile func $corner] [list liberty pdaf_tile func $corner]
+if {"pdaf_tile" in $levels} {
+  foreach corner {SS FF} {
+    lappend sessions [list boundary pdaf_tile func $corner] [list liberty pdaf_tile func $corner]
+  }
 }
 set results {}
 set unannotated {}
@@ -147,7 +172,12 @@ for {set first 0} {$first < [llength $sessions]} {incr first 4} {
       continue
     }
     foreach line [split $text \n] {
-      if {[regexp {^result (\w+) (\S+)$} $line -> check value]} {
+      if {[string match "end\t*" $line]} {
+        lassign [split $line \t] - side role slack pin
+        dict set results $session ends $side [list $role $pin] $slack
+      } elseif {[regexp {^gates (\d+)$} $line -> count]} {
+        dict set results $session gates $count
+      } elseif {[regexp {^result (\w+) (\S+)$} $line -> check value]} {
         dict set results $session $check $value
       } elseif {[regexp {^port (\S+) (\S+) (\S+)$} $line -> port setup hold]} {
         dict set results $session port $port [list $setup $hold]
@@ -166,32 +196,117 @@ dict for {level count} $unannotated {
   puts "note $level: $count drivers without parasitics"
 }
 
-# Compare worst slacks with sign-off's figures on the same layout
-proc compare {label ours theirs tolerance} {
+# Read sign-off's worst slack at every endpoint of one mode and corner,
+# keyed by check type and pin. An endpoint in two path groups keeps its
+# worse slack.
+proc signoff_ends {file} {
+  set ends {max {} min {}}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match "slack\t*" $line]} continue
+    set fields [split $line \t]
+    lassign $fields - side role port slack pin
+    if {[llength $fields] != 7 || $side ni {max min} || ![string is double -strict $slack]} {
+      close $channel
+      error "unparsed line in $file: $line"
+    }
+    set slack [expr {1000 * $slack}]
+    set key [list $role $pin]
+    if {![dict exists $ends $side $key] || $slack < [dict get $ends $side $key]} {
+      dict set ends $side $key $slack
+    }
+  }
+  close $channel
+  return $ends
+}
+
+# The worst endpoint of one side, ties broken by name
+proc worst_end {ends} {
+  set worst {}
+  foreach key [lsort [dict keys $ends]] {
+    if {$worst eq "" || [dict get $ends $key] < [dict get $ends $worst]} { set worst $key }
+  }
+  return $worst
+}
+
+proc compare_end {label whose key ours theirs} {
+  lassign $key role pin
+  set where [format "%-14s %s (%s)" $whose $pin $role]
   if {![finite $ours] || ![finite $theirs]} {
-    lappend ::failures "$label: no slack to compare ($ours against $theirs)"
+    lassign [lmap value [list $ours $theirs] { expr {[finite $value] ? [format "%.1f ps" $value] : "none"} }] ours theirs
+    puts [format "%-4s %-24s %s: hand-off %s, sign-off %s" FAIL $label $where $ours $theirs]
+    lappend ::failures "$label at $pin ($role) is timed on one side only (hand-off $ours, sign-off $theirs)"
     return
   }
   set gap [expr {$ours - $theirs}]
-  set verdict [expr {abs($gap) <= $tolerance ? "ok" : "FAIL"}]
-  puts [format "%-4s %-44s %9.1f ps  sign-off %9.1f ps  difference %6.1f ps" $verdict $label $ours $theirs $gap]
-  if {$verdict ne "ok"} { lappend ::failures "$label differs by [format %.1f $gap] ps" }
+  set verdict [expr {abs($gap) <= $::signoff_tolerance ? "ok" : "FAIL"}]
+  puts [format "%-4s %-24s %s: hand-off %.1f ps, sign-off %.1f ps, difference %.1f ps" $verdict $label $where $ours $theirs $gap]
+  if {$verdict ne "ok"} { lappend ::failures "$label at $pin ($role) differs by [format %.1f $gap] ps" }
 }
 
-foreach {level report} [list pdaf_top $::env(HANDOFF_SIGNOFF_TOP) pdaf_tile $::env(HANDOFF_SIGNOFF_TILE)] {
+# Compare each mode, corner and check on matched endpoints: sign-off's
+# worst endpoint timed from the views, the views' worst endpoint looked
+# up in sign-off's list, and the endpoints that only one side times.
+# The worst slacks themselves differ wherever the two sides' worst
+# endpoints differ, so they are printed for information only.
+foreach level $levels {
+  set report [dict get $reports $level]
   set figures [dict get [json::json2dict [read [open $report]]] figures]
   foreach mode {func shift} {
     foreach corner {SS FF} {
       set session [list signoff $level $mode $corner]
       if {![dict exists $results $session]} continue
-      foreach check {setup hold} {
+      set endpoints [file dirname $report]/timing/$mode/$corner/sta.tsv
+      if {[catch {signoff_ends $endpoints} theirs]} {
+        lappend failures $theirs
+        continue
+      }
+      foreach check {setup hold} side {max min} {
+        set label "$level $mode $corner $check"
         set key ${check}_slack_${mode}_${corner}_ns
         if {![dict exists $figures $key]} {
           lappend failures "$report has no figure $key"
           continue
         }
-        compare "$level $mode $corner $check" [dict get $results $session $check] \
-          [expr {1000 * [dict get $figures $key]}] $signoff_tolerance
+        set figure [expr {1000 * [dict get $figures $key]}]
+        set ours [expr {[dict exists $results $session ends $side] ? [dict get $results $session ends $side] : {}}]
+        set signoff_worst [worst_end [dict get $theirs $side]]
+        set handoff_worst [worst_end $ours]
+        if {$signoff_worst eq "" || abs([dict get $theirs $side $signoff_worst] - $figure) > 0.002} {
+          lappend failures "$endpoints does not give sign-off's $check figure [format %.3f $figure] ps"
+          continue
+        }
+
+        set worst [expr {[dict exists $results $session $check] ? [dict get $results $session $check] : "none"}]
+        if {[finite $worst]} {
+          puts [format "info %-24s worst slack: hand-off %.1f ps, sign-off %.1f ps, difference %.1f ps" \
+            $label $worst $figure [expr {$worst - $figure}]]
+        }
+
+        foreach whose {sign-off hand-off} key [list $signoff_worst $handoff_worst] {
+          if {$key eq "" || ($whose eq "hand-off" && $key eq $signoff_worst)} continue
+          set here [expr {[dict exists $ours $key] ? [dict get $ours $key] : "none"}]
+          set there [expr {[dict exists $theirs $side $key] ? [dict get $theirs $side $key] : "none"}]
+          compare_end $label "$whose worst" $key $here $there
+        }
+
+        set only_signoff [lmap key [dict keys [dict get $theirs $side]] { if {[dict exists $ours $key]} continue; lindex $key 1 }]
+        set only_handoff [lmap key [dict keys $ours] { if {[dict exists $theirs $side $key]} continue; lindex $key 1 }]
+        set both [expr {[dict size $ours] - [llength $only_handoff]}]
+        if {![llength $only_signoff] && ![llength $only_handoff]} {
+          puts [format "ok   %-24s endpoints: %d on both sides" $label $both]
+        } else {
+          puts [format "FAIL %-24s endpoints: %d on both sides, %d in sign-off only, %d in the hand-off only" \
+            $label $both [llength $only_signoff] [llength $only_handoff]]
+          set message "$label: [llength $only_signoff] endpoints timed by sign-off only"
+          if {[llength $only_signoff]} { append message " (first [join [lrange [lsort $only_signoff] 0 2] {, }])" }
+          append message ", [llength $only_handoff] by the hand-off only"
+          if {[llength $only_handoff]} { append message " (first [join [lrange [lsort $only_handoff] 0 2] {, }])" }
+          lappend failures $message
+        }
+      }
+      if {[dict exists $results $session gates] && [dict get $results $session gates] > 0} {
+        puts "note $level $mode $corner: [dict get $results $session gates] clock gates pass no rising clock edge under the mode's constants"
       }
     }
   }

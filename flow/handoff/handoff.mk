@@ -10,6 +10,7 @@ HANDOFF_KIT_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLD
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/pdaf_top/report.json
 HANDOFF_SIGNOFF_TILE ?= $(BUILD)/signoff/pdaf_tile/report.json
+HANDOFF_CONSISTENCY ?= $(HANDOFF)/consistency
 
 # Final outputs of the flow that the views come from
 HANDOFF_FROM_pdaf_tile := $(BUILD)/pdaf_tile/views
@@ -51,14 +52,19 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	done
 
 # Time both levels from the delivered views alone and compare them with
-# sign-off's figures and, for the tile, its Liberty with its netlist
+# sign-off's timing at the same endpoints and, for the tile, its Liberty
+# with its netlist
 handoff-consistency: handoff
-	@HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF)/consistency HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" \
+	@mkdir -p $(HANDOFF_CONSISTENCY)
+	@HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_CONSISTENCY) HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" \
 	  HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_TILE) \
-	  sta -no_splash -exit scripts/handoff_timing.tcl 2>&1 | tee $(HANDOFF)/consistency.log | grep -v '^Warning'
+	  sta -no_splash -exit scripts/handoff_timing.tcl 2>&1 | tee $(HANDOFF_CONSISTENCY).log | grep -v '^Warning'
 
-# The hand-off checks shown to fail on bad inputs
+# The hand-off checks shown to fail on bad inputs. The endpoint case
+# copies the tile's sign-off figures and endpoint slacks and sets the
+# output est_valid to the worst hold slack of func FF at 0 ps.
 HANDOFF_CASES := tests/cases/handoff
+HANDOFF_SIGNOFF_COPY = $(BUILD)/cases/handoff_signoff/pdaf_tile
 
 handoff-cases:
 	$(call expect_fail,abstract_notch,$(PYTHON) scripts/check_abstract.py $(HANDOFF_CASES)/l_outline.def $(HANDOFF_CASES)/l_outline.lef l_block,obstructions cover the notch)
@@ -68,3 +74,11 @@ handoff-cases:
 	  $(BUILD)/cases/l_outline_clipped.lef > $(BUILD)/cases/l_outline_pin_moved.lef
 	$(call expect_fail,abstract_pin,$(PYTHON) scripts/check_abstract.py $(HANDOFF_CASES)/l_outline.def $(BUILD)/cases/l_outline_pin_moved.lef l_block,pin data_out is on M7 at edge y=18)
 	$(call expect_fail,handoff_timing,HANDOFF_DIR=$(BUILD)/cases/handoff_empty HANDOFF_WORK=$(BUILD)/cases/handoff_empty HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_TILE) sta -no_splash -exit scripts/handoff_timing.tcl,FAIL  missing input $(BUILD)/cases/handoff_empty)
+	@mkdir -p $(HANDOFF_SIGNOFF_COPY)/work
+	@for run in func/SS func/FF shift/SS shift/FF; do \
+	  mkdir -p $(HANDOFF_SIGNOFF_COPY)/timing/$$run && cp $(dir $(HANDOFF_SIGNOFF_TILE))timing/$$run/sta.tsv $(HANDOFF_SIGNOFF_COPY)/timing/$$run/ || exit 1; \
+	done
+	@awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" && $$6 == "est_valid" { $$5 = "0.000000" } $$1 == "worst" && $$2 == "min" { $$3 = "0.000000" } 1' \
+	  $(dir $(HANDOFF_SIGNOFF_TILE))timing/func/FF/sta.tsv > $(HANDOFF_SIGNOFF_COPY)/timing/func/FF/sta.tsv
+	@sed 's/"hold_slack_func_FF_ns": [-0-9.e][-0-9.e]*/"hold_slack_func_FF_ns": 0.0/' $(HANDOFF_SIGNOFF_TILE) > $(HANDOFF_SIGNOFF_COPY)/report.json
+	$(call expect_fail,handoff_timing_endpoint,HANDOFF_LEVELS=pdaf_tile HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_SIGNOFF_COPY)/work HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_COPY)/report.json sta -no_splash -exit scripts/handoff_timing.tcl,FAIL  pdaf_tile func FF hold at est_valid (output hold) differs by)
