@@ -132,6 +132,43 @@ $(OWN_CLOCKS): own-clocks-%: own-spef
 	  $(call layout_script,scripts/clock_report.tcl,$(OWN)/clocks/$*.log) | grep '^clock report'
 
 # ---------------------------------------------------------------------------
+# Worst paths across the tile edge, func at SS
+# ---------------------------------------------------------------------------
+
+.PHONY: boundary-paths
+
+# The clock report's inputs, and the DEF and placed netlist of the same
+# top. BOUNDARY_BUILD names another build folder, whose sign-off gives the
+# layout, for example the released one:
+#   make boundary-paths BOUNDARY_BUILD=/var/cache/pdaf/clean BOUNDARY_OUT=build/own_checks/boundary_released
+BOUNDARY_BUILD ?= $(BUILD)
+ifeq ($(BOUNDARY_BUILD),$(BUILD))
+BOUNDARY_OUT ?= $(OWN)/boundary
+boundary_inputs = $(subst CLOCK_,BOUNDARY_,$(call own_clock_env,func,SS)) \
+  BOUNDARY_DEF=$(if $(filter signoff,$(call own_source,pdaf_top)),$(OWN_SIGNOFF_pdaf_top)/layout/final.def,$(if \
+    $(filter views,$(call own_source,pdaf_top)),$(BUILD)/pdaf_top/5_final.def,$(basename $(call own_last_stage,pdaf_top)).def))
+else
+BOUNDARY_OUT ?= $(OWN)/boundary_$(notdir $(BOUNDARY_BUILD))
+boundary_inputs = BOUNDARY_MODE=func BOUNDARY_CORNER=SS BOUNDARY_THREADS=$(OWN_THREADS) \
+  BOUNDARY_TOP_NETLIST=$(BOUNDARY_BUILD)/signoff/pdaf_top/layout/final.v \
+  BOUNDARY_TILE_NETLIST=$(BOUNDARY_BUILD)/signoff/pdaf_tile/layout/final.v \
+  BOUNDARY_TOP_SPEF=$(BOUNDARY_BUILD)/signoff/pdaf_top/parasitics/SS.spef \
+  BOUNDARY_TILE_SPEF=$(BOUNDARY_BUILD)/signoff/pdaf_tile/parasitics/SS.spef \
+  BOUNDARY_TILE_SDC=$(BOUNDARY_BUILD)/signoff/pdaf_tile/timing/func/SS/effective.sdc \
+  BOUNDARY_DEF=$(or $(wildcard $(BOUNDARY_BUILD)/signoff/pdaf_top/layout/final.def),$(BOUNDARY_BUILD)/pdaf_top/5_final.def)
+endif
+boundary_env = $(boundary_inputs) BOUNDARY_LEFS="$(SRAM_LEFS) $(BOUNDARY_BUILD)/pdaf_tile/views/pdaf_tile.lef" \
+  BOUNDARY_PLACED_NETLIST=$(BOUNDARY_BUILD)/pdaf_top/2_1_place_global.v BOUNDARY_LOCATIONS=$(BOUNDARY_OUT)/locations.tsv
+
+# Locations from the DEF in one session, the paths in a second
+boundary-paths: $(if $(filter $(BUILD),$(BOUNDARY_BUILD)),own-spef)
+	@mkdir -p $(BOUNDARY_OUT)
+	@BOUNDARY_STEP=locations $(boundary_env) \
+	  $(call layout_script,scripts/boundary_paths.tcl,$(BOUNDARY_OUT)/locations.log) | grep '^boundary paths'
+	@$(boundary_env) $(call layout_script,scripts/boundary_paths.tcl,$(BOUNDARY_OUT)/func-SS.log) \
+	  | grep '^boundary paths: \(FAIL\|.* summary\|.* worst by tile\)'
+
+# ---------------------------------------------------------------------------
 # Scan shift through every chain
 # ---------------------------------------------------------------------------
 
