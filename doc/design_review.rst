@@ -178,16 +178,25 @@ Later changes
      - The spine and input-stage fences were made before the scan swap,
        which replaces every flip-flop by a new instance, so they held none.
      - low
-     - Not fixed. Fences made after the swap met the tile port budgets but
-       raised the top's IR drop over its limit (record of Milestone 3).
-     - ``make own-clocks``, listed in the sign-off's pending list
+     - The fences are made after the swap, one for each tile column in the
+       spine and one at the inner corner, and the floorplan check fails when
+       a register of a fenced group lies outside its fence (it failed on the
+       layout of release 1.0 for every tile and the input stage).
+     - ``make check-top``, ``scripts/check_floorplan.tcl``
    * - L4
-     - The top's side of the tile ports takes more than its 400 ps at SS on
-       the paths from the tiles' estimate outputs to the collector.
-     - low
-     - Open; flat timing meets setup on these paths. Three attempts are
-       recorded with Milestone 3.
-     - ``make own-clocks``
+     - The top's side of the tile ports took more than its 400 ps at SS on
+       the paths from the tiles' estimate outputs to the collector (up to
+       536 ps) and into tile 7 (476 ps). Each ``est_valid`` selected 27
+       load-or-shift capture registers behind the pin, repair built buffer
+       chains on detours to them, and the top's flow saw the tiles' real
+       views with up to 300 ps of slack, so nothing held those paths short.
+     - medium
+     - A plain spine register behind every tile output (L6), fences after
+       the scan swap (L3), and the flow's constraints time every tile port
+       against its budget in place of the views. The ring clock's tree is
+       built without skew on purpose, which the fenced reset leaves had
+       pushed over the 30 ps hold limit.
+     - ``make own-clocks``, ``make boundary-paths``
    * - L5
      - The tile had no ECO stage, and the top's ECO repaired hold to 4 ps
        where the tree and global route repair to 6 ps.
@@ -195,6 +204,23 @@ Later changes
      - The tile's ECO runs between detailed route and fill, and both ECOs
        repair to 6 ps. Hold at FF is now +8.1 ps at both levels.
      - sign-off ``slack``, run m3-clean
+
+   * - L6
+     - Review of the collector change for L4, which puts ``spine_valid`` and
+       ``spine_word`` between the tile pins and the capture registers. Cases
+       worked through: the four-entry queue of group facts at the shortest
+       window spacing and with gaps (at most 3 entries held, a read never
+       before its write), the parameter-set bit across commits, a core reset
+       swept over 48 offsets to a window and from random start states, the
+       bank space and the back pass's group queue (no rule counts on the
+       collector's latency). No fault was shown. The top's latency was not
+       stated before or after the change.
+     - low
+     - The specification and the interface now state the top's latency,
+       one cycle longer than before: a group's first word is valid at the
+       52nd edge after the beat that completes its last window.
+     - ``top:test=workload``, ``top:test=reset_traffic``, ``top:test=commit``,
+       sign-off ``bench``, ``coverage``, ``mutants`` and ``equiv``
 
 Lesser findings
 ---------------

@@ -68,7 +68,10 @@ Estimate stream
 ``TLAST`` and ``TUSER`` hold until the word is taken, except when a core reset
 intervenes. The word layout and the order of the words are in the
 specification. With ``TREADY`` held at 1 the block emits one word per cycle
-for as long as words are ready.
+for as long as words are ready. With the back end idle, the first word of a
+group is valid from the 52nd rising edge of ``clk_core`` after the edge that
+transfers the group's last beat, when that beat completes the group's last
+window.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~

@@ -251,7 +251,8 @@ input stage   registers the pixel stream next to its pins, counts beats and
 feeders       one register stage at each tile's pins, equal in depth for all
               tiles, carrying ``row_valid``, ``row_first``, ``cfg_apply`` and
               the samples
-collector     captures the eight tile estimates of a window, computes the
+collector     registers each tile's estimate in the spine, captures the
+              eight estimates of a window one cycle later, computes the
               horizontal edge class and the weighted samples, and hands them
               on one row a cycle
 forward pass  one update a cycle over the eight rows in turn, written to the
@@ -265,6 +266,15 @@ normalizer    pipelined divide of the filtered depth sum by the filtered
 output stage  skid buffer and AXI4-Stream master
 ring node     configuration and status, commit handshake into the core domain
 ============  ================================================================
+
+The top's pipeline around the tiles is fixed. The tiles capture a beat two
+edges after the input stage accepts it. A window whose last pair the tiles
+capture at edge ``n`` is in the collector's spine registers at edge
+``n + 21`` and in its capture registers at ``n + 22``, and its row ``r``
+leaves the collector at edge ``n + 23 + r``. With the back end idle and
+``m_axis_est_tready`` at 1, the first word of a group is valid from the 52nd
+rising edge after the edge that transfers the group's last beat, when that
+beat completes the group's last window.
 
 Edge class
 ~~~~~~~~~~
@@ -678,8 +688,14 @@ layers. The south arm holds the tiles in two rows of four, with a horizontal
 spine channel between the rows. The bottom row is placed ``R0`` and the top
 row ``MX``, so every tile's pin edge faces the spine. Plain channels between
 tiles in a row are at most 12 um wide. The spine holds the feeders' last
-stage, the collector's capture registers, the ring and scan wiring and the
-clock trunk.
+stage, the collector's spine registers (the first top register behind each
+tile output) and capture registers, the reset trees' leaves, the ring and
+scan wiring and the clock trunk. Each tile column has a fence in the spine,
+reaching halfway into the channels on either side, that holds these
+registers for the two tiles of the column. The reset trees' branches, which
+serve a whole tile row, are fenced with the column of tiles 1 and 6, whose
+east edge is the middle of the spine. The input stage has a fence at the
+inner corner.
 
 The west arm above the tiles holds the top logic and the SRAMs: bank 0 along
 the north edge and bank 1 below it, in back-to-back pairs whose pin edges face
@@ -743,14 +759,24 @@ as a minimum port delay of -30 ps, because hold across the levels reads 23 to
 25 ps better from the tile's view than flat.
 
 The own clock report checks both sides of every port against this budget.
-On the released layout the top's side of the paths from the tile's estimate
-outputs to the collector's capture registers takes more than its 400 ps at
-SS, because the estimate valid bit also selects the capture registers' load
-(27 muxes a tile) and the top's repair, which sees the tile's real views
-with 100 to 300 ps of slack on those paths, leaves them slow. Flat timing
-across the levels meets setup on them. The miss, and the attempts that did
-not close it, stand in the sign-off's pending list and the run record of
-Milestone 3.
+The top keeps its side as follows:
+
+- Every tile output drives one top flip-flop, the collector's spine
+  register, with no logic between them, and every tile input is driven by a
+  feeder register, a reset leaf or, at the ends of the ring, the top's ring
+  node.
+- The feeder registers, spine registers and reset leaves of each tile are
+  fenced in the spine across from its pins.
+- The flow times these paths against the budget, not against the tile's
+  views, which show up to 300 ps of slack on them. In the flow's mode the
+  top's constraints give each tile output an assigned delay from the tile's
+  clock pin that puts its data at the pin 400 ps before the period ends at
+  the tile's reference register, and each tile input an assigned setup
+  check that asks for its data 400 ps after that register's clock. The
+  reference register's insertion below the tile's clock pin is taken from
+  the tile's SS view (the smallest value of its ``max_clock_tree_path``
+  table, 184.75 ps on ``clk_core``), and counts once the clock tree is
+  built. Sign-off and the own checks time the real views.
 
 Budgets
 -------
@@ -862,9 +888,10 @@ information only.
 
 The SRAMs take their clock early on purpose. The clock stage takes their clock
 pins off the register tree, builds them a tree from the clock port and reports
-their lead over the mean register arrival at SS, which it aims to keep at
-60 ps or more. After the clock edge an SRAM input must hold for 50 ps plus the
-8 ps hold uncertainty. A register's output changes no sooner than its clock to
+their lead over the mean register arrival at SS. The own clock report's
+limits, derived here, are the only check on it. After the clock edge an
+SRAM input must hold for 50 ps plus the 8 ps hold uncertainty. A register's
+output changes no sooner than its clock to
 output, about 30 ps for the scan flip-flops at FF, so a lead of 28 ps holds
 even a path without logic. The SRAM's own clock to output is 218 ps in its
 typical view, 196 ps with the 10% early derate, and a register that captures

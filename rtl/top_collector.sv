@@ -24,6 +24,23 @@ module top_collector (
   output logic [3:0]          row_texture
 );
 
+  // Register each tile's estimate in the spine
+  // The tile's output pins reach nothing but these flip-flops, which the
+  // floorplan fences across from their tile, so the top's side of the
+  // path is a wire. The load or shift select comes one cycle later.
+  logic [7:0]  spine_valid;
+  logic [26:0] spine_word [8];
+
+  always_ff @(posedge clk) begin
+    spine_valid <= est_valid;
+  end
+
+  for (genvar tile = 0; tile < 8; tile++) begin : g_spine
+    always_ff @(posedge clk) begin
+      spine_word[tile] <= est_data[tile][26:0];
+    end
+  end
+
   // Queue the group facts of windows in the tiles
   logic [1:0] meta_entry [4];
   logic [2:0] meta_write;
@@ -35,7 +52,7 @@ module top_collector (
       meta_read <= 3'd0;
     end else begin
       meta_write <= meta_write + 3'(window_valid);
-      meta_read <= meta_read + 3'(est_valid[0]);
+      meta_read <= meta_read + 3'(spine_valid[0]);
     end
   end
 
@@ -58,7 +75,7 @@ module top_collector (
     if (!rst_n) begin
       active <= 1'b0;
       row <= 3'd0;
-    end else if (est_valid[0]) begin
+    end else if (spine_valid[0]) begin
       active <= 1'b1;
       row <= 3'd0;
     end else if (active) begin
@@ -68,7 +85,7 @@ module top_collector (
   end
 
   always_ff @(posedge clk) begin
-    if (est_valid[0]) begin
+    if (spine_valid[0]) begin
       {set, first} <= meta_entry[meta_read[1:0]];
     end
   end
@@ -78,8 +95,8 @@ module top_collector (
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_capture
     always_ff @(posedge clk) begin
-      if (est_valid[tile]) begin
-        capture[tile] <= est_data[tile][26:0];
+      if (spine_valid[tile]) begin
+        capture[tile] <= spine_word[tile];
       end else if (shift && tile != 7) begin
         capture[tile] <= capture[(tile + 1) % 8];
       end
