@@ -149,8 +149,9 @@ TOP := $(BUILD)/pdaf_top
 TOP_NETLIST := $(TOP)/synth/pdaf_top.v
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE_LEF)
 TOP_MACRO_LIBS := $(SRAM_LIBS) $(TILE_LIB_SS)
+TILE_BUDGET := $(TILE)/views/pdaf_tile_budget.tcl
 TOP_LAYOUT_ENV := FLOW_BLOCK=pdaf_top FLOW_SDC=constraints/pdaf_top.sdc FLOW_CORNER=SS \
-  FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+  FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" SDC_TILE_BUDGET=$(TILE_BUDGET)
 
 .PHONY: top-synth top-floorplan top-place-global top-place top-clock
 
@@ -162,9 +163,15 @@ $(TOP_NETLIST): $(TILE_LIB_SS) FORCE
 	  SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(TOP_MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SLVT_LEAK_PRICE) \
 	  $(call synthesize,$(TOP)/logs/synth.log),$(TOP)/logs/synth.log)
 
+# The tile's insertion delay, which the top's constraints count its port
+# budgets from in the flow
+$(TILE_BUDGET): $(TILE_LIB_SS) FORCE
+	$(call when_changed,$<.hash flow/pdaf_top/tile_budget.py,,\
+	  $(PYTHON) flow/pdaf_top/tile_budget.py $< $@ > $(TOP)/logs/tile_budget.log 2>&1,$(TOP)/logs/tile_budget.log)
+
 top-floorplan: $(TOP)/1_floorplan.odb
-$(TOP)/1_floorplan.odb: $(TOP_NETLIST) FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/regions.tcl flow/pdaf_top/pins.tcl flow/common/scan_swap.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
+$(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(TILE_BUDGET) FORCE
+	$(call when_changed,$<.hash $(TILE_BUDGET).hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/regions.tcl flow/pdaf_top/pins.tcl flow/common/scan_swap.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
 	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log),$(TOP)/logs/1_floorplan.log)
 

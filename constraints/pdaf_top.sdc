@@ -24,7 +24,8 @@ set crossing_bound 888.89
 # Clocks
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
-set_clock_uncertainty -setup 27 [all_clocks]
+set setup_uncertainty 27.0
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -111,6 +112,52 @@ if {$sdc_mode eq "flow"} {
   if {[llength $scan_data_pins]} {
     set_multicycle_path -setup 11 -to $scan_data_pins
     set_multicycle_path -hold 10 -to $scan_data_pins
+  }
+}
+
+# Tile ports at their budget, in the flow's mode alone
+# Every tile port faces a top register across the spine, and each side of
+# that path keeps 400 ps of the period. The tile's views show its outputs
+# early and its inputs' setup short, so repair would see up to 300 ps of
+# slack there and leave the top's side long. The flow instead times each
+# tile output as leaving its pin 400 ps before the period ends at the
+# tile's reference register, and each tile input as due 400 ps after that
+# register's clock. The reference's insertion below the tile's clock pin
+# comes from the tile's view (SDC_TILE_BUDGET) and counts from the tree's
+# build on. The late derate scales an assigned delay but not an assigned
+# check, so the delay has it divided out. Sign-off times the real views.
+if {$sdc_mode eq "flow" && [info exists ::env(SDC_TILE_BUDGET)]} {
+  source $::env(SDC_TILE_BUDGET)
+  set tile_side 400.0
+  set late_derate 1.05
+  set clock_tree_done [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  foreach tile [get_cells -filter "ref_name == pdaf_tile" *] {
+    set tile_name [get_full_name $tile]
+    set core_pins [get_pins -of_objects $tile -filter "name !~ scan_* && name !~ ring_* && name !~ clk_* && name != rst_ring_n"]
+    set ring_pins [get_pins -of_objects $tile -filter "name == rst_ring_n"]
+    # The ring passes from tile to tile with no top register between; only
+    # its entry into tile 0 and its exit from tile 7 face the top
+    if {[string match {g_tile?0?.*} $tile_name]} {
+      set ring_pins [concat $ring_pins [get_pins -of_objects $tile -filter "name =~ ring_in_*"]]
+    } elseif {[string match {g_tile?7?.*} $tile_name]} {
+      set ring_pins [concat $ring_pins [get_pins -of_objects $tile -filter "name =~ ring_out_*"]]
+    }
+    foreach clock {clk_core clk_ring} period [list $core_period $ring_period] pins [list $core_pins $ring_pins] {
+      set insertion [expr {$clock_tree_done ? [dict get $tile_insertion $clock] : 0.0}]
+      set clock_pin [get_pins $tile_name/$clock]
+      set outputs [get_pins -quiet $pins -filter "direction == output"]
+      set inputs [get_pins -quiet $pins -filter "direction == input"]
+      foreach scene [get_scenes] {
+        if {[llength $outputs]} {
+          set_assigned_delay -cell -max -scene [get_name $scene] -from $clock_pin -to $outputs \
+            [expr {$insertion + ($period - $setup_uncertainty - $tile_side) / $late_derate}]
+        }
+        if {[llength $inputs]} {
+          set_assigned_check -setup -max -scene [get_name $scene] -from $clock_pin -to $inputs \
+            [expr {$period - $setup_uncertainty - $tile_side - $late_derate * $insertion}]
+        }
+      }
+    }
   }
 }
 

@@ -275,6 +275,56 @@ if {$level eq "pdaf_tile"} {
     }
   }
 
+  # Fenced registers: each tile's feeder, spine registers and reset leaves
+  # in the spine across from the tile's column, reaching halfway into the
+  # channels beside it, and the input stage's registers within its reach
+  # of the inner corner
+  puts "fenced registers"
+  if {[llength $lower] == 4 && [llength $upper] == 4} {
+    set columns [dict create]
+    foreach tile [concat $lower $upper] {
+      if {[regexp $tile_index_pattern [string map {\\ {}} [lindex $tile 0]] -> index]} {
+        dict set columns $index [list [expr {[lindex $tile 2] - $tile_channel / 2}] $lower_top [expr {[lindex $tile 4] + $tile_channel / 2}] $upper_bottom]
+      }
+    }
+    set groups [dict create]
+    dict for {index box} $columns {
+      set patterns [lmap pattern $spine_patterns {format $pattern $index}]
+      if {$index == $spine_centre_tile} {
+        lappend patterns {*}$spine_centre_patterns
+      }
+      dict set groups "tile $index" [list $box $patterns]
+    }
+    set reach $input_stage_reach
+    dict set groups "input stage" [list [list [expr {$notch_x - $reach}] [expr {$notch_y - $reach / 2}] $notch_x [expr {$notch_y + $reach / 2}]] $input_stage_patterns]
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend registers [list [string map {\\ {}} [$inst getName]] {*}[microns [$inst getBBox]]]
+      }
+    }
+    dict for {group fence} $groups {
+      lassign $fence box patterns
+      lassign $box fx1 fy1 fx2 fy2
+      set count 0
+      set outside {}
+      foreach register $registers {
+        lassign $register name x1 y1 x2 y2
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            incr count
+            if {$x1 < $fx1 - 0.01 || $y1 < $fy1 - 0.01 || $x2 > $fx2 + 0.01 || $y2 > $fy2 + 0.01} {
+              lappend outside [format "%s at %.1f %.1f" $name $x1 $y1]
+            }
+            break
+          }
+        }
+      }
+      verdict [expr {$count > 0 && ![llength $outside]}] [format "%s: %d of %d registers in %.1f %.1f %.1f %.1f %s" \
+        $group [expr {$count - [llength $outside]}] $count {*}$box [lrange $outside 0 2]]
+    }
+  }
+
   # Banks: bank 0 along the north edge, bank 1 below, alternate turns so
   # that each pin edge faces a channel of at least the planned width
   set top_edge [expr {$die_y2 - $margin}]

@@ -63,6 +63,15 @@ puts "clock: [llength $detached] SRAM clock pins taken off the tree"
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
+# Build the ring clock's tree again, balanced without regard to timing
+# Its few registers lie far apart, from the ring node in the west arm to
+# the reset leaves fenced in the spine. The builder spent up to 62 ps of
+# skew on purpose on them, and a reset branch clocked early against a far
+# leaf came out over the 30 ps that hold inside a level is held to. The
+# ring's 10 ns period has no use for that skew.
+clock_tree_synthesis -clk_nets [[[$block findBTerm clk_ring] getNet] getName] -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers -max_skew $ring_clock_max_skew -no_timing
+
 # Build the SRAMs' own tree from the clock port
 # It starts at the root, so the SRAMs clock ahead of the registers, whose
 # tree reaches the whole L, and their inputs meet hold without padding.
@@ -190,9 +199,6 @@ set sram_arrivals [lmap iterm $detached {get_property [get_pins [[$iterm getInst
 set lead [expr {$register_mean - [tcl::mathfunc::max {*}$sram_arrivals]}]
 puts [format "clock: registers of clk_core at %.1f ps on average, SRAM clocks at %.1f to %.1f ps, %.1f ps ahead" \
   $register_mean [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] $lead]
-if {$lead < $sram_clock_lead} {
-  puts "clock: the SRAMs lead by less than $sram_clock_lead ps"
-}
 
 # Repair the restitched chains' wires, setup, then hold with the margin
 # between the levels

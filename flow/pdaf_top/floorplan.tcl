@@ -72,7 +72,6 @@ foreach layer [[$db getTech] getLayers] {
 }
 
 source flow/pdaf_top/macros.tcl
-source flow/pdaf_top/regions.tcl
 
 # Cut rows around the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -87,6 +86,9 @@ if {$filled > 100.0 * ($utilization + $utilization_band)} {
 
 source flow/pdaf_top/pins.tcl
 source flow/common/scan_swap.tcl
+
+# Fence after the scan swap, which makes every flop anew, outside any group
+source flow/pdaf_top/regions.tcl
 source flow/pdaf_top/power_grid.tcl
 
 save_stage $output

@@ -26,11 +26,37 @@ proc add_region {name box patterns} {
   puts [format "regions: %s, %d cells in %.1f %.1f %.1f %.1f" $name $members {*}$box]
 }
 
-# Feeders' registers and the collector's capture registers in the spine,
-# where they meet the tiles' pins
+# Feeders' registers, the collector's spine registers and the reset
+# trees' leaves of each tile in the spine across from its pins: one box a
+# tile column, which serves the lower tile and the upper tile above it,
+# reaching halfway into the channels on both sides
 set spine_low [expr {$core_margin + $tile_height}]
-add_region spine [list [expr {$core_margin + $tile_row_x}] $spine_low [expr {$core_margin + $core_width}] [expr {$spine_low + $spine_height}]] \
-  $spine_patterns
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set spine_columns [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master
+      && [regexp $tile_index_pattern [string map {\\ {}} [$inst getName]] -> index]} {
+    dict lappend spine_columns [[$inst getBBox] xMin] $index
+  }
+}
+if {[dict size $spine_columns] != 4} {
+  error "regions: tiles stand in [dict size $spine_columns] columns, not 4"
+}
+dict for {left indices} $spine_columns {
+  set left [expr {double($left) / $dbu}]
+  set box [list [expr {max($core_margin + $tile_row_x, $left - $tile_channel / 2)}] $spine_low \
+    [expr {min($core_margin + $core_width, $left + $tile_width + $tile_channel / 2)}] [expr {$spine_low + $spine_height}]]
+  set patterns {}
+  foreach index $indices {
+    foreach pattern $spine_patterns {
+      lappend patterns [format $pattern $index]
+    }
+    if {$index == $spine_centre_tile} {
+      lappend patterns {*}$spine_centre_patterns
+    }
+  }
+  add_region spine_[join [lsort -integer $indices] _] $box $patterns
+}
 
 # Input stage at the inner corner of the L, beside the pixel pins
 set upper_row_top [expr {$core_margin + 2 * $tile_height + $spine_height + $tile_halo}]

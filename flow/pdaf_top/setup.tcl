@@ -32,9 +32,18 @@ set tile_pin_keepout 2.16
 # stage, which sits at the inner corner of the L
 set input_stage_height 10.8
 
-# Regions: the feeders' and collector's registers in the spine, the input
+# Regions: for each tile, its feeder, the collector's spine registers and
+# the reset trees' leaves in the spine across from its pins, and the input
 # stage in a box of this reach at the inner corner
-set spine_patterns {g_tile*.u_feeder.* u_collector.capture*}
+set spine_patterns {
+  {g_tile\[%d\].u_feeder.*} {u_collector.spine_valid\[%d\]*} {u_collector.spine_word\[%d\]*}
+  {u_collector.capture\[%d\]*}
+  {u_control.u_core_tree.tile_n\[%d\]*} {u_control.u_ring_tree.tile_n\[%d\]*}
+}
+# The reset trees' branches, which feed the leaves of a whole tile row, go
+# with the column of this tile, whose east edge is the spine's middle
+set spine_centre_tile 1
+set spine_centre_patterns {u_control.u_core_tree.branch_n* u_control.u_ring_tree.branch_n*}
 set input_stage_patterns {u_input_stage.*}
 set input_stage_reach 36.0
 
@@ -77,12 +86,11 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 30
+set ring_clock_max_skew 15
 set hold_repair_margin 6
 
-# SRAM clocks should come at least this much ahead of the mean register
-# arrival at SS, so that their 50 ps input hold is met without padding
+# SRAM clock pins, which take a tree of their own
 set sram_clock_pins {clk rclk wclk}
-set sram_clock_lead 60
 
 # Hold margin on the paths between the levels, on top of the SDC's 8 ps,
 # since the tile's views come from its clock stage
