@@ -351,4 +351,5 @@ check-cases: $(TILE)/2_1_place_global.odb $(TOP)/2_1_place_global.odb
 	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$(TOP)/2_1_place_global.odb FLOW_OUTPUT=$(BUILD)/cases/broken.odb \
 	  $(LAYOUT_TOOL) -exit $(CASES)/break_layout.tcl > $(BUILD)/cases/break_layout.log 2>&1
 	$(call expect_fail,stage_macro,$(TOP_LAYOUT_ENV) FLOW_INPUT=$(BUILD)/cases/broken.odb FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,FAIL: macros .* overlap)
+	$(call expect_fail,floorplan_fence,CHECK_DEF=$(BUILD)/cases/broken.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  tile 0:)
 	$(call expect_fail,stage_supply,$(TOP_LAYOUT_ENV) FLOW_INPUT=$(BUILD)/cases/broken.odb FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,FAIL: supply pin .* is unconnected)

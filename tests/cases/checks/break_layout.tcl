@@ -26,4 +26,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move one of tile 0's feeder registers out of its spine fence, to the
+# north edge of the west arm
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[string match {g_tile?0?.u_feeder.row_left*} [string map {\\ {}} [$inst getName]]]} {
+    $inst setLocation [expr {[$core xMin] + 10000}] [expr {[$core yMax] - 10000}]
+    puts "break layout: [$inst getName] moved out of its fence"
+    break
+  }
+}
+
 write_db $output
+write_def [file rootname $output].def
