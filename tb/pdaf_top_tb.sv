@@ -15,6 +15,7 @@ module pdaf_top_tb;
   localparam int COMMIT_SETTLE_CYCLES = 16;
   localparam int TREADY_RISE_EDGES = 8;
   localparam int LATE_EDGES = 6;
+  localparam int LATENCY_EDGES = 52;
   localparam int RING_GRACE_EDGES = 4;
   localparam int STATUS_AGE_NS = 1000;
   localparam int RING_TIMEOUT = 400;
@@ -1085,6 +1086,7 @@ module pdaf_top_tb;
       "queue_limit":   test_queue_limit();
       "reset_traffic": test_reset_traffic();
       "long_frame":    test_long_frame();
+      "latency":       test_latency();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1770,6 +1772,61 @@ module pdaf_top_tb;
     join
     drain_output(word_count);
     check_case_status();
+  endtask
+
+  // Groups sent one at a time into an idle block with the output ready. The
+  // latency is counted from the edge that transfers a group's last beat to
+  // the edge after which its first word is valid. It is defined only where
+  // that beat completes the group's last window, so dropped, cut and ragged
+  // groups are played but not measured.
+  task automatic test_latency();
+    int measured;
+    int shortest;
+    int longest;
+    int groups;
+    load_case("top_lengths");
+    begin_case();
+    sink_mode = SINK_READY;
+    shortest = -1;
+    longest = -1;
+    groups = 0;
+    for (int g = 0; g < group_count; g++) begin
+      int last_edge;
+
+      // Send the group once the words before it have left
+      drain_output(group_first_word[g]);
+      play(group_start[g], group_start[g] + group_length[g]);
+      if (group_windows[g] == 0 || group_reasons[g] != 0) begin
+        $display("group %0d: %0d beats, not measured", g, group_length[g]);
+        continue;
+      end
+      last_edge = last_accept_edge;
+
+      // Wait for the first word
+      while (m_axis_est_tvalid !== 1'b1 && core_edge - last_edge < 2 * LATENCY_EDGES) idle_input();
+      if (m_axis_est_tvalid !== 1'b1) begin
+        fail($sformatf("group %0d: no word within %0d edges of its last beat", g, 2 * LATENCY_EDGES));
+        continue;
+      end
+      measured = core_edge - last_edge;
+      if (!word_matches({m_axis_est_tuser, m_axis_est_tlast, m_axis_est_tdata}, group_first_word[g])) begin
+        fail($sformatf("group %0d: the first word valid after its last beat is not the group's first", g));
+      end
+      $display("group %0d: %0d-window group of %0d beats, first word valid %0d edges after the last beat", g,
+               group_windows[g], group_length[g], measured);
+      if (measured != LATENCY_EDGES) begin
+        fail($sformatf("group %0d: %0d-window group, first word valid %0d edges after the last beat, expected %0d", g,
+                       group_windows[g], measured, LATENCY_EDGES));
+      end
+      if (shortest < 0 || measured < shortest) shortest = measured;
+      if (measured > longest) longest = measured;
+      groups++;
+    end
+    drain_output(word_count);
+    check_case_status();
+
+    if (groups < 3) fail($sformatf("latency measured on %0d groups, the run needs 3", groups));
+    $display("latency over %0d groups: %0d to %0d edges", groups, shortest, longest);
   endtask
 
 endmodule
