@@ -76,7 +76,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls+latency +seed=2",
       "+test=malformed +seed=3",
       "+test=vertical+weights +seed=6",
       "+test=commit +seed=6",

@@ -477,14 +477,6 @@ from = ["u_control.u_status_core.snapshot"]
 to = ["u_control.u_status_ring.status"]
 reason = "held core-domain snapshot, read only while the synchronized request stands"
 
-# Latency run of the top bench, listed here because the design's own list
-# already holds the twelve runs that the bench check allows
-[[extra_bench]]
-top = "pdaf_top_tb"
-files = ["tb/pdaf_top_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=latency +seed=15"]
-
 # Normalizer saturation, which no stream reaches
 [[coverage.exclude]]
 module = "top_normalizer"
