@@ -849,7 +849,11 @@ more than 27 ps after its capture has taken more than that. In ``shift`` and
 on ``clk_ring`` the period is 10 ns, so this limit is not applied there. Hold
 inside a level is held to 30 ps, the skew the tree builder is asked for at
 both levels and the margin the tile keeps on its ports. Beyond that, hold
-repair pads the short paths with buffers.
+repair pads the short paths with buffers. At the top the builder may spend
+skew on purpose where it helps setup. On ``clk_ring`` it spent up to 62 ps
+between the reset branches and the leaves fenced in the spine, so the
+top's ring tree is built again at 15 ps without regard to timing, which a
+10 ns period does not need.
 
 Across the levels, each path is split at the tile pin, and the top's side is
 judged as the tile's sign-off assumed it. That run times every port against
