@@ -29,6 +29,10 @@ top-signoff-4       top    sign-off: PASS      +64.7     0         +5.4       0 
 m3-fences           top    sign-off: FAIL      +25.1     0         +4.7       0         0      3727        cb281bf
 m3-clean            tile   sign-off: PASS      0.00      0         +8.1       0         0      2785        8f5c84b
 m3-clean            top    sign-off: PASS      +73.7     0         +8.1       0         0      3751        8f5c84b
+r11-trial-1         top    own-clocks: FAIL    n/a       n/a       n/a        n/a       n/a    n/a         n/a
+r11-trial-5         top    sign-off subset     0.00      0         +7.3       0         n/a    3785        1034b81
+r11-clean           tile   sign-off: PASS      0.00      0         +8.1       0         0      2785        cde3b9b
+r11-clean           top    sign-off: PASS      0.00      0         +7.3       0         0      3785        cde3b9b
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -50,3 +54,9 @@ Records
 - ``handoff_consistency.rst``: the hand-off views timed alone against
   sign-off
 - ``release_1.0.rst``: the release run
+- ``boundary_paths.rst``: the worst paths between the tiles and the top,
+  part by part, on the layouts of releases 1.0 and 1.1
+- ``port_budgets.rst``: the causes of the tile port budget miss, the
+  collector and flow changes, the trial layouts r11-trial-1 to 5 and the
+  clean ``make signoff`` of release 1.1 (r11-clean)
+- ``release_1.1.rst``: the release run of 1.1

@@ -339,6 +339,37 @@ Mode shift gives the same lines. The clock report's insertion, skew and
 SRAM lead figures, and the attempts on the port budgets, are in the record
 of Milestone 3.
 
+Release 1.1 at commit cde3b9b
+-----------------------------
+
+The own checks ran as the last step of ``make signoff`` from an empty
+``build/`` in a clean checkout of cde3b9b (run r11-clean, record
+``port_budgets.rst``), on the exports and extractions of both levels'
+passing sign-off runs, and every check passed::
+
+  flat timing: PASS, func SS, setup -0.00 ps, hold 19.11 ps, inter-level hold 84.4 ps
+  flat timing: PASS, func FF, setup -0.00 ps, hold 7.31 ps, inter-level hold 41.2 ps
+  clock report: PASS, func SS
+  clock report: PASS, func FF
+  scan shift: PASS, 3 chains of pdaf_tile
+  scan shift: PASS, 17 chains of pdaf_top
+  reset xcheck: PASS, 5 control outputs of pdaf_top known after reset
+  check fanout: PASS, no flip-flop drives more than 16 sinks
+  check slvt: PASS, SLVT 0.1% of cells, limit 32%
+  check slvt: PASS, SLVT 10.6% of cells, limit 32%
+  check utilization: PASS, 52.1%, within 51.0% to 53.0%
+  check floorplan: PASS
+
+Mode shift gives the same lines. The floorplan check of the top now also
+holds every register of a fenced group inside its fence: each tile's
+feeder, spine and capture registers and reset leaves in its column's part
+of the spine, and the input stage's registers at the inner corner. It
+failed on the layout of release 1.0 for all eight tiles and the input
+stage, and ``make check-cases`` shows it failing on a placed top with one
+feeder register moved out of its fence. ``make boundary-paths`` prints the
+worst paths between the tiles and the top part by part; it is a report,
+not a check, and is not part of ``own-checks``.
+
 Left out
 --------
 

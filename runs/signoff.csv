@@ -14,16 +14,16 @@ pdaf_tile,synth_cells,14579
 pdaf_tile,timed_endpoints,16894
 pdaf_tile,wire_length_um,63233.8
 pdaf_top,bench_input_beats_per_kcycle,1000
-pdaf_top,cell_area_um2,3750.91
+pdaf_top,cell_area_um2,3785.22
 pdaf_top,core_area_um2,119042
 pdaf_top,die_area_um2,122068
-pdaf_top,excepted_endpoints,4187
+pdaf_top,excepted_endpoints,4411
 pdaf_top,exceptions,9
-pdaf_top,hold_slack_ns,0.008085
+pdaf_top,hold_slack_ns,0.00732
 pdaf_top,max_delays_ns,0.88889
 pdaf_top,period_ns,0.88889
-pdaf_top,power_mw,170.793
-pdaf_top,setup_slack_ns,0.073685
-pdaf_top,synth_cells,14320
-pdaf_top,timed_endpoints,15841
-pdaf_top,wire_length_um,363681
+pdaf_top,power_mw,171.589
+pdaf_top,setup_slack_ns,0
+pdaf_top,synth_cells,14301
+pdaf_top,timed_endpoints,16513
+pdaf_top,wire_length_um,375781
