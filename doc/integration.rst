@@ -5,11 +5,13 @@ Konstanz-PDAF is delivered as one hard macro, ``pdaf_top``, with the correlator
 tile ``pdaf_tile`` hardened inside it eight times. You place ``pdaf_top`` next
 to the sensor receiver PHY, which fills the notch of its L-shaped outline, and
 connect its estimate stream to the tracking block. The port list, the
-register map and the ring protocol are in the interface description.
+register map and the ring protocol are in the interface description, and so
+is the latency from a group's last pixel beat to its first estimate word,
+which is one ``clk_core`` cycle longer in release 1.1 than in release 1.0.
 
-The figures in these notes come from the top's sign-off run m3-clean on the
-layout of commit 8f5c84b, which release 1.0 delivers, unless a sentence
-names another run.
+The figures in these notes come from the top's sign-off run r11-clean on the
+layout of commit cde3b9b, which release 1.1 delivers, unless a sentence
+names another run or layout.
 
 Views
 -----
@@ -83,7 +85,7 @@ following:
   the notch's included.
 - Every supply strap stops at least 1.0 um short of the notch's edges.
 - The centre lines of signal wires, other than those into the pixel pins,
-  come as close as 0.19 um to the notch's edges (measured on the layout of 257a0d2, which has the same floorplan).
+  come as close as 0.35 um to the notch's edges.
 - The pixel pins stand on the notch's edges, 0.080 um back from them.
 
 The pins stand back because the router takes the notch's obstruction for
@@ -122,23 +124,24 @@ mode ``func`` and at 100 MHz in mode ``shift``. ``clk_ring`` runs at 100 MHz
 in both modes.
 
 Every port budget below counts from the mean clock arrival at the block's
-port registers. Balance your clock tree so that the registers that talk to
-the block see the clock edge at the same time. Any difference comes off
-one side's budget, setup in one direction and hold in the other. The
-table gives the mean insertion delay from each clock pin to the port
-registers, and the largest offset of one port register from that mean, in
-run m3-clean on the layout of 8f5c84b:
+registers. Balance your clock tree so that the registers that talk to the
+block see the clock edge at that mean arrival. Any difference comes off one
+side's budget, setup in one direction and hold in the other. The table
+gives, for each clock, the number of port registers (those on paths from or
+to a port), the mean insertion delay from the clock pin over all the
+registers that the clock reaches, clock gates and macros aside, and the
+largest offset of one port register from that mean:
 
 ============  =========  ==========  =========  =========  =================
 Clock         Port       SS (ns)     TT (ns)    FF (ns)    Offset at SS, TT,
               registers                                    FF (ps)
 ============  =========  ==========  =========  =========  =================
-``clk_core``  286        0.324       0.248      0.207      20.2, 16.2, 14.1
-``clk_ring``  35         0.212       0.163      0.136      11.9, 7.4, 6.1
+``clk_core``  286        0.319       0.244      0.205      13.1, 9.3, 7.0
+``clk_ring``  35         0.258       0.200      0.167      4.4, 2.9, 4.2
 ============  =========  ==========  =========  =========  =================
 
-The same run measured 37 ps of clock skew inside the block and a clock slew
-of at most 26 ps at TT. The sign-off adds 27 ps of setup and 8 ps of hold
+The same run measured 33 ps of clock skew inside the block and a clock slew
+of at most 40 ps at TT. The sign-off adds 27 ps of setup and 8 ps of hold
 uncertainty to both clocks, with 5% derates on cells, nets and clocks.
 
 Resets
@@ -218,10 +221,15 @@ Ports                                Clock         ``func``, max and  ``shift``,
 In shift mode ``clk_core`` has a 10 ns period, and the streams keep their
 functional budgets. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R``, and every output with a 2 fF load, except the
-estimate stream's outputs, which drive 10 fF. Run m3-clean met these
-budgets. Its worst setup slack over the whole block was +73.7 ps in
-``func`` and +382 ps in ``shift`` at SS, and its worst hold slack +8.1 ps at
-FF.
+estimate stream's outputs, which drive 10 fF. Run r11-clean met these
+budgets. Its worst setup slack over the whole block in ``func`` at SS is
+0.00 ps, at the lockup latch that ends a scan chain ahead of
+``scan_core_out[1]``. The latch is open while ``clk_core`` is low, so the
+path into it borrows the 65 ps that it needs from that phase and is reported
+with no slack left. The path from the latch to ``scan_core_out[1]`` keeps a
+slack of +216 ps. The worst setup slack from flip-flop to flip-flop in
+``func`` at SS is +51.6 ps. In ``shift`` the worst setup slack at SS is
++393 ps, and the worst hold slack of both modes is +7.3 ps at FF.
 
 Configuration
 -------------
@@ -238,10 +246,14 @@ Supply
 The top's mesh runs on M8 (horizontal) and M9 (vertical). Each net has a
 2 um strap every 10.8 um (40 rows) on both layers, and the straps of VDD
 and VSS alternate 5.4 um apart, so one or two straps of each net pass under
-every bump pad. M7 straps 0.544 um wide at the same pitch carry the supply
-down to the tiles' M6 supply pins, and M5 and M6 straps feed the top's own
-rows. Every SRAM has M5 and M6 straps of its own every 2.16 um down to its M4
-rails. Connect the chip's supply to the M9 straps from above.
+every bump pad. Below the mesh, each net has an upright M7 strap 0.544 um
+wide and an upright M5 strap every 9.978 um, an eighth of the tile column
+pitch (10.8 um in release 1.0), placed so that a VDD and VSS pair of each is
+centred in every channel between tile columns. The M7 straps carry the
+supply down to the tiles' M6 supply pins. The M5 straps and M6 straps every
+10.8 um feed the top's own rows, and cells placed in a channel draw from the
+channel's own pair. Every SRAM has M5 and M6 straps of its own every 2.16 um
+down to its M4 rails. Connect the chip's supply to the M9 straps from above.
 
 The IR analysis assumes bumps of your chip over the block. VDD and VSS bumps
 each stand on a 50 um pitch with 16 um pads, the VSS array half a pitch off
@@ -254,15 +266,15 @@ script of the top's flow computes them from the final DEF, and the sign-off
 configuration lists them as its power sources.
 
 With those feeds and each SRAM at an assumed 2.0 mW, the static drop in run
-m3-clean was:
+r11-clean was:
 
 ======  ===========  =========  ======================================
 Net     Drop         Limit      Where
 ======  ===========  =========  ======================================
-VDD     2.01%,       2.5%       SRAM clock buffer at the north edge
-        14.1 mV                 (53.2, 303.8 um)
-VSS     2.23%,       2.5%       state SRAM 0 (215.7, 215.0 um)
-        15.6 mV
+VDD     2.02%,       2.5%       SRAM clock buffer at the north edge
+        14.2 mV                 (160.7, 303.2 um)
+VSS     2.32%,       2.5%       state SRAM 0 (215.7, 215.0 um)
+        16.3 mV
 ======  ===========  =========  ======================================
 
 The limit is the top's share of a 3% budget for each rail. The other 0.5%
@@ -281,10 +293,10 @@ Power
 -----
 
 The top's power on the sustained workload, in which a pixel beat enters
-every cycle, is 170.8 mW at TT (bench test ``workload``, seed 1, mode
-``func``). This is the figure of the power check in run m3-clean, split by
+every cycle, is 171.6 mW at TT (bench test ``workload``, seed 1, mode
+``func``). This is the figure of the power check in run r11-clean, split by
 its report of each instance. Each tile counts with the 7.48 mW of the tile's
-own sign-off run in m3-clean.
+own sign-off run in r11-clean.
 
 ==================================================  ==========
 Part                                                Power (mW)
@@ -292,8 +304,8 @@ Part                                                Power (mW)
 8 tiles                                             59.8
 16 bank and 2 state SRAMs, the kit's typical view   63.0
 18 SRAMs, 2.0 mW each added by the sign-off         36.0
-the top's own cells and clock tree                  12.0
-total                                               170.8
+the top's own cells and clock tree                  12.8
+total                                               171.6
 ==================================================  ==========
 
 The SRAM rows, 99.0 mW together, are estimates. The kit's memories are
