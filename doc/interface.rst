@@ -8,9 +8,9 @@ from. The function behind the ports is in the specification.
 Top-level ports
 ---------------
 
-=========================  ===  =====  ============  ==========  ============
-Port                       Dir  Width  Clock         Side        Reset value
-=========================  ===  =====  ============  ==========  ============
+=========================  ===  =====  ============  ===========  ============
+Port                       Dir  Width  Clock         Side         Reset value
+=========================  ===  =====  ============  ===========  ============
 ``clk_core``               in   1                    west
 ``clk_ring``               in   1                    west
 ``rst_core_n``             in   1      asynchronous  west
@@ -19,23 +19,23 @@ Port                       Dir  Width  Clock         Side        Reset value
 ``s_axis_pix_tvalid``      in   1      ``clk_core``  notch edges
 ``s_axis_pix_tlast``       in   1      ``clk_core``  notch edges
 ``s_axis_pix_tuser``       in   1      ``clk_core``  notch edges
-``s_axis_pix_tready``      out  1      ``clk_core``  notch edges  0
-``m_axis_est_tdata``       out  64     ``clk_core``  west        0
-``m_axis_est_tvalid``      out  1      ``clk_core``  west        0
-``m_axis_est_tlast``       out  1      ``clk_core``  west        0
-``m_axis_est_tuser``       out  1      ``clk_core``  west        0
+``s_axis_pix_tready``      out  1      ``clk_core``  notch edges   0
+``m_axis_est_tdata``       out  64     ``clk_core``  west         0
+``m_axis_est_tvalid``      out  1      ``clk_core``  west         0
+``m_axis_est_tlast``       out  1      ``clk_core``  west         0
+``m_axis_est_tuser``       out  1      ``clk_core``  west         0
 ``m_axis_est_tready``      in   1      ``clk_core``  west
 ``ring_in_data``           in   16     ``clk_ring``  west
 ``ring_in_valid``          in   1      ``clk_ring``  west
-``ring_out_data``          out  16     ``clk_ring``  west        0
-``ring_out_valid``         out  1      ``clk_ring``  west        0
+``ring_out_data``          out  16     ``clk_ring``  west         0
+``ring_out_valid``         out  1      ``clk_ring``  west         0
 ``scan_en``                in   1      static        west
 ``test_mode``              in   1      static        west
 ``scan_core_in``           in   16     ``clk_core``  west
 ``scan_core_out``          out  16     ``clk_core``  west
 ``scan_ring_in``           in   1      ``clk_ring``  west
 ``scan_ring_out``          out  1      ``clk_ring``  west
-=========================  ===  =====  ============  ==========  ============
+=========================  ===  =====  ============  ===========  ============
 
 In mode ``func`` you hold ``scan_en`` and ``test_mode`` at 0. Every output but
 the scan outputs is driven by a flip-flop, and no output depends

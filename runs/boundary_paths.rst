@@ -59,47 +59,51 @@ inverters behind the registers' QN outputs and on ``est_valid``.
 Breakdown
 ---------
 
-Means over the 20 worst paths out of the tiles, all on ``clk_core``:
+Before is the layout of release 1.0, after the layout of release 1.1
+(commit cde3b9b, run r11-clean), read in the same way with ``make
+boundary-paths`` in that run's build. Means over the 20 worst paths out of
+the tiles, all on ``clk_core`` before and one of them on ``clk_ring``
+after:
 
-==============================================  ======================
-Part                                            Before
-==============================================  ======================
-figure (output delay needed at the pin)         502.2 ps
-paths over 400 ps                               20 of 20, 95 of all 457
-reference early arrival less capture clock      -4.9 ps (313.8, 318.7)
-library setup of the top register               22.6 ps
-crossing net                                    7.0 ps
-top logic                                       2.0 cells, 63.5 ps
-top buffers from setup repair                   1.9 cells, 54.9 ps
-top buffers from hold repair                    0.2 cells, 3.9 ps
-top buffers from buffering                      10.8 cells, 304.6 ps
-top buffers of unknown origin                   0.8 cells, 29.2 ps
-top wires                                       21.4 ps
-pin to capture register                         45.0 um
-way along the top's cells                       177.3 um
-top cells behind the pin's buffers              46.9
-tile clock to pin, not in the figure            175.4 ps
-==============================================  ======================
+==============================================  ========================  ==========================
+Part                                            Before                    After (release 1.1)
+==============================================  ========================  ==========================
+figure (output delay needed at the pin)         502.2 ps                  158.9 ps
+paths over 400 ps                               20 of 20, 95 of all 457   0 of 20, 0 of all 241
+reference early arrival less capture clock      -4.9 ps (313.8, 318.7)    +8.4 ps (296.1, 287.7)
+library setup of the top register               22.6 ps                   17.7 ps
+crossing net                                    7.0 ps                    5.5 ps
+top logic                                       2.0 cells, 63.5 ps        0 cells
+top buffers from setup repair                   1.9 cells, 54.9 ps        0.1 cells, 1.4 ps
+top buffers from hold repair                    0.2 cells, 3.9 ps         0 cells
+top buffers from buffering                      10.8 cells, 304.6 ps      4.5 cells, 120.0 ps
+top buffers of unknown origin                   0.8 cells, 29.2 ps        0 cells
+top wires                                       21.4 ps                   5.8 ps
+pin to capture register                         45.0 um                   44.0 um
+way along the top's cells                       177.3 um                  92.7 um
+top cells behind the pin's buffers              46.9                      1.0
+tile clock to pin, not in the figure            175.4 ps                  176.2 ps
+==============================================  ========================  ==========================
 
 Means over the 20 worst paths into the tiles, all on ``clk_core``:
 
-==============================================  ======================
-Part                                            Before
-==============================================  ======================
-figure (input delay at the pin)                 361.3 ps
-paths over 400 ps                               3 of 20, 3 of all 289
-launch clock less reference late arrival        +3.0 ps (366.1, 363.1)
-top register clock to output                    71.1 ps
-top logic                                       0 cells
-top buffers from setup or hold repair           0 cells
-top buffers from buffering                      9.3 cells, 249.7 ps
-top buffers of unknown origin                   1.0 cells, 14.8 ps
-top wires                                       19.3 ps
-crossing net                                    3.3 ps
-launch register to pin                          146.0 um
-way along the top's cells                       179.7 um
-tile pin to D, not in the figure                186.3 ps
-==============================================  ======================
+==============================================  ========================  ==========================
+Part                                            Before                    After (release 1.1)
+==============================================  ========================  ==========================
+figure (input delay at the pin)                 361.3 ps                  205.7 ps
+paths over 400 ps                               3 of 20, 3 of all 289     0 of 20, 0 of all 289
+launch clock less reference late arrival        +3.0 ps (366.1, 363.1)    -25.2 ps (342.7, 367.9)
+top register clock to output                    71.1 ps                   65.2 ps
+top logic                                       0 cells                   0 cells
+top buffers from setup or hold repair           0 cells                   0.8 cells, 19.9 ps
+top buffers from buffering                      9.3 cells, 249.7 ps       4.3 cells, 117.4 ps
+top buffers of unknown origin                   1.0 cells, 14.8 ps        1.0 cells, 14.4 ps
+top wires                                       19.3 ps                   7.0 ps
+crossing net                                    3.3 ps                    7.1 ps
+launch register to pin                          146.0 um                  23.8 um
+way along the top's cells                       179.7 um                  114.1 um
+tile pin to D, not in the figure                186.3 ps                  195.9 ps
+==============================================  ========================  ==========================
 
 The worst lines of the report::
 
