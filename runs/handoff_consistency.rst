@@ -1,6 +1,124 @@
 Hand-off consistency
 ====================
 
+Release 1.1
+-----------
+
+``make handoff`` and ``make handoff-consistency`` ran in a clean checkout of
+commit cde3b9b, on the layout and sign-off reports of run r11-clean. Both
+abstracts passed, the simulation netlists left out 61,484 physical-only
+instances in the tile and 1,533,205 at the top, and the generated SDC had
+26 constraints in each of the tile's modes and 38 and 37 in the top's. 91
+drivers at the top and 7 in the tile have no parasitics in the delivered
+SPEF. The tile's Liberty agreed with its netlist within 0.4 ps at 92 ports,
+and ``make handoff-cases`` failed as it must in all four cases. The check
+ended ``handoff timing: FAIL``:
+
+===================  ========  ============================================================  ============  ========  ========  ==========  ======
+Check                Worst of  Endpoint                                                      Check type    Hand-off  Sign-off  Difference  Result
+===================  ========  ============================================================  ============  ========  ========  ==========  ======
+top func SS setup    sign-off  ``scan_lockup_scan_core_out_1_tail/D``                        latch setup   0.0 ps    0.0 ps    0.0 ps      ok
+top func SS hold     sign-off  ``u_control.u_core_tree.tile_n[1]$_DFF_P_/SI``                hold          21.9 ps   21.7 ps   +0.2 ps     ok
+top func FF setup    sign-off  ``scan_lockup_scan_core_out_1_tail/D``                        latch setup   142.0 ps  132.4 ps  +9.6 ps     FAIL
+top func FF hold     sign-off  ``u_collector.capture[1][22]$_DFFE_PP_/SI``                   hold          8.6 ps    7.3 ps    +1.3 ps     ok
+top func FF hold     hand-off  ``u_collector.capture[3][3]$_DFFE_PP_/SI``                    hold          8.4 ps    8.5 ps    -0.1 ps     ok
+top shift SS setup   sign-off  ``scan_ring_out``                                             output setup  389.5 ps  392.8 ps  -3.3 ps     ok
+top shift SS hold    sign-off  ``u_control.u_core_tree.tile_n[1]$_DFF_P_/SI``                hold          21.9 ps   21.7 ps   +0.2 ps     ok
+top shift FF setup   sign-off  ``scan_ring_out``                                             output setup  431.7 ps  432.5 ps  -0.8 ps     ok
+top shift FF hold    sign-off  ``u_collector.capture[1][22]$_DFFE_PP_/SI``                   hold          8.6 ps    7.3 ps    +1.3 ps     ok
+top shift FF hold    hand-off  ``u_collector.capture[3][3]$_DFFE_PP_/SI``                    hold          8.4 ps    8.5 ps    -0.1 ps     ok
+tile func SS setup   sign-off  ``scan_lockup_scan_core_out_0_head/D``                        latch setup   0.0 ps    0.0 ps    0.0 ps      ok
+tile func SS hold    sign-off  ``u_datapath.u_lines.left_tap[6]$_DFF_P_/SI``                 hold          19.4 ps   19.1 ps   +0.3 ps     ok
+tile func FF setup   sign-off  ``scan_lockup_scan_core_out_0_head/D``                        latch setup   0.0 ps    0.0 ps    0.0 ps      ok
+tile func FF hold    sign-off  ``u_datapath.unit[30].u_unit.previous_half[12]$_DFF_P_/SI``   hold          8.5 ps    8.1 ps    +0.3 ps     ok
+tile shift SS setup  sign-off  ``u_control.u_commit_ring.u_core_reset_sync.meta$_DFF_P_/D``  setup         691.6 ps  692.6 ps  -1.0 ps     ok
+tile shift SS hold   sign-off  ``u_datapath.u_lines.left_tap[6]$_DFF_P_/SI``                 hold          none      19.1 ps   none        FAIL
+tile shift SS hold   hand-off  ``u_datapath.row_windows[3]$_DFFE_PP_/SI``                    hold          28.6 ps   27.9 ps   +0.6 ps     ok
+tile shift FF setup  sign-off  ``u_control.u_commit_ring.u_core_reset_sync.meta$_DFF_P_/D``  setup         785.1 ps  785.6 ps  -0.5 ps     ok
+tile shift FF hold   sign-off  ``u_datapath.unit[30].u_unit.previous_half[12]$_DFF_P_/SI``   hold          none      8.1 ps    none        FAIL
+tile shift FF hold   hand-off  ``u_datapath.row_windows[3]$_DFFE_PP_/SI``                    hold          8.6 ps    8.4 ps    +0.3 ps     ok
+===================  ========  ============================================================  ============  ========  ========  ==========  ======
+
+In functional mode every endpoint is timed on both sides (8,447 and 8,443
+in the tile, 6,137 and 10,370 at the top). The shift-mode misses are those
+of release 1.0, from the clock-gate Liberty described under matched
+endpoints below:
+
+=====================  =====================  ==============  ===============
+Shift mode             Endpoints, both sides  Sign-off only   Clock gates cut
+=====================  =====================  ==============  ===============
+tile setup, SS and FF  1,164                  7,283           135
+tile hold, SS and FF   1,160                  7,283           135
+top setup, SS and FF   5,493                  4,883           101
+top hold, SS and FF    5,487                  4,883           101
+=====================  =====================  ==============  ===============
+
+Lockup latch at FF
+~~~~~~~~~~~~~~~~~~
+
+The new miss is at the tail lockup latch of scan chain 1, at the west edge,
+on a path from ``u_collector.spine_word[5][10]`` through 15 buffers::
+
+  info pdaf_top func FF setup   worst slack: hand-off 142.0 ps, sign-off 132.4 ps, difference 9.6 ps
+  FAIL pdaf_top func FF setup   sign-off worst scan_lockup_scan_core_out_1_tail/D (latch setup): hand-off 142.0 ps, sign-off 132.4 ps, difference 9.6 ps
+
+At SS the latch borrows and both sides read 0.0 ps. At FF neither side
+borrows, the latch's setup time is 3.7 ps and the clock uncertainty 27.0 ps
+on both. The difference comes from the parasitics alone. The hand-off
+session of the check, with sign-off's extraction of the FF corner read in
+place of the delivered SPEF, gives 132.38 ps, which is sign-off's figure,
+so the netlist, constraints, Liberty and reference pin play no part. The
+path compares as follows:
+
+========================================  ========  ========  ==========
+Part of the path                          Hand-off  Sign-off  Difference
+========================================  ========  ========  ==========
+Launch clock, ``clk_core`` to register    214.0 ps  222.3 ps  +8.3 ps
+Register clock to latch D                 264.3 ps  272.1 ps  +7.8 ps
+Capture clock, falling edge to latch      190.1 ps  196.2 ps  +6.1 ps
+Clock reconvergence pessimism             12.7 ps   13.1 ps   +0.4 ps
+Slack                                     142.0 ps  132.4 ps  -9.6 ps
+========================================  ========  ========  ==========
+
+Wire delays make 9.3 ps of the difference and cell delays 0.7 ps, less
+0.4 ps that sign-off's larger reconvergence credit gives back. Most of it
+lies on two long nets of the data path. ``net17078`` (``load_slew17826`` to
+``load_slew17827``) has a wire delay of 6.7 ps in the hand-off and 10.4 ps
+in sign-off, and the slower slew (33.7 against 23.4 ps) adds 1.5 ps in the
+next buffer. ``net16657`` (``load_slew17405`` to ``load_slew18038``) has 5.7
+and 7.5 ps. The long nets of the clock tree add up to 1.9 ps each.
+
+On the 34 nets of this path the two extractions agree on resistance within
+3.4% and on capacitance within 18%, with sign-off's capacitance larger on
+most long nets. They place the capacitance differently, though. The flow's
+extraction cuts a long wire into pieces of about 50 ohm and spreads grounded
+capacitance along them. Sign-off's keeps each straight wire as one resistor,
+splits its ground capacitance between the two ends and puts all its coupling
+capacitance on one end, which on this path's long wires is the end away from
+the driver. On ``net17078`` that places 11.5 of 14.4 fF behind the whole
+897 ohm wire. The timer grounds coupling capacitance, so the wire delay
+comes near R times C instead of half of it. With half of each coupling
+capacitance on a wire above 100 ohm moved to the wire's other end, in a copy
+of sign-off's extraction, the same session gives 138.9 ps. The remaining
+3.1 ps come mostly from the larger loads that sign-off's extraction gives
+the long nets (``clknet_3_0__f_clk_core`` has 19.9 against 17.6 fF), which
+slow each of their drivers by about 0.3 ps.
+
+The same kind of endpoint differed by +5.3 ps on release 1.0. At endpoints
+that the check does not judge the difference goes both ways. In the run's
+endpoint lists 321 of the 6,137 setup endpoints at SS differ by more than
+8.9 ps (from -16.3 to +14.4 ps), and 7 at FF. The check and its tolerance
+were left as they are. The miss would close with view parasitics that place
+the coupling capacitance as sign-off's extraction does, which leaves the
+3.1 ps above.
+
+Where an endpoint lies in two path groups, the hand-off session's list keeps
+the slack of the group it reports last, while the check keeps the worse of
+sign-off's entries (``u_control.u_status_ring.status[9]$_DFFE_PP_/D`` at FF
+reads 9,619.9 ps after 812.0 ps). This concerns 10 to 64 setup endpoints a
+session and none in hold. No result of this run changes, since every
+session's worst endpoint is the same either way.
+
 Release layout
 --------------
 
@@ -22,16 +140,18 @@ the functional period)::
   ok   pdaf_tile Liberty FF hold  at  92 ports: largest difference  -0.1 ps (scan_core_out[0])
   handoff timing: FAIL
 
-The one miss has the cause found on the earlier layouts below: sign-off
-reads the kit's flip-flop Liberty with the ``when`` conditions taken out, so
-it still times the D pins in mode shift, while a timer that reads the
-delivered views with the kit's own Liberty drops those checks under
-``scan_en`` = 1 and reports the scan path's hold. The top's setup difference
-of the earlier layouts, from the flow's extraction, is 2.6 ps here. The
-tolerance covers the two extractions and the reference pins, which the
-generator picks nearest the mean arrival at both corners, up to 3.7 ps from
-sign-off's per-corner choice. 113 tie-cell drivers at the top and 7 in the
-tile carry no parasitics in the delivered SPEF, as in sign-off's own.
+The section on matched endpoints below found the cause of the one miss in
+the clock gates, not in the flip-flops' ``when`` conditions that the earlier
+layouts were thought to show. Sign-off's copies of the kit's sequential
+Liberty leave the condition out of the ICG cells' CLK to GCLK arc, so
+sign-off still times the registers behind the gates in mode shift. A timer
+that reads the delivered views with the kit's own Liberty disables that arc
+while ``test_mode`` is 1 and leaves those registers untimed. The top's setup
+difference of the earlier layouts, from the flow's extraction, is 2.6 ps
+here. The tolerance covers the two extractions and the reference pins, which
+the generator picks nearest the mean arrival at both corners, up to 3.7 ps
+from sign-off's per-corner choice. 113 tie-cell drivers at the top and 7 in
+the tile carry no parasitics in the delivered SPEF, as in sign-off's own.
 
 Matched endpoints
 -----------------
@@ -102,20 +222,21 @@ In functional mode every endpoint is timed on both sides (8,447 and 8,443
 in the tile, 5,913 and 9,922 at the top).
 
 The cause is in the clock gates, not in the flip-flops' conditions given
-above. Sign-off's copies of the kit's sequential Liberty differ from the
-kit's own only at the ten ICG cells, where the condition ``(ENA) + (!ENA *
-SE)`` is removed from the CLK to GCLK fall arc. The flip-flops' D and SI
-conditions are the same in both, and the D pins keep an unconditioned hold
-check, so the hand-off session still times them in shift mode
-(``row_windows[3]$_DFFE_PP_/D`` at 91.8 ps). With ``test_mode`` at 1 each
-gate's SE input is constant, and the timer that reads the kit's own files
-disables the gate's unconditioned CLK to GCLK arc (``report_disabled_edges``
-gives ``CLK GCLK constant SE=1``). Only the falling clock edge then passes
-the gate, so no register behind it has a capture edge. The script prints
-the number of such gates for each session. With sign-off's copies of the
-sequential Liberty read in place of the kit's, in a separate run outside
-the check, all 20 comparisons and all 16 endpoint counts agreed and
-``left_tap[6]`` read 19.4 ps against sign-off's 19.1 ps.
+for the earlier layouts below. Sign-off's copies of the kit's sequential
+Liberty differ from the kit's own only at the ten ICG cells, where the
+condition ``(ENA) + (!ENA * SE)`` is removed from the CLK to GCLK fall arc.
+The flip-flops' D and SI conditions are the same in both, and the D pins
+keep an unconditioned hold check, so the hand-off session still times them
+in shift mode (``row_windows[3]$_DFFE_PP_/D`` at 91.8 ps). With
+``test_mode`` at 1 each gate's SE input is constant, and the timer that
+reads the kit's own files disables the gate's unconditioned CLK to GCLK arc
+(``report_disabled_edges`` gives ``CLK GCLK constant SE=1``). Only the
+falling clock edge then passes the gate, so no register behind it has a
+capture edge. The script prints the number of such gates for each session.
+With sign-off's copies of the sequential Liberty read in place of the
+kit's, in a separate run outside the check, all 20 comparisons and all 16
+endpoint counts agreed and ``left_tap[6]`` read 19.4 ps against sign-off's
+19.1 ps.
 
 The largest difference at a matched endpoint is 5.3 ps, at the top's
 lockup latch in functional mode at FF, and comes from the two extractions
@@ -255,3 +376,6 @@ Open
   parasitics in the flow's extraction. At the top, sign-off's extraction
   lacks the same 103. The script prints the counts as a note.
 - The scan inputs' timing through the tile's Liberty is unchecked.
+- On release 1.1 the top's lockup latch at FF misses by 9.6 ps, because the
+  delivered SPEF and sign-off's extraction place the coupling capacitance of
+  long wires differently.
