@@ -173,8 +173,12 @@ for {set first 0} {$first < [llength $sessions]} {incr first 4} {
     }
     foreach line [split $text \n] {
       if {[string match "end\t*" $line]} {
+        # Keep the worst slack of an endpoint that stands in two path groups
         lassign [split $line \t] - side role slack pin
-        dict set results $session ends $side [list $role $pin] $slack
+        set key [list $role $pin]
+        if {![dict exists $results $session ends $side $key] || $slack < [dict get $results $session ends $side $key]} {
+          dict set results $session ends $side $key $slack
+        }
       } elseif {[regexp {^gates (\d+)$} $line -> count]} {
         dict set results $session gates $count
       } elseif {[regexp {^result (\w+) (\S+)$} $line -> check value]} {
