@@ -6,8 +6,10 @@ Release 1.1 delivers the layout that ``make signoff`` built from an empty
 release steps ran afterwards in the same checkout and build, so every
 figure below comes from that commit. The tag ``v1.1`` is on the commit that
 holds this record; its RTL, benches, constraints, flow and sign-off
-configuration equal those of cde3b9b, and the commits between them change
-documents and records only.
+settings equal those of cde3b9b. The commits between them change documents
+and records, add the hand-off row to ``signoff/pending``, and fix how the
+hand-off consistency script keeps an endpoint of two path groups
+(2ca6d26), after which the consistency run gave the same verdicts.
 
 Against release 1.0 the release changes the collector (a plain spine
 register behind every tile output, one more cycle of top latency), the top
