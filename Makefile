@@ -14,7 +14,7 @@ NSHIFT ?=
 include tools/tools.mk
 
 # Later stages of the flow and own checks keep their rules in files of their own
-include $(sort $(wildcard flow/*/*.mk scripts/*.mk))
+include $(sort $(wildcard flow/*/*.mk scripts/*.mk eco/*.mk))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON := python3
