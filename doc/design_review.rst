@@ -221,6 +221,51 @@ Later changes
        52nd edge after the beat that completes its last window.
      - ``top:test=workload``, ``top:test=reset_traffic``, ``top:test=commit``,
        sign-off ``bench``, ``coverage``, ``mutants`` and ``equiv``
+   * - L7
+     - Review of the tile ECO of release 1.2. A partial window compares left
+       samples with right samples replicated from column 0, so its cost curve
+       and confidence describe the row's border, and the top's weighting let
+       windows 0 and 1 pull the filtered depth of every row's first outputs.
+       The change adds ``result_partial`` to the condition that zeroes
+       ``est_data[19:12]`` at the output flip-flops. Cases worked through:
+       the flag's path (``window_partial`` at the window's last beat, held at
+       edge n+1, ``back_partial`` at n+9, ``result_partial`` at n+17, the
+       output at n+20) at the shortest spacing of eight cycles, across row
+       starts at every phase, with gaps, after core resets at random points
+       and around ``test_mode`` stretches. ``result_partial`` moves through
+       the same gated registers as ``result_low_texture``, which the
+       condition already read, and it still drives ``est_data[26]``. The
+       released and changed datapaths, simulated side by side on random rows
+       (19,069 windows at ``NSHIFT = 40``), gave equal words and timing except
+       for a confidence of 0 on every partial word, and exactly windows 0 and
+       1 were partial. The same holds at every even ``NSHIFT`` from 26 to 38,
+       while at 24 only window 0 is partial. The flag taken one register
+       early (``back_partial``) failed at the first windows. The top uses
+       the confidence only as a weight, forms edge classes from depths and
+       passes the flags through, so nothing in it relies on a partial
+       window's weight. A group whose windows are all partial (one or two
+       windows) now gives depth 0 with ``zero_weight`` wherever the vertical
+       pass starts fresh (all 320 words of the one-window case). Two faults
+       were found in the ECO as committed. The model was not changed, so
+       ``make eco-src`` writes the cases again unchanged and the ECO's
+       benches fail (``tile:test=random`` with 27 errors, each a partial
+       window, and ``top:test=workload`` with 825). The specification's
+       confidence section does not yet state the rule.
+     - medium
+     - One term at the output flip-flops, with no register added and the
+       latency, ports and word format unchanged. The model's tile estimate
+       must give a partial window a confidence of 0, in a test patch that
+       ``make eco-src`` applies. With that one line, the model's self-check,
+       all eleven tile runs and all twelve top runs pass on the changed RTL.
+       The specification's confidence section must state that a partial
+       window has confidence 0 whatever its texture, with its depth, offset,
+       texture class and flags as before. At this commit it does not.
+     - ``tile:test=random``, ``tile:test=shifted``, ``tile:test=edges``,
+       ``tile:test=rows``, ``tile:test=latency``, ``tile:test=core_reset``,
+       ``top:test=workload``, ``top:test=malformed``,
+       ``top:test=vertical+weights``, ``top:test=stalls+latency``, sign-off
+       ``bench``, ``coverage``, ``mutants`` and ``equiv`` of the ECO's tile
+       and top, once the model follows the rule
 
 Lesser findings
 ---------------
