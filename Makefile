@@ -256,7 +256,7 @@ ci-signoff:
 ci-model:
 	$(PYTHON) model/check_model.py
 
-# Sign-off of every level from the sources: the tile's flow to GDS, then
+# Release 1.1's sign-off of every level from the sources: the tile's flow to GDS, then
 # its full run beside the top's flow on the tile's views and GDS, then the
 # top's full run and the own checks. Both runs write their figures to
 # runs/signoff.csv. Every step runs, and the target fails if any of them
@@ -265,8 +265,8 @@ SIGNOFF_TILE_JOBS := 4
 SIGNOFF_TOP_JOBS := 8
 SIGNOFF_FLAGS :=
 
-.PHONY: signoff release
-signoff:
+.PHONY: signoff-1.1 release-1.1
+signoff-1.1:
 	@status=0; started=$$(date +%s); echo "signoff: commit $$(git rev-parse --short HEAD), started $$(date -u '+%F %H:%M') UTC"; \
 	$(MAKE) tile-handoff || status=1; \
 	mkdir -p $(BUILD)/logs; \
@@ -280,25 +280,64 @@ signoff:
 	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
-# A release: the sign-off above, then both levels again under the release
+# Release 1.1: the sign-off above, then both levels again under the release
 # bars, each in a folder of its own so that the top's levels check still
 # reads the tile's full run, then the hand-off views, their consistency run
 # and the pin map against the final DEF
-release:
+release-1.1:
 	@status=0; \
-	$(MAKE) signoff || status=1; \
-	$(MAKE) release-signoff || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) release-signoff-1.1 || status=1; \
 	$(MAKE) handoff handoff-consistency handoff-cases pin-map-check || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
-.PHONY: release-signoff
-release-signoff:
+.PHONY: release-signoff-1.1
+release-signoff-1.1:
 	@status=0; mkdir -p $(BUILD)/logs; \
 	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/pdaf_tile > $(BUILD)/logs/release_pdaf_tile.log 2>&1 & tile_run=$$!; \
 	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top || status=1; \
 	wait $$tile_run || status=1; \
 	tail -5 $(BUILD)/logs/release_pdaf_tile.log; \
+	exit $$status
+
+# Release 1.2's sign-off: the released tile rebuilt from the sources and
+# changed by the ECO, its views and full run beside the released top's flow
+# and the top's GDS streamed again with the changed tile, then the top's
+# full run on the changed tile's views and run, and the own checks of the
+# changed design. Every step runs, and the target fails if any failed.
+.PHONY: signoff release release-signoff
+signoff:
+	@status=0; started=$$(date +%s); echo "signoff: commit $$(git rev-parse --short HEAD), started $$(date -u '+%F %H:%M') UTC"; \
+	$(MAKE) eco-tile-handoff || status=1; \
+	mkdir -p $(BUILD)/logs; \
+	signoff run signoff/pdaf_tile_eco.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_eco.log 2>&1 & tile_run=$$!; \
+	$(MAKE) eco-top-handoff || status=1; \
+	wait $$tile_run || status=1; \
+	tail -40 $(BUILD)/logs/signoff_pdaf_tile_eco.log; \
+	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
+	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
+	exit $$status
+
+# Release 1.2: the sign-off above, both levels under the release bars in
+# folders of their own, then the changed design's hand-off views and their
+# consistency run, and the pin map against the top's final DEF
+release:
+	@status=0; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) release-signoff || status=1; \
+	$(MAKE) eco-handoff eco-handoff-consistency handoff-cases pin-map-check || status=1; \
+	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
+	exit $$status
+
+release-signoff:
+	@status=0; mkdir -p $(BUILD)/logs; \
+	signoff run signoff/pdaf_tile_eco.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/pdaf_tile_eco > $(BUILD)/logs/release_pdaf_tile_eco.log 2>&1 & tile_run=$$!; \
+	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_eco || status=1; \
+	wait $$tile_run || status=1; \
+	tail -5 $(BUILD)/logs/release_pdaf_tile_eco.log; \
 	exit $$status
 
 ci-cases: check-cases

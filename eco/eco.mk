@@ -1,11 +1,11 @@
 # Release 1.2: functional ECO of the tile on the routed layout of release 1.1
 #
+# Read ahead of the Makefile's own sections and of flow/, so prerequisites
+# and := values name their files here; recipes may use any variable.
 # The released RTL, benches, model, cases and flow scripts stay as they
 # are. The change comes as patches in eco/, which the rules below apply to
 # a copy of the sources in $(BUILD)/eco/src; the model's generator in that
-# copy writes its cases again. This file is read ahead of the Makefile's own
-# sections, so prerequisites name their folders by BUILD; recipes may use
-# the Makefile's variables.
+# copy writes its cases again.
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
@@ -21,3 +21,111 @@ eco-src: $(ECO_SOURCES)
 $(ECO_SOURCES): FORCE
 	$(call when_changed,$(ECO_ORIGINALS) $(ECO_PATCHES) eco/make_src.sh,,\
 	  eco/make_src.sh $(ECO_SRC) $(PYTHON) $(ECO_PATCHES) > $(ECO)/logs/src.log 2>&1,$(ECO)/logs/src.log)
+
+# ---------------------------------------------------------------------------
+# Changed tile
+# ---------------------------------------------------------------------------
+
+ECO_TILE := $(ECO)/pdaf_tile
+ECO_TILE_RTL = $(call json_files,designs/pdaf_tile_eco.json)
+
+.PHONY: eco-tile-synth
+
+# The changed RTL, synthesised again as release 1.1's was: equiv proves the
+# ECO's netlist against it
+eco-tile-synth: $(ECO_TILE)/synth/pdaf_tile.v
+$(ECO_TILE)/synth/pdaf_tile.v: $(ECO_SOURCES) FORCE
+	$(call when_changed,$(ECO_SOURCES) constraints/pdaf_tile.sdc tools/synth.tcl,$(TILE_SETTINGS) leak=$(SLVT_LEAK_PRICE),\
+	  SYNTH_TOP=pdaf_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_tile.sdc \
+	  SYNTH_SOURCES="$(ECO_TILE_RTL)" SYNTH_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" SYNTH_BLACKBOXES= \
+	  SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= SYNTH_LEAK_PRICE=$(SLVT_LEAK_PRICE) \
+	  $(call synthesize,$(ECO_TILE)/logs/synth.log),$(ECO_TILE)/logs/synth.log)
+
+# The ECO on the released tile's final database: the new gate is placed in
+# a gap beside its loads with every start cell held, its nets are routed
+# incrementally and the changed paths timed, then the rows are filled again
+ECO_BASE_TILE := $(BUILD)/pdaf_tile/5_final.odb
+ECO_TILE_FINAL := $(ECO_TILE)/5_final.odb
+ECO_TILE_GDS := $(ECO_TILE)/5_final.gds
+ECO_TILE_UNFILLED := $(ECO_TILE)/4_4_confidence.odb
+
+.PHONY: eco-tile eco-tile-gds eco-tile-views eco-tile-handoff
+
+eco-tile: $(ECO_TILE_FINAL)
+$(ECO_TILE_FINAL): private THREADS := 4
+$(ECO_TILE_FINAL): $(ECO_BASE_TILE) FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/setup.tcl flow/pdaf_tile/report.tcl tools/layout_steps.tcl eco/tile_confidence.tcl constraints/pdaf_tile.sdc,,\
+	  $(TILE_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ ECO_UNFILLED=$(ECO_TILE_UNFILLED) \
+	  $(call layout,eco/tile_confidence.tcl,$(ECO_TILE)/logs/5_final.log),$(ECO_TILE)/logs/5_final.log)
+
+eco-tile-gds: $(ECO_TILE_GDS)
+$(ECO_TILE_GDS): $(ECO_TILE_FINAL) FORCE
+	$(call when_changed,$<.hash flow/pdaf_tile/stream.py,,\
+	  $(PYTHON_EXE) flow/pdaf_tile/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_TILE)/5_final.def pdaf_tile $@ \
+	    $(TILE_LEFS) -- $(TILE_CELL_GDS) > $(ECO_TILE)/logs/5_gds.log 2>&1,$(ECO_TILE)/logs/5_gds.log)
+
+# Views for the top and the hand-off, each corner in a session of its own,
+# as the released tile's
+ECO_TILE_LEF := $(ECO_TILE)/views/pdaf_tile.lef
+ECO_TILE_LIBS := $(foreach corner,SS TT FF,$(ECO_TILE)/views/pdaf_tile_$(corner).lib)
+
+eco-tile-views: $(ECO_TILE_LIBS)
+$(ECO_TILE_LIBS): $(ECO_TILE)/views/pdaf_tile_%.lib: $(ECO_TILE_FINAL) FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc,$*,\
+	  FLOW_BLOCK=pdaf_tile FLOW_SDC=constraints/pdaf_tile.sdc FLOW_CORNER=$* FLOW_MACRO_LEFS= FLOW_MACRO_LIBS= \
+	  SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(if $(filter SS,$*),$(ECO_TILE_LEF)) \
+	  $(call layout,flow/pdaf_tile/views.tcl,$(ECO_TILE)/logs/views_$*.log),$(ECO_TILE)/logs/views_$*.log)
+$(ECO_TILE_LEF): $(ECO_TILE)/views/pdaf_tile_SS.lib
+
+eco-tile-handoff: $(ECO_TILE_LIBS) $(ECO_TILE_GDS) $(ECO_TILE)/synth/pdaf_tile.v
+	@cp $(ECO_TILE)/5_final.v $(ECO_TILE)/views/pdaf_tile.v
+	@cp constraints/pdaf_tile.sdc $(ECO_TILE)/views/pdaf_tile.sdc
+	@ls $(ECO_TILE)/views
+
+# ---------------------------------------------------------------------------
+# Top with the changed tile
+# ---------------------------------------------------------------------------
+
+# The top's netlist, layout and views stay as released; its GDS is
+# streamed again from the same DEF with the changed tile's GDS
+ECO_TOP := $(ECO)/pdaf_top
+ECO_TOP_GDS := $(ECO_TOP)/5_final.gds
+ECO_TOP_DEF := $(BUILD)/pdaf_top/5_final.def
+ECO_TOP_LEFS = $(SRAM_LEFS) $(ECO_TILE_LEF)
+
+.PHONY: eco-top-gds eco-top-handoff
+
+eco-top-gds: $(ECO_TOP_GDS)
+$(ECO_TOP_GDS): $(BUILD)/pdaf_top/5_final.odb $(ECO_TILE_GDS) $(ECO_TILE)/views/pdaf_tile_SS.lib FORCE
+	@mkdir -p $(ECO_TOP)/logs
+	$(call when_changed,$<.hash $(ECO_TILE_GDS).hash $(ECO_TILE)/views/pdaf_tile_SS.lib.hash flow/pdaf_top/stream.py,,\
+	  $(PYTHON_EXE) flow/pdaf_top/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_TOP_DEF) pdaf_top $@ 'fake.*' \
+	    $(TOP_TECH_LEFS) $(ECO_TOP_LEFS) -- $(TOP_CELL_GDS) $(ECO_TILE_GDS) > $(ECO_TOP)/logs/5_gds.log 2>&1,$(ECO_TOP)/logs/5_gds.log)
+
+# The released top's views, the changed GDS among them
+eco-top-handoff: $(ECO_TOP_GDS)
+	$(MAKE) top-views
+	@mkdir -p $(ECO_TOP)/final
+	@cp $(BUILD)/pdaf_top/final/*.lib $(BUILD)/pdaf_top/final/*.spef $(BUILD)/pdaf_top/final/*.lef $(ECO_TOP)/final/
+	@cp $(ECO_TOP_GDS) $(ECO_TOP)/final/pdaf_top.gds
+	@cp constraints/pdaf_top.sdc $(ECO_TOP)/final/pdaf_top.sdc
+	@ls $(ECO_TOP)/final
+
+# ---------------------------------------------------------------------------
+# Own checks of the changed design
+# ---------------------------------------------------------------------------
+
+# The own checks read the changed tile's and the top's sign-off runs, the
+# changed RTL and netlist, and the ECO's routed layout before fill
+ECO_OWN := $(ECO)/own_checks
+ECO_OWN_FLAGS = OWN=$(ECO_OWN) OWN_SIGNOFF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_eco \
+  OWN_SIGNOFF_pdaf_top=$(BUILD)/signoff/pdaf_top_eco \
+  TILE_RTL="$(ECO_TILE_RTL)" TOP_RTL="$(call json_files,designs/pdaf_top_eco.json)" \
+  OWN_TILE_SYNTH=$(ECO_TILE)/synth/pdaf_tile.v OWN_TILE_ROUTED=$(ECO_TILE)/4_4_confidence.def
+
+.PHONY: eco-own-checks eco-boundary-paths
+eco-own-checks:
+	$(MAKE) -k own-checks $(ECO_OWN_FLAGS)
+
+eco-boundary-paths:
+	$(MAKE) boundary-paths $(ECO_OWN_FLAGS)

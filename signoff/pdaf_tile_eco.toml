@@ -11,7 +11,7 @@ gds = "build/eco/pdaf_tile/5_final.gds"
 
 # Against the released tile: the ECO only adds cells and wires
 [frozen]
-start = "build/pdaf_tile/5_final.odb"
+start = "build/pdaf_tile/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.2 changes the tile's function by an ECO on the routed database of release 1.1"
 

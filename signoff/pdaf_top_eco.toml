@@ -15,7 +15,7 @@ gds = "build/eco/pdaf_top/5_final.gds"
 
 # Against the released top: nothing of its own changes
 [frozen]
-start = "build/pdaf_top/5_final.odb"
+start = "build/pdaf_top/5_final.def"
 keep = ["netlist", "placement", "base_layers", "pins", "outline", "clock_tree"]
 reason = "release 1.2 changes only the tile; the top's RTL and layout stay as released in 1.1"
 
