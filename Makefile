@@ -239,7 +239,8 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 .PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan
 
 # The repository's test command: sign-off's function checks on both levels,
-# coverage included since RTL freeze, the model's self-test, the tile through
+# of release 1.1 and of the changed design of release 1.2, coverage included
+# since RTL freeze, the model's self-test, the tile through
 # global placement with its stage check, equivalence, the early sign-off of
 # both levels and the floorplan check
 CI_JOBS := 12
@@ -249,9 +250,11 @@ ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early ci-cases
 	@echo "ci: every step passed"
 
 .PHONY: ci ci-signoff ci-model ci-cases
-ci-signoff:
+ci-signoff: eco-src
 	signoff run signoff/pdaf_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile
 	signoff run signoff/pdaf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top
+	signoff run signoff/pdaf_tile_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile_eco
+	signoff run signoff/pdaf_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_eco
 
 ci-model:
 	$(PYTHON) model/check_model.py
