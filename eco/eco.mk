@@ -86,27 +86,44 @@ eco-tile-handoff: $(ECO_TILE_LIBS) $(ECO_TILE_GDS) $(ECO_TILE)/synth/pdaf_tile.v
 # Top with the changed tile
 # ---------------------------------------------------------------------------
 
-# The top's netlist, layout and views stay as released; its GDS is
-# streamed again from the same DEF with the changed tile's GDS
+# The top's netlist and layout stay as released. A stage reads its final
+# database on the changed tile's views and saves it as the top of release
+# 1.2, whose [frozen] table compares it with the released one; its GDS is
+# streamed again with the changed tile's, and its views are written again
+# on the changed tile's, each corner in a session of its own
 ECO_TOP := $(ECO)/pdaf_top
+ECO_TOP_FINAL := $(ECO_TOP)/5_final.odb
 ECO_TOP_GDS := $(ECO_TOP)/5_final.gds
-ECO_TOP_DEF := $(BUILD)/pdaf_top/5_final.def
 ECO_TOP_LEFS = $(SRAM_LEFS) $(ECO_TILE_LEF)
+ECO_TOP_LIBS = $(SRAM_LIBS) $(ECO_TILE)/views/pdaf_tile_SS.lib
+ECO_TOP_ENV = FLOW_BLOCK=pdaf_top FLOW_SDC=constraints/pdaf_top.sdc FLOW_MACRO_LEFS="$(ECO_TOP_LEFS)" \
+  FLOW_MACRO_LIBS="$(ECO_TOP_LIBS)" SDC_TILE_BUDGET=$(BUILD)/pdaf_tile/views/pdaf_tile_budget.tcl
+ECO_TOP_VIEWS := $(foreach corner,SS TT FF,$(ECO_TOP)/final/pdaf_top_$(corner).lib)
 
-.PHONY: eco-top-gds eco-top-handoff
+.PHONY: eco-top eco-top-gds eco-top-handoff
+
+eco-top: $(ECO_TOP_FINAL)
+$(ECO_TOP_FINAL): private THREADS := 6
+$(ECO_TOP_FINAL): $(BUILD)/pdaf_top/5_final.odb $(ECO_TILE)/views/pdaf_tile_SS.lib $(ECO_TILE)/views/pdaf_tile_FF.lib FORCE
+	@mkdir -p $(ECO_TOP)/logs
+	$(call when_changed,$<.hash $(ECO_TILE)/views/pdaf_tile_SS.lib.hash $(ECO_TILE)/views/pdaf_tile_FF.lib.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/report.tcl tools/layout_steps.tcl eco/top_relink.tcl constraints/pdaf_top.sdc,,\
+	  $(ECO_TOP_ENV) FLOW_CORNER="SS FF" FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call layout,eco/top_relink.tcl,$(ECO_TOP)/logs/5_final.log),$(ECO_TOP)/logs/5_final.log)
 
 eco-top-gds: $(ECO_TOP_GDS)
-$(ECO_TOP_GDS): $(BUILD)/pdaf_top/5_final.odb $(ECO_TILE_GDS) $(ECO_TILE)/views/pdaf_tile_SS.lib FORCE
-	@mkdir -p $(ECO_TOP)/logs
-	$(call when_changed,$<.hash $(ECO_TILE_GDS).hash $(ECO_TILE)/views/pdaf_tile_SS.lib.hash flow/pdaf_top/stream.py,,\
-	  $(PYTHON_EXE) flow/pdaf_top/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_TOP_DEF) pdaf_top $@ 'fake.*' \
+$(ECO_TOP_GDS): $(ECO_TOP_FINAL) $(ECO_TILE_GDS) FORCE
+	$(call when_changed,$<.hash $(ECO_TILE_GDS).hash flow/pdaf_top/stream.py,,\
+	  $(PYTHON_EXE) flow/pdaf_top/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_TOP)/5_final.def pdaf_top $@ 'fake.*' \
 	    $(TOP_TECH_LEFS) $(ECO_TOP_LEFS) -- $(TOP_CELL_GDS) $(ECO_TILE_GDS) > $(ECO_TOP)/logs/5_gds.log 2>&1,$(ECO_TOP)/logs/5_gds.log)
 
-# The released top's views, the changed GDS among them
-eco-top-handoff: $(ECO_TOP_GDS)
-	$(MAKE) top-views
-	@mkdir -p $(ECO_TOP)/final
-	@cp $(BUILD)/pdaf_top/final/*.lib $(BUILD)/pdaf_top/final/*.spef $(BUILD)/pdaf_top/final/*.lef $(ECO_TOP)/final/
+$(ECO_TOP_VIEWS): private THREADS := 6
+$(ECO_TOP_VIEWS): $(ECO_TOP)/final/pdaf_top_%.lib: $(ECO_TOP_FINAL) FORCE
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl tools/layout_steps.tcl flow/pdaf_top/views.tcl constraints/pdaf_top.sdc,$*,\
+	  $(ECO_TOP_ENV) FLOW_CORNER=$* SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  FLOW_LEF=$(if $(filter SS,$*),$(ECO_TOP)/final/pdaf_top.lef) \
+	  $(call layout,flow/pdaf_top/views.tcl,$(ECO_TOP)/logs/views_$*.log),$(ECO_TOP)/logs/views_$*.log)
+
+eco-top-handoff: $(ECO_TOP_VIEWS) $(ECO_TOP_GDS)
 	@cp $(ECO_TOP_GDS) $(ECO_TOP)/final/pdaf_top.gds
 	@cp constraints/pdaf_top.sdc $(ECO_TOP)/final/pdaf_top.sdc
 	@ls $(ECO_TOP)/final
@@ -129,3 +146,19 @@ eco-own-checks:
 
 eco-boundary-paths:
 	$(MAKE) boundary-paths $(ECO_OWN_FLAGS)
+
+# ---------------------------------------------------------------------------
+# Pictures for the run records
+# ---------------------------------------------------------------------------
+
+# The whole changed tile, and a 12 um window round the new gate with its
+# outline, both drawn from the GDS
+.PHONY: eco-picture
+eco-picture: $(ECO_TILE_GDS)
+	@klayout -zz -r flow/pdaf_tile/picture.py -rd gds=$(ECO_TILE_GDS) -rd png=runs/tile_eco_layout.png
+	@set -- $$(sed -n 's/^ *- eco_partial_confidence [A-Za-z0-9_]* + PLACED ( \([0-9]*\) \([0-9]*\) ).*/\1 \2/p' $(ECO_TILE)/5_final.def); \
+	test $$# = 2 || { echo "eco-picture: FAIL, no eco_partial_confidence in $(ECO_TILE)/5_final.def"; exit 1; }; \
+	x=$$(echo "$$1 / 1000" | bc -l); y=$$(echo "$$2 / 1000" | bc -l); \
+	klayout -zz -r eco/picture.py -rd gds=$(ECO_TILE_GDS) -rd png=runs/tile_eco_gate.png \
+	  -rd box=$$(echo "$$x - 6" | bc -l),$$(echo "$$y - 6" | bc -l),$$(echo "$$x + 6" | bc -l),$$(echo "$$y + 6" | bc -l) \
+	  -rd mark=$$x,$$y,$$(echo "$$x + 0.324" | bc -l),$$(echo "$$y + 0.27" | bc -l)

@@ -6,11 +6,11 @@ design = "designs/pdaf_top_eco.json"
 tile = "build/eco/pdaf_tile"
 src = "build/eco/src"
 
-# The released top's netlist and layout; only its GDS is streamed again,
-# with the changed tile's
+# The released top's netlist, and its layout read again on the changed
+# tile's views, with the GDS streamed again with the changed tile's
 [files]
 synth = "build/pdaf_top/synth/pdaf_top.v"
-def = "build/pdaf_top/5_final.def"
+def = "build/eco/pdaf_top/5_final.def"
 gds = "build/eco/pdaf_top/5_final.gds"
 
 # Against the released top: nothing of its own changes
