@@ -239,6 +239,15 @@ rising edge ``n`` of ``clk_core`` is loaded into the output flip-flops at edge
 ``n + 20``. A tile bench drives the inputs after a rising edge and sees
 ``est_valid`` high from just after edge ``n + 20`` to edge ``n + 21``.
 
+``est_data`` has the fields of the tile estimate in the specification. Its
+confidence field, bits 19:12, is 0 in every estimate with ``range_edge``
+(bit 24), ``low_texture`` (bit 25) or ``partial`` (bit 26) set, and the
+other fields of such an estimate are formed as usual. Release 1.1 left the
+raw confidence in a partial window's estimate when its texture passed the
+test. At the top, a partial window therefore adds no weight to the
+estimate stream's output confidence (bits 23:16 of ``m_axis_est_tdata``),
+and the specification lists which words now carry ``zero_weight``.
+
 Conflicts
 ---------
 

@@ -153,6 +153,14 @@ set. Otherwise ``CONF = CONF_RAW``. A range-edge estimate has confidence 0
 whatever its texture, and its ``low_texture`` flag still follows the rule
 above.
 
+A partial window also has confidence 0, whatever its texture and its cost
+curve. Its right taps before the row start all carry ``R(0)``, so its costs
+and ``CONF_RAW`` describe the row's border rather than the scene. Its depth,
+offset, texture class and flags are formed as for any other window, so
+``partial`` stays set and ``low_texture`` follows the texture test. In
+release 1.1 a partial window kept ``CONF_RAW`` when its texture passed the
+test.
+
 The texture class is the bit length of ``TEX``: 0 for ``TEX = 0``, otherwise
 ``floor(log2(TEX)) + 1``, from 1 to 14.
 
@@ -370,6 +378,40 @@ to nearest with ties away from zero and saturated to the signed 16-bit range
 is set. ``DEPTH_OUT`` is in shifts with six fraction bits, because ``SN / SC``
 is a confidence-weighted mean of ``DEPTH``. The output confidence is
 ``SC >> 7``, 0 to 255.
+
+Partial windows
+~~~~~~~~~~~~~~~
+
+A partial window's confidence of 0 makes its weighted sample 0, so it adds
+nothing to ``SN`` or ``SC`` in the forward pass. Its ``DEPTH`` still sets the
+edge classes on both sides of it, as any raw depth does. In release 1.1
+partial windows were weighted like any other window, and release 1.2 changes
+the top's outputs only through these weights:
+
+- ``DEPTH_OUT`` and the output confidence can differ from release 1.1 only on
+  words whose vertical state took a share of a partial window's weight there.
+  Through the back and vertical passes that can be any word of the group, and
+  through the row-7 state the words of the same window in later groups of
+  the frame.
+- ``zero_weight`` is also set on the words among them whose ``SC`` came from
+  partial windows alone, since that ``SC`` is now 0. The update never makes
+  ``SC`` larger for a smaller input, so no word loses ``zero_weight``.
+- The flags of the raw window, the order of the words and the timing are
+  unchanged.
+
+At ``NSHIFT = 40`` the words that gain ``zero_weight`` are mostly those of
+windows 0 and 1. With the partial windows at confidence 0 these words have
+``zero_weight`` set:
+
+- every word of a group whose windows are all partial (one or two windows,
+  40 to 55 beats) where the vertical pass starts fresh, or where its row 0
+  takes a row-7 state without weight, as in a frame of such groups
+- a word of window 1 of a longer group when ``h(2)`` is 0, and of window 0
+  when ``h(1)`` or ``h(2)`` is 0, provided the rows above it and the previous
+  group's row-7 state bring no weight either
+
+A word of window 2 or later gains ``zero_weight`` only when every window that
+reached its state in release 1.1 with a confidence above 0 was partial.
 
 Output word
 ~~~~~~~~~~~
