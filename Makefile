@@ -246,7 +246,7 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 CI_JOBS := 12
 CI_OUT := $(BUILD)/ci
 
-ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early ci-cases
+ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early ci-cases eco-bench-cases
 	@echo "ci: every step passed"
 
 .PHONY: ci ci-signoff ci-model ci-cases

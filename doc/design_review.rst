@@ -253,19 +253,19 @@ Later changes
        confidence section does not yet state the rule.
      - medium
      - One term at the output flip-flops, with no register added and the
-       latency, ports and word format unchanged. The model's tile estimate
-       must give a partial window a confidence of 0, in a test patch that
-       ``make eco-src`` applies. With that one line, the model's self-check,
-       all eleven tile runs and all twelve top runs pass on the changed RTL.
-       The specification's confidence section must state that a partial
-       window has confidence 0 whatever its texture, with its depth, offset,
-       texture class and flags as before. At this commit it does not.
+       latency, ports and word format unchanged. The review asked for the
+       model's tile estimate to give a partial window a confidence of 0, in
+       a test patch that ``make eco-src`` applies, and for the
+       specification's confidence section to state the rule. Both have
+       since landed: the ECO's test patch changes the model, both benches
+       and the case generator, and the specification and the interface state
+       the rule and the top's changed outputs.
      - ``tile:test=random``, ``tile:test=shifted``, ``tile:test=edges``,
        ``tile:test=rows``, ``tile:test=latency``, ``tile:test=core_reset``,
        ``top:test=workload``, ``top:test=malformed``,
        ``top:test=vertical+weights``, ``top:test=stalls+latency``, sign-off
        ``bench``, ``coverage``, ``mutants`` and ``equiv`` of the ECO's tile
-       and top, once the model follows the rule
+       and top, ``make eco-bench-cases``
 
 Lesser findings
 ---------------
