@@ -12,13 +12,24 @@ HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/pdaf_top/report.json
 HANDOFF_SIGNOFF_TILE ?= $(BUILD)/signoff/pdaf_tile/report.json
 HANDOFF_CONSISTENCY ?= $(HANDOFF)/consistency
 
-# Final outputs of the flow that the views come from
-HANDOFF_FROM_pdaf_tile := $(BUILD)/pdaf_tile/views
-HANDOFF_FROM_pdaf_top := $(BUILD)/pdaf_top/final
-HANDOFF_INPUTS_pdaf_tile := $(BUILD)/pdaf_tile/5_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/pdaf_tile/views/pdaf_tile_$(corner).lib)
-HANDOFF_INPUTS_pdaf_top := $(BUILD)/pdaf_top/5_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/pdaf_top/final/pdaf_top_$(corner).lib)
+# Sources of each level's views (LEVEL is pdaf_tile or pdaf_top). Give
+# any of them on the command line to deliver another build's views:
+#   HANDOFF_DIR_LEVEL    final layout folder with 5_final.v, .def and .odb
+#   HANDOFF_GDS_LEVEL    final GDS, by default the one in HANDOFF_DIR_LEVEL
+#   HANDOFF_VIEWS_LEVEL  Liberty and SPEF of each corner and the LEF; the
+#                        tile's SS Liberty also stands for the tiles when
+#                        the top's SDC is written
+HANDOFF_DIR_pdaf_tile ?= $(BUILD)/pdaf_tile
+HANDOFF_DIR_pdaf_top ?= $(BUILD)/pdaf_top
+HANDOFF_GDS_pdaf_tile ?= $(HANDOFF_DIR_pdaf_tile)/5_final.gds
+HANDOFF_GDS_pdaf_top ?= $(HANDOFF_DIR_pdaf_top)/5_final.gds
+HANDOFF_VIEWS_pdaf_tile ?= $(HANDOFF_DIR_pdaf_tile)/views
+HANDOFF_VIEWS_pdaf_top ?= $(HANDOFF_DIR_pdaf_top)/final
+
+HANDOFF_INPUTS_pdaf_tile := $(HANDOFF_GDS_pdaf_tile) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_pdaf_tile)/pdaf_tile_$(corner).lib)
+HANDOFF_INPUTS_pdaf_top := $(HANDOFF_GDS_pdaf_top) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_pdaf_top)/pdaf_top_$(corner).lib)
 HANDOFF_MACRO_LIBS_pdaf_tile :=
-HANDOFF_MACRO_LIBS_pdaf_top = $(BUILD)/pdaf_tile/views/pdaf_tile_SS.lib $(SRAM_LIBS)
+HANDOFF_MACRO_LIBS_pdaf_top = $(HANDOFF_VIEWS_pdaf_tile)/pdaf_tile_SS.lib $(SRAM_LIBS)
 
 .PHONY: handoff handoff-consistency handoff-cases $(addprefix handoff-,$(HANDOFF_LEVELS))
 
@@ -33,12 +44,12 @@ handoff-pdaf_top: $(HANDOFF_INPUTS_pdaf_top)
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@mkdir -p $(HANDOFF)/$* $(HANDOFF)/logs
 	@echo "handoff: $*"
-	@cp $(BUILD)/$*/5_final.gds $(HANDOFF)/$*/$*.gds
-	@cp $(BUILD)/$*/5_final.v $(HANDOFF)/$*/$*.v
-	@$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_FROM_$*)/$*_$(corner).lib $(HANDOFF_FROM_$*)/$*_$(corner).spef $(HANDOFF)/$*/ &&) true
-	@$(PYTHON) scripts/handoff_lef.py $(BUILD)/$*/5_final.def $(HANDOFF_FROM_$*)/$*.lef $(HANDOFF)/$*/$*.lef
-	@$(PYTHON) scripts/check_abstract.py $(BUILD)/$*/5_final.def $(HANDOFF)/$*/$*.lef $*
-	@HANDOFF_DB=$(BUILD)/$*/5_final.odb HANDOFF_NETLIST=$(HANDOFF)/$*/$*_sim.v \
+	@cp $(HANDOFF_GDS_$*) $(HANDOFF)/$*/$*.gds
+	@cp $(HANDOFF_DIR_$*)/5_final.v $(HANDOFF)/$*/$*.v
+	@$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_VIEWS_$*)/$*_$(corner).lib $(HANDOFF_VIEWS_$*)/$*_$(corner).spef $(HANDOFF)/$*/ &&) true
+	@$(PYTHON) scripts/handoff_lef.py $(HANDOFF_DIR_$*)/5_final.def $(HANDOFF_VIEWS_$*)/$*.lef $(HANDOFF)/$*/$*.lef
+	@$(PYTHON) scripts/check_abstract.py $(HANDOFF_DIR_$*)/5_final.def $(HANDOFF)/$*/$*.lef $*
+	@HANDOFF_DB=$(HANDOFF_DIR_$*)/5_final.odb HANDOFF_NETLIST=$(HANDOFF)/$*/$*_sim.v \
 	  $(call layout,scripts/handoff_netlist.tcl,$(HANDOFF)/logs/$*_netlist.log) \
 	  || { tail -20 $(HANDOFF)/logs/$*_netlist.log; exit 1; }
 	@grep '^netlist:' $(HANDOFF)/logs/$*_netlist.log
@@ -64,16 +75,17 @@ handoff-consistency: handoff
 # copies the tile's sign-off figures and endpoint slacks and sets the
 # output est_valid to the worst hold slack of func FF at 0 ps.
 HANDOFF_CASES := tests/cases/handoff
-HANDOFF_SIGNOFF_COPY = $(BUILD)/cases/handoff_signoff/pdaf_tile
+HANDOFF_CASES_WORK ?= $(BUILD)/cases
+HANDOFF_SIGNOFF_COPY = $(HANDOFF_CASES_WORK)/handoff_signoff/pdaf_tile
 
 handoff-cases:
 	$(call expect_fail,abstract_notch,$(PYTHON) scripts/check_abstract.py $(HANDOFF_CASES)/l_outline.def $(HANDOFF_CASES)/l_outline.lef l_block,obstructions cover the notch)
-	@mkdir -p $(BUILD)/cases/handoff_empty
-	@$(PYTHON) scripts/handoff_lef.py $(HANDOFF_CASES)/l_outline.def $(HANDOFF_CASES)/l_outline.lef $(BUILD)/cases/l_outline_clipped.lef > /dev/null
+	@mkdir -p $(HANDOFF_CASES_WORK)/handoff_empty
+	@$(PYTHON) scripts/handoff_lef.py $(HANDOFF_CASES)/l_outline.def $(HANDOFF_CASES)/l_outline.lef $(HANDOFF_CASES_WORK)/l_outline_clipped.lef > /dev/null
 	@sed -e 's/RECT 29.984 17.88 30.016 17.95/RECT 39.93 9.984 40 10.016/' -e 's/LAYER M7 ;/LAYER M6 ;/' \
-	  $(BUILD)/cases/l_outline_clipped.lef > $(BUILD)/cases/l_outline_pin_moved.lef
-	$(call expect_fail,abstract_pin,$(PYTHON) scripts/check_abstract.py $(HANDOFF_CASES)/l_outline.def $(BUILD)/cases/l_outline_pin_moved.lef l_block,pin data_out is on M7 at edge y=18)
-	$(call expect_fail,handoff_timing,HANDOFF_DIR=$(BUILD)/cases/handoff_empty HANDOFF_WORK=$(BUILD)/cases/handoff_empty HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_TILE) sta -no_splash -exit scripts/handoff_timing.tcl,FAIL  missing input $(BUILD)/cases/handoff_empty)
+	  $(HANDOFF_CASES_WORK)/l_outline_clipped.lef > $(HANDOFF_CASES_WORK)/l_outline_pin_moved.lef
+	$(call expect_fail,abstract_pin,$(PYTHON) scripts/check_abstract.py $(HANDOFF_CASES)/l_outline.def $(HANDOFF_CASES_WORK)/l_outline_pin_moved.lef l_block,pin data_out is on M7 at edge y=18)
+	$(call expect_fail,handoff_timing,HANDOFF_DIR=$(HANDOFF_CASES_WORK)/handoff_empty HANDOFF_WORK=$(HANDOFF_CASES_WORK)/handoff_empty HANDOFF_LIBS="$(HANDOFF_KIT_LIBS)" HANDOFF_SRAM_LIBS="$(SRAM_LIBS)" HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) HANDOFF_SIGNOFF_TILE=$(HANDOFF_SIGNOFF_TILE) sta -no_splash -exit scripts/handoff_timing.tcl,FAIL  missing input $(HANDOFF_CASES_WORK)/handoff_empty)
 	@mkdir -p $(HANDOFF_SIGNOFF_COPY)/work
 	@for run in func/SS func/FF shift/SS shift/FF; do \
 	  mkdir -p $(HANDOFF_SIGNOFF_COPY)/timing/$$run && cp $(dir $(HANDOFF_SIGNOFF_TILE))timing/$$run/sta.tsv $(HANDOFF_SIGNOFF_COPY)/timing/$$run/ || exit 1; \
