@@ -14,6 +14,24 @@ foreach corner $corners {
     read_liberty -corner $corner [string map [list _SS_ _${corner}_ _SS. _${corner}.] $lib]
   }
 }
+# Delivered blocks, whose own SDC tells which of their inputs stay free
+set block_root [expr {[info exists ::env(HANDOFF_ROOT)] ? $::env(HANDOFF_ROOT) : ""}]
+set blocks [expr {[info exists ::env(HANDOFF_BLOCKS)] ? $::env(HANDOFF_BLOCKS) : ""}]
+
+# Find the clock gates' test enable pins, which the timer does not keep
+set gate_test_pins {}
+foreach lib $::env(HANDOFF_LIBS) {
+  set channel [open $lib]
+  if {[string match *.gz $lib]} { zlib push gunzip $channel }
+  set cell ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} continue
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} continue
+    if {[regexp {^\s*clock_gate_test_pin\s*:\s*true} $line]} { dict set gate_test_pins $cell $pin 1 }
+  }
+  close $channel
+}
+
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $level
 foreach corner $corners {
@@ -80,6 +98,104 @@ namespace eval handoff {
     return $found
   }
 
+  # Loads of a port through buffers and inverters, as {pin cell cell_pin}
+  proc port_loads {port} {
+    set loads {}
+    set nets [get_nets -quiet [get_full_name $port]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [real_get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        set ref [get_property $cell ref_name]
+        set lib_cell [lindex [real_get_lib_cells -quiet */$ref] 0]
+        if {[llength $lib_cell] && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+          foreach out [real_get_pins -of_objects $cell -filter "direction == output"] {
+            lappend nets {*}[get_nets -quiet -of_objects $out]
+          }
+          continue
+        }
+        lappend loads [list [get_full_name $pin] $ref [get_property $pin lib_pin_name]]
+      }
+    }
+    return $loads
+  }
+
+  # Count the clock-gate test enables and delivered block inputs that a
+  # port drives, or return nothing where it drives other logic. A block's
+  # input counts when that block's own SDC of the mode leaves it free.
+  proc gate_test_only {port} {
+    set gates 0
+    set block_pins 0
+    set other {}
+    foreach load [port_loads $port] {
+      lassign $load pin ref lib_pin
+      if {[dict exists $::gate_test_pins $ref $lib_pin]} {
+        incr gates
+        continue
+      }
+      set block_sdc $::block_root/$ref/${ref}_$::mode.sdc
+      if {$ref in $::blocks && [file readable $block_sdc]} {
+        set channel [open $block_sdc]
+        set held [lsearch -all -regexp [split [read $channel] \n] "^set_case_analysis .*\\m$lib_pin\\M"]
+        close $channel
+        if {![llength $held]} {
+          dict set ::handoff::free_blocks $ref 1
+          incr block_pins
+          continue
+        }
+      }
+      lappend other "$pin ($ref)"
+    }
+    if {$gates + $block_pins == 0} { return {} }
+    if {[llength $other]} {
+      puts "handoff_sdc: [get_full_name $port] keeps its constant, it also reaches [lindex $other 0]"
+      return {}
+    }
+    return [list $gates $block_pins]
+  }
+
+  # In shift mode, leave out of a case analysis every port that drives
+  # nothing but clock-gate test enables, and say why in the file
+  proc release_gate_tests {arguments} {
+    variable free_blocks {}
+    set objects [lindex $arguments end]
+    set held {}
+    set released {}
+    foreach object $objects {
+      if {[regexp {_p_Port$} $object] && [llength [set counts [gate_test_only $object]]]} {
+        lappend released [get_full_name $object]
+        lassign $counts gates block_pins
+        puts "handoff_sdc: [get_full_name $object] left free, it drives $gates clock-gate test enables and $block_pins block inputs left free there, nothing else"
+      } else {
+        lappend held $object
+      }
+    }
+    if {![llength $released]} { return $arguments }
+    set text "[join $released {, }] drives only the test enables (SE) of the clock gates"
+    if {[dict size $free_blocks]} {
+      append text ", here and inside each [join [dict keys $free_blocks] {, }], whose own shift SDC leaves it free as well"
+    }
+    append text ". It is left free here, although this mode holds it at 1. Held at 1,\
+      the kit's clock-gate Liberty keeps only a falling arc from CLK to GCLK, so a timer\
+      that reads it finds no rising edge behind a gate and leaves every register there\
+      untimed. Left free, each gate passes both edges, as it does in silicon with its\
+      test enable at 1, and every register is timed as sign-off times it. No other\
+      logic sees this input."
+    set line "#"
+    foreach word [regexp -all -inline {\S+} $text] {
+      if {[string length "$line $word"] > 76} {
+        emit $line
+        set line "#"
+      }
+      append line " $word"
+    }
+    emit $line
+    if {![llength $held]} { return {} }
+    return [lreplace $arguments end end $held]
+  }
+
   proc emit {text} {
     lappend handoff::lines $text
   }
@@ -92,6 +208,10 @@ namespace eval handoff {
       if {[llength $above]} {
         emit ""
         foreach text $above { emit $text }
+      }
+      if {$command eq "set_case_analysis" && $::mode eq "shift"} {
+        set args [release_gate_tests $args]
+        if {![llength $args]} return
       }
       emit "$command [join [lmap word $args { word $word }]]"
     }

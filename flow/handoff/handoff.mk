@@ -38,9 +38,10 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 # Collect one level's views. The top's abstract is cut to the L outline,
 # because the layout tool writes its obstructions over the whole box and
-# so over the PHY's notch.
+# so over the PHY's notch. The top comes after the tile, since its shift
+# SDC leaves a port free only where the tile's own leaves it free too.
 handoff-pdaf_tile: $(HANDOFF_INPUTS_pdaf_tile)
-handoff-pdaf_top: $(HANDOFF_INPUTS_pdaf_top)
+handoff-pdaf_top: $(HANDOFF_INPUTS_pdaf_top) handoff-pdaf_tile
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@mkdir -p $(HANDOFF)/$* $(HANDOFF)/logs
 	@echo "handoff: $*"
@@ -54,11 +55,12 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	  || { tail -20 $(HANDOFF)/logs/$*_netlist.log; exit 1; }
 	@grep '^netlist:' $(HANDOFF)/logs/$*_netlist.log
 	@for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_LEVEL=$* HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$*/$*_$$mode.sdc \
+	  HANDOFF_LEVEL=$* HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$*/$*_$$mode.sdc HANDOFF_ROOT=$(HANDOFF) HANDOFF_BLOCKS="$(HANDOFF_LEVELS)" \
 	  HANDOFF_LIBS="$(HANDOFF_KIT_LIBS) $(HANDOFF_MACRO_LIBS_$*)" HANDOFF_NETLIST=$(HANDOFF)/$*/$*_sim.v \
 	  HANDOFF_SPEF=$(HANDOFF)/$*/$*_SS.spef sta -no_splash -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF)/logs/$*_sdc_$$mode.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$*_sdc_$$mode.log; exit 1; }; \
+	  grep -E '^handoff_sdc: .*(left free|keeps its constant)' $(HANDOFF)/logs/$*_sdc_$$mode.log; \
 	  grep '^handoff_sdc:' $(HANDOFF)/logs/$*_sdc_$$mode.log | tail -1 || exit 1; \
 	done
 
