@@ -1,6 +1,163 @@
 Hand-off consistency
 ====================
 
+Release 1.1, shift mode and matched slacks
+------------------------------------------
+
+``make handoff`` and ``make handoff-consistency`` ran again on the layout
+and sign-off reports of release 1.1 (run r11-clean), with the hand-off
+scripts of commit 6171aba. The level folders of that build
+were given as ``HANDOFF_DIR_pdaf_tile`` and ``HANDOFF_DIR_pdaf_top``, its
+sign-off reports as ``HANDOFF_SIGNOFF_TOP`` and ``HANDOFF_SIGNOFF_TILE``,
+and ``HANDOFF`` pointed at a work folder. The counts before the change come
+from the same check on a copy of the views that release 1.1 delivered.
+
+Shift mode
+~~~~~~~~~~
+
+In mode ``shift`` the constraints hold ``scan_en`` and ``test_mode`` at 1.
+``test_mode`` drives nothing but the ``SE`` pins of the clock gates, through
+buffers, and at the top the tiles' own ``test_mode`` inputs. With ``SE`` at
+1 a gate passes every clock edge whatever its enable. The kit's ICG Liberty
+has a plain ``CLK`` to ``GCLK`` arc beside two conditioned falling arcs, and
+the timer takes the plain arc as the default, which it disables as soon as
+the condition ``(ENA) + (!ENA * SE)`` is held true. Under the constant only
+the falling edge then passes, so no register behind a gate is captured or
+launched. Left free, no condition is constant and the gate passes both edges,
+which is what the gate does in shift mode.
+
+The SDC writer now leaves out of a shift-mode case analysis every port whose
+loads, through buffers and inverters, are only clock-gate test pins (read
+from ``clock_gate_test_pin`` in the Liberty) or inputs of a delivered block
+whose own shift SDC leaves them free. The delivered SDC states the reason
+above the constraint, and ``scan_en`` stays at 1. The top's SDC is written
+after the tile's, whose shift SDC it reads::
+
+  handoff_sdc: test_mode left free, it drives 135 clock-gate test enables and 0 block inputs left free there, nothing else
+  handoff_sdc: test_mode left free, it drives 101 clock-gate test enables and 8 block inputs left free there, nothing else
+
+A port that also reaches other logic keeps its constant. On a copy of the
+tile's netlist with ``test_mode`` also on the ``D`` pin of
+``u_datapath.row_windows[3]``, the writer printed ``test_mode keeps its
+constant, it also reaches u_datapath.row_windows[3]$_DFFE_PP_/D`` and held
+both ports as before. With every register clocked, the shift SDC's reference
+pins are those of the functional SDC, because the mean clock arrival now
+counts every register, as sign-off's does. The flow's own constraints and
+the Liberty views are unchanged. The views were written in the flow's mode,
+where the test inputs are free, so they keep their arcs behind the gates
+(``clk_core`` to ``m_axis_est_tdata[0]``, for example).
+
+=====================  ============  ==============  ============  ==============
+Shift mode, SS and FF  Both, before  Sign-off only   Both, after   Sign-off only
+=====================  ============  ==============  ============  ==============
+tile setup             1,164         7,283           8,447         0
+tile hold              1,160         7,283           8,443         0
+top setup              5,493         4,883           10,376        0
+top hold               5,487         4,883           10,370        0
+=====================  ============  ==============  ============  ==============
+
+In the tile's shift mode, 19 setup and 17 hold endpoints at SS that both
+sides timed also differed by up to 172.8 ps before, because their worst path
+starts at a register behind a gate. None differ now, and the note on clock
+gates that pass no rising edge is gone. The check ended ``handoff timing:
+FAIL`` on one item, the top's lockup latch at FF, which is unchanged::
+
+  FAIL  pdaf_top func FF setup at scan_lockup_scan_core_out_1_tail/D (latch setup) differs by 9.6 ps
+  handoff timing: FAIL
+
+``make handoff-cases`` failed as it must in all four cases.
+
+Matched slacks at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At func SS, 321 of the top's 6,137 setup endpoints differ by more than the
+8.9 ps tolerance, from -16.3 to +14.4 ps, with the views' slack the lower at
+314 of them. The tile has none. The session of the check was run again on
+the delivered netlist with one input replaced at a time:
+
+======================================================  ================  ===================
+Session at func SS                                      Over 8.9 ps       Largest difference
+======================================================  ================  ===================
+delivered views                                         321               16.3 ps
+sign-off's reference pins in the SDC                    319               16.3 ps
+sign-off's extraction in place of the delivered SPEF    0                 1.9 ps
+both                                                    0                 0.00 ps
+======================================================  ================  ===================
+
+Every one of the 321 therefore comes from the extraction, and the reference
+pins (``spine_word[1][2]`` and ``branch_n[1]`` against sign-off's
+``spine_word[3][17]`` and ``tile_n[6]``) add at most 1.9 ps. With both
+replaced the netlist, Liberty and constraints reproduce sign-off at every
+endpoint, so no endpoint comes from a model, clock or constraint difference.
+
+=========================  =========  ==================================================================================  ========  ========
+Cause                      Endpoints  Example                                                                             Hand-off  Sign-off
+=========================  =========  ==================================================================================  ========  ========
+extraction                 321        ``g_tile[7].u_feeder.row_left[6]$_DFF_P_/D`` from ``u_input_stage.beat_data[146]``  484.2 ps  500.5 ps
+reference pin              0          ``ring_out_data[9]``, -1.9 ps with sign-off's extraction
+Liberty, netlist, SDC      0
+=========================  =========  ==================================================================================  ========  ========
+
+The largest groups are the queue entries from ``u_forward_pass.group_count``
+(52), the bank array's held data from ``u_back_end.u_back.row`` (45), the
+tile feeders from ``u_input_stage.beat_data`` (45) and the collector's
+capture registers from ``spine_valid`` (33). The views read higher at 7,
+the largest at ``g_tile[4].u_tile/scan_core_in[0]`` (69.1 against 54.6 ps).
+The same sessions with sign-off's extraction leave no endpoint over the
+tolerance in any mode or corner. That covers the 7 setup endpoints at FF
+(among them the lockup latch above), the 70 and 2 hold endpoints at SS and
+FF, and the 323 setup endpoints at SS in shift mode, which are the 321 and
+two more of the shift paths. Every top endpoint then agrees within 3.4 ps.
+
+The delivered SPEF is written by the flow's view step with its own
+extraction, from which the top's Liberty views come too. Closing these
+endpoints at the cause needs views written from sign-off's extraction or the
+flow's extraction brought to sign-off's, both outside the hand-off scripts,
+so they stay listed here and in ``signoff/pending``.
+
+Flip-flop setup slack
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level's setup figure of 0.00 ps is a scan lockup latch that borrows.
+``scripts/ff_setup_slack.py`` reads a sign-off run folder and gives the
+worst setup slack at endpoints that are flip-flops. It takes each mode and
+corner's endpoint list, checks that the list gives the run's own figure
+in ``report.json``, and tells flip-flops from latches by the ``ff`` and
+``latch`` groups in the Liberty files that the session read::
+
+  python3 scripts/ff_setup_slack.py build/signoff/pdaf_tile
+
+On release 1.1 it gives:
+
+=====  =======  ========  ===================================================  ==========================================
+Level  Session  Slack     Endpoint                                             Start
+=====  =======  ========  ===================================================  ==========================================
+tile   func SS  +63.5 ps  ``u_datapath.u_offset.remainder[12]$_DFF_P_/D``      ``u_datapath.u_min.cost_left[0]``
+top    func SS  +51.6 ps  ``u_back_end.u_vertical.vertical_c[14]$_DFF_P_/D``   ``u_back_end.u_vertical.stage_step[0]``
+=====  =======  ========  ===================================================  ==========================================
+
+Both start at a flip-flop. At TT and FF the worst flip-flop endpoints start
+at an input port (``row_first`` in the tile, ``m_axis_est_tready`` at the
+top), and the script prints that column too. It failed on a copy of the
+tile's run without one endpoint list and on one with a slack of
+``0.0634x8``::
+
+  FAIL  cannot read build/dev_handoff12/ff_cases/missing/pdaf_tile/timing/shift/TT/sta.tsv: [Errno 2] No such file or directory: 'build/dev_handoff12/ff_cases/missing/pdaf_tile/timing/shift/TT/sta.tsv'
+  FAIL  build/dev_handoff12/ff_cases/unparsed/pdaf_tile/timing/func/SS/sta.tsv:936: slack '0.0634x8' is no number
+
+Other builds
+~~~~~~~~~~~~
+
+``flow/handoff/handoff.mk`` takes each level's sources from variables, so
+another build's views can be delivered from the command line:
+``HANDOFF_DIR_pdaf_tile`` and ``HANDOFF_DIR_pdaf_top`` (final netlist, DEF
+and database), ``HANDOFF_GDS_pdaf_tile`` and ``HANDOFF_GDS_pdaf_top``, and
+``HANDOFF_VIEWS_pdaf_tile`` and ``HANDOFF_VIEWS_pdaf_top`` (Liberty, SPEF and
+LEF), besides ``HANDOFF``, ``HANDOFF_SIGNOFF_TOP``, ``HANDOFF_SIGNOFF_TILE``
+and ``HANDOFF_CASES_WORK``. The defaults are release 1.1's. With only the
+variables in place, ``make -n`` printed the same commands as before for
+``handoff``, ``handoff-consistency`` and ``handoff-cases``.
+
 Release 1.1
 -----------
 
@@ -368,14 +525,14 @@ functional mode.
 Open
 ----
 
-- ``make handoff-consistency`` ends ``handoff timing: FAIL`` on the two
-  misses above. The first needs the top's view extraction to match
-  sign-off's, the second a decision on how sign-off's shift-mode hold
-  should be compared.
+- ``make handoff-consistency`` ends ``handoff timing: FAIL`` on release
+  1.1 at the top's lockup latch at FF (9.6 ps), and 321 setup endpoints at
+  SS differ by more than the tolerance, all from the delivered SPEF. Both
+  need views written from an extraction that matches sign-off's. The
+  shift-mode misses are closed.
 - 103 drivers at the top (tie cells' outputs) and 7 in the tile have no
   parasitics in the flow's extraction. At the top, sign-off's extraction
   lacks the same 103. The script prints the counts as a note.
 - The scan inputs' timing through the tile's Liberty is unchecked.
-- On release 1.1 the top's lockup latch at FF misses by 9.6 ps, because the
-  delivered SPEF and sign-off's extraction place the coupling capacitance of
-  long wires differently.
+- The hand-off runs above were made on release 1.1 only. The TT corner is
+  not compared.
