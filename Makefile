@@ -331,7 +331,8 @@ release:
 	@status=0; \
 	$(MAKE) signoff || status=1; \
 	$(MAKE) release-signoff || status=1; \
-	$(MAKE) eco-handoff eco-handoff-consistency handoff-cases pin-map-check || status=1; \
+	$(MAKE) eco-handoff eco-handoff-consistency eco-handoff-cases || status=1; \
+	$(MAKE) pin-map-check PIN_MAP_DEF=$(BUILD)/eco/pdaf_top/5_final.def || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 

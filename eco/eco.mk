@@ -162,3 +162,27 @@ eco-picture: $(ECO_TILE_GDS)
 	klayout -zz -r eco/picture.py -rd gds=$(ECO_TILE_GDS) -rd png=runs/tile_eco_gate.png \
 	  -rd box=$$(echo "$$x - 6" | bc -l),$$(echo "$$y - 6" | bc -l),$$(echo "$$x + 6" | bc -l),$$(echo "$$y + 6" | bc -l) \
 	  -rd mark=$$x,$$y,$$(echo "$$x + 0.324" | bc -l),$$(echo "$$y + 0.27" | bc -l)
+
+# ---------------------------------------------------------------------------
+# Hand-off of the changed design
+# ---------------------------------------------------------------------------
+
+# The hand-off targets on the changed tile and the top of release 1.2. The
+# SPEF delivered is each level's sign-off extraction, against which the
+# consistency run had found every difference of release 1.1 over its
+# tolerance (runs/handoff_consistency.rst).
+ECO_HANDOFF_FLAGS = HANDOFF=$(ECO)/handoff HANDOFF_CASES_WORK=$(ECO)/cases \
+  HANDOFF_DIR_pdaf_tile=$(ECO_TILE) HANDOFF_DIR_pdaf_top=$(ECO_TOP) \
+  HANDOFF_VIEWS_pdaf_tile=$(ECO_TILE)/views HANDOFF_VIEWS_pdaf_top=$(ECO_TOP)/final \
+  HANDOFF_SPEF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_eco/parasitics HANDOFF_SPEF_pdaf_top=$(BUILD)/signoff/pdaf_top_eco/parasitics \
+  HANDOFF_SIGNOFF_TILE=$(BUILD)/signoff/pdaf_tile_eco/report.json HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/pdaf_top_eco/report.json
+
+.PHONY: eco-handoff eco-handoff-consistency eco-handoff-cases
+eco-handoff:
+	$(MAKE) handoff $(ECO_HANDOFF_FLAGS)
+
+eco-handoff-consistency:
+	$(MAKE) handoff-consistency $(ECO_HANDOFF_FLAGS)
+
+eco-handoff-cases:
+	$(MAKE) handoff-cases $(ECO_HANDOFF_FLAGS)

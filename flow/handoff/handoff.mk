@@ -19,12 +19,16 @@ HANDOFF_CONSISTENCY ?= $(HANDOFF)/consistency
 #   HANDOFF_VIEWS_LEVEL  Liberty and SPEF of each corner and the LEF; the
 #                        tile's SS Liberty also stands for the tiles when
 #                        the top's SDC is written
+#   HANDOFF_SPEF_LEVEL   folder with CORNER.spef, such as a sign-off run's
+#                        parasitics/, delivered in place of the views' SPEF
 HANDOFF_DIR_pdaf_tile ?= $(BUILD)/pdaf_tile
 HANDOFF_DIR_pdaf_top ?= $(BUILD)/pdaf_top
 HANDOFF_GDS_pdaf_tile ?= $(HANDOFF_DIR_pdaf_tile)/5_final.gds
 HANDOFF_GDS_pdaf_top ?= $(HANDOFF_DIR_pdaf_top)/5_final.gds
 HANDOFF_VIEWS_pdaf_tile ?= $(HANDOFF_DIR_pdaf_tile)/views
 HANDOFF_VIEWS_pdaf_top ?= $(HANDOFF_DIR_pdaf_top)/final
+HANDOFF_SPEF_pdaf_tile ?=
+HANDOFF_SPEF_pdaf_top ?=
 
 HANDOFF_INPUTS_pdaf_tile := $(HANDOFF_GDS_pdaf_tile) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_pdaf_tile)/pdaf_tile_$(corner).lib)
 HANDOFF_INPUTS_pdaf_top := $(HANDOFF_GDS_pdaf_top) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_pdaf_top)/pdaf_top_$(corner).lib)
@@ -47,7 +51,8 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@echo "handoff: $*"
 	@cp $(HANDOFF_GDS_$*) $(HANDOFF)/$*/$*.gds
 	@cp $(HANDOFF_DIR_$*)/5_final.v $(HANDOFF)/$*/$*.v
-	@$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_VIEWS_$*)/$*_$(corner).lib $(HANDOFF_VIEWS_$*)/$*_$(corner).spef $(HANDOFF)/$*/ &&) true
+	@$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_VIEWS_$*)/$*_$(corner).lib $(HANDOFF)/$*/ && \
+	  cp $(if $(HANDOFF_SPEF_$*),$(HANDOFF_SPEF_$*)/$(corner).spef,$(HANDOFF_VIEWS_$*)/$*_$(corner).spef) $(HANDOFF)/$*/$*_$(corner).spef &&) true
 	@$(PYTHON) scripts/handoff_lef.py $(HANDOFF_DIR_$*)/5_final.def $(HANDOFF_VIEWS_$*)/$*.lef $(HANDOFF)/$*/$*.lef
 	@$(PYTHON) scripts/check_abstract.py $(HANDOFF_DIR_$*)/5_final.def $(HANDOFF)/$*/$*.lef $*
 	@HANDOFF_DB=$(HANDOFF_DIR_$*)/5_final.odb HANDOFF_NETLIST=$(HANDOFF)/$*/$*_sim.v \
