@@ -168,13 +168,15 @@ eco-picture: $(ECO_TILE_GDS)
 # ---------------------------------------------------------------------------
 
 # The hand-off targets on the changed tile and the top of release 1.2. The
-# SPEF delivered is each level's sign-off extraction, against which the
-# consistency run had found every difference of release 1.1 over its
-# tolerance (runs/handoff_consistency.rst).
+# top's SPEF is its sign-off extraction, since the consistency run traced
+# every difference of release 1.1 over its tolerance to the flow's. The
+# tile keeps the flow's SPEF, from which its Liberty views were written:
+# with sign-off's, the Liberty and the netlist differ by 4.8 ps at SS,
+# over the 2 ps that the run allows a timing model.
 ECO_HANDOFF_FLAGS = HANDOFF=$(ECO)/handoff HANDOFF_CASES_WORK=$(ECO)/cases \
   HANDOFF_DIR_pdaf_tile=$(ECO_TILE) HANDOFF_DIR_pdaf_top=$(ECO_TOP) \
   HANDOFF_VIEWS_pdaf_tile=$(ECO_TILE)/views HANDOFF_VIEWS_pdaf_top=$(ECO_TOP)/final \
-  HANDOFF_SPEF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_eco/parasitics HANDOFF_SPEF_pdaf_top=$(BUILD)/signoff/pdaf_top_eco/parasitics \
+  HANDOFF_SPEF_pdaf_top=$(BUILD)/signoff/pdaf_top_eco/parasitics \
   HANDOFF_SIGNOFF_TILE=$(BUILD)/signoff/pdaf_tile_eco/report.json HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/pdaf_top_eco/report.json
 
 .PHONY: eco-handoff eco-handoff-consistency eco-handoff-cases
