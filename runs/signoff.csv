@@ -13,6 +13,20 @@ pdaf_tile,setup_slack_ns,0
 pdaf_tile,synth_cells,14579
 pdaf_tile,timed_endpoints,16894
 pdaf_tile,wire_length_um,63233.8
+pdaf_tile_eco,bench_latency_cycles,20
+pdaf_tile_eco,cell_area_um2,2784.9
+pdaf_tile_eco,core_area_um2,4512.51
+pdaf_tile_eco,die_area_um2,4807.38
+pdaf_tile_eco,excepted_endpoints,272
+pdaf_tile_eco,exceptions,6
+pdaf_tile_eco,hold_slack_ns,0.008147
+pdaf_tile_eco,max_delays_ns,0.88889
+pdaf_tile_eco,period_ns,0.88889
+pdaf_tile_eco,power_mw,7.47856
+pdaf_tile_eco,setup_slack_ns,0
+pdaf_tile_eco,synth_cells,14579
+pdaf_tile_eco,timed_endpoints,16894
+pdaf_tile_eco,wire_length_um,63254.1
 pdaf_top,bench_input_beats_per_kcycle,1000
 pdaf_top,cell_area_um2,3785.22
 pdaf_top,core_area_um2,119042
@@ -27,3 +41,17 @@ pdaf_top,setup_slack_ns,0
 pdaf_top,synth_cells,14301
 pdaf_top,timed_endpoints,16513
 pdaf_top,wire_length_um,375781
+pdaf_top_eco,bench_input_beats_per_kcycle,1000
+pdaf_top_eco,cell_area_um2,3785.22
+pdaf_top_eco,core_area_um2,119042
+pdaf_top_eco,die_area_um2,122068
+pdaf_top_eco,excepted_endpoints,4411
+pdaf_top_eco,exceptions,9
+pdaf_top_eco,hold_slack_ns,0.00732
+pdaf_top_eco,max_delays_ns,0.88889
+pdaf_top_eco,period_ns,0.88889
+pdaf_top_eco,power_mw,171.574
+pdaf_top_eco,setup_slack_ns,0
+pdaf_top_eco,synth_cells,14301
+pdaf_top_eco,timed_endpoints,16513
+pdaf_top_eco,wire_length_um,375781
