@@ -33,6 +33,8 @@ r11-trial-1         top    own-clocks: FAIL    n/a       n/a       n/a        n/
 r11-trial-5         top    sign-off subset     0.00      0         +7.3       0         n/a    3785        1034b81
 r11-clean           tile   sign-off: PASS      0.00      0         +8.1       0         0      2785        cde3b9b
 r11-clean           top    sign-off: PASS      0.00      0         +7.3       0         0      3785        cde3b9b
+r12-clean           tile   ECO sign-off: PASS  0.00      0         +8.1       0         0      2785        a6c62b5
+r12-clean           top    sign-off: PASS      0.00      0         +7.3       0         0      3785        a6c62b5
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -60,3 +62,7 @@ Records
   collector and flow changes, the trial layouts r11-trial-1 to 5 and the
   clean ``make signoff`` of release 1.1 (r11-clean)
 - ``release_1.1.rst``: the release run of 1.1
+- ``eco_1.2.rst``: the tile ECO of release 1.2 (a partial window's
+  confidence is 0), its stage, the changed paths and the top on the changed
+  tile's views
+- ``release_1.2.rst``: the release run r12-clean

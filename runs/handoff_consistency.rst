@@ -1,6 +1,42 @@
 Hand-off consistency
 ====================
 
+Release 1.2
+-----------
+
+``make eco-handoff`` and ``make eco-handoff-consistency`` ran on the
+changed tile and the top of release 1.2 in run r12-clean (a6c62b5), after
+its sign-off runs. They deliver the changed tile's GDS, netlists, LEF and
+Liberty at SS, TT and FF, and the top's GDS with the changed tile's, and
+read the same checks as below. Two changes close release 1.1's misses:
+
+- The shift SDC leaves ``test_mode`` free, as the section on release 1.1
+  below explains, so the delivered views time every register that sign-off
+  times in mode shift (tile 8,447 setup and 8,443 hold endpoints, top
+  10,376 and 10,370, on both sides).
+- The top's delivered SPEF is its sign-off extraction
+  (``HANDOFF_SPEF_pdaf_top``), to which the 321 endpoints and the lockup
+  latch at FF of release 1.1 were traced. The tile keeps the flow's SPEF,
+  from which its Liberty was written. A development run that delivered
+  the tile's sign-off SPEF as well failed the Liberty comparison at SS by
+  4.8 ps (``est_data[24]``, tolerance 2 ps).
+
+=======================  ==========  ==========  ==========
+Session, worst endpoint  Hand-off    Sign-off    Difference
+=======================  ==========  ==========  ==========
+top func FF setup        132.4 ps    132.4 ps    0.0 ps
+top func FF hold         7.3 ps      7.3 ps      0.0 ps
+top shift FF setup       427.6 ps    432.5 ps    -5.0 ps
+tile func FF hold        8.5 ps      8.1 ps      +0.3 ps
+tile shift SS setup      691.6 ps    692.6 ps    -1.0 ps
+tile Liberty, SS setup   92 ports                -0.4 ps
+=======================  ==========  ==========  ==========
+
+Every comparison is within its tolerance, and the run ends
+``handoff timing: PASS``. The check compares each session's worst
+endpoints and the endpoint counts. The endpoint-by-endpoint trace of the
+section below was run on release 1.1 only.
+
 Release 1.1, shift mode and matched slacks
 ------------------------------------------
 
