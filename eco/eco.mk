@@ -54,7 +54,7 @@ ECO_TILE_UNFILLED := $(ECO_TILE)/4_4_confidence.odb
 eco-tile: $(ECO_TILE_FINAL)
 $(ECO_TILE_FINAL): private THREADS := 4
 $(ECO_TILE_FINAL): $(ECO_BASE_TILE) FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/setup.tcl flow/pdaf_tile/report.tcl tools/layout_steps.tcl eco/tile_confidence.tcl constraints/pdaf_tile.sdc,,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/setup.tcl flow/pdaf_tile/report.tcl tools/layout_steps.tcl tools/eco_steps.tcl eco/tile_confidence.tcl constraints/pdaf_tile.sdc,,\
 	  $(TILE_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ ECO_UNFILLED=$(ECO_TILE_UNFILLED) \
 	  $(call layout,eco/tile_confidence.tcl,$(ECO_TILE)/logs/5_final.log),$(ECO_TILE)/logs/5_final.log)
 

@@ -5,6 +5,7 @@ source flow/common/open.tcl
 source flow/pdaf_tile/setup.tcl
 source flow/pdaf_tile/report.tcl
 source tools/layout_steps.tcl
+source tools/eco_steps.tcl
 set block [ord::get_db_block]
 
 # Find the nets of the change from the output registers, whose names come
@@ -91,7 +92,7 @@ set fillers_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$
 # Open the incremental session, then add the gate: the enable and the
 # partial flag's complement into one AND2, whose output enables the eight
 # confidence bits in place of the old enable
-follow_edits
+open_edit_session
 set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set gate [odb::dbInst_create $block $master eco_partial_confidence]
 set net [odb::dbNet_create $block eco_confidence_enable]
@@ -118,8 +119,8 @@ $gate setPlacementStatus PLACED
 puts "eco: added [$gate getName] ([$master getName]) at [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}] um, [llength [$enable getITerms]] pins left on [$enable getName], [llength [$net getITerms]] on [$net getName]"
 
 # Place, route and time the edit
-set result [follow_edits -detailed]
-puts "eco: follow_edits $result"
+set result [route_edits]
+puts "eco: edits routed, $result"
 set place [$gate getLocation]
 puts [format "eco: %s placed at %.3f %.3f um, [$gate getPlacementStatus]" [$gate getName] \
   [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
