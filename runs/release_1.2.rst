@@ -7,8 +7,13 @@ r12-clean, started 21:54 UTC). ``make release`` ran it and then the release
 bars, the hand-off targets and the pin map check in the same checkout and
 build, so every figure below comes from that commit. The tag ``v1.2`` is on
 the commit that holds this record; its RTL, patches, benches, constraints,
-flow, ECO scripts and sign-off settings equal those of a6c62b5, and the
-commits between them change documents, records and the run table only.
+flow and sign-off settings equal those of a6c62b5. The commits between them
+change documents, records, the run table and ``runs/signoff.csv``, and move
+the layout tool's incremental edit session, which the tile's ECO stage
+calls twice, into ``tools/eco_steps.tcl`` (0166c7b), as the project keeps
+every command of its own tools there. That stage was run again on the
+development build and wrote a final DEF and netlist byte-equal to those of
+run r12-clean.
 
 Against release 1.1 the release changes the tile's function: a partial
 window's confidence is 0. The released sources are unchanged. The RTL and
