@@ -62,6 +62,8 @@ each with its own ``--out``                             ``SIGNOFF PASS pdaf_top_
                                                         partial, confidence 136
 ``make eco-boundary-paths`` (after)            10 s     report, worst 252.2 ps into tile 3,
                                                         202.4 ps out of tile 7
+CI (``.ci/run``, clean clone of a95df44,       13 min   ``ci: every step passed``
+empty ``HOME``)
 =============================================  =======  ===================================
 
 The clean checkout stood beside the working one, so the lock check read the
