@@ -28,7 +28,7 @@ help:
 	@echo "Flow:   tile-synth tile-floorplan tile-place-global tile-place tile-clock tile-views"
 	@echo "        top-synth top-floorplan top-place-global top-place top-clock"
 	@echo "Checks: checks check-tile check-top check-cases"
-	@echo "CI:     ci-flow ci-equivalence ci-early ci-floorplan"
+	@echo "CI:     ci ci-signoff ci-flow ci-equivalence ci-floorplan; grade: g1200-TARGET, g1200-ci-early"
 
 # ---------------------------------------------------------------------------
 # Content hashing
@@ -42,7 +42,7 @@ help:
 # $(call when_changed,FILES,SETTINGS,COMMAND,LOG)
 define when_changed
 @mkdir -p $(@D) $(dir $(4))
-@hash=$$({ sha256sum $(1) | cut -d' ' -f1; echo '$(2) $(TOOL_VERSIONS) threads=$(THREADS)'; } | sha256sum | cut -c1-64); \
+@hash=$$({ sha256sum $(1) | cut -d' ' -f1; echo '$(2) $(TOOL_VERSIONS) threads=$(THREADS)$(GRADE_SETTINGS)'; } | sha256sum | cut -c1-64); \
 if [ -e $@ ] && [ "$$hash" = "$$(cat $@.hash 2>/dev/null)" ]; then \
   echo "up to date: $@"; \
 else \
@@ -61,14 +61,35 @@ endef
 # ---------------------------------------------------------------------------
 
 # RTL lists come from the design descriptions; rtl/macros holds the SRAM
-# models for simulation, which synthesis replaces by the macros' views
+# models for simulation, which synthesis replaces by the macros' views.
+# The tile and top of the 1.125 GHz grade are release 1.1's layouts, which
+# release 1.2's ECO starts from, so they are made from release 1.1's RTL:
+# make eco-src copies rtl/ into $(ECO_SRC) and reverses eco/rtl.patch
+# there (eco/eco.mk). RTL_DIR=rtl reads the sources themselves, as the
+# 1.2 GHz grade does.
 json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' $(1) 2>/dev/null)
+RTL_DIR ?= $(ECO_SRC)/rtl
+rtl_in = $(patsubst rtl/%,$(RTL_DIR)/%,$(1))
 ifeq ($(origin TILE_RTL),undefined)
-TILE_RTL := $(or $(call json_files,designs/pdaf_tile.json),$(filter-out rtl/pdaf_top.sv,$(wildcard rtl/*.sv)))
+TILE_RTL := $(call rtl_in,$(call json_files,designs/pdaf_tile.json))
 endif
 ifeq ($(origin TOP_RTL),undefined)
-TOP_RTL := $(or $(call json_files,design.json),$(wildcard rtl/*.sv))
+TOP_RTL := $(call rtl_in,$(call json_files,design.json))
 endif
+ifeq ($(strip $(TILE_RTL)),)
+$(error no RTL list from designs/pdaf_tile.json)
+endif
+# A level's synthesis waits for the copy when it reads one
+RTL_READY := $(if $(filter $(ECO_SRC)/rtl,$(RTL_DIR)),$(ECO_SOURCES))
+
+# Speed grade: the functional period, crossing bound and tile port budget
+# in ps, which the constraints read from the environment; empty keeps the
+# 1.125 GHz grade's values (flow/grade/grade.mk sets the 1.2 GHz grade's)
+SDC_CORE_PERIOD ?=
+SDC_CROSSING_BOUND ?=
+SDC_PORT_BUDGET ?=
+export SDC_CORE_PERIOD SDC_CROSSING_BOUND SDC_PORT_BUDGET
+GRADE_SETTINGS := $(if $(SDC_CORE_PERIOD)$(SDC_CROSSING_BOUND)$(SDC_PORT_BUDGET), period=$(SDC_CORE_PERIOD) bound=$(SDC_CROSSING_BOUND) budget=$(SDC_PORT_BUDGET))
 
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -89,7 +110,7 @@ SLVT_LEAK_PRICE := 0.04
 .PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-clock tile-views
 
 tile-synth: $(TILE_NETLIST)
-$(TILE_NETLIST): FORCE
+$(TILE_NETLIST): $(RTL_READY) FORCE
 	$(call when_changed,$(TILE_RTL) constraints/pdaf_tile.sdc tools/synth.tcl,$(TILE_SETTINGS) leak=$(SLVT_LEAK_PRICE),\
 	  SYNTH_TOP=pdaf_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_tile.sdc \
 	  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" SYNTH_BLACKBOXES= \
@@ -156,7 +177,7 @@ TOP_LAYOUT_ENV := FLOW_BLOCK=pdaf_top FLOW_SDC=constraints/pdaf_top.sdc FLOW_COR
 .PHONY: top-synth top-floorplan top-place-global top-place top-clock
 
 top-synth: $(TOP_NETLIST)
-$(TOP_NETLIST): $(TILE_LIB_SS) FORCE
+$(TOP_NETLIST): $(TILE_LIB_SS) $(RTL_READY) FORCE
 	$(call when_changed,$(TOP_RTL) $(TILE_LIB_SS).hash constraints/pdaf_top.sdc tools/synth.tcl,leak=$(SLVT_LEAK_PRICE),\
 	  SYNTH_TOP=pdaf_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_top.sdc \
 	  SYNTH_SOURCES="$(TOP_RTL)" SYNTH_PARAMETERS= SYNTH_BLACKBOXES=pdaf_tile \
@@ -236,116 +257,98 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-flow ci-equivalence ci-floorplan
 
-# The repository's test command: sign-off's function checks on both levels,
-# of release 1.1 and of the changed design of release 1.2, coverage included
-# since RTL freeze, the model's self-test, the tile through
-# global placement with its stage check, equivalence, the early sign-off of
-# both levels and the floorplan check
+# The repository's test command: sign-off's function checks on release
+# 1.2's levels and on the 1.2 GHz grade's (the sources' RTL and the locked
+# benches, coverage and mutants included since RTL freeze), the model's
+# self-test, the grade's tile through global placement with its stage,
+# floorplan and scan chain checks, the equivalence of that netlist with the
+# RTL, the early sign-off of both of the grade's levels in both modes, the
+# own checks' bad inputs, and the locked tile bench failing on release
+# 1.1's RTL
 CI_JOBS := 12
 CI_OUT := $(BUILD)/ci
 
-ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early ci-cases eco-bench-cases
+ci: ci-signoff ci-model g1200-ci-flow g1200-ci-equivalence g1200-ci-floorplan g1200-ci-early g1200-ci-cases eco-bench-cases
 	@echo "ci: every step passed"
 
 .PHONY: ci ci-signoff ci-model ci-cases
-ci-signoff: eco-src
-	signoff run signoff/pdaf_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile
-	signoff run signoff/pdaf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top
+ci-signoff:
 	signoff run signoff/pdaf_tile_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile_eco
 	signoff run signoff/pdaf_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_eco
+	signoff run signoff/pdaf_tile_1200.toml --only design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile_1200
+	signoff run signoff/pdaf_top_1200.toml --only design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_1200
 
 ci-model:
 	$(PYTHON) model/check_model.py
 
-# Release 1.1's sign-off of every level from the sources: the tile's flow to GDS, then
-# its full run beside the top's flow on the tile's views and GDS, then the
-# top's full run and the own checks. Both runs write their figures to
-# runs/signoff.csv. Every step runs, and the target fails if any of them
-# did.
+# Sign-off of every level from the sources: release 1.2 (the released
+# tile rebuilt from release 1.1's RTL and changed by the ECO, the released
+# top read again on its views) and the 1.2 GHz grade (flow/grade/grade.mk).
+# Each tile's full run goes beside the top flows, then the tops' runs,
+# then the own checks of both grades. Every run writes its figures to
+# runs/signoff.csv. Every step runs, and the target fails if any failed.
 SIGNOFF_TILE_JOBS := 4
-SIGNOFF_TOP_JOBS := 8
+SIGNOFF_TOP_JOBS := 6
 SIGNOFF_FLAGS :=
 
-.PHONY: signoff-1.1 release-1.1
-signoff-1.1:
-	@status=0; started=$$(date +%s); echo "signoff: commit $$(git rev-parse --short HEAD), started $$(date -u '+%F %H:%M') UTC"; \
-	$(MAKE) tile-handoff || status=1; \
-	mkdir -p $(BUILD)/logs; \
-	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile.log 2>&1 & tile_run=$$!; \
-	$(MAKE) top-views || status=1; \
-	wait $$tile_run || status=1; \
-	tail -40 $(BUILD)/logs/signoff_pdaf_tile.log; \
-	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
-	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
-	exit $$status
-
-# Release 1.1: the sign-off above, then both levels again under the release
-# bars, each in a folder of its own so that the top's levels check still
-# reads the tile's full run, then the hand-off views, their consistency run
-# and the pin map against the final DEF
-release-1.1:
-	@status=0; \
-	$(MAKE) signoff-1.1 || status=1; \
-	$(MAKE) release-signoff-1.1 || status=1; \
-	$(MAKE) handoff handoff-consistency handoff-cases pin-map-check || status=1; \
-	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
-	exit $$status
-
-.PHONY: release-signoff-1.1
-release-signoff-1.1:
-	@status=0; mkdir -p $(BUILD)/logs; \
-	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/pdaf_tile > $(BUILD)/logs/release_pdaf_tile.log 2>&1 & tile_run=$$!; \
-	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top || status=1; \
-	wait $$tile_run || status=1; \
-	tail -5 $(BUILD)/logs/release_pdaf_tile.log; \
-	exit $$status
-
-# Release 1.2's sign-off: the released tile rebuilt from the sources and
-# changed by the ECO, its views and full run beside the released top's flow
-# and the top's GDS streamed again with the changed tile, then the top's
-# full run on the changed tile's views and run, and the own checks of the
-# changed design. Every step runs, and the target fails if any failed.
 .PHONY: signoff release release-signoff
 signoff:
 	@status=0; started=$$(date +%s); echo "signoff: commit $$(git rev-parse --short HEAD), started $$(date -u '+%F %H:%M') UTC"; \
-	$(MAKE) eco-tile-handoff || status=1; \
 	mkdir -p $(BUILD)/logs; \
-	signoff run signoff/pdaf_tile_eco.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_eco.log 2>&1 & tile_run=$$!; \
+	$(MAKE) eco-tile-handoff || status=1; \
+	signoff run signoff/pdaf_tile_eco.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_eco.log 2>&1 & tile_eco_run=$$!; \
+	$(MAKE) g1200-tile-handoff || status=1; \
+	signoff run signoff/pdaf_tile_1200.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_1200.log 2>&1 & tile_1200_run=$$!; \
 	$(MAKE) eco-top-handoff || status=1; \
-	wait $$tile_run || status=1; \
+	$(MAKE) g1200-top-views || status=1; \
+	wait $$tile_eco_run || status=1; \
 	tail -40 $(BUILD)/logs/signoff_pdaf_tile_eco.log; \
-	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top_eco.log 2>&1 & top_eco_run=$$!; \
+	wait $$tile_1200_run || status=1; \
+	tail -40 $(BUILD)/logs/signoff_pdaf_tile_1200.log; \
+	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	wait $$top_eco_run || status=1; \
+	tail -40 $(BUILD)/logs/signoff_pdaf_top_eco.log; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) g1200-own-checks || status=1; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
 	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
-# Release 1.2: the sign-off above, both levels under the release bars in
-# folders of their own, then the changed design's hand-off views and their
-# consistency run, and the pin map against the top's final DEF
+# Release 1.3: the sign-off above, the four levels under the release bars
+# in folders of their own, so that each top's levels check still reads its
+# tile's full run, then each grade's hand-off views, their consistency run
+# and the pin map against each top's final DEF
 release:
 	@status=0; \
 	$(MAKE) signoff || status=1; \
 	$(MAKE) release-signoff || status=1; \
 	$(MAKE) eco-handoff eco-handoff-consistency eco-handoff-cases || status=1; \
 	$(MAKE) pin-map-check PIN_MAP_DEF=$(BUILD)/eco/pdaf_top/5_final.def || status=1; \
+	$(MAKE) g1200-handoff g1200-handoff-consistency g1200-handoff-cases || status=1; \
+	$(MAKE) g1200-pin-map-check || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
 release-signoff:
 	@status=0; mkdir -p $(BUILD)/logs; \
-	signoff run signoff/pdaf_tile_eco.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/pdaf_tile_eco > $(BUILD)/logs/release_pdaf_tile_eco.log 2>&1 & tile_run=$$!; \
-	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_eco || status=1; \
-	wait $$tile_run || status=1; \
-	tail -5 $(BUILD)/logs/release_pdaf_tile_eco.log; \
+	for level in pdaf_tile_eco pdaf_tile_1200; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/$$level > $(BUILD)/logs/release_$$level.log 2>&1 & \
+	done; \
+	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_eco > $(BUILD)/logs/release_pdaf_top_eco.log 2>&1 & \
+	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_1200 > $(BUILD)/logs/release_pdaf_top_1200.log 2>&1 & \
+	for run in $$(jobs -p); do wait $$run || status=1; done; \
+	for level in pdaf_tile_eco pdaf_tile_1200 pdaf_top_eco pdaf_top_1200; do tail -5 $(BUILD)/logs/release_$$level.log; done; \
 	exit $$status
 
 ci-cases: check-cases
 
+# The tile through global placement: constraints that match nothing,
+# unconstrained endpoints, illegal macros and unconnected supply pins fail
+# the stage check. CI runs these on the 1.2 GHz grade (g1200-ci-flow and
+# the rest, flow/grade/grade.mk).
 ci-flow: $(TILE)/2_1_place_global.odb
 	@$(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$(TILE)/checks/stage.odb \
 	  $(call layout_check,scripts/check_stage.tcl,$(TILE)/logs/check_stage.log) | grep -E '^(check|FAIL|note)'
@@ -359,10 +362,6 @@ ci-equivalence: $(TILE)/2_1_place_global.odb
 
 ci-floorplan: $(TILE)/2_1_place_global.odb
 	@CHECK_DEF=$(TILE)/2_1_place_global.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
-
-ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST) $(TILE_LIBS)
-	signoff run signoff/pdaf_tile.toml --early $(TILE)/2_1_place_global.def
-	signoff run signoff/pdaf_top.toml --early $(TOP_NETLIST)
 
 # ---------------------------------------------------------------------------
 # Each own check shown to fail on a bad input

@@ -14,12 +14,22 @@ if {[info exists ::env(SDC_NO_DRIVER)] && $::env(SDC_NO_DRIVER)} {
   set sdc_driver 0
 }
 
+# Speed grade: the functional period and the crossing bound in ps, and
+# the port budget of each side of a tile port, come from the sign-off
+# configuration's mode variables and the flow's environment; unset or
+# empty, each keeps the 1.125 GHz grade's value (releases 1.0 to 1.2)
 set core_period 888.89
+set crossing_bound 888.89
+set port_budget 400
+foreach {grade_name grade_variable} {SDC_CORE_PERIOD core_period SDC_CROSSING_BOUND crossing_bound SDC_PORT_BUDGET port_budget} {
+  if {[info exists ::env($grade_name)] && $::env($grade_name) ne ""} {
+    set $grade_variable $::env($grade_name)
+  }
+}
 if {$sdc_mode eq "shift"} {
   set core_period 10000.0
 }
 set ring_period 10000.0
-set crossing_bound 888.89
 
 # Clocks
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -62,12 +72,14 @@ if {$sdc_driver} {
 # edge and every top-side end is a feeder or collector flop in the spine,
 # so each boundary path is flop, wire, flop. Each side's own share is under
 # 150 ps at SS (clock to output about 55 ps, port buffer and up to 60 um of
-# spine wire), so each side is given 45% of the functional period (400 ps)
-# and keeps about 250 ps of margin. The minimum delays of -30 ps take the
-# other side as a bare wire and keep 30 ps of hold margin on every path
-# between the levels in the tile's own closure, against the 23 to 25 ps by
-# which the tile's views read hold better than flat timing.
-set port_budget 400
+# spine wire), so each side is given 45% of the functional period, which
+# leaves the 27 ps of setup uncertainty and 10% of the period for the wire
+# between the two pins: 400 ps at 888.89 ps, 375 ps at the 1.2 GHz grade's
+# 833.33 ps (port_budget above), each with over 200 ps of margin. The
+# minimum delays of -30 ps take the other side as a bare wire and keep
+# 30 ps of hold margin on every path between the levels in the tile's own
+# closure, against the 23 to 25 ps by which the tile's views read hold
+# better than flat timing.
 set hold_margin 30
 
 source /opt/signoff/sdc.tcl

@@ -14,12 +14,22 @@ if {[info exists ::env(SDC_NO_DRIVER)] && $::env(SDC_NO_DRIVER)} {
   set sdc_driver 0
 }
 
+# Speed grade: the functional period and the crossing bound in ps, and
+# the port budget of each side of a tile port, come from the sign-off
+# configuration's mode variables and the flow's environment; unset or
+# empty, each keeps the 1.125 GHz grade's value (releases 1.0 to 1.2)
 set core_period 888.89
+set crossing_bound 888.89
+set port_budget 400
+foreach {grade_name grade_variable} {SDC_CORE_PERIOD core_period SDC_CROSSING_BOUND crossing_bound SDC_PORT_BUDGET port_budget} {
+  if {[info exists ::env($grade_name)] && $::env($grade_name) ne ""} {
+    set $grade_variable $::env($grade_name)
+  }
+}
 if {$sdc_mode eq "shift"} {
   set core_period 10000.0
 }
 set ring_period 10000.0
-set crossing_bound 888.89
 
 # Clocks
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -117,18 +127,20 @@ if {$sdc_mode eq "flow"} {
 
 # Tile ports at their budget, in the flow's mode alone
 # Every tile port faces a top register across the spine, and each side of
-# that path keeps 400 ps of the period. The tile's views show its outputs
-# early and its inputs' setup short, so repair would see up to 300 ps of
-# slack there and leave the top's side long. The flow instead times each
-# tile output as leaving its pin 400 ps before the period ends at the
-# tile's reference register, and each tile input as due 400 ps after that
-# register's clock. The reference's insertion below the tile's clock pin
+# that path keeps its port budget (port_budget above, 400 ps at 888.89 ps
+# and 375 ps at 833.33 ps, as the tile's constraints derive it) of the
+# period. The tile's views show its outputs early and its inputs' setup
+# short, so repair would see up to 300 ps of slack there and leave the
+# top's side long. The flow instead times each tile output as leaving its
+# pin one budget before the period ends at the tile's reference register,
+# and each tile input as due one budget after that register's clock. The
+# reference's insertion below the tile's clock pin
 # comes from the tile's view (SDC_TILE_BUDGET) and counts from the tree's
 # build on. The late derate scales an assigned delay but not an assigned
 # check, so the delay has it divided out. Sign-off times the real views.
 if {$sdc_mode eq "flow" && [info exists ::env(SDC_TILE_BUDGET)]} {
   source $::env(SDC_TILE_BUDGET)
-  set tile_side 400.0
+  set tile_side $port_budget
   set late_derate 1.05
   set clock_tree_done [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   foreach tile [get_cells -filter "ref_name == pdaf_tile" *] {

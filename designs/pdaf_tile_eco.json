@@ -1,24 +1,24 @@
 {
   "top": "pdaf_tile",
   "files": [
-    "build/eco/src/rtl/pdaf_pkg.sv",
-    "build/eco/src/rtl/sync_2ff.sv",
-    "build/eco/src/rtl/commit_core_side.sv",
-    "build/eco/src/rtl/commit_ring_side.sv",
-    "build/eco/src/rtl/ring_node.sv",
-    "build/eco/src/rtl/status_core_side.sv",
-    "build/eco/src/rtl/status_ring_side.sv",
-    "build/eco/src/rtl/tile_control.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/tile_confidence_divider.sv",
-    "build/eco/src/rtl/tile_delay_lines.sv",
-    "build/eco/src/rtl/tile_difference_unit.sv",
-    "build/eco/src/rtl/tile_min_select.sv",
-    "build/eco/src/rtl/tile_min_tree.sv",
-    "build/eco/src/rtl/tile_offset_divider.sv",
-    "build/eco/src/rtl/tile_texture_unit.sv",
-    "build/eco/src/rtl/tile_datapath.sv",
-    "build/eco/src/rtl/pdaf_tile.sv"
+    "rtl/pdaf_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/commit_core_side.sv",
+    "rtl/commit_ring_side.sv",
+    "rtl/ring_node.sv",
+    "rtl/status_core_side.sv",
+    "rtl/status_ring_side.sv",
+    "rtl/tile_control.sv",
+    "rtl/clock_gate.sv",
+    "rtl/tile_confidence_divider.sv",
+    "rtl/tile_delay_lines.sv",
+    "rtl/tile_difference_unit.sv",
+    "rtl/tile_min_select.sv",
+    "rtl/tile_min_tree.sv",
+    "rtl/tile_offset_divider.sv",
+    "rtl/tile_texture_unit.sv",
+    "rtl/tile_datapath.sv",
+    "rtl/pdaf_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,11 +48,11 @@
   "bench": {
     "top": "pdaf_tile_tb",
     "files": [
-      "build/eco/src/tb/pdaf_tile_tb.sv"
+      "tb/pdaf_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 5,
     "timescale": "1ns/1ps",
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/pdaf_model.py",
+  "model": "model/pdaf_model.py",
   "platform": "asap7",
   "lineage": {
     "kind": "own",

@@ -1,42 +1,42 @@
 {
   "top": "pdaf_top",
   "files": [
-    "build/eco/src/rtl/pdaf_pkg.sv",
-    "build/eco/src/rtl/sync_2ff.sv",
-    "build/eco/src/rtl/commit_core_side.sv",
-    "build/eco/src/rtl/commit_ring_side.sv",
-    "build/eco/src/rtl/ring_node.sv",
-    "build/eco/src/rtl/status_core_side.sv",
-    "build/eco/src/rtl/status_ring_side.sv",
-    "build/eco/src/rtl/tile_control.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/tile_confidence_divider.sv",
-    "build/eco/src/rtl/tile_delay_lines.sv",
-    "build/eco/src/rtl/tile_difference_unit.sv",
-    "build/eco/src/rtl/tile_min_select.sv",
-    "build/eco/src/rtl/tile_min_tree.sv",
-    "build/eco/src/rtl/tile_offset_divider.sv",
-    "build/eco/src/rtl/tile_texture_unit.sv",
-    "build/eco/src/rtl/tile_datapath.sv",
-    "build/eco/src/rtl/pdaf_tile.sv",
-    "build/eco/src/rtl/top_filter_update.sv",
-    "build/eco/src/rtl/top_back_pass.sv",
-    "build/eco/src/rtl/top_group_queue.sv",
-    "build/eco/src/rtl/top_normalizer.sv",
-    "build/eco/src/rtl/top_output_stage.sv",
-    "build/eco/src/rtl/sram_1r1w_128x64.sv",
-    "build/eco/src/rtl/top_edge_class.sv",
-    "build/eco/src/rtl/top_vertical_pass.sv",
-    "build/eco/src/rtl/top_back_end.sv",
-    "build/eco/src/rtl/sram_sp_256x64.sv",
-    "build/eco/src/rtl/top_bank_array.sv",
-    "build/eco/src/rtl/top_collector.sv",
-    "build/eco/src/rtl/reset_tree.sv",
-    "build/eco/src/rtl/top_control.sv",
-    "build/eco/src/rtl/top_feeder.sv",
-    "build/eco/src/rtl/top_forward_pass.sv",
-    "build/eco/src/rtl/top_input_stage.sv",
-    "build/eco/src/rtl/pdaf_top.sv"
+    "rtl/pdaf_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/commit_core_side.sv",
+    "rtl/commit_ring_side.sv",
+    "rtl/ring_node.sv",
+    "rtl/status_core_side.sv",
+    "rtl/status_ring_side.sv",
+    "rtl/tile_control.sv",
+    "rtl/clock_gate.sv",
+    "rtl/tile_confidence_divider.sv",
+    "rtl/tile_delay_lines.sv",
+    "rtl/tile_difference_unit.sv",
+    "rtl/tile_min_select.sv",
+    "rtl/tile_min_tree.sv",
+    "rtl/tile_offset_divider.sv",
+    "rtl/tile_texture_unit.sv",
+    "rtl/tile_datapath.sv",
+    "rtl/pdaf_tile.sv",
+    "rtl/top_filter_update.sv",
+    "rtl/top_back_pass.sv",
+    "rtl/top_group_queue.sv",
+    "rtl/top_normalizer.sv",
+    "rtl/top_output_stage.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/top_edge_class.sv",
+    "rtl/top_vertical_pass.sv",
+    "rtl/top_back_end.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/top_bank_array.sv",
+    "rtl/top_collector.sv",
+    "rtl/reset_tree.sv",
+    "rtl/top_control.sv",
+    "rtl/top_feeder.sv",
+    "rtl/top_forward_pass.sv",
+    "rtl/top_input_stage.sv",
+    "rtl/pdaf_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -66,11 +66,11 @@
   "bench": {
     "top": "pdaf_top_tb",
     "files": [
-      "build/eco/src/tb/pdaf_top_tb.sv"
+      "tb/pdaf_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -90,7 +90,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/pdaf_model.py",
+  "model": "model/pdaf_model.py",
   "platform": "asap7",
   "lineage": {
     "kind": "own",

@@ -2,25 +2,25 @@
 #
 # Read ahead of the Makefile's own sections and of flow/, so prerequisites
 # and := values name their files here; recipes may use any variable.
-# The released RTL, benches, model, cases and flow scripts stay as they
-# are. The change comes as patches in eco/, which the rules below apply to
-# a copy of the sources in $(BUILD)/eco/src; the model's generator in that
-# copy writes its cases again.
+# Since release 1.3 the sources hold release 1.2's RTL, model, cases and
+# the locked benches, and the ECO's sign-off reads them there. The
+# released tile and top that the ECO starts from are built from release
+# 1.1's RTL, which eco-src makes by reversing eco/rtl.patch in a copy of
+# rtl/ ($(BUILD)/eco/src/rtl; the Makefile's RTL_DIR).
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_PATCH := eco/rtl.patch
 ECO_SOURCES := $(ECO_SRC)/sources.txt
-ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null))
+ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv rtl/macros/*.sv))
 
 .PHONY: eco-src
 
-# The copy of rtl, tb, model and tests/cases with the patches applied and
-# every case written again by the patched generators (eco/make_src.sh)
+# The copy of rtl with the patch reversed (eco/make_src.sh)
 eco-src: $(ECO_SOURCES)
 $(ECO_SOURCES): FORCE
-	$(call when_changed,$(ECO_ORIGINALS) $(ECO_PATCHES) eco/make_src.sh,,\
-	  eco/make_src.sh $(ECO_SRC) $(PYTHON) $(ECO_PATCHES) > $(ECO)/logs/src.log 2>&1,$(ECO)/logs/src.log)
+	$(call when_changed,$(ECO_ORIGINALS) $(ECO_PATCH) eco/make_src.sh,,\
+	  eco/make_src.sh $(ECO_SRC) $(ECO_PATCH) > $(ECO)/logs/src.log 2>&1,$(ECO)/logs/src.log)
 
 # ---------------------------------------------------------------------------
 # Changed tile
@@ -31,11 +31,11 @@ ECO_TILE_RTL = $(call json_files,designs/pdaf_tile_eco.json)
 
 .PHONY: eco-tile-synth
 
-# The changed RTL, synthesised again as release 1.1's was: equiv proves the
-# ECO's netlist against it
+# The changed RTL, the sources' own, synthesised again as release 1.1's
+# was: equiv proves the ECO's netlist against it
 eco-tile-synth: $(ECO_TILE)/synth/pdaf_tile.v
-$(ECO_TILE)/synth/pdaf_tile.v: $(ECO_SOURCES) FORCE
-	$(call when_changed,$(ECO_SOURCES) constraints/pdaf_tile.sdc tools/synth.tcl,$(TILE_SETTINGS) leak=$(SLVT_LEAK_PRICE),\
+$(ECO_TILE)/synth/pdaf_tile.v: FORCE
+	$(call when_changed,$(ECO_TILE_RTL) constraints/pdaf_tile.sdc tools/synth.tcl,$(TILE_SETTINGS) leak=$(SLVT_LEAK_PRICE),\
 	  SYNTH_TOP=pdaf_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_tile.sdc \
 	  SYNTH_SOURCES="$(ECO_TILE_RTL)" SYNTH_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" SYNTH_BLACKBOXES= \
 	  SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= SYNTH_LEAK_PRICE=$(SLVT_LEAK_PRICE) \

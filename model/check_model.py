@@ -99,6 +99,13 @@ def check_tile_rounding():
     check("range edge at the top", (high_end["range_edge"], high_end["conf"], high_end["low_texture"],
                                     high_end["depth"]), (1, 0, 1, 64 * (h - model.NSHIFT + 1)))
 
+    # Partial windows keep every field but the confidence
+    whole = fields_of(costs_around(10, 140, 100, 160))
+    partial = model.estimate_fields(costs_around(10, 140, 100, 160), 1000, True)
+    check("partial window confidence", (partial["conf"], partial["conf_raw"], partial["partial"]), (0, whole["conf"], 1))
+    check("partial window fields", {k: v for k, v in partial.items() if k not in ("conf", "partial")},
+          {k: v for k, v in whole.items() if k not in ("conf", "partial")})
+
     # Confidence limits
     check("confidence 256 saturates", fields_of(costs_around(10, 50, 0, 50), noise=0)["conf"], 255)
     check("confidence below 256", fields_of(costs_around(10, 50, 0, 50), noise=1)["conf"], 253)

@@ -61,6 +61,7 @@ def case_folder(name):
 def write_tile_case(name, rows, note):
     """rows: list of (left, right, config) with config (noise, texture_min) or None."""
     beats, configs, estimates = [], [], []
+    cleared = 0
     noise, texture_min = model.NOISE_DEFAULT, model.TEXTURE_MIN_DEFAULT
     for left, right, config in rows:
         if config is not None:
@@ -73,7 +74,9 @@ def write_tile_case(name, rows, note):
                 if config is not None:
                     word |= 1 << 21
             beats.append(word)
-        estimates += model.tile_row(left, right, noise, texture_min)
+        fields = model.tile_row_fields(left, right, noise, texture_min)
+        estimates += [model.pack_estimate(f) for f in fields]
+        cleared += sum(1 for f in fields if f["partial"] and not f["low_texture"] and f["conf_raw"])
 
     folder = case_folder(name)
     write_hex(os.path.join(folder, "sizes.hex"), [len(beats), len(estimates), len(configs)], 8)
@@ -82,6 +85,11 @@ def write_tile_case(name, rows, note):
     write_hex(os.path.join(folder, "estimates.hex"), estimates, 8)
     SUMMARY.append((name, len(beats), len(estimates), len(configs), note))
     print("%-16s %6d beats %6d estimates %3d configurations" % (name, len(beats), len(estimates), len(configs)))
+
+    # Partial windows that the confidence rule clears
+    print("  %d partial windows with raw confidence above 0" % cleared)
+    if not cleared:
+        sys.exit("%s: no partial window has a raw confidence above 0" % name)
     return estimates
 
 
@@ -259,7 +267,10 @@ steady run and the zero weights of ``top_weights``, every edge class in each
 pass of ``top_edges``, and the margins of every flowing commit. It also checks
 the window count of every group in ``top_lengths`` and ``top_one_window``, and
 the rule that each group of ``top_malformed`` breaks, so that these cases keep
-their purpose at another ``NSHIFT``.
+their purpose at another ``NSHIFT``. Every tile case must hold partial windows
+whose raw confidence is above 0, so that the confidence rule for partial
+windows is exercised, and at least 16 one-window groups of
+``top_one_window`` must take weight from the vertical state.
 
 Every file holds one value a line in lowercase hexadecimal without a prefix,
 ready for ``$readmemh``. Each case has a ``sizes.hex`` whose three lines give
@@ -282,8 +293,11 @@ File               Digits  Content of a line
                            order
 =================  ======  ==================================================
 
-Rows before the first ``cfg_apply`` use the defaults. A case without
-configurations holds the single line ``00400040`` and a count of 0.
+A window with ``partial`` set has a confidence of 0 in ``est_data``, as a
+range-edge or low-texture window has. Its depth, texture class and flags are
+those of any other window. Rows before the first ``cfg_apply`` use the
+defaults. A case without configurations holds the single line ``00400040``
+and a count of 0.
 
 Top cases
 ---------
@@ -327,6 +341,9 @@ has the whole of that group to pass the ring, and it must be applied at the
 group named in the line. The expected words do not depend on stalls, so any
 pattern of ``TVALID`` and ``TREADY`` can be used where no flowing commit is
 pending.
+
+A partial window carries no weight, so every word of a group whose windows
+are all partial has ``zero_weight`` set where the vertical pass starts fresh.
 
 Cases
 -----
@@ -441,6 +458,12 @@ def write_top_case(name, stream, commits, note):
     write_hex(os.path.join(folder, "estimates.hex"), [d | l << 64 | u << 65 for d, l, u in outputs], 17)
     SUMMARY.append((name, len(stream), len(outputs), len(commits), note))
 
+    # Words of each group
+    position = 0
+    for group in trace["groups"]:
+        group["words"] = [word for word, _, _ in outputs[position:position + 8 * group["windows"]]]
+        position += 8 * group["windows"]
+
     kept = [g for g in trace["groups"] if g["windows"]]
     print("%-16s %6d beats %6d words %3d commits, %d groups with windows, %d dropped"
           % (name, len(stream), len(outputs), len(commits), len(kept), len(trace["groups"]) - len(kept)))
@@ -552,12 +575,32 @@ def top_malformed():
 
 def top_one_window():
     rng = np.random.default_rng(204)
+    shortest = model.cmin()
+    whole = (model.NSHIFT + 6) // 8 - model.first_window()
+    windows = [whole + 1 if index % 8 == 1 else 1 for index in range(40)]
+
+    # Keep one shift for all rows of a group and move it slowly from group to
+    # group. Only a longer group's last window has weight, and the vertical
+    # pass must carry it through the one-window groups behind it.
     stream = []
-    for index in range(40):
-        stream += textured_group(rng, model.cmin(), tuser=index == 0, low=-4.0, high=4.0)
+    for index, count in enumerate(windows):
+        length = 8 * (count + 1 + model.first_window())
+        shift = 2.0 * np.sin(index / 5.0)
+        rows = [scene_pair(rng, length, shift + rng.uniform(-0.1, 0.1)) for _ in range(model.ROWS)]
+        stream += pack_group(rows, tuser=index == 0)
     trace = write_top_case("top_one_window", stream, [],
-                           "forty one-window groups of %d beats in one frame" % model.cmin())
-    check_windows("top_one_window", trace, [1] * 40)
+                           "forty groups of %d beats in one frame, the second and every eighth after it "
+                           "of %d" % (shortest, 8 * (windows[1] + 1 + model.first_window())))
+    check_windows("top_one_window", trace, windows)
+
+    # Weight in the vertical state of the one-window groups
+    carried = 0
+    for group in trace["groups"][2:]:
+        if group["windows"] == 1:
+            carried += not any(model.unpack_output(word)["zero_weight"] for word in group["words"])
+    print("  %d one-window groups carry weight in the vertical state" % carried)
+    if carried < 16:
+        sys.exit("top_one_window: too few one-window groups carry weight")
 
 
 def top_vertical():

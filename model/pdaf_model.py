@@ -88,10 +88,12 @@ def estimate_fields(costs, tex, partial, noise=NOISE_DEFAULT, texture_min=TEXTUR
         offset = ((quotient + 1) >> 1) * (1 if num >= 0 else -1)
         conf_raw = min(255, (256 * sharp) // (sharp + b + noise))
 
-    conf = 0 if low_texture else conf_raw
+    # Confidence 0 for low-texture and partial windows
+    conf = 0 if low_texture or partial else conf_raw
     return {
         "depth": 64 * (half_range() - dmin) - offset,
         "conf": conf,
+        "conf_raw": conf_raw,
         "texture_class": tex.bit_length(),
         "range_edge": int(range_edge),
         "low_texture": int(low_texture),

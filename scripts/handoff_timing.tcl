@@ -13,7 +13,11 @@ set sram_libs $::env(HANDOFF_SRAM_LIBS)
 # functional period. The tile's Liberty is timed against its own netlist
 # under one boundary, where only the model's interpolation differs, so
 # 2 ps is allowed.
+# The speed grade's period, as the constraints take it (SDC_CORE_PERIOD)
 set period 888.89
+if {[info exists ::env(SDC_CORE_PERIOD)] && $::env(SDC_CORE_PERIOD) ne ""} {
+  set period $::env(SDC_CORE_PERIOD)
+}
 set signoff_tolerance [expr {0.01 * $period}]
 set model_tolerance 2.0
 

@@ -4,7 +4,6 @@ design = "designs/pdaf_top_eco.json"
 
 [vars]
 tile = "build/eco/pdaf_tile"
-src = "build/eco/src"
 
 # The released top's netlist, and its layout read again on the changed
 # tile's views, with the GDS streamed again with the changed tile's
@@ -426,10 +425,10 @@ name = "pdaf_tile"
 lef = "$tile/views/pdaf_tile.lef"
 gds = "$tile/5_final.gds"
 lib = { slow = "$tile/views/pdaf_tile_SS.lib", typical = "$tile/views/pdaf_tile_TT.lib", fast = "$tile/views/pdaf_tile_FF.lib" }
-model = ["$src/rtl/pdaf_pkg.sv", "$src/rtl/sync_2ff.sv", "$src/rtl/commit_core_side.sv", "$src/rtl/commit_ring_side.sv", "$src/rtl/ring_node.sv",
-  "$src/rtl/status_core_side.sv", "$src/rtl/status_ring_side.sv", "$src/rtl/tile_control.sv", "$src/rtl/clock_gate.sv",
-  "$src/rtl/tile_confidence_divider.sv", "$src/rtl/tile_delay_lines.sv", "$src/rtl/tile_difference_unit.sv", "$src/rtl/tile_min_select.sv",
-  "$src/rtl/tile_min_tree.sv", "$src/rtl/tile_offset_divider.sv", "$src/rtl/tile_texture_unit.sv", "$src/rtl/tile_datapath.sv", "$src/rtl/pdaf_tile.sv"]
+model = ["rtl/pdaf_pkg.sv", "rtl/sync_2ff.sv", "rtl/commit_core_side.sv", "rtl/commit_ring_side.sv", "rtl/ring_node.sv",
+  "rtl/status_core_side.sv", "rtl/status_ring_side.sv", "rtl/tile_control.sv", "rtl/clock_gate.sv",
+  "rtl/tile_confidence_divider.sv", "rtl/tile_delay_lines.sv", "rtl/tile_difference_unit.sv", "rtl/tile_min_select.sv",
+  "rtl/tile_min_tree.sv", "rtl/tile_offset_divider.sv", "rtl/tile_texture_unit.sv", "rtl/tile_datapath.sv", "rtl/pdaf_tile.sv"]
 report = "build/signoff/pdaf_tile_eco/report.json"
 
 # Estimate bank SRAM, with its own model; the kit's view is typical only
@@ -438,14 +437,14 @@ report = "build/signoff/pdaf_tile_eco/report.json"
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
-model = ["$src/rtl/macros/fakeram_256x64.sv"]
+model = ["rtl/macros/fakeram_256x64.sv"]
 
 # State SRAM, with its own model, since the kit's has other ports
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
-model = ["$src/rtl/macros/fakeregfile_128x64.sv"]
+model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # The estimate word's bits 31 and 47 are zero by its format
 [[allow]]

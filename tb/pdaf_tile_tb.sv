@@ -249,6 +249,7 @@ module pdaf_tile_tb;
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
     if (latency != LATENCY) fail($sformatf("window %0d: latency %0d cycles, expected %0d", window, latency, LATENCY));
+    if (est_data[26] && est_data[19:12] != 8'd0) fail($sformatf("window %0d: partial window with confidence %0d, must be 0", window, est_data[19:12]));
     if (est_data !== estimates[window]) fail($sformatf("window %0d: est_data %08h, expected %08h", window, est_data, estimates[window]));
     checked++;
   endtask

@@ -377,6 +377,20 @@ module pdaf_top_tb;
     return word;
   endfunction
 
+  // A group of partial windows carries no weight, so its words must show
+  // zero weight wherever the vertical pass starts fresh
+  bit partial_group [0:MAX_GROUPS-1];
+
+  task automatic check_partial_group(input logic [65:0] word, input int index);
+    int group;
+    group = group_of_word[index];
+    if (index == group_first_word[group]) partial_group[group] = word[26];
+    if (partial_group[group] && word[28] && (word[27] !== 1'b1 || word[23:16] !== 8'd0 || word[15:0] !== 16'd0)) begin
+      fail($sformatf("%s word %0d (group %0d): fresh start in a group of partial windows with confidence %0d, depth %0d, zero_weight %b",
+                     case_name, index, group, word[23:16], $signed(word[15:0]), word[27]));
+    end
+  endtask
+
   always @(negedge clk_core) begin
     logic [65:0] word;
     bit ready;
@@ -444,6 +458,7 @@ module pdaf_top_tb;
                          expected_word(next_word)[65], expected_word(next_word)[64], expected_word(next_word)[63:0],
                          (next_word >= whole_words) ? " in TUSER, TLAST, bits 63:48, 42:32 and 30:29" : ""));
         end
+        if (next_word < words_limit) check_partial_group(word, next_word);
         next_word++;
         words_checked++;
         held = 1'b0;

@@ -1,10 +1,13 @@
-include = "signoff/pdaf_tile.limits.toml"
-design = "designs/pdaf_tile.json"
+# Correlator tile of the 1.2 GHz speed grade (release 1.3): release 1.2's
+# function, synthesised and laid out again at 833.33 ps
+include = "signoff/pdaf_tile_1200.limits.toml"
+design = "designs/pdaf_tile_1200.json"
 
+# The grade's own build folder (flow/grade/grade.mk)
 [files]
-synth = "build/pdaf_tile/synth/pdaf_tile.v"
-def = "build/pdaf_tile/5_final.def"
-gds = "build/pdaf_tile/5_final.gds"
+synth = "build/g1200/pdaf_tile/synth/pdaf_tile.v"
+def = "build/g1200/pdaf_tile/5_final.def"
+gds = "build/g1200/pdaf_tile/5_final.gds"
 
 # Power from the bench's random windows at the functional clock; the supply
 # is fed over the tile's M6 pins, as the top's straps feed it
@@ -19,26 +22,30 @@ modes = ["func", "shift"]
 output_ns = [-0.03, 0.2]
 
 # Every port is a flop at the spine edge, facing a top flop across the
-# spine; each side keeps 400 ps and 30 ps of hold margin
+# spine; each side keeps 45% of the 833.33 ps period, 375 ps, and 30 ps of
+# hold margin (the tile's constraints give the reason)
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [-0.03, 0.4]
-output_ns = [-0.03, 0.4]
+input_ns = [-0.03, 0.375]
+output_ns = [-0.03, 0.375]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+# The grade's period, crossing bound (833.33 ps in both modes) and tile
+# port budget reach the constraints as mode variables
 
 # Functional mode: scan and clock-gate test enables held off
 [[mode]]
 name = "func"
 sdc = ["constraints/pdaf_tile.sdc"]
-vars = { SDC_MODE = "func" }
+vars = { SDC_MODE = "func", SDC_CORE_PERIOD = "833.33", SDC_CROSSING_BOUND = "833.33", SDC_PORT_BUDGET = "375" }
 
 # Scan shift at 100 MHz on both clocks
 [[mode]]
 name = "shift"
 sdc = ["constraints/pdaf_tile.sdc"]
-vars = { SDC_MODE = "shift" }
+vars = { SDC_MODE = "shift", SDC_CORE_PERIOD = "833.33", SDC_CROSSING_BOUND = "833.33", SDC_PORT_BUDGET = "375" }
 
 # Lockup latches at each scan chain's ends, added by the stitch
 [[allow]]

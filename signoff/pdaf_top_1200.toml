@@ -1,13 +1,15 @@
-include = "signoff/pdaf_top.limits.toml"
-design = "design.json"
+# Top of the 1.2 GHz speed grade (release 1.3): release 1.2's function,
+# synthesised and laid out again at 833.33 ps on the grade's tile
+include = "signoff/pdaf_top_1200.limits.toml"
+design = "designs/pdaf_top_1200.json"
 
 [vars]
-tile = "build/pdaf_tile"
+tile = "build/g1200/pdaf_tile"
 
 [files]
-synth = "build/pdaf_top/synth/pdaf_top.v"
-def = "build/pdaf_top/5_final.def"
-gds = "build/pdaf_top/5_final.gds"
+synth = "build/g1200/pdaf_top/synth/pdaf_top.v"
+def = "build/g1200/pdaf_top/5_final.def"
+gds = "build/g1200/pdaf_top/5_final.gds"
 
 # Scan chains on the west edge, 100 ps outside: the inputs run without a
 # top register into the tiles' head latches, and the outputs leave lockup
@@ -41,17 +43,20 @@ modes = ["shift"]
 input_ns = [0.0, 0.44]
 output_ns = [0.0, 0.44]
 
+# The grade's period, crossing bound (833.33 ps in both modes) and tile
+# port budget reach the constraints as mode variables
+
 # Functional mode: scan and clock-gate test enables held off
 [[mode]]
 name = "func"
 sdc = ["constraints/pdaf_top.sdc"]
-vars = { SDC_MODE = "func" }
+vars = { SDC_MODE = "func", SDC_CORE_PERIOD = "833.33", SDC_CROSSING_BOUND = "833.33", SDC_PORT_BUDGET = "375" }
 
 # Scan shift at 100 MHz on both clocks
 [[mode]]
 name = "shift"
 sdc = ["constraints/pdaf_top.sdc"]
-vars = { SDC_MODE = "shift" }
+vars = { SDC_MODE = "shift", SDC_CORE_PERIOD = "833.33", SDC_CROSSING_BOUND = "833.33", SDC_PORT_BUDGET = "375" }
 
 # Scan flops and the chains' ends through the top come in after synthesis
 [[inserted]]
@@ -409,8 +414,8 @@ sources.VSS = [
   ["M9", 242.460, 292.000],
 ]
 
-# Correlator tile, hardened from its own configuration and signed off in
-# its own run on the same GDS and RTL
+# Correlator tile of the grade, hardened from its own configuration and
+# signed off in its own run (pdaf_tile_1200) on the same GDS and RTL
 [[macro]]
 name = "pdaf_tile"
 lef = "$tile/views/pdaf_tile.lef"
@@ -420,6 +425,7 @@ model = ["rtl/pdaf_pkg.sv", "rtl/sync_2ff.sv", "rtl/commit_core_side.sv", "rtl/c
   "rtl/status_core_side.sv", "rtl/status_ring_side.sv", "rtl/tile_control.sv", "rtl/clock_gate.sv",
   "rtl/tile_confidence_divider.sv", "rtl/tile_delay_lines.sv", "rtl/tile_difference_unit.sv", "rtl/tile_min_select.sv",
   "rtl/tile_min_tree.sv", "rtl/tile_offset_divider.sv", "rtl/tile_texture_unit.sv", "rtl/tile_datapath.sv", "rtl/pdaf_tile.sv"]
+report = "build/signoff/pdaf_tile_1200/report.json"
 
 # Estimate bank SRAM, with its own model; the kit's view is typical only
 # and has no layout

@@ -1,0 +1,47 @@
+# 1.2 GHz speed grade (release 1.3)
+#
+# Release 1.2's function from the sources' own RTL, synthesised and laid
+# out again by the same flow at 833.33 ps, in a build folder of its own.
+# make g1200-TARGET runs make TARGET there, with the grade's functional
+# period, crossing bound (in both modes) and tile port budget, which the
+# constraints read from the environment (the Makefile's "Speed grade"), so
+# g1200-tile-handoff, g1200-top-views and the rest make the grade's tile
+# and top. The sign-off configurations pdaf_tile_1200 and pdaf_top_1200
+# read the same folder and give the same values as mode variables.
+# This file is read ahead of the Makefile's own sections.
+
+G1200 := $(BUILD)/g1200
+G1200_PERIOD := 833.33
+G1200_BUDGET := 375
+G1200_VARS = BUILD=$(G1200) RTL_DIR=rtl SDC_CORE_PERIOD=$(G1200_PERIOD) \
+  SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET)
+
+# The grade's sign-off runs, for the own checks and the hand-off
+G1200_SIGNOFF_FLAGS = OWN_SIGNOFF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_1200 \
+  OWN_SIGNOFF_pdaf_top=$(BUILD)/signoff/pdaf_top_1200 \
+  HANDOFF_SIGNOFF_TILE=$(BUILD)/signoff/pdaf_tile_1200/report.json \
+  HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/pdaf_top_1200/report.json
+
+.PHONY: g1200-own-checks g1200-handoff g1200-handoff-consistency g1200-handoff-cases g1200-pin-map-check
+
+# Targets whose checks read the grade's sign-off runs
+g1200-own-checks g1200-handoff g1200-handoff-consistency g1200-handoff-cases: g1200-%:
+	$(MAKE) $(G1200_VARS) $(G1200_SIGNOFF_FLAGS) $*
+
+# The grade's top keeps release 1.2's pin map
+g1200-pin-map-check:
+	$(MAKE) pin-map-check PIN_MAP_DEF=$(G1200)/pdaf_top/5_final.def
+
+# Any other target of the flow or of the own checks
+g1200-%:
+	$(MAKE) $(G1200_VARS) $*
+
+# The early sign-off of both levels of the grade, in both modes: the
+# tile's layout after global placement and the top's synthesised netlist
+# on the tile's views. CI runs it, so that an error in the grade's
+# constraints shows before the long sign-off run.
+.PHONY: g1200-ci-early
+g1200-ci-early:
+	$(MAKE) $(G1200_VARS) $(G1200)/pdaf_tile/2_1_place_global.odb $(G1200)/pdaf_top/synth/pdaf_top.v
+	signoff run signoff/pdaf_tile_1200.toml --early $(G1200)/pdaf_tile/2_1_place_global.def --out $(BUILD)/ci/pdaf_tile_1200_early
+	signoff run signoff/pdaf_top_1200.toml --early $(G1200)/pdaf_top/synth/pdaf_top.v --out $(BUILD)/ci/pdaf_top_1200_early

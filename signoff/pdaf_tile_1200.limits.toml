@@ -1,0 +1,49 @@
+# Correlator tile of the 1.2 GHz speed grade, hardened partition of pdaf_top_1200
+kind = "block"
+kit = "asap7"
+
+# twice the planned 28,000 cells of one tile
+cells = 56000
+
+[limits]
+# 3% per rail in total, 0.4% of it inside the tile (0.26% measured at
+# 1.125 GHz), 2.6% at the top
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M5"
+
+[timing]
+max_delay_ns = 0.83333
+
+# core clock, 1.2 GHz speed grade
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.83333
+uncertainty_ns = [0.008, 0.027]
+
+# core clock during scan shift, 100 MHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# configuration ring clock, 100 MHz
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# latency from a window's last pair in to its estimate out
+[[goal]]
+figure = "bench_latency_cycles"
+min = 20
+max = 20
+
+# outline frozen with the RTL: 58% starting utilization of the full-size tile
+[[goal]]
+figure = "die_area_um2"
+max = 4808
