@@ -19,7 +19,9 @@ Views
 ``make handoff`` writes the views of both levels from their routed layouts,
 and ``make handoff-consistency`` then checks the views of each level against
 each other. The top's views are in
-``build/handoff/pdaf_top/`` and the tile's in ``build/handoff/pdaf_tile/``:
+``build/handoff/pdaf_top/`` and the tile's in ``build/handoff/pdaf_tile/``.
+``make g1200-handoff`` writes the views of the 1.2 GHz grade under the same
+names in ``build/g1200/handoff/``:
 
 ==============================  ==========================  ===========================
 View                            Top                         Tile
@@ -121,9 +123,11 @@ Clocks
 ------
 
 Both clocks enter on the west edge at the height of the spine and are
-asynchronous to each other. ``clk_core`` runs at 1.125 GHz (888.89 ps) in
-mode ``func`` and at 100 MHz in mode ``shift``. ``clk_ring`` runs at 100 MHz
-in both modes.
+asynchronous to each other. In mode ``func`` ``clk_core`` runs at 1.125 GHz
+(888.89 ps) or at 1.2 GHz (833.33 ps), depending on the speed grade that you
+place. In mode ``shift`` it runs at 100 MHz. ``clk_ring`` runs at 100 MHz in
+both modes and both grades. The two grades have the same outline, pin map
+and port budgets, so either fits the same place in your chip.
 
 Every port budget below counts from the mean clock arrival at the block's
 registers. Balance your clock tree so that the registers that talk to the
@@ -132,7 +136,8 @@ side's budget, setup in one direction and hold in the other. The table
 gives, for each clock, the number of port registers (those on paths from or
 to a port), the mean insertion delay from the clock pin over all the
 registers that the clock reaches, clock gates and macros aside, and the
-largest offset of one port register from that mean:
+largest offset of one port register from that mean, in the 1.125 GHz
+grade:
 
 ============  =========  ==========  =========  =========  =================
 Clock         Port       SS (ns)     TT (ns)    FF (ns)    Offset at SS, TT,
@@ -199,9 +204,10 @@ Port timing
 The budgets are those that the sign-off configuration of the top and its
 locked limits set. Each gives the part of the period that your side may use
 outside the block, counted from the port registers' mean clock arrival. The
-block meets setup with the maximum and hold with the minimum. A minimum of
-0 means that your side must hold an input until that clock edge, and may
-need no hold time from an output beyond it.
+block meets setup with the maximum and hold with the minimum. The budgets
+are the same in both speed grades, except the reset inputs' bound of one
+functional period. A minimum of 0 means that your side must hold an input
+until that clock edge, and may need no hold time from an output beyond it.
 
 ===================================  ============  =================  ================
 Ports                                Clock         ``func``, max and  ``shift``, max
@@ -215,7 +221,10 @@ Ports                                Clock         ``func``, max and  ``shift``,
 ``scan_core_in``, ``scan_core_out``  ``clk_core``  100 ps, 0          100 ps, 0
 ``scan_ring_in``, ``scan_ring_out``  ``clk_ring``  4.5 ns, 0          4.5 ns, 0
 ``scan_en``, ``test_mode``           static        held at 0          held at 1
-``rst_core_n``, ``rst_ring_n``       asynchronous  888.89 ps to the   888.89 ps to the
+``rst_core_n``, ``rst_ring_n``       asynchronous  888.89 ps at       888.89 ps at
+                                                   1.125 GHz or       1.125 GHz or
+                                                   833.33 ps at       833.33 ps at
+                                                   1.2 GHz to the     1.2 GHz to the
                                                    synchronizer, no   synchronizer, no
                                                    hold check         hold check
 ===================================  ============  =================  ================
@@ -224,9 +233,9 @@ In shift mode ``clk_core`` has a 10 ns period, and the streams keep their
 functional budgets. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R``, and every output with a 2 fF load, except the
 estimate stream's outputs, which drive 10 fF. Run r11-clean met these
-budgets. Its worst setup slack over the whole block in ``func`` at SS is
-0.00 ps, at the lockup latch that ends a scan chain ahead of
-``scan_core_out[1]``. The latch is open while ``clk_core`` is low, so the
+budgets in the 1.125 GHz grade. Its worst setup slack over the whole block
+in ``func`` at SS is 0.00 ps, at the lockup latch that ends a scan chain
+ahead of ``scan_core_out[1]``. The latch is open while ``clk_core`` is low, so the
 path into it borrows the 65 ps that it needs from that phase and is reported
 with no slack left. The path from the latch to ``scan_core_out[1]`` keeps a
 slack of +216 ps. The worst setup slack from flip-flop to flip-flop in
@@ -280,8 +289,9 @@ VSS     2.32%,       2.5%       state SRAM 0 (215.7, 215.0 um)
 ======  ===========  =========  ======================================
 
 The limit is the top's share of a 3% budget for each rail. The other 0.5%
-belongs to the tiles, because the two drops add. Your chip's own drop up to
-the bumps is not included.
+belongs to the tiles, because the two drops add. The 1.2 GHz grade splits
+the same 3% as 2.6% at the top and 0.4% in the tiles. Your chip's own drop
+up to the bumps is not included.
 
 If your bumps differ in pitch, pad size or place, the figure no longer
 holds. The drop grows with the distance from the farthest point of the die

@@ -5,6 +5,12 @@ This document gives what you see at the ports and registers of
 ``pdaf_top`` and of the tile ``pdaf_tile``, fully enough to verify the block
 from. The function behind the ports is in the specification.
 
+The block's two speed grades, with ``clk_core`` at 1.125 GHz (888.89 ps) or
+1.2 GHz (833.33 ps) in mode ``func``, have the same ports, registers and
+protocol. Every latency here is counted in clock cycles, and ``clk_ring``
+runs at 10 ns in both grades, so each figure holds in either grade. The
+port budgets of each grade are in the integration notes.
+
 Top-level ports
 ---------------
 

@@ -7,8 +7,9 @@ ASAP7 hard macro with two levels. Eight copies of the hardened correlator tile
 ``pdaf_tile`` correlate the left and right samples of one row each. The top
 level ``pdaf_top`` feeds the tiles, stores their estimates, filters them in
 three confidence-weighted, edge-aware recursive passes and streams the result.
-The core clock runs at 1.125 GHz (888.89 ps). The block accepts one pixel beat
-per cycle and emits one estimate per cycle.
+The block is built in two speed grades, with the core clock at 1.125 GHz
+(888.89 ps) or at 1.2 GHz (833.33 ps). In either grade it accepts one pixel
+beat per cycle and emits one estimate per cycle.
 
 This document is the block's specification. The port-level behaviour, the
 register map and the outcome of every conflict between requests are in the
@@ -157,9 +158,9 @@ A partial window also has confidence 0, whatever its texture and its cost
 curve. Its right taps before the row start all carry ``R(0)``, so its costs
 and ``CONF_RAW`` describe the row's border rather than the scene. Its depth,
 offset, texture class and flags are formed as for any other window, so
-``partial`` stays set and ``low_texture`` follows the texture test. In
-release 1.1 a partial window kept ``CONF_RAW`` when its texture passed the
-test.
+``partial`` stays set and ``low_texture`` follows the texture test. Both
+speed grades follow this rule. Release 1.1 still gave a partial window
+``CONF_RAW`` when its texture passed the test.
 
 The texture class is the bit length of ``TEX``: 0 for ``TEX = 0``, otherwise
 ``floor(log2(TEX)) + 1``, from 1 to 14.
@@ -627,16 +628,52 @@ Clocks, resets and modes
 Clocks
 ~~~~~~
 
-============  ========================  ====================================
-Clock         Period                    Domain
-============  ========================  ====================================
-``clk_core``  888.89 ps in ``func``,    datapath, SRAMs, core side of every
-              10 ns in ``shift``        node
-``clk_ring``  10 ns in both modes       configuration ring
-============  ========================  ====================================
+============  ==========================  ==================================
+Clock         Period                      Domain
+============  ==========================  ==================================
+``clk_core``  888.89 ps in ``func`` at    datapath, SRAMs, core side of
+              1.125 GHz, 833.33 ps in     every node
+              ``func`` at 1.2 GHz,
+              10 ns in ``shift``
+``clk_ring``  10 ns in both modes         configuration ring
+============  ==========================  ==================================
 
 The two clocks are asynchronous. Every crossing goes through a ``sync_2ff``
-or is data qualified by a synchronized request.
+or is data qualified by a synchronized request. The constraints bound every
+crossing, and the paths from the reset inputs, to one functional period of
+the grade in both modes, with no hold check.
+
+Speed grades
+~~~~~~~~~~~~
+
+The 1.2 GHz grade serves faster camera bodies. Both grades have release
+1.2's function, the same units, memories, pipeline depths and latencies, the
+same modes and port names, and the same frozen outlines and pin map, so
+either grade fits the same place in your chip. The ports outside the block
+keep the same absolute budgets in both grades, because the neighbours do not
+change with the grade. The two grades differ as follows:
+
+====================================  ===================  ===================
+Item                                  1.125 GHz            1.2 GHz
+====================================  ===================  ===================
+sign-off levels                       ``pdaf_tile_eco``,   ``pdaf_tile_1200``,
+                                      ``pdaf_top_eco``     ``pdaf_top_1200``
+layout                                release 1.1's, with  synthesized and
+                                      release 1.2's ECO    laid out again
+                                      of the tile          from the RTL
+``clk_core`` period in ``func``       888.89 ps            833.33 ps
+crossing bound, both modes            888.89 ps            833.33 ps
+tile port budget, each side           400 ps               375 ps
+IR drop of a rail, tile and top       0.5% and 2.5%        0.4% and 2.6%
+====================================  ===================  ===================
+
+The RTL modules keep the names ``pdaf_tile`` and ``pdaf_top`` in both grades.
+The constraints take the period, the crossing bound and the tile port budget
+from the mode variables of the sign-off configuration, or from the flow's
+environment (``SDC_CORE_PERIOD``, ``SDC_CROSSING_BOUND`` and
+``SDC_PORT_BUDGET``), and fall back to the 1.125 GHz grade's values when
+these are not set. ``make g1200-TARGET`` runs any target of the flow for the
+1.2 GHz grade, in a build folder of its own.
 
 Resets
 ~~~~~~
@@ -708,7 +745,8 @@ Modes and scan
 Mode          ``scan_en``,         Clocks
               ``test_mode``
 ============  ===================  ==========================================
-``func``      0, 0                 ``clk_core`` 888.89 ps, ``clk_ring`` 10 ns
+``func``      0, 0                 ``clk_core`` 888.89 or 833.33 ps,
+                                   ``clk_ring`` 10 ns
 ``shift``     1, 1                 both 10 ns
 ============  ===================  ==========================================
 
@@ -794,10 +832,22 @@ Tile ports budget
 ~~~~~~~~~~~~~~~~~
 
 Every tile port is a flip-flop at the tile's edge facing a flip-flop of the
-top across the spine. Each side keeps 400 ps of the 888.89 ps period, which
-leaves about 60 ps for the wire across the spine after setup and clock
-uncertainty. The tile's own closure keeps 30 ps of hold margin on every port,
-as a minimum port delay of -30 ps, because hold across the levels reads 23 to
+top across the spine. Each side's own part of such a path is under 150 ps at
+SS: about 55 ps of clock to output, the port buffer and up to 60 um of spine
+wire. Each side is given 45% of the functional period, which leaves the
+27 ps setup uncertainty and about a tenth of the period for the wire across
+the spine:
+
+=========  =========  ==============  ===========================
+Grade      Period     Each side       Wire, after the uncertainty
+=========  =========  ==============  ===========================
+1.125 GHz  888.89 ps  400 ps          about 62 ps
+1.2 GHz    833.33 ps  375 ps          about 56 ps
+=========  =========  ==============  ===========================
+
+Each side therefore keeps over 200 ps of margin in both grades. The tile's
+own closure keeps 30 ps of hold margin on every port, as a minimum port
+delay of -30 ps in both grades, because hold across the levels reads 23 to
 25 ps better from the tile's view than flat.
 
 The own clock report checks both sides of every port against this budget.
@@ -812,13 +862,14 @@ The top keeps its side as follows:
 - The flow times these paths against the budget, not against the tile's
   views, which show up to 300 ps of slack on them. In the flow's mode the
   top's constraints give each tile output an assigned delay from the tile's
-  clock pin that puts its data at the pin 400 ps before the period ends at
-  the tile's reference register, and each tile input an assigned setup
-  check that asks for its data 400 ps after that register's clock. The
-  reference register's insertion below the tile's clock pin is taken from
-  the tile's SS view (the smallest value of its ``max_clock_tree_path``
-  table, 184.75 ps on ``clk_core``), and counts once the clock tree is
-  built. Sign-off and the own checks time the real views.
+  clock pin that puts its data at the pin one side's budget (400 or 375 ps)
+  before the period ends at the tile's reference register, and each tile
+  input an assigned setup check that asks for its data one budget after
+  that register's clock. The reference register's insertion below the
+  tile's clock pin is taken from the grade's tile SS view (the smallest
+  value of its ``max_clock_tree_path`` table, 184.75 ps on ``clk_core`` in
+  the 1.125 GHz grade), and counts once the clock tree is built. Sign-off
+  and the own checks time the real views.
 
 Budgets
 -------
@@ -826,18 +877,23 @@ Budgets
 ===========================  ===============================================
 Item                         Budget
 ===========================  ===============================================
-setup at SS                  888.89 ps less 27 ps uncertainty, with 5% derate
-                             on cells, nets and the clock
+setup at SS                  888.89 ps (1.125 GHz) or 833.33 ps (1.2 GHz)
+                             less 27 ps uncertainty, with 5% derate on
+                             cells, nets and the clock
 hold                         8 ps uncertainty, at SS and FF
 SRAM clock to output         218 ps in the typical view, with a 10% derate
                              at sign-off: figures on SRAM paths are estimates
-pixel input                  360 ps outside, about 480 ps to the first register
-estimate output              440 ps outside, about 400 ps from the last
+pixel input                  360 ps outside in both grades, about 480 ps
+                             (1.125 GHz) or 425 ps (1.2 GHz) to the first
+                             register
+estimate output              440 ps outside in both grades, about 400 ps
+                             (1.125 GHz) or 345 ps (1.2 GHz) from the last
                              register
 ring ports                   4.5 ns of the 10 ns ring period
 inter-level paths            flip-flop to flip-flop, at least 30 ps of hold
                              margin in the tile's own closure
-IR drop                      3% a rail: 0.5% in the tile, 2.5% at the top
+IR drop                      3% a rail: 0.5% in the tile and 2.5% at the
+                             top at 1.125 GHz, 0.4% and 2.6% at 1.2 GHz
 SRAM power for IR            2.0 mW each
 SLVT                         at most 32% of the cells at each level
 ===========================  ===============================================
