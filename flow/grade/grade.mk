@@ -45,3 +45,21 @@ g1200-ci-early:
 	$(MAKE) $(G1200_VARS) $(G1200)/pdaf_tile/2_1_place_global.odb $(G1200)/pdaf_top/synth/pdaf_top.v
 	signoff run signoff/pdaf_tile_1200.toml --early $(G1200)/pdaf_tile/2_1_place_global.def --out $(BUILD)/ci/pdaf_tile_1200_early
 	signoff run signoff/pdaf_top_1200.toml --early $(G1200)/pdaf_top/synth/pdaf_top.v --out $(BUILD)/ci/pdaf_top_1200_early
+
+# Placed paths of a stage at the grade's period, by unit, with the cells'
+# threshold voltages: PATHS_LEVEL is pdaf_tile or pdaf_top, PATHS_INPUT a
+# saved stage, such as release 1.2's placed layout in $(BUILD), and PATHS_TILE
+# the tile build whose views it reads
+PATHS_LEVEL ?= pdaf_tile
+PATHS_INPUT ?= $(G1200)/$(PATHS_LEVEL)/2_3_place_detail.odb
+PATHS_TILE ?= $(G1200)/pdaf_tile
+PATHS_ROUTED ?= $(if $(filter 4_% 5_%,$(notdir $(PATHS_INPUT))),1)
+PATHS_OUT ?= $(G1200)/paths/$(PATHS_LEVEL)_$(notdir $(basename $(PATHS_INPUT))).log
+.PHONY: g1200-paths
+g1200-paths:
+	@mkdir -p $(dir $(PATHS_OUT))
+	@SDC_CORE_PERIOD=$(G1200_PERIOD) SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET) \
+	  $(if $(filter pdaf_top,$(PATHS_LEVEL)),$(TOP_LAYOUT_ENV) SDC_TILE_BUDGET=$(PATHS_TILE)/views/pdaf_tile_budget.tcl \
+	    FLOW_MACRO_LEFS="$(SRAM_LEFS) $(PATHS_TILE)/views/pdaf_tile.lef" FLOW_MACRO_LIBS="$(SRAM_LIBS) $(PATHS_TILE)/views/pdaf_tile_SS.lib",$(TILE_LAYOUT_ENV)) \
+	  PATHS_ROUTED=$(PATHS_ROUTED) FLOW_INPUT=$(PATHS_INPUT) FLOW_OUTPUT=$(dir $(PATHS_OUT))scratch.odb \
+	  $(call layout_script,scripts/grade_paths.tcl,$(PATHS_OUT)) | grep '^grade paths'
