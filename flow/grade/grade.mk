@@ -13,7 +13,7 @@
 G1200 := $(BUILD)/g1200
 G1200_PERIOD := 833.33
 G1200_BUDGET := 375
-G1200_VARS = BUILD=$(G1200) RTL_DIR=rtl SDC_CORE_PERIOD=$(G1200_PERIOD) \
+G1200_VARS = BUILD=$(G1200) RTL_DIR=rtl PICTURE_SUFFIX=_1200 SDC_CORE_PERIOD=$(G1200_PERIOD) \
   SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET)
 
 # The grade's sign-off runs, for the own checks and the hand-off
@@ -42,7 +42,7 @@ g1200-%:
 # constraints shows before the long sign-off run.
 .PHONY: g1200-ci-early
 g1200-ci-early:
-	$(MAKE) $(G1200_VARS) $(G1200)/pdaf_tile/2_1_place_global.odb $(G1200)/pdaf_top/synth/pdaf_top.v
+	$(MAKE) $(G1200_VARS) $(G1200)/pdaf_tile/2_1_place_global.odb $(G1200)/pdaf_top/synth/pdaf_top.v tile-views
 	signoff run signoff/pdaf_tile_1200.toml --early $(G1200)/pdaf_tile/2_1_place_global.def --out $(BUILD)/ci/pdaf_tile_1200_early
 	signoff run signoff/pdaf_top_1200.toml --early $(G1200)/pdaf_top/synth/pdaf_top.v --out $(BUILD)/ci/pdaf_top_1200_early
 

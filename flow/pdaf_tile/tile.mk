@@ -71,4 +71,4 @@ tile-checks-routed: $(TILE_BUILD)/4_3_eco.odb
 # Picture of the routed tile for the run records
 tile-picture: $(TILE_GDS)
 	@klayout -zz -r flow/pdaf_tile/picture.py -rd gds=$(TILE_GDS)\
-	  -rd png=runs/tile_layout.png
+	  -rd png=runs/tile_layout$(PICTURE_SUFFIX).png

@@ -80,5 +80,5 @@ $(TOP_VIEW_LIBS): $(TOP_FINAL)/pdaf_top_%.lib: $(TOP_DIR)/5_final.odb FORCE
 # Picture of the routed top for the run records, drawn without fill
 .PHONY: top-picture
 top-picture: $(TOP_DIR)/4_3_eco.odb
-	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_INPUT=$(TOP)/4_3_eco.def FLOW_OUTPUT=runs/top_layout.png \
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_INPUT=$(TOP)/4_3_eco.def FLOW_OUTPUT=runs/top_layout$(PICTURE_SUFFIX).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pdaf_top/picture.tcl 2>&1 | grep '^picture:'
