@@ -188,3 +188,37 @@ eco-handoff-consistency:
 
 eco-handoff-cases:
 	$(MAKE) handoff-cases $(ECO_HANDOFF_FLAGS)
+
+# ---------------------------------------------------------------------------
+# Rebuilt release 1.2 against another build of it
+# ---------------------------------------------------------------------------
+
+# The synthesised netlists, final DEFs and netlists of the base and of the
+# ECO must equal those of ECO_COMPARE_REF, another build folder of release
+# 1.2, such as one made from tag v1.2. Each file's hash is printed for the
+# run record.
+ECO_COMPARE_FILES := pdaf_tile/synth/pdaf_tile.v pdaf_tile/5_final.def pdaf_tile/5_final.v \
+  pdaf_top/synth/pdaf_top.v pdaf_top/5_final.def pdaf_top/5_final.v \
+  eco/pdaf_tile/synth/pdaf_tile.v eco/pdaf_tile/5_final.def eco/pdaf_tile/5_final.v \
+  eco/pdaf_top/5_final.def eco/pdaf_top/5_final.v
+ECO_COMPARE_REF ?=
+
+.PHONY: eco-compare eco-compare-cases
+eco-compare:
+	@test -n "$(ECO_COMPARE_REF)" || { echo "eco-compare: FAIL, name the other build as ECO_COMPARE_REF"; exit 1; }
+	@status=0; for file in $(ECO_COMPARE_FILES); do \
+	  if [ ! -f $(BUILD)/$$file ] || [ ! -f $(ECO_COMPARE_REF)/$$file ]; then \
+	    echo "eco-compare: FAIL, $$file is missing in $(BUILD) or $(ECO_COMPARE_REF)"; status=1; continue; \
+	  fi; \
+	  ours=$$(sha256sum < $(BUILD)/$$file | cut -c1-16); theirs=$$(sha256sum < $(ECO_COMPARE_REF)/$$file | cut -c1-16); \
+	  if [ "$$ours" = "$$theirs" ]; then echo "eco-compare: equal $$file $$ours"; \
+	  else echo "eco-compare: FAIL, $$file differs ($$ours here, $$theirs there)"; status=1; fi; \
+	done; \
+	echo "eco-compare: $$([ $$status = 0 ] && echo PASS, every file equal || echo FAIL)"; exit $$status
+
+# One DEF changed by a comment line in a copy must fail the comparison
+eco-compare-cases:
+	@rm -rf $(BUILD)/cases/eco_compare && mkdir -p $(BUILD)/cases/eco_compare
+	@for file in $(ECO_COMPARE_FILES); do mkdir -p $(BUILD)/cases/eco_compare/$$(dirname $$file) && cp $(BUILD)/$$file $(BUILD)/cases/eco_compare/$$file || exit 1; done
+	@echo "# changed" >> $(BUILD)/cases/eco_compare/pdaf_tile/5_final.def
+	$(call expect_fail,eco_compare_changed_def,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_REF=$(BUILD)/cases/eco_compare,FAIL. pdaf_tile/5_final.def differs)
