@@ -87,7 +87,8 @@ set paths_per_group 2000
 puts "boundary paths: mode $mode, corner $corner"
 
 # Read the setup budgets of the tile ports in ps
-set file [open [need signoff/pdaf_tile.toml]]
+set tile_config [need $::env(BOUNDARY_TILE_CONFIG)]
+set file [open $tile_config]
 set block ""
 set budgets [dict create]
 foreach line [split [read $file] \n] {
@@ -101,7 +102,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 if {[dict size $budgets] != 2} {
-  puts "boundary paths: FAIL, signoff/pdaf_tile.toml gives no input_ns and output_ns for every port"
+  puts "boundary paths: FAIL, $tile_config gives no input_ns and output_ns for every port"
   exit 1
 }
 puts "boundary paths: budgets at most [dict get $budgets output] ps output delay, [dict get $budgets input] ps input delay"

@@ -16,7 +16,8 @@ proc need {path} {
 
 # Read the tile's port budgets in ps from the block of its sign-off
 # settings that names every port
-set file [open [need signoff/pdaf_tile.toml]]
+set tile_config [need $::env(CLOCK_TILE_CONFIG)]
+set file [open $tile_config]
 set block ""
 set budgets [dict create]
 foreach line [split [read $file] \n] {
@@ -31,7 +32,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 if {[dict size $budgets] != 4} {
-  puts "clock report: FAIL, signoff/pdaf_tile.toml gives no input_ns and output_ns for every port"
+  puts "clock report: FAIL, $tile_config gives no input_ns and output_ns for every port"
   exit 1
 }
 

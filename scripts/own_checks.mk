@@ -113,10 +113,14 @@ $(OWN_TIMING): own-timing-%: own-spef
 OWN_CLOCKS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-clocks-$(mode)-$(corner)))
 .PHONY: $(OWN_CLOCKS)
 
+# The tile's sign-off configuration, whose every-port block gives its
+# port budgets
+OWN_TILE_CONFIG ?= signoff/pdaf_tile_eco.toml
+
 # $(call own_clock_env,MODE,CORNER): the clock report's inputs. A tile
 # from sign-off brings the constraints that its run timed, which name the
 # reference register of its port budgets.
-own_clock_env = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_THREADS=$(OWN_THREADS) \
+own_clock_env = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_THREADS=$(OWN_THREADS) CLOCK_TILE_CONFIG=$(OWN_TILE_CONFIG) \
   CLOCK_TOP_NETLIST=$(OWN_TOP_NETLIST) CLOCK_TILE_NETLIST=$(OWN_TILE_NETLIST) \
   CLOCK_TOP_SPEF=$(call own_spef,pdaf_top,$(2)) CLOCK_TILE_SPEF=$(call own_spef,pdaf_tile,$(2)) \
   CLOCK_TILE_SDC=$(if $(filter signoff,$(call own_source,pdaf_tile)),$(OWN_SIGNOFF_pdaf_tile)/timing/$(1)/$(2)/effective.sdc)
@@ -149,7 +153,7 @@ boundary_inputs = $(subst CLOCK_,BOUNDARY_,$(call own_clock_env,func,SS)) \
     $(filter views,$(call own_source,pdaf_top)),$(BUILD)/pdaf_top/5_final.def,$(basename $(call own_last_stage,pdaf_top)).def))
 else
 BOUNDARY_OUT ?= $(OWN)/boundary_$(notdir $(BOUNDARY_BUILD))
-boundary_inputs = BOUNDARY_MODE=func BOUNDARY_CORNER=SS BOUNDARY_THREADS=$(OWN_THREADS) \
+boundary_inputs = BOUNDARY_MODE=func BOUNDARY_CORNER=SS BOUNDARY_THREADS=$(OWN_THREADS) BOUNDARY_TILE_CONFIG=$(OWN_TILE_CONFIG) \
   BOUNDARY_TOP_NETLIST=$(BOUNDARY_BUILD)/signoff/pdaf_top/layout/final.v \
   BOUNDARY_TILE_NETLIST=$(BOUNDARY_BUILD)/signoff/pdaf_tile/layout/final.v \
   BOUNDARY_TOP_SPEF=$(BOUNDARY_BUILD)/signoff/pdaf_top/parasitics/SS.spef \

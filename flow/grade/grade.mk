@@ -17,7 +17,7 @@ G1200_VARS = BUILD=$(G1200) RTL_DIR=rtl PICTURE_SUFFIX=_1200 SDC_CORE_PERIOD=$(G
   SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET)
 
 # The grade's sign-off runs, for the own checks and the hand-off
-G1200_SIGNOFF_FLAGS = OWN_SIGNOFF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_1200 \
+G1200_SIGNOFF_FLAGS = OWN_TILE_CONFIG=signoff/pdaf_tile_1200.toml OWN_SIGNOFF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_1200 \
   OWN_SIGNOFF_pdaf_top=$(BUILD)/signoff/pdaf_top_1200 \
   HANDOFF_SIGNOFF_TILE=$(BUILD)/signoff/pdaf_tile_1200/report.json \
   HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/pdaf_top_1200/report.json

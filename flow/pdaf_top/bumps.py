@@ -2,7 +2,7 @@
 
 Run as: python bumps.py FINAL.def
 
-Prints the [power] sources for signoff/pdaf_top.toml. VDD and VSS bumps
+Prints the [power] sources for the top's sign-off configurations. VDD and VSS bumps
 each stand on a 50 um pitch, the VSS grid half a pitch off in both axes,
 with 16 um pads. Every M9 strap of a pad's net that runs under the pad is
 fed at three points along the pad. The array stands where no point of the
