@@ -266,6 +266,81 @@ Later changes
        ``top:test=vertical+weights``, ``top:test=stalls+latency``, sign-off
        ``bench``, ``coverage``, ``mutants`` and ``equiv`` of the ECO's tile
        and top, ``make eco-bench-cases``
+   * - L8
+     - Reading of the release 1.3 plan, the 1.2 GHz grade. Editing the
+       constraint files in place for 833.33 ps would fail release 1.2's
+       ``sdc`` check, whose limits give 888.89 ps, and would rebuild release
+       1.2's frozen base differently, so its ``frozen`` tables would no
+       longer compare against the released layouts.
+     - high
+     - The constraints read the period, the crossing bound and the tile port
+       budget from ``SDC_CORE_PERIOD``, ``SDC_CROSSING_BOUND`` and
+       ``SDC_PORT_BUDGET``, with release 1.2's values when these are unset.
+       The grade's sign-off configurations set them as mode variables, and
+       ``make g1200-TARGET`` sets them for its own build folder.
+     - ``make eco-compare``: the rebuilt base and ECO (synthesised netlists,
+       final DEFs and netlists) equal a build of tag ``v1.2``, file for
+       file; sign-off ``sdc`` and ``frozen`` of ``pdaf_tile_eco`` and
+       ``pdaf_top_eco`` in the release run
+   * - L9
+     - With the locked benches copied in, ``make eco-src`` applied release
+       1.2's test patch with ``--forward`` under ``set -e``. Its bench hunks
+       are already in the locked benches, so the patch stops, and
+       ``make signoff``, ``make release`` and CI stop with it.
+     - high
+     - The sources hold release 1.2's RTL, model, cases and benches, and the
+       test patch is gone. ``make eco-src`` now copies ``rtl/`` and reverses
+       the RTL patch there, which gives release 1.1's RTL for the base
+       layout, and stops if the patch does not reverse cleanly.
+     - ``make eco-src`` in CI and in the release run;
+       ``make eco-bench-cases`` (the locked tile bench fails on the copy,
+       window 39, confidence 136)
+   * - L10
+     - A crossing bound taken from each mode's own ``clk_core`` period
+       would be 10 ns in mode ``shift``, which fails the limits'
+       ``max_delay_ns`` of 0.83333 ns, judged in every mode.
+     - medium
+     - The crossing bound is one functional period of the grade in both
+       modes (``SDC_CROSSING_BOUND``), and only the clock's period follows
+       the mode.
+     - ``make g1200-ci-early`` in CI (sign-off ``sdc``, ``constrained`` and
+       ``exceptions`` in both modes); the shift mode's effective SDC of
+       ``pdaf_top_1200`` bounds every crossing and the reset inputs to
+       0.833330 ns
+   * - L11
+     - The locked open list has one row, ``*``, which would accept a row
+       on release 1.2's levels and turn a failure there into SIGNOFF OPEN
+       without notice.
+     - medium
+     - The project keeps one open list, ``tb/pending``, narrowed to the
+       grade's items. It holds no row, so every failure on any of the four
+       levels is a FAIL.
+     - the release run's verdicts on all four levels; ``signoff lock``
+       (no row beyond the locked list)
+   * - L12
+     - Without the grade in CI, an error in its constraints or its build
+       rules would first show in the long clean sign-off run.
+     - medium
+     - CI builds the grade's tile through global placement with its stage,
+       floorplan and scan chain checks, proves that netlist equal to the
+       RTL, and runs ``--early`` on ``pdaf_tile_1200`` and
+       ``pdaf_top_1200``, beside release 1.2's function checks and the
+       grade's ``design`` and ``bench``.
+     - CI on a clean clone of 1c1c97c stopped at the grade's early run (the
+       top's TT tile view was not built first), which b719f03 mended; CI
+       passes since
+   * - L13
+     - The core reset's minimum of 40 ``clk_core`` cycles lasts 33.3 ns at
+       833.33 ps, against 35.6 ns at 888.89 ps, while the ring domain sees
+       the reset through a ``sync_2ff`` clocked at 10 ns.
+     - low
+     - No change. 33.3 ns still spans three ring cycles, and both benches
+       hold ``rst_core_n`` low for exactly 40 cycles.
+     - sign-off ``bench`` of ``pdaf_tile_1200`` and ``pdaf_top_1200`` at
+       ``+period_ns=0.83333``: ``tile:test=core_reset``,
+       ``tile:test=resets``, ``tile:test=commit_after_reset``,
+       ``top:test=core_reset``, ``top:test=resets``,
+       ``top:test=reset_traffic``
 
 Lesser findings
 ---------------

@@ -1,0 +1,99 @@
+1.2 GHz grade: path analysis and trial layout
+=============================================
+
+The 1.2 GHz grade cuts ``clk_core`` from 888.89 to 833.33 ps, 55.6 ps. In
+release 1.2 (run r12-clean) the worst flip-flop setup slack at sign-off was
++63.5 ps in the tile and +51.6 ps at the top, so before anything was changed
+release 1.2's own layouts were timed at the new period to see which paths
+lose the cut. ``make g1200-paths`` (``scripts/grade_paths.tcl``) times a
+saved stage with the grade's constraints at SS, placed stages on placement
+estimates with ideal clocks, routed ones on the flow's extraction behind the
+tree, and lists the flip-flop endpoints that miss, by unit, with the worst
+five paths and the cells' threshold voltages and area. All figures below
+come from the development build of commit ef4e485 (run g1200-1), whose
+release 1.2 base equals a build of tag ``v1.2`` file for file
+(``make eco-compare``).
+
+Release 1.2's layouts at 833.33 ps
+----------------------------------
+
+No flip-flop endpoint misses at either stage. The paths that the cut
+reaches first are the same as at 888.89 ps::
+
+  grade paths: clk_core 833.33 ps, worst flip-flop endpoint 24.97 ps at u_datapath.u_offset.remainder[12]$_DFF_P_/D
+  grade paths: clk_core 833.33 ps, worst flip-flop endpoint 16.38 ps at u_back_end.u_back.store[7][44]$_DFF_P_/D
+  grade paths: clk_core 833.33 ps, worst flip-flop endpoint 18.24 ps at u_back_end.u_vertical.vertical_c[14]$_DFF_P_/D
+
+The first line is the placed tile, the second the placed top, the third the
+routed top. In the tile it is the minimum search into the sub-shift offset
+divider (``u_min.cost_left`` to ``u_offset.remainder``). At the top it is the
+back pass's store and, once routed and clocked, the vertical pass's
+accumulator (``stage_step`` to ``vertical_c``) and the normalizer's divider
+stages. The flow's extraction reads these paths 10 to 30 ps better than
+sign-off does, so on sign-off's figures release 1.2's tile would keep about
++8 ps and its top would miss by about 4 ps at the vertical pass (+63.5 and
++51.6 ps less 55.6 ps). That is an estimate, since sign-off was not run on
+release 1.2's layouts with the grade's constraints.
+
+What the grade's own synthesis and layout won back
+--------------------------------------------------
+
+With the flow's targets moved to 833.33 ps at every stage (the constraints'
+``SDC_CORE_PERIOD``, which synthesis, placement, repair, the tree and the
+routing stages all read) and nothing else changed, both levels closed at
+the first trial. Each figure is the worst flip-flop endpoint at 833.33 ps.
+
+=====================  ==============  ==============  ===================
+Level and stage        Release 1.2     Grade, run      Cells, area, SLVT
+                       layout          g1200-1         (release 1.2 to grade)
+=====================  ==============  ==============  ===================
+tile, placed           +25.0 ps        +56.3 ps        2,626 to 2,630 um2,
+                                                       SLVT 0.1% to 0.1%
+tile, routed (flow)    +16.2 ps        +58.9 ps        2,785 to 2,782 um2,
+                                                       SLVT 0.1% to 0.2%
+top, placed            +16.4 ps        +47.1 ps        3,220 to 3,380 um2,
+                                                       SLVT 7.1% to 8.4%
+top, routed (flow)     +18.2 ps        +65.1 ps        3,778 to 3,834 um2,
+                                                       SLVT 10.7% to 12.4%
+tile, sign-off         +63.5 ps at     +49.9 ps at     ``ff_setup_slack.py``
+                       888.89 ps       833.33 ps
+top, sign-off          +51.6 ps at     +34.4 ps at     ``ff_setup_slack.py``
+                       888.89 ps       833.33 ps
+=====================  ==============  ==============  ===================
+
+About 31 ps came back at placement on both levels, from synthesis and
+placement repair at the tighter target. In the tile it came at almost the
+same area and threshold mix, and the worst path moved from
+``remainder[12]`` to ``sharpness[14]`` of the same divider. At the top the
+cells grew by 5% of area at placement and by 1.5% after routing, with SLVT
+rising from 10.7% to 12.4% of the cells, well under the 32% limit. Neither level needed placement changes
+near the state SRAMs or at the tile ports: the clock report puts the top's
+side of the tile ports at 261.3 ps at most (into tile 4) against the 375 ps
+budget, and the SRAM clocks lead the registers by 61.6 to 74.2 ps. No path needed the RTL, so the RTL is unchanged.
+
+The tightest path left at the top is not a flip-flop path: the input
+``m_axis_est_tready`` into the enables of the output stage's clock gates,
++23.5 ps at sign-off. Its 440 ps outside delay does not scale with the
+grade, so it lost the whole cut. Registering ``tready`` ahead of the gates
+would widen it, at the cost of one cycle of the output handshake, and is
+not needed at this grade.
+
+Trial layout
+------------
+
+One trial was run, the one above (run g1200-1, flow at ef4e485). The
+pictures of the grade's routed tile and top are ``tile_layout_1200.png`` and
+``top_layout_1200.png``. The tile's global route had no overflow. The top's
+left 297 gcell edges over the adjusted capacity by 304 tracks, each with
+free tracks in its full capacity, against 261 edges and 269 tracks in
+release 1.2's top. Detailed routing left no violation at either level. The flow's stage summaries::
+
+  tile 4_1_route_global  timing: setup worst slack -0.00 ps, tns 0.00 ps, hold worst slack 7.43 ps
+  tile 5_final           timing: setup worst slack -0.00 ps, tns 0.00 ps, hold worst slack 7.43 ps
+  top  4_1_route_global  timing: setup worst slack 0.33 ps, tns 0.00 ps, hold worst slack 5.39 ps
+  top  5_final           timing: setup worst slack 23.94 ps, tns 0.00 ps, hold worst slack 6.32 ps
+
+The tile's 0.00 ps is a scan lockup latch that borrows, as in every
+release. The top's 0.33 ps at global route is the output stage's clock-gate
+enable from ``m_axis_est_tready``, which read +23.9 ps once routed and
+extracted.
