@@ -154,11 +154,27 @@ TILE_CORNERS := SS TT FF
 TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE)/views/pdaf_tile_$(corner).lib)
 TILE_LIB_SS := $(TILE)/views/pdaf_tile_SS.lib
 
+# TILE_VIEWS_EXTRACTION=openrcx (the 1.2 GHz grade's, flow/grade/grade.mk)
+# takes each corner's SPEF from OpenROAD's extraction of the final DEF,
+# as sign-off extracts it (flow/pdaf_tile/extract.tcl), and writes the
+# Liberty from that; empty keeps the layout tool's own extraction.
+TILE_VIEWS_EXTRACTION ?=
+ifeq ($(TILE_VIEWS_EXTRACTION),openrcx)
+TILE_VIEWS_RCX := flow/pdaf_tile/extract.tcl
+TILE_VIEWS_RCX_SETTINGS = extraction=openrcx $(shell openroad -version 2>/dev/null | head -1)
+else ifneq ($(TILE_VIEWS_EXTRACTION),)
+$(error TILE_VIEWS_EXTRACTION is empty or openrcx, not $(TILE_VIEWS_EXTRACTION))
+endif
+
 tile-views: $(TILE_LIBS)
 $(TILE_LIBS): $(TILE)/views/pdaf_tile_%.lib: $(TILE_FINAL) FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc,$*,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_tile/views.tcl constraints/pdaf_tile.sdc $(TILE_VIEWS_RCX),$*$(if $(TILE_VIEWS_RCX), $(TILE_VIEWS_RCX_SETTINGS)),\
+	  $(if $(TILE_VIEWS_RCX),{ FLOW_DEF=$(basename $<).def FLOW_SPEF=$(basename $@).spef \
+	    $(DEF_CHECK) -threads 1 $(TILE_VIEWS_RCX) > $(TILE)/logs/views_rcx_$*.log 2>&1 && \
+	    grep '^extraction:' $(TILE)/logs/views_rcx_$*.log || { tail -20 $(TILE)/logs/views_rcx_$*.log; false; }; } &&) \
 	  FLOW_BLOCK=pdaf_tile FLOW_SDC=constraints/pdaf_tile.sdc FLOW_CORNER=$* FLOW_MACRO_LEFS= FLOW_MACRO_LIBS= \
 	  SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_LEF=$(if $(filter SS,$*),$(TILE_LEF)) \
+	  VIEWS_SPEF=$(if $(TILE_VIEWS_RCX),$(basename $@).spef) \
 	  $(call layout,flow/pdaf_tile/views.tcl,$(TILE)/logs/views_$*.log),$(TILE)/logs/views_$*.log)
 $(TILE_LEF): $(TILE_LIB_SS)
 

@@ -13,14 +13,19 @@
 G1200 := $(BUILD)/g1200
 G1200_PERIOD := 833.33
 G1200_BUDGET := 375
+# The tile's views take their SPEF from OpenROAD's extraction of the final
+# DEF, as sign-off extracts it, and their Liberty from that SPEF
+# (flow/pdaf_tile/extract.tcl); release 1.2's keep the layout tool's own
 G1200_VARS = BUILD=$(G1200) RTL_DIR=rtl PICTURE_SUFFIX=_1200 SDC_CORE_PERIOD=$(G1200_PERIOD) \
-  SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET)
+  SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET) \
+  TILE_VIEWS_EXTRACTION=openrcx
 
 # The grade's sign-off runs, for the own checks and the hand-off
 G1200_SIGNOFF_FLAGS = OWN_TILE_CONFIG=signoff/pdaf_tile_1200.toml OWN_SIGNOFF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_1200 \
   OWN_SIGNOFF_pdaf_top=$(BUILD)/signoff/pdaf_top_1200 \
   HANDOFF_SIGNOFF_TILE=$(BUILD)/signoff/pdaf_tile_1200/report.json \
-  HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/pdaf_top_1200/report.json
+  HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/pdaf_top_1200/report.json \
+  HANDOFF_SPEF_pdaf_top=$(BUILD)/signoff/pdaf_top_1200/parasitics
 
 .PHONY: g1200-own-checks g1200-handoff g1200-handoff-consistency g1200-handoff-cases g1200-pin-map-check
 

@@ -4,12 +4,23 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
 
-# Extract the routed wires and write this corner's parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extract the routed wires and write this corner's parasitics. Where
+# VIEWS_SPEF names a file (TILE_VIEWS_EXTRACTION=openrcx), it holds
+# OpenROAD's extraction of the final DEF (extract.tcl), as sign-off
+# extracts it, and the views' SPEF and Liberty come from that file.
 set spef [file rootname $output].spef
-write_spef $spef
-read_spef $spef
-puts "views: [file tail $spef] from [file tail $::env(FLOW_INPUT)]"
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+  if {[file normalize $::env(VIEWS_SPEF)] ne [file normalize $spef]} {
+    file copy -force $::env(VIEWS_SPEF) $spef
+  }
+  read_spef $spef
+  puts "views: [file tail $spef] from OpenROAD's extraction of [file rootname [file tail $::env(FLOW_INPUT)]].def"
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  puts "views: [file tail $spef] from [file tail $::env(FLOW_INPUT)]"
+}
 
 # Write the abstract and this corner's timing model. The SDC is read
 # without the port driver, which would else count into every arc.
