@@ -1,6 +1,107 @@
 Hand-off consistency
 ====================
 
+Release 1.3, 1.2 GHz grade: one extraction for the tile's views
+---------------------------------------------------------------
+
+The grade's tile was built in a clone at ef4e485 (``make
+g1200-tile-handoff``, byte-equal to the main build's 5_final.def, .odb and
+views) and signed off with ``signoff run signoff/pdaf_tile_1200.toml
+--only timing -j 4`` (parasitics, corners, slack, electrical: PASS). On
+that tile the release 1.2 finding comes back: with the views' own SPEF
+delivered, ``make g1200-handoff-consistency HANDOFF_LEVELS=pdaf_tile``
+passes, but only because it compares worst endpoints. Compared endpoint by
+endpoint with sign-off's ``sta.tsv``, 3 setup endpoints at SS differ by
+more than the 8.3 ps tolerance (largest -8.7 ps, at
+``u_datapath.u_min.first_payload_q[261]$_DFF_P_/D``) and 5,750 by more
+than 1 ps. With sign-off's SPEF delivered (``HANDOFF_SPEF_pdaf_tile``)
+every endpoint agrees within 0.2 ps, but the Liberty, written from the
+views' own extraction, misses its 2 ps::
+
+  FAIL  pdaf_tile Liberty SS setup differs from the netlist by -3.8 ps at est_data[0]
+  FAIL  pdaf_tile Liberty SS hold differs from the netlist by 3.5 ps at est_data[17]
+
+Cause. The two SPEFs hold the same 17,606 nets. The views' extraction
+is the layout tool's own extractor. Sign-off runs OpenROAD's extractor
+(``parasitics/SS.tcl`` and its ``.log.cmd``: ``openroad -threads 1``) on
+the final DEF, with the same ``rcx_patterns.rules``, model 0, the kit's via
+resistances (V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm, which
+the flow's database also carries) and one file for SS, TT and FF. Net by
+net, the layout tool gives more capacitance, 10.30 pF against 9.12 pF in
+all. Sign-off's figure is 0.861 of the layout tool's at the median net, and
+0.73 to 0.93 from the 10th to the 90th percentile. It gives about 2% less
+resistance (sign-off's is 1.015 to 1.029 times). So the difference is a
+different model, not a scale factor. The output
+net itself is not the cause: ``est_data[24]`` has 0.367 against 0.375 fF
+and 125 against 127 ohm. The difference adds up along the clock tree and the
+launch path. At ``est_data[0]`` at SS, the flop's clock arrives at 199.9 ps
+against 198.2 ps, and the port at 364.6 ps against 360.7 ps. None of the
+layout tool's settings closes this. Its context depth (1 to 5), coupling
+reach (1 to 12 tracks), coupling threshold (0 and 0.1 fF), ``-max_res 50``,
+``-lef_res``, ``-exact``, low effort, ``define_process_corner``, its four
+older engine versions (0.921 at the median), no rules file and the DEF in
+place of the database leave the median between 0.86 and 0.93 and the
+spread as wide.
+
+Fix. With ``TILE_VIEWS_EXTRACTION=openrcx``, which the grade's
+``G1200_VARS`` sets, the tile-views rule first runs OpenROAD on the final
+DEF with sign-off's documented settings (``flow/pdaf_tile/extract.tcl``:
+the platform's rules, model 0, the platform's ``setRC.tcl`` via
+resistances, one thread, no date in the file). ``views.tcl`` then reads
+that SPEF and writes the Liberty from it, so the delivered SPEF and Liberty
+come from one extraction. The order of ``make signoff`` is unchanged. The
+script and the setting, with OpenROAD's version, are in the rule's hash.
+Unset, ``views.tcl`` extracts as before. Run again on release 1.2's ECO
+tile (r12 build), it wrote SS, TT and FF Liberty, SPEF and the LEF
+byte-equal to that build's. Each corner's new SPEF equals sign-off's
+``parasitics/CORNER.spef`` but for its ``*DATE`` line::
+
+  extraction: pdaf_tile_SS.spef from 5_final.def, via ohms V1 17.2, V2 17.2, V3 17.2, V4 11.8, V5 11.8, V6 8.2, V7 8.2, V8 6.3
+  views: pdaf_tile_SS.spef from OpenROAD's extraction of 5_final.def
+
+==========================================  ====================  ====================  ====================
+Tile, 1.2 GHz grade (same layout and        Before, views' SPEF   Before, sign-off's    After, views' SPEF
+sign-off run)                               delivered             SPEF delivered        (one extraction)
+==========================================  ====================  ====================  ====================
+Liberty SS setup, largest difference        -0.5 ps               -3.8 ps (FAIL)        -0.5 ps
+Liberty SS hold                             +0.1 ps               +3.5 ps (FAIL)        -0.1 ps
+Liberty FF setup                            -0.2 ps               -1.6 ps               -0.2 ps
+Liberty FF hold                             -0.1 ps               +1.4 ps               -0.1 ps
+Liberty SS setup at ``est_data[24]``        -0.2 ps               -2.1 ps               -0.2 ps
+Sessions, worst endpoint                    -1.9 ps (shift SS)    0.0 ps                0.0 ps
+Sessions, every endpoint, largest           -8.7 ps (func SS)     0.2 ps                0.2 ps
+Endpoints over 8.3 ps / over 1 ps (SS)      3 / 5,750             0 / 0                 0 / 0
+Check                                       PASS                  FAIL                  PASS
+==========================================  ====================  ====================  ====================
+
+The "every endpoint" rows compare every endpoint of the check's netlist
+sessions (``signoff_pdaf_tile_MODE_CORNER.log``) with sign-off's ``sta.tsv``
+at the same pin and check. The check itself compares only the worst
+endpoints and counts. After the change the run ends::
+
+  ok   pdaf_tile Liberty SS setup at  92 ports: largest difference  -0.5 ps (est_data[8])
+  ok   pdaf_tile Liberty SS hold  at  92 ports: largest difference  -0.1 ps (scan_core_out[0])
+  ok   pdaf_tile Liberty FF setup at  92 ports: largest difference  -0.2 ps (est_data[8])
+  ok   pdaf_tile Liberty FF hold  at  92 ports: largest difference  -0.1 ps (est_data[15])
+  handoff timing: PASS
+
+Both levels. After ``make g1200-top-views``, on the new tile's views, the
+top was signed off with ``signoff run signoff/pdaf_top_1200.toml --only
+timing -j 4``: PASS, setup +30.3 ps, hold +9.4 ps. ``make g1200-handoff
+g1200-handoff-consistency`` then ended ``handoff timing: PASS`` with the
+tile's rows as above. The top still delivers its views' own SPEF, from the
+layout tool's extraction. Its worst endpoints differ by up to 7.1 ps
+(``scan_lockup_scan_core_out_1_tail/D``, func FF). Endpoint by endpoint,
+1,115 setup endpoints at func SS are over 8.3 ps (largest -16.7 ps, at
+``u_bank_array.g_row[0].g_bank[0].u_sram.u_macro/wd_in[50]``) and 196
+hold endpoints (+14.4 ps). That is the same cause at the top. With the
+top's sign-off SPEF delivered (``HANDOFF_SPEF_pdaf_top``, as release 1.2
+did), every top endpoint agrees within 2.1 ps (``ring_out_data[13]``,
+the reference pin) and the run passes. Left open: the top's views
+(``flow/pdaf_top/views.tcl``) still extract with the layout tool, and the
+grade's hand-off does not yet set ``HANDOFF_SPEF_pdaf_top``. The check
+compares only worst endpoints, so it passes on that top too.
+
 Release 1.2
 -----------
 
