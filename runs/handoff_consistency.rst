@@ -97,10 +97,12 @@ layout tool's extraction. Its worst endpoints differ by up to 7.1 ps
 hold endpoints (+14.4 ps). That is the same cause at the top. With the
 top's sign-off SPEF delivered (``HANDOFF_SPEF_pdaf_top``, as release 1.2
 did), every top endpoint agrees within 2.1 ps (``ring_out_data[13]``,
-the reference pin) and the run passes. Left open: the top's views
-(``flow/pdaf_top/views.tcl``) still extract with the layout tool, and the
-grade's hand-off does not yet set ``HANDOFF_SPEF_pdaf_top``. The check
-compares only worst endpoints, so it passes on that top too.
+the reference pin) and the run passes. The grade's hand-off therefore
+delivers the top's sign-off SPEF too (``HANDOFF_SPEF_pdaf_top`` in
+``G1200_SIGNOFF_FLAGS``, commit 9542725). The top's own Liberty views
+(``flow/pdaf_top/views.tcl``) still come from the layout tool's
+extraction, and the check still compares only worst endpoints, so both
+stay listed as open.
 
 Release 1.2
 -----------
