@@ -348,14 +348,16 @@ release:
 	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
+# The four levels under the release bars side by side, each waited for by
+# its process id, since the job list of a command substitution is empty
 release-signoff:
-	@status=0; mkdir -p $(BUILD)/logs; \
+	@status=0; runs=""; mkdir -p $(BUILD)/logs; \
 	for level in pdaf_tile_eco pdaf_tile_1200; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/$$level > $(BUILD)/logs/release_$$level.log 2>&1 & \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/$$level > $(BUILD)/logs/release_$$level.log 2>&1 & runs="$$runs $$!"; \
 	done; \
-	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_eco > $(BUILD)/logs/release_pdaf_top_eco.log 2>&1 & \
-	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_1200 > $(BUILD)/logs/release_pdaf_top_1200.log 2>&1 & \
-	for run in $$(jobs -p); do wait $$run || status=1; done; \
+	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_eco > $(BUILD)/logs/release_pdaf_top_eco.log 2>&1 & runs="$$runs $$!"; \
+	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_1200 > $(BUILD)/logs/release_pdaf_top_1200.log 2>&1 & runs="$$runs $$!"; \
+	for run in $$runs; do wait $$run || status=1; done; \
 	for level in pdaf_tile_eco pdaf_tile_1200 pdaf_top_eco pdaf_top_1200; do tail -5 $(BUILD)/logs/release_$$level.log; done; \
 	exit $$status
 
