@@ -89,6 +89,10 @@ SDC_CORE_PERIOD ?=
 SDC_CROSSING_BOUND ?=
 SDC_PORT_BUDGET ?=
 export SDC_CORE_PERIOD SDC_CROSSING_BOUND SDC_PORT_BUDGET
+# Release 1.2's west pin shapes for the top's floorplan, the 1.2 GHz grade's
+# (flow/pdaf_top/pins.tcl); empty places them by their connections
+TOP_PIN_SHAPES ?=
+export TOP_PIN_SHAPES
 GRADE_SETTINGS := $(if $(SDC_CORE_PERIOD)$(SDC_CROSSING_BOUND)$(SDC_PORT_BUDGET), period=$(SDC_CORE_PERIOD) bound=$(SDC_CROSSING_BOUND) budget=$(SDC_PORT_BUDGET))
 
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -208,7 +212,7 @@ $(TILE_BUDGET): $(TILE_LIB_SS) FORCE
 
 top-floorplan: $(TOP)/1_floorplan.odb
 $(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(TILE_BUDGET) FORCE
-	$(call when_changed,$<.hash $(TILE_BUDGET).hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/regions.tcl flow/pdaf_top/pins.tcl flow/common/scan_swap.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
+	$(call when_changed,$<.hash $(TILE_BUDGET).hash $(TOP_PIN_SHAPES) $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/floorplan.tcl flow/pdaf_top/macros.tcl flow/pdaf_top/regions.tcl flow/pdaf_top/pins.tcl flow/common/scan_swap.tcl flow/pdaf_top/power_grid.tcl constraints/pdaf_top.sdc,,\
 	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log),$(TOP)/logs/1_floorplan.log)
 

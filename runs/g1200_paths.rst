@@ -12,7 +12,11 @@ tree, and lists the flip-flop endpoints that miss, by unit, with the worst
 five paths and the cells' threshold voltages and area. All figures below
 come from the development build of commit ef4e485 (run g1200-1), whose
 release 1.2 base equals a build of tag ``v1.2`` file for file
-(``make eco-compare``).
+(``make eco-compare``). The tile's views were written from the layout
+tool's extraction in that run. From commit 9542725 on they come from the
+same extraction as sign-off's (``handoff_consistency.rst``), which changed
+the top's synthesis and layout, and the clock tree section below follows
+from that.
 
 Release 1.2's layouts at 833.33 ps
 ----------------------------------
@@ -97,3 +101,50 @@ The tile's 0.00 ps is a scan lockup latch that borrows, as in every
 release. The top's 0.33 ps at global route is the output stage's clock-gate
 enable from ``m_axis_est_tready``, which read +23.9 ps once routed and
 extracted.
+
+Clock skew inside the grade's top
+---------------------------------
+
+Once the tile's views came from sign-off's extraction, the top was
+synthesised and laid out again on them. Sign-off passed, but the own clock
+report (``make g1200-own-checks``) failed at func SS in the release run
+r13-clean (commit d892fc8)::
+
+  clock report: FAIL, func SS, top clk_core setup paths, launch after capture 30.3 ps over 27 ps; top clk_core hold paths, capture after launch 31.6 ps over 30 ps
+
+Run g1200-1 had passed the same check with 21.7 and 15.1 ps. The tree
+leaves 42 ps of spread between the top's registers (308.3 to 350.4 ps at
+SS), against 34.5 ps in release 1.2's top, and most of it lies inside the
+groups of registers fenced in the spine beside each tile: tile 2's feeder
+registers arrive between 309.6 and 342.4 ps. Which of the 2,000 worst
+setup and hold paths land on the extremes changes with every tree. Four
+trees were built on the same placement, each for a reason read from the
+tree builder's log, and each was judged with sign-off's extraction
+(``signoff run --only parasitics``) and the clock report:
+
+====================================  ===========  ===========  ==========
+Tree of ``clk_core`` at the top       Launch       Capture      Register
+                                      after        after        spread
+                                      capture      launch
+                                      (27 ps)      (30 ps)
+====================================  ===========  ===========  ==========
+``-max_skew 30``, as both levels      30.3 ps      31.6 ps      42.1 ps
+have it (run r13-clean)
+``-max_skew 20``, a tighter bound     43.8 ps      17.9 ps      n/a
+``-no_timing``, no skew on purpose    47.5 ps      21.6 ps      59.1 ps
+``-max_skew 50``, the room that the   23.8 ps      44.6 ps      48.1 ps
+builder's CTS-0911 asks for
+``-sink_clustering_size 16``,         28.9 ps      14.6 ps      55.5 ps
+smaller leaves in the fences
+====================================  ===========  ===========  ==========
+
+A bound of ``-may_skew 10`` built the same tree as the first row. None of
+the settings brings both figures under their limits, so the released flow
+keeps the tree of the first row, whose misses are the smallest (3.3 and
+1.6 ps), and the item stands in the open list (``tb/pending``). The paths
+concerned have setup slack to spare (207.6 ps on the worst setup skew,
+39.5 ps on the worst hold skew, ``u_collector.spine_valid[5]`` to
+``u_collector.capture[5][23]`` and ``u_back_end.u_output.group_index[1]``
+to ``g_group[2].value[4]``), and sign-off's setup and hold pass at every
+corner. A balancing step after the tree, which delays the early leaves in
+the spine fences one leaf net at a time, was not tried.

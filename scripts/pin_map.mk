@@ -19,3 +19,12 @@ pin-map-cases:
 	  moving && /\+ (FIXED|PLACED) \(/ { $$5 += 2000; moving = 0 } { print }' \
 	  $(PIN_MAP_DEF) > $(PIN_MAP_CASES)/moved_pin.def
 	$(call expect_fail,pin_map_moved_pin,$(PYTHON) scripts/pin_map.py --check --def $(PIN_MAP_CASES)/moved_pin.def --out doc/pin_map.rst,FAIL doc/pin_map.rst differs)
+
+# Shapes of the top's west pins in release 1.2's final DEF, which the 1.2
+# GHz grade's floorplan copies (TOP_PIN_SHAPES), since place_pins orders
+# them by the netlist's connections
+PIN_SHAPES := flow/pdaf_top/pins_release_1.2.txt
+PIN_SHAPES_DEF ?= $(BUILD)/eco/pdaf_top/5_final.def
+.PHONY: pin-shapes
+pin-shapes:
+	$(PYTHON) scripts/pin_shapes.py --def $(PIN_SHAPES_DEF) --ports 'm_axis_est_*' 'ring_*' 'scan_*' test_mode rst_core_n rst_ring_n --out $(PIN_SHAPES)

@@ -18,7 +18,7 @@ G1200_BUDGET := 375
 # (flow/pdaf_tile/extract.tcl); release 1.2's keep the layout tool's own
 G1200_VARS = BUILD=$(G1200) RTL_DIR=rtl PICTURE_SUFFIX=_1200 SDC_CORE_PERIOD=$(G1200_PERIOD) \
   SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET) \
-  TILE_VIEWS_EXTRACTION=openrcx
+  TILE_VIEWS_EXTRACTION=openrcx TOP_PIN_SHAPES=$(PIN_SHAPES)
 
 # The grade's sign-off runs, for the own checks and the hand-off
 G1200_SIGNOFF_FLAGS = OWN_TILE_CONFIG=signoff/pdaf_tile_1200.toml OWN_SIGNOFF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_1200 \

@@ -52,7 +52,34 @@ place_pin -pin_name clk_ring -layer $pin_layer_horizontal \
   -pin_size [list $pin_length $pin_width]
 
 # Estimate stream, ring, scan, test and reset pins on the west edge
+# place_pins orders them by the netlist's connections, so the 1.2 GHz
+# grade copies release 1.2's shapes from TOP_PIN_SHAPES to keep its pin map
 set west_ports [get_ports {m_axis_est_* ring_* scan_* test_mode rst_core_n rst_ring_n}]
-set_io_pin_constraint -region left:* -pin_names $west_ports
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 \
-  -min_distance 4 -min_distance_in_tracks
+if {[info exists ::env(TOP_PIN_SHAPES)] && $::env(TOP_PIN_SHAPES) ne ""} {
+  set block [ord::get_db_block]
+  set copied 0
+  set file [open $::env(TOP_PIN_SHAPES)]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line port layer x1 y1 x2 y2
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]]} {
+      error "pins: $port of $::env(TOP_PIN_SHAPES) is no unplaced port"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  close $file
+  if {$copied != [llength $west_ports]} {
+    error "pins: $copied shapes copied from $::env(TOP_PIN_SHAPES) for [llength $west_ports] west ports"
+  }
+  puts "pins: $copied west pins copied from [file tail $::env(TOP_PIN_SHAPES)]"
+} else {
+  set_io_pin_constraint -region left:* -pin_names $west_ports
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 \
+    -min_distance 4 -min_distance_in_tracks
+}
