@@ -29,8 +29,12 @@ G1200_SIGNOFF_FLAGS = OWN_TILE_CONFIG=signoff/pdaf_tile_1200.toml OWN_SIGNOFF_pd
 
 .PHONY: g1200-own-checks g1200-handoff g1200-handoff-consistency g1200-handoff-cases g1200-pin-map-check
 
-# Targets whose checks read the grade's sign-off runs
-g1200-own-checks g1200-handoff g1200-handoff-consistency g1200-handoff-cases: g1200-%:
+# Targets whose checks read the grade's sign-off runs; every own check
+# runs, whichever fails
+g1200-own-checks:
+	$(MAKE) -k $(G1200_VARS) $(G1200_SIGNOFF_FLAGS) own-checks
+
+g1200-handoff g1200-handoff-consistency g1200-handoff-cases: g1200-%:
 	$(MAKE) $(G1200_VARS) $(G1200_SIGNOFF_FLAGS) $*
 
 # The grade's top keeps release 1.2's pin map
