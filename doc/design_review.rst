@@ -313,8 +313,9 @@ Later changes
        without notice.
      - medium
      - The project keeps one open list, ``tb/pending``, narrowed to the
-       grade's items. It holds no row, so every failure on any of the four
-       levels is a FAIL.
+       grade's items. Its only row is the grade top's own clock report, a
+       key of the project's own, so no sign-off check of any of the four
+       levels can end as OPEN, and a failure there is a FAIL.
      - the release run's verdicts on all four levels; ``signoff lock``
        (no row beyond the locked list)
    * - L12
@@ -328,7 +329,8 @@ Later changes
        grade's ``design`` and ``bench``.
      - CI on a clean clone of 1c1c97c stopped at the grade's early run (the
        top's TT tile view was not built first), which b719f03 mended; CI
-       passes since
+       passed on clean clones of 928246a (13 minutes) and 2b4b00c (18
+       minutes, beside a release run)
    * - L13
      - The core reset's minimum of 40 ``clk_core`` cycles lasts 33.3 ns at
        833.33 ps, against 35.6 ns at 888.89 ps, while the ring domain sees

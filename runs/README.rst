@@ -35,6 +35,20 @@ r11-clean           tile   sign-off: PASS      0.00      0         +8.1       0 
 r11-clean           top    sign-off: PASS      0.00      0         +7.3       0         0      3785        cde3b9b
 r12-clean           tile   ECO sign-off: PASS  0.00      0         +8.1       0         0      2785        a6c62b5
 r12-clean           top    sign-off: PASS      0.00      0         +7.3       0         0      3785        a6c62b5
+g1200-1             tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        ef4e485
+g1200-1             top    sign-off: PASS      +23.5     0         +8.0       0         0      3841        ef4e485
+r13-clean           tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        d892fc8
+r13-clean           top    own-clocks: FAIL    +30.3     0         +9.4       0         0      3930        d892fc8
+g1200-skew-20       top    own-clocks: FAIL    n/a       n/a       n/a        n/a       n/a    n/a         d892fc8
+g1200-no-timing     top    own-clocks: FAIL    n/a       n/a       n/a        n/a       n/a    n/a         d892fc8
+g1200-skew-50       top    own-clocks: FAIL    n/a       n/a       n/a        n/a       n/a    n/a         d892fc8
+g1200-sink-16       top    own-clocks: FAIL    n/a       n/a       n/a        n/a       n/a    n/a         d892fc8
+r13-release         tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        b63e341
+r13-release         top    sign-off: FAIL      +16.9     0         +6.6       0         0      3864        b63e341
+r13-final           tile   sign-off: PASS      0.00      0         +8.1       0         0      2785        2b4b00c
+r13-final           top    sign-off: PASS      0.00      0         +7.3       0         0      3785        2b4b00c
+r13-final           tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        2b4b00c
+r13-final           top    sign-off: PASS      +5.2      0         +7.4       0         0      3845        2b4b00c
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -58,6 +72,12 @@ Records
 - ``release_1.0.rst``: the release run
 - ``boundary_paths.rst``: the worst paths between the tiles and the top,
   part by part, on the layouts of releases 1.0 and 1.1
+- ``g1200_paths.rst``: the 1.2 GHz grade, release 1.2's layouts timed at
+  833.33 ps, the grade's first trial (g1200-1) and the clock tree trials of
+  its top. The rows from g1200-1 on are the 1.2 GHz grade's levels, but
+  for r13-final's first tile and top rows, which are release 1.2's.
+- ``release_1.3.rst``: release 1.3, both grades (r13-clean, r13-release,
+  and the release run r13-final)
 - ``port_budgets.rst``: the causes of the tile port budget miss, the
   collector and flow changes, the trial layouts r11-trial-1 to 5 and the
   clean ``make signoff`` of release 1.1 (r11-clean)

@@ -139,12 +139,21 @@ smaller leaves in the fences
 ====================================  ===========  ===========  ==========
 
 A bound of ``-may_skew 10`` built the same tree as the first row. None of
-the settings brings both figures under their limits, so the released flow
-keeps the tree of the first row, whose misses are the smallest (3.3 and
-1.6 ps), and the item stands in the open list (``tb/pending``). The paths
-concerned have setup slack to spare (207.6 ps on the worst setup skew,
-39.5 ps on the worst hold skew, ``u_collector.spine_valid[5]`` to
-``u_collector.capture[5][23]`` and ``u_back_end.u_output.group_index[1]``
-to ``g_group[2].value[4]``), and sign-off's setup and hold pass at every
-corner. A balancing step after the tree, which delays the early leaves in
-the spine fences one leaf net at a time, was not tried.
+the settings brings both figures under their limits on this placement, so
+the released flow keeps ``-max_skew 30``, the bound that the specification
+gives both levels. On the first row's tree the paths concerned have slack
+to spare (207.6 ps of setup on the worst setup skew, from
+``u_collector.spine_valid[5]`` to ``u_collector.capture[5][23]``, and
+39.5 ps of hold on the worst hold skew, from
+``u_back_end.u_output.group_index[1]`` to ``g_group[2].value[4]``), and
+sign-off's setup and hold pass at every corner.
+
+The next release run (r13-release, commit b63e341) placed the top's west
+pins as release 1.2 has them, which gave another placement and another
+tree with ``-max_skew 30``: 26.6 and 16.8 ps, both within their limits.
+That run's top failed sign-off's port buffer check instead
+(``rst_core_n``, whose buffer repair had taken out), which commit 2b4b00c
+mends, so the final run r13-final built a tree of its own again. Its
+figures are in ``release_1.3.rst``. A balancing step after the tree, which
+delays the early leaves in the spine fences one leaf net at a time, was not
+tried.

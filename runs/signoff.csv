@@ -13,6 +13,20 @@ pdaf_tile,setup_slack_ns,0
 pdaf_tile,synth_cells,14579
 pdaf_tile,timed_endpoints,16894
 pdaf_tile,wire_length_um,63233.8
+pdaf_tile_1200,bench_latency_cycles,20
+pdaf_tile_1200,cell_area_um2,2782.1
+pdaf_tile_1200,core_area_um2,4512.51
+pdaf_tile_1200,die_area_um2,4807.38
+pdaf_tile_1200,excepted_endpoints,272
+pdaf_tile_1200,exceptions,6
+pdaf_tile_1200,hold_slack_ns,0.007139
+pdaf_tile_1200,max_delays_ns,0.83333
+pdaf_tile_1200,period_ns,0.83333
+pdaf_tile_1200,power_mw,7.96157
+pdaf_tile_1200,setup_slack_ns,0
+pdaf_tile_1200,synth_cells,14576
+pdaf_tile_1200,timed_endpoints,16894
+pdaf_tile_1200,wire_length_um,63336.1
 pdaf_tile_eco,bench_latency_cycles,20
 pdaf_tile_eco,cell_area_um2,2784.9
 pdaf_tile_eco,core_area_um2,4512.51
@@ -41,6 +55,20 @@ pdaf_top,setup_slack_ns,0
 pdaf_top,synth_cells,14301
 pdaf_top,timed_endpoints,16513
 pdaf_top,wire_length_um,375781
+pdaf_top_1200,bench_input_beats_per_kcycle,1000
+pdaf_top_1200,cell_area_um2,3844.98
+pdaf_top_1200,core_area_um2,119042
+pdaf_top_1200,die_area_um2,122068
+pdaf_top_1200,excepted_endpoints,4411
+pdaf_top_1200,exceptions,9
+pdaf_top_1200,hold_slack_ns,0.007356
+pdaf_top_1200,max_delays_ns,0.83333
+pdaf_top_1200,period_ns,0.83333
+pdaf_top_1200,power_mw,180.189
+pdaf_top_1200,setup_slack_ns,0.005245
+pdaf_top_1200,synth_cells,14409
+pdaf_top_1200,timed_endpoints,16513
+pdaf_top_1200,wire_length_um,380792
 pdaf_top_eco,bench_input_beats_per_kcycle,1000
 pdaf_top_eco,cell_area_um2,3785.22
 pdaf_top_eco,core_area_um2,119042
