@@ -46,3 +46,10 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 max = 4808
+
+# power at the functional clock and the typical corner, over the whole of
+# the random-window run, as in releases 1.0 to 1.3
+[power]
+mode = "func"
+corner = "TT"
+workload = "test=random,seed=1"

@@ -65,8 +65,12 @@ modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
-# SRAM power for IR analysis
+# power at the functional clock and the typical corner, over the whole of
+# the sustained workload run; each SRAM adds 2.0 mW, as for IR analysis
 [power]
+mode = "func"
+corner = "TT"
+workload = "test=workload,seed=1"
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
 
@@ -80,3 +84,8 @@ min = 1000
 [[goal]]
 figure = "die_area_um2"
 max = 122070
+
+# power at TT on the workload, about 21% under release 1.3's 171.6 mW
+[[goal]]
+figure = "power_mw"
+max = 135
