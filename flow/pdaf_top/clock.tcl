@@ -12,12 +12,61 @@ proc centre_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Move clock gates to their registers
+# Find the SRAMs' own clock gates
+# Each SRAM clock pin is driven by a gate of its own in the SRAM wrapper,
+# which passes the clock only in cycles with an access on that port.
+set sram_gates {}
+set sram_clock_iterms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $bank_master $state_master]} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend sram_clock_iterms $iterm
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "clock: [$inst getName] $pin is not driven by a clock gate"
+    }
+    lappend sram_gates [list $gate $iterm]
+  }
+}
+puts "clock: [llength $sram_gates] SRAM clock pins, each behind a gate of its own"
+
+# Put each SRAM gate beside its SRAM's clock pin, past the pin keep-out
+# The gate drives the macro's 25 fF pin over a short wire, and stays out of
+# the move of clock gates to their registers below.
+set sram_gate_names {}
+foreach pair $sram_gates {
+  lassign $pair gate iterm
+  lappend sram_gate_names [$gate getName]
+  set macro_box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gate_width [[$gate getMaster] getWidth]
+  set clearance [expr {round(($sram_halo + $sram_pin_keepout) * $dbu)}]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - $clearance - $gate_width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $clearance}]
+  }
+  $gate setLocation $x $pin_y
+}
+
+# Move the other clock gates to their registers
 # The placer leaves some gates tens of microns from their registers, whose
 # branch then arrives over 100 ps late and fails hold on its scan inputs.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $sram_gate_names} {
     continue
   }
   set xs {}
@@ -37,25 +86,36 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-puts "clock: $moved clock gates moved to their registers"
+puts "clock: $moved clock gates moved to their registers, [llength $sram_gates] SRAM gates beside their SRAMs"
 
-# Take the SRAMs off the clock
+# Each SRAM gate must have stayed within reach of its pin
+set far 0
+foreach pair $sram_gates {
+  lassign $pair gate iterm
+  lassign [centre_of $gate] gate_x gate_y
+  set pin_box [$iterm getBBox]
+  set distance [expr {(abs($gate_x - ([$pin_box xMin] + [$pin_box xMax]) / 2) + abs($gate_y - ([$pin_box yMin] + [$pin_box yMax]) / 2)) / double($dbu)}]
+  if {$distance > 15.0} {
+    puts "clock: [$gate getName] is [format %.1f $distance] um from its SRAM's clock pin"
+    incr far
+  }
+}
+if {$far} {
+  error "clock: $far SRAM gates more than 15 um from their SRAM's clock pins"
+}
+
+# Take the SRAM gates off the clock
 # The tree builder would balance them with the tiles on one macro tree;
 # they get a tree of their own below.
 set detached {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni [list $bank_master $state_master]} {
-    continue
-  }
-  foreach pin $sram_clock_pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend detached $iterm
-      $iterm disconnect
-    }
+foreach pair $sram_gates {
+  set iterm [[lindex $pair 0] findITerm CLK]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend detached $iterm
+    $iterm disconnect
   }
 }
-puts "clock: [llength $detached] SRAM clock pins taken off the tree"
+puts "clock: [llength $detached] SRAM gates taken off the tree"
 
 # Build the trees of clk_core and clk_ring
 # Registers and the tiles' clock pins, whose views carry their insertion
@@ -72,10 +132,43 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 clock_tree_synthesis -clk_nets [[[$block findBTerm clk_ring] getNet] getName] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers -max_skew $ring_clock_max_skew -no_timing
 
+# Delay the register tree's root behind the clock port
+# Each SRAM gate adds its own delay to the SRAM clocks; these buffers add
+# about as much ahead of every register and tile, so that the SRAMs keep
+# their lead, which the hold of their inputs rests on.
+set root_term [$block findBTerm clk_core]
+set port_net [$root_term getNet]
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_roots $iterm
+  }
+}
+set net $port_net
+set port_box [$root_term getBBox]
+set index 0
+foreach master $register_clock_delay {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] register_clock_delay_$index]
+  set next [odb::dbNet_create $block register_clock_delay_$index]
+  $next setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $next
+  $buffer setLocation [expr {[$port_box xMax] + $dbu}] [expr {[$port_box yMin] + ($index + 1) * round($row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net $next
+  incr index
+}
+foreach iterm $register_roots {
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "clock: [llength $register_clock_delay] buffers ahead of the register tree's [llength $register_roots] roots"
+
 # Build the SRAMs' own tree from the clock port
 # It starts at the root, so the SRAMs clock ahead of the registers, whose
 # tree reaches the whole L, and their inputs meet hold without padding.
-set root_term [$block findBTerm clk_core]
+# It reaches the SRAM gates' clock pins; each gate's output, a short wire
+# to one SRAM pin, gets no tree.
 set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_root]
 set sram_net [odb::dbNet_create $block sram_clock]
 [$sram_root findITerm A] connect [$root_term getNet]
@@ -195,7 +288,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-set sram_arrivals [lmap iterm $detached {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]
+set sram_arrivals [lmap iterm $sram_clock_iterms {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]
 set lead [expr {$register_mean - [tcl::mathfunc::max {*}$sram_arrivals]}]
 puts [format "clock: registers of clk_core at %.1f ps on average, SRAM clocks at %.1f to %.1f ps, %.1f ps ahead" \
   $register_mean [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] $lead]

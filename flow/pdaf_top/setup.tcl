@@ -91,6 +91,10 @@ set hold_repair_margin 6
 
 # SRAM clock pins, which take a tree of their own
 set sram_clock_pins {clk rclk wclk}
+# Buffers between the clock port and the register tree's root, which keep
+# the SRAM clocks' lead over the registers now that each SRAM clock pin sits
+# behind a clock gate (the specification's section Clock tree)
+set register_clock_delay {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Hold margin on the paths between the levels, on top of the SDC's 8 ps,
 # since the tile's views come from its clock stage
