@@ -24,6 +24,7 @@
     "rtl/top_group_queue.sv",
     "rtl/top_normalizer.sv",
     "rtl/top_output_stage.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/top_edge_class.sv",
     "rtl/top_vertical_pass.sv",

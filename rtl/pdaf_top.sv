@@ -256,6 +256,7 @@ module pdaf_top (
   top_bank_array u_bank_array (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .write         (bank_write),
     .write_row     (bank_write_row),
     .write_address (bank_write_address),

@@ -2,6 +2,7 @@
 
 module sram_sp_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,8 +10,18 @@ module sram_sp_256x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in a cycle with an access
+  sram_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -3,6 +3,7 @@
 module top_bank_array (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        write,
   input  logic [2:0]  write_row,
@@ -65,6 +66,7 @@ module top_bank_array (
 
       sram_sp_256x64 u_sram (
         .clk        (clk),
+        .test_mode  (test_mode),
         .enable     (read_hit | write_hit),
         .write      (~read_hit),
         .address    (read_hit ? read_address[7:0] : row_address[7:0]),

@@ -69,6 +69,7 @@ module top_vertical_pass (
   for (genvar i = 0; i < 2; i++) begin : g_state
     sram_1r1w_128x64 u_state (
       .clk           (clk_core),
+      .test_mode     (test_mode),
       .read_enable   (start_read && (start_window[0] == 1'(i))),
       .read_address  (start_window[7:1]),
       .read_data     (read_data[i]),
