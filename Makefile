@@ -14,7 +14,7 @@ NSHIFT ?=
 include tools/tools.mk
 
 # Later stages of the flow and own checks keep their rules in files of their own
-include $(sort $(wildcard flow/*/*.mk scripts/*.mk eco/*.mk))
+include $(sort $(wildcard flow/*/*.mk scripts/*.mk))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON := python3
@@ -62,13 +62,10 @@ endef
 
 # RTL lists come from the design descriptions; rtl/macros holds the SRAM
 # models for simulation, which synthesis replaces by the macros' views.
-# The tile and top of the 1.125 GHz grade are release 1.1's layouts, which
-# release 1.2's ECO starts from, so they are made from release 1.1's RTL:
-# make eco-src copies rtl/ into $(ECO_SRC) and reverses eco/rtl.patch
-# there (eco/eco.mk). RTL_DIR=rtl reads the sources themselves, as the
-# 1.2 GHz grade does.
+# Both speed grades are made from the same RTL. RTL_DIR reads a copy of
+# rtl/ elsewhere, with the same file names.
 json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' $(1) 2>/dev/null)
-RTL_DIR ?= $(ECO_SRC)/rtl
+RTL_DIR ?= rtl
 rtl_in = $(patsubst rtl/%,$(RTL_DIR)/%,$(1))
 ifeq ($(origin TILE_RTL),undefined)
 TILE_RTL := $(call rtl_in,$(call json_files,designs/pdaf_tile.json))
@@ -79,8 +76,7 @@ endif
 ifeq ($(strip $(TILE_RTL)),)
 $(error no RTL list from designs/pdaf_tile.json)
 endif
-# A level's synthesis waits for the copy when it reads one
-RTL_READY := $(if $(filter $(ECO_SRC)/rtl,$(RTL_DIR)),$(ECO_SOURCES))
+RTL_READY :=
 
 # Speed grade: the functional period, crossing bound and tile port budget
 # in ps, which the constraints read from the environment; empty keeps the
@@ -89,9 +85,10 @@ SDC_CORE_PERIOD ?=
 SDC_CROSSING_BOUND ?=
 SDC_PORT_BUDGET ?=
 export SDC_CORE_PERIOD SDC_CROSSING_BOUND SDC_PORT_BUDGET
-# Release 1.2's west pin shapes for the top's floorplan, the 1.2 GHz grade's
-# (flow/pdaf_top/pins.tcl); empty places them by their connections
-TOP_PIN_SHAPES ?=
+# Release 1.2's west pin shapes, which both grades' top floorplans copy
+# (flow/pdaf_top/pins.tcl), since a new synthesis would reorder them;
+# empty places them by their connections
+TOP_PIN_SHAPES ?= flow/pdaf_top/pins_release_1.2.txt
 export TOP_PIN_SHAPES
 GRADE_SETTINGS := $(if $(SDC_CORE_PERIOD)$(SDC_CROSSING_BOUND)$(SDC_PORT_BUDGET), period=$(SDC_CORE_PERIOD) bound=$(SDC_CROSSING_BOUND) budget=$(SDC_PORT_BUDGET))
 
@@ -158,11 +155,11 @@ TILE_CORNERS := SS TT FF
 TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE)/views/pdaf_tile_$(corner).lib)
 TILE_LIB_SS := $(TILE)/views/pdaf_tile_SS.lib
 
-# TILE_VIEWS_EXTRACTION=openrcx (the 1.2 GHz grade's, flow/grade/grade.mk)
-# takes each corner's SPEF from OpenROAD's extraction of the final DEF,
-# as sign-off extracts it (flow/pdaf_tile/extract.tcl), and writes the
-# Liberty from that; empty keeps the layout tool's own extraction.
-TILE_VIEWS_EXTRACTION ?=
+# TILE_VIEWS_EXTRACTION=openrcx, both grades', takes each corner's SPEF
+# from OpenROAD's extraction of the final DEF, as sign-off extracts it
+# (flow/pdaf_tile/extract.tcl), and writes the Liberty from that; empty
+# takes the layout tool's own extraction.
+TILE_VIEWS_EXTRACTION ?= openrcx
 ifeq ($(TILE_VIEWS_EXTRACTION),openrcx)
 TILE_VIEWS_RCX := flow/pdaf_tile/extract.tcl
 TILE_VIEWS_RCX_SETTINGS = extraction=openrcx $(shell openroad -version 2>/dev/null | head -1)
@@ -279,36 +276,41 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 
 .PHONY: ci ci-flow ci-equivalence ci-floorplan
 
-# The repository's test command: sign-off's function checks on release
-# 1.2's levels and on the 1.2 GHz grade's (the sources' RTL and the locked
-# benches, coverage and mutants included since RTL freeze), the model's
-# self-test, the grade's tile through global placement with its stage,
-# floorplan and scan chain checks, the equivalence of that netlist with the
-# RTL, the early sign-off of both of the grade's levels in both modes, the
-# own checks' bad inputs, and the locked tile bench failing on release
-# 1.1's RTL
+# The repository's test command: sign-off's function checks of the one
+# RTL at both grades (the locked benches, coverage and mutants), the
+# model's self-test, the 1.125 GHz tile through global placement with its
+# stage, floorplan and scan chain checks, the equivalence of that netlist
+# with the RTL, the early sign-off of all four levels in both modes, the
+# own checks' bad inputs, and the SRAM pulse check failing on a gate held
+# open in the synthesized top
 CI_JOBS := 12
 CI_OUT := $(BUILD)/ci
 
-ci: ci-signoff ci-model g1200-ci-flow g1200-ci-equivalence g1200-ci-floorplan g1200-ci-early g1200-ci-cases eco-bench-cases
+ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early g1200-ci-early ci-cases pulse-case-synth
 	@echo "ci: every step passed"
 
-.PHONY: ci ci-signoff ci-model ci-cases
+.PHONY: ci ci-signoff ci-model ci-cases ci-early
 ci-signoff:
-	signoff run signoff/pdaf_tile_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile_eco
-	signoff run signoff/pdaf_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_eco
+	signoff run signoff/pdaf_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile
+	signoff run signoff/pdaf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top
 	signoff run signoff/pdaf_tile_1200.toml --only design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile_1200
 	signoff run signoff/pdaf_top_1200.toml --only design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_1200
 
 ci-model:
 	$(PYTHON) model/check_model.py
 
-# Sign-off of every level from the sources: release 1.2 (the released
-# tile rebuilt from release 1.1's RTL and changed by the ECO, the released
-# top read again on its views) and the 1.2 GHz grade (flow/grade/grade.mk).
-# Each tile's full run goes beside the top flows, then the tops' runs,
-# then the own checks of both grades. Every run writes its figures to
-# runs/signoff.csv. Every step runs, and the target fails if any failed.
+# The early sign-off of both levels of the 1.125 GHz grade in both modes:
+# the tile's layout after global placement and the top's synthesized
+# netlist on the tile's views (g1200-ci-early does the same at 1.2 GHz)
+ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST) $(TILE_LIBS)
+	signoff run signoff/pdaf_tile.toml --early $(TILE)/2_1_place_global.def --out $(CI_OUT)/pdaf_tile_early
+	signoff run signoff/pdaf_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/pdaf_top_early
+
+# Sign-off of every level from the sources, both grades of the one RTL
+# (the 1.2 GHz grade in flow/grade/grade.mk). Each tile's full run goes
+# beside the top flows, then the tops' runs, then the own checks of both
+# grades. Every run writes its figures to runs/signoff.csv. Every step
+# runs, and the target fails if any failed.
 SIGNOFF_TILE_JOBS := 4
 SIGNOFF_TOP_JOBS := 6
 SIGNOFF_FLAGS :=
@@ -317,36 +319,41 @@ SIGNOFF_FLAGS :=
 signoff:
 	@status=0; started=$$(date +%s); echo "signoff: commit $$(git rev-parse --short HEAD), started $$(date -u '+%F %H:%M') UTC"; \
 	mkdir -p $(BUILD)/logs; \
-	$(MAKE) eco-tile-handoff || status=1; \
-	signoff run signoff/pdaf_tile_eco.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_eco.log 2>&1 & tile_eco_run=$$!; \
+	$(MAKE) tile-handoff || status=1; \
+	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile.log 2>&1 & tile_run=$$!; \
 	$(MAKE) g1200-tile-handoff || status=1; \
 	signoff run signoff/pdaf_tile_1200.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_1200.log 2>&1 & tile_1200_run=$$!; \
-	$(MAKE) eco-top-handoff || status=1; \
+	$(MAKE) top-views || status=1; \
 	$(MAKE) g1200-top-views || status=1; \
-	wait $$tile_eco_run || status=1; \
-	tail -40 $(BUILD)/logs/signoff_pdaf_tile_eco.log; \
-	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top_eco.log 2>&1 & top_eco_run=$$!; \
+	wait $$tile_run || status=1; \
+	tail -40 $(BUILD)/logs/signoff_pdaf_tile.log; \
+	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top.log 2>&1 & top_run=$$!; \
 	wait $$tile_1200_run || status=1; \
 	tail -40 $(BUILD)/logs/signoff_pdaf_tile_1200.log; \
 	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
-	wait $$top_eco_run || status=1; \
-	tail -40 $(BUILD)/logs/signoff_pdaf_top_eco.log; \
-	$(MAKE) eco-own-checks || status=1; \
+	wait $$top_run || status=1; \
+	tail -40 $(BUILD)/logs/signoff_pdaf_top.log; \
+	$(MAKE) base-own-checks || status=1; \
 	$(MAKE) g1200-own-checks || status=1; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
 	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
-# Release 1.3: the sign-off above, the four levels under the release bars
-# in folders of their own, so that each top's levels check still reads its
+# Every own check of the 1.125 GHz grade, whichever fails
+.PHONY: base-own-checks
+base-own-checks:
+	$(MAKE) -k own-checks
+
+# Release: the sign-off above, the four levels under the release bars in
+# folders of their own, so that each top's levels check still reads its
 # tile's full run, then each grade's hand-off views, their consistency run
 # and the pin map against each top's final DEF
 release:
 	@status=0; \
 	$(MAKE) signoff || status=1; \
 	$(MAKE) release-signoff || status=1; \
-	$(MAKE) eco-handoff eco-handoff-consistency eco-handoff-cases || status=1; \
-	$(MAKE) pin-map-check PIN_MAP_DEF=$(BUILD)/eco/pdaf_top/5_final.def || status=1; \
+	$(MAKE) handoff handoff-consistency handoff-cases HANDOFF_SPEF_pdaf_top=$(BUILD)/signoff/pdaf_top/parasitics || status=1; \
+	$(MAKE) pin-map-check || status=1; \
 	$(MAKE) g1200-handoff g1200-handoff-consistency g1200-handoff-cases || status=1; \
 	$(MAKE) g1200-pin-map-check || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
@@ -356,21 +363,21 @@ release:
 # its process id, since the job list of a command substitution is empty
 release-signoff:
 	@status=0; runs=""; mkdir -p $(BUILD)/logs; \
-	for level in pdaf_tile_eco pdaf_tile_1200; do \
+	for level in pdaf_tile pdaf_tile_1200; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/$$level > $(BUILD)/logs/release_$$level.log 2>&1 & runs="$$runs $$!"; \
 	done; \
-	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_eco > $(BUILD)/logs/release_pdaf_top_eco.log 2>&1 & runs="$$runs $$!"; \
-	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/pdaf_top_1200 > $(BUILD)/logs/release_pdaf_top_1200.log 2>&1 & runs="$$runs $$!"; \
+	for level in pdaf_top pdaf_top_1200; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/$$level > $(BUILD)/logs/release_$$level.log 2>&1 & runs="$$runs $$!"; \
+	done; \
 	for run in $$runs; do wait $$run || status=1; done; \
-	for level in pdaf_tile_eco pdaf_tile_1200 pdaf_top_eco pdaf_top_1200; do tail -5 $(BUILD)/logs/release_$$level.log; done; \
+	for level in pdaf_tile pdaf_tile_1200 pdaf_top pdaf_top_1200; do tail -5 $(BUILD)/logs/release_$$level.log; done; \
 	exit $$status
 
 ci-cases: check-cases
 
 # The tile through global placement: constraints that match nothing,
 # unconstrained endpoints, illegal macros and unconnected supply pins fail
-# the stage check. CI runs these on the 1.2 GHz grade (g1200-ci-flow and
-# the rest, flow/grade/grade.mk).
+# the stage check.
 ci-flow: $(TILE)/2_1_place_global.odb
 	@$(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$(TILE)/checks/stage.odb \
 	  $(call layout_check,scripts/check_stage.tcl,$(TILE)/logs/check_stage.log) | grep -E '^(check|FAIL|note)'

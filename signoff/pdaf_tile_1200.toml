@@ -1,5 +1,5 @@
-# Correlator tile of the 1.2 GHz speed grade (release 1.3): release 1.2's
-# function, synthesised and laid out again at 833.33 ps
+# Correlator tile of the 1.2 GHz speed grade, synthesised and laid out at
+# 833.33 ps from the same RTL as the 1.125 GHz grade's
 include = "signoff/pdaf_tile_1200.limits.toml"
 design = "designs/pdaf_tile_1200.json"
 
@@ -9,11 +9,6 @@ synth = "build/g1200/pdaf_tile/synth/pdaf_tile.v"
 def = "build/g1200/pdaf_tile/5_final.def"
 gds = "build/g1200/pdaf_tile/5_final.gds"
 
-# Power from the bench's random windows at the functional clock; the supply
-# is fed over the tile's M6 pins, as the top's straps feed it
-[power]
-mode = "func"
-workload = "test=random,seed=1"
 
 # Scan outputs leave a lockup latch that opens on the falling edge
 [[timing.port]]

@@ -1,5 +1,5 @@
-# Top of the 1.2 GHz speed grade (release 1.3): release 1.2's function,
-# synthesised and laid out again at 833.33 ps on the grade's tile
+# Top of the 1.2 GHz speed grade, synthesised and laid out at 833.33 ps on
+# the grade's tile, from the same RTL as the 1.125 GHz grade's
 include = "signoff/pdaf_top_1200.limits.toml"
 design = "designs/pdaf_top_1200.json"
 

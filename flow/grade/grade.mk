@@ -1,7 +1,7 @@
-# 1.2 GHz speed grade (release 1.3)
+# 1.2 GHz speed grade
 #
-# Release 1.2's function from the sources' own RTL, synthesised and laid
-# out again by the same flow at 833.33 ps, in a build folder of its own.
+# The sources' RTL, synthesised and laid out by the same flow as the
+# 1.125 GHz grade at 833.33 ps, in a build folder of its own.
 # make g1200-TARGET runs make TARGET there, with the grade's functional
 # period, crossing bound (in both modes) and tile port budget, which the
 # constraints read from the environment (the Makefile's "Speed grade"), so
@@ -13,12 +13,8 @@
 G1200 := $(BUILD)/g1200
 G1200_PERIOD := 833.33
 G1200_BUDGET := 375
-# The tile's views take their SPEF from OpenROAD's extraction of the final
-# DEF, as sign-off extracts it, and their Liberty from that SPEF
-# (flow/pdaf_tile/extract.tcl); release 1.2's keep the layout tool's own
-G1200_VARS = BUILD=$(G1200) RTL_DIR=rtl PICTURE_SUFFIX=_1200 SDC_CORE_PERIOD=$(G1200_PERIOD) \
-  SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET) \
-  TILE_VIEWS_EXTRACTION=openrcx TOP_PIN_SHAPES=$(PIN_SHAPES)
+G1200_VARS = BUILD=$(G1200) PICTURE_SUFFIX=_1200 SDC_CORE_PERIOD=$(G1200_PERIOD) \
+  SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET)
 
 # The grade's sign-off runs, for the own checks and the hand-off
 G1200_SIGNOFF_FLAGS = OWN_TILE_CONFIG=signoff/pdaf_tile_1200.toml OWN_SIGNOFF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_1200 \

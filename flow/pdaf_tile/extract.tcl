@@ -1,15 +1,20 @@
-# Correlator tile extraction for the views
+# Extraction for the views
 
 # Sign-off extracts the final DEF with OpenROAD's extractor. The layout
 # tool's own extractor reads 14% more capacitance at the median net of the
 # 1.2 GHz tile from the same rules, and no setting of it closes that, so
-# the grade's views take their SPEF from this session, with the platform's
+# the views of both levels take their SPEF from this session, with the platform's
 # rules, one model of them, the kit's via resistances and one thread.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+if {[info exists ::env(FLOW_MACRO_LEFS)]} {
+  foreach lef $::env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+  }
 }
 read_def $::env(FLOW_DEF)
 

@@ -61,6 +61,7 @@ $(TOP_GDS): $(TOP_DIR)/5_final.odb $(TOP_TILE_GDS) FORCE
 
 # Hand-off views in final/: the abstract, Liberty and SPEF a corner, each
 # corner in a session of its own and from the SDC without the port driver,
+# the SPEF from OpenROAD's extraction as the tile's (TILE_VIEWS_EXTRACTION),
 # the netlist, the GDS and the SDC
 TOP_VIEW_CORNERS := SS TT FF
 TOP_FINAL := $(TOP_DIR)/final
@@ -72,8 +73,12 @@ top-views: $(TOP_VIEW_LIBS) $(TOP_GDS)
 	@ls $(TOP_FINAL)
 $(TOP_VIEW_LIBS): private THREADS := $(TOP_THREADS)
 $(TOP_VIEW_LIBS): $(TOP_FINAL)/pdaf_top_%.lib: $(TOP_DIR)/5_final.odb FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl tools/layout_steps.tcl flow/pdaf_top/views.tcl constraints/pdaf_top.sdc,$*,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl tools/layout_steps.tcl flow/pdaf_top/views.tcl constraints/pdaf_top.sdc $(TILE_VIEWS_RCX),$*$(if $(TILE_VIEWS_RCX), $(TILE_VIEWS_RCX_SETTINGS)),\
+	  $(if $(TILE_VIEWS_RCX),{ mkdir -p $(TOP_FINAL) && FLOW_DEF=$(basename $<).def FLOW_SPEF=$(basename $@).spef FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	    $(DEF_CHECK) -threads 1 $(TILE_VIEWS_RCX) > $(TOP)/logs/views_rcx_$*.log 2>&1 && \
+	    grep '^extraction:' $(TOP)/logs/views_rcx_$*.log || { tail -20 $(TOP)/logs/views_rcx_$*.log; false; }; } &&) \
 	  $(TOP_LAYOUT_ENV) FLOW_CORNER=$* SDC_NO_DRIVER=1 FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  VIEWS_SPEF=$(if $(TILE_VIEWS_RCX),$(basename $@).spef) \
 	  FLOW_LEF=$(if $(filter SS,$*),$(TOP_FINAL)/pdaf_top.lef) \
 	  $(call layout,flow/pdaf_top/views.tcl,$(TOP)/logs/views_$*.log),$(TOP)/logs/views_$*.log)
 

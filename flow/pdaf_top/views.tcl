@@ -7,11 +7,22 @@ source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 source tools/layout_steps.tcl
 
-# Extract this corner's parasitics
-set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_for_timing $platform/rcx_patterns.rules
-write_spef [file rootname $output].spef
-puts "views: [file tail [file rootname $output]].spef from [file tail $::env(FLOW_INPUT)]"
+# Take this corner's parasitics from OpenROAD's extraction of the final
+# DEF (flow/pdaf_tile/extract.tcl), as sign-off extracts it, where
+# VIEWS_SPEF names it; else extract them here
+set spef [file rootname $output].spef
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+  if {[file normalize $::env(VIEWS_SPEF)] ne [file normalize $spef]} {
+    file copy -force $::env(VIEWS_SPEF) $spef
+  }
+  read_spef $spef
+  puts "views: [file tail $spef] from OpenROAD's extraction of [file rootname [file tail $::env(FLOW_INPUT)]].def"
+} else {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  extract_for_timing $platform/rcx_patterns.rules
+  write_spef $spef
+  puts "views: [file tail $spef] from [file tail $::env(FLOW_INPUT)]"
+}
 
 # Write the abstract and the netlist once, the timing model at each corner
 if {$::env(FLOW_LEF) ne ""} {

@@ -1,22 +1,14 @@
-# Top of release 1.2: the released layout with the changed tile
+# Top at 1.125 GHz
 include = "signoff/pdaf_top.limits.toml"
-design = "designs/pdaf_top_eco.json"
+design = "design.json"
 
 [vars]
-tile = "build/eco/pdaf_tile"
+tile = "build/pdaf_tile"
 
-# The released top's netlist, and its layout read again on the changed
-# tile's views, with the GDS streamed again with the changed tile's
 [files]
 synth = "build/pdaf_top/synth/pdaf_top.v"
-def = "build/eco/pdaf_top/5_final.def"
-gds = "build/eco/pdaf_top/5_final.gds"
-
-# Against the released top: nothing of its own changes
-[frozen]
-start = "build/pdaf_top/5_final.def"
-keep = ["netlist", "placement", "base_layers", "pins", "outline", "clock_tree"]
-reason = "release 1.2 changes only the tile; the top's RTL and layout stay as released in 1.1"
+def = "build/pdaf_top/5_final.def"
+gds = "build/pdaf_top/5_final.gds"
 
 # Scan chains on the west edge, 100 ps outside: the inputs run without a
 # top register into the tiles' head latches, and the outputs leave lockup
@@ -418,8 +410,8 @@ sources.VSS = [
   ["M9", 242.460, 292.000],
 ]
 
-# Correlator tile after the ECO, signed off in its own run on the same GDS
-# and RTL
+# Correlator tile, hardened from its own configuration and signed off in
+# its own run (pdaf_tile) on the same GDS and RTL
 [[macro]]
 name = "pdaf_tile"
 lef = "$tile/views/pdaf_tile.lef"
@@ -429,7 +421,7 @@ model = ["rtl/pdaf_pkg.sv", "rtl/sync_2ff.sv", "rtl/commit_core_side.sv", "rtl/c
   "rtl/status_core_side.sv", "rtl/status_ring_side.sv", "rtl/tile_control.sv", "rtl/clock_gate.sv",
   "rtl/tile_confidence_divider.sv", "rtl/tile_delay_lines.sv", "rtl/tile_difference_unit.sv", "rtl/tile_min_select.sv",
   "rtl/tile_min_tree.sv", "rtl/tile_offset_divider.sv", "rtl/tile_texture_unit.sv", "rtl/tile_datapath.sv", "rtl/pdaf_tile.sv"]
-report = "build/signoff/pdaf_tile_eco/report.json"
+report = "build/signoff/pdaf_tile/report.json"
 
 # Estimate bank SRAM, with its own model; the kit's view is typical only
 # and has no layout

@@ -1,25 +1,12 @@
-# Correlator tile of release 1.2: the functional ECO on release 1.1's layout
+# Correlator tile at 1.125 GHz
 include = "signoff/pdaf_tile.limits.toml"
-design = "designs/pdaf_tile_eco.json"
+design = "designs/pdaf_tile.json"
 
-# Netlist of the changed RTL, synthesised again, and the layout after the
-# functional ECO on the routed tile of release 1.1
 [files]
-synth = "build/eco/pdaf_tile/synth/pdaf_tile.v"
-def = "build/eco/pdaf_tile/5_final.def"
-gds = "build/eco/pdaf_tile/5_final.gds"
+synth = "build/pdaf_tile/synth/pdaf_tile.v"
+def = "build/pdaf_tile/5_final.def"
+gds = "build/pdaf_tile/5_final.gds"
 
-# Against the released tile: the ECO only adds cells and wires
-[frozen]
-start = "build/pdaf_tile/5_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.2 changes the tile's function by an ECO on the routed database of release 1.1"
-
-# Power from the bench's random windows at the functional clock; the supply
-# is fed over the tile's M6 pins, as the top's straps feed it
-[power]
-mode = "func"
-workload = "test=random,seed=1"
 
 # Scan outputs leave a lockup latch that opens on the falling edge
 [[timing.port]]
