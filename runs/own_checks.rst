@@ -3,8 +3,8 @@ Own sign-off checks
 
 Sign-off judges each level alone. These checks cover what it leaves out:
 flat timing of the top with its eight tiles, a scan shift through every
-chain, a four-state reset, and the layout checks of ``scripts/`` on the
-routed layouts. Each is a make target of ``scripts/own_checks.mk``, ends
+chain, a four-state reset, the SRAM clock gates, and the layout checks of
+``scripts/`` on the routed layouts. Each is a make target of ``scripts/own_checks.mk``, ends
 with a PASS or FAIL line and fails when an input is missing, and each has
 a bad input in ``tests/cases/checks/`` on which ``make own-cases`` shows it
 fail.
@@ -17,6 +17,9 @@ Target                   Checks                                          Script
 ``own-scan``             chains traced and shifted, tile and top         ``scripts/scan_shift.py``, ``kit_cells.py``
 ``own-reset``            control outputs known after a minimum reset,    ``scripts/reset_xcheck.sv``
                          RTL, synthesized and layout netlists
+``own-pulse``            each SRAM clock pin behind a gate of its        ``scripts/sram_pulse.py``,
+                         port's enable, and pulsing only with an         ``sram_pulse_models.sv``
+                         access in the top bench's workload run
 ``own-layout``           fanout, SLVT, utilization and floorplan on      ``scripts/check_*.tcl`` (existing)
                          the detailed-routed DEF
 ``own-clocks``           insertion delay, skew on the timed paths,       ``scripts/clock_report.tcl``
@@ -129,6 +132,42 @@ is reported. ``RESET_TILE`` selects the tile. The targets run it on the RTL
 the synthesized netlists (``own-reset-netlist``) and on the layout netlists
 of the scan shift (``own-reset-layout``).
 
+SRAM clock pulses
+-----------------
+
+Each of the 20 SRAM clock pins (``clk`` of the 16 ``fakeram_256x64``,
+``rclk`` and ``wclk`` of the two ``fakeregfile_128x64``) has a clock gate
+of its own, opened by that port's access enable of the same cycle. A gate
+whose enable is stuck high keeps the function, so the benches do not see
+it, and the SRAMs then draw clock power on every edge. ``own-pulse``
+checks the top netlist in two parts.
+
+``sram_pulse.py structure`` traces each clock pin back through buffers to
+its driver, which must be the ``GCLK`` of an ICG cell of the kit. Traced
+back through buffers and inverters, the gate's ``ENA`` must reach the same
+net, at the same polarity, as the macro's enable pin of that port
+(``ce_in``, ``ren_in`` or ``wen_in``), and its ``SE`` must reach the port
+``test_mode``. Each pin's gate is listed, and any other structure, a count
+of macros other than 16 and 2, or a net with two drivers fails.
+
+The simulation runs the locked top bench (``+test=workload +seed=1``) on
+the top netlist with the tile's netlist, the kit's cell models and
+``sram_pulse_models.sv`` in place of the SRAM models. The check models
+keep the models' function and count the rises of each clock pin by the
+port's enable at that edge. A rise with the enable low or unknown is an
+error naming the macro and port, and so is a port that never rises, since
+the workload accesses every SRAM. ``sram_pulse.py verdict`` prints
+pulses, accesses and ``clk_core`` cycles for each port, and fails unless
+all 20 ports are reported and the bench passes. The models file comes
+first in the file list, because it also sets the 1 ns / 1 ps time scale
+that the bench does not set itself.
+
+The failing case ties the ``ENA`` of the gate that drives
+``u_bank_array.g_row[3].g_bank[1].u_sram.u_macro`` to ``1'b1`` in a copy of
+the netlist. ``own-pulse-case`` runs it on ``OWN_TOP_NETLIST`` and
+``pulse-case-synth`` on the synthesized netlists of tile and top alone,
+for runs without a layout of the top.
+
 Layout checks on the routed layouts
 -----------------------------------
 
@@ -161,6 +200,9 @@ own_scan_shift             ``scan_enable_low.v``: the same chain   ``scan shift:
                            with a data flop whose SE is tied low   after 1 cycle of 2
 own_reset_xcheck           ``reset_unreset_valid.sv``: a tile      ``reset xcheck: FAIL``, ``est_valid``
                            whose ``est_valid`` has no reset        unknown
+pulse_structure,           the top netlist with the ``ENA`` of     the gate's ``ENA`` comes from ``1'b1``,
+pulse_simulation           row 3 bank 1's gate tied to ``1'b1``    not ``ce_in``, and the pin pulses
+                                                                   without access while the bench passes
 =========================  ======================================  ==========================================
 
 Results
@@ -388,3 +430,7 @@ Left out
   ``s_axis_pix_tready``'s rise, nor any reset shorter or applied in
   mid-traffic; the testbenches and sign-off's bench cover those.
 - The layout checks do not run fanout at the top, as ``check-top`` does not.
+- The SRAM pulse check is zero-delay and runs the workload test alone. It
+  does not look at the gates' clock inputs or at mode shift, and its check
+  models repeat the SRAM models' function, so a change to
+  ``rtl/macros/`` must be made there too.

@@ -1,9 +1,10 @@
 # Own sign-off checks
 
 # What sign-off does not judge: flat timing across the levels, a scan
-# shift through every chain, a four-state reset and the layout checks on
-# the routed layouts. See runs/own_checks.rst. The Makefile includes this
-# file before it sets TILE, TOP and the rest, so rule lines name BUILD.
+# shift through every chain, a four-state reset, the SRAM clock gates and
+# the layout checks on the routed layouts. See runs/own_checks.rst. The
+# Makefile includes this file before it sets TILE, TOP and the rest, so
+# rule lines name BUILD.
 
 OWN := $(BUILD)/own_checks
 OWN_THREADS := 4
@@ -11,9 +12,10 @@ OWN_THREADS := 4
 .PHONY: own-checks own-inputs own-timing own-clocks own-spef own-scan own-scan-tile own-scan-top \
   own-reset own-reset-tile own-reset-top own-reset-netlist own-reset-tile-netlist own-reset-top-netlist \
   own-reset-layout own-reset-tile-layout own-reset-top-layout \
+  own-pulse own-pulse-case pulse-case-synth \
   own-layout own-layout-tile own-layout-top own-cases
 
-own-checks: own-inputs own-timing own-clocks own-scan own-reset own-layout
+own-checks: own-inputs own-timing own-clocks own-scan own-reset own-pulse own-layout
 	@echo "own checks: every check passed"
 
 # The inputs of this run, for the run record: source, content hash, time
@@ -115,7 +117,7 @@ OWN_CLOCKS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-cl
 
 # The tile's sign-off configuration, whose every-port block gives its
 # port budgets
-OWN_TILE_CONFIG ?= signoff/pdaf_tile_eco.toml
+OWN_TILE_CONFIG ?= signoff/pdaf_tile.toml
 
 # $(call own_clock_env,MODE,CORNER): the clock report's inputs. A tile
 # from sign-off brings the constraints that its run timed, which name the
@@ -226,8 +228,12 @@ own-reset: own-reset-tile own-reset-top own-reset-netlist own-reset-layout
 own-reset-tile:
 	$(call own_reset,pdaf_tile_rtl,$(OWN_KIT_MODELS) $(TILE_RTL) +define+RESET_TILE)
 
+# The SRAM clock gate of the RTL is an SLVT cell, which takes its shell
+# around the RVT model
 own-reset-top:
-	$(call own_reset,pdaf_top_rtl,$(OWN_KIT_MODELS) $(TOP_RTL) $(OWN_SRAM_MODELS))
+	@mkdir -p $(OWN)/reset
+	@$(PYTHON) scripts/kit_cells.py $(OWN)/reset/pdaf_top_rtl_cells.v $(TOP_RTL)
+	$(call own_reset,pdaf_top_rtl,$(OWN_KIT_MODELS) $(OWN)/reset/pdaf_top_rtl_cells.v $(TOP_RTL) $(OWN_SRAM_MODELS))
 
 # The synthesized netlists, each flavour's cells around the kit's models
 OWN_TILE_SYNTH := $(BUILD)/pdaf_tile/synth/pdaf_tile.v
@@ -259,6 +265,55 @@ own-reset-top-layout:
 	@$(PYTHON) scripts/kit_cells.py $(OWN)/reset/pdaf_top_layout_cells.v $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST)
 	$(call own_reset,pdaf_top_layout,$(OWN_KIT_MODELS) $(OWN)/reset/pdaf_top_layout_cells.v $(OWN_SRAM_MODELS) \
 	  $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST))
+
+# ---------------------------------------------------------------------------
+# SRAM clock pulses
+# ---------------------------------------------------------------------------
+
+# Every SRAM clock pin must be the output of a clock gate that its own
+# port's access enable opens, and in the top bench's workload run it must
+# rise only in cycles with an access. A gate stuck open keeps the function,
+# so only this check sees it. The check models take the place of the SRAM
+# models, count each clock pin's rises and come first in the file list,
+# since the bench has no time scale of its own.
+PULSE := $(OWN)/pulse
+PULSE_MODELS := scripts/sram_pulse_models.sv
+PULSE_TEST := +test=workload +seed=1
+PULSE_CASE_MACRO := u_bank_array.g_row[3].g_bank[1].u_sram.u_macro
+
+# $(call pulse_files,FOLDER,TILE_NETLIST,TOP_NETLIST): the top bench's file list
+pulse_files = mkdir -p $(1) && $(PYTHON) scripts/kit_cells.py $(1)/cells.v $(2) $(3) && \
+  printf '%s\n' $(PULSE_MODELS) tb/pdaf_top_tb.sv $(OWN_KIT_MODELS) $(1)/cells.v $(2) $(3) $(PULSE_TEST) > $(1)/files.f
+
+# $(call pulse_simulation,FOLDER): the run, its time and its count of pulses
+pulse_simulation = { started=$$(date +%s); $(call simulate,$(1)/files.f,pdaf_top_tb,$(1)/sim.log) || true; \
+  echo "sram pulses: simulation took $$(( $$(date +%s) - started )) s"; \
+  $(PYTHON) scripts/sram_pulse.py verdict --log $(1)/sim.log $(2); }
+
+own-pulse:
+	@echo "own checks: SRAM clock pulses of $(OWN_TOP_NETLIST) with $(OWN_TILE_NETLIST)"
+	@mkdir -p $(PULSE)
+	@$(PYTHON) scripts/sram_pulse.py structure --netlist $(OWN_TOP_NETLIST) > $(PULSE)/structure.log 2>&1; cat $(PULSE)/structure.log
+	@$(call pulse_files,$(PULSE),$(OWN_TILE_NETLIST),$(OWN_TOP_NETLIST))
+	@$(call pulse_simulation,$(PULSE),--structure $(PULSE)/structure.log --netlist $(OWN_TOP_NETLIST))
+
+# $(call pulse_case,NAME,TILE_NETLIST,TOP_NETLIST): both parts must fail
+# on the top netlist with one bank gate's enable tied high
+define pulse_case
+@mkdir -p $(BUILD)/cases/$(1)
+@$(PYTHON) scripts/sram_pulse.py tie --netlist $(3) --macro '$(PULSE_CASE_MACRO)' --out $(BUILD)/cases/$(1)/pdaf_top.v
+$(call expect_fail,$(1)_structure,$(PYTHON) scripts/sram_pulse.py structure --netlist $(BUILD)/cases/$(1)/pdaf_top.v,FAIL $(pulse_case_pattern) clk: ENA)
+@$(call pulse_files,$(BUILD)/cases/$(1),$(2),$(BUILD)/cases/$(1)/pdaf_top.v)
+$(call expect_fail,$(1)_simulation,$(call pulse_simulation,$(BUILD)/cases/$(1)),FAIL $(pulse_case_pattern) clk pulsed [0-9]* times without access)
+endef
+pulse_case_pattern = $(subst ],.,$(subst [,.,$(PULSE_CASE_MACRO)))
+
+own-pulse-case:
+	$(call pulse_case,pulse,$(OWN_TILE_NETLIST),$(OWN_TOP_NETLIST))
+
+# The same on the synthesized netlists alone, for a run without layouts
+pulse-case-synth:
+	$(call pulse_case,pulse_synth,$(OWN_TILE_SYNTH),$(OWN_TOP_SYNTH))
 
 # ---------------------------------------------------------------------------
 # Layout checks on the routed layouts
@@ -296,7 +351,7 @@ own-layout-top:
 # Each own check shown to fail on a bad input
 # ---------------------------------------------------------------------------
 
-own-cases: own-spef
+own-cases: own-spef own-pulse-case
 	$(call expect_fail,own_stage_parasitics,$(TILE_LAYOUT_ENV) FLOW_INPUT=$(CASES)/no_such_stage.odb FLOW_OUTPUT=$(BUILD)/cases/spef/x \
 	  SPEF_OUTPUT=$(BUILD)/cases/spef/x.spef $(call layout_script,scripts/stage_parasitics.tcl,$(BUILD)/cases/spef.log),no_such_stage.odb)
 	$(call expect_fail,own_flat_timing,FLAT_MODE=shift FLAT_CORNER=SS FLAT_REPORTS=$(BUILD)/cases/flat FLAT_THREADS=$(OWN_THREADS) \
