@@ -90,6 +90,11 @@ export SDC_CORE_PERIOD SDC_CROSSING_BOUND SDC_PORT_BUDGET
 # empty places them by their connections
 TOP_PIN_SHAPES ?= flow/pdaf_top/pins_release_1.2.txt
 export TOP_PIN_SHAPES
+# The top's register tree: its skew bound in ps and the buffers ahead of
+# its root (flow/pdaf_top/setup.tcl gives the reasons)
+TOP_CLOCK_MAX_SKEW ?= 20
+TOP_CLOCK_DELAY_BUFFERS ?= 2
+export TOP_CLOCK_MAX_SKEW TOP_CLOCK_DELAY_BUFFERS
 GRADE_SETTINGS := $(if $(SDC_CORE_PERIOD)$(SDC_CROSSING_BOUND)$(SDC_PORT_BUDGET), period=$(SDC_CORE_PERIOD) bound=$(SDC_CROSSING_BOUND) budget=$(SDC_PORT_BUDGET))
 
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -232,7 +237,7 @@ $(TOP)/2_3_place_detail.odb: $(TOP)/2_2_place_repair.odb FORCE
 
 top-clock: $(TOP)/3_clock.odb
 $(TOP)/3_clock.odb: $(TOP)/2_3_place_detail.odb $(TILE)/views/pdaf_tile_FF.lib FORCE
-	$(call when_changed,$<.hash $(TILE)/views/pdaf_tile_FF.lib.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/clock.tcl constraints/pdaf_top.sdc,,\
+	$(call when_changed,$<.hash $(TILE)/views/pdaf_tile_FF.lib.hash $(FLOW_COMMON) flow/pdaf_top/setup.tcl flow/pdaf_top/clock.tcl constraints/pdaf_top.sdc,skew=$(TOP_CLOCK_MAX_SKEW) delay=$(TOP_CLOCK_DELAY_BUFFERS),\
 	  $(TOP_LAYOUT_ENV) FLOW_CORNER="SS FF" FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/clock.tcl,$(TOP)/logs/3_clock.log),$(TOP)/logs/3_clock.log)
 

@@ -121,7 +121,7 @@ puts "clock: [llength $detached] SRAM gates taken off the tree"
 # Registers and the tiles' clock pins, whose views carry their insertion
 # delay, are balanced together.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $register_clock_max_skew
 
 # Build the ring clock's tree again, balanced without regard to timing
 # Its few registers lie far apart, from the ring node in the west arm to
@@ -149,7 +149,7 @@ set port_box [$root_term getBBox]
 set index 0
 foreach master $register_clock_delay {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] register_clock_delay_$index]
-  set next [odb::dbNet_create $block register_clock_delay_$index]
+  set next [odb::dbNet_create $block register_clock_$index]
   $next setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $next

@@ -86,6 +86,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 30
+# The register tree's skew bound and the buffers ahead of its root are the
+# speed grade's (TOP_CLOCK_MAX_SKEW and TOP_CLOCK_DELAY_BUFFERS in make).
+# At 1.125 GHz a 30 ps bound let the builder spend skew on purpose until a
+# setup path launched 31.8 ps after its capture, over the clock report's
+# 27 ps; at 20 ps it stays under. At 1.2 GHz two buffers left the SRAMs
+# 11.8 ps ahead of the registers at sign-off, under the 28 ps floor.
+set register_clock_max_skew [expr {[info exists ::env(TOP_CLOCK_MAX_SKEW)] && $::env(TOP_CLOCK_MAX_SKEW) ne "" ? $::env(TOP_CLOCK_MAX_SKEW) : $clock_max_skew}]
 set ring_clock_max_skew 15
 set hold_repair_margin 6
 
@@ -94,7 +101,7 @@ set sram_clock_pins {clk rclk wclk}
 # Buffers between the clock port and the register tree's root, which keep
 # the SRAM clocks' lead over the registers now that each SRAM clock pin sits
 # behind a clock gate (the specification's section Clock tree)
-set register_clock_delay {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set register_clock_delay [lrepeat [expr {[info exists ::env(TOP_CLOCK_DELAY_BUFFERS)] && $::env(TOP_CLOCK_DELAY_BUFFERS) ne "" ? $::env(TOP_CLOCK_DELAY_BUFFERS) : 2}] BUFx12f_ASAP7_75t_SL]
 
 # Hold margin on the paths between the levels, on top of the SDC's 8 ps,
 # since the tile's views come from its clock stage
