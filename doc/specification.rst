@@ -564,6 +564,44 @@ windows of the same index follow each other (one-window groups behind a
 stalled output), row 0 of the second takes its start state from row 7's
 result register, because the SRAM write of the first has not happened yet.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Every SRAM clock pin has a clock gate of its own inside the SRAM wrapper. A
+gate opens only in a cycle in which its port is accessed, and its enable is
+that port's own access enable of the same cycle, the signal that the wrapper
+drives into the macro.
+
+==============================  ============  ==========  =================
+Gate                            Macro pin     Enable      Test enable
+==============================  ============  ==========  =================
+``u_sram.u_clock_gate``, each   ``clk``       ``ce_in``   ``test_mode``
+bank
+``u_state.u_read_gate``, each   ``rclk``      ``ren_in``  ``test_mode``
+state memory
+``u_state.u_write_gate``, each  ``wclk``      ``wen_in``  ``test_mode``
+state memory
+==============================  ============  ==========  =================
+
+The gates change no cycle of the function. A macro that is not accessed
+holds its read data, so a cycle without a clock edge and a cycle with an
+edge and a low enable leave it the same. With ``test_mode`` high every gate
+is open, as in scan shift. The gate is the kit's ``ICGx8DC_ASAP7_75t_SL``,
+which drives the macro's 25 fF pin at about 40 ps of slew at SS and 28 ps at
+TT, under sign-off's 60 ps, and adds about 25 ps to the SRAM clock at SS.
+Its enable must be set up about 65 ps before the gate's clock at SS, and
+the gate's clock arrives about 25 ps before the SRAM pin's, so an enable
+path has about 40 ps less than the macro's own enable had. The enables come
+from registers, so the gating checks have slack at both grades.
+
+The gates are what the power recovery of release 1.4 rests on. The kit's
+SRAM views charge 1.345 pJ on each clock edge, whatever the enables say.
+While the stream runs, a bank sees one access in eight cycles, and a state
+memory port one in 24 to 32 over the top bench's workload run. Ungated, the
+20 clock pins took 60.7 mW of release 1.3's 171.6 mW at 1.125 GHz. A real memory that gates its clock inside would draw much
+less when idle than these views, so most of that saving is the views' and
+would be smaller on such a macro.
+
 Configuration
 -------------
 
@@ -895,6 +933,11 @@ inter-level paths            flip-flop to flip-flop, at least 30 ps of hold
 IR drop                      3% a rail: 0.5% in the tile and 2.5% at the
                              top at 1.125 GHz, 0.4% and 2.6% at 1.2 GHz
 SRAM power for IR            2.0 mW each
+SRAM clock gate              about 25 ps of delay and 40 ps of slew at SS
+                             into the macro's clock pin, 65 ps of enable
+                             setup
+power on the workload        at most 135 mW at 1.125 GHz and 142 mW at
+                             1.2 GHz, at TT in mode ``func``
 SLVT                         at most 32% of the cells at each level
 ===========================  ===============================================
 
@@ -907,8 +950,11 @@ Clock tree
 
 Each level has a propagated tree for each clock. The tile's trees start at its
 clock pins. The top's trees drive the top's registers and the tiles' clock
-pins, and the SRAM clock pins get a tree of their own from the ``clk_core``
-port. The own clock report (``make own-clocks``) times both levels with the
+pins, and the SRAM clock gates get a tree of their own from the ``clk_core``
+port. Each gate stands beside its SRAM's clock pin, and nothing else is on
+the short net between them. Two buffers between the port and the register
+tree's root give back the gate's delay, so that the SRAM pins keep their
+lead over the registers. The own clock report (``make own-clocks``) times both levels with the
 SDC's derates, in both modes at SS and FF. Inside a level it measures skew on
 a timed path as the capture register's late rise arrival less the launch
 register's, over the 2,000 worst setup paths and the 2,000 worst hold paths of
