@@ -344,6 +344,93 @@ Later changes
        ``top:test=core_reset``, ``top:test=resets``,
        ``top:test=reset_traffic``
 
+Power recovery (release 1.4)
+----------------------------
+
+The plan's section Power recovery at both grades was read once more before
+work began, with its locked limits, release 1.3's flow and the kit's SRAM
+views, and five faults were found. The RTL change was then read by a
+reviewer who had not written it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's clock stage reconnected every SRAM clock pin to its own
+       tree and moved every clock gate to its loads, so the SRAMs would be
+       clocked around their gates after the tree, and ``equiv`` would fail.
+     - high
+     - The clock stage finds each SRAM pin's gate, places it beside the pin
+       past the keep-out, leaves it out of the move and hangs the gate's
+       clock pin, never the macro pin, on the SRAM tree.
+     - sign-off ``equiv`` and the own SRAM pulse check
+       (``make own-pulse``) on both tops' final netlists in run r14-final
+   * - P2
+     - A gate in front of each SRAM pin eats the SRAM clocks' lead over the
+       registers, on which hold at about 1,500 SRAM inputs rests.
+     - high
+     - A gate strong enough for the 25 fF pin (``ICGx8DC_ASAP7_75t_SL``)
+       and buffers between the clock port and the register tree's root
+       that give its delay back, two at 1.125 GHz and four at 1.2 GHz.
+     - the trial of the 1.2 GHz top through the clock stage
+       (``runs/sram_clock_trial_1.4.rst``), then the own clock report's
+       lead and FF hold at sign-off in run r14-final
+   * - P3
+     - An enable predicted for the next cycle would bring
+       ``m_axis_est_tready`` through the back pass into sixteen enable
+       flops.
+     - medium
+     - Each gate takes its port's own enable of the same cycle, timed as a
+       gating check against the gate's early clock.
+     - sign-off ``slack`` at SS in both grades; the SRAM gates' enables had
+       +142 ps at func SS on the 1.2 GHz top in run r14-release-1
+   * - P4
+     - The power goal did not fix how power is measured, so a quieter run,
+       a window or another corner would lower the figure.
+     - high
+     - Mode, corner and workload are in the locked limits, the case
+       folders they read are locked, the configurations set none of them
+       and no window.
+     - sign-off ``lock`` and ``power`` on all four levels
+   * - P5
+     - A new synthesis of the 1.125 GHz top would reorder its west pins.
+     - medium-high
+     - Both tops take release 1.2's 140 west pin shapes
+       (``flow/pdaf_top/pins_release_1.2.txt``).
+     - ``make pin-map-check`` and ``make g1200-pin-map-check`` in run
+       r14-final
+   * - P6
+     - Reviewer's reading of the SRAM gate RTL: the enables, the held
+       write of a bank, read data that must hold, the state memories'
+       read and write in one cycle, reset, scan shift with ``test_mode``,
+       glitches and simulation. No functional fault. The gates' enables
+       would start the clock stage's repair up to 40 ps short, because
+       placement times them against the register clock; the file headers
+       and two section names were out of line with the documents.
+     - medium
+     - The clock stage's repair closes the enables (+83.1 ps in the trial);
+       the RTL landed after the flow that places the gates; the headers
+       and citations were mended before the RTL landed.
+     - the locked benches and ``equiv`` in run r14-final; the trial's
+       enable slack
+   * - P7
+     - The delay buffers and their nets shared a name, which stopped
+       sign-off's netlist reader on both tops (run r14-release-1), and at
+       1.125 GHz the register tree spent skew on purpose to 31.8 ps,
+       over the clock report's 27 ps, while at 1.2 GHz two buffers left
+       the SRAMs only 11.8 ps ahead at sign-off.
+     - high
+     - The nets are named apart; the register tree's skew bound and root
+       buffers are the grade's (20 ps and two buffers, 30 ps and four).
+     - trials tB2 and tA (clock report PASS at both corners), then run
+       r14-final
+
 Lesser findings
 ---------------
 
