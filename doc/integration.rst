@@ -304,27 +304,28 @@ run sign-off's IR check again.
 Power
 -----
 
-The top's power on the sustained workload, in which a pixel beat enters
-every cycle, is 171.6 mW at TT (bench test ``workload``, seed 1, mode
-``func``). This is the figure of the power check in run r11-clean, split by
-its report of each instance. Each tile counts with the 7.48 mW of the tile's
-own sign-off run in r11-clean.
+Each SRAM clock pin is driven by a clock gate inside its wrapper, opened
+only in a cycle with an access on that port: ``ce_in`` of each bank,
+``ren_in`` and ``wen_in`` of each state memory (the specification's section
+SRAM clock gates). With ``test_mode`` high every gate is open. The gates
+sit beside the macros' clock pins and are fed by the SRAM tree from the
+``clk_core`` port.
 
-==================================================  ==========
-Part                                                Power (mW)
-==================================================  ==========
-8 tiles                                             59.8
-16 bank and 2 state SRAMs, the kit's typical view   63.0
-18 SRAMs, 2.0 mW each added by the sign-off         36.0
-the top's own cells and clock tree                  12.8
-total                                               171.6
-==================================================  ==========
+Sign-off measures the top's power on the sustained workload, in which a
+pixel beat enters every cycle (bench test ``workload``, seed 1, mode
+``func``, TT, over the whole run), and counts each tile with its own
+sign-off run (tile bench test ``random``, seed 1). Release 1.3's tops took
+171.6 mW (1.125 GHz) and 180.2 mW (1.2 GHz). The limits of release 1.4 are
+135 and 142 mW. ``runs/power_1.4.rst`` gives the breakdown of both
+releases by share and unit, with the run of each figure.
 
-The SRAM rows, 99.0 mW together, are estimates. The kit's memories are
-placeholders with a typical view only, and no real memory was
-characterized. The same views set the SRAMs' timing, which the constraints
-derate by 10% at every corner, their 50 ps input hold, and the current that
-the IR analysis draws from them. When you put your own memories in, time
-the SRAM paths again with their views at every corner and repeat the power
-and IR checks with their power. The activity comes from a simulation
-without cell delays, so glitch power is not included.
+Most of the saving rests on the kit's SRAM views, which charge 1.345 pJ on
+every clock edge whatever the enables say, so that an idle macro draws as
+much as a busy one. Release 1.3's 20 SRAM clock pins took 60.6 mW at
+1.125 GHz, of which the gates remove about nine tenths. A real memory that
+gates its clock inside draws far less when idle, so with your own memories
+the saving will be smaller, and the 2.0 mW a macro that the limits add is
+an assumption too. When you put your own memories in, time the SRAM paths
+again with their views at every corner and repeat the power and IR checks
+with their power. The activity comes from a simulation without cell delays,
+so glitch power is not included.
