@@ -49,6 +49,15 @@ r13-final           tile   sign-off: PASS      0.00      0         +8.1       0 
 r13-final           top    sign-off: PASS      0.00      0         +7.3       0         0      3785        2b4b00c
 r13-final           tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        2b4b00c
 r13-final           top    sign-off: PASS      +5.2      0         +7.4       0         0      3845        2b4b00c
+trial t5            top    clock tree          0.00      0         +6.03      n/a       n/a    n/a         b9b51c0
+r14-release-1       tile   sign-off: PASS      0.00      0         +8.3       0         0      2790        a403176
+r14-release-1       top    sign-off: FAIL      +34.7     0         +2.1       0         0      3816        a403176
+trial tB2           top    GDS                 +44.3     0         +6.40      0         n/a    n/a         f30f0d3
+trial tA            top    GDS                 0.00      0         +6.24      0         n/a    n/a         f30f0d3
+r14-final           tile   sign-off: PASS      0.00      0         +8.3       0         0      2790        dca9fb1
+r14-final           top    sign-off: PASS      +49.8     0         +6.4       0         0      3803        dca9fb1
+r14-final           tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        dca9fb1
+r14-final           top    sign-off: PASS      0.00      0         +8.1       0         0      3858        dca9fb1
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -86,3 +95,11 @@ Records
   confidence is 0), its stage, the changed paths and the top on the changed
   tile's views
 - ``release_1.2.rst``: the release run r12-clean
+- ``sram_clock_trial_1.4.rst``: the SRAM clock gates through the 1.2 GHz
+  top's clock stage (trials t1 to t5), what run r14-release-1 showed, and
+  the trials tB1, tB2 and tA behind commit f30f0d3
+- ``power_1.4.rst``: the power breakdown of releases 1.3 and 1.4
+- ``tile_activity_1.4.rst``: the tile's registers that hold, on the random
+  run and the sustained stream
+- ``release_1.4.rst``: release 1.4, both grades on one RTL (r14-release-1,
+  r14-final)
