@@ -21,10 +21,10 @@ started 14:51 UTC), followed in the same checkout and build by::
 
 The release bars (``make release-signoff``, ``signoff run --release``) were
 not run: the session's time did not allow a second pass after run
-r14-release-1. The tag ``v1.4`` is on the commit that holds this record. Its
-RTL, benches, constraints, flow and sign-off settings equal those of
-dca9fb1; the commits after it change documents, records, pictures and
-``runs/signoff.csv``.
+r14-release-1. The tag ``v1.4`` is not set yet, since the 1.125 GHz tile's
+fanout check fails. The commit that holds this record has the RTL, benches,
+constraints, flow and sign-off settings of dca9fb1; the commits after
+dca9fb1 change documents, records, pictures and ``runs/signoff.csv``.
 
 Runs of the release
 -------------------

@@ -12,7 +12,7 @@ flags. Configuration arrives on a ring clocked at 100 MHz.
 
 ![Routed top level of the 1.125 GHz grade: eight tiles in two rows around the spine, the banks in the west arm, the PHY notch in the northeast](runs/top_layout.png)
 
-This is release 1.4, the power recovery of both grades on one RTL. Every
+This is the candidate for release 1.4, the power recovery of both grades on one RTL. It is not tagged yet, because one own check of the 1.125 GHz tile fails (see Open). Every
 SRAM clock pin now has a clock gate of its own inside its wrapper, opened
 only by that port's access enable of the same cycle (the specification's
 sections SRAM clock gates and Clock tree). The kit's SRAM views charge
