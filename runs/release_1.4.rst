@@ -19,9 +19,15 @@ started 14:51 UTC), followed in the same checkout and build by::
   make g1200-handoff g1200-handoff-consistency g1200-handoff-cases
   make g1200-pin-map-check
 
-The release bars (``make release-signoff``, ``signoff run --release``) were
-not run: the session's time did not allow a second pass after run
-r14-release-1. The tag ``v1.4`` is not set yet, since the 1.125 GHz tile's
+The release bars (``make release-signoff``, ``signoff run --release``, the
+four levels side by side) were started at 16:12 UTC on the same build, late
+in the session. Both tiles gave SIGNOFF PASS under them (28 checks each,
+``record`` included). The run of ``pdaf_top_1200`` was ended by the
+machine's out-of-memory killer after about 19 GB, with four sign-off runs
+sharing 47 GB, and so judged nothing; the run of ``pdaf_top`` had passed
+every check it had reached (``gatesim``, ``mutants`` and the rest) but
+``drc`` when the session ended. The release bars on the tops are therefore
+not judged for this candidate; run them one or two at a time. The tag ``v1.4`` is not set yet, since the 1.125 GHz tile's
 fanout check fails. The commit that holds this record has the RTL, benches,
 constraints, flow and sign-off settings of dca9fb1; the commits after
 dca9fb1 change documents, records, pictures and ``runs/signoff.csv``.
@@ -46,7 +52,8 @@ r14-release-2   dca9fb1   ``make release``, clean, stopped by hand after 11 minu
                           try a fanout fix in the RTL, which moved the miss and was
                           taken back
 r14-final       dca9fb1   ``make signoff`` and the hand-off steps, clean, below; CI
-                          passed on dca9fb1 (13 minutes)
+                          passed on dca9fb1 (13 minutes); then the release bars on
+                          the same build: tiles PASS, tops not judged
 ==============  ========  ===========================================================
 
 Verdicts
@@ -117,5 +124,5 @@ where ``make signoff``'s status 2 is the tile fanout check above.
 What is open
 ------------
 
-The 1.125 GHz tile's fanout miss, the release bars not run, and the items
-that the README lists under Open.
+The 1.125 GHz tile's fanout miss, the release bars on both tops not
+judged, and the items that the README lists under Open.

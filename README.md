@@ -51,9 +51,11 @@ netlists. Both tops meet their power goals: 115.9 mW against 135 mW and
 the tile's fanout check, where one flip-flop drives 17 sinks against 16
 (see Open), which stopped that make step before the tile's SLVT,
 utilization and floorplan checks, run afterwards by hand on the same
-layout. The release bars (`signoff run --release`, `make release-signoff`)
-were not run for this release, for want of time in the session: the
-sign-off above is the full one, but its `record` check was left out.
+layout. Under the release bars (`make release-signoff`, started late in the
+session on the same build) both tiles gave SIGNOFF PASS (28 checks,
+`record` included); the tops' runs were not judged, one ended by the
+out-of-memory killer with four runs sharing the machine, the other still
+running at the session's end.
 
 ## Targets and results
 
@@ -112,7 +114,7 @@ its upper limit of 40, and no logic was added to reach a size.
 - The 1.2 GHz top keeps +5.6 ps of flip-flop setup slack at SS (release
   1.3: +18.3 ps), and its tree launches 25.5 ps after capture against the
   27 ps bound: both are met with little margin.
-- The release bars (`signoff run --release`) were not run for release 1.4.
+- The release bars are not judged on the tops (`runs/release_1.4.rst`); run them one or two at a time.
 - The top bench's twelve runs took 36.0 s (1.125 GHz) and 45.0 s
   (1.2 GHz) in run r14-final, where the runs shared the machine, against the
   40 s that its design description allows.
