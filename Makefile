@@ -112,13 +112,16 @@ TILE_SETTINGS := nshift=$(NSHIFT)
 TILE_LAYOUT_ENV := FLOW_BLOCK=pdaf_tile FLOW_SDC=constraints/pdaf_tile.sdc FLOW_CORNER=SS \
   FLOW_MACRO_LEFS= FLOW_MACRO_LIBS=
 SLVT_LEAK_PRICE := 0.04
+# The specification's fanout limit, which the tile's synthesis keeps by
+# register copies (tools/synth.tcl)
+TILE_MAX_FANOUT := 16
 
 .PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-clock tile-views
 
 tile-synth: $(TILE_NETLIST)
 $(TILE_NETLIST): $(RTL_READY) FORCE
-	$(call when_changed,$(TILE_RTL) constraints/pdaf_tile.sdc tools/synth.tcl,$(TILE_SETTINGS) leak=$(SLVT_LEAK_PRICE),\
-	  SYNTH_TOP=pdaf_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_tile.sdc \
+	$(call when_changed,$(TILE_RTL) constraints/pdaf_tile.sdc tools/synth.tcl,$(TILE_SETTINGS) leak=$(SLVT_LEAK_PRICE) fanout=$(TILE_MAX_FANOUT),\
+	  SYNTH_TOP=pdaf_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/pdaf_tile.sdc SYNTH_MAX_FANOUT=$(TILE_MAX_FANOUT) \
 	  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" SYNTH_BLACKBOXES= \
 	  SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= SYNTH_LEAK_PRICE=$(SLVT_LEAK_PRICE) \
 	  $(call synthesize,$(TILE)/logs/synth.log),$(TILE)/logs/synth.log)
@@ -364,17 +367,20 @@ release:
 	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
-# The four levels under the release bars side by side, each waited for by
-# its process id, since the job list of a command substitution is empty
+# The four levels under the release bars: the two tiles side by side, then
+# the two tops side by side (four runs at once outgrew the 47 GB of memory:
+# each top's drc takes about 19 GB), each run waited for by its process id,
+# since the job list of a command substitution is empty
 release-signoff:
-	@status=0; runs=""; mkdir -p $(BUILD)/logs; \
-	for level in pdaf_tile pdaf_tile_1200; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(BUILD)/release/$$level > $(BUILD)/logs/release_$$level.log 2>&1 & runs="$$runs $$!"; \
+	@status=0; mkdir -p $(BUILD)/logs; \
+	for group in "pdaf_tile pdaf_tile_1200" "pdaf_top pdaf_top_1200"; do \
+	  runs=""; \
+	  for level in $$group; do \
+	    jobs=$$(case $$level in pdaf_tile*) echo $(SIGNOFF_TILE_JOBS);; *) echo $(SIGNOFF_TOP_JOBS);; esac); \
+	    signoff run signoff/$$level.toml -j $$jobs --release --out $(BUILD)/release/$$level > $(BUILD)/logs/release_$$level.log 2>&1 & runs="$$runs $$!"; \
+	  done; \
+	  for run in $$runs; do wait $$run || status=1; done; \
 	done; \
-	for level in pdaf_top pdaf_top_1200; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(BUILD)/release/$$level > $(BUILD)/logs/release_$$level.log 2>&1 & runs="$$runs $$!"; \
-	done; \
-	for run in $$runs; do wait $$run || status=1; done; \
 	for level in pdaf_tile pdaf_tile_1200 pdaf_top pdaf_top_1200; do tail -5 $(BUILD)/logs/release_$$level.log; done; \
 	exit $$status
 
@@ -387,9 +393,15 @@ ci-flow: $(TILE)/2_1_place_global.odb
 	@$(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$(TILE)/checks/stage.odb \
 	  $(call layout_check,scripts/check_stage.tcl,$(TILE)/logs/check_stage.log) | grep -E '^(check|FAIL|note)'
 
+# The equivalence of the tile's netlist after global placement with the
+# RTL; with register copies (TILE_MAX_FANOUT) in two jobs, through the
+# synthesis netlist without them (tools/equivalence.sh)
+TILE_EQUIVALENCE_ENV = EQ_SOURCES="$(TILE_RTL)" EQ_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" EQ_STAGES=$(TILE)/synth/stages \
+  EQ_COPIES=$(if $(TILE_MAX_FANOUT),$(TILE)/synth/hints/copies) \
+  EQ_LIBS="$(KIT_LIBS)" EQ_SCAN_OUTPUTS="scan_core_out scan_ring_out"
+
 ci-equivalence: $(TILE)/2_1_place_global.odb
-	@EQ_SOURCES="$(TILE_RTL)" EQ_PARAMETERS="$(if $(NSHIFT),NSHIFT=$(NSHIFT))" EQ_STAGES=$(TILE)/synth/stages \
-	  EQ_LIBS="$(KIT_LIBS)" EQ_SCAN_OUTPUTS="scan_core_out scan_ring_out" \
+	@$(TILE_EQUIVALENCE_ENV) \
 	  $(call equivalence,$(TILE)/2_1_place_global.v,pdaf_tile,$(TILE)/equivalence,$(TILE)/logs/equivalence.log) \
 	  || { tail -20 $(TILE)/logs/equivalence.log; exit 1; }
 	@grep -E '^equivalence:|Verdict' $(TILE)/logs/equivalence.log
@@ -422,6 +434,9 @@ check-cases: $(TILE)/2_1_place_global.odb $(TOP)/2_1_place_global.odb
 	$(call expect_fail,utilization,CHECK_DEF=$(CASES)/flop_drives_17.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl,FAIL. [0-9.]*%. not within)
 	$(call expect_fail,floorplan,CHECK_DEF=$(CASES)/pin_off_spine_edge.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  every signal pin on the north)
 	$(call expect_fail,floorplan_chain,CHECK_DEF=$(CASES)/scan_chain_cut.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  scan_core_in.1. to scan_core_out.1.)
+	$(call expect_fail,equivalence_copies,{ $(PYTHON) scripts/cross_copy_inputs.py $(TILE)/2_1_place_global.v $(BUILD)/cases/crossed_copies.v \
+	  'u_datapath.offset_load[0]_copy1$$_DFF_P_' 'u_datapath.confidence_load[0]_copy1$$_DFF_P_' && $(TILE_EQUIVALENCE_ENV) \
+	  tools/equivalence.sh $(BUILD)/cases/crossed_copies.v pdaf_tile $(BUILD)/cases/equivalence_copies; },Verdict: NOT-EQUIVALENT)
 	$(call expect_fail,stage,$(TILE_LAYOUT_ENV) FLOW_SDC=$(CASES)/unmatched_constraint.sdc FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,constraint matches nothing)
 	$(call expect_fail,stage_unconstrained,$(TILE_LAYOUT_ENV) FLOW_SDC=$(CASES)/unconstrained_output.sdc FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,est_valid)
 	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$(TOP)/2_1_place_global.odb FLOW_OUTPUT=$(BUILD)/cases/broken.odb \

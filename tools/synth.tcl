@@ -45,8 +45,19 @@ set_dont_use {
 # Spend leakage only where a path needs SLVT
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-# Keep every register of the text, replicated broadcast copies included
-set_register_policy keep
+# Keep every register of the text, replicated broadcast copies included.
+# SYNTH_MAX_FANOUT (the tile's, at the specification's fanout limit) copies
+# each register that more cell pins read, counted behind buffers and
+# inverters as the own fanout check counts, and shares its readers out;
+# -unreset lets a register without a reset be copied, and write_hints
+# below gives the netlist without copies for the two-job equivalence proof
+set copies [expr {[info exists ::env(SYNTH_MAX_FANOUT)] && $::env(SYNTH_MAX_FANOUT) ne ""}]
+if {$copies} {
+  set_register_policy -unreset keep
+  set_register_copies -max_fanout $::env(SYNTH_MAX_FANOUT)
+} else {
+  set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 
@@ -64,6 +75,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 synthesize -stages $out/stages
 
 write_netlist $out/$top.v
+if {$copies} {
+  file delete -force $out/hints
+  write_hints $out/hints
+  write_register_record $out/registers.txt
+}
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 report_estimate > $out/estimate.txt
