@@ -350,7 +350,9 @@ Power recovery (release 1.4)
 The plan's section Power recovery at both grades was read once more before
 work began, with its locked limits, release 1.3's flow and the kit's SRAM
 views, and five faults were found. The RTL change was then read by a
-reviewer who had not written it.
+reviewer who had not written it (P6). P7 and P8 came from the runs: P7
+from sign-off's netlist reader and the own clock report, P8 from the own
+fanout check.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +432,31 @@ reviewer who had not written it.
        buffers are the grade's (20 ps and two buffers, 30 ps and four).
      - trials tB2 and tA (clock report PASS at both corners), then run
        r14-final
+   * - P8
+     - The new synthesis of the 1.125 GHz tile put 17 cell pins on
+       ``u_datapath.offset_load[0]`` (two of the eight remainder bits'
+       load muxes take it twice), over the specification's fanout limit of
+       16, which the own fanout check counts behind buffers and inverters.
+       Four RTL copies of that load moved the miss to
+       ``unit[35].window_sum[2]``, since any change of the text draws the
+       cells anew, and were taken back.
+     - medium
+     - The 1.125 GHz tile's synthesis copies each register that more than
+       16 cell pins read and shares its readers out (``TILE_MAX_FANOUT``,
+       ``tools/synth.tcl``): 12 copies, the RTL unchanged. A register
+       without a reset may be copied; the equivalence with the RTL then
+       takes two jobs, the RTL against the synthesis netlist without copies
+       and the layout netlist against that with each copy alike its source
+       (``tools/equivalence.sh``). The 1.2 GHz tile, which keeps the limit
+       without copies, is synthesized as before: with copies (13) it, its
+       views and its top were drawn anew in run r14-release-3, and that top
+       launched setup paths 30.1 ps after capture, over the clock report's
+       27 ps.
+     - the own fanout check on both grades' routed tiles, ``make
+       ci-equivalence`` (both jobs EQUIVALENT), the check case
+       ``equivalence_copies`` (two copies' inputs crossed: NOT-EQUIVALENT),
+       sign-off ``equiv``, and the locked benches, in runs r14-release-3
+       and r14-release-4
 
 Lesser findings
 ---------------

@@ -13,9 +13,14 @@
 G1200 := $(BUILD)/g1200
 G1200_PERIOD := 833.33
 G1200_BUDGET := 375
+# The grade's tile synthesis makes no register copies (TILE_MAX_FANOUT
+# empty): its netlist keeps the fanout limit without them (16 sinks at
+# most in run r14-final), and copies would draw the tile, its views and so
+# the top anew; a top drawn anew so (run r14-release-3) launched setup paths
+# 30.1 ps after capture, over the clock report's 27 ps
 G1200_VARS = BUILD=$(G1200) PICTURE_SUFFIX=_1200 SDC_CORE_PERIOD=$(G1200_PERIOD) \
   SDC_CROSSING_BOUND=$(G1200_PERIOD) SDC_PORT_BUDGET=$(G1200_BUDGET) \
-  TOP_CLOCK_MAX_SKEW=30 TOP_CLOCK_DELAY_BUFFERS=4
+  TOP_CLOCK_MAX_SKEW=30 TOP_CLOCK_DELAY_BUFFERS=4 TILE_MAX_FANOUT=
 
 # The grade's sign-off runs, for the own checks and the hand-off
 G1200_SIGNOFF_FLAGS = OWN_TILE_CONFIG=signoff/pdaf_tile_1200.toml OWN_SIGNOFF_pdaf_tile=$(BUILD)/signoff/pdaf_tile_1200 \
