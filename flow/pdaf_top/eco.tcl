@@ -5,6 +5,7 @@ source flow/common/open.tcl
 source flow/pdaf_top/setup.tcl
 source flow/pdaf_top/report.tcl
 source tools/layout_steps.tcl
+source tools/edit_steps.tcl
 add_level_hold_margin
 
 # Time on extracted parasitics
@@ -12,6 +13,115 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_for_timing $platform/rcx_patterns.rules
 puts [format "eco: before, setup worst slack %.2f ps, hold worst slack %.2f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Clock leaves that capture late on hold paths
+# The clock report holds the hold paths between the top's own registers to
+# 30 ps of capture after launch at each corner. A leaf buffer that lands in
+# a channel beside the spine's fences, far from its registers, can come out
+# late: in run r14-release-4, at FF, u_collector.capture[6][7] on
+# clkbuf_leaf_43 (a BUFx8 80 um from its driver) captured 30.9 ps after its
+# scan neighbour capture[6][10] on clkbuf_leaf_41 launched. Each leaf that
+# captures over the aim gets the next larger clock buffer, round by round,
+# until every pair keeps the aim or no such leaf can grow. A layout with no
+# pair over the aim is left as it is.
+# Capture after launch that the leaves are grown to keep, against the
+# clock report's 30 ps, with room for sign-off's extraction (1.3 ps more
+# than the flow's in run r14-release-4), and the most rounds
+set leaf_hold_skew_aim 25
+set leaf_rounds 3
+
+# The top's registers on clk_core, as the clock report takes them: no clock
+# gate, SRAM or tile
+set top_registers {}
+foreach cell [get_cells -filter "ref_name != $tile_master && ref_name !~ ICG* && ref_name !~ fake*" *] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+    if {[lsearch [lmap clock [get_property $pin clocks] {get_name $clock}] clk_core] >= 0} {
+      lappend top_registers $cell
+      break
+    }
+  }
+}
+
+# Arrival of the clock at CELL's clock pin at CORNER, in ps, as the hold
+# paths into it see it
+proc clock_arrival {cell corner} {
+  set end [lindex [find_timing_paths -path_delay min -corner $corner -to $cell -endpoint_path_count 1 -group_path_count 1] 0]
+  if {$end eq ""} {
+    return ""
+  }
+  expr {[$end target_clk_delay] * 1e12}
+}
+
+# The drivers of the capture clock pins whose hold paths between the top's
+# registers capture over AIM ps after launch, at any corner, as a dict of
+# leaf to the largest figure; prints the largest pair at each corner
+proc late_capture_leaves {registers aim} {
+  global corners
+  set leaves [dict create]
+  foreach corner $corners {
+    set arrivals [dict create]
+    set worst [list -1e9 "" ""]
+    foreach end [find_timing_paths -path_delay min -corner $corner -from $registers -to $registers -group_path_count 2000 -endpoint_path_count 1] {
+      set capture [get_property $end endpoint_clock_pin]
+      if {$capture eq "" || ![get_property $capture is_register_clock]} {
+        continue
+      }
+      set launch_cell [get_cells -of_objects [get_property $end startpoint]]
+      set name [get_full_name $launch_cell]
+      if {![dict exists $arrivals $name]} {
+        dict set arrivals $name [clock_arrival $launch_cell $corner]
+        if {[dict get $arrivals $name] eq ""} {
+          puts "eco: no hold path into $name at $corner, which gives its clock arrival; its paths are left out"
+        }
+      }
+      if {[dict get $arrivals $name] eq ""} {
+        continue
+      }
+      set skew [expr {[$end target_clk_delay] * 1e12 - [dict get $arrivals $name]}]
+      if {$skew > [lindex $worst 0]} {
+        set worst [list $skew $name [get_full_name [get_cells -of_objects $capture]]]
+      }
+      if {$skew > $aim} {
+        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $capture] -filter "direction == output"]]
+        set leaf_name [get_full_name $leaf]
+        if {![dict exists $leaves $leaf_name] || [dict get $leaves $leaf_name] < $skew} {
+          dict set leaves $leaf_name $skew
+        }
+      }
+    }
+    puts [format "eco: %s, largest capture after launch on hold paths %.1f ps, %s to %s" $corner {*}$worst]
+  }
+  return $leaves
+}
+
+set edits_open 0
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  set grown 0
+  dict for {leaf skew} [late_capture_leaves $top_registers $leaf_hold_skew_aim] {
+    set master [get_property [get_cells $leaf] ref_name]
+    set size [lsearch $clock_buffers $master]
+    if {$size < 0 || $size == [llength $clock_buffers] - 1} {
+      puts [format "eco: leaf %s (%s) captures %.1f ps after launch and cannot grow" $leaf $master $skew]
+      continue
+    }
+    if {!$edits_open} {
+      begin_edits
+      set edits_open 1
+    }
+    replace_cell [get_cells $leaf] [lindex $clock_buffers [expr {$size + 1}]]
+    puts [format "eco: leaf %s captures %.1f ps after launch, %s to %s" $leaf $skew $master [lindex $clock_buffers [expr {$size + 1}]]]
+    incr grown
+  }
+  if {$grown == 0} {
+    break
+  }
+  puts "eco: round $round, $grown clock leaves grown, [route_edits]"
+}
+if {$edits_open} {
+  end_edits
+  extract_for_timing $platform/rcx_patterns.rules
+  late_capture_leaves $top_registers $leaf_hold_skew_aim
+}
 
 # Repair with the hold margin of the tree, route the touched nets and
 # extract again, round by round

@@ -34,7 +34,7 @@ $(TOP_DIR)/4_2_route_detail.odb: $(TOP_DIR)/4_1_route_global.odb FORCE
 top-eco: $(TOP_DIR)/4_3_eco.odb
 $(TOP_DIR)/4_3_eco.odb: private THREADS := $(TOP_THREADS)
 $(TOP_DIR)/4_3_eco.odb: $(TOP_DIR)/4_2_route_detail.odb FORCE
-	$(call when_changed,$<.hash $(TOP_ROUTE_SCRIPTS) flow/pdaf_top/eco.tcl,,\
+	$(call when_changed,$<.hash $(TOP_ROUTE_SCRIPTS) tools/edit_steps.tcl flow/pdaf_top/eco.tcl,,\
 	  $(TOP_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/eco.tcl,$(TOP)/logs/4_3_eco.log),$(TOP)/logs/4_3_eco.log)
 
