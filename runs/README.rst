@@ -58,6 +58,19 @@ r14-final           tile   sign-off: PASS      0.00      0         +8.3       0 
 r14-final           top    sign-off: PASS      +49.8     0         +6.4       0         0      3803        dca9fb1
 r14-final           tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        dca9fb1
 r14-final           top    sign-off: PASS      0.00      0         +8.1       0         0      3858        dca9fb1
+r14-release-3       tile   sign-off: PASS      0.00      0         +8.2       0         0      2790        7cad646
+r14-release-3       top    own-clocks: FAIL    +32.3     0         +6.5       0         0      3887        7cad646
+r14-release-3       tile   sign-off: PASS      n/a       n/a       n/a        0         0      n/a         7cad646
+r14-release-3       top    own-clocks: FAIL    n/a       n/a       n/a        0         0      n/a         7cad646
+r14-release-4       tile   sign-off: PASS      0.00      0         +8.2       0         0      2790        09c794a
+r14-release-4       top    own-clocks: FAIL    +32.3     0         +6.5       0         0      3887        09c794a
+r14-release-4       tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        09c794a
+r14-release-4       top    sign-off: PASS      0.00      0         +8.1       0         0      3858        09c794a
+trial t26           top    GDS, own-clocks     +27.9     0         +6.21      0         n/a    n/a         5e0d40b
+r14-release-6       tile   sign-off: PASS      0.00      0         +8.2       0         0      2790        5e0d40b
+r14-release-6       top    sign-off: PASS      +33.4     0         +6.5       0         0      3894        5e0d40b
+r14-release-6       tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        5e0d40b
+r14-release-6       top    sign-off: PASS      0.00      0         +8.1       0         0      3858        5e0d40b
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -101,5 +114,6 @@ Records
 - ``power_1.4.rst``: the power breakdown of releases 1.3 and 1.4
 - ``tile_activity_1.4.rst``: the tile's registers that hold, on the random
   run and the sustained stream
-- ``release_1.4.rst``: release 1.4, both grades on one RTL (r14-release-1,
-  r14-final)
+- ``release_1.4.rst``: release 1.4, both grades on one RTL (r14-release-1
+  to r14-release-6, r14-final, the trials of the 1.2 GHz top's register
+  tree and trial t26 of the top ECO's clock leaf step)

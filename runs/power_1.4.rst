@@ -76,32 +76,32 @@ listed.
 After the change
 ----------------
 
-Run r14-final (commit dca9fb1, a clean ``make signoff``), all figures in mW,
-beside release 1.3's:
+Run r14-release-6 (commit 5e0d40b, a clean ``make release``), all figures
+in mW, beside release 1.3's:
 
 ================  =========  =========  =======  ======  ==========  =============
 Level             Release    Release    Macros   Clock   Sequential  Combinational
                   1.3        1.4
 ================  =========  =========  =======  ======  ==========  =============
-pdaf_tile         7.48       7.54       0        1.86    3.80        1.88
+pdaf_tile         7.48       7.50       0        1.85    3.80        1.85
 pdaf_tile_1200    7.96       7.96       0        1.97    4.03        1.96
-pdaf_top          171.57     115.88     103.23   3.21    4.87        4.57
+pdaf_top          171.57     115.66     102.94   3.18    4.87        4.68
 pdaf_top_1200     180.19     120.18     106.88   3.44    5.09        4.77
 ================  =========  =========  =======  ======  ==========  =============
 
 The tops' limits are 135 mW (``pdaf_top``) and 142 mW (``pdaf_top_1200``),
-both met, by 19.1 and 21.8 mW. Each top came down by a third (55.7 and
+both met, by 19.3 and 21.8 mW. Each top came down by a third (55.9 and
 60.0 mW).
 
 =================================================  ==========  ==========
 Part of ``pdaf_top`` (1.125 GHz)                   Release     Release
                                                    1.3         1.4
 =================================================  ==========  ==========
-eight tiles                                        59.8        60.3
+eight tiles                                        59.8        60.0
 18 SRAMs, the kit's views (internal and leakage)   63.0        6.9
 18 SRAMs at 2.0 mW added by the limits             36.0        36.0
 the top's own cells                                12.8        12.7
-total                                              171.6       115.9
+total                                              171.6       115.7
 =================================================  ==========  ==========
 
 The SRAMs' views now draw 6.9 mW (7.2 mW at 1.2 GHz), of which 2.3 mW is
@@ -110,13 +110,13 @@ access counts predicted. A bank's view now reads 0.39 mW against 3.16 mW.
 The own pulse check found every SRAM pin pulsing 18,176 times in 12,150
 cycles in all, each pulse with an access, on both tops' final netlists.
 The 20 gates themselves add well under 0.1 mW. The new 1.125 GHz tile draws
-0.06 mW more than release 1.1's, a new synthesis and layout of the same
-function; the 1.2 GHz tile is release 1.3's again to the last figure. The
+0.02 mW more than release 1.1's, a new synthesis and layout of the same
+function with 12 register copies; the 1.2 GHz tile is release 1.3's again to the last figure. The
 top's own cells are unchanged within 0.2 mW: the gates and the delay
 buffers at the register tree's root added cells, and the tree itself came
 out 0.1 to 0.3 mW lighter.
 
-Of the 55.7 mW saved at 1.125 GHz, 56.1 mW is the SRAM views' clock charge.
+Of the 55.9 mW saved at 1.125 GHz, 56.1 mW is the SRAM views' clock charge.
 A memory that gated its own clock inside would not have drawn it in the
 first place, so on such a macro this release would save little: the part
 of the saving that does not rest on the kit's views is about nil. The goals

@@ -1,18 +1,18 @@
 name,figure,value
 pdaf_tile,bench_latency_cycles,20
-pdaf_tile,cell_area_um2,2789.82
+pdaf_tile,cell_area_um2,2789.99
 pdaf_tile,core_area_um2,4512.51
 pdaf_tile,die_area_um2,4807.38
 pdaf_tile,excepted_endpoints,272
 pdaf_tile,exceptions,6
-pdaf_tile,hold_slack_ns,0.008344
+pdaf_tile,hold_slack_ns,0.008194
 pdaf_tile,max_delays_ns,0.88889
 pdaf_tile,period_ns,0.88889
-pdaf_tile,power_mw,7.5366
+pdaf_tile,power_mw,7.50017
 pdaf_tile,setup_slack_ns,0
-pdaf_tile,synth_cells,14579
-pdaf_tile,timed_endpoints,16894
-pdaf_tile,wire_length_um,63561.3
+pdaf_tile,synth_cells,14620
+pdaf_tile,timed_endpoints,16942
+pdaf_tile,wire_length_um,62727.3
 pdaf_tile_1200,bench_latency_cycles,20
 pdaf_tile_1200,cell_area_um2,2782.1
 pdaf_tile_1200,core_area_um2,4512.51
@@ -42,19 +42,19 @@ pdaf_tile_eco,synth_cells,14579
 pdaf_tile_eco,timed_endpoints,16894
 pdaf_tile_eco,wire_length_um,63254.1
 pdaf_top,bench_input_beats_per_kcycle,1000
-pdaf_top,cell_area_um2,3803.31
+pdaf_top,cell_area_um2,3894.42
 pdaf_top,core_area_um2,119042
 pdaf_top,die_area_um2,122068
 pdaf_top,excepted_endpoints,4411
 pdaf_top,exceptions,9
-pdaf_top,hold_slack_ns,0.006429
+pdaf_top,hold_slack_ns,0.006528
 pdaf_top,max_delays_ns,0.88889
 pdaf_top,period_ns,0.88889
-pdaf_top,power_mw,115.882
-pdaf_top,setup_slack_ns,0.049799
-pdaf_top,synth_cells,14425
+pdaf_top,power_mw,115.66
+pdaf_top,setup_slack_ns,0.033396
+pdaf_top,synth_cells,14370
 pdaf_top,timed_endpoints,16553
-pdaf_top,wire_length_um,373158
+pdaf_top,wire_length_um,390961
 pdaf_top_1200,bench_input_beats_per_kcycle,1000
 pdaf_top_1200,cell_area_um2,3858.23
 pdaf_top_1200,core_area_um2,119042
