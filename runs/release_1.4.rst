@@ -220,6 +220,14 @@ Every hand-off case failed as it must, in both grades (``abstract_notch``,
 ``abstract_pin``, ``handoff_timing``, ``handoff_timing_endpoint``). The
 whole chain ended at 01:49 UTC on 25 December, 136 minutes after it began.
 
+CI (``.ci/run`` with an empty ``HOME`` and ``CI=true``) passed on a clean
+clone of 5e0d40b in 782 seconds, alone on the machine ("ci: every step
+passed"): both equivalence jobs EQUIVALENT with the tile's 12 register
+copies, and every check case, ``equivalence_copies`` and the SRAM pulse
+cases included, failed as it must. An earlier CI run of the same commit
+passed in 3,383 seconds while r14-release-4 and r14-release-5 shared the
+machine.
+
 What is open
 ------------
 

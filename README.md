@@ -156,7 +156,8 @@ tile through global placement with its stage, floorplan and scan chain
 checks, the equivalence of that netlist with the RTL, the early sign-off of
 all four levels in both modes, the own checks on their bad inputs, and the
 SRAM pulse check on a synthesized top whose bank gate is held open, which
-must fail. It took 14 minutes on a clean clone of a403176.
+must fail. It took 13 minutes on a clean clone of 5e0d40b, alone on the
+machine (`ci: every step passed`).
 
 `make signoff` signs off all four levels: it builds each grade's tile and
 top (`make g1200-TARGET` runs any flow target for the 1.2 GHz grade in
