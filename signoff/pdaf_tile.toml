@@ -36,6 +36,12 @@ name = "shift"
 sdc = ["constraints/pdaf_tile.sdc"]
 vars = { SDC_MODE = "shift" }
 
+# Spare cells (spare_g*) stand in the layout for a later change in metal
+# alone, with tied inputs and open outputs (the specification's section on
+# spare cells). Sign-off's structure check reports no constant output
+# among them (run on the spare-cell tile), and an allowance that matches no
+# finding fails that check, so none is listed.
+
 # Lockup latches at each scan chain's ends, added by the stitch
 [[allow]]
 what = "latch"

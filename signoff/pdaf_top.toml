@@ -438,6 +438,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# Spare cells (spare_g*) stand in the layout for a later change in metal
+# alone, with tied inputs and open outputs (the specification's section on
+# spare cells). Sign-off's structure check reports no constant output
+# among them (run on the spare-cell tile), and an allowance that matches no
+# finding fails that check, so none is listed.
+
 # The estimate word's bits 31 and 47 are zero by its format
 [[allow]]
 what = "constant_output"

@@ -13,15 +13,33 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
-# Fail when the cells with scan and the taps no longer fit the outline at
-# the top of the utilization check's band
+# Add the spare groups, one at the centre of each field of a grid
+source flow/common/spares.tcl
+spare_taken_spans
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+lassign $spare_grid columns rows
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    spare_add_group [expr {$row * $columns + $column}] \
+      [expr {round(($core_margin + ($column + 0.5) * $core_width / $columns) * $dbu)}] \
+      [expr {round(($core_margin + ($row + 0.5) * $core_height / $rows) * $dbu)}]
+  }
+}
+spare_protect
+spare_write_plan [file dirname $output]/spare_groups.txt $spare_distance
+
+# Fail when the cells with scan, the spare cells and the taps no longer
+# fit the outline at the top of the utilization check's band
 set taps [tap_area]
-set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
-set filled [expr {100.0 * ($cell_area + $taps) / $core_area}]
-puts [format "floorplan: cells %.1f um2 with scan, taps %.1f um2, core %.2f x %.2f um, %d rows, %.2f%% filled" \
-  $cell_area $taps [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}] $core_rows $filled]
+set spares [spare_area]
+set core_area [expr {$core_width * $core_height}]
+set filled [expr {100.0 * ($cell_area + $spares + $taps) / $core_area}]
+puts [format "floorplan: cells %.1f um2 with scan, spare cells %.1f um2, taps %.1f um2, core %.2f x %.2f um, %d rows, %.2f%% filled" \
+  $cell_area $spares $taps $core_width $core_height $core_rows $filled]
 if {$filled > 100.0 * ($utilization + $utilization_band)} {
-  error [format "floorplan: FAIL, cells and taps fill %.2f%% of the frozen core, over %.1f%%" $filled [expr {100.0 * ($utilization + $utilization_band)}]]
+  error [format "floorplan: FAIL, cells, spare cells and taps fill %.2f%% of the frozen core, over %.1f%%" $filled [expr {100.0 * ($utilization + $utilization_band)}]]
 }
 
 source $platform/openRoad/make_tracks.tcl

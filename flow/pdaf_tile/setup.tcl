@@ -15,6 +15,11 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # Taps every 25 um keep every cell within the kit's 30 um of a tap
 set tap_distance 25
 
+# Spare groups on a grid of 5 columns by 4 rows, whose fields' corners lie
+# 10.8 um from their centres; the spare cell check allows 15 um
+set spare_grid {5 4}
+set spare_distance 15
+
 # Pins on the spine edge, which is north in the tile's own frame
 set pin_edge top
 set pin_layer_vertical M5

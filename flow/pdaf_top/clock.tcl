@@ -261,7 +261,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf* [$inst getName]]} {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf* [$inst getName]] && ![string match spare_g* [$inst getName]]} {
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         odb::dbInst_destroy $inst

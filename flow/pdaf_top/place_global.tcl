@@ -1,7 +1,117 @@
 # Konstanz-PDAF global placement
 
 source flow/common/open.tcl
+source flow/common/procs.tcl
 source flow/pdaf_top/setup.tcl
+source flow/common/spares.tcl
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Place a trial to find where the top's cells gather
+# The spare groups follow the cells, and the ports that the port buffers
+# will sit at; every cell is put back as it was before the real placement.
+set saved {}
+foreach inst [$block getInsts] {
+  lappend saved [list $inst [$inst getPlacementStatus] [$inst getLocation]]
+}
+global_placement -density $place_density
+set points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] eq "CORE"} {
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  lappend points [list [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}] \
+    [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]]
+}
+foreach entry $saved {
+  lassign $entry inst status location
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+}
+puts "spares: trial placement of [expr {[llength $points] - [llength [$block getBTerms]]}] cells and [llength [$block getBTerms]] ports"
+
+# Seed a group in each field of a grid that holds cells, at its cell
+# nearest the field's centre
+# The field's diagonal is twice the reach, so one group serves a full field.
+set reach [expr {round($spare_reach * $dbu)}]
+set pitch [expr {$reach * sqrt(2.0)}]
+set fields [dict create]
+foreach point $points {
+  lassign $point x y
+  dict lappend fields [list [expr {int(floor($x / $pitch))}] [expr {int(floor($y / $pitch))}]] $point
+}
+spare_taken_spans
+set index 0
+foreach field [lsort -dictionary [dict keys $fields]] {
+  lassign $field column row
+  set centre_x [expr {($column + 0.5) * $pitch}]
+  set centre_y [expr {($row + 0.5) * $pitch}]
+  set nearest [lindex [lsort -real -index 0 [lmap point [dict get $fields $field] {
+    list [expr {hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y)}] {*}$point
+  }]] 0]
+  spare_add_group $index [lindex $nearest 1] [lindex $nearest 2]
+  incr index
+}
+set seeded $index
+
+# Add a group at each cell still out of reach, until none is
+proc spare_uncovered {points reach} {
+  set left {}
+  foreach point $points {
+    lassign $point x y
+    set covered 0
+    foreach group $::spare_groups {
+      if {hypot([lindex $group 1] * $::dbu - $x, [lindex $group 2] * $::dbu - $y) <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend left $point
+    }
+  }
+  return $left
+}
+# A point with no free row within reach is left to the spare cell check.
+set width [spare_group_width]
+set left [spare_uncovered $points $reach]
+set beyond {}
+while {[llength $left]} {
+  lassign [lindex $left 0] x y
+  lassign [spare_find_spot $x $y $width] row_index spot
+  lassign [lindex $spare_rows $row_index] row x1 y1 x2 y2
+  if {hypot($spot + $width / 2.0 - $x, ($y1 + $y2) / 2.0 - $y) > $reach} {
+    lappend beyond [lindex $left 0]
+    set left [lrange $left 1 end]
+    continue
+  }
+  spare_add_group $index $x $y
+  incr index
+  set left [spare_uncovered $left $reach]
+}
+puts "spares: $seeded groups seeded on a grid of [format %.1f [expr {$pitch / $dbu}]] um, [expr {$index - $seeded}] added for cells out of reach"
+foreach point $beyond {
+  puts [format "spares: no free row within reach of %.1f %.1f um" {*}[lmap value $point {expr {$value / double($dbu)}}]]
+}
+spare_protect
+spare_write_plan [file dirname $output]/spare_groups.txt $spare_distance
+
+# Fail when the spare cells take the L past the utilization check's band
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_l_area [expr {$core_width * $core_height - ($die_width - $die_notch_x) * ($die_height - $die_notch_y)}]
+set filled [expr {100.0 * ([cell_area_with_scan] + [macro_area]) / $core_l_area}]
+puts [format "spares: utilization over the L with the spare cells %.3f%%" $filled]
+if {$filled > 100.0 * ($utilization + $utilization_band)} {
+  error [format "spares: FAIL, cells, spare cells, taps and macros fill %.2f%% of the frozen L, over %.1f%%" $filled [expr {100.0 * ($utilization + $utilization_band)}]]
+}
 
 global_placement -timing_driven -density $place_density
 
@@ -25,7 +135,6 @@ source flow/common/scan_stitch.tcl
 # Move each chain's tail latch to its output port
 # The latch passes data half a period after the flops, so the way to the
 # west edge is better taken ahead of it, where the shift has a whole period.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if {![string match scan_lockup_*_tail [$inst getName]]} {

@@ -21,6 +21,12 @@ set die_height 306.18
 set die_notch_x 259.146
 set die_notch_y 183.87
 
+# Spare groups: every top cell within 30 um of one, as the spare cell
+# check holds; groups go 25 um apart from the trial placement's cells, so
+# that the real placement may move a cell 5 um further away
+set spare_distance 30
+set spare_reach 25
+
 # Tiles: two rows of four in the south arm, spine edges facing the spine
 set tile_master pdaf_tile
 set tile_index_pattern {g_tile\[(\d+)\]}
