@@ -128,7 +128,7 @@ $(TILE_NETLIST): $(RTL_READY) FORCE
 
 tile-floorplan: $(TILE)/1_floorplan.odb
 $(TILE)/1_floorplan.odb: $(TILE_NETLIST) FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/common/scan_swap.tcl flow/pdaf_tile/setup.tcl flow/pdaf_tile/floorplan.tcl flow/pdaf_tile/power_grid.tcl constraints/pdaf_tile.sdc,,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/common/scan_swap.tcl flow/common/spares.tcl flow/pdaf_tile/setup.tcl flow/pdaf_tile/floorplan.tcl flow/pdaf_tile/power_grid.tcl constraints/pdaf_tile.sdc,,\
 	  $(TILE_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_tile/floorplan.tcl,$(TILE)/logs/1_floorplan.log),$(TILE)/logs/1_floorplan.log)
 
@@ -223,7 +223,7 @@ $(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(TILE_BUDGET) FORCE
 
 top-place-global: $(TOP)/2_1_place_global.odb
 $(TOP)/2_1_place_global.odb: $(TOP)/1_floorplan.odb FORCE
-	$(call when_changed,$<.hash $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/pdaf_top/setup.tcl flow/pdaf_top/place_global.tcl constraints/pdaf_top.sdc,,\
+	$(call when_changed,$<.hash $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/spares.tcl flow/pdaf_top/setup.tcl flow/pdaf_top/place_global.tcl constraints/pdaf_top.sdc,,\
 	  $(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  $(call layout,flow/pdaf_top/place_global.tcl,$(TOP)/logs/2_1_place_global.log),$(TOP)/logs/2_1_place_global.log)
 
@@ -408,6 +408,7 @@ ci-equivalence: $(TILE)/2_1_place_global.odb
 
 ci-floorplan: $(TILE)/2_1_place_global.odb
 	@CHECK_DEF=$(TILE)/2_1_place_global.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+	@CHECK_DEF=$(TILE)/2_1_place_global.def CHECK_SPARES=$(TILE)/spare_groups.txt $(DEF_CHECK) scripts/check_spares.tcl | $(quiet)
 
 # ---------------------------------------------------------------------------
 # Each own check shown to fail on a bad input
@@ -434,6 +435,10 @@ check-cases: $(TILE)/2_1_place_global.odb $(TOP)/2_1_place_global.odb
 	$(call expect_fail,utilization,CHECK_DEF=$(CASES)/flop_drives_17.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl,FAIL. [0-9.]*%. not within)
 	$(call expect_fail,floorplan,CHECK_DEF=$(CASES)/pin_off_spine_edge.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  every signal pin on the north)
 	$(call expect_fail,floorplan_chain,CHECK_DEF=$(CASES)/scan_chain_cut.def CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  scan_core_in.1. to scan_core_out.1.)
+	@mkdir -p $(BUILD)/cases && CHECK_DEF=$(TILE)/2_1_place_global.def CASE_DEF=$(BUILD)/cases/spare_group_removed.def \
+	  $(DEF_CHECK) $(CASES)/remove_spare_group.tcl > $(BUILD)/cases/remove_spare_group.log 2>&1
+	$(call expect_fail,spares,CHECK_DEF=$(BUILD)/cases/spare_group_removed.def CHECK_SPARES=$(TILE)/spare_groups.txt \
+	  $(DEF_CHECK) scripts/check_spares.tcl,FAIL  .* spare_g007 lacks 13 of 13)
 	$(call expect_fail,equivalence_copies,{ $(PYTHON) scripts/cross_copy_inputs.py $(TILE)/2_1_place_global.v $(BUILD)/cases/crossed_copies.v \
 	  'u_datapath.offset_load[0]_copy1$$_DFF_P_' 'u_datapath.confidence_load[0]_copy1$$_DFF_P_' && $(TILE_EQUIVALENCE_ENV) \
 	  tools/equivalence.sh $(BUILD)/cases/crossed_copies.v pdaf_tile $(BUILD)/cases/equivalence_copies; },Verdict: NOT-EQUIVALENT)

@@ -330,6 +330,11 @@ OWN_TOP_ROUTED := $(call own_routed,pdaf_top)
 
 own-layout: own-layout-tile own-layout-top
 
+# The flow's plan of spare groups, which the spare cell check holds the
+# placed and the final layout to
+OWN_TILE_SPARES = $(BUILD)/pdaf_tile/spare_groups.txt
+OWN_TOP_SPARES = $(BUILD)/pdaf_top/spare_groups.txt
+
 own-layout-tile:
 	@test -n "$(OWN_TILE_ROUTED)" || { echo "own checks: FAIL, no routed layout of pdaf_tile under $(BUILD)/pdaf_tile"; exit 1; }
 	@echo "own checks: layout checks of $(OWN_TILE_ROUTED)"
@@ -338,6 +343,8 @@ own-layout-tile:
 	@CHECK_DEF=$(BUILD)/pdaf_tile/1_floorplan.def UTILIZATION_MIN=57 UTILIZATION_MAX=59 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
 	@CHECK_DEF=$(OWN_TILE_ROUTED) UTILIZATION_MIN=57 UTILIZATION_MAX=70 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
 	@CHECK_DEF=$(OWN_TILE_ROUTED) CHECK_LEVEL=pdaf_tile $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+	@CHECK_DEF=$(BUILD)/pdaf_tile/2_3_place_detail.def CHECK_SPARES=$(OWN_TILE_SPARES) $(DEF_CHECK) scripts/check_spares.tcl | $(quiet)
+	@CHECK_DEF=$(BUILD)/pdaf_tile/5_final.def CHECK_SPARES=$(OWN_TILE_SPARES) $(DEF_CHECK) scripts/check_spares.tcl | $(quiet)
 
 own-layout-top:
 	@test -n "$(OWN_TOP_ROUTED)" || { echo "own checks: FAIL, no routed layout of pdaf_top under $(BUILD)/pdaf_top"; exit 1; }
@@ -346,6 +353,8 @@ own-layout-top:
 	@CHECK_DEF=$(BUILD)/pdaf_top/1_floorplan.def CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=53 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
 	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=64 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
 	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
+	@CHECK_DEF=$(BUILD)/pdaf_top/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_SPARES=$(OWN_TOP_SPARES) $(DEF_CHECK) scripts/check_spares.tcl | $(quiet)
+	@CHECK_DEF=$(BUILD)/pdaf_top/5_final.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_SPARES=$(OWN_TOP_SPARES) $(DEF_CHECK) scripts/check_spares.tcl | $(quiet)
 
 # ---------------------------------------------------------------------------
 # Each own check shown to fail on a bad input

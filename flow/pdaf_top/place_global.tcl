@@ -8,37 +8,28 @@ source flow/common/spares.tcl
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-# Place a trial to find where the top's cells gather
-# The spare groups follow the cells, and the ports that the port buffers
-# will sit at; every cell is put back as it was before the real placement.
-set saved {}
-foreach inst [$block getInsts] {
-  lappend saved [list $inst [$inst getPlacementStatus] [$inst getLocation]]
-}
-global_placement -density $place_density
+# Sample the free rows, where any cell of the top may come to lie
+# Repair and the clock tree put buffers on long wires far from the
+# logic that global placement spreads, so the groups cover every free
+# row span rather than the cells of a trial placement.
+set sample_x [expr {round($spare_sample_step * $dbu)}]
+spare_taken_spans
 set points {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] eq "CORE"} {
-    set box [$inst getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+foreach entry $spare_rows taken $spare_taken {
+  lassign $entry row x1 y1 x2 y2
+  set y [expr {($y1 + $y2) / 2}]
+  set start $x1
+  foreach span [concat $taken [list [list $x2 $x2]]] {
+    for {set x $start} {$x < [lindex $span 0]} {incr x $sample_x} {
+      lappend points [list $x $y]
+    }
+    set start [expr {max($start, [lindex $span 1])}]
   }
 }
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  lappend points [list [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}] \
-    [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]]
-}
-foreach entry $saved {
-  lassign $entry inst status location
-  $inst setLocation {*}$location
-  $inst setPlacementStatus $status
-}
-puts "spares: trial placement of [expr {[llength $points] - [llength [$block getBTerms]]}] cells and [llength [$block getBTerms]] ports"
+puts "spares: [llength $points] points sampled on the free rows, every $spare_sample_step um along each"
 
-# Seed a group in each field of a grid that holds cells, at its cell
-# nearest the field's centre
+# Seed a group in each field of a grid that holds free rows, at the
+# sample nearest the field's centre
 # The field's diagonal is twice the reach, so one group serves a full field.
 set reach [expr {round($spare_reach * $dbu)}]
 set pitch [expr {$reach * sqrt(2.0)}]
@@ -47,7 +38,6 @@ foreach point $points {
   lassign $point x y
   dict lappend fields [list [expr {int(floor($x / $pitch))}] [expr {int(floor($y / $pitch))}]] $point
 }
-spare_taken_spans
 set index 0
 foreach field [lsort -dictionary [dict keys $fields]] {
   lassign $field column row
@@ -61,7 +51,7 @@ foreach field [lsort -dictionary [dict keys $fields]] {
 }
 set seeded $index
 
-# Add a group at each cell still out of reach, until none is
+# Add a group at each sample still out of reach, until none is
 proc spare_uncovered {points reach} {
   set left {}
   foreach point $points {
@@ -96,7 +86,7 @@ while {[llength $left]} {
   incr index
   set left [spare_uncovered $left $reach]
 }
-puts "spares: $seeded groups seeded on a grid of [format %.1f [expr {$pitch / $dbu}]] um, [expr {$index - $seeded}] added for cells out of reach"
+puts "spares: $seeded groups seeded on a grid of [format %.1f [expr {$pitch / $dbu}]] um, [expr {$index - $seeded}] added for samples out of reach"
 foreach point $beyond {
   puts [format "spares: no free row within reach of %.1f %.1f um" {*}[lmap value $point {expr {$value / double($dbu)}}]]
 }

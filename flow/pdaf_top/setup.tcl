@@ -22,10 +22,11 @@ set die_notch_x 259.146
 set die_notch_y 183.87
 
 # Spare groups: every top cell within 30 um of one, as the spare cell
-# check holds; groups go 25 um apart from the trial placement's cells, so
-# that the real placement may move a cell 5 um further away
+# check holds; groups reach 25 um over every free row, sampled every
+# 2.16 um along it, which leaves 5 um for a cell's centre between samples
 set spare_distance 30
 set spare_reach 25
+set spare_sample_step 2.16
 
 # Tiles: two rows of four in the south arm, spine edges facing the spine
 set tile_master pdaf_tile
