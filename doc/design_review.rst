@@ -458,6 +458,99 @@ fanout check.
        sign-off ``equiv``, and the locked benches, in runs r14-release-3
        and r14-release-4
 
+Review of the spare-cell plan (release 1.5)
+-------------------------------------------
+
+These entries take the spare cells of release 1.5 (the specification's
+section Spare cells) through the cases that could cost scan, timing or
+sign-off. A run that is still to come is named by its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flip-flops off the scan chains would leave registers that scan
+       cannot reach, and full scan would no longer hold.
+     - high
+     - The spare flip-flops are ordinary scan flip-flops with only D tied
+       low, SE on ``scan_en`` and CLK on ``clk_core``. The stitch threads
+       their SI and QN into the level's chains, and the restitch after the
+       tree may reconnect only those two pins.
+     - the scan shift simulation through every chain (``make own-scan``)
+       and the floorplan check's chain item, at both levels of both grades,
+       in run @@RUN@@; the spare cell check's chain items
+   * - S2
+     - The top's cells at its ports and at the clock entry could lie far
+       from every group.
+     - medium
+     - The count follows coverage. Groups placed after a trial placement's
+       cells (98e745c) left 42 cells over 30 um, the worst at 50.9 um,
+       because repair put buffers far from the trial's cells. The groups
+       now cover every free row of the L, sampled every 2.16 um, so the
+       west pin cluster, the clock entry and the notch edges get groups
+       like the rest.
+     - the spare cell check on both tops' placed and final layouts, in run
+       @@RUN@@ (23.7 um worst on the placed 1.125 GHz top of ff7f1bc,
+       against 30 um)
+   * - S3
+     - Spare cells against the rule that every cell serves the function.
+       Their inputs are tied and their outputs open.
+     - medium
+     - The specification's section Spare cells gives their purpose, count
+       and area, and the size figures leave them out. The sign-off
+       configurations name them and the reason in a comment, not in an
+       allowance, because sign-off's structure check reports no constant
+       output among them and an allowance that matches no finding fails the
+       check (seen on the tile with spare cells).
+     - the specification's section Spare cells and the comments of the four
+       sign-off configurations; sign-off ``structure`` on all four levels
+       in run @@RUN@@
+   * - S4
+     - Equivalence with the extra registers. The spare flip-flops are
+       registers that the RTL lacks.
+     - low
+     - None needed. With ``scan_en`` held at 0 each spare flip-flop holds
+       its tied D and reaches no output. ``equiv`` and ``rtl`` passed on
+       the tile with spare cells.
+     - sign-off ``equiv`` and ``rtl`` on all four levels, in run @@RUN@@
+   * - S5
+     - The 1.2 GHz top's skew with spare flip-flops on its leaves. Its tree
+       launched 25.5 ps after capture in release 1.4 (run r14-release-6),
+       against the clock report's 27 ps, and the spare flip-flops add sinks.
+     - medium
+     - The spare flip-flops are on ``clk_core`` before the tree is built,
+       so the tree balances them like every other sink.
+     - the own clock report (``make own-clocks``) of both tops, in run
+       @@RUN@@
+   * - S6
+     - ``dont_touch`` on the spare flip-flops, like the rest of each group,
+       would leave them off the clock tree, because the tree builder stops
+       at a flip-flop marked so.
+     - medium
+     - Only the logic cells, the tie cells and the tie nets are marked. The
+       flip-flops keep their places as fixed cells and their masters, and
+       only their SI and QN may be reconnected.
+     - the spare cell check (fixed, masters, CLK from ``clk_core``) on the
+       placed and final layouts of all four levels, in run @@RUN@@
+   * - S7
+     - The tie cells' fanout. One tie cell for all of a group's tied pins
+       would drive 21, over the 16 sinks that the spare cell check allows
+       a tie net.
+     - low
+     - Each group has its own tie-high and tie-low cell. The tie-high net
+       takes 9 inputs (``nand2``, ``oai22``, ``xnor2``, ``buf``) and the
+       tie-low net 12 (``nor2``, both inverters, ``aoi22``, ``xor2`` and
+       both flip-flops' D).
+     - the spare cell check's tie items on all four levels, in run @@RUN@@;
+       CI on the placed tile, and the check case ``spares`` (one group taken
+       out) failing as it must
+
 Lesser findings
 ---------------
 

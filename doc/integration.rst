@@ -329,3 +329,39 @@ an assumption too. When you put your own memories in, time the SRAM paths
 again with their views at every corner and repeat the power and IR checks
 with their power. The activity comes from a simulation without cell delays,
 so glitch power is not included.
+
+Changes in metal
+----------------
+
+From release 1.5 every level holds groups of spare cells (the
+specification's section Spare cells), so that a later change of the
+function can be made in the metal layers alone. The views of a level are
+written from its layout with the spare cells, so its abstract, Liberty
+views and netlists hold them. The netlists name them ``spare_gNNN_ROLE``.
+
+A change in metal keeps the base layers: every cell and its place, the
+fill and the front-end layers. Only the wiring on M1 to M9 and V1 to V8
+changes, and the M1 pins inside the cells and the power grid are kept as
+they are. Sign-off's ``frozen`` table judges the change against the
+released layout with ``base_layers`` kept.
+
+To make a change with the spare cells:
+
+1. Find the group nearest to the logic that you change in the level's plan
+   of groups (``spare_groups.txt`` in the level's build folder), which
+   gives each group's name and centre. Every standard cell lies within
+   15 um of a group's centre in the tile and within 30 um at the top.
+2. Lift each input that the change needs off its tie net
+   (``spare_gNNN_hi`` or ``spare_gNNN_lo``) and connect it to its new
+   source. Inputs that you do not use stay on their ties.
+3. Connect the outputs that you use to their loads, and leave the others
+   open.
+4. For an extra register, cut the D pin of one of the group's flip-flops
+   off ``spare_gNNN_lo``, drive it from your logic and take its output from
+   QN. The kit's SDFH has no Q, so the output is inverted. A spare inverter
+   or an inverting gate restores the polarity where you need it.
+
+Leave the flip-flop's CLK, SE and SI as they are, and keep QN on the next
+scan input beside your new load, so that its scan path stays. The
+flip-flop is already on the ``clk_core`` tree, so the change needs no new
+clock wire.

@@ -841,12 +841,18 @@ notch. It was frozen with the RTL, and the floorplan scripts take it as the
 fixed numbers below (in the levels' flow settings). Each floorplan fails when
 the cells with scan flip-flops, the taps and the macros fill the frozen core
 beyond the band that the utilization check holds at the floorplan, one point
-above the starting utilization (59% and 53%).
+above the starting utilization (59% and 53%). The spare cells count against
+the same band, in the tile's floorplan and in the top's global placement,
+where they are inserted.
 
 The tile's 14,600 logic cells take 2,595 um2 with scan flip-flops, and its
 taps 22 um2. At 58% that asks for a core of 4,512 um2, laid out as 1,238
 sites by 250 rows (66.85 x 67.50 um) inside a 1.08 um margin, which fills it
 to 57.99%. The die is 69.012 x 69.66 um (4,807 um2).
+
+The cell counts and areas of this section leave out the spare cells (section
+Spare cells). With them the tile is filled to 58.93% at 1.125 GHz and
+58.78% at 1.2 GHz.
 
 The top holds eight tiles (38,460 um2 of die), sixteen bank SRAMs of
 16.72 x 42.0 um and two state SRAMs of 8.36 x 33.6 um (11,800 um2), and about
@@ -858,8 +864,9 @@ width the height follows from the L's area. The frozen die is
 398.682 x 306.18 um (a bounding box of 122,068 um2) with the notch from
 x 259.146 um and y 183.87 um (35.0% and 40.0%), both on the site and row
 grid, and a 2.16 um core margin. The taps take another 0.32% of the L, which
-its cells, taps and macros fill to 52.05%. The floorplan also fails when the
-macro rows no longer fit the arms.
+its cells, taps and macros fill to 52.05%. The top's spare cells add 0.15
+point. The floorplan also fails when the macro rows no longer fit the
+arms.
 
 The tile row takes four tiles and three plain channels, about 290 um, so it
 fits the south arm. The tile rows stand flush with the east edge, so that the channel
@@ -1057,3 +1064,251 @@ them (299.3 to 343.7 ps), and its clock latency of 320 ps is their mean. Neither
 counts the SRAM clock pins or the tiles' registers, and neither is the skew of
 a timed path. On the released layout of 8f5c84b the same figures are 37 ps
 and 324 ps, and the SRAMs lead the registers by 40.4 ps at SS.
+
+Spare cells
+-----------
+
+Every level holds groups of spare cells, so that a later change of the
+function can be made in the metal layers alone, with no cell added or
+moved. The spare cells serve the function as taps and tie cells do, by
+letting a change of it be made in metal. The size figures and the cell
+estimate leave them out.
+
+Groups
+~~~~~~
+
+A group is 13 of the kit's LVT cells (``_ASAP7_75t_L``) abutted in one row,
+in the order of the table. It is 6.642 um wide and takes 1.793 um2.
+
+===========  =====  ===============  ==========  ==============================
+Cell         Count  Roles            Width (um)  Use in a change
+===========  =====  ===============  ==========  ==============================
+``TIEHIx1``  1      ``tiehi``        0.162       holds the group's high inputs
+``NAND2x1``  1      ``nand2``        0.324       gates a signal, reduces a
+                                                 compare
+``OAI22x1``  1      ``oai22``        0.540       2:1 multiplexer
+``XNOR2x1``  1      ``xnor2``        0.648       compares one bit
+``BUFx2``    1      ``buf``          0.270       splits a load, drives a new
+                                                 long wire
+``SDFHx1``   2      ``flop0``,       1.350       extra pipeline stage or
+                    ``flop1``                    delayed flag
+``NOR2x1``   1      ``nor2``         0.324       gates a signal, reduces a
+                                                 compare
+``INVx1``    2      ``inv0``,        0.162       complement of a select or a
+                    ``inv1``                     gate input
+``AOI22x1``  1      ``aoi22``        0.540       2:1 multiplexer
+``XOR2x1``   1      ``xor2``         0.648       compares one bit
+``TIELOx1``  1      ``tielo``        0.162       holds the group's low inputs
+===========  =====  ===============  ==========  ==============================
+
+The mix covers the small changes that a fix in metal most often needs. A
+changed flag or enable needs a gate on one signal, a NAND2 or NOR2 with an
+inverter, or a buffer that splits a load. A changed enable or a new select
+between two sources is a 2:1 multiplexer, built from the AOI22 or the OAI22
+with an inverter. A compare of a field against a constant or against another
+field takes an XOR2 or XNOR2 for each bit and a NAND2 or NOR2 to reduce
+them. An extra pipeline stage or a delayed flag takes one or two flip-flops.
+The buffer can also repair a new long wire. A group has two inverters
+because a multiplexer's select and a gate's input often both need the
+complement.
+
+A cell is named ``spare_gNNN_ROLE``, where ``NNN`` is the group's number and
+``ROLE`` its role in the table. The group's tie nets are ``spare_gNNN_hi``
+and ``spare_gNNN_lo``.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+A change takes its cells from a group near the logic that it changes, so
+every standard cell of a level must lie within a set distance of the
+centre of a complete group:
+
+=====  =============================  ========  ===============================
+Level  Groups                         Distance  Derived from
+=====  =============================  ========  ===============================
+tile   20, on a 5 by 4 grid           15 um     10.8 um from a field's centre
+                                                to its corner, and room for a
+                                                group that taps pushed off
+                                                the centre
+top    as coverage needs, 85 on the   30 um     25 um reach from every
+       1.125 GHz top                            sample of the free rows, and
+                                                5 um for a cell whose centre
+                                                lies between samples
+=====  =============================  ========  ===============================
+
+In the tile, the floorplan stage inserts the groups right after the taps.
+The 66.85 x 67.50 um core is divided into 5 by 4 fields of 13.37 x
+16.88 um, and each field gets a group at its centre, moved to the nearest
+free row span. The farthest point of a field lies 10.8 um from its centre.
+
+At the top, the groups are inserted at the start of global placement. Repair
+and the clock tree later put buffers on long wires far from the logic, so
+the groups cover every free row of the L rather than the places where the
+logic gathers. The stage samples the free row spans every 2.16 um. A group
+goes into each 35.4 um square field of a grid that holds samples, at the
+sample nearest the field's centre, since at that size one group reaches a
+whole field within 25 um. A group is then added at each sample that still
+lies more than 25 um from every group, until none is left. The count follows
+coverage, so the pin clusters, the clock entry and the notch edges are
+covered like the rest of the L. A sample with no free row span for a group
+within 25 um is reported and left to the spare cell check. On the build of
+commit ff7f1bc the 1.125 GHz top got 85 groups, and its farthest placed cell
+lay 23.7 um from a group.
+
+Each level's flow writes its groups' centres to a plan
+(``spare_groups.txt`` in the level's build folder), to which the spare
+cell check holds the layouts.
+
+Connections
+~~~~~~~~~~~
+
+=====================================  ========================================
+Pins                                   Connection
+=====================================  ========================================
+inputs of ``nand2``, ``oai22``,        ``spare_gNNN_hi``, 9 pins
+``xnor2`` and ``buf``
+inputs of ``nor2``, ``inv0``,          ``spare_gNNN_lo``, 12 pins
+``inv1``, ``aoi22`` and ``xor2``, D
+of both flip-flops
+outputs of the logic cells             open
+CLK of both flip-flops                 ``clk_core``, before the clock tree is
+                                       built
+SE of both flip-flops                  ``scan_en``
+SI and QN of both flip-flops           the level's scan chains, by the stitch
+=====================================  ========================================
+
+A change lifts an input off its tie net in metal. Each tie net stays well
+within the 16 sinks that the spare cell check allows.
+
+The spare flip-flops are ordinary scan flip-flops. Because their clock pins
+are on ``clk_core`` when the tree is built, the tree balances them as sinks
+and a change needs no new clock wire. Only D is tied, so full scan still
+covers every flip-flop.
+
+The groups are fixed. Their logic cells, tie cells and tie nets are marked
+``dont_touch``, so repair and resizing leave them alone. The flip-flops are
+not marked, because the tree builder stops at a flip-flop marked so. They
+keep their places as fixed cells and their masters, and the scan restitch
+after the tree may reconnect only their SI and QN, as for every scan
+flip-flop. Fill, the ECO stage and the netlist writer keep the spare cells,
+so the final netlist, DEF and GDS and the hand-off views hold them.
+
+Sign-off's structure check reports no constant output among the spare
+cells, and an allowance that matches no finding fails that check. The
+sign-off configurations therefore name the spare cells and this reason in
+a comment, not in an allowance. ``equiv`` and ``rtl`` compare the levels
+with ``scan_en`` held at 0, and they passed on the tile with spare cells.
+
+Spare cell check
+~~~~~~~~~~~~~~~~
+
+The spare cell check (``scripts/check_spares.tcl``) holds each placed and
+final layout to the plan. It fails unless the following hold:
+
+- every planned group is present, complete, fixed and at its place, with
+  each cell of its role's master, and no spare cell lies outside the plan
+- every logic input is on its own group's tie net, each tie net is driven
+  by its group's tie cell alone and has at most 16 sinks, and the logic
+  outputs are open
+- every spare flip-flop has D on the tie-low net, SE from ``scan_en`` and
+  CLK from ``clk_core``, and lies on a scan chain
+- every standard cell lies within the level's distance of a complete
+  group's centre
+
+CI runs it on the placed tile, and ``make signoff`` on the placed and final
+layouts of all four levels. A tile with one group taken out must fail it.
+
+Cost
+~~~~
+
+The area and the fill at the floorplan are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Level
+     - Groups
+     - Area (um2)
+     - Filled without, with spare cells
+   * - ``pdaf_tile``
+     - 20
+     - 35.9
+     - 58.13%, 58.93%
+   * - ``pdaf_tile_1200``
+     - 20
+     - 35.9
+     - 57.99%, 58.78%
+   * - ``pdaf_top``
+     - 85
+     - 152.4
+     - 52.14%, 52.29%
+   * - ``pdaf_top_1200``
+     - @@TOP_GROUPS_1200@@
+     - @@TOP_SPARE_AREA_1200@@
+     - @@TOP_FILLED_NO_SPARES_1200@@, @@TOP_FILLED_1200@@
+
+In the tile the spare cells take 1.38% of the 2,601 um2 of cells with scan,
+and both grades stay inside the floorplan's 59% band. The top's figures
+are over the L, against its 53% band.
+
+The spare flip-flops sit on the leaves of the ``clk_core`` tree and are
+clocked in every cycle. Power is given as sign-off measures it (TT, mode
+``func``, the workload), and skew as the own clock report measures it, at
+the worse of SS and FF. Release 1.4's figures are from run r14-release-6,
+and release 1.5's from run @@RELEASE_RUN@@ (commit @@RELEASE_COMMIT@@).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``pdaf_tile``
+     - ``pdaf_tile_1200``
+     - ``pdaf_top``
+     - ``pdaf_top_1200``
+   * - spare cells' power (mW)
+     - @@TILE_SPARE_POWER_MW@@
+     - @@TILE_SPARE_POWER_MW_1200@@
+     - @@TOP_SPARE_POWER_MW@@
+     - @@TOP_SPARE_POWER_MW_1200@@
+   * - spare cells' leakage (uW)
+     - @@TILE_SPARE_LEAKAGE_UW@@
+     - @@TILE_SPARE_LEAKAGE_UW_1200@@
+     - @@TOP_SPARE_LEAKAGE_UW@@
+     - @@TOP_SPARE_LEAKAGE_UW_1200@@
+   * - clock power, release 1.4 (mW)
+     - 1.85
+     - 1.97
+     - 3.18
+     - 3.44
+   * - clock power, release 1.5 (mW)
+     - @@TILE_CLOCK_POWER_MW@@
+     - @@TILE_CLOCK_POWER_MW_1200@@
+     - @@TOP_CLOCK_POWER_MW@@
+     - @@TOP_CLOCK_POWER_MW_1200@@
+   * - level's power, release 1.4 (mW)
+     - 7.50
+     - 7.96
+     - 115.66
+     - 120.18
+   * - level's power, release 1.5 (mW)
+     - @@TILE_POWER_MW@@
+     - @@TILE_POWER_MW_1200@@
+     - @@TOP_POWER_MW@@
+     - @@TOP_POWER_MW_1200@@
+   * - launch after capture (ps, limit 27)
+     - @@TILE_SKEW_LAUNCH_PS@@
+     - @@TILE_SKEW_LAUNCH_PS_1200@@
+     - @@TOP_SKEW_LAUNCH_PS@@
+     - @@TOP_SKEW_LAUNCH_PS_1200@@
+   * - capture after launch (ps, limit 30)
+     - @@TILE_SKEW_CAPTURE_PS@@
+     - @@TILE_SKEW_CAPTURE_PS_1200@@
+     - @@TOP_SKEW_CAPTURE_PS@@
+     - @@TOP_SKEW_CAPTURE_PS_1200@@
+   * - farthest cell from a group, final layout (um)
+     - @@TILE_REACH_UM@@
+     - @@TILE_REACH_UM_1200@@
+     - @@TOP_REACH_UM@@
+     - @@TOP_REACH_UM_1200@@

@@ -19,15 +19,15 @@ as the clock report does and lists the 20 worst paths out of the tiles and
 the 20 worst into them, over all eight tiles, at SS in mode ``func``. Scan
 ports and the ring's hops from tile to tile are left out.
 
-The layout is the one of commit 8f5c84b in /var/cache/pdaf/clean, as
-released: sign-off's netlists of both levels with their SS parasitics
+The layout is the one of run m3-clean (commit 8f5c84b), as released:
+sign-off's netlists of both levels with their SS parasitics
 (the tile's read under each of the eight instances), the reference
 registers from the tile's sign-off constraints in ``func`` at SS, sign-off's
 final DEF of the top, and the top's netlist after global placement, which
 tells the two kinds of ``rebuffer`` cells apart (see below). You can repeat
 it with::
 
-  make boundary-paths BOUNDARY_BUILD=/var/cache/pdaf/clean BOUNDARY_OUT=build/own_checks/boundary_released
+  make boundary-paths BOUNDARY_BUILD=<build folder of that run> BOUNDARY_OUT=build/own_checks/boundary_released
 
 Both sessions took 12 s on 4 threads. The top's constraints were read from
 the checkout. They carried uncommitted edits at the time, but these apply

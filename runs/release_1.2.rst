@@ -37,7 +37,7 @@ Commands and verdicts
 Command                                        Time     Verdict
 =============================================  =======  ===================================
 ``make release`` (a6c62b5, empty ``build/``)   89 min   ``release: every step passed``
-in ``/work/rel12``, of which:
+as run r12-clean, of which:
 ``make signoff``                               47 min   ``SIGNOFF PASS pdaf_tile_eco`` (28
                                                         checks, ``frozen`` and ``equiv``
                                                         included), ``SIGNOFF PASS

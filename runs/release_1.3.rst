@@ -7,7 +7,7 @@ again with ``clk_core`` at 833.33 ps from the same floorplans, outlines,
 macro places, power grid, pin map and clock structure. Release 1.2, the
 1.125 GHz grade, is rebuilt and signed off beside it. Every figure below
 comes from run r13-final, one ``make release`` in a clean checkout of
-commit 2b4b00c with an empty ``build/`` (``/work/rel13c``, started 05:31
+commit 2b4b00c with an empty ``build/`` (started 05:31
 UTC), which ran ``make signoff``, the release bars on all four levels, both
 grades' hand-off views, their consistency runs and cases, and the pin map
 check of both tops. The tag ``v1.3`` is on the commit that holds this
@@ -34,8 +34,8 @@ the sources at head.
 ``make eco-compare`` holds the rebuilt base and release 1.2 to another build
 of them by content hash. The build folder of run r12-clean was on a machine
 that has since been replaced, so the comparison was made against a build of
-tag ``v1.2`` (``make eco-tile-handoff eco-top-handoff`` in a clean clone,
-``/var/cache/pdaf/ref12``). Both builds of the tile ECO write the gate at
+tag ``v1.2`` (``make eco-tile-handoff eco-top-handoff`` in a clean clone).
+Both builds of the tile ECO write the gate at
 20.196/67.230 um, as r12-clean did, and every sign-off figure of release
 1.2 below equals r12-clean's. ``make eco-compare-cases`` shows the check
 failing on one changed DEF. Both ran on run r13-final's build once its
@@ -69,7 +69,7 @@ Commands and verdicts
 Command                                        Time     Verdict
 =============================================  =======  ===================================
 ``make release`` (2b4b00c, empty ``build/``)   131 min  ``release: every step passed``
-in ``/work/rel13c``, of which:
+as run r13-final, of which:
 ``make signoff``                               68 min   ``SIGNOFF PASS`` on
                                                         ``pdaf_tile_eco`` (28 checks,
                                                         ``frozen`` and ``equiv``

@@ -11,8 +11,8 @@ shapes and clock structure. Release 1.2's ECO build is retired; releases
 1.2 and 1.3 stay buildable and signed off at tag ``v1.3``.
 
 Every figure below comes from run r14-release-6, one ``make release`` in a
-clean checkout of commit 5e0d40b with an empty ``build/`` (``/work/rel18``,
-started 23:33 UTC on 24 December), with nothing else running on the
+clean checkout of commit 5e0d40b with an empty ``build/`` (started
+23:33 UTC on 24 December), with nothing else running on the
 machine. ``make release`` runs::
 
   make signoff
@@ -70,7 +70,7 @@ r14-release-4   09c794a   ``make release``, clean: ``make signoff`` gave SIGNOFF
                           ``capture[6][7]``, capture 30.9 ps after launch, limit 30
                           ps, hold slack 7.6 ps). First run cut off by the machine's
                           shutdown during the release bars; ``make signoff`` repeated
-                          on a new machine (``/work/rel16``, 85 minutes) with the same
+                          on a new machine (85 minutes) with the same
                           verdicts and figures, the rest of the chain stopped by hand
 trial t26       5e0d40b   the top ECO's new clock leaf step on r14-release-4's routed
                           1.125 GHz top: ``clkbuf_leaf_43_clk_core`` grown from BUFx8
@@ -79,7 +79,7 @@ trial t26       5e0d40b   the top ECO's new clock leaf step on r14-release-4's r
                           shift FF on it; the 1.2 GHz top's ECO stage, with no pair
                           over 25 ps, wrote a DEF and netlist byte-equal to
                           r14-release-4's
-r14-release-5   5e0d40b   ``make release``, clean (``/work/rel17``), while
+r14-release-5   5e0d40b   ``make release``, clean, while
                           r14-release-4's tops and a CI run shared the machine:
                           SIGNOFF PASS ``pdaf_tile``, ``pdaf_tile_1200``,
                           ``pdaf_top_1200``; the run of ``pdaf_top`` was ended by the

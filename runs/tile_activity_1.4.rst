@@ -41,7 +41,7 @@ Both benches passed inside the harness (``BENCH PASS``).
 
 ``scripts/tile_activity.py report`` then joins the counts with sign-off's
 instance table of the 1.2 GHz tile
-(``/var/cache/pdaf/rel13c_build/signoff/pdaf_tile_1200/power/instances.tsv``).
+from run r13-final (commit 2b4b00c).
 The RTL count and the table agree exactly, with 4,129 flip-flops in 109
 groups. The results are in ``build/tile_activity/report.log`` and
 ``groups.tsv``.

@@ -35,7 +35,7 @@ goals and fixed how power is measured; release 1.1's stays at tag `v1.1`
 in the same way.
 
 The figures come from run r14-release-6: one `make release` in a clean
-checkout of commit 5e0d40b with an empty `build/` (`/work/rel18`), alone on
+checkout of commit 5e0d40b with an empty `build/`, alone on
 the machine: `make signoff`, the release bars on all four levels, both
 grades' hand-off targets with their consistency runs and cases, and the pin
 map check of both tops. The commits after 5e0d40b change documents,
