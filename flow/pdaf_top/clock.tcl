@@ -132,6 +132,43 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 clock_tree_synthesis -clk_nets [[[$block findBTerm clk_ring] getNet] getName] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers -max_skew $ring_clock_max_skew -no_timing
 
+# Put the leaves of fenced registers inside their fence
+# The tree builder keeps its buffers out of the regions, whose groups they
+# do not belong to, and so left the leaves of the spine's registers in the
+# channels beside the fences, tens of microns from their registers. A leaf
+# whose sinks all belong to one group joins it and moves to their centre,
+# where legalization keeps it.
+set fenced_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set groups {}
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [$iterm getInst]
+      lappend groups [$sink getGroup]
+      lassign [centre_of $sink] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set group [lindex $groups 0]
+  if {$group eq "" || $group eq "NULL" || [llength [lsort -unique $groups]] > 1} {
+    continue
+  }
+  $group addInst $inst
+  set master [$inst getMaster]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+  $inst setLocation $x $y
+  incr fenced_leaves
+}
+detailed_placement
+puts "clock: $fenced_leaves leaf buffers moved into the fences of their registers"
+
 # Delay the register tree's root behind the clock port
 # Each SRAM gate adds its own delay to the SRAM clocks; these buffers add
 # about as much ahead of every register and tile, so that the SRAMs keep
