@@ -77,5 +77,8 @@ missing = sorted(set(empty) - set(allowed))
 if missing:
     sys.exit(f"stream: {len(missing)} cells have no layout: {missing[:10]}")
 print(f"stream: {len(allowed)} cells without layout, as allowed: {sorted(set(allowed))}")
-merged.write(out_file)
+# Write no time stamps, so that two builds give the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"stream: wrote {out_file}, {merged.cells()} cells")
