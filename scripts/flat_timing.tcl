@@ -56,12 +56,13 @@ foreach tile $tiles {
 }
 report_parasitic_annotation
 
-# Drivers of nets with no load, which extraction leaves without parasitics;
-# the make rule holds the timer's count of drivers without parasitics to it
+# Drivers of no load, open outputs of spare cells among them, which
+# extraction leaves without parasitics; the make rule holds the timer's
+# count of drivers without parasitics to it
 set unloaded 0
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+  if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
     incr unloaded
   }
 }
