@@ -484,7 +484,7 @@ sign-off. A run that is still to come is named by its test.
        tree may reconnect only those two pins.
      - the scan shift simulation through every chain (``make own-scan``)
        and the floorplan check's chain item, at both levels of both grades,
-       in run @@RUN@@; the spare cell check's chain items
+       in run r15-release-3 (commit c43c2db); the spare cell check's chain items
    * - S2
      - The top's cells at its ports and at the clock entry could lie far
        from every group.
@@ -496,7 +496,7 @@ sign-off. A run that is still to come is named by its test.
        west pin cluster, the clock entry and the notch edges get groups
        like the rest.
      - the spare cell check on both tops' placed and final layouts, in run
-       @@RUN@@ (23.7 um worst on the placed 1.125 GHz top of ff7f1bc,
+       r15-release-3 (commit c43c2db) (23.7 um worst on the placed 1.125 GHz top of ff7f1bc,
        against 30 um)
    * - S3
      - Spare cells against the rule that every cell serves the function.
@@ -510,7 +510,7 @@ sign-off. A run that is still to come is named by its test.
        check (seen on the tile with spare cells).
      - the specification's section Spare cells and the comments of the four
        sign-off configurations; sign-off ``structure`` on all four levels
-       in run @@RUN@@
+       in run r15-release-3 (commit c43c2db)
    * - S4
      - Equivalence with the extra registers. The spare flip-flops are
        registers that the RTL lacks.
@@ -518,7 +518,7 @@ sign-off. A run that is still to come is named by its test.
      - None needed. With ``scan_en`` held at 0 each spare flip-flop holds
        its tied D and reaches no output. ``equiv`` and ``rtl`` passed on
        the tile with spare cells.
-     - sign-off ``equiv`` and ``rtl`` on all four levels, in run @@RUN@@
+     - sign-off ``equiv`` and ``rtl`` on all four levels, in run r15-release-3 (commit c43c2db)
    * - S5
      - The 1.2 GHz top's skew with spare flip-flops on its leaves. Its tree
        launched 25.5 ps after capture in release 1.4 (run r14-release-6),
@@ -527,7 +527,7 @@ sign-off. A run that is still to come is named by its test.
      - The spare flip-flops are on ``clk_core`` before the tree is built,
        so the tree balances them like every other sink.
      - the own clock report (``make own-clocks``) of both tops, in run
-       @@RUN@@
+       r15-release-3 (commit c43c2db)
    * - S6
      - ``dont_touch`` on the spare flip-flops, like the rest of each group,
        would leave them off the clock tree, because the tree builder stops
@@ -537,7 +537,7 @@ sign-off. A run that is still to come is named by its test.
        flip-flops keep their places as fixed cells and their masters, and
        only their SI and QN may be reconnected.
      - the spare cell check (fixed, masters, CLK from ``clk_core``) on the
-       placed and final layouts of all four levels, in run @@RUN@@
+       placed and final layouts of all four levels, in run r15-release-3 (commit c43c2db)
    * - S7
      - The tie cells' fanout. One tie cell for all of a group's tied pins
        would drive 21, over the 16 sinks that the spare cell check allows
@@ -547,7 +547,7 @@ sign-off. A run that is still to come is named by its test.
        takes 9 inputs (``nand2``, ``oai22``, ``xnor2``, ``buf``) and the
        tie-low net 12 (``nor2``, both inverters, ``aoi22``, ``xor2`` and
        both flip-flops' D).
-     - the spare cell check's tie items on all four levels, in run @@RUN@@;
+     - the spare cell check's tie items on all four levels, in run r15-release-3 (commit c43c2db);
        CI on the placed tile, and the check case ``spares`` (one group taken
        out) failing as it must
 

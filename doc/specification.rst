@@ -852,7 +852,7 @@ to 57.99%. The die is 69.012 x 69.66 um (4,807 um2).
 
 The cell counts and areas of this section leave out the spare cells (section
 Spare cells). With them the tile is filled to 58.93% at 1.125 GHz and
-58.78% at 1.2 GHz.
+58.79% at 1.2 GHz.
 
 The top holds eight tiles (38,460 um2 of die), sixteen bank SRAMs of
 16.72 x 42.0 um and two state SRAMs of 8.36 x 33.6 um (11,800 um2), and about
@@ -1238,15 +1238,15 @@ The area and the fill at the floorplan are:
    * - ``pdaf_tile_1200``
      - 20
      - 35.9
-     - 57.99%, 58.78%
+     - 57.99%, 58.79%
    * - ``pdaf_top``
      - 85
      - 152.4
      - 52.14%, 52.29%
    * - ``pdaf_top_1200``
-     - @@TOP_GROUPS_1200@@
-     - @@TOP_SPARE_AREA_1200@@
-     - @@TOP_FILLED_NO_SPARES_1200@@, @@TOP_FILLED_1200@@
+     - 85
+     - 152.4
+     - 52.15%, 52.30%
 
 In the tile the spare cells take 1.38% of the 2,601 um2 of cells with scan,
 and both grades stay inside the floorplan's 59% band. The top's figures
@@ -1256,7 +1256,7 @@ The spare flip-flops sit on the leaves of the ``clk_core`` tree and are
 clocked in every cycle. Power is given as sign-off measures it (TT, mode
 ``func``, the workload), and skew as the own clock report measures it, at
 the worse of SS and FF. Release 1.4's figures are from run r14-release-6,
-and release 1.5's from run @@RELEASE_RUN@@ (commit @@RELEASE_COMMIT@@).
+and release 1.5's from run r15-release-3 (commit c43c2db).
 
 .. list-table::
    :header-rows: 1
@@ -1268,47 +1268,55 @@ and release 1.5's from run @@RELEASE_RUN@@ (commit @@RELEASE_COMMIT@@).
      - ``pdaf_top``
      - ``pdaf_top_1200``
    * - spare cells' power (mW)
-     - @@TILE_SPARE_POWER_MW@@
-     - @@TILE_SPARE_POWER_MW_1200@@
-     - @@TOP_SPARE_POWER_MW@@
-     - @@TOP_SPARE_POWER_MW_1200@@
+     - 0.057
+     - 0.061
+     - 0.241
+     - 0.257
    * - spare cells' leakage (uW)
-     - @@TILE_SPARE_LEAKAGE_UW@@
-     - @@TILE_SPARE_LEAKAGE_UW_1200@@
-     - @@TOP_SPARE_LEAKAGE_UW@@
-     - @@TOP_SPARE_LEAKAGE_UW_1200@@
+     - 0.30
+     - 0.30
+     - 1.26
+     - 1.26
    * - clock power, release 1.4 (mW)
      - 1.85
      - 1.97
      - 3.18
      - 3.44
    * - clock power, release 1.5 (mW)
-     - @@TILE_CLOCK_POWER_MW@@
-     - @@TILE_CLOCK_POWER_MW_1200@@
-     - @@TOP_CLOCK_POWER_MW@@
-     - @@TOP_CLOCK_POWER_MW_1200@@
+     - 1.88
+     - 1.93
+     - 4.09
+     - 4.00
    * - level's power, release 1.4 (mW)
      - 7.50
      - 7.96
      - 115.66
      - 120.18
    * - level's power, release 1.5 (mW)
-     - @@TILE_POWER_MW@@
-     - @@TILE_POWER_MW_1200@@
-     - @@TOP_POWER_MW@@
-     - @@TOP_POWER_MW_1200@@
+     - 7.58
+     - 7.97
+     - 117.53
+     - 121.10
    * - launch after capture (ps, limit 27)
-     - @@TILE_SKEW_LAUNCH_PS@@
-     - @@TILE_SKEW_LAUNCH_PS_1200@@
-     - @@TOP_SKEW_LAUNCH_PS@@
-     - @@TOP_SKEW_LAUNCH_PS_1200@@
+     - 13.9
+     - 17.2
+     - 26.7
+     - 24.3
    * - capture after launch (ps, limit 30)
-     - @@TILE_SKEW_CAPTURE_PS@@
-     - @@TILE_SKEW_CAPTURE_PS_1200@@
-     - @@TOP_SKEW_CAPTURE_PS@@
-     - @@TOP_SKEW_CAPTURE_PS_1200@@
+     - 11.9
+     - 11.9
+     - 25.3
+     - 28.0
    * - farthest cell from a group, final layout (um)
-     - @@TILE_REACH_UM@@
-     - @@TILE_REACH_UM_1200@@
-     - @@TOP_REACH_UM@@
-     - @@TOP_REACH_UM_1200@@
+     - 10.7
+     - 10.7
+     - 24.7
+     - 24.4
+
+The tops' rows count their own 85 groups; each tile's groups count in its
+tile. The larger cost is the top's clock tree, which reaches the spare
+flip-flops in every free row of the L: 591 clock buffers at 1.125 GHz
+against 365 in release 1.4 (553 against 438 at 1.2 GHz), and about 80 ps
+more insertion delay at the registers. The SRAMs' lead over the registers
+grows with it (103.3 to 132.1 ps at 1.125 GHz), inside the 28 to 188 ps
+that the clock report allows.

@@ -71,6 +71,18 @@ r14-release-6       tile   sign-off: PASS      0.00      0         +8.2       0 
 r14-release-6       top    sign-off: PASS      +33.4     0         +6.5       0         0      3894        5e0d40b
 r14-release-6       tile   sign-off: PASS      0.00      0         +7.1       0         0      2782        5e0d40b
 r14-release-6       top    sign-off: PASS      0.00      0         +8.1       0         0      3858        5e0d40b
+dev-1               top    detailed placement  n/a       n/a       n/a        n/a       n/a    n/a         98e745c
+dev-2               top    GDS                 +10.4     0         +6.20      0         n/a    n/a         ff7f1bc
+dev-3               top    GDS                 +19.7     0         +6.07      0         n/a    n/a         de9d388
+dev-3               top    GDS                 +37.4     0         +6.35      0         n/a    n/a         de9d388
+r15-release-1       tile   sign-off: PASS      n/a       n/a       n/a        0         0      n/a         de9d388
+r15-release-1       top    own-flat: FAIL      n/a       n/a       n/a        0         0      n/a         de9d388
+r15-release-1       tile   sign-off: PASS      n/a       n/a       n/a        0         0      n/a         de9d388
+r15-release-1       top    own-flat: FAIL      n/a       n/a       n/a        0         0      n/a         de9d388
+r15-release-3       tile   sign-off: PASS      0.00      0         +6.1       0         0      2822        c43c2db
+r15-release-3       top    sign-off: PASS      +20.5     0         +4.1       0         0      4079        c43c2db
+r15-release-3       tile   sign-off: PASS      0.00      0         +6.6       0         0      2823        c43c2db
+r15-release-3       top    sign-off: PASS      +43.6     0         +4.8       0         0      4039        c43c2db
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -117,3 +129,11 @@ Records
 - ``release_1.4.rst``: release 1.4, both grades on one RTL (r14-release-1
   to r14-release-6, r14-final, the trials of the 1.2 GHz top's register
   tree and trial t26 of the top ECO's clock leaf step)
+- ``trace_1.4.rst``: release 1.4's hold buffers, clock leaves and 1.2 GHz
+  setup margin traced on its layouts, and the trial of the clock stage's
+  leaf step
+- ``release_1.5.rst``: release 1.5, spare cells in both grades (dev-1 to
+  dev-3, r15-release-1 to r15-release-3, and the second clean build of the
+  top). The rows of each release run give the 1.125 GHz tile and top, then
+  the 1.2 GHz tile and top; the dev rows are the flow's own figures of the
+  top (dev-3: 1.125 GHz, then 1.2 GHz)
