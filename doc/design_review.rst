@@ -463,7 +463,7 @@ Review of the spare-cell plan (release 1.5)
 
 These entries take the spare cells of release 1.5 (the specification's
 section Spare cells) through the cases that could cost scan, timing or
-sign-off. A run that is still to come is named by its test.
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +496,8 @@ sign-off. A run that is still to come is named by its test.
        west pin cluster, the clock entry and the notch edges get groups
        like the rest.
      - the spare cell check on both tops' placed and final layouts, in run
-       r15-release-3 (commit c43c2db) (23.7 um worst on the placed 1.125 GHz top of ff7f1bc,
-       against 30 um)
+       r15-release-3 (commit c43c2db): 24.7 um worst at 1.125 GHz and 24.4 um
+       at 1.2 GHz on the final layouts, against 30 um
    * - S3
      - Spare cells against the rule that every cell serves the function.
        Their inputs are tied and their outputs open.
@@ -527,7 +527,9 @@ sign-off. A run that is still to come is named by its test.
      - The spare flip-flops are on ``clk_core`` before the tree is built,
        so the tree balances them like every other sink.
      - the own clock report (``make own-clocks``) of both tops, in run
-       r15-release-3 (commit c43c2db)
+       r15-release-3 (commit c43c2db): the 1.2 GHz top launches 24.3 ps
+       after capture (limit 27 ps) and captures 28.0 ps after launch (limit
+       30 ps), both at FF
    * - S6
      - ``dont_touch`` on the spare flip-flops, like the rest of each group,
        would leave them off the clock tree, because the tree builder stops

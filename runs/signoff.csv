@@ -1,32 +1,32 @@
 name,figure,value
 pdaf_tile,bench_latency_cycles,20
-pdaf_tile,cell_area_um2,2789.99
+pdaf_tile,cell_area_um2,2822.4
 pdaf_tile,core_area_um2,4512.51
 pdaf_tile,die_area_um2,4807.38
 pdaf_tile,excepted_endpoints,272
 pdaf_tile,exceptions,6
-pdaf_tile,hold_slack_ns,0.008194
+pdaf_tile,hold_slack_ns,0.00607
 pdaf_tile,max_delays_ns,0.88889
 pdaf_tile,period_ns,0.88889
-pdaf_tile,power_mw,7.50017
+pdaf_tile,power_mw,7.58371
 pdaf_tile,setup_slack_ns,0
 pdaf_tile,synth_cells,14620
-pdaf_tile,timed_endpoints,16942
-pdaf_tile,wire_length_um,62727.3
+pdaf_tile,timed_endpoints,17022
+pdaf_tile,wire_length_um,64287.1
 pdaf_tile_1200,bench_latency_cycles,20
-pdaf_tile_1200,cell_area_um2,2782.1
+pdaf_tile_1200,cell_area_um2,2822.47
 pdaf_tile_1200,core_area_um2,4512.51
 pdaf_tile_1200,die_area_um2,4807.38
 pdaf_tile_1200,excepted_endpoints,272
 pdaf_tile_1200,exceptions,6
-pdaf_tile_1200,hold_slack_ns,0.007139
+pdaf_tile_1200,hold_slack_ns,0.006566
 pdaf_tile_1200,max_delays_ns,0.83333
 pdaf_tile_1200,period_ns,0.83333
-pdaf_tile_1200,power_mw,7.96157
+pdaf_tile_1200,power_mw,7.97405
 pdaf_tile_1200,setup_slack_ns,0
 pdaf_tile_1200,synth_cells,14576
-pdaf_tile_1200,timed_endpoints,16894
-pdaf_tile_1200,wire_length_um,63336.1
+pdaf_tile_1200,timed_endpoints,16974
+pdaf_tile_1200,wire_length_um,63092.7
 pdaf_tile_eco,bench_latency_cycles,20
 pdaf_tile_eco,cell_area_um2,2784.9
 pdaf_tile_eco,core_area_um2,4512.51
@@ -42,33 +42,33 @@ pdaf_tile_eco,synth_cells,14579
 pdaf_tile_eco,timed_endpoints,16894
 pdaf_tile_eco,wire_length_um,63254.1
 pdaf_top,bench_input_beats_per_kcycle,1000
-pdaf_top,cell_area_um2,3894.42
+pdaf_top,cell_area_um2,4079.12
 pdaf_top,core_area_um2,119042
 pdaf_top,die_area_um2,122068
-pdaf_top,excepted_endpoints,4411
+pdaf_top,excepted_endpoints,4581
 pdaf_top,exceptions,9
-pdaf_top,hold_slack_ns,0.006528
+pdaf_top,hold_slack_ns,0.004095
 pdaf_top,max_delays_ns,0.88889
 pdaf_top,period_ns,0.88889
-pdaf_top,power_mw,115.66
-pdaf_top,setup_slack_ns,0.033396
-pdaf_top,synth_cells,14370
-pdaf_top,timed_endpoints,16553
-pdaf_top,wire_length_um,390961
+pdaf_top,power_mw,117.532
+pdaf_top,setup_slack_ns,0.020455
+pdaf_top,synth_cells,14485
+pdaf_top,timed_endpoints,16723
+pdaf_top,wire_length_um,401173
 pdaf_top_1200,bench_input_beats_per_kcycle,1000
-pdaf_top_1200,cell_area_um2,3858.23
+pdaf_top_1200,cell_area_um2,4038.59
 pdaf_top_1200,core_area_um2,119042
 pdaf_top_1200,die_area_um2,122068
-pdaf_top_1200,excepted_endpoints,4411
+pdaf_top_1200,excepted_endpoints,4581
 pdaf_top_1200,exceptions,9
-pdaf_top_1200,hold_slack_ns,0.008054
+pdaf_top_1200,hold_slack_ns,0.00481
 pdaf_top_1200,max_delays_ns,0.83333
 pdaf_top_1200,period_ns,0.83333
-pdaf_top_1200,power_mw,120.181
-pdaf_top_1200,setup_slack_ns,0
-pdaf_top_1200,synth_cells,14459
-pdaf_top_1200,timed_endpoints,16553
-pdaf_top_1200,wire_length_um,382811
+pdaf_top_1200,power_mw,121.099
+pdaf_top_1200,setup_slack_ns,0.043635
+pdaf_top_1200,synth_cells,14679
+pdaf_top_1200,timed_endpoints,16723
+pdaf_top_1200,wire_length_um,392776
 pdaf_top_eco,bench_input_beats_per_kcycle,1000
 pdaf_top_eco,cell_area_um2,3785.22
 pdaf_top_eco,core_area_um2,119042
