@@ -230,7 +230,9 @@ consistency runs, cases and the pin map check::
 
 ``make release`` took 136 minutes in all. Two CI runs (``.ci/run`` with an
 empty HOME and CI=true, on clean clones) passed beside the release runs:
-on de9d388 (ci-1) and on c43c2db (ci-2), 16 minutes each.
+on de9d388 (ci-1) and on c43c2db (ci-2), 16 minutes each. On the records'
+commit d422782 it passed alone in 10 minutes (ci-3), both equivalence
+jobs EQUIVALENT and every check case failing as it must.
 
 Two clean builds of the top
 ---------------------------

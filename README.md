@@ -173,8 +173,9 @@ tile through global placement with its stage, floorplan, scan chain and
 spare cell checks, the equivalence of that netlist with the RTL, the early sign-off of
 all four levels in both modes, the own checks on their bad inputs, and the
 SRAM pulse check on a synthesized top whose bank gate is held open, which
-must fail. It took 16 minutes on a clean clone of c43c2db, beside a
-release run (`ci: every step passed`).
+must fail. It took 10 minutes on a clean clone of d422782 alone on the
+machine, and 16 minutes on one of c43c2db beside a release run (`ci:
+every step passed`).
 
 `make signoff` signs off all four levels: it builds each grade's tile and
 top (`make g1200-TARGET` runs any flow target for the 1.2 GHz grade in
