@@ -449,3 +449,9 @@ check-cases: $(TILE)/2_1_place_global.odb $(TOP)/2_1_place_global.odb
 	$(call expect_fail,stage_macro,$(TOP_LAYOUT_ENV) FLOW_INPUT=$(BUILD)/cases/broken.odb FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,FAIL: macros .* overlap)
 	$(call expect_fail,floorplan_fence,CHECK_DEF=$(BUILD)/cases/broken.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  tile 0:)
 	$(call expect_fail,stage_supply,$(TOP_LAYOUT_ENV) FLOW_INPUT=$(BUILD)/cases/broken.odb FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,FAIL: supply pin .* is unconnected)
+
+# ---------------------------------------------------------------------------
+# Release 1.6's change in metal alone, read after every other section
+# ---------------------------------------------------------------------------
+
+include $(wildcard eco/*.mk)
