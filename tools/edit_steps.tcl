@@ -7,9 +7,14 @@ proc begin_edits {} {
 }
 
 # Place the edited cells, route the nets that changed and extract again;
-# returns the tool's dict of overflow, violations, setup and hold
-proc route_edits {} {
-  follow_edits -detailed
+# returns the tool's dict of overflow, violations, setup and hold. The
+# optional words go to the detailed router.
+proc route_edits {{route_args {}}} {
+  if {$route_args eq ""} {
+    follow_edits -detailed
+  } else {
+    follow_edits -detailed -route_args $route_args
+  }
 }
 
 # Close the session of small edits
