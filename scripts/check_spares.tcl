@@ -32,6 +32,19 @@ proc verdict_list {text problems} {
   verdict 0 "$text: $shown"
 }
 
+# Print a figure that is no verdict
+proc note {text} {
+  puts "  note  $text"
+}
+
+# Return the names of what drives a net: output pins and input ports
+proc drivers_of {net} {
+  set drivers [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+  concat $drivers [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}}]
+}
+
 # Stop with a failed summary when the check cannot run
 proc give_up {text} {
   puts "spares: FAIL, $text"
@@ -154,6 +167,55 @@ proc trace_chain {net} {
   return [list $flops ""]
 }
 
+# Return the worst distance from a standard cell's centre to the nearest
+# of groups, its cell, and the cells beyond the plan's distance, on a grid
+# of buckets as wide as the distance
+proc reach {groups} {
+  global plan distance places
+  set buckets [dict create]
+  set centres {}
+  foreach group $groups {
+    lassign [dict get $plan $group] x y
+    dict lappend buckets "[expr {int(floor($x / $distance))}] [expr {int(floor($y / $distance))}]" $x $y
+    lappend centres $x $y
+  }
+  set far {}
+  set worst 0.0
+  set worst_cell ""
+  foreach {name x y} $places {
+    set column [expr {int(floor($x / $distance))}]
+    set row [expr {int(floor($y / $distance))}]
+    set nearest Inf
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+        if {[dict exists $buckets $key]} {
+          foreach {gx gy} [dict get $buckets $key] {
+            set nearest [expr {min($nearest, hypot($gx - $x, $gy - $y))}]
+          }
+        }
+      }
+    }
+
+    # Beyond the distance the neighbouring buckets may miss the nearest group
+    if {$nearest > $distance} {
+      foreach {gx gy} $centres {
+        set nearest [expr {min($nearest, hypot($gx - $x, $gy - $y))}]
+      }
+      lappend far [list $nearest $name $x $y]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $name
+    }
+  }
+  set far [lmap cell [lsort -real -decreasing -index 0 $far] {
+    lassign $cell nearest name x y
+    format "%s %.2f um at %.1f %.1f" $name $nearest $x $y
+  }]
+  list $worst $worst_cell $far
+}
+
 # Return the centre of a database box in um
 proc centre {box} {
   global dbu
@@ -185,9 +247,44 @@ if {$distance <= 0} {
   give_up "distance $distance um in $plan_path"
 }
 
+# Read the list of used cells, if the layout is a changed one
+set using [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""}]
+set used [dict create]
+if {$using} {
+  set used_path $::env(CHECK_SPARES_USED)
+  if {![file readable $used_path]} {
+    give_up "no list of used cells at $used_path"
+  }
+  set channel [open $used_path]
+  set used_lines [split [read $channel] \n]
+  close $channel
+  foreach line $used_lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    set pins [dict create]
+    foreach pair [lrange $fields 4 end] {
+      if {![regexp {^([A-Za-z0-9_]+)=(.+)$} $pair -> pin net] || [dict exists $pins $pin]} {
+        give_up "unparsed line in $used_path: $line"
+      }
+      dict set pins $pin [string map {\\ {}} $net]
+    }
+    lassign $fields name group role master
+    if {[dict size $pins] == 0 || ![regexp {^spare_g[0-9]{3}$} $group]} {
+      give_up "unparsed line in $used_path: $line"
+    }
+    if {[dict exists $used $name]} {
+      give_up "$name twice in $used_path"
+    }
+    dict set used $name [list $group $role $master $pins]
+  }
+}
+
 set roles [dict keys $spare_cells]
 set role_count [llength $roles]
-puts "check spares: [$block getName], [file tail $::env(CHECK_DEF)], plan [file tail $plan_path]"
+puts "check spares: [$block getName], [file tail $::env(CHECK_DEF)], plan [file tail $plan_path][expr {$using ? ", used [file tail $used_path]" : ""}]"
 verdict [expr {[dict size $plan] == $planned && $planned > 0}] \
   "plan lists [dict size $plan] groups of $role_count cells, header $planned, distance $distance um"
 
@@ -204,6 +301,45 @@ foreach inst [$block getInsts] {
   } else {
     lappend strays $name
   }
+}
+
+# Match the used list to the plan and the layout. Only logic cells can be
+# held to a patch net or a tie, so a used flop or tie cell fails.
+set in_use [dict create]
+if {$using} {
+  set wrong_entries {}
+  dict for {name entry} $used {
+    lassign $entry group role master pins
+    if {$name ne "${group}_$role" || ![dict exists $plan $group] || $role ni $roles} {
+      lappend wrong_entries "$name as $group $role is no cell of the plan"
+      continue
+    }
+    if {$role in {tiehi tielo} || [string match flop* $role]} {
+      lappend wrong_entries "$name is a $role, not a logic cell"
+      continue
+    }
+    if {![dict exists $members $group $role]} {
+      lappend wrong_entries "$name not in the layout"
+      continue
+    }
+    set actual [[dict get $members $group $role] getMaster]
+    if {$master ne [dict get $spare_cells $role] || $master ne [$actual getName]} {
+      lappend wrong_entries "$name listed as $master, is [$actual getName]"
+      continue
+    }
+    set unknown [lmap pin [dict keys $pins] {
+      set mterm [$actual findMTerm $pin]
+      expr {$mterm ne "NULL" && [$mterm getSigType] eq "SIGNAL" ? [continue] : $pin}
+    }]
+    if {[llength $unknown]} {
+      lappend wrong_entries "$name lists [join $unknown { }], no signal pin of $master"
+      continue
+    }
+    dict set in_use $name $pins
+  }
+  set used_groups [lsort -unique [lmap {name entry} $used {lindex $entry 0}]]
+  set groups_named [expr {[llength $used_groups] == 1 ? "1 group" : "[llength $used_groups] groups"}]
+  verdict_list "used list of [dict size $used] cells in $groups_named, each a logic cell of the plan" $wrong_entries
 }
 
 # Check each group: every cell there with its master, fixed, abutted in
@@ -271,6 +407,17 @@ verdict_list "every spare cell fixed" $loose
 verdict_list "every group abutted in one row, centre within 0.01 um of the plan" $misplaced
 verdict_list "no spare cell outside the plan" $strays
 
+# Name the groups that the change took cells from
+if {$using} {
+  set partial [dict create]
+  foreach name [dict keys $in_use] {
+    regexp {^(spare_g[0-9]{3})_(.+)$} $name -> group role
+    dict lappend partial $group $role
+  }
+  set named [lmap {group taken} $partial {expr {"$group ([join $taken { }])"}}]
+  note "[dict size $partial] of [dict size $plan] groups no longer complete[expr {[llength $named] ? ": [join $named {, }]" : ""}]"
+}
+
 # Check the ties: each tie net driven by its own group's tie cell alone,
 # inputs on the group's nets, at most 16 sinks a net, logic outputs open
 progress "ties"
@@ -278,6 +425,8 @@ set bad_drivers {}
 set untied {}
 set crowded {}
 set driven {}
+set mislisted {}
+set lifted {}
 set most_sinks 0
 dict for {group cells} $members {
   foreach {side role pin} {hi tiehi H lo tielo L} {
@@ -305,6 +454,45 @@ dict for {group cells} $members {
       continue
     }
     set side [expr {$role in $spare_tied_high ? "hi" : "lo"}]
+    set name [$inst getName]
+
+    # Hold a used cell's listed pins to their nets and the rest to the tie
+    if {[dict exists $in_use $name]} {
+      set pins [dict get $in_use $name]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set on [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+        if {[dict exists $pins $pin]} {
+          set wanted [dict get $pins $pin]
+          if {$on ne $wanted} {
+            lappend mislisted "$name/$pin on $on, not $wanted"
+          } elseif {[$iterm isInputSignal]} {
+            if {![llength [drivers_of $net]]} {
+              lappend mislisted "$name/$pin on $wanted, which nothing drives"
+            }
+          } else {
+            set loads [llength [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? 1 : [continue]}}]]
+            incr loads [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]
+            set others [lsearch -all -inline -not -exact [drivers_of $net] $name/$pin]
+            if {$loads == 0} {
+              lappend mislisted "$name/$pin drives $wanted, which has no load"
+            }
+            if {[llength $others]} {
+              lappend mislisted "$wanted driven by $name/$pin and [join $others { }]"
+            }
+          }
+        } elseif {[$iterm isInputSignal]} {
+          if {$on ne "${group}_$side"} {
+            lappend lifted "$name/$pin on $on, not ${group}_$side"
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          lappend mislisted "$name/$pin on $on, not on the list"
+        }
+      }
+      continue
+    }
+
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
@@ -319,10 +507,15 @@ dict for {group cells} $members {
     }
   }
 }
+set unused [expr {$using ? "of cells off the used list " : ""}]
 verdict_list "tie nets driven by their own group's tie cell alone" $bad_drivers
-verdict_list "logic inputs tied: [join $spare_tied_high {, }] high, the rest low" $untied
+verdict_list "logic inputs ${unused}tied: [join $spare_tied_high {, }] high, the rest low" $untied
 verdict_list "tie nets with at most 16 sinks, $most_sinks on the largest" $crowded
-verdict_list "logic outputs open" $driven
+verdict_list "logic outputs ${unused}open" $driven
+if {$using} {
+  verdict_list "listed pins of used cells on their nets, inputs driven, outputs loaded" $mislisted
+  verdict_list "other inputs of used cells on their ties" $lifted
+}
 
 # Check the spare flops: D low, SE from scan_en and CLK from clk_core
 # through their trees, scan input and output on chain elements
@@ -425,64 +618,37 @@ verdict_list "[expr {[llength $flops] - [llength $off_chain]}] of [llength $flop
   ($chained_flops flops) from [llength $heads] scan inputs to scan output ports" \
   [expr {$chains ? $off_chain : [concat "no chain traced" $off_chain]}]
 
-# Measure each standard cell's distance to the nearest full group, on a
-# grid of buckets as wide as the distance
+# Measure each standard cell's distance to the nearest full group
 progress "reach"
-set buckets [dict create]
-set centres {}
-foreach group $full {
-  lassign [dict get $plan $group] x y
-  dict lappend buckets "[expr {int(floor($x / $distance))}] [expr {int(floor($y / $distance))}]" $x $y
-  lappend centres $x $y
-}
-set cells 0
-set far {}
-set worst 0.0
-set worst_cell ""
+set places {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_physical $master] || [string match spare_g* [$inst getName]]} {
     continue
   }
-  incr cells
-  lassign [centre [$inst getBBox]] x y
-  set column [expr {int(floor($x / $distance))}]
-  set row [expr {int(floor($y / $distance))}]
-  set nearest Inf
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-      if {[dict exists $buckets $key]} {
-        foreach {gx gy} [dict get $buckets $key] {
-          set nearest [expr {min($nearest, hypot($gx - $x, $gy - $y))}]
-        }
-      }
-    }
-  }
-
-  # Beyond the distance the neighbouring buckets may miss the nearest group
-  if {$nearest > $distance} {
-    foreach {gx gy} $centres {
-      set nearest [expr {min($nearest, hypot($gx - $x, $gy - $y))}]
-    }
-    lappend far [list $nearest [string map {\\ {}} [$inst getName]] $x $y]
-  }
-  if {$nearest > $worst} {
-    set worst $nearest
-    set worst_cell [string map {\\ {}} [$inst getName]]
-  }
+  lappend places [string map {\\ {}} [$inst getName]] {*}[centre [$inst getBBox]]
 }
+set cells [expr {[llength $places] / 3}]
+lassign [reach $full] worst worst_cell far
 set over [llength $far]
-set far [lmap cell [lsort -real -decreasing -index 0 $far] {
-  lassign $cell nearest name x y
-  format "%s %.2f um at %.1f %.1f" $name $nearest $x $y
-}]
 verdict_list [format "%d standard cells within %.1f um of the centre of one of %d full groups, %d over, worst %.2f um at %s" \
   $cells $distance [llength $full] $over $worst [expr {$worst_cell eq {} ? {none} : $worst_cell}]] [expr {$cells ? $far : {"no standard cell"}}]
+
+# Measure the same to the groups that the change left complete
+if {$using} {
+  set complete [lmap group $full {expr {[dict exists $partial $group] ? [continue] : $group}}]
+  lassign [reach $complete] after_worst after_cell after_far
+  note [format "reach of %d complete groups after the change: worst %.2f um at %s, %d cells over %.1f um" \
+    [llength $complete] $after_worst [expr {$after_cell eq {} ? {none} : $after_cell}] [llength $after_far] $distance]
+}
 
 progress "done"
 if {$faults} {
   puts "spares: FAIL, $faults items, [llength $full] of $planned groups full, $over cells over $distance um"
   exit 1
 }
-puts [format "spares: PASS, %d groups, %d spare flops on chains, worst reach %.2f of %.1f um" $planned [llength $flops] $worst $distance]
+set summary [format "spares: PASS, %d groups, %d spare flops on chains, worst reach %.2f of %.1f um" $planned [llength $flops] $worst $distance]
+if {$using} {
+  append summary [format ", %d cells used, %.2f um to complete groups after the change" [dict size $in_use] $after_worst]
+}
+puts $summary

@@ -145,8 +145,8 @@ $(OWN_CLOCKS): own-clocks-%: own-spef
 
 # The clock report's inputs, and the DEF and placed netlist of the same
 # top. BOUNDARY_BUILD names another build folder, whose sign-off gives the
-# layout, for example the released one:
-#   make boundary-paths BOUNDARY_BUILD=/var/cache/pdaf/clean BOUNDARY_OUT=build/own_checks/boundary_released
+# layout, for example that of a clean build of a release tag:
+#   make boundary-paths BOUNDARY_BUILD=OTHER_BUILD BOUNDARY_OUT=build/own_checks/boundary_released
 BOUNDARY_BUILD ?= $(BUILD)
 ifeq ($(BOUNDARY_BUILD),$(BUILD))
 BOUNDARY_OUT ?= $(OWN)/boundary
@@ -335,6 +335,10 @@ own-layout: own-layout-tile own-layout-top
 OWN_TILE_SPARES = $(BUILD)/pdaf_tile/spare_groups.txt
 OWN_TOP_SPARES = $(BUILD)/pdaf_top/spare_groups.txt
 
+# A changed top's final layout and its list of used spare cells
+OWN_TOP_FINAL ?= $(BUILD)/pdaf_top/5_final.def
+OWN_TOP_SPARES_USED ?=
+
 own-layout-tile:
 	@test -n "$(OWN_TILE_ROUTED)" || { echo "own checks: FAIL, no routed layout of pdaf_tile under $(BUILD)/pdaf_tile"; exit 1; }
 	@echo "own checks: layout checks of $(OWN_TILE_ROUTED)"
@@ -354,7 +358,7 @@ own-layout-top:
 	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" UTILIZATION_MIN=51 UTILIZATION_MAX=64 $(DEF_CHECK) scripts/check_utilization.tcl | $(quiet)
 	@CHECK_DEF=$(OWN_TOP_ROUTED) CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl | $(quiet)
 	@CHECK_DEF=$(BUILD)/pdaf_top/2_3_place_detail.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_SPARES=$(OWN_TOP_SPARES) $(DEF_CHECK) scripts/check_spares.tcl | $(quiet)
-	@CHECK_DEF=$(BUILD)/pdaf_top/5_final.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_SPARES=$(OWN_TOP_SPARES) $(DEF_CHECK) scripts/check_spares.tcl | $(quiet)
+	@CHECK_DEF=$(OWN_TOP_FINAL) CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_SPARES=$(OWN_TOP_SPARES) CHECK_SPARES_USED=$(OWN_TOP_SPARES_USED) $(DEF_CHECK) scripts/check_spares.tcl | $(quiet)
 
 # ---------------------------------------------------------------------------
 # Each own check shown to fail on a bad input
