@@ -8,7 +8,8 @@
 ACTIVITY := $(BUILD)/tile_activity
 ACTIVITY_REVISION ?= HEAD
 ACTIVITY_SOURCE := $(ACTIVITY)/source
-ACTIVITY_INSTANCES ?= /var/cache/pdaf/rel13c_build/signoff/pdaf_tile_1200/power/instances.tsv
+# Instance power of the 1.2 GHz tile's sign-off run in this build
+ACTIVITY_INSTANCES ?= $(BUILD)/signoff/pdaf_tile_1200/power/instances.tsv
 activity_files = $(addprefix $(ACTIVITY_SOURCE)/,$(call json_files,$(ACTIVITY_SOURCE)/$(1)))
 ACTIVITY_SRAM_MODELS = $(ACTIVITY_SOURCE)/rtl/macros/fakeram_256x64.sv $(ACTIVITY_SOURCE)/rtl/macros/fakeregfile_128x64.sv
 
