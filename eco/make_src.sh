@@ -4,11 +4,12 @@
 # The project's rtl/ and model/ hold release 1.5's function. The script
 # copies both into FOLDER, applies PATCH there (the output stage's word
 # assembly and the model's rule), and lists each file of the copy with its
-# hash in FOLDER/sources.txt. A patch that does not apply cleanly, or any
+# hash in FOLDER/sources.txt. The cases and the bench copy that make writes
+# beside them stay. A patch that does not apply cleanly, or any
 # other failing step, stops the script with its status.
 set -euo pipefail
 folder=$1; patch_file=$2
-rm -rf "$folder"
+rm -rf "$folder/rtl" "$folder/model"
 mkdir -p "$folder"
 cp -r rtl model "$folder/"
 patch -d "$folder" -p1 --no-backup-if-mismatch --force < "$patch_file"
