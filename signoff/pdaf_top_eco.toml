@@ -14,15 +14,19 @@ def = "build/eco/pdaf_top/5_final.def"
 gds = "build/eco/pdaf_top/5_final.gds"
 
 # Release 1.5's routed top, which make rebuilds and the change stage holds
-# to its recorded SHA-256; the layers that the change keeps
+# to its recorded SHA-256. The change wires on M2 to M7 and cuts V1 to V6
+# (eco/wire_diff.py on the development build), so M1, M8, M9 and the cuts
+# V7 to V9 stay as released.
 [frozen]
 start = "build/pdaf_top/5_final.def"
-layers = ["M8", "M9"]
+layers = ["M1", "M8", "M9", "V7", "V8", "V9"]
 
-# No more nets rerouted than the patch touches
+# No more nets rerouted than the patch touches: eight confidence
+# registers' outputs, the malformed bit, the eight confidence nets and the
+# four used groups' tie nets (eco/top_confidence.tcl lists them)
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 25
 
 # Scan chains on the west edge, 100 ps outside: the inputs run without a
 # top register into the tiles' head latches, and the outputs leave lockup
