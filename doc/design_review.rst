@@ -553,6 +553,144 @@ sign-off.
        CI on the placed tile, and the check case ``spares`` (one group taken
        out) failing as it must
 
+Review of the change in metal (release 1.6)
+-------------------------------------------
+
+These entries take the change in metal of release 1.6 (the specification's
+section Change in metal of release 1.6) through the cases that could let a
+wrong change pass sign-off or cost the scan chains. E1 to E5 were found by
+reading the plan's section on the change. E6 and E7 are decisions of the
+change stage, and E8 and E9 are the two points that the reading could not
+judge without a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A used spare cell with open inputs. Using a cell of a group as a
+       smaller gate needs its other inputs held, and lifting every tie of
+       the cell leaves them open. ``equiv`` and ``rtl`` read an undriven
+       input as 0, LVS sees the same open pins in netlist and GDS, and the
+       spare cell check skipped used cells, so floating gates would reach
+       silicon on the confidence bits.
+     - high
+     - Only the patch's pins leave their ties. The OAI22 used as a NOR2 has
+       A1 and A2 on the patch nets, and B1 and B2 stay on the group's
+       tie-high net. The spare cell check reads the change's list of used
+       cells (``spare_used.txt``), holds every input of a used cell to a
+       patch net or its group's tie, holds every other spare cell to the
+       plan, and reports the groups no longer complete and the reach of the
+       complete groups after the change.
+     - the spare cell check on both changed tops in run r16-release, and
+       ``make eco-spare-cases``, which fails as it must with one input of a
+       used cell left open, with an unused input lifted from its tie, and
+       with a used cell left off the list
+   * - E2
+     - The locked ``[frozen]`` table holds no wiring. ``clock_tree`` keeps
+       the tree's cells, places and sinks but not its wires, so a router
+       that rips up neighbours and clock trunks, or a change that touches
+       every mask, would pass.
+     - medium-high
+     - Each configuration keeps M8 and M9 under ``layers`` in ``[frozen]``
+       and sets a goal that ``nets_rerouted`` is at most 25, the patch's
+       net count. The layers stay out of the locked file, because which
+       ones a routable change needs was known only from the first run. The
+       release record gives the wiring changed on each layer (M2 to M7 and
+       V1 to V6).
+     - sign-off ``frozen`` on ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, in
+       run r16-release
+   * - E3
+     - The start is a rebuild rather than the released base. A rebuild that
+       differs from run r15-release-3's layout by one buffer would be both
+       the start and the ``base_layers`` reference, so ``frozen`` would
+       pass on a result that no longer fits release 1.5's masks.
+     - medium-high
+     - Make rebuilds the start, and the change stage stops unless the
+       rebuilt final DEF has release 1.5's SHA-256
+       (``eco/release_1.5.sha256``) for that top.
+     - the stage's comparison on both tops in run r16-release,
+       ``make eco-start-cases`` stopping the stage on a changed start, and
+       the clean build of tag ``v1.5`` in run rep16, which rebuilt
+       ``pdaf_top_1200`` byte-equal (final DEF, database, netlist, GDS, and
+       the tile's DEF and GDS), with run rep-2 of release 1.5 for
+       ``pdaf_top``
+   * - E4
+     - The scan chain moves behind the new gate. The stitch feeds scan-in
+       pins from functional outputs, so the net of a normalizer confidence
+       register also carries a chain. A patch applied net by net would move
+       the scan-in pin to the new gate's output, and ``equiv`` and ``rtl``,
+       with ``scan_en`` held at 0, would still pass.
+     - medium
+     - The patch is mapped pin by pin and moves only the functional pins
+       that the reference netlist names. Scan-in pins on the confidence
+       registers' QN nets stay where they are, and those nets only gain the
+       NOR2's input.
+     - scan shift through every chain and flat timing's hold in mode
+       ``shift`` on both changed tops, in run r16-release
+   * - E5
+     - The changed bench and cases sit outside the lock. The changed levels
+       inherit the locked power and throughput goals, which are measured on
+       the locked workload, so a patch that also changed the workload or
+       dropped a comparison would pass.
+     - medium
+     - The changed levels run the locked bench, changed only in where it
+       finds its cases (``build/eco/src/tests/cases``). Every case without
+       a malformed group, the workload among them, comes out of the changed
+       generator byte-equal to the released one.
+     - the cases comparison in CI and the bench diff in the release record
+   * - E6
+     - Mapped pin by pin, every load of a replaced confidence net moves to
+       the spare cell, which leaves the released inverter driving a net
+       without loads and needs new wiring into every load pin.
+     - medium
+     - Where every load of a net moves and no scan-in pin sits on the net,
+       the spare cell takes over the net's driver pin. The loads keep their
+       wiring into their pins, and the released inverter's output is left
+       open. This holds for the eight confidence nets of each top, whose
+       loads are the skid register's D (at 1.2 GHz the hold buffer in front
+       of it) and the output register's AO32 input. A net with a scan-in
+       pin keeps its driver, as E4 requires.
+     - sign-off ``equiv`` against the reference netlist and ``frozen`` on
+       both changed tops, and scan shift through every chain, in run
+       r16-release
+   * - E7
+     - The router moves a neighbour's wire to make way at a pin. On the
+       1.2 GHz top seed 0 moved the wires of two nets at the A3 and B2 pins
+       of an AO32, beside its changed A2.
+     - medium
+     - The stage removes and routes the 25 touched nets alone and holds
+       every cell, with fill put back as released. It then checks that
+       every other net's wiring is unchanged, and tries the router's seeds
+       in turn on the released layout until one holds every other net
+       (seed 1 at 1.2 GHz).
+     - the stage's check of every other net's wiring and sign-off
+       ``frozen`` (``nets_rerouted`` at most 25) on both changed tops, in
+       run r16-release
+   * - E8
+     - The confidence paths at 1.2 GHz may not close with spare cells
+       only, since no cell can be resized.
+     - medium
+     - None to the plan. The only repair in metal is a spare buffer or a
+       spare gate of another group, and a path that cannot close that way
+       is recorded with its cause and stays open.
+     - sign-off ``slack`` on ``pdaf_top_1200_eco``, in run r16-release
+   * - E9
+     - Synthesis may have merged the group's ``malformed`` bit into the
+       output multiplexers, so that no net carries it alone and the patch
+       would first have to rebuild it from spare cells.
+     - medium
+     - None needed. ``malformed`` exists as a net of its own, the net at
+       the D pin of ``u_output.skid_data[29]``, and the patch reads it
+       there.
+     - the gate-by-gate difference of the released and reference netlists
+       (``eco/derive_patch.py``) in the release record
+
 Lesser findings
 ---------------
 

@@ -365,3 +365,41 @@ Leave the flip-flop's CLK, SE and SI as they are, and keep QN on the next
 scan input beside your new load, so that its scan path stays. The
 flip-flop is already on the ``clk_core`` tree, so the change needs no new
 clock wire.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is the first change made this way. Every output word with
+``malformed`` set now carries output confidence 0, as the interface
+description's section Estimate stream gives, and nothing else changes at
+the ports. Both grades take the change. It is made in metal alone on
+release 1.5's routed tops (tag ``v1.5``, run r15-release-3 of commit
+c43c2db), which are its base, and the changed tops are signed off as the
+levels ``pdaf_top_eco`` and ``pdaf_top_1200_eco``. ``make eco-handoff``
+writes the views of the changed 1.125 GHz top, and ``make
+g1200-eco-handoff`` those of the 1.2 GHz top.
+
+If you hold release 1.5's masks, keep M1, M8, M9 and every base layer. The
+wiring changes on M2 to M7 and on V1 to V6, so these twelve masks are new.
+The release record gives the wiring changed on each layer, and the
+specification's section Change in metal of release 1.6 gives the spare
+cells used. Against release 1.5 the top's views change as follows:
+
+=============================  ===============================================
+View                           Against release 1.5
+=============================  ===============================================
+layout                         new wiring on M2 to M7 and V1 to V6, every
+                               cell and its place as released
+abstract                       written again from the changed DEF, with the
+                               same pins and outline
+timing at SS, TT and FF        new
+parasitics at SS, TT and FF    new
+netlists with and without      new, with the spare cells of the change
+fill and taps                  connected
+constraints of both modes      unchanged
+=============================  ===============================================
+
+The tiles ``pdaf_tile`` and ``pdaf_tile_1200`` are release 1.5's, and their
+views do not change. ``rtl/`` keeps release 1.5's function, so simulate a
+changed top with its own netlist, or with the changed RTL that ``make
+eco-src`` writes into ``build/eco/src``.

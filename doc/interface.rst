@@ -79,6 +79,14 @@ group is valid from the 52nd rising edge of ``clk_core`` after the edge that
 transfers the group's last beat, when that beat completes the group's last
 window.
 
+From release 1.6 the output confidence (bits 23:16 of ``TDATA``) is 0 in
+every word whose ``malformed`` flag (bit 29) is set. Both grades' changed
+tops, ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, follow this rule. Such a
+word keeps its depth, its indices and its flags, ``zero_weight`` among
+them, so it can carry confidence 0 with ``zero_weight`` clear. The order
+and timing of the words and the ports are as in release 1.5, whose tops
+give a malformed group's words a confidence like any other word's.
+
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
 

@@ -425,7 +425,8 @@ its row, window and group index, so the order is self-describing.
 Bits      Field
 ========  ======================================================
 15:0      ``DEPTH_OUT``, signed, six fraction bits
-23:16     output confidence
+23:16     output confidence, 0 in every word with ``malformed``
+          set from release 1.6 (see Group rules)
 24        ``range_edge`` of the raw window
 25        ``low_texture`` of the raw window
 26        ``partial`` of the raw window
@@ -483,6 +484,26 @@ Further rules, which the reference model follows:
   never lets a row grow beyond ``CMAX`` beats.
 - Edge classes use the raw ``DEPTH`` of range-edge and zero-confidence
   windows like any other.
+
+A malformed group still emits the windows that completed, and from release
+1.6 every word with ``malformed`` set carries output confidence 0
+(bits 23:16). The tracking block weighs every word by its confidence, and a
+malformed group comes from a link error or a frame cut short, so its words
+must carry no weight there. Nothing else changes with the rule:
+
+- ``DEPTH_OUT``, the indices and every flag are formed as before.
+  ``zero_weight`` still follows ``SC = 0``, so a malformed group's word can
+  carry confidence 0 with ``zero_weight`` clear.
+- The order and timing of the words are unchanged.
+- The filter state that the vertical pass carries to the next group is the
+  same as in release 1.5, so the rule changes no word of a well-formed
+  group.
+
+Both speed grades take the rule. It holds on the changed tops of release
+1.6, ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, which are release 1.5's
+routed tops changed in metal alone (section Change in metal of
+release 1.6). The levels ``pdaf_top`` and ``pdaf_top_1200`` keep release
+1.5's function.
 
 Memories
 --------
@@ -687,23 +708,23 @@ Speed grades
 The 1.2 GHz grade serves faster camera bodies. Both grades have release
 1.2's function, the same units, memories, pipeline depths and latencies, the
 same modes and port names, and the same frozen outlines and pin map, so
-either grade fits the same place in your chip. The ports outside the block
-keep the same absolute budgets in both grades, because the neighbours do not
-change with the grade. The two grades differ as follows:
+either grade fits the same place in your chip. From release 1.6 each grade
+also has a changed top that gives a malformed group's words confidence 0.
+The ports outside the block keep the same absolute budgets in both grades,
+because the neighbours do not change with the grade. The two grades differ
+as follows:
 
-====================================  ===================  ===================
+====================================  ===================  =====================
 Item                                  1.125 GHz            1.2 GHz
-====================================  ===================  ===================
-sign-off levels                       ``pdaf_tile_eco``,   ``pdaf_tile_1200``,
-                                      ``pdaf_top_eco``     ``pdaf_top_1200``
-layout                                release 1.1's, with  synthesized and
-                                      release 1.2's ECO    laid out again
-                                      of the tile          from the RTL
+====================================  ===================  =====================
+sign-off levels                       ``pdaf_tile``,       ``pdaf_tile_1200``,
+                                      ``pdaf_top``         ``pdaf_top_1200``
+changed top, release 1.6              ``pdaf_top_eco``     ``pdaf_top_1200_eco``
 ``clk_core`` period in ``func``       888.89 ps            833.33 ps
 crossing bound, both modes            888.89 ps            833.33 ps
 tile port budget, each side           400 ps               375 ps
 IR drop of a rail, tile and top       0.5% and 2.5%        0.4% and 2.6%
-====================================  ===================  ===================
+====================================  ===================  =====================
 
 The RTL modules keep the names ``pdaf_tile`` and ``pdaf_top`` in both grades.
 The constraints take the period, the crossing bound and the tile port budget
@@ -1218,6 +1239,15 @@ final layout to the plan. It fails unless the following hold:
 CI runs it on the placed tile, and ``make signoff`` on the placed and final
 layouts of all four levels. A tile with one group taken out must fail it.
 
+On a changed top the check also reads the change's list of used cells
+(``spare_used.txt``). Every input of a used cell must be on a patch net or
+on its own group's tie net, and every other spare cell is held to the plan
+as above. The check reports the groups that are no longer complete and the
+reach of the complete groups after the change. ``make eco-spare-cases``
+shows it failing on a changed top in three cases: one input of a used cell
+left open, an unused input lifted from its tie, and a used cell left off
+the list.
+
 Cost
 ~~~~
 
@@ -1320,3 +1350,85 @@ against 365 in release 1.4 (553 against 438 at 1.2 GHz), and about 80 ps
 more insertion delay at the registers. The SRAMs' lead over the registers
 grows with it (103.3 to 132.1 ps at 1.125 GHz), inside the 28 to 188 ps
 that the clock report allows.
+
+Change in metal of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 brings the rule for malformed groups (section Group rules)
+into release 1.5's routed tops in metal alone, on their spare cells, at
+both grades. The base is release 1.5 at tag ``v1.5``, whose tops come from
+run r15-release-3 of commit c43c2db. The changed tops are the levels
+``pdaf_top_eco`` and ``pdaf_top_1200_eco``. Release 1.5's four levels stay
+as they are, so ``make signoff`` signs off six levels. The tiles
+``pdaf_tile`` and ``pdaf_tile_1200`` are release 1.5's and do not change.
+
+``rtl/`` and ``model/`` keep release 1.5's function. The patch
+``eco/malformed_confidence.patch`` changes the output stage's word assembly,
+whose confidence field becomes ``group_head[1] ? 8'd0 : in_confidence``,
+and the model to match. ``make eco-src`` applies it to a copy in
+``build/eco/src``, from which the changed levels are built and simulated.
+
+The changed RTL is synthesized again with release 1.5's settings, which
+gives the reference netlist. ``eco/derive_patch.py`` compares it with the
+released netlist at every register's next state, every output port and
+every macro input (4,704 points) with random bit-parallel patterns. Exactly
+16 registers differ, ``u_output.skid_data[16..23]`` and
+``u_output.out_data[16..23]``. In both netlists each confidence bit reaches
+them from the QN of the normalizer's ``final_confidence`` register through an
+inverter. The reference reads ``NOR2(QN, malformed)`` instead, where
+``malformed`` is the net at the D pin of ``u_output.skid_data[29]``, the
+``malformed`` bit of the group at the head. The patch
+(``eco/confidence_patch.txt``) is therefore eight NOR2 functions. Applied to
+the released netlist it matches the reference at every point over 3 x 4,096
+patterns, and sign-off's ``equiv`` proves the changed layout against the
+reference.
+
+The NOR2 functions take cells from the four complete groups nearest the
+changed registers, two cells from each:
+
+=====================  ========================================================
+Top                    Groups used
+=====================  ========================================================
+``pdaf_top_eco``       ``spare_g023``, ``spare_g083``, ``spare_g022``,
+                       ``spare_g029``
+``pdaf_top_1200_eco``  ``spare_g014``, ``spare_g023``, ``spare_g022``,
+                       ``spare_g013``
+=====================  ========================================================
+
+Each group gives its ``nor2`` and its ``oai22``. The OAI22 works as a NOR2
+with A1 and A2 on the patch nets and B1 and B2 left on the group's tie-high
+net. Only the patch's pins leave their ties, and the rest of each group
+stays as the plan gives it. Each used cell lies 7 to 34 um from its loads.
+
+The patch is mapped pin by pin and moves only the functional pins that the
+reference netlist names. The loads of a replaced confidence net are the
+skid register's D (at 1.2 GHz the hold buffer in front of it) and the
+output register's AO32 input. Every one of them moves and no scan-in pin
+sits on these nets, so the spare cell takes over the net's driver pin. The
+loads keep their wiring into their pins, and the output of the released
+inverter is left open, eight inverters a top. Scan-in pins on the QN nets of the
+confidence registers stay where they are, and these nets only gain the
+NOR2's input.
+
+The change touches 25 nets a top: the eight QN nets, the ``malformed`` net,
+the eight confidence nets and the tie-high and tie-low nets of the four
+groups. The change stage starts from release 1.5's top as make rebuilds it,
+and stops unless the rebuilt final DEF has the SHA-256 recorded for release
+1.5 (``eco/release_1.5.sha256``). It removes the wiring of the 25 nets and
+routes those nets alone. No cell is added, removed, moved or resized, and
+fill is put back as released. The stage then checks that every other net's
+wiring is unchanged. The router may move a neighbour's wire to make way at
+a pin, so the stage tries the router's seeds in turn on the released layout
+until one holds every other net. On the 1.2 GHz top seed 0 moved the wires
+of two nets at the A3 and B2 pins of an AO32, beside its changed A2, and
+seed 1 held them.
+
+The wiring changes on M2 to M7 and on V1 to V6 (vias ``VIA12`` to
+``VIA67``). M1, M8, M9 and every base layer are release 1.5's. Each changed
+layer is a new mask, so the change needs new masks for M2 to M7 and V1 to
+V6. The release record gives the wiring changed on each layer.
+
+Sign-off's ``frozen`` table judges each changed top against release 1.5's
+final DEF. It keeps the ports, pins, pin order, outline, base layers and
+clock tree, keeps M8 and M9 under ``layers``, and has a goal of at most 25
+``nets_rerouted``, the patch's net count.
