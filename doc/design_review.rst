@@ -597,12 +597,14 @@ judge without a run.
        that rips up neighbours and clock trunks, or a change that touches
        every mask, would pass.
      - medium-high
-     - Each configuration keeps M8 and M9 under ``layers`` in ``[frozen]``
-       and sets a goal that ``nets_rerouted`` is at most 25, the patch's
-       net count. The layers stay out of the locked file, because which
-       ones a routable change needs was known only from the first run. The
-       release record gives the wiring changed on each layer (M2 to M7 and
-       V1 to V6).
+     - Each configuration keeps M8, M9 and V7 to V9 under ``layers`` in
+       ``[frozen]`` and sets a goal that ``nets_rerouted`` is at most 25,
+       the patch's net count. The layers stay out of the locked file,
+       because which ones a routable change needs was known only from the
+       first run: M1 was listed too until sign-off's ``frozen`` counted the
+       new ``VIA12`` enclosures on the cells' pins as changes of M1 (23 on
+       the 1.2 GHz top). The release record gives the wiring changed on
+       each layer (M2 to M7 and V1 to V6, with M1 through the vias).
      - sign-off ``frozen`` on ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, in
        run r16-release
    * - E3

@@ -379,8 +379,10 @@ levels ``pdaf_top_eco`` and ``pdaf_top_1200_eco``. ``make eco-handoff``
 writes the views of the changed 1.125 GHz top, and ``make
 g1200-eco-handoff`` those of the 1.2 GHz top.
 
-If you hold release 1.5's masks, keep M1, M8, M9 and every base layer. The
-wiring changes on M2 to M7 and on V1 to V6, so these twelve masks are new.
+If you hold release 1.5's masks, keep M8, M9, V7 to V9 and every base
+layer. The wiring changes on M2 to M7 and on V1 to V6, and each new via on
+a cell's pin draws its enclosure on M1, so the thirteen masks M1 to M7 and
+V1 to V6 are new.
 The release record gives the wiring changed on each layer, and the
 specification's section Change in metal of release 1.6 gives the spare
 cells used. Against release 1.5 the top's views change as follows:
@@ -388,7 +390,7 @@ cells used. Against release 1.5 the top's views change as follows:
 =============================  ===============================================
 View                           Against release 1.5
 =============================  ===============================================
-layout                         new wiring on M2 to M7 and V1 to V6, every
+layout                         new wiring on M1 to M7 and V1 to V6, every
                                cell and its place as released
 abstract                       written again from the changed DEF, with the
                                same pins and outline

@@ -1424,11 +1424,13 @@ of two nets at the A3 and B2 pins of an AO32, beside its changed A2, and
 seed 1 held them.
 
 The wiring changes on M2 to M7 and on V1 to V6 (vias ``VIA12`` to
-``VIA67``). M1, M8, M9 and every base layer are release 1.5's. Each changed
-layer is a new mask, so the change needs new masks for M2 to M7 and V1 to
-V6. The release record gives the wiring changed on each layer.
+``VIA67``). Each new ``VIA12`` on a cell's pin also draws its enclosure on
+M1, so M1 changes as well. M8, M9, V7 to V9 and every base layer are
+release 1.5's. Each changed layer is a new mask, so the change needs new
+masks for M1 to M7 and V1 to V6. The release record gives the wiring
+changed on each layer.
 
 Sign-off's ``frozen`` table judges each changed top against release 1.5's
 final DEF. It keeps the ports, pins, pin order, outline, base layers and
-clock tree, keeps M8 and M9 under ``layers``, and has a goal of at most 25
+clock tree, keeps M8, M9 and V7 to V9 under ``layers``, and has a goal of at most 25
 ``nets_rerouted``, the patch's net count.

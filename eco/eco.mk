@@ -19,8 +19,10 @@ ECO_TOP_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(call json_files,design.json))
 
 .PHONY: eco-src eco-synth
 
-# The copy of rtl/ and model/ with the patch applied (eco/make_src.sh)
+# The copy of rtl/ and model/ with the patch applied (eco/make_src.sh),
+# one for both grades, so its hash leaves out the grade's settings
 eco-src: $(ECO_SOURCES)
+$(ECO_SOURCES): private GRADE_SETTINGS :=
 $(ECO_SOURCES): FORCE
 	@mkdir -p build/eco/logs
 	$(call when_changed,$(ECO_ORIGINALS) $(ECO_PATCH) eco/make_src.sh,,\
@@ -125,6 +127,8 @@ ECO_SIGNOFF = build/signoff/$(ECO_LEVEL)
 # used spare cells; the released top's stitch and plan of groups hold
 .PHONY: eco-own-checks eco-handoff eco-handoff-consistency eco-handoff-cases eco-pin-map-check eco-picture
 eco-own-checks:
+	@for file in $(ECO_SIGNOFF)/layout/final.v $(foreach corner,$(OWN_CORNERS),$(ECO_SIGNOFF)/parasitics/$(corner).spef); do \
+	  test -s $$file || { echo "own checks: FAIL, $$file missing: run sign-off on $(ECO_LEVEL) first"; exit 1; }; done
 	$(MAKE) -k own-checks OWN=$(ECO)/own_checks OWN_SIGNOFF_pdaf_top=$(ECO_SIGNOFF) \
 	  OWN_SIGNOFF_pdaf_tile=build/signoff/$(ECO_TILE_LEVEL) OWN_TILE_CONFIG=signoff/$(ECO_TILE_LEVEL).toml \
 	  TOP_RTL="$(ECO_TOP_RTL)" OWN_TOP_SYNTH=$(ECO_SYNTH) OWN_TOP_ROUTED=$(ECO_TOP)/4_4_change.def \

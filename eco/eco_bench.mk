@@ -7,8 +7,9 @@ ECO_BENCH_DIFF := $(ECO_SRC)/tb/pdaf_top_tb.diff
 
 .PHONY: eco-cases eco-bench eco-cases-compare eco-cases-compare-case eco-bench-cases eco-bench-checks
 
-# Top cases from the changed model's generators
+# Top cases from the changed model's generators, one set for both grades
 eco-cases: $(ECO_CASE_LIST)
+$(ECO_CASE_LIST) $(ECO_BENCH): private GRADE_SETTINGS :=
 $(ECO_CASE_LIST): $(ECO_SOURCES) FORCE
 	$(call when_changed,$(ECO_SOURCES),,\
 	  { $(PYTHON) $(ECO_SRC)/model/make_cases.py --only top_ --output $(ECO_CASES) && \

@@ -18,16 +18,22 @@ foreach name {VDD VSS} {
   }
 }
 
-# Draw the whole top, then the patch's nets and cells over the area they span
+# Draw the whole top, then the patch's nets over the area they span
 save_image -resolution 0.8 $::env(FLOW_OUTPUT)
 set channel [open $::env(ECO_PATCH_NETS) r]
 set names [split [string trim [read $channel]] \n]
 close $channel
 set dbu [$block getDbUnitsPerMicron]
+
+# Draw only the patch's wires in the detail, over the cells
+foreach net [$block getNets] {
+  if {[lsearch -exact $names [$net getName]] < 0 && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set box {}
 foreach name $names {
   set net [$block findNet $name]
-  select -type Net -name $name -highlight 0
   foreach iterm [$net getITerms] {
     set cell [[$iterm getInst] getBBox]
     foreach value [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] index {0 1 2 3} {
@@ -40,5 +46,5 @@ foreach name $names {
   }
 }
 set area [lmap value $box margin {-2 -2 2 2} {expr {$value / double($dbu) + $margin}}]
-save_image -area $area -resolution 0.02 $::env(FLOW_DETAIL)
+save_image -area $area -resolution 0.05 $::env(FLOW_DETAIL)
 puts "picture: [file tail $::env(FLOW_OUTPUT)] and [file tail $::env(FLOW_DETAIL)] ([llength $names] patch nets over [format {%.0f x %.0f} [expr {[lindex $area 2] - [lindex $area 0]}] [expr {[lindex $area 3] - [lindex $area 1]}]] um) from [file tail $::env(FLOW_INPUT)]"

@@ -15,11 +15,11 @@ gds = "build/g1200/eco/pdaf_top/5_final.gds"
 
 # Release 1.5's routed top, which make rebuilds and the change stage holds
 # to its recorded SHA-256. The change wires on M2 to M7 and cuts V1 to V6
-# (eco/wire_diff.py on the development build), so M1, M8, M9 and the cuts
-# V7 to V9 stay as released.
+# (eco/wire_diff.py on the development build), and its VIA12 on the cells'
+# pins draw on M1, so M8, M9 and the cuts V7 to V9 stay as released.
 [frozen]
 start = "build/g1200/pdaf_top/5_final.def"
-layers = ["M1", "M8", "M9", "V7", "V8", "V9"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
 
 # No more nets rerouted than the patch touches: eight confidence
 # registers' outputs, the malformed bit, the eight confidence nets and the
