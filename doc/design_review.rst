@@ -598,8 +598,8 @@ judge without a run.
        every mask, would pass.
      - medium-high
      - Each configuration keeps M8, M9 and V7 to V9 under ``layers`` in
-       ``[frozen]`` and sets a goal that ``nets_rerouted`` is at most 25,
-       the patch's net count. The layers stay out of the locked file,
+       ``[frozen]`` and sets a goal that ``nets_rerouted`` is at most the
+       patch's net count, 27 at 1.125 GHz and 25 at 1.2 GHz. The layers stay out of the locked file,
        because which ones a routable change needs was known only from the
        first run: M1 was listed too until sign-off's ``frozen`` counted the
        new ``VIA12`` enclosures on the cells' pins as changes of M1 (23 on
@@ -666,22 +666,32 @@ judge without a run.
        1.2 GHz top seed 0 moved the wires of two nets at the A3 and B2 pins
        of an AO32, beside its changed A2.
      - medium
-     - The stage removes and routes the 25 touched nets alone and holds
-       every cell, with fill put back as released. It then checks that
-       every other net's wiring is unchanged, and tries the router's seeds
-       in turn on the released layout until one holds every other net
-       (seed 1 at 1.2 GHz).
+     - The stage removes and routes the touched nets alone (27 at
+       1.125 GHz, 25 at 1.2 GHz) and holds every cell, with fill put back
+       as released. It then checks that every other net's wiring is
+       unchanged, and tries the router's seeds in turn on the released
+       layout until one holds every other net (seed 1 at 1.2 GHz). Holding
+       the other nets as not to be touched, or routing them first, did not
+       stop the router in trials. With the 1.125 GHz grade's buffer put on
+       the 1.2 GHz top as well, all five seeds moved a spare flip-flop's
+       scan net in ``spare_g013``, so that top takes no buffer (E8).
      - the stage's check of every other net's wiring and sign-off
-       ``frozen`` (``nets_rerouted`` at most 25) on both changed tops, in
-       run r16-release
+       ``frozen`` (``nets_rerouted`` at most the patch's net count) on both
+       changed tops, in run r16-release
    * - E8
      - The confidence paths at 1.2 GHz may not close with spare cells
        only, since no cell can be resized.
      - medium
      - None to the plan. The only repair in metal is a spare buffer or a
        spare gate of another group, and a path that cannot close that way
-       is recorded with its cause and stays open.
-     - sign-off ``slack`` on ``pdaf_top_1200_eco``, in run r16-release
+       is recorded with its cause and stays open. The first 1.125 GHz
+       layout missed sign-off's slew limit on the ``malformed`` net
+       (0.342 ns against 0.32 ns at SS, eight NOR inputs in four groups
+       behind the released INVx1), so at that grade the net's new loads
+       sit behind the spare buffer of ``spare_g014``; the 1.2 GHz layout
+       read 0.285 ns and takes none.
+     - sign-off ``slack`` and ``electrical`` on both changed tops, in run
+       r16-release
    * - E9
      - Synthesis may have merged the group's ``malformed`` bit into the
        output multiplexers, so that no net carries it alone and the patch

@@ -1410,12 +1410,20 @@ inverter is left open, eight inverters a top. Scan-in pins on the QN nets of the
 confidence registers stay where they are, and these nets only gain the
 NOR2's input.
 
-The change touches 25 nets a top: the eight QN nets, the ``malformed`` net,
-the eight confidence nets and the tie-high and tie-low nets of the four
-groups. The change stage starts from release 1.5's top as make rebuilds it,
-and stops unless the rebuilt final DEF has the SHA-256 recorded for release
-1.5 (``eco/release_1.5.sha256``). It removes the wiring of the 25 nets and
-routes those nets alone. No cell is added, removed, moved or resized, and
+At 1.125 GHz the ``malformed`` net's eight new loads sit behind the spare
+buffer of ``spare_g014``, 4.4 um from the net's released driver, so that
+this inverter keeps its released load and one buffer input. Driven by the
+inverter alone, eight of the net's pins reached 0.342 ns of slew at SS in
+sign-off's electrical check of the first layout, against 0.32 ns. The
+1.2 GHz top read 0.285 ns there and takes no buffer.
+
+The change touches 25 nets on the 1.2 GHz top: the eight QN nets, the
+``malformed`` net, the eight confidence nets and the tie-high and tie-low
+nets of the four groups. The 1.125 GHz top adds the buffer's output net
+and its group's tie-high net, 27 in all. The change stage starts from
+release 1.5's top as make rebuilds it, and stops unless the rebuilt final
+DEF has the SHA-256 recorded for release 1.5 (``eco/release_1.5.sha256``).
+It removes the wiring of those nets and routes them alone. No cell is added, removed, moved or resized, and
 fill is put back as released. The stage then checks that every other net's
 wiring is unchanged. The router may move a neighbour's wire to make way at
 a pin, so the stage tries the router's seeds in turn on the released layout
@@ -1432,5 +1440,6 @@ changed on each layer.
 
 Sign-off's ``frozen`` table judges each changed top against release 1.5's
 final DEF. It keeps the ports, pins, pin order, outline, base layers and
-clock tree, keeps M8, M9 and V7 to V9 under ``layers``, and has a goal of at most 25
-``nets_rerouted``, the patch's net count.
+clock tree, keeps M8, M9 and V7 to V9 under ``layers``, and has a goal
+that ``nets_rerouted`` is at most the patch's net count (27 at 1.125 GHz,
+25 at 1.2 GHz).

@@ -70,14 +70,18 @@ ECO_FINAL := $(ECO_TOP)/5_final.odb
 ECO_SPARE_USED := $(ECO_TOP)/spare_used.txt
 # The router's seeds, tried in turn until one holds every other net's wiring
 ECO_ROUTE_SEEDS := 0 1 2 3 4
+# The malformed bit's eight new loads go behind a spare buffer at 1.125 GHz,
+# where its released driver alone gave 0.342 ns of slew against 0.32 ns in
+# sign-off; the 1.2 GHz top's layout gave 0.285 ns without one
+ECO_BUFFER_SHARED = $(if $(SDC_CORE_PERIOD),0,1)
 
 eco-top: $(ECO_FINAL)
 $(ECO_FINAL): private THREADS := $(TOP_THREADS)
 $(ECO_FINAL): $(ECO_START) $(ECO_PATCH_RESOLVED) FORCE
-	$(call when_changed,$<.hash $(ECO_PATCH_RESOLVED).hash $(ECO_START_SUMS) eco/check_start.sh $(TOP_ROUTE_SCRIPTS) tools/edit_steps.tcl flow/common/spares.tcl eco/top_confidence.tcl,seeds=$(ECO_ROUTE_SEEDS),\
+	$(call when_changed,$<.hash $(ECO_PATCH_RESOLVED).hash $(ECO_START_SUMS) eco/check_start.sh $(TOP_ROUTE_SCRIPTS) tools/edit_steps.tcl flow/common/spares.tcl eco/top_confidence.tcl,seeds=$(ECO_ROUTE_SEEDS) buffer=$(ECO_BUFFER_SHARED),\
 	  eco/check_start.sh $(TOP_DIR)/5_final.def $(patsubst build/%,%,$(TOP_DIR)/5_final.def) $(ECO_START_SUMS) > $(ECO_TOP)/logs/5_final.log 2>&1 && \
 	  for seed in $(ECO_ROUTE_SEEDS); do \
-	    $(TOP_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ ECO_PATCH=$(ECO_PATCH_RESOLVED) ECO_ROUTE_SEED=$$seed \
+	    $(TOP_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ ECO_PATCH=$(ECO_PATCH_RESOLVED) ECO_ROUTE_SEED=$$seed ECO_BUFFER_SHARED=$(ECO_BUFFER_SHARED) \
 	    ECO_SPARE_PLAN=$(TOP_DIR)/spare_groups.txt ECO_SPARE_USED=$(ECO_SPARE_USED) \
 	    $(LAYOUT_TOOL) -exit eco/top_confidence.tcl >> $(ECO_TOP)/logs/5_final.log 2>&1; result=$$?; \
 	    [ $$result = 3 ] || break; \
@@ -195,7 +199,15 @@ eco-checks:
 	@status=0; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-wires || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	$(MAKE) eco-spare-cases || status=1; \
 	$(MAKE) eco-derive-cases || status=1; \
 	$(MAKE) eco-start-cases || status=1; \
 	exit $$status
+
+# The changed paths in sign-off's timing of release 1.5's top and of the
+# changed top (eco/path_slacks.py), after both sign-off runs
+ECO_BASE_SIGNOFF = build/signoff/$(patsubst %_eco,%,$(ECO_LEVEL))
+.PHONY: eco-paths
+eco-paths:
+	@$(PYTHON) eco/path_slacks.py $(ECO_TOP)/5_final_paths.txt $(ECO_BASE_SIGNOFF) $(ECO_SIGNOFF) $(ECO_TOP)/paths_signoff.txt

@@ -22,11 +22,12 @@ start = "build/pdaf_top/5_final.def"
 layers = ["M8", "M9", "V7", "V8", "V9"]
 
 # No more nets rerouted than the patch touches: eight confidence
-# registers' outputs, the malformed bit, the eight confidence nets and the
-# four used groups' tie nets (eco/top_confidence.tcl lists them)
+# registers' outputs, the malformed bit and its buffered copy, the eight
+# confidence nets and the tie nets of the five groups used
+# (eco/top_confidence.tcl lists them)
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 27
 
 # Scan chains on the west edge, 100 ps outside: the inputs run without a
 # top register into the tiles' head latches, and the outputs leave lockup
