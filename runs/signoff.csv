@@ -69,17 +69,31 @@ pdaf_top_1200,setup_slack_ns,0.043635
 pdaf_top_1200,synth_cells,14679
 pdaf_top_1200,timed_endpoints,16723
 pdaf_top_1200,wire_length_um,392776
+pdaf_top_1200_eco,bench_input_beats_per_kcycle,1000
+pdaf_top_1200_eco,cell_area_um2,4038.59
+pdaf_top_1200_eco,core_area_um2,119042
+pdaf_top_1200_eco,die_area_um2,122068
+pdaf_top_1200_eco,excepted_endpoints,4581
+pdaf_top_1200_eco,exceptions,9
+pdaf_top_1200_eco,hold_slack_ns,0.003278
+pdaf_top_1200_eco,max_delays_ns,0.83333
+pdaf_top_1200_eco,period_ns,0.83333
+pdaf_top_1200_eco,power_mw,121.118
+pdaf_top_1200_eco,setup_slack_ns,0.043635
+pdaf_top_1200_eco,synth_cells,14468
+pdaf_top_1200_eco,timed_endpoints,16723
+pdaf_top_1200_eco,wire_length_um,393405
 pdaf_top_eco,bench_input_beats_per_kcycle,1000
-pdaf_top_eco,cell_area_um2,3785.22
+pdaf_top_eco,cell_area_um2,4079.12
 pdaf_top_eco,core_area_um2,119042
 pdaf_top_eco,die_area_um2,122068
-pdaf_top_eco,excepted_endpoints,4411
+pdaf_top_eco,excepted_endpoints,4581
 pdaf_top_eco,exceptions,9
-pdaf_top_eco,hold_slack_ns,0.00732
+pdaf_top_eco,hold_slack_ns,0.004095
 pdaf_top_eco,max_delays_ns,0.88889
 pdaf_top_eco,period_ns,0.88889
-pdaf_top_eco,power_mw,171.574
-pdaf_top_eco,setup_slack_ns,0
-pdaf_top_eco,synth_cells,14301
-pdaf_top_eco,timed_endpoints,16513
-pdaf_top_eco,wire_length_um,375781
+pdaf_top_eco,power_mw,117.535
+pdaf_top_eco,setup_slack_ns,0.020466
+pdaf_top_eco,synth_cells,14574
+pdaf_top_eco,timed_endpoints,16723
+pdaf_top_eco,wire_length_um,401771
