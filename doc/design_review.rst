@@ -688,8 +688,9 @@ judge without a run.
        layout missed sign-off's slew limit on the ``malformed`` net
        (0.342 ns against 0.32 ns at SS, eight NOR inputs in four groups
        behind the released INVx1), so at that grade the net's new loads
-       sit behind the spare buffer of ``spare_g014``; the 1.2 GHz layout
-       read 0.285 ns and takes none.
+       sit behind a spare buffer, the nearest free one that lets every
+       other net's wiring stand (``spare_g015``, the fifth in distance);
+       the 1.2 GHz layout read 0.285 ns and takes none.
      - sign-off ``slack`` and ``electrical`` on both changed tops, in run
        r16-release
    * - E9

@@ -1410,12 +1410,16 @@ inverter is left open, eight inverters a top. Scan-in pins on the QN nets of the
 confidence registers stay where they are, and these nets only gain the
 NOR2's input.
 
-At 1.125 GHz the ``malformed`` net's eight new loads sit behind the spare
-buffer of ``spare_g014``, 4.4 um from the net's released driver, so that
-this inverter keeps its released load and one buffer input. Driven by the
-inverter alone, eight of the net's pins reached 0.342 ns of slew at SS in
-sign-off's electrical check of the first layout, against 0.32 ns. The
-1.2 GHz top read 0.285 ns there and takes no buffer.
+At 1.125 GHz the ``malformed`` net's eight new loads sit behind a spare
+buffer, so that the net's released inverter keeps its released load and
+one buffer input. Driven by the inverter alone, eight of the net's pins
+reached 0.342 ns of slew at SS in sign-off's electrical check of the first
+layout, against 0.32 ns. The stage tries the free buffers in order of
+distance from the inverter: with each of the four nearest (in
+``spare_g014``, ``spare_g013``, ``spare_g023`` and ``spare_g005``) the
+router moved another net's wiring at every seed, and the fifth, in
+``spare_g015`` 38.6 um from the inverter, held every other net. The 1.2 GHz
+top read 0.285 ns there and takes no buffer.
 
 The change touches 25 nets on the 1.2 GHz top: the eight QN nets, the
 ``malformed`` net, the eight confidence nets and the tie-high and tie-low

@@ -74,18 +74,27 @@ ECO_ROUTE_SEEDS := 0 1 2 3 4
 # where its released driver alone gave 0.342 ns of slew against 0.32 ns in
 # sign-off; the 1.2 GHz top's layout gave 0.285 ns without one
 ECO_BUFFER_SHARED = $(if $(SDC_CORE_PERIOD),0,1)
+# The spare buffers tried in turn at each seed, the nearest free one
+# first: on the 1.125 GHz top the buffers of the four nearest groups each
+# moved another net's wiring at every seed (an SRAM output net's jog on M6
+# beside spare_g083 for three of them), and the fifth, spare_g015, held
+# every net at seed 0
+ECO_BUFFER_CHOICES = $(if $(filter 1,$(ECO_BUFFER_SHARED)),0 1 2 3 4 5,0)
 
 eco-top: $(ECO_FINAL)
 $(ECO_FINAL): private THREADS := $(TOP_THREADS)
 $(ECO_FINAL): $(ECO_START) $(ECO_PATCH_RESOLVED) FORCE
-	$(call when_changed,$<.hash $(ECO_PATCH_RESOLVED).hash $(ECO_START_SUMS) eco/check_start.sh $(TOP_ROUTE_SCRIPTS) tools/edit_steps.tcl flow/common/spares.tcl eco/top_confidence.tcl,seeds=$(ECO_ROUTE_SEEDS) buffer=$(ECO_BUFFER_SHARED),\
+	$(call when_changed,$<.hash $(ECO_PATCH_RESOLVED).hash $(ECO_START_SUMS) eco/check_start.sh $(TOP_ROUTE_SCRIPTS) tools/edit_steps.tcl flow/common/spares.tcl eco/top_confidence.tcl,seeds=$(ECO_ROUTE_SEEDS) buffer=$(ECO_BUFFER_SHARED) choices=$(ECO_BUFFER_CHOICES),\
 	  eco/check_start.sh $(TOP_DIR)/5_final.def $(patsubst build/%,%,$(TOP_DIR)/5_final.def) $(ECO_START_SUMS) > $(ECO_TOP)/logs/5_final.log 2>&1 && \
 	  for seed in $(ECO_ROUTE_SEEDS); do \
-	    $(TOP_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ ECO_PATCH=$(ECO_PATCH_RESOLVED) ECO_ROUTE_SEED=$$seed ECO_BUFFER_SHARED=$(ECO_BUFFER_SHARED) \
-	    ECO_SPARE_PLAN=$(TOP_DIR)/spare_groups.txt ECO_SPARE_USED=$(ECO_SPARE_USED) \
-	    $(LAYOUT_TOOL) -exit eco/top_confidence.tcl >> $(ECO_TOP)/logs/5_final.log 2>&1; result=$$?; \
-	    [ $$result = 3 ] || break; \
-	  done && [ $$result = 0 ] && test -s $@,$(ECO_TOP)/logs/5_final.log)
+	    for choice in $(ECO_BUFFER_CHOICES); do \
+	      $(TOP_ROUTED_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ ECO_PATCH=$(ECO_PATCH_RESOLVED) ECO_ROUTE_SEED=$$seed \
+	      ECO_BUFFER_SHARED=$(ECO_BUFFER_SHARED) ECO_BUFFER_CHOICE=$$choice \
+	      ECO_SPARE_PLAN=$(TOP_DIR)/spare_groups.txt ECO_SPARE_USED=$(ECO_SPARE_USED) \
+	      $(LAYOUT_TOOL) -exit eco/top_confidence.tcl >> $(ECO_TOP)/logs/5_final.log 2>&1; result=$$?; \
+	      [ $$result = 3 ] || break 2; \
+	    done; \
+	  done; [ $$result = 0 ] && test -s $@,$(ECO_TOP)/logs/5_final.log)
 
 # GDS of the changed top, streamed as the released top's with the grade's
 # released tile

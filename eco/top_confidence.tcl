@@ -178,8 +178,9 @@ foreach gate $mapped {
 }
 
 # Where ECO_BUFFER_SHARED is 1, buffer each input net that the patch
-# shares between gates behind a spare buffer of the complete group nearest
-# its released driver, so that the driver keeps its released load and one
+# shares between gates behind a spare buffer of a complete group near its
+# released driver (the nearest free one, or the next ones in turn with
+# ECO_BUFFER_CHOICE), so that the driver keeps its released load and one
 # buffer input. The malformed bit fans out to all eight gates in four
 # groups up to 33 um apart; driven by its released INVx1 alone, eight of
 # its pins reached 0.342 ns of slew at SS against 0.32 ns in sign-off's
@@ -198,9 +199,10 @@ dict for {net count} $shared {
   }
   lassign [centre [[$net getFirstOutput] getInst]] x y
   set best ""
+  set skip $::env(ECO_BUFFER_CHOICE)
   foreach group [lsort -real -index 3 [lmap group $groups {list {*}$group [expr {hypot([lindex $group 1] - $x, [lindex $group 2] - $y)}]}]] {
     set cell [lindex $group 0]_buf
-    if {![dict exists $taken $cell]} {
+    if {![dict exists $taken $cell] && [incr skip -1] < 0} {
       set best [list $cell [lindex $group 0]]
       break
     }
@@ -244,13 +246,23 @@ set watched [lsort -unique [lmap pin [get_fanout -from [get_pins [lsort -unique 
 set before [endpoint_slacks $watched]
 puts [format "change: before, setup worst slack %.2f ps, hold worst slack %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Take a print of every net's wiring, to hold the nets that the patch
-# does not touch
+# Take a print of every net's wiring, every code and value of its wire,
+# to hold the nets that the patch does not touch. A print of length and
+# counts alone missed a net whose via moved in the first 1.125 GHz layout
+# with the buffer (sign-off's frozen counted 28 nets against 27).
 proc wiring_prints {} {
   set prints [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    dict set prints [$net getName] [expr {$wire eq "NULL" || $wire eq "" ? "none" : "[$wire getLength] [$wire length] [$wire count]"}]
+    if {$wire eq "NULL" || $wire eq ""} {
+      dict set prints [$net getName] none
+      continue
+    }
+    set print {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend print [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set prints [$net getName] $print
   }
   return $prints
 }
@@ -360,7 +372,7 @@ dict for {name print} [wiring_prints] {
   }
 }
 if {[llength $moved]} {
-  puts "change: seed $seed moved the wiring of [llength $moved] other nets: [join [lrange $moved 0 9] { }]"
+  puts "change: seed $seed, buffer choice $::env(ECO_BUFFER_CHOICE), moved the wiring of [llength $moved] other nets: [join [lrange $moved 0 9] { }]"
   exit 3
 }
 puts "change: every other net's wiring held"
