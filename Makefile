@@ -328,39 +328,44 @@ ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST) $(TILE_LIBS)
 # (the 1.2 GHz grade in flow/grade/grade.mk) and both changed tops of
 # release 1.6 (eco/eco.mk). Each tile's full run goes beside the top flows
 # and the change in metal, then the released tops' runs, then the changed
-# tops' runs, then the own checks of both grades and of both changed tops.
-# Every run writes its figures to runs/signoff.csv. Every step runs, and
-# the target fails if any failed.
+# tops' runs beside the own checks of both grades, then those of both
+# changed tops. Every run outside the release bars writes its figures to
+# runs/signoff.csv. Every step runs, and the target fails if any failed.
 SIGNOFF_TILE_JOBS := 4
 SIGNOFF_TOP_JOBS := 6
 SIGNOFF_FLAGS :=
+# Sign-off refuses to write the record in a run under the release bars,
+# which compares its figures with the record instead
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 
 .PHONY: signoff release release-signoff
 signoff:
 	@status=0; started=$$(date +%s); echo "signoff: commit $$(git rev-parse --short HEAD), started $$(date -u '+%F %H:%M') UTC"; \
 	mkdir -p $(BUILD)/logs; \
 	$(MAKE) tile-handoff || status=1; \
-	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile.log 2>&1 & tile_run=$$!; \
+	signoff run signoff/pdaf_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile.log 2>&1 & tile_run=$$!; \
 	$(MAKE) g1200-tile-handoff || status=1; \
-	signoff run signoff/pdaf_tile_1200.toml -j $(SIGNOFF_TILE_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_1200.log 2>&1 & tile_1200_run=$$!; \
+	signoff run signoff/pdaf_tile_1200.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_1200.log 2>&1 & tile_1200_run=$$!; \
 	$(MAKE) top-views || status=1; \
 	$(MAKE) g1200-top-views || status=1; \
 	$(MAKE) eco-bench eco-top-views || status=1; \
 	$(MAKE) g1200-eco-top-views || status=1; \
 	wait $$tile_run || status=1; \
 	tail -40 $(BUILD)/logs/signoff_pdaf_tile.log; \
-	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top.log 2>&1 & top_run=$$!; \
+	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top.log 2>&1 & top_run=$$!; \
 	wait $$tile_1200_run || status=1; \
 	tail -40 $(BUILD)/logs/signoff_pdaf_tile_1200.log; \
-	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top_run || status=1; \
 	tail -40 $(BUILD)/logs/signoff_pdaf_top.log; \
-	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top_eco.log 2>&1 & eco_run=$$!; \
-	signoff run signoff/pdaf_top_1200_eco.toml -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
-	wait $$eco_run || status=1; \
-	tail -40 $(BUILD)/logs/signoff_pdaf_top_eco.log; \
+	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top_eco.log 2>&1 & eco_run=$$!; \
+	signoff run signoff/pdaf_top_1200_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top_1200_eco.log 2>&1 & eco_1200_run=$$!; \
 	$(MAKE) base-own-checks || status=1; \
 	$(MAKE) g1200-own-checks || status=1; \
+	wait $$eco_run || status=1; \
+	tail -40 $(BUILD)/logs/signoff_pdaf_top_eco.log; \
+	wait $$eco_1200_run || status=1; \
+	tail -40 $(BUILD)/logs/signoff_pdaf_top_1200_eco.log; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) g1200-eco-checks || status=1; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
@@ -373,6 +378,7 @@ base-own-checks:
 	$(MAKE) -k own-checks
 
 # Release: the sign-off above with every level under the release bars,
+# which compare each level's figures with the committed runs/signoff.csv,
 # then each grade's hand-off views, their consistency run and the pin map
 # against each top's final DEF, for the released and the changed tops.
 # One pass under the release bars takes the place of a second pass of all
