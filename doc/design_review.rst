@@ -587,7 +587,7 @@ judge without a run.
        patch net or its group's tie, holds every other spare cell to the
        plan, and reports the groups no longer complete and the reach of the
        complete groups after the change.
-     - the spare cell check on both changed tops in run r16-release, and
+     - the spare cell check on both changed tops in run r16-release-3 (commit 47baae1), and
        ``make eco-spare-cases``, which fails as it must with one input of a
        used cell left open, with an unused input lifted from its tie, and
        with a used cell left off the list
@@ -606,7 +606,7 @@ judge without a run.
        the 1.2 GHz top). The release record gives the wiring changed on
        each layer (M2 to M7 and V1 to V6, with M1 through the vias).
      - sign-off ``frozen`` on ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, in
-       run r16-release
+       run r16-release-3 (commit 47baae1)
    * - E3
      - The start is a rebuild rather than the released base. A rebuild that
        differs from run r15-release-3's layout by one buffer would be both
@@ -616,7 +616,7 @@ judge without a run.
      - Make rebuilds the start, and the change stage stops unless the
        rebuilt final DEF has release 1.5's SHA-256
        (``eco/release_1.5.sha256``) for that top.
-     - the stage's comparison on both tops in run r16-release,
+     - the stage's comparison on both tops in run r16-release-3 (commit 47baae1),
        ``make eco-start-cases`` stopping the stage on a changed start, and
        the clean build of tag ``v1.5`` in run rep16, which rebuilt
        ``pdaf_top_1200`` byte-equal (final DEF, database, netlist, GDS, and
@@ -634,7 +634,7 @@ judge without a run.
        registers' QN nets stay where they are, and those nets only gain the
        NOR2's input.
      - scan shift through every chain and flat timing's hold in mode
-       ``shift`` on both changed tops, in run r16-release
+       ``shift`` on both changed tops, in run r16-release-3 (commit 47baae1)
    * - E5
      - The changed bench and cases sit outside the lock. The changed levels
        inherit the locked power and throughput goals, which are measured on
@@ -660,7 +660,7 @@ judge without a run.
        pin keeps its driver, as E4 requires.
      - sign-off ``equiv`` against the reference netlist and ``frozen`` on
        both changed tops, and scan shift through every chain, in run
-       r16-release
+       r16-release-3 (commit 47baae1)
    * - E7
      - The router moves a neighbour's wire to make way at a pin. On the
        1.2 GHz top seed 0 moved the wires of two nets at the A3 and B2 pins
@@ -677,7 +677,7 @@ judge without a run.
        scan net in ``spare_g013``, so that top takes no buffer (E8).
      - the stage's check of every other net's wiring and sign-off
        ``frozen`` (``nets_rerouted`` at most the patch's net count) on both
-       changed tops, in run r16-release
+       changed tops, in run r16-release-3 (commit 47baae1)
    * - E8
      - The confidence paths at 1.2 GHz may not close with spare cells
        only, since no cell can be resized.
@@ -692,7 +692,7 @@ judge without a run.
        other net's wiring stand (``spare_g015``, the fifth in distance);
        the 1.2 GHz layout read 0.285 ns and takes none.
      - sign-off ``slack`` and ``electrical`` on both changed tops, in run
-       r16-release
+       r16-release-3 (commit 47baae1)
    * - E9
      - Synthesis may have merged the group's ``malformed`` bit into the
        output multiplexers, so that no net carries it alone and the patch

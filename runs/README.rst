@@ -83,6 +83,12 @@ r15-release-3       tile   sign-off: PASS      0.00      0         +6.1       0 
 r15-release-3       top    sign-off: PASS      +20.5     0         +4.1       0         0      4079        c43c2db
 r15-release-3       tile   sign-off: PASS      0.00      0         +6.6       0         0      2823        c43c2db
 r15-release-3       top    sign-off: PASS      +43.6     0         +4.8       0         0      4039        c43c2db
+r16-release-3       tile   sign-off: PASS      0.00      0         +6.1       0         0      2822        47baae1
+r16-release-3       top    sign-off: PASS      +20.5     0         +4.1       0         0      4079        47baae1
+r16-release-3       eco    sign-off: PASS      +20.5     0         +4.1       0         0      4079        47baae1
+r16-release-3       tile   sign-off: PASS      0.00      0         +6.6       0         0      2823        47baae1
+r16-release-3       top    sign-off: PASS      +43.6     0         +4.8       0         0      4039        47baae1
+r16-release-3       eco    sign-off: PASS      +43.6     0         +3.3       0         0      4039        47baae1
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -137,3 +143,8 @@ Records
   top). The rows of each release run give the 1.125 GHz tile and top, then
   the 1.2 GHz tile and top; the dev rows are the flow's own figures of the
   top (dev-3: 1.125 GHz, then 1.2 GHz)
+- ``release_1.6.rst``: release 1.6, the change in metal on both grades'
+  tops (rep16, dev-1 to dev-4, r16-release-1 to r16-release-3); the rows
+  of r16-release-3 give the 1.125 GHz tile, top and changed top (eco),
+  then the 1.2 GHz ones. ``change_1.6/`` holds each changed top's
+  difference, patch, used spare cells, changed paths and wiring
