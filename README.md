@@ -12,59 +12,146 @@ flags. Configuration arrives on a ring clocked at 100 MHz.
 
 ![Routed top level of the 1.125 GHz grade: eight tiles in two rows around the spine, the banks in the west arm, the PHY notch in the northeast](runs/top_layout.png)
 
-This is release 1.5 (tag `v1.5`): all four levels laid out anew with spare
-cells, so that the next functional change can be made in metal alone and
-judged by sign-off's `[frozen]` table with `base_layers` kept. Each tile
-holds 20 spare groups on a 5 by 4 grid, and each top 85 groups that cover
-every free row of the L; a group holds two-input NAND and NOR gates, two
-inverters, an AOI22, an OAI22, an XOR2, an XNOR2, a buffer, two scan
-flip-flops on `clk_core` and its own tie cells (the specification's section
-Spare cells, and the integration notes' section Changes in metal). The
-flow inserts the groups as fixed cells before global placement and keeps
-them through repair, the clock tree, fill, the ECO stage and the netlist
-writer; an own check holds every placed and final layout to the flow's plan
-of groups. The RTL, benches, function, ports, pin map, floorplans,
-outlines, macro places, pin shapes, power grid and clock structure are
-release 1.4's. The tops' clock stage now puts the leaves of fenced
-registers inside their fences (`runs/trace_1.4.rst` traces release 1.4's
-findings).
+This is release 1.6 (tag `v1.6`): a change of function made in metal
+alone on release 1.5's routed tops, at both grades. Every output word with
+`malformed` (bit 29) set now carries output confidence 0 (bits 23:16); the
+depth, every flag, the indices, the order and timing of the words, the
+filter state carried to the next group, the ports and the tiles do not
+change (the specification's sections Output word, Group rules and Change in
+metal of release 1.6). The block is treated as taped out: `rtl/` and
+`model/` keep release 1.5's function, `eco/malformed_confidence.patch`
+changes a copy, and the changed tops `pdaf_top_eco` and `pdaf_top_1200_eco`
+are release 1.5's routed tops with eight spare NOR2 cells connected (and at
+1.125 GHz one spare buffer), judged by sign-off's `[frozen]` table with the
+base layers kept. No cell is added, removed, moved or resized. The four
+levels of release 1.5 stay as they are and signed off, so `make signoff`
+signs off six levels.
 
-Release 1.4 stays buildable and signed off at tag `v1.4`: check out that
-tag into a clean folder and run `make release` there; its lock check
-passes beside today's lock (run on the tag in this release's work). Releases 1.2 and 1.3
-are built the same way at tag `v1.3`, and release 1.1 at tag `v1.1`; beside
-today's lock their lock check fails, since the limits gained the power
-goals in release 1.4.
+![Routed changed top at 1.125 GHz (pdaf_top_eco), drawn without fill](runs/top_layout_eco.png)
 
-The figures come from run r15-release-3: one `make release` in a clean
-checkout of commit c43c2db with an empty `build/`: `make signoff`, the
-release bars on all four levels, both grades' hand-off targets with their
-consistency runs and cases, and the pin map check of both tops. The
-commits after c43c2db change documents, records, pictures and
-`runs/signoff.csv` only. `runs/release_1.5.rst` gives the commands,
-verdicts and times, the runs before it, the traces of release 1.4's
-findings and the rebuild of the top that gave the same layout.
+![The change's wiring alone over the cells: the 27 nets that the change touches at 1.125 GHz](runs/top_change_eco.png)
 
-`make signoff` (70 minutes) gave SIGNOFF PASS on all four levels:
-`pdaf_tile` (27 checks), `pdaf_tile_1200` (27), `pdaf_top` (29, `levels`
-on the tile's run included) and `pdaf_top_1200` (29), with `equiv` and
-`rtl` on every level's final netlist with the spare flip-flops in, and
-every own check of both grades passed, the spare cell check included
-("signoff: every step passed"). Under the release bars
-(`make release-signoff`) all four gave SIGNOFF PASS again (tiles 28
-checks, tops 30, `record` included). Both hand-offs, which hold the spare
-cells, passed their consistency runs (`handoff timing: PASS`, the tile's
-Liberty within 0.3 ps of its netlist in both grades), every hand-off case
-failed as it must, and both tops keep release 1.2's pin map ("release:
-every step passed", 136 minutes). Both tops meet their power goals:
-117.53 mW against 135 mW and 121.10 mW against 142 mW. A second clean
-build of `pdaf_top` gave a byte-equal final DEF, database, netlist and
-GDS (`runs/release_1.5.rst`, section Two clean builds of the top).
+Release 1.5 stays buildable and signed off at tag `v1.5`: check out that
+tag into a clean folder and run `make release` there (its build is the
+start of this release's change, and two clean builds of it give the same
+final DEF of each top). Release 1.4 is built the same way at tag `v1.4`,
+releases 1.2 and 1.3 at tag `v1.3`, and release 1.1 at tag `v1.1`; beside
+today's lock the lock check of tags before `v1.4` fails, since the limits
+gained the power goals in release 1.4.
+
+The figures come from run r16-release-3: `make release` in a clean
+checkout of commit 47baae1, on the build that run r16-release-2 had made
+from an empty `build/` in a clean checkout of commit 702c95d. The one
+commit between them changes only the Makefile's sign-off recipe (sign-off
+refused `--record` under the release bars), so every stage of the flow and
+of the change was up to date by its content hash, and r16-release-3 ran
+the sign-off of all six levels under the release bars, the own checks, the
+four hand-offs and the pin map checks. The commits after 47baae1 change
+documents, records and pictures only. `runs/release_1.6.rst` gives the
+commands, times, verdicts, the gate-by-gate difference and the spare cells
+used.
+
+Under the release bars all six levels gave SIGNOFF PASS: `pdaf_tile` and
+`pdaf_tile_1200` (28 checks each), `pdaf_top` and `pdaf_top_1200` (30),
+and the changed tops `pdaf_top_eco` and `pdaf_top_1200_eco` (31 each,
+`frozen` with the base layers and M8, M9 and V7 to V9 kept, `equiv`
+against the changed RTL's reference netlist, `rtl` against the changed
+RTL, `levels` on release 1.5's tile runs, `goals` with `nets_rerouted` at
+most the patch's net count, and `record`). Every own check of both grades
+and of both changed tops passed, the spare cell check with the change's
+list of used cells among them, and so did every case of the change's own
+checks. The four released levels' layouts and figures equal release 1.5's
+(run r15-release-3).
+All four hand-offs (both grades' released tops with their tiles, and both
+changed tops) passed their consistency runs (`handoff timing: PASS`, the
+tile's Liberty within 0.3 ps of its netlist), every hand-off case failed as
+it must, and all four tops keep release 1.2's pin map ("release: every
+step passed", 12:13 to 14:33 UTC).
+
+## The change in metal
+
+`eco/derive_patch.py` compares release 1.5's synthesized top with the
+changed RTL synthesized again with release 1.5's settings, at every
+register's next state, output port and macro input (4,704 points), and
+finds exactly 16 registers that differ: `u_output.skid_data[16..23]` and
+`u_output.out_data[16..23]`. The patch (`eco/confidence_patch.txt`) is
+eight NOR2 functions of a confidence register's QN and the `malformed`
+net, which exists on its own at the D pin of `u_output.skid_data[29]`;
+applied to the released netlist it matches the reference at every point,
+and sign-off's `equiv` proves each changed top against the reference
+(`runs/change_1.6/*/difference.txt` gives both netlists' cones gate by
+gate).
+
+`eco/top_confidence.tcl` makes the change on a copy of release 1.5's
+routed top, which make rebuilds and the stage holds to its recorded
+SHA-256 (both tops' final DEFs equal release 1.5's in run r16-release-2,
+and a clean build of tag `v1.5`, run rep16, gave the 1.2 GHz top's final
+DEF, database, netlist and GDS byte-equal). Each NOR2 goes to the NOR2 or
+the OAI22 (B inputs left on the tie-high) of the complete groups nearest
+its loads; only the patch's pins leave their ties. Every load of each
+replaced confidence net moves, so the spare cell takes over that net's
+driver pin and the released inverter's output is left open. The touched
+nets alone are routed again, every other net's wiring is held (checked
+wire by wire, trying the router's seeds and, at 1.125 GHz, the free spare
+buffers in turn), and every cell stays as released.
+
+| Changed top | Spare cells used, by group | Distance to their loads | Nets rerouted | Wiring changed |
+|---|---|---|---|---|
+| `pdaf_top_eco` | NOR2 and OAI22 of `spare_g023`, `spare_g083`, `spare_g022`, `spare_g029`; BUFx2 of `spare_g015` on the `malformed` net | 6.8 to 33.2 um; buffer 38.6 um from the net's inverter | 27, the patch's 27 | M2 to M7 (M6 +255 um, M7 +325 um, M2 to M5 +149 um, -59 um), vias VIA12 to VIA67 (304 added, 93 removed); M1 through the new VIA12 enclosures |
+| `pdaf_top_1200_eco` | NOR2 and OAI22 of `spare_g014`, `spare_g023`, `spare_g022`, `spare_g013` | 17.3 to 33.3 um | 25, the patch's 25 | M2 to M7 (M6 +154 um, M7 +159 um, M2 to M5 +365 um, -49 um), vias VIA12 to VIA67 (225 added, 82 removed); M1 through the new VIA12 enclosures |
+
+The masks M1 to M7 and V1 to V6 are new; M8, M9, V7 to V9 and every base
+layer are release 1.5's (the integration notes' section Changes in metal).
+
+Sign-off's `frozen` on both changed tops (run r16-release-3):
+`cells_added` 0, `cells_removed` 0, `cells_resized` 0, `cells_moved` 0,
+`nets_rerouted` 27 at 1.125 GHz and 25 at 1.2 GHz, the patch's net counts.
+The changed paths' worst slack in sign-off's timing (func, the 25
+endpoints at each top in the fanout of the patch's inputs, `runs/change_1.6/`), before
+and after: setup at SS 296.4 -> 266.1 ps and hold at FF 14.8 -> 21.5 ps at
+1.125 GHz, setup 270.2 -> 255.6 ps and hold 12.1 -> 21.8 ps at 1.2 GHz.
 
 ## Targets and results
 
-Each figure is from run r15-release-3 (commit c43c2db) unless another run
-is named; release 1.4's (run r14-release-6, commit 5e0d40b) is beside it.
+The changed tops against their targets, from run r16-release-3 (commit
+47baae1), beside release 1.5's tops (run r15-release-3, commit c43c2db,
+whose figures r16-release-3 gave again on the byte-equal layouts).
+Setup is at func SS, hold at FF, skew at the worse of SS and FF.
+
+| Target | Limit | `pdaf_top_eco` (1.125 GHz) | `pdaf_top_1200_eco` (1.2 GHz) | Release 1.5's tops (1.125 / 1.2 GHz) | Where |
+|---|---|---|---|---|---|
+| Confidence of a malformed group's words | 0 | 0 in every such word of the changed cases (2,432 words) | the same | as from `SC` | sign-off `bench`, `make eco-bench-cases` |
+| Power on the workload, TT, func | at most 135 mW / 142 mW | 117.54 mW | 121.10 mW | 117.53 / 121.10 mW | sign-off `power`, `goals` |
+| Setup, flip-flops | met | +53.0 ps | +43.6 ps | +53.0 / +43.6 ps | sign-off `slack`, `scripts/ff_setup_slack.py` |
+| Setup, every mode and corner | met | met | met | met | sign-off `slack` |
+| Hold, every mode, SS and FF | met | +4.1 ps | +3.3 ps | +4.1 / +4.8 ps | sign-off `slack` |
+| Changed paths (fanout of the patch's inputs), func | met | setup +266.1 ps, hold +21.5 ps | setup +255.6 ps, hold +21.8 ps | +296.4 and +14.8 / +270.2 and +12.1 ps | `make eco-paths` |
+| Electrical (slew, load, fanout) | met | met, the `malformed` net behind a spare buffer | met | met | sign-off `electrical` |
+| Flat timing across both levels | met | hold 6.08 ps, between the levels 35.6 ps (FF) | hold 5.05 ps, between the levels 41.0 ps (FF) | 6.08 / 3.05 ps, 35.6 / 41.0 ps | own flat timing |
+| Tile port budgets, top's side at SS | 400 ps / 375 ps | 371.0 ps into tile 4, 300.9 ps out of tile 4 | 241.0 ps into tile 7, 195.6 ps out of tile 4 | the same | own clock report |
+| Clock skew inside the top, launch after capture | 27 ps | 26.8 ps (SS) | 24.3 ps (FF) | 26.7 / 24.3 ps | own clock report |
+| Clock skew inside the top, capture after launch on hold paths | 30 ps | 25.3 ps (`clk_core`), 29.9 ps (`clk_ring`), FF | 28.0 ps (`clk_core`, FF) | the same | own clock report |
+| Scan shift through every chain, shift-mode hold | every chain | 17 chains; hold met in mode shift | the same | the same | own scan shift, sign-off `slack` |
+| Four-state reset, SRAM clock pulses | | PASS; 20 pins, 18,176 pulses, each with an access | the same | the same | own checks |
+| Spare cells | used cells on patch nets or ties, the rest as planned | 9 used in 5 groups; reach of complete groups 42.8 um after the change | 8 used in 4 groups; 52.1 um | 24.7 / 24.4 um, none used | own spare cell check |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | | sign-off `frozen` |
+| Nets rerouted | at most the patch's 27 / 25 | 27 | 25 | | sign-off `frozen`, `goals` |
+| Layers kept | ports, pins, order, outline, base layers, clock tree, M8, M9, V7 to V9 | kept | kept | | sign-off `frozen` |
+| Equivalence | `equiv` with the reference netlist, `rtl` with the changed RTL | PASS | PASS | | sign-off `equiv`, `rtl` |
+| Static IR drop | 2.5% / 2.6% | 1.51% | 1.67% | 1.51 / 1.67% | sign-off `ir` |
+| Throughput | 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | top bench copy |
+| Mutants, coverage | | 30/30 and 20/20; lines 99.8%, branches 99.7% | the same | the same | sign-off `mutants`, `coverage` |
+| DRC, LVS | clean | PASS | PASS | PASS | sign-off `drc`, `lvs` |
+| Hand-off views against sign-off | consistency run passes | `handoff timing: PASS` | `handoff timing: PASS` | passed | `make eco-handoff-consistency` |
+| Pin map of the top | release 1.2's | matches `doc/pin_map.rst` | matches `doc/pin_map.rst` | matched | `make eco-pin-map-check` |
+| Sign-off | SIGNOFF PASS | PASS under the release bars (31 checks) | PASS under the release bars (31 checks) | PASS | `runs/signoff.csv` |
+
+The released levels' table:
+
+
+Each figure is from run r15-release-3 (commit c43c2db), which run
+r16-release-3 (commit 47baae1) gave again on the byte-equal layouts, unless
+another run is named; release 1.4's (run r14-release-6, commit 5e0d40b) is beside it.
 Setup is at func SS with OCV, hold at FF, skew at the worse of SS and FF.
 
 | Target | Limit | 1.125 GHz (`pdaf_tile`, `pdaf_top`) | 1.2 GHz (`pdaf_tile_1200`, `pdaf_top_1200`) | Release 1.4 (1.125 / 1.2 GHz) | Where |
@@ -113,7 +200,25 @@ its upper limit of 40, and no logic was added to reach a size.
 
 ## Open
 
-No sign-off check and no own check fails in either grade. What stays open:
+No sign-off check and no own check fails in either grade or on either changed
+top. What stays open:
+
+- After the change the complete spare groups reach less far: four groups
+  at each top (five at 1.125 GHz) are no longer complete, so the worst
+  distance from a cell to a complete group grows from 24.7 to 42.8 um at
+  1.125 GHz (1,628 cells over 30 um) and from 24.4 to 52.1 um at 1.2 GHz
+  (2,147 cells), around the output stage (the spare cell check's note,
+  run r16-release-3 and the development run of the same 1.2 GHz layout);
+  a further change there would reach farther for its cells.
+- At 1.125 GHz the `malformed` net's buffer is the fifth nearest free one
+  (38.6 um from the net's inverter): with each of the four nearer, the
+  router moved another net's wiring at every seed. The stage's tries of
+  seeds and buffers are a search for a routing that holds every other
+  net, recorded try by try in `runs/change_1.6/*/stage.log`.
+- The changed cases and the bench copy live in the build
+  (`build/eco/src`), made from the locked bench and the patched model;
+  the project's `tests/cases/` hold release 1.5's cases for the four base
+  levels.
 
 - The tops end with more hold buffers than release 1.3: 2,367 at 1.125 GHz
   against 1,678, and 1,983 at 1.2 GHz against 1,901. The trace of release
@@ -173,22 +278,36 @@ tile through global placement with its stage, floorplan, scan chain and
 spare cell checks, the equivalence of that netlist with the RTL, the early sign-off of
 all four levels in both modes, the own checks on their bad inputs, and the
 SRAM pulse check on a synthesized top whose bank gate is held open, which
-must fail. It took 10 minutes on a clean clone of d422782 alone on the
-machine, and 16 minutes on one of c43c2db beside a release run (`ci:
+must fail. For release 1.6 it also compares the changed cases with the
+released ones (every case without a malformed group byte-equal), runs the
+bench copy's malformed test on the changed RTL, on release 1.5's RTL and
+on a change that leaves the skid register's words their confidence (both
+must fail), sign-off's design and bench checks on both changed tops, and
+the logic difference's case with a crossed patch, which must fail. It
+took 17 minutes on a clean clone of 702c95d beside the release run (`ci:
 every step passed`).
 
-`make signoff` signs off all four levels: it builds each grade's tile and
+`make signoff` signs off all six levels: it builds each grade's tile and
 top (`make g1200-TARGET` runs any flow target for the 1.2 GHz grade in
-`build/g1200`), runs the sign-off command in full with `--record` on each
-level, the tiles beside the top flows, and then the own checks of both
-grades (`make base-own-checks`, `make g1200-own-checks`): flat timing
-across the levels, the clock report, scan shift, the four-state reset, the
-SRAM clock pulses and the layout checks, the spare cell check among them. `make handoff` and
+`build/g1200`) and each grade's changed top (`make eco-top-views`, `make
+g1200-eco-top-views`, in `build/eco` and `build/g1200/eco`), runs the
+sign-off command in full with `--record` on each level, the tiles beside
+the top flows and the change, then the released tops, then the changed
+tops, and then the own checks of both grades (`make base-own-checks`,
+`make g1200-own-checks`) and of both changed tops (`make eco-checks`,
+`make g1200-eco-checks`): flat timing across the levels, the clock
+report, scan shift, the four-state reset, the SRAM clock pulses and the
+layout checks, the spare cell check among them, and for the changed tops
+the wiring changed, the changed paths' slack and the cases of the spare
+cell check, the logic difference and the start check. `make handoff` and
 `make g1200-handoff` write each grade's hand-off views (GDS, LEF, Liberty
 and SPEF at SS, TT and FF, netlists with and without physical-only cells,
 SDC of modes func and shift), and the `-handoff-consistency` targets time
-them alone against sign-off. `make release` runs all of it with the release
-bars and the pin map check of both tops. The flow's stages are targets of
+them alone against sign-off, and `make eco-handoff` and `make
+g1200-eco-handoff` do the same for the changed tops. `make release` runs
+`make signoff` with every level under the release bars, then all four
+hand-offs with their consistency runs and cases and the pin map check of
+all four tops. The flow's stages are targets of
 their own (`make tile-place`, `make top-route`, and so on). The constraints
 read the grade's period, crossing bound and tile port budget from
 `SDC_CORE_PERIOD`, `SDC_CROSSING_BOUND` and `SDC_PORT_BUDGET`, and keep the
@@ -204,5 +323,6 @@ read the grade's period, crossing bound and tile port budget from
 | `flow/` | the layout flow, one folder per level, and the grade's make rules |
 | `scripts/` | own checks: flat timing, clock report, scan shift, four-state reset, SRAM clock pulses, fanout, SLVT share, utilization, floorplan, spare cells, pin map; hand-off scripts; power breakdown and tile activity measurement |
 | `signoff/` | sign-off configurations and the locked limits |
+| `eco/` | release 1.6's change in metal: the patch of RTL and model, its logic difference, the change stage, its checks and cases |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools |
 | `runs/` | run table and records |
