@@ -332,7 +332,7 @@ def top_run(beats, commits=(), trace=None):
                 depth_out, zero_weight = normalize(*state)
                 fields = raw[row][k]
                 word = ((depth_out & 0xFFFF)
-                        | (state[1] >> 7) << 16
+                        | (0 if group.malformed else state[1] >> 7) << 16
                         | fields["range_edge"] << 24
                         | fields["low_texture"] << 25
                         | fields["partial"] << 26

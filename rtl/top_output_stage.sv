@@ -125,7 +125,8 @@ module top_output_stage (
     end
   end
 
-  // Assemble the output word without its two zero bits
+  // Assemble the output word without its two zero bits; a word of a
+  // malformed group carries no confidence
   assign word = {
     group_head[18:3],
     in_flags[7:4],
@@ -136,7 +137,7 @@ module top_output_stage (
     in_flags[3],
     in_zero,
     in_flags[2:0],
-    in_confidence,
+    group_head[1] ? 8'd0 : in_confidence,
     in_depth
   };
   assign word_last = last_word;
