@@ -4,7 +4,6 @@ module commit_ring_side (
   input  logic clk,
   input  logic rst_n,
   input  logic commit,
-  input  logic write_open,
   input  logic ack,
   input  logic busy,
   input  logic core_reset_n,
@@ -57,7 +56,7 @@ module commit_ring_side (
   assign abort = !core_running;
 
   assign idle = !request && !ack_seen && !busy_seen;
-  assign raise = (commit || deferred) && idle && !write_open;
+  assign raise = (commit || deferred) && idle;
   assign applied = request && ack_seen;
 
   // Keep a commit that cannot raise the request at once

@@ -1,7 +1,10 @@
 // Configuration ring node
 
 module ring_node #(
-  parameter bit SERVES_ACCESS = 1'b1
+  parameter bit SERVES_ACCESS = 1'b1,
+  // Hop count of the last node behind this one whose writes it refuses
+  // while refuse_writes is 1 (the top's entry: 8, tile 7)
+  parameter logic [3:0] LAST_HOP = 4'd0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +17,8 @@ module ring_node #(
   output logic        commit_header,
   input  logic [1:0]  commit_status,
   input  logic        locked,
+  input  logic        refuse_writes,
+  input  logic        later_writable,
 
   output logic [6:0]  header_address,
   input  logic        header_readable,
@@ -53,6 +58,7 @@ module ring_node #(
   logic        pending;
   logic        is_access;
   logic        acts;
+  logic        refuses;
   logic [1:0]  next_status;
   logic [3:0]  next_hop_count;
   logic [1:0]  next_action;
@@ -83,6 +89,12 @@ module ring_node #(
   assign acts = SERVES_ACCESS && pending && is_access && hop_count == 4'd0;
   assign commit_header = is_header && pending && !is_access;
 
+  // A pending write to a configuration register of a node behind this one,
+  // refused here while refuse_writes is 1 (later_writable decodes that
+  // node's map from the header's address)
+  assign refuses = SERVES_ACCESS && refuse_writes && later_writable && pending && operation == OPERATION_WRITE
+                   && hop_count != 4'd0 && hop_count <= LAST_HOP;
+
   // Decide the header's outcome and the action on its data word
   always_comb begin
     next_status = status;
@@ -105,6 +117,10 @@ module ring_node #(
       end else begin
         next_status = STATUS_NO_REGISTER;
       end
+    end else if (refuses) begin
+      // Answered as the addressed node answers a refused write
+      next_status = STATUS_REFUSED;
+      next_hop_count = 4'd0;
     end else if (SERVES_ACCESS && pending && is_access) begin
       next_hop_count = hop_count - 4'd1;
     end

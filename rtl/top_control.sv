@@ -30,6 +30,10 @@ module top_control (
   localparam logic [6:0] ADDRESS_SMOOTH_V = 7'h02;
   localparam logic [6:0] ADDRESS_STATUS = 7'h08;
 
+  // The tiles' configuration registers, NOISE and TEXTURE_MIN
+  localparam logic [6:0] TILE_ADDRESS_NOISE = 7'h00;
+  localparam logic [6:0] TILE_ADDRESS_TEXTURE_MIN = 7'h01;
+
   localparam logic [3:0] DEFAULT_EDGE_SHIFT = 4'd4;
   localparam logic [2:0] DEFAULT_SMOOTH_H = 3'd3;
   localparam logic [2:0] DEFAULT_SMOOTH_V = 3'd3;
@@ -45,6 +49,8 @@ module top_control (
   logic        exit_commit;
   logic [1:0]  exit_status;
   logic        locked;
+  logic        entry_locked;
+  logic        tile_writable;
   logic [6:0]  header_address;
   logic        header_readable;
   logic        header_writable;
@@ -52,7 +58,7 @@ module top_control (
   logic [14:0] read_data;
   logic        write_enable;
   logic [14:0] write_data;
-  logic        write_open;
+  logic        unused_write_open;
   logic [10:0] unused_write_bits;
   logic [6:0]  unused_exit_header_address;
   logic [6:0]  unused_exit_access_address;
@@ -122,8 +128,16 @@ module top_control (
   assign ring_rst_n = ring_reset_synced_n && ring_local_n;
 
   // Entry node, which serves the top's registers
+  // While a commit is open it refuses every write to a configuration
+  // register, the top's and the tiles': a write taken before the commit
+  // entered has passed every node ahead of it, and none can land behind a
+  // commit that is already merged or applied.
+  assign entry_locked = locked || commit_open;
+  assign tile_writable = header_address == TILE_ADDRESS_NOISE || header_address == TILE_ADDRESS_TEXTURE_MIN;
+
   ring_node #(
-    .SERVES_ACCESS (1'b1)
+    .SERVES_ACCESS (1'b1),
+    .LAST_HOP      (4'd8)
   ) u_entry (
     .clk             (clk_ring),
     .rst_n           (ring_rst_n),
@@ -133,7 +147,9 @@ module top_control (
     .out_valid       (tiles_ring_in_valid),
     .commit_header   (entry_commit),
     .commit_status   (entry_status),
-    .locked          (locked),
+    .locked          (entry_locked),
+    .refuse_writes   (commit_open),
+    .later_writable  (tile_writable),
     .header_address  (header_address),
     .header_readable (header_readable),
     .header_writable (header_writable),
@@ -141,7 +157,7 @@ module top_control (
     .read_data       (read_data),
     .write_enable    (write_enable),
     .write_data      (write_data),
-    .write_open      (write_open)
+    .write_open      (unused_write_open)
   );
 
   // Exit node, which only takes the returning commit
@@ -157,6 +173,8 @@ module top_control (
     .commit_header   (exit_commit),
     .commit_status   (exit_status),
     .locked          (1'b0),
+    .refuse_writes   (1'b0),
+    .later_writable  (1'b0),
     .header_address  (unused_exit_header_address),
     .header_readable (1'b0),
     .header_writable (1'b0),
@@ -239,15 +257,14 @@ module top_control (
   end
 
   // Commit handshake
-  // The top waits for an accepted write to finish before it raises its request. It needs no
-  // wait for the tiles: a commit counts as new only once the top has seen the acknowledge of
-  // the previous one, and it then takes 16 ring cycles to reach tile 7, longer than any
-  // tile's handshake takes to return to zero.
+  // No write is open at the top when its commit returns, since the entry refuses writes from
+  // the commit's entry on. The top needs no wait for the tiles: a commit counts as new only
+  // once the top has seen the acknowledge of the previous one, and it then takes 16 ring
+  // cycles to reach tile 7, longer than any tile's handshake takes to return to zero.
   commit_ring_side u_commit_ring (
     .clk           (clk_ring),
     .rst_n         (ring_rst_n),
     .commit        (commit_seen),
-    .write_open    (write_open),
     .ack           (commit_ack),
     .busy          (commit_busy),
     .core_reset_n  (core_local_n),
