@@ -289,12 +289,12 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 # model's self-test, the 1.125 GHz tile through global placement with its
 # stage, floorplan and scan chain checks, the equivalence of that netlist
 # with the RTL, the early sign-off of all four levels in both modes, the
-# own checks' bad inputs, the SRAM pulse check failing on a gate held
-# open in the synthesized top, and release 1.6's changed bench and cases
+# own checks' bad inputs and the SRAM pulse check failing on a gate held
+# open in the synthesized top
 CI_JOBS := 12
 CI_OUT := $(BUILD)/ci
 
-ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early g1200-ci-early ci-cases pulse-case-synth ci-eco
+ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early g1200-ci-early ci-cases pulse-case-synth
 	@echo "ci: every step passed"
 
 .PHONY: ci ci-signoff ci-model ci-cases ci-early
@@ -307,16 +307,6 @@ ci-signoff:
 ci-model:
 	$(PYTHON) model/check_model.py
 
-# Release 1.6's changed RTL and cases (eco/): the changed cases against the
-# released ones, the bench copy's failing cases on release 1.5's RTL,
-# sign-off's design and bench checks of both changed tops, and the logic
-# difference's failing case on the synthesized netlists
-.PHONY: ci-eco
-ci-eco: eco-bench-checks
-	signoff run signoff/pdaf_top_eco.toml --only design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_eco
-	signoff run signoff/pdaf_top_1200_eco.toml --only design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_1200_eco
-	$(MAKE) eco-patch eco-derive-cases
-
 # The early sign-off of both levels of the 1.125 GHz grade in both modes:
 # the tile's layout after global placement and the top's synthesized
 # netlist on the tile's views (g1200-ci-early does the same at 1.2 GHz)
@@ -325,11 +315,9 @@ ci-early: $(TILE)/2_1_place_global.odb $(TOP_NETLIST) $(TILE_LIBS)
 	signoff run signoff/pdaf_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/pdaf_top_early
 
 # Sign-off of every level from the sources, both grades of the one RTL
-# (the 1.2 GHz grade in flow/grade/grade.mk) and both changed tops of
-# release 1.6 (eco/eco.mk). Each tile's full run goes beside the top flows
-# and the change in metal, then the released tops' runs, then the changed
-# tops' runs beside the own checks of both grades, then those of both
-# changed tops. Every run outside the release bars writes its figures to
+# (the 1.2 GHz grade in flow/grade/grade.mk). Each tile's full run goes
+# beside the top flows, then both tops' runs, then the own checks of both
+# grades. Every run outside the release bars writes its figures to
 # runs/signoff.csv. Every step runs, and the target fails if any failed.
 SIGNOFF_TILE_JOBS := 4
 SIGNOFF_TOP_JOBS := 6
@@ -348,8 +336,6 @@ signoff:
 	signoff run signoff/pdaf_tile_1200.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_tile_1200.log 2>&1 & tile_1200_run=$$!; \
 	$(MAKE) top-views || status=1; \
 	$(MAKE) g1200-top-views || status=1; \
-	$(MAKE) eco-bench eco-top-views || status=1; \
-	$(MAKE) g1200-eco-top-views || status=1; \
 	wait $$tile_run || status=1; \
 	tail -40 $(BUILD)/logs/signoff_pdaf_tile.log; \
 	signoff run signoff/pdaf_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top.log 2>&1 & top_run=$$!; \
@@ -358,16 +344,8 @@ signoff:
 	signoff run signoff/pdaf_top_1200.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top_run || status=1; \
 	tail -40 $(BUILD)/logs/signoff_pdaf_top.log; \
-	signoff run signoff/pdaf_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top_eco.log 2>&1 & eco_run=$$!; \
-	signoff run signoff/pdaf_top_1200_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pdaf_top_1200_eco.log 2>&1 & eco_1200_run=$$!; \
 	$(MAKE) base-own-checks || status=1; \
 	$(MAKE) g1200-own-checks || status=1; \
-	wait $$eco_run || status=1; \
-	tail -40 $(BUILD)/logs/signoff_pdaf_top_eco.log; \
-	wait $$eco_1200_run || status=1; \
-	tail -40 $(BUILD)/logs/signoff_pdaf_top_1200_eco.log; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) g1200-eco-checks || status=1; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
 	echo "signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
@@ -380,10 +358,10 @@ base-own-checks:
 # Release: the sign-off above with every level under the release bars,
 # which compare each level's figures with the committed runs/signoff.csv,
 # then each grade's hand-off views, their consistency run and the pin map
-# against each top's final DEF, for the released and the changed tops.
-# One pass under the release bars takes the place of a second pass of all
-# six levels (release-signoff), which would add some 90 minutes; the bars
-# hold every check of the first pass and the record.
+# against each top's final DEF. One pass under the release bars takes the
+# place of a second pass of all four levels (release-signoff), which would
+# add some 60 minutes; the bars hold every check of the first pass and the
+# record.
 release:
 	@status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
@@ -391,8 +369,6 @@ release:
 	$(MAKE) pin-map-check || status=1; \
 	$(MAKE) g1200-handoff g1200-handoff-consistency g1200-handoff-cases || status=1; \
 	$(MAKE) g1200-pin-map-check || status=1; \
-	$(MAKE) eco-handoff eco-handoff-consistency eco-handoff-cases eco-pin-map-check || status=1; \
-	$(MAKE) g1200-eco-handoff g1200-eco-handoff-consistency g1200-eco-handoff-cases g1200-eco-pin-map-check || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
@@ -479,8 +455,3 @@ check-cases: $(TILE)/2_1_place_global.odb $(TOP)/2_1_place_global.odb
 	$(call expect_fail,floorplan_fence,CHECK_DEF=$(BUILD)/cases/broken.def CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=pdaf_top $(DEF_CHECK) scripts/check_floorplan.tcl,FAIL  tile 0:)
 	$(call expect_fail,stage_supply,$(TOP_LAYOUT_ENV) FLOW_INPUT=$(BUILD)/cases/broken.odb FLOW_OUTPUT=$(BUILD)/cases/stage.odb $(LAYOUT_TOOL) -exit scripts/check_stage.tcl,FAIL: supply pin .* is unconnected)
 
-# ---------------------------------------------------------------------------
-# Release 1.6's change in metal alone, read after every other section
-# ---------------------------------------------------------------------------
-
-include $(wildcard eco/*.mk)
