@@ -177,9 +177,19 @@ transfer at the first three ``clk_core`` edges after ``rst_core_n`` falls,
 and at the fourth when the synchronizer's first sample misses the fall. From
 the next edge on, ``s_axis_pix_tready`` and ``m_axis_est_tvalid`` stay 0
 until the core leaves reset. A pixel beat taken at one of those edges is
-discarded with its frame. An estimate word sent at one of them is correct,
-but its frame ends without ``TLAST``, so your receiver must discard it
-together with the frame's earlier words.
+discarded with its frame. In a core reset during operation, an estimate
+word sent at one of them is correct, but its frame ends without ``TLAST``,
+so your receiver must discard it together with the frame's earlier words.
+
+At power-up the outputs are undefined until the synchronized resets have
+acted: ``s_axis_pix_tready`` and the whole ``m_axis_est`` stream for the
+first three ``clk_core`` edges with ``rst_core_n`` low (four when the
+synchronizer's first sample is late), and ``ring_out_valid`` and
+``ring_out_data`` for the first three ``clk_ring`` edges with ``rst_ring_n``
+low (four when late). A word sent then is random and can carry both
+``TUSER`` and ``TLAST``. Your sensor receiver must not offer a beat, and
+your tracking block and ring master must not take a word, until those edges
+have passed.
 
 Each reset can also be used alone:
 
@@ -247,7 +257,12 @@ Configuration
 
 Write the registers of each node with ring packets, then send one commit
 packet. The new values take effect together in every node at the start of a
-later row group, as the interface description states. Read the top's
+later row group, as the interface description states. From a commit's entry
+until the top has seen its acknowledge, every write to a configuration
+register is refused (status 10), so write the next values after the commit
+has been applied, and send a refused write again with a commit behind it.
+Every write that returns 01 is in force once the next commit behind it has
+been applied. Read the top's
 ``STATUS`` register to see whether a commit is still waiting and which
 parameter set the last group used.
 
@@ -366,42 +381,12 @@ scan input beside your new load, so that its scan path stays. The
 flip-flop is already on the ``clk_core`` tree, so the change needs no new
 clock wire.
 
-Release 1.6
-~~~~~~~~~~~
+Masks of release 1.7
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 is the first change made this way. Every output word with
-``malformed`` set now carries output confidence 0, as the interface
-description's section Estimate stream gives, and nothing else changes at
-the ports. Both grades take the change. It is made in metal alone on
-release 1.5's routed tops (tag ``v1.5``, run r15-release-3 of commit
-c43c2db), which are its base, and the changed tops are signed off as the
-levels ``pdaf_top_eco`` and ``pdaf_top_1200_eco``. ``make eco-handoff``
-writes the views of the changed 1.125 GHz top, and ``make
-g1200-eco-handoff`` those of the 1.2 GHz top.
-
-If you hold release 1.5's masks, keep M8, M9, V7 to V9 and every base
-layer. The wiring changes on M2 to M7 and on V1 to V6, and each new via on
-a cell's pin draws its enclosure on M1, so the thirteen masks M1 to M7 and
-V1 to V6 are new.
-The release record gives the wiring changed on each layer, and the
-specification's section Change in metal of release 1.6 gives the spare
-cells used. Against release 1.5 the top's views change as follows:
-
-=============================  ===============================================
-View                           Against release 1.5
-=============================  ===============================================
-layout                         new wiring on M1 to M7 and V1 to V6, every
-                               cell and its place as released
-abstract                       written again from the changed DEF, with the
-                               same pins and outline
-timing at SS, TT and FF        new
-parasitics at SS, TT and FF    new
-netlists with and without      new, with the spare cells of the change
-fill and taps                  connected
-constraints of both modes      unchanged
-=============================  ===============================================
-
-The tiles ``pdaf_tile`` and ``pdaf_tile_1200`` are release 1.5's, and their
-views do not change. ``rtl/`` keeps release 1.5's function, so simulate a
-changed top with its own netlist, or with the changed RTL that ``make
-eco-src`` writes into ``build/eco/src``.
+Release 1.6 made the rule for malformed groups in metal alone on release
+1.5's tops (levels ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, tag
+``v1.6``). Release 1.7 changes the commit protocol of the top's ring entry
+as well, so both grades' tiles and tops are laid out anew from the RTL. Take
+every mask of both levels from release 1.7's layouts. The outlines, the pins and the pin map are
+unchanged, so the macro fits the same place in your chip.

@@ -43,6 +43,11 @@ Port                       Dir  Width  Clock         Side         Reset value
 ``scan_ring_out``          out  1      ``clk_ring``  west
 =========================  ===  =====  ============  ===========  ============
 
+An output's reset value holds from the fourth rising edge of its clock after
+the clock's reset is asserted (the fifth when the synchronizer's first sample
+is late) until the reset ends. Before that, at power-up, the output is
+undefined.
+
 In mode ``func`` you hold ``scan_en`` and ``test_mode`` at 0. Every output but
 the scan outputs is driven by a flip-flop, and no output depends
 combinationally on an input. The scan outputs are tied low in the RTL and
@@ -75,17 +80,15 @@ Estimate stream
 intervenes. The word layout and the order of the words are in the
 specification. With ``TREADY`` held at 1 the block emits one word per cycle
 for as long as words are ready. With the back end idle, the first word of a
-group is valid from the 52nd rising edge of ``clk_core`` after the edge that
-transfers the group's last beat, when that beat completes the group's last
-window.
+group is loaded into the output registers at the 52nd rising edge of
+``clk_core`` after the edge that transfers the group's last beat, when that
+beat completes the group's last window, so the 53rd is the first edge that
+can transfer it.
 
-From release 1.6 the output confidence (bits 23:16 of ``TDATA``) is 0 in
-every word whose ``malformed`` flag (bit 29) is set. Both grades' changed
-tops, ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, follow this rule. Such a
-word keeps its depth, its indices and its flags, ``zero_weight`` among
-them, so it can carry confidence 0 with ``zero_weight`` clear. The order
-and timing of the words and the ports are as in release 1.5, whose tops
-give a malformed group's words a confidence like any other word's.
+The output confidence (bits 23:16 of ``TDATA``) is 0 in every word whose
+``malformed`` flag (bit 29) is set. Such a word keeps its depth, its indices
+and its flags, ``zero_weight`` among them, so it can carry confidence 0 with
+``zero_weight`` clear.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -122,8 +125,11 @@ A node acts on a read or write whose status is 00 and whose hop count is 0
 when it arrives. Otherwise the top's entry and every tile decrement a
 non-zero hop count of a pending read, write or operation 11, and pass the
 packet on. The top's exit changes nothing, and commits keep their hop count,
-so a hop count of 9 returns as 0 and 15 as 6, with status 00. The node that
-acts sets the status:
+so a hop count of 9 returns as 0 and 15 as 6, with status 00. While a commit
+is open at the top (from the commit header's entry until the top has seen its
+acknowledge), the top's entry also acts on a write to a tile's configuration
+register (hop count 1 to 8, address 0x00 or 0x01) and refuses it. The node
+that acts sets the status:
 
 ===========================================  =================================
 Case                                         Outcome
@@ -131,21 +137,31 @@ Case                                         Outcome
 read of a register                           status 01, data replaced by the
                                              register's value
 write of a configuration register            status 01, register written
+write of a configuration register of any     status 10 and hop count 0, set
+node that reaches the top's entry while a    by the top's entry, register
+commit is open at the top                    unchanged
 write while the node's commit request is     status 10, register unchanged
 up, while a commit waits for its handshake
 to return to zero, or before the defaults
 have loaded after a ring reset
 read or write of an address not in the map,  status 11, register unchanged,
-write of a status register, operation 11     data replaced by 0 on a read
+write of a status register, operation 11     data replaced by 0 on a read;
+                                             also while the node's commit
+                                             request is up or a commit is
+                                             open at the top
 hop count beyond 8                           no node acts, status stays 00
 ===========================================  =================================
 
 A commit (operation 10) with status 00 is acted on by every node, whatever
 its hop count: each tile raises its commit request as the header passes, and
 the top raises its own when the header returns to it, and sets status 01. A
-commit that enters while an earlier one is still open (from its entry until
-the top has seen its acknowledge) is merged with it: the top's entry sets
-status 01 at once, and the earlier commit is applied once. A node whose core
+commit that enters while an earlier one is still open is merged with it: the
+top's entry sets status 01 at once, and the earlier commit is applied once.
+Because the entry refuses writes while a commit is open, a write that
+returns 01 has reached its node ahead of the next commit behind it, so it is
+in force once that commit returns 01 and is applied, and no node's
+configuration register changes while its commit request is up. Send a
+refused write again, with a commit behind it. A node whose core
 domain is in reset sets status 10 on a commit, and every later node ignores
 it. A commit that reaches a tile whose handshake has not yet returned to zero
 is held there until it has. A read returns the ring-domain value of a
@@ -160,12 +176,14 @@ request, about 3 ``clk_ring`` cycles after ``rst_ring_n`` rises, and then load
 the defaults.
 
 The commit is applied at the first group whose first beat is accepted 16 or
-more ``clk_core`` cycles after the commit header leaves ``ring_out_data``,
-unless a group still in the block uses the parameter set that it would
-overwrite. A group is in the block from its first accepted beat until its last
-output word is taken. The commit then waits for the first group start after
-those groups have left. A group whose first beat comes less than 16 cycles
-after the header may or may not apply it.
+more ``clk_core`` cycles after the ``clk_ring`` edge that loads the commit
+header into ``ring_out_data``, unless a group still in the block uses the
+parameter set that it would overwrite. A group is in the block from its first
+accepted beat until its last output word is taken. A group dropped as short
+leaves the block when it is dropped. The commit then waits for the first
+group start after those groups have left. A group whose first beat comes
+before that edge does not apply the commit, and one whose first beat comes
+less than 16 cycles after it may or may not.
 
 Registers
 ~~~~~~~~~
@@ -192,7 +210,8 @@ Bit    Meaning
 3      ``TUSER`` came after the first beat of a group (sticky)
 4      parameter set of the last group accepted
 5      a commit is waiting in the core domain for a group start
-14:6   window count of the last group that ended, 0 to 256
+14:6   window count of the last group that ended, 0 to 256 (0 after a group
+       dropped as short)
 =====  ========================================================================
 
 The sticky bits clear only at a core reset. The status word is a snapshot of
@@ -206,8 +225,11 @@ Address  Name               Bits  Default  Meaning
 0x00     ``NOISE``          11:0  64       noise floor of the confidence
 0x01     ``TEXTURE_MIN``    13:0  64       least texture for a non-zero confidence
 0x08     ``STATUS``         14:0  0        read only: bit 0 parameter set of the
-                                           current row, bits 9:1 windows emitted
-                                           since the current row started
+                                           current row, bits 9:1 windows of the
+                                           current row whose last pair the tile
+                                           has taken (each is emitted 20 cycles
+                                           later); both fields change at the
+                                           row's first beat
 =======  =================  ====  =======  ========================================
 
 Bits of a register above its width read as 0, and are ignored on a write.
@@ -251,7 +273,10 @@ Port                   Dir  Width  Clock         Meaning
 The estimate of a window whose last pair the tile's input flip-flops capture at
 rising edge ``n`` of ``clk_core`` is loaded into the output flip-flops at edge
 ``n + 20``. A tile bench drives the inputs after a rising edge and sees
-``est_valid`` high from just after edge ``n + 20`` to edge ``n + 21``.
+``est_valid`` high from just after edge ``n + 20`` to edge ``n + 21``. An
+estimate loaded at the edge at which the tile's input flip-flop first samples
+``rst_core_n`` low still leaves, and ``est_valid`` is 0 from the next edge
+until the reset ends.
 
 ``est_data`` has the fields of the tile estimate in the specification. Its
 confidence field, bits 19:12, is 0 in every estimate with ``range_edge``
@@ -277,11 +302,15 @@ word                                           (``TREADY`` 0)
 vertical-pass read and write of one state      never happens; consecutive
 SRAM word                                      windows of one index take row
                                                7's result directly
+ring write to a configuration register while  refused by the top's entry,
+a commit is open at the top                    status 10
 ring write to a node with its commit request   refused, status 10
 up
 ring read during a commit                      served with the ring-domain
                                                value
-two commits before the first is applied        merged, applied once
+two commits before the first is applied        merged, applied once; the
+                                               writes between them are
+                                               refused
 ``TUSER`` and ``TLAST`` on one beat            a one-beat group, dropped as
                                                short, that starts a frame
 core reset during a beat or output word        a transfer at the first three

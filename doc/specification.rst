@@ -281,9 +281,10 @@ edges after the input stage accepts it. A window whose last pair the tiles
 capture at edge ``n`` is in the collector's spine registers at edge
 ``n + 21`` and in its capture registers at ``n + 22``, and its row ``r``
 leaves the collector at edge ``n + 23 + r``. With the back end idle and
-``m_axis_est_tready`` at 1, the first word of a group is valid from the 52nd
-rising edge after the edge that transfers the group's last beat, when that
-beat completes the group's last window.
+``m_axis_est_tready`` at 1, the first word of a group is loaded into the
+output registers at the 52nd rising edge after the edge that transfers the
+group's last beat, when that beat completes the group's last window, so the
+53rd is the first edge that can transfer it.
 
 Edge class
 ~~~~~~~~~~
@@ -356,15 +357,14 @@ Windows in the order of the back pass, and within each window rows 0 to 7 in
 successive cycles. The input is ``B(k, r)``. For row ``r >= 1`` the previous
 state is ``V(k, r-1)`` and the class is
 ``class(DEPTH(k, r-1), DEPTH(k, r))`` with ``SMOOTH_V``. For row 0 the
-previous state is ``V(k, 7)`` of the most recent earlier group of the same
-frame that emitted window ``k``, and the class is
+previous state is ``V(k, 7)`` of the previous group of the same frame that
+emitted a window, and the class is
 ``class(DEPTH'(k, 7), DEPTH(k, 0))`` with that group's row-7 depth
 ``DEPTH'``. Row 0 starts fresh (class 0) instead when
 
 - the group is the first group of a frame that emits a window, or the first
   after a core reset, or
-- ``k`` is at or beyond the window count of the previous group with windows,
-  so no group of the frame wrote that state.
+- ``k`` is at or beyond the window count of the previous group with windows.
 
 A fresh start sets the flag ``vertical_restart`` on the window's eight
 outputs. The state of row 7 and its raw depth are written to the state SRAMs
@@ -426,7 +426,7 @@ Bits      Field
 ========  ======================================================
 15:0      ``DEPTH_OUT``, signed, six fraction bits
 23:16     output confidence, 0 in every word with ``malformed``
-          set from release 1.6 (see Group rules)
+          set (see Group rules)
 24        ``range_edge`` of the raw window
 25        ``low_texture`` of the raw window
 26        ``partial`` of the raw window
@@ -452,7 +452,9 @@ Group rules
 A well-formed group has ``C`` beats, ``C`` a multiple of 8 from ``CMIN`` to
 ``CMAX``, with ``TLAST`` on its last beat and ``TUSER`` at most on its first.
 The input stage handles other streams as follows, and sets the group's
-``malformed`` flag and a sticky bit in the top's status register:
+``malformed`` flag and a sticky bit in the top's status register. A group
+sets the sticky bit of every rule that it breaks. A ``TUSER`` beat that ends
+a discarded tail sets none.
 
 =====================  ======================================================
 Case                   Outcome
@@ -485,9 +487,8 @@ Further rules, which the reference model follows:
 - Edge classes use the raw ``DEPTH`` of range-edge and zero-confidence
   windows like any other.
 
-A malformed group still emits the windows that completed, and from release
-1.6 every word with ``malformed`` set carries output confidence 0
-(bits 23:16). The tracking block weighs every word by its confidence, and a
+A malformed group still emits the windows that completed, and every word
+with ``malformed`` set carries output confidence 0 (bits 23:16). The tracking block weighs every word by its confidence, and a
 malformed group comes from a link error or a frame cut short, so its words
 must carry no weight there. Nothing else changes with the rule:
 
@@ -495,15 +496,10 @@ must carry no weight there. Nothing else changes with the rule:
   ``zero_weight`` still follows ``SC = 0``, so a malformed group's word can
   carry confidence 0 with ``zero_weight`` clear.
 - The order and timing of the words are unchanged.
-- The filter state that the vertical pass carries to the next group is the
-  same as in release 1.5, so the rule changes no word of a well-formed
-  group.
+- The filter state that the vertical pass carries to the next group does
+  not depend on the rule, so it changes no word of a well-formed group.
 
-Both speed grades take the rule. It holds on the changed tops of release
-1.6, ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, which are release 1.5's
-routed tops changed in metal alone (section Change in metal of
-release 1.6). The levels ``pdaf_top`` and ``pdaf_top_1200`` keep release
-1.5's function.
+Both speed grades take the rule.
 
 Memories
 --------
@@ -669,7 +665,11 @@ When the top's core side sees its request, it issues ``cfg_apply`` with the
 first beat of the next row group that it may apply to, and the feeders deliver
 it to the tiles beside ``row_first``. The tiles copy only on ``cfg_apply``, so
 every node switches at the same group. Ring writes to a node are refused while
-its request is up.
+its request is up. The top's entry also refuses every write to a
+configuration register, its own and the tiles', from a commit header's entry
+until the top has seen its acknowledge. A write taken before the commit
+entered is ahead of it in every node, so the commit puts it in force, and no
+write can land behind a commit that is already merged or applied.
 
 A commit that is pending when either domain is reset is aborted in every node,
 and no node applies it. A ``cfg_apply`` that the top has already issued
@@ -705,12 +705,10 @@ the grade in both modes, with no hold check.
 Speed grades
 ~~~~~~~~~~~~
 
-The 1.2 GHz grade serves faster camera bodies. Both grades have release
-1.2's function, the same units, memories, pipeline depths and latencies, the
-same modes and port names, and the same frozen outlines and pin map, so
-either grade fits the same place in your chip. From release 1.6 each grade
-also has a changed top that gives a malformed group's words confidence 0.
-The ports outside the block keep the same absolute budgets in both grades,
+The 1.2 GHz grade serves faster camera bodies. Both grades have the same
+function, units, memories, pipeline depths and latencies, the same modes and
+port names, and the same frozen outlines and pin map, so either grade fits
+the same place in your chip. The ports outside the block keep the same absolute budgets in both grades,
 because the neighbours do not change with the grade. The two grades differ
 as follows:
 
@@ -719,7 +717,6 @@ Item                                  1.125 GHz            1.2 GHz
 ====================================  ===================  =====================
 sign-off levels                       ``pdaf_tile``,       ``pdaf_tile_1200``,
                                       ``pdaf_top``         ``pdaf_top_1200``
-changed top, release 1.6              ``pdaf_top_eco``     ``pdaf_top_1200_eco``
 ``clk_core`` period in ``func``       888.89 ps            833.33 ps
 crossing bound, both modes            888.89 ps            833.33 ps
 tile port budget, each side           400 ps               375 ps
@@ -790,12 +787,28 @@ reset reaches the streams through the reset synchronizer, so
 three rising edges of ``clk_core`` after ``rst_core_n`` falls, and at the
 fourth when the synchronizer's first sample misses the fall. From the next
 edge on, both are 0 until the core leaves reset. A pixel beat transferred at
-one of those edges is discarded with the rest of the interrupted frame. An
-estimate word transferred at one of them is a complete and correct word of
-the interrupted frame, which ends without its ``TLAST``, so the receiver
-must discard it with that frame's earlier words. Ring words that arrive
-during a ring reset are dropped, and ``ring_out_valid`` is low. A node that leaves reset in mid-packet drops data
-words until the next header.
+one of those edges is discarded with the rest of the interrupted frame. In a
+core reset during operation, an estimate word transferred at one of them is
+a complete and correct word of the interrupted frame, which ends without its
+``TLAST``, so the receiver must discard it with that frame's earlier words.
+
+The ring reset enters the same way: ``ring_out_valid`` can still be 1 at the
+first three rising edges of ``clk_ring`` after ``rst_ring_n`` falls (four
+when the synchronizer's first sample misses the fall), with words as they
+would leave without the reset, and is 0 from the next edge. Ring words that
+arrive during a ring reset are dropped. A node that leaves reset in
+mid-packet drops data words until the next header.
+
+At power-up no flip-flop holds a defined value until the synchronized resets
+have acted. ``s_axis_pix_tready``, ``m_axis_est_tvalid``,
+``m_axis_est_tdata``, ``m_axis_est_tlast`` and ``m_axis_est_tuser`` are
+undefined at the first three ``clk_core`` edges with ``rst_core_n`` low (four
+when the synchronizer's first sample is late), and ``ring_out_valid`` and
+``ring_out_data`` at the first three ``clk_ring`` edges with ``rst_ring_n``
+low (four when late). A word sent then is random and can carry both
+``TUSER`` and ``TLAST``. The sensor receiver must not offer a beat, and the
+tracking block and the ring's master must not take a word, until those edges
+have passed.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -1243,10 +1256,10 @@ On a changed top the check also reads the change's list of used cells
 (``spare_used.txt``). Every input of a used cell must be on a patch net or
 on its own group's tie net, and every other spare cell is held to the plan
 as above. The check reports the groups that are no longer complete and the
-reach of the complete groups after the change. ``make eco-spare-cases``
-shows it failing on a changed top in three cases: one input of a used cell
-left open, an unused input lifted from its tie, and a used cell left off
-the list.
+reach of the complete groups after the change. Release 1.6's ``make
+eco-spare-cases`` (tag ``v1.6``) showed it failing on a changed top in three
+cases: one input of a used cell left open, an unused input lifted from its
+tie, and a used cell left off the list.
 
 Cost
 ~~~~
@@ -1351,99 +1364,13 @@ more insertion delay at the registers. The SRAMs' lead over the registers
 grows with it (103.3 to 132.1 ps at 1.125 GHz), inside the 28 to 188 ps
 that the clock report allows.
 
-Change in metal of release 1.6
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.6's changed tops
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 brings the rule for malformed groups (section Group rules)
-into release 1.5's routed tops in metal alone, on their spare cells, at
-both grades. The base is release 1.5 at tag ``v1.5``, whose tops come from
-run r15-release-3 of commit c43c2db. The changed tops are the levels
-``pdaf_top_eco`` and ``pdaf_top_1200_eco``. Release 1.5's four levels stay
-as they are, so ``make signoff`` signs off six levels. The tiles
-``pdaf_tile`` and ``pdaf_tile_1200`` are release 1.5's and do not change.
-
-``rtl/`` and ``model/`` keep release 1.5's function. The patch
-``eco/malformed_confidence.patch`` changes the output stage's word assembly,
-whose confidence field becomes ``group_head[1] ? 8'd0 : in_confidence``,
-and the model to match. ``make eco-src`` applies it to a copy in
-``build/eco/src``, from which the changed levels are built and simulated.
-
-The changed RTL is synthesized again with release 1.5's settings, which
-gives the reference netlist. ``eco/derive_patch.py`` compares it with the
-released netlist at every register's next state, every output port and
-every macro input (4,704 points) with random bit-parallel patterns. Exactly
-16 registers differ, ``u_output.skid_data[16..23]`` and
-``u_output.out_data[16..23]``. In both netlists each confidence bit reaches
-them from the QN of the normalizer's ``final_confidence`` register through an
-inverter. The reference reads ``NOR2(QN, malformed)`` instead, where
-``malformed`` is the net at the D pin of ``u_output.skid_data[29]``, the
-``malformed`` bit of the group at the head. The patch
-(``eco/confidence_patch.txt``) is therefore eight NOR2 functions. Applied to
-the released netlist it matches the reference at every point over 3 x 4,096
-patterns, and sign-off's ``equiv`` proves the changed layout against the
-reference.
-
-The NOR2 functions take cells from the four complete groups nearest the
-changed registers, two cells from each:
-
-=====================  ========================================================
-Top                    Groups used
-=====================  ========================================================
-``pdaf_top_eco``       ``spare_g023``, ``spare_g083``, ``spare_g022``,
-                       ``spare_g029``
-``pdaf_top_1200_eco``  ``spare_g014``, ``spare_g023``, ``spare_g022``,
-                       ``spare_g013``
-=====================  ========================================================
-
-Each group gives its ``nor2`` and its ``oai22``. The OAI22 works as a NOR2
-with A1 and A2 on the patch nets and B1 and B2 left on the group's tie-high
-net. Only the patch's pins leave their ties, and the rest of each group
-stays as the plan gives it. Each used cell lies 7 to 34 um from its loads.
-
-The patch is mapped pin by pin and moves only the functional pins that the
-reference netlist names. The loads of a replaced confidence net are the
-skid register's D (at 1.2 GHz the hold buffer in front of it) and the
-output register's AO32 input. Every one of them moves and no scan-in pin
-sits on these nets, so the spare cell takes over the net's driver pin. The
-loads keep their wiring into their pins, and the output of the released
-inverter is left open, eight inverters a top. Scan-in pins on the QN nets of the
-confidence registers stay where they are, and these nets only gain the
-NOR2's input.
-
-At 1.125 GHz the ``malformed`` net's eight new loads sit behind a spare
-buffer, so that the net's released inverter keeps its released load and
-one buffer input. Driven by the inverter alone, eight of the net's pins
-reached 0.342 ns of slew at SS in sign-off's electrical check of the first
-layout, against 0.32 ns. The stage tries the free buffers in order of
-distance from the inverter: with each of the four nearest (in
-``spare_g014``, ``spare_g013``, ``spare_g023`` and ``spare_g005``) the
-router moved another net's wiring at every seed, and the fifth, in
-``spare_g015`` 38.6 um from the inverter, held every other net. The 1.2 GHz
-top read 0.285 ns there and takes no buffer.
-
-The change touches 25 nets on the 1.2 GHz top: the eight QN nets, the
-``malformed`` net, the eight confidence nets and the tie-high and tie-low
-nets of the four groups. The 1.125 GHz top adds the buffer's output net
-and its group's tie-high net, 27 in all. The change stage starts from
-release 1.5's top as make rebuilds it, and stops unless the rebuilt final
-DEF has the SHA-256 recorded for release 1.5 (``eco/release_1.5.sha256``).
-It removes the wiring of those nets and routes them alone. No cell is added, removed, moved or resized, and
-fill is put back as released. The stage then checks that every other net's
-wiring is unchanged. The router may move a neighbour's wire to make way at
-a pin, so the stage tries the router's seeds in turn on the released layout
-until one holds every other net. On the 1.2 GHz top seed 0 moved the wires
-of two nets at the A3 and B2 pins of an AO32, beside its changed A2, and
-seed 1 held them.
-
-The wiring changes on M2 to M7 and on V1 to V6 (vias ``VIA12`` to
-``VIA67``). Each new ``VIA12`` on a cell's pin also draws its enclosure on
-M1, so M1 changes as well. M8, M9, V7 to V9 and every base layer are
-release 1.5's. Each changed layer is a new mask, so the change needs new
-masks for M1 to M7 and V1 to V6. The release record gives the wiring
-changed on each layer.
-
-Sign-off's ``frozen`` table judges each changed top against release 1.5's
-final DEF. It keeps the ports, pins, pin order, outline, base layers and
-clock tree, keeps M8, M9 and V7 to V9 under ``layers``, and has a goal
-that ``nets_rerouted`` is at most the patch's net count (27 at 1.125 GHz,
-25 at 1.2 GHz).
+Release 1.6 brought the rule for malformed groups (section Group rules) into
+release 1.5's routed tops in metal alone, as the levels ``pdaf_top_eco`` and
+``pdaf_top_1200_eco``, which stay buildable and signed off at tag ``v1.6``
+(the change and its figures are in ``runs/change_1.6``). The RTL now holds
+the rule, and both grades' tops are laid out from it, so ``make signoff``
+signs off the four levels ``pdaf_tile``, ``pdaf_top``, ``pdaf_tile_1200``
+and ``pdaf_top_1200``.
