@@ -1102,6 +1102,9 @@ module pdaf_top_tb;
       "reset_traffic": test_reset_traffic();
       "long_frame":    test_long_frame();
       "latency":       test_latency();
+      "write_behind_commit":    test_write_behind_commit();
+      "commit_with_open_write": test_commit_with_open_write();
+      "write_at_commit_return": test_write_at_commit_return();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1842,6 +1845,296 @@ module pdaf_top_tb;
 
     if (groups < 3) fail($sformatf("latency measured on %0d groups, the run needs 3", groups));
     $display("latency over %0d groups: %0d to %0d edges", groups, shortest, longest);
+  endtask
+
+  // Ring writes that meet an open commit. Each run starts from both resets
+  // and plays group 0 of top_commit. The eight beats placed behind the case
+  // form a group that the input stage drops as short: its first beat still
+  // applies a waiting commit, but it has no words and no group index, so
+  // the case's words stay valid for the groups after it.
+  localparam int SHORT_BEATS = 8;
+  localparam int OPEN_WRITE_GAP = 250;
+  localparam int LATE_WRITE_GAP = 30;
+  localparam int RING_LATENCY = 20;
+
+  task automatic load_short_group();
+    for (int i = 0; i < SHORT_BEATS; i++) begin
+      beats[beat_count + i] = {2'b00, {5{32'($urandom)}}};
+      beats[beat_count + i][160] = (i == SHORT_BEATS - 1);
+    end
+  endtask
+
+  task automatic send_short_group(output int start_edge);
+    for (int i = 0; i < SHORT_BEATS; i++) begin
+      send_beat(beat_count + i);
+      if (i == 0) start_edge = last_accept_edge;
+    end
+    idle_input();
+  endtask
+
+  // Idle the input so that the next beat offered is accepted at a given core edge
+  task automatic idle_until(input int edge_count);
+    while (core_edge < edge_count - 2) idle_input();
+  endtask
+
+  // Follow a commit header from its drive on ring_in to the ring edge that
+  // loads it into ring_out_data, and return at that edge with the core edge
+  // count and the edge's number. The edge is counted ahead, so that a group
+  // can start within the ring cycle that follows it.
+  task automatic wait_commit_return(output int core_count, output int ring_count);
+    wait (ring_in_valid === 1'b1 && ring_in_data[15] === 1'b1 && ring_in_data[12:11] === OP_COMMIT);
+    ring_count = ring_edge + RING_LATENCY;
+    repeat (RING_LATENCY) @(posedge clk_ring);
+    core_count = core_edge;
+    fork
+      begin
+        @(negedge clk_ring);
+        if (!(ring_out_valid === 1'b1 && ring_out_data[15] === 1'b1 && ring_out_data[12:11] === OP_COMMIT)) begin
+          fail($sformatf("the commit header did not leave ring_out %0d ring cycles after it was sent", RING_LATENCY));
+        end
+      end
+    join_none
+  endtask
+
+  function automatic ring_expect_t expect_commit();
+    ring_expect_t wanted;
+    wanted = expect_served(STATUS_DONE, OP_COMMIT, 0, 7'h00, 16'h0000);
+    wanted.header_mask = 16'hf800;
+    wanted.data_mask = 16'h8000;
+    return wanted;
+  endfunction
+
+  function automatic ring_expect_t expect_write(input int node, input int address, input logic [14:0] value);
+    ring_expect_t wanted;
+    wanted = expect_served(STATUS_DONE, OP_WRITE, node, 7'(address), {1'b0, value});
+    wanted.refusal_allowed = 1'b1;
+    return wanted;
+  endfunction
+
+  // Take the outcome of the one write sent with a refusal allowed
+  function automatic bit take_refusal();
+    bit refused;
+    refused = ring_refused_header.size() != 0;
+    ring_refused_header.delete();
+    ring_refused_data.delete();
+    return refused;
+  endfunction
+
+  task automatic race_start();
+    reset_between_cases();
+    pause_for_commits = 1'b0;
+    sink_mode = SINK_READY;
+    play(0, group_start[1]);
+    drain_output(words_sent(group_start[1]));
+  endtask
+
+  // Play group 1 with the output held, take the set it used from the top's
+  // status, then check its words, which show the values in force. A commit
+  // that came back 01 may have been merged or applied on its own, so the
+  // set is read rather than predicted.
+  task automatic play_group_one();
+    logic [14:0] value;
+    settle_commit();
+    sink_mode = SINK_HOLD;
+    play(group_start[1], group_start[2]);
+    #(STATUS_AGE_NS + 100);
+    ring_status(0, value);
+    if (value[5] !== 1'b0) fail($sformatf("top STATUS %04h: a commit still waits after group 1 started", value));
+    if (value[4] !== words[group_first_word[1]][30]) begin
+      flip_from_group = 1;
+      flip_until_group = 2;
+    end
+    sink_mode = SINK_READY;
+    drain_output(words_sent(group_start[2]));
+  endtask
+
+  // Issue 33, case 1: commit 0 without tile 6's NOISE waits for a group,
+  // then that write and a second commit follow, and a group starts a few
+  // ring cycles after the write entered the top. The write must be refused,
+  // or be in force at group 1 with no further commit.
+  task automatic test_write_behind_commit();
+    int offsets [3];
+    offsets = '{2, 5, 9};
+    load_case("top_commit");
+    load_short_group();
+    foreach (offsets[n]) write_behind_commit(offsets[n]);
+  endtask
+
+  task automatic write_behind_commit(input int offset);
+    logic [14:0] values [TILES + 1][TOP_REGISTERS];
+    logic [14:0] noise;
+    logic [15:0] header;
+    int start_edge;
+    int flush_edge;
+    bit refused;
+
+    // Send the first commit with tile 6's NOISE unchanged
+    race_start();
+    commit_values(0, values);
+    noise = values[7][0];
+    values[7][0] = ring_value[7][0];
+    write_values(values);
+    ring_commit();
+    settle_commit();
+
+    // Write NOISE with the second commit right behind, and start the short group
+    header = ring_header(STATUS_PENDING, OP_WRITE, 4'd7, 7'h00);
+    fork
+      begin
+        ring_send(header, noise, 0, expect_write(7, 0, noise));
+        ring_commit();
+      end
+      begin
+        wait (ring_in_valid === 1'b1 && ring_in_data === header);
+        repeat (offset + 1) @(posedge clk_ring);
+        send_short_group(start_edge);
+      end
+    join
+    refused = take_refusal();
+    $display("write_behind_commit: group start %0d ring cycles after the write entered, tile 6 NOISE %0d %s, second commit 01",
+             offset, noise, refused ? "refused" : "01");
+
+    // Let a second commit that was not merged apply here
+    settle_commit();
+    send_short_group(flush_edge);
+
+    // Write NOISE again after a refusal, as a user would
+    if (refused) begin
+      values[7][0] = noise;
+      write_values(values);
+      ring_commit();
+    end else begin
+      ring_value[7][0] = noise;
+    end
+    play_group_one();
+  endtask
+
+  // Issue 33, case 2: a commit into an idle block, then a write to SMOOTH_H
+  // whose data word trails its header, so that the commit's header comes
+  // back while the write is open. The gap is 250 ring cycles rather than
+  // 300, because the ring monitor holds a gap in eight bits. Group 0 starts
+  // 20 core cycles after the header is loaded into ring_out_data and must
+  // apply the commit, with the other set.
+  task automatic test_commit_with_open_write();
+    int spaces [3];
+    spaces = '{2, 5, 9};
+    load_case("top_commit");
+    foreach (spaces[n]) commit_with_open_write(spaces[n]);
+  endtask
+
+  task automatic commit_with_open_write(input int space);
+    logic [14:0] smooth;
+    int return_core;
+    int return_ring;
+
+    reset_between_cases();
+    pause_for_commits = 1'b0;
+    sink_mode = SINK_READY;
+    flip_from_group = 0;
+    flip_until_group = 1;
+    first_accept_edge = -1;
+    smooth = 15'd6;
+
+    // Send the commit, the open write and group 0
+    fork
+      begin
+        ring_send(ring_header(STATUS_PENDING, OP_COMMIT, 4'd0, 7'h00), 15'h0000, 0, expect_commit());
+        repeat (space - 1) @(negedge clk_ring);
+        ring_send(ring_header(STATUS_PENDING, OP_WRITE, 4'd0, 7'h01), smooth, OPEN_WRITE_GAP, expect_write(0, 1, smooth));
+        ring_wait();
+      end
+      begin
+        wait_commit_return(return_core, return_ring);
+        idle_until(return_core + 20);
+        play(0, group_start[1]);
+      end
+    join
+    if (!take_refusal()) ring_value[0][1] = smooth;
+    $display("commit_with_open_write: write %0d empty ring cycles behind the commit, group 0 accepted %0d core cycles after its return",
+             space, first_accept_edge - return_core);
+    if (first_accept_edge - return_core != 20) fail($sformatf("group 0 accepted %0d core cycles after the commit's return, not 20", first_accept_edge - return_core));
+    drain_output(words_sent(group_start[1]));
+  endtask
+
+  // Issue 33, case 3: a commit, 16 empty ring cycles and a write to
+  // EDGE_SHIFT, so that the write's header enters the top in the ring cycle
+  // in which the commit's header reaches the exit. A short group starts 6
+  // to 11 core cycles after the header is loaded into ring_out_data. The
+  // write must be refused, or be complete before the top's request rises
+  // and in force at group 1.
+  task automatic test_write_at_commit_return();
+    int delays [3];
+    delays = '{6, 8, 11};
+    load_case("top_commit");
+    load_short_group();
+    foreach (delays[n]) write_at_commit_return(delays[n]);
+  endtask
+
+  task automatic write_at_commit_return(input int delay);
+    logic [14:0] values [TILES + 1][TOP_REGISTERS];
+    logic [14:0] shift;
+    logic [15:0] header;
+    int write_edge;
+    int data_edge;
+    int return_core;
+    int return_ring;
+    int start_edge;
+    int flush_edge;
+    bit refused;
+
+    // Write commit 0 with EDGE_SHIFT unchanged
+    race_start();
+    commit_values(0, values);
+    shift = values[0][0];
+    values[0][0] = ring_value[0][0];
+    write_values(values);
+
+    // Send the commit and the write, and start the short group
+    header = ring_header(STATUS_PENDING, OP_WRITE, 4'd0, 7'h00);
+    fork
+      begin
+        ring_send(ring_header(STATUS_PENDING, OP_COMMIT, 4'd0, 7'h00), 15'h0000, 0, expect_commit());
+        repeat (15) @(negedge clk_ring);
+        ring_send(header, shift, LATE_WRITE_GAP, expect_write(0, 0, shift));
+        ring_wait();
+      end
+      begin
+        wait (ring_in_valid === 1'b1 && ring_in_data === header);
+        write_edge = ring_edge;
+      end
+      begin
+        wait_commit_return(return_core, return_ring);
+        idle_until(return_core + delay);
+        send_short_group(start_edge);
+
+        // Apply the commit here if the first group came too early for it
+        idle_until(return_core + COMMIT_SETTLE_CYCLES + 8);
+        send_short_group(flush_edge);
+      end
+    join
+    refused = take_refusal();
+    $display("write_at_commit_return: group start %0d core cycles after the commit's return, EDGE_SHIFT %0d %s",
+             start_edge - return_core, shift, refused ? "refused" : "01");
+    if (start_edge - return_core != delay) fail($sformatf("short group accepted %0d core cycles after the commit's return, not %0d", start_edge - return_core, delay));
+    if (return_ring != write_edge + 2) fail($sformatf("write header entered %0d ring cycles before the commit header left, not 1", return_ring - write_edge - 1));
+
+    // The register takes the data word at the edge after the entry captures
+    // it, which must come before the edge that raises the top's request
+    data_edge = write_edge + LATE_WRITE_GAP + 2;
+    if (!refused && data_edge >= return_ring) begin
+      fail($sformatf("EDGE_SHIFT write came back 01, but its data word entered the top %0d ring cycles after the commit's header was loaded into ring_out_data and the top's request rose",
+                     data_edge - return_ring));
+    end
+
+    // Write EDGE_SHIFT again after a refusal, as a user would
+    if (refused) begin
+      values[0][0] = shift;
+      write_values(values);
+      ring_commit();
+    end else begin
+      ring_value[0][0] = shift;
+    end
+    play_group_one();
   endtask
 
 endmodule
