@@ -557,7 +557,8 @@ Review of the change in metal (release 1.6)
 -------------------------------------------
 
 These entries take the change in metal of release 1.6 (the specification's
-section Change in metal of release 1.6) through the cases that could let a
+section Change in metal of release 1.6 at tag ``v1.6``, where the change
+stage and every file named below stay) through the cases that could let a
 wrong change pass sign-off or cost the scan chains. E1 to E5 were found by
 reading the plan's section on the change. E6 and E7 are decisions of the
 change stage, and E8 and E9 are the two points that the reading could not
@@ -703,6 +704,101 @@ judge without a run.
        there.
      - the gate-by-gate difference of the released and reference netlists
        (``eco/derive_patch.py``) in the release record
+
+Review of the commit protocol repair (release 1.7)
+--------------------------------------------------
+
+These entries take the repair of the commit protocol (issue 33: the top took
+ring writes while a commit was open) through the cases that could lose a
+write or change a register under its request. C1 to C3 are the three cases
+of the report. C4 to C7 were found by reading the repair against the
+interface description's sections Configuration ring and Conflicts. The RTL
+change is in ``rtl/ring_node.sv``, ``rtl/top_control.sv``,
+``rtl/commit_ring_side.sv`` and ``rtl/tile_control.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A write reaches its tile behind a commit that the top has already
+       merged into an open one, after that open commit was applied. It
+       returns 01 and the merged commit returns 01, but the value comes into
+       force only with some later commit.
+     - high
+     - From a commit's entry until the top has seen its acknowledge, the
+       top's entry refuses every write to a configuration register, its own
+       and the tiles'. A write taken before the commit entered is ahead of
+       it in every node, so the commit puts it in force.
+     - ``top:test=write_behind_commit`` (fails on release 1.6's RTL with 81
+       word errors, passes on the repair at both periods)
+   * - C2
+     - A commit that returns while a write to the top is open waits for the
+       write's data word, past the 16-cycle rule.
+     - medium-high
+     - With C1 no write can be open at the top when its commit returns, so
+       the top's commit handshake no longer waits for an open write
+       (``write_open`` leaves ``commit_ring_side``). Packets do not
+       interleave, so a write taken before the commit has its data word in
+       ahead of the commit's header.
+     - ``top:test=commit_with_open_write`` (fails on release 1.6's RTL: the
+       group 20 cycles after the header keeps the old set; passes on the
+       repair)
+   * - C3
+     - A write to the top taken in the ring cycle in which its commit
+       returns changes the register while the top's request is up, so a
+       group start can copy a mix of old and new bits.
+     - high
+     - C1's refusal covers this cycle, since the commit has been open at
+       the entry since it entered.
+     - ``top:test=write_at_commit_return`` (fails on release 1.6's RTL: the
+       write returns 01 with its data word after the request rose; passes
+       on the repair). The test sees the outcome at the ports, not the
+       register changing under the request.
+   * - C4
+     - A write to a tile refused at the top's entry must look like the
+       tile's own refusal, or drivers that send refused writes again (the
+       bench's ``write_values`` among them) read it as a wrong packet.
+     - medium
+     - The entry sets status 10 and hop count 0, as the tile does.
+     - ``top:test=ring`` (writes to every node while a commit waits, each
+       expected back as the node's refusal) and the three tests above
+   * - C5
+     - Refusing at the entry could change the answer to a bad address or a
+       packet beyond the ring: an address outside a tile's map or a status
+       register must still return 11, and a hop count beyond 8 still 00.
+     - medium
+     - The entry refuses only writes with hop count 1 to 8 to a tile
+       configuration address (``NOISE`` or ``TEXTURE_MIN``) and passes the
+       rest, and the top's own unmapped writes still return 11 ahead of the
+       refusal.
+     - a scratch bench run on the repair, not committed: while a commit
+       waits, every node's status and unmapped writes returned 11,
+       configuration writes 10 and hop counts 9 to 15 stayed 00. The entry's
+       decode of the tile map must follow any new tile register.
+   * - C6
+     - Writes can no longer be loaded ahead while a commit waits for a
+       group start. A driver that writes the next values at once is refused
+       until the commit is applied.
+     - low
+     - None to the RTL; the interface description and the integration
+       notes' section Configuration tell the user to write the next values
+       after the commit is applied and to send a refused write again with a
+       commit behind it.
+     - the bench's ``write_values`` retries, in ``top:test=commit`` and
+       ``top:test=ring``
+   * - C7
+     - The repair changes the ring node of the tiles as well, so the tile
+       and top layouts of both grades are drawn anew.
+     - medium
+     - Both grades' tiles and tops are laid out from the repaired RTL and
+       signed off in full; the tiles' ring nodes tie the new inputs low.
+     - make release in run r17-release (README)
 
 Lesser findings
 ---------------
