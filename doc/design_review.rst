@@ -797,7 +797,9 @@ change is in ``rtl/ring_node.sv``, ``rtl/top_control.sv``,
        and top layouts of both grades are drawn anew.
      - medium
      - Both grades' tiles and tops are laid out from the repaired RTL and
-       signed off in full; the tiles' ring nodes tie the new inputs low.
+       signed off in full. The tiles' ring nodes tie the new inputs low, and
+       the 1.125 GHz tile's final DEF and GDS come out byte-equal to release
+       1.5's.
      - make release in run r17-release (README)
 
 Lesser findings

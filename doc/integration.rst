@@ -387,6 +387,9 @@ Masks of release 1.7
 Release 1.6 made the rule for malformed groups in metal alone on release
 1.5's tops (levels ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, tag
 ``v1.6``). Release 1.7 changes the commit protocol of the top's ring entry
-as well, so both grades' tiles and tops are laid out anew from the RTL. Take
-every mask of both levels from release 1.7's layouts. The outlines, the pins and the pin map are
-unchanged, so the macro fits the same place in your chip.
+as well, and both grades' tiles and tops are laid out anew from the RTL. The
+tiles' new ring-node inputs are tied low, and the tiles come out as in
+release 1.5: the 1.125 GHz tile's final DEF and GDS are byte-equal to run
+r15-release-3's, and the 1.2 GHz tile's sign-off figures equal release
+1.5's. Every mask of the tops is new. The outlines, the pins and the pin map are unchanged, so the macro fits
+the same place in your chip.
