@@ -81,7 +81,7 @@
       "+test=malformed +seed=3",
       "+test=vertical+weights +seed=6",
       "+test=commit+write_behind_commit+commit_with_open_write+write_at_commit_return +seed=6",
-      "+test=ring +seed=7",
+      "+test=ring+write_during_slow_apply +seed=7",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=resets +seed=10",

@@ -1105,6 +1105,7 @@ module pdaf_top_tb;
       "write_behind_commit":    test_write_behind_commit();
       "commit_with_open_write": test_commit_with_open_write();
       "write_at_commit_return": test_write_at_commit_return();
+      "write_during_slow_apply": test_write_during_slow_apply();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2135,6 +2136,109 @@ module pdaf_top_tb;
       ring_value[0][0] = shift;
     end
     play_group_one();
+  endtask
+
+  // Issue 33 at a slow core clock: with clk_core at 250 ns the top sees its
+  // acknowledge and closes the commit about 200 ns before the tiles copy
+  // their registers, which they do two core edges after the group's first
+  // beat. A write entering the top in that time reaches tile 4 while the
+  // tile's own request is still up, and must be refused there. Group 1
+  // applies commit 0 while NOISE writes of other values stream in from its
+  // first beat, and must run with commit 0's values. The clock's high phase
+  // keeps its functional length, which no check of the bench depends on.
+  localparam real SLOW_PERIOD_NS = 250.0;
+  localparam int BURST_NODE = 5;
+  localparam int BURST_EDGES = 4;
+
+  task automatic test_write_during_slow_apply();
+    logic [14:0] values [TILES + 1][TOP_REGISTERS];
+    logic [14:0] burst_value [$];
+    int          burst_node [$];
+    int          taken [TILES + 1];
+    int          refused [TILES + 1];
+    real         functional_ns;
+    int          base;
+    int          start_edge;
+    int          other;
+
+    load_case("top_commit");
+    race_start();
+
+    // Slow the core clock
+    functional_ns = period_ns;
+    period_ns = SLOW_PERIOD_NS;
+    $display("write_during_slow_apply: clk_core %0.1f ns", period_ns);
+
+    // Commit 0 waits for group 1
+    commit_values(0, values);
+    write_values(values);
+    ring_commit();
+    settle_commit();
+
+    // Start group 1 and send NOISE writes from the edge that takes its first
+    // beat until the tiles have copied, every other one to tile 4
+    base = accepted;
+    fork
+      play(group_start[1], group_start[2]);
+      begin
+        wait (accepted > base);
+        start_edge = last_accept_edge;
+        @(posedge clk_core);
+        other = 0;
+        for (int k = 0; core_edge < start_edge + BURST_EDGES; k++) begin
+          int node;
+          logic [14:0] value;
+          if (k % 2 == 0) begin
+            node = BURST_NODE;
+          end else begin
+            node = 1 + other % (TILES - 1);
+            if (node >= BURST_NODE) node++;
+            other++;
+          end
+          value = 15'((values[node][0] ^ 15'h0fff) ^ 15'(k));
+          burst_node.push_back(node);
+          burst_value.push_back(value);
+          ring_send(ring_header(STATUS_PENDING, OP_WRITE, 4'(node), 7'h00), value, 0, expect_write(node, 0, value));
+        end
+        period_ns = functional_ns;
+        ring_wait();
+      end
+    join
+    drain_output(words_sent(group_start[2]));
+
+    // Sort the writes into refused and taken, in the order they were sent
+    for (int node = 0; node <= TILES; node++) begin
+      taken[node] = 0;
+      refused[node] = 0;
+    end
+    foreach (burst_node[k]) begin
+      bit was_refused;
+      was_refused = 1'b0;
+      foreach (ring_refused_header[r]) begin
+        if (ring_refused_header[r][10:7] == 4'(burst_node[k]) && ring_refused_data[r][14:0] == burst_value[k]) was_refused = 1'b1;
+      end
+      if (was_refused) begin
+        refused[burst_node[k]]++;
+        if (taken[burst_node[k]] > 0) fail($sformatf("tile %0d refused NOISE write %0d after it had taken an earlier one", burst_node[k] - 1, k));
+      end else begin
+        taken[burst_node[k]]++;
+        ring_value[burst_node[k]][0] = burst_value[k] & register_mask(burst_node[k], 0);
+      end
+    end
+    void'(take_refusal());
+    $display("write_during_slow_apply: %0d NOISE writes from the first beat of group 1 on, tile 4 refused %0d and took %0d",
+             burst_node.size(), refused[BURST_NODE], taken[BURST_NODE]);
+
+    // The burst must reach tile 4 both before and after its copy
+    if (refused[BURST_NODE] == 0 || taken[BURST_NODE] == 0) begin
+      fail($sformatf("tile 4 refused %0d and took %0d NOISE writes, so the burst did not span its copy", refused[BURST_NODE], taken[BURST_NODE]));
+    end
+
+    // Read back every register that took a write
+    for (int node = 1; node <= TILES; node++) begin
+      if (taken[node] > 0 || refused[node] > 0) ring_read(node, 0);
+    end
+    ring_wait();
   endtask
 
 endmodule
