@@ -42,33 +42,33 @@ pdaf_tile_eco,synth_cells,14579
 pdaf_tile_eco,timed_endpoints,16894
 pdaf_tile_eco,wire_length_um,63254.1
 pdaf_top,bench_input_beats_per_kcycle,1000
-pdaf_top,cell_area_um2,4079.12
+pdaf_top,cell_area_um2,4061.38
 pdaf_top,core_area_um2,119042
 pdaf_top,die_area_um2,122068
 pdaf_top,excepted_endpoints,4581
 pdaf_top,exceptions,9
-pdaf_top,hold_slack_ns,0.004095
+pdaf_top,hold_slack_ns,0.001309
 pdaf_top,max_delays_ns,0.88889
 pdaf_top,period_ns,0.88889
-pdaf_top,power_mw,117.532
-pdaf_top,setup_slack_ns,0.020455
-pdaf_top,synth_cells,14485
+pdaf_top,power_mw,117.239
+pdaf_top,setup_slack_ns,0
+pdaf_top,synth_cells,14516
 pdaf_top,timed_endpoints,16723
-pdaf_top,wire_length_um,401173
+pdaf_top,wire_length_um,403082
 pdaf_top_1200,bench_input_beats_per_kcycle,1000
-pdaf_top_1200,cell_area_um2,4038.59
+pdaf_top_1200,cell_area_um2,4045.69
 pdaf_top_1200,core_area_um2,119042
 pdaf_top_1200,die_area_um2,122068
 pdaf_top_1200,excepted_endpoints,4581
 pdaf_top_1200,exceptions,9
-pdaf_top_1200,hold_slack_ns,0.00481
+pdaf_top_1200,hold_slack_ns,0.006088
 pdaf_top_1200,max_delays_ns,0.83333
 pdaf_top_1200,period_ns,0.83333
-pdaf_top_1200,power_mw,121.099
-pdaf_top_1200,setup_slack_ns,0.043635
-pdaf_top_1200,synth_cells,14679
+pdaf_top_1200,power_mw,121.468
+pdaf_top_1200,setup_slack_ns,0.039536
+pdaf_top_1200,synth_cells,14607
 pdaf_top_1200,timed_endpoints,16723
-pdaf_top_1200,wire_length_um,392776
+pdaf_top_1200,wire_length_um,389741
 pdaf_top_1200_eco,bench_input_beats_per_kcycle,1000
 pdaf_top_1200_eco,cell_area_um2,4038.59
 pdaf_top_1200_eco,core_area_um2,119042
