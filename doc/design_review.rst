@@ -800,7 +800,19 @@ change is in ``rtl/ring_node.sv``, ``rtl/top_control.sv``,
        signed off in full. The tiles' ring nodes tie the new inputs low, and
        the 1.125 GHz tile's final DEF and GDS come out byte-equal to release
        1.5's.
-     - make release in run r17-release (README)
+     - the release run r17-release-2 (commit 7e3aeac)
+   * - C8
+     - The new 1.125 GHz top, built with release 1.5's tree bound, missed
+       two own checks in run r17-dev: the clock report read 33.6 ps of
+       launch after capture against 27 ps, and flat timing -2.88 ps of hold
+       at FF on a pixel input, where sign-off read +1.3 ps.
+     - medium
+     - The top's ECO stage grows clock leaves that launch late on setup
+       paths (aim 24 ps), as it already grew those that capture late on
+       hold paths, and gives the registers behind the stream and ring
+       inputs 10 ps more hold before its repair.
+     - the own clock report and flat timing of both grades in the release
+       run r17-release-2 (commit 7e3aeac); ``runs/release_1.7.rst``
 
 Lesser findings
 ---------------
@@ -848,6 +860,19 @@ not, so no test can catch it. Any other survivor is answered by a bench run.
    * - Mutant
      - Kind
      - Reason and cover
+   * - Top, ``commit_ring_side.sv`` line 100: tile 4's ``request`` stuck at
+       0 in ``locked`` (both grades, development run r17-dev)
+     - untested
+     - Since the top's entry refuses writes while a commit is open, a write
+       reaches a tile with its request up only when the tile copies later
+       than the top closes the commit. At the functional periods that gap is
+       about one ring cycle, while a write needs eleven to reach tile 4. At
+       a slow ``clk_core`` the tiles copy two core edges after the top has
+       closed, and the mutant lets tile 4 take a write into the set it is
+       about to copy. Caught by ``top:test=write_during_slow_apply``
+       (``clk_core`` at 250 ns, a burst of ``NOISE`` writes from the
+       applying group's first beat), which fails on the mutant with 27 word
+       errors in tile 4.
    * - Top, ``top_output_stage.sv`` line 65: bit 11 of the next group index
        stuck at 0
      - untested

@@ -302,8 +302,8 @@ word                                           (``TREADY`` 0)
 vertical-pass read and write of one state      never happens; consecutive
 SRAM word                                      windows of one index take row
                                                7's result directly
-ring write to a configuration register while  refused by the top's entry,
-a commit is open at the top                    status 10
+ring write while a commit is open at the top   refused by the top's entry,
+                                               status 10
 ring write to a node with its commit request   refused, status 10
 up
 ring read during a commit                      served with the ring-domain

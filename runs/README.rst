@@ -89,6 +89,14 @@ r16-release-3       eco    sign-off: PASS      +20.5     0         +4.1       0 
 r16-release-3       tile   sign-off: PASS      0.00      0         +6.6       0         0      2823        47baae1
 r16-release-3       top    sign-off: PASS      +43.6     0         +4.8       0         0      4039        47baae1
 r16-release-3       eco    sign-off: PASS      +43.6     0         +3.3       0         0      4039        47baae1
+r17-dev             tile   sign-off: PASS      0.00      0         +6.1       0         0      2822        9c751b6
+r17-dev             top    own checks: FAIL    0.00      0         +1.3       0         0      4061        9c751b6
+r17-dev             tile   sign-off: PASS      0.00      0         +6.6       0         0      2822        9c751b6
+r17-dev             top    sign-off: PASS      +39.5     0         +6.1       0         0      4046        9c751b6
+r17-release-2       tile   sign-off: PASS      0.00      0         +6.1       0         0      2822        7e3aeac
+r17-release-2       top    sign-off: PASS      0.00      0         +6.5       0         0      4069        7e3aeac
+r17-release-2       tile   sign-off: PASS      0.00      0         +6.6       0         0      2822        7e3aeac
+r17-release-2       top    sign-off: PASS      +38.7     0         +7.1       0         0      4079        7e3aeac
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -148,3 +156,7 @@ Records
   of r16-release-3 give the 1.125 GHz tile, top and changed top (eco),
   then the 1.2 GHz ones. ``change_1.6/`` holds each changed top's
   difference, patch, used spare cells, changed paths and wiring
+- ``release_1.7.rst``: release 1.7, the commit protocol repair and both
+  grades laid out from the RTL (r17-dev, r17-release-1, r17-eco,
+  r17-release-2); the rows of each run give the 1.125 GHz tile and top,
+  then the 1.2 GHz ones
