@@ -284,10 +284,12 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 
 .PHONY: ci ci-flow ci-equivalence ci-floorplan
 
-# The repository's test command: sign-off's function checks of the one
-# RTL at both grades (the locked benches, coverage and mutants), the
-# model's self-test, the 1.125 GHz tile through global placement with its
-# stage, floorplan and scan chain checks, the equivalence of that netlist
+# The repository's test command: sign-off's lock, design and bench checks
+# of all four levels (each level's lock check also holds that its own
+# configuration includes its locked limits), coverage and mutants of the
+# one RTL on the 1.125 GHz levels, the model's self-test, the 1.125 GHz
+# tile through global placement with its stage, floorplan and scan chain
+# checks, the equivalence of that netlist
 # with the RTL, the early sign-off of all four levels in both modes, the
 # own checks' bad inputs and the SRAM pulse check failing on a gate held
 # open in the synthesized top
@@ -301,8 +303,8 @@ ci: ci-signoff ci-model ci-flow ci-equivalence ci-floorplan ci-early g1200-ci-ea
 ci-signoff:
 	signoff run signoff/pdaf_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile
 	signoff run signoff/pdaf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top
-	signoff run signoff/pdaf_tile_1200.toml --only design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile_1200
-	signoff run signoff/pdaf_top_1200.toml --only design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_1200
+	signoff run signoff/pdaf_tile_1200.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_tile_1200
+	signoff run signoff/pdaf_top_1200.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/pdaf_top_1200
 
 ci-model:
 	$(PYTHON) model/check_model.py

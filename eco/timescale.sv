@@ -1,0 +1,3 @@
+// Time scale of the top bench runs
+
+`timescale 1ns/1ps
