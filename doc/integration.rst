@@ -385,8 +385,8 @@ Masks of release 1.7
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.6 made the rule for malformed groups in metal alone on release
-1.5's tops (levels ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, tag
-``v1.6``). Release 1.7 changes the commit protocol of the top's ring entry
+1.5's tops (levels ``pdaf_top_eco`` and ``pdaf_top_1200_eco``, commit
+7170c68, tag ``v1.6``). Release 1.7 changes the commit protocol of the top's ring entry
 as well, and both grades' tiles and tops are laid out anew from the RTL. The
 tiles' new ring-node inputs are tied low, and the tiles come out as in
 release 1.5: the 1.125 GHz tile's final DEF and GDS are byte-equal to run

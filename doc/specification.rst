@@ -1257,7 +1257,7 @@ On a changed top the check also reads the change's list of used cells
 on its own group's tie net, and every other spare cell is held to the plan
 as above. The check reports the groups that are no longer complete and the
 reach of the complete groups after the change. Release 1.6's ``make
-eco-spare-cases`` (tag ``v1.6``) showed it failing on a changed top in three
+eco-spare-cases`` (commit 7170c68, tag ``v1.6``) showed it failing on a changed top in three
 cases: one input of a used cell left open, an unused input lifted from its
 tie, and a used cell left off the list.
 
@@ -1369,8 +1369,11 @@ Release 1.6's changed tops
 
 Release 1.6 brought the rule for malformed groups (section Group rules) into
 release 1.5's routed tops in metal alone, as the levels ``pdaf_top_eco`` and
-``pdaf_top_1200_eco``, which stay buildable and signed off at tag ``v1.6``
-(the change and its figures are in ``runs/change_1.6``). The RTL now holds
+``pdaf_top_1200_eco``, which stay buildable and signed off at commit
+7170c68 (tag ``v1.6``). The change stage, its patch and its sign-off
+configurations are in ``eco/``, ``signoff/pdaf_top_eco.toml`` and
+``signoff/pdaf_top_1200_eco.toml`` and run at that commit; they are not
+part of the build (the change and its figures are in ``runs/change_1.6``). The RTL now holds
 the rule, and both grades' tops are laid out from it, so ``make signoff``
 signs off the four levels ``pdaf_tile``, ``pdaf_top``, ``pdaf_tile_1200``
 and ``pdaf_top_1200``.
