@@ -1949,10 +1949,10 @@ module pdaf_top_tb;
     drain_output(words_sent(group_start[2]));
   endtask
 
-  // Issue 33, case 1: commit 0 without tile 6's NOISE waits for a group,
-  // then that write and a second commit follow, and a group starts a few
-  // ring cycles after the write entered the top. The write must be refused,
-  // or be in force at group 1 with no further commit.
+  // Write behind a waiting commit. Commit 0 without tile 6's NOISE waits
+  // for a group, then that write and a second commit follow, and a group
+  // starts a few ring cycles after the write entered the top. The write
+  // must be refused, or be in force at group 1 with no further commit.
   task automatic test_write_behind_commit();
     int offsets [3];
     offsets = '{2, 5, 9};
@@ -2010,12 +2010,12 @@ module pdaf_top_tb;
     play_group_one();
   endtask
 
-  // Issue 33, case 2: a commit into an idle block, then a write to SMOOTH_H
-  // whose data word trails its header, so that the commit's header comes
-  // back while the write is open. The gap is 250 ring cycles rather than
-  // 300, because the ring monitor holds a gap in eight bits. Group 0 starts
-  // 20 core cycles after the header is loaded into ring_out_data and must
-  // apply the commit, with the other set.
+  // Commit returning with a write open. A commit into an idle block, then a
+  // write to SMOOTH_H whose data word trails its header, so that the commit's
+  // header comes back while the write is open. The gap is 250 ring cycles
+  // rather than 300, because the ring monitor holds a gap in eight bits. Group
+  // 0 starts 20 core cycles after the header is loaded into ring_out_data and
+  // must apply the commit, with the other set.
   task automatic test_commit_with_open_write();
     int spaces [3];
     spaces = '{2, 5, 9};
@@ -2057,12 +2057,12 @@ module pdaf_top_tb;
     drain_output(words_sent(group_start[1]));
   endtask
 
-  // Issue 33, case 3: a commit, 16 empty ring cycles and a write to
-  // EDGE_SHIFT, so that the write's header enters the top in the ring cycle
-  // in which the commit's header reaches the exit. A short group starts 6
-  // to 11 core cycles after the header is loaded into ring_out_data. The
-  // write must be refused, or be complete before the top's request rises
-  // and in force at group 1.
+  // Write meeting the returning commit. A commit, 16 empty ring cycles and a
+  // write to EDGE_SHIFT, so that the write's header enters the top in the ring
+  // cycle in which the commit's header reaches the exit. A short group starts
+  // 6 to 11 core cycles after the header is loaded into ring_out_data. The
+  // write must be refused, or be complete before the top's request rises and
+  // in force at group 1.
   task automatic test_write_at_commit_return();
     int delays [3];
     delays = '{6, 8, 11};
@@ -2138,7 +2138,7 @@ module pdaf_top_tb;
     play_group_one();
   endtask
 
-  // Issue 33 at a slow core clock: with clk_core at 250 ns the top sees its
+  // Writes at a slow core clock. With clk_core at 250 ns the top sees its
   // acknowledge and closes the commit about 200 ns before the tiles copy
   // their registers, which they do two core edges after the group's first
   // beat. A write entering the top in that time reaches tile 4 while the
