@@ -557,8 +557,9 @@ Review of the change in metal (release 1.6)
 -------------------------------------------
 
 These entries take the change in metal of release 1.6 (the specification's
-section Change in metal of release 1.6 at tag ``v1.6``, where the change
-stage and every file named below stay) through the cases that could let a
+section Change in metal of release 1.6 at commit 7170c68, tag ``v1.6``; the
+change stage and every file named below are in ``eco/`` and run at that
+commit) through the cases that could let a
 wrong change pass sign-off or cost the scan chains. E1 to E5 were found by
 reading the plan's section on the change. E6 and E7 are decisions of the
 change stage, and E8 and E9 are the two points that the reading could not
@@ -708,10 +709,10 @@ judge without a run.
 Review of the commit protocol repair (release 1.7)
 --------------------------------------------------
 
-These entries take the repair of the commit protocol (issue 33: the top took
-ring writes while a commit was open) through the cases that could lose a
-write or change a register under its request. C1 to C3 are the three cases
-of the report. C4 to C7 were found by reading the repair against the
+These entries take the repair of the commit protocol (the top took ring
+writes while a commit was open) through the cases that could lose a write
+or change a register under its request. C1 to C3 are the cases that showed
+the fault. C4 to C7 were found by reading the repair against the
 interface description's sections Configuration ring and Conflicts. The RTL
 change is in ``rtl/ring_node.sv``, ``rtl/top_control.sv``,
 ``rtl/commit_ring_side.sv`` and ``rtl/tile_control.sv``.
