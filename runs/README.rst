@@ -97,6 +97,10 @@ r17-release-2       tile   sign-off: PASS      0.00      0         +6.1       0 
 r17-release-2       top    sign-off: PASS      0.00      0         +6.5       0         0      4069        7e3aeac
 r17-release-2       tile   sign-off: PASS      0.00      0         +6.6       0         0      2822        7e3aeac
 r17-release-2       top    sign-off: PASS      +38.7     0         +7.1       0         0      4079        7e3aeac
+r18-release         tile   sign-off: PASS      0.00      0         +6.1       0         0      2822        aa6b106
+r18-release         top    sign-off: PASS      0.00      0         +6.5       0         0      4069        aa6b106
+r18-release         tile   sign-off: PASS      0.00      0         +6.6       0         0      2822        aa6b106
+r18-release         top    sign-off: PASS      +38.7     0         +7.1       0         0      4079        aa6b106
 ==================  =====  ==================  ========  ========  =========  ========  =====  ==========  =======
 
 Records
@@ -159,4 +163,9 @@ Records
 - ``release_1.7.rst``: release 1.7, the commit protocol repair and both
   grades laid out from the RTL (r17-dev, r17-release-1, r17-eco,
   r17-release-2); the rows of each run give the 1.125 GHz tile and top,
+  then the 1.2 GHz ones
+- ``release_1.8.rst``: release 1.8, release 1.7's layouts signed off
+  again with the lock check in CI at both grades, release 1.6's change
+  stage in the tree and the locked top-level bench (lock-case, ci-1,
+  r18-release); the rows of r18-release give the 1.125 GHz tile and top,
   then the 1.2 GHz ones

@@ -67,9 +67,9 @@ inputs tied low). The tile's synthesized netlist and layout do not change.
 
 Every run of the top bench passed on the repair in the simulator, and
 sign-off's bench, coverage and mutants checks passed in the release run.
-The three tests of the report's cases fail on release 1.6's RTL (release
-1.6's ``rtl/`` with ``eco/malformed_confidence.patch`` applied), in the
-commit run (seed 6)::
+The three tests of the cases that showed the fault fail on release 1.6's
+RTL (release 1.6's ``rtl/`` with ``eco/malformed_confidence.patch``
+applied), in the commit run (seed 6)::
 
   write_behind_commit:    81 errors, first: top_commit word 38 (group 1): 0 0 0001561c509bfd04, expected 0 0 0001561c502ffd04
   commit_with_open_write: 96 errors, first: top_commit word 0 (group 0): 1 0 0000480310ca0209, expected 1 0 0000480350ca0209

@@ -12,54 +12,60 @@ flags. Configuration arrives on a ring clocked at 100 MHz.
 
 ![Routed top level of the 1.125 GHz grade: eight tiles in two rows around the spine, the banks in the west arm, the PHY notch in the northeast](runs/top_layout.png)
 
-This is release 1.7 (tag `v1.7`). It mends the commit protocol of the
-configuration ring: from a commit's entry at the top until the top has
-seen its acknowledge, the top's ring entry refuses (status 10) every write
-to a configuration register, the top's and the tiles'. Every write that
-returns 01 is then in force once the next commit behind it is applied,
-and no node's configuration register changes while its commit request is
-up (the interface description's sections Configuration ring and
-Conflicts, the integration notes' section Configuration). Before, a write
-could land behind a commit that had already been merged away, a commit
-could wait for an open write's data word past the 16-cycle rule, and a
-write taken as its commit returned could change a register under the
-raised request (design review, section Review of the commit protocol
-repair). The RTL also holds release 1.6's rule, made there in metal alone,
-that every output word of a malformed group carries output confidence 0
-(the specification's section Group rules). Both grades' tops are laid out
-anew from the RTL, and `make signoff` signs off four levels, `pdaf_tile`,
-`pdaf_top`, `pdaf_tile_1200` and `pdaf_top_1200`. The tiles come out of
-the flow as in release 1.5 (the 1.125 GHz tile's final DEF and GDS are
-byte-equal to run r15-release-3's). The documents also state the outputs
-at power-up and ten rules that a reader had to guess.
+This is release 1.8 (tag `v1.8`). Its RTL and layouts are release 1.7's:
+the four levels' final DEFs are byte-equal to release 1.7's, and so are
+the sign-off figures below. From a commit's entry at the top until the
+top has seen its acknowledge, the top's ring entry refuses (status 10)
+every write to a configuration register, the top's and the tiles'. Every
+write that returns 01 is then in force once the next commit behind it is
+applied, and no node's configuration register changes while its commit
+request is up (the interface description's sections Configuration ring
+and Conflicts, the integration notes' section Configuration). Every
+output word of a malformed group carries output confidence 0 (the
+specification's section Group rules). `make signoff` signs off four
+levels, `pdaf_tile`, `pdaf_top`, `pdaf_tile_1200` and `pdaf_top_1200`.
+CI runs sign-off's lock check on all four levels, so a configuration of
+either grade that does not include its own locked limits fails it, and
+both testbenches are the locked copies.
 
-Earlier releases stay buildable and signed off at their tags: check out
-the tag into a clean folder and run `make release` there. Release 1.6,
-with its changed tops `pdaf_top_eco` and `pdaf_top_1200_eco` and the
-change stage, is at tag `v1.6`, release 1.5 at `v1.5`, release 1.4 at
-`v1.4`, releases 1.2 and 1.3 at `v1.3`, and release 1.1 at `v1.1`; beside
-today's lock the lock check of tags before `v1.4` fails, since the limits
+Earlier releases stay buildable and signed off at their commits: check
+out the commit into a clean folder and run `make release` there. Release
+1.7 is at commit 6ec1c0e (tag `v1.7`); release 1.6, with its changed tops
+`pdaf_top_eco` and `pdaf_top_1200_eco` and the change stage, at 7170c68
+(`v1.6`); release 1.5 at 47a50ee (`v1.5`); release 1.4 at a21f47e
+(`v1.4`); releases 1.2 and 1.3 at 08a64d1 (`v1.3`); release 1.1 at
+acd4547 (`v1.1`); and release 1.0 at 01ff7f3 (`v1.0`). Beside today's
+lock the lock check of commits before release 1.4 fails, since the limits
 gained the power goals in release 1.4.
 
-The figures come from run r17-release-2: one `make release` in a clean
-checkout of commit 7e3aeac with an empty `build/` (02:05 to 04:34
-UTC on 26 December). Its `make signoff` took 129 minutes ("signoff: every
-step passed"): SIGNOFF PASS under the release bars on `pdaf_tile` and
-`pdaf_tile_1200` (27 checks each) and `pdaf_top` and `pdaf_top_1200` (29
-each), with `record` against `runs/signoff.csv`, and every own check of
-both grades. Both grades' hand-off views passed their consistency runs
-(`handoff timing: PASS`, the tile's Liberty within 0.3 ps of its
-netlist), every hand-off case failed as it must, both tops match
-`doc/pin_map.rst`, and the run ended with "release: every step passed".
-The release run's lock check read N/A (its
-checkout lay outside the folder beside the shared lock); the lock check
-passed on a clean checkout of 7e3aeac beside it (list Open). Both tops'
-final DEFs equal those of the development build, and the tiles' final
-DEF of the 1.125 GHz grade equals release 1.5's. The commits after 7e3aeac
-change documents, records and pictures only. `runs/release_1.7.rst` gives
-the runs, the repair's tests and the closure of the 1.125 GHz top.
+Release 1.6's change stage is in the tree: `eco/` (the patch, the change
+scripts and checks, their make rules), the changed tops' sign-off
+configurations `signoff/pdaf_top_eco.toml` and
+`signoff/pdaf_top_1200_eco.toml` with their locked limits, their designs
+`designs/pdaf_top_eco.json` and `designs/pdaf_top_1200_eco.json`, and
+`tests/cases/checks/malformed_skid_ungated.patch`. They run at commit
+7170c68 (tag `v1.6`), whose `make release` builds their start, release
+1.5's routed tops. They are not part of the build: the Makefile includes
+none of `eco/`, and `make signoff`, `make release` and CI do not run them.
 
-## The repair
+The figures come from run r18-release: one `make release` in a clean
+checkout of commit aa6b106 beside the shared lock, with an empty `build/`
+(05:20 to 07:50 UTC on 26 December). Its `make signoff` took 128 minutes
+("signoff: every step passed"): SIGNOFF PASS under the release bars on
+`pdaf_tile` and `pdaf_tile_1200` (28 checks each) and `pdaf_top` and
+`pdaf_top_1200` (30 each), with `lock` and with `record` against
+`runs/signoff.csv`, and every own check of both grades. Both grades'
+hand-off views passed their consistency runs (`handoff timing: PASS`, the
+tile's Liberty within 0.3 ps of its netlist), every hand-off case failed
+as it must, both tops match `doc/pin_map.rst`, and the run ended with
+"release: every step passed". The four final DEFs equal release 1.7's
+(run r17-release-2) by SHA-256, and every sign-off figure equals that
+run's but the bench's simulation time. The commits after aa6b106 change
+documents, records and pictures only. `runs/release_1.8.rst` gives the
+runs of this release, `runs/release_1.7.rst` the commit protocol's tests
+and the closure of the 1.125 GHz top.
+
+## The commit protocol
 
 The top's entry node (`rtl/ring_node.sv`, `rtl/top_control.sv`) refuses
 a pending write while `commit_open` is set: a write to the top's own
@@ -67,23 +73,20 @@ configuration registers at hop count 0, and a write with hop count 1 to 8
 to a tile's `NOISE` or `TEXTURE_MIN`, which the entry answers with status
 10 and hop count 0, as the tile answers a refused write. Addresses outside
 a node's map, status registers, reads and hop counts beyond 8 pass as
-before, and commits are still merged while one is open. A write taken
-before the commit entered has passed every node ahead of the commit, so no
-write can be open at the top when its commit returns, and the commit
-handshake's wait for an open write (`write_open` in
-`rtl/commit_ring_side.sv`) goes. The tiles' ring nodes tie the new inputs
-low. The reference model holds no ring protocol (commits enter it as the
-group that applies them), so the repair changes no model line and no
-case; release 1.6's rule changes the model's word and `top_malformed`, and
-every other case, the locked workload among them, is byte-equal to
-release 1.6's.
+before, and commits are merged while one is open. A write taken before
+the commit entered has passed every node ahead of the commit, so no write
+can be open at the top when its commit returns, and the commit handshake
+(`rtl/commit_ring_side.sv`) does not wait for one. The tiles' ring nodes
+tie these inputs low. The reference model holds no ring protocol (commits
+enter it as the group that applies them).
 
-The top-level testbench gained a test of each case of the report and one
-for the mutant that the repair left alive, each failing on release 1.6's
-RTL or the mutant and passing on the repair, at both periods (simulator
-runs on the bench of commit ed553ea):
+The top-level testbench holds a test of each case that showed the fault
+and one for a mutant of a tile's lock, each failing on release 1.6's RTL
+or the mutant and passing on the RTL, at both periods (simulator runs on
+the bench of commit ed553ea, which differs from the locked bench only in
+comments):
 
-| Test | Drives | Release 1.6's RTL | Repair |
+| Test | Drives | Release 1.6's RTL | Release 1.8's RTL |
 |---|---|---|---|
 | `write_behind_commit` | a tile 6 `NOISE` write and a second commit behind a waiting commit, a group 2, 5 or 9 ring cycles after the write | 81 errors: group 1 runs without the written value | pass, the write refused and sent again |
 | `commit_with_open_write` | a `SMOOTH_H` write with a 250-cycle data gap behind a commit, group 0 exactly 20 core cycles after the header leaves | 96 errors: group 0 keeps the old set | pass |
@@ -113,15 +116,16 @@ repair (`runs/release_1.7.rst`).
 
 ## Targets and results
 
-Each figure is from run r17-release-2 (commit 7e3aeac), beside release
-1.6's tops (run r16-release-3, commit 47baae1: the changed tops
+Each figure is from run r18-release (commit aa6b106), whose layouts and
+figures equal release 1.7's (run r17-release-2, commit 7e3aeac), beside
+release 1.6's tops (run r16-release-3, commit 47baae1: the changed tops
 `pdaf_top_eco` and `pdaf_top_1200_eco`, release 1.5's layouts changed in
-metal) and release 1.5's tiles, which release 1.7's equal. Setup is at
+metal) and release 1.5's tiles, which these equal. Setup is at
 func SS with OCV, hold at FF, skew at the worse of SS and FF.
 
 | Target | Limit | 1.125 GHz (`pdaf_tile`, `pdaf_top`) | 1.2 GHz (`pdaf_tile_1200`, `pdaf_top_1200`) | Release 1.6 (1.125 / 1.2 GHz) | Where |
 |---|---|---|---|---|---|
-| Every write that returns 01 in force after the next commit; no register changes under its request | the interface description | the report's three cases and the slow-core case pass | the same | the three cases fail | top bench (`commit` and `ring` runs) |
+| Every write that returns 01 in force after the next commit; no register changes under its request | the interface description | the three cases and the slow-core case pass | the same | the three cases fail | top bench (`commit` and `ring` runs) |
 | Confidence of a malformed group's words | 0 | 0 | 0 | 0 on the changed tops | top bench (`malformed`) |
 | Power on the workload, TT, func | top at most 135 mW / 142 mW | tile 7.58 mW, top 117.30 mW | tile 7.97 mW, top 121.55 mW | tiles 7.58 / 7.97, tops 117.54 / 121.10 mW | sign-off `power`, `goals` |
 | Setup, flip-flops | met | tile +60.4 ps, top +48.2 ps | tile +38.6 ps, top +38.7 ps | tiles +60.4 / +38.6, tops +53.0 / +43.6 ps | sign-off `slack`, `scripts/ff_setup_slack.py` |
@@ -145,12 +149,12 @@ func SS with OCV, hold at FF, skew at the worse of SS and FF.
 | Hand-off views against sign-off | consistency run passes | `handoff timing: PASS`; tile Liberty within 0.3 ps of its netlist | `handoff timing: PASS`; within 0.3 ps | passed | `make handoff-consistency` |
 | Mutants, coverage | | tile 29/30 and 19/20, top 30/30 and 20/20; lines and branches tile 100%, top 99.8% and 99.7% | the same | the same | sign-off `mutants`, `coverage` |
 | DRC, LVS | clean | DRC and LVS PASS at both levels | DRC and LVS PASS at both levels | the same | sign-off `drc`, `lvs` |
-| Sign-off | SIGNOFF PASS | PASS `pdaf_tile` (27 checks), `pdaf_top` (29), under the release bars | PASS `pdaf_tile_1200` (27), `pdaf_top_1200` (29), under the release bars | PASS, six levels | `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | PASS `pdaf_tile` (28 checks), `pdaf_top` (30), under the release bars | PASS `pdaf_tile_1200` (28), `pdaf_top_1200` (30), under the release bars | PASS, six levels | `runs/signoff.csv` |
 | Cells (logic) | | tile 14,611, top 14,495 | tile 14,567, top 14,586 | tops 14,464 / 14,658 | sign-off `size` |
 
 The spare groups are those of release 1.5 and every group is complete
-again, since release 1.7's tops are laid out anew rather than changed.
-Release 1.7's tops draw 117.30 and 121.55 mW on the workload; the 1.2 GHz
+again, since the tops are laid out from the RTL rather than changed in
+metal. The tops draw 117.30 and 121.55 mW on the workload; the 1.2 GHz
 top's 0.45 mW over release 1.6 comes with its 2,602 hold buffers, 430 of
 them on the stream inputs' 10 ps of margin.
 
@@ -169,20 +173,15 @@ its upper limit of 40, and no logic was added to reach a size.
 
 No sign-off check and no own check fails in either grade. What stays open:
 
-- The release run's lock check read N/A, because its clean checkout lay
-  outside the folder beside the shared lock. The lock check passed in run
-  r17-dev, and `signoff run --only lock` on each of the four levels and
-  `signoff lock` passed on a clean checkout of the release commit 7e3aeac
-  beside the lock.
 - The tops' rows of `runs/signoff.csv` come from run r17-dev, on the
   layouts before the ECO stage's change of commit 7e3aeac; the release
-  run's record check held every figure within 2% of them (pdaf_top's
+  runs' record check held every figure within 2% of them (pdaf_top's
   cell area 4,068.8 against 4,061.4 um2, hold 6.5 against 1.3 ps).
-- The tests of the report's cases see the outcome at the ports:
+- The three case tests see the outcome at the ports:
   `write_at_commit_return` catches a write that returns 01 and is not in
   force, not a register seen changing under the raised request, and the
-  report's variant with the data word 12 ring cycles behind is not run.
-  On the repair every such write is refused, so the tests' path for a
+  variant with the data word 12 ring cycles behind is not run. On the
+  RTL every such write is refused, so the tests' path for a
   write that returns 01 runs only on release 1.6's RTL.
 - `write_during_slow_apply` relies on fixed clock phases and dense writes
   (three of tile 4's writes land in the window on the mutant), reaches the
@@ -218,8 +217,8 @@ No sign-off check and no own check fails in either grade. What stays open:
   same-cycle enable would save about 0.6 mW a tile on the sustained stream
   (`runs/tile_activity_1.4.rst`).
 - The top bench's twelve runs take over the 40 s that its design
-  description allows (68 s in all in CI beside the release run, with the
-  four new tests).
+  description allows (66 s in all in CI beside the release run; 51.7 s
+  at 1.125 GHz and 53.4 s at 1.2 GHz in the release run's sign-off).
 - A sign-off run of `pdaf_top` was ended by the out-of-memory killer in
   release 1.4's work with more than two top runs sharing the machine's
   47 GB; `make release-signoff` runs at most two at a time, and nothing
@@ -246,15 +245,17 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks on
-`pdaf_tile` and `pdaf_top` and the design and bench checks on the 1.2 GHz
-levels (the benches at 833.33 ps), the model's self-test, the 1.125 GHz
-tile through global placement with its stage, floorplan, scan chain and
-spare cell checks, the equivalence of that netlist with the RTL, the early sign-off of
-all four levels in both modes, the own checks on their bad inputs, and the
-SRAM pulse check on a synthesized top whose bank gate is held open, which
-must fail. It took 21 minutes on a clean clone of 7e3aeac (CI=true, an
-empty HOME) beside the release run (`ci: every step passed`).
+It runs sign-off's lock, design and bench checks on all four levels (the
+1.2 GHz levels' benches at 833.33 ps; each level's lock check also holds
+that its own configuration includes its locked limits), the coverage and
+mutant checks on `pdaf_tile` and `pdaf_top`, the model's self-test, the
+1.125 GHz tile through global placement with its stage, floorplan, scan
+chain and spare cell checks, the equivalence of that netlist with the
+RTL, the early sign-off of all four levels in both modes, the own checks
+on their bad inputs, and the SRAM pulse check on a synthesized top whose
+bank gate is held open, which must fail. It took 22 minutes on a clean
+clone of aa6b106 (CI=true, an empty HOME) beside the release run (`ci:
+every step passed`).
 
 `make signoff` signs off all four levels: it builds each grade's tile and
 top (`make g1200-TARGET` runs any flow target for the 1.2 GHz grade in
@@ -279,11 +280,12 @@ read the grade's period, crossing bound and tile port budget from
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the SRAM models |
-| `tb/` | the two self-checking testbenches (the tile's locked) and the open list |
+| `tb/` | the two self-checking testbenches, both locked copies, and the open list |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of both levels, both modes, both grades |
 | `flow/` | the layout flow, one folder per level, and the grade's make rules |
 | `scripts/` | own checks: flat timing, clock report, scan shift, four-state reset, SRAM clock pulses, fanout, SLVT share, utilization, floorplan, spare cells, pin map; hand-off scripts; power breakdown and tile activity measurement |
 | `signoff/` | sign-off configurations and the locked limits |
+| `eco/` | release 1.6's change stage, which runs at commit 7170c68 and is not part of the build |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools |
 | `runs/` | run table and records |
